@@ -1,0 +1,272 @@
+==========================
+gilmer-fhb specification
+==========================
+
+gilmer-fhb bridges 1 Gb/s Ethernet fronthaul onto one CPRI option 2 link. Ethernet frames arrive from the board's MAC device on a 16-bit source-synchronous stream. They carry eCPRI IQ data (message type 0) or IEEE 1914.3 structure-aware packets for up to eight antenna-carrier flows, and eCPRI remote memory access (RMA, message type 4) requests that configure the chip. The chip reorders each flow's packets by sequence number, holds them until their presentation time, and rebuilds them into CPRI basic frames of one 16-bit control word and 240 IQ bits. RMA responses leave on an 8-bit return stream. A lost or late packet plays as zero samples in its own time, so later packets keep their times.
+
+The chip is one level, ``gilmer_fhb``: the pad ring and one core instance ``u_core`` of ``fhb_core``. The floorplan and its derivation are in the floorplan document. Ports, registers and the outcome of every conflict are in the interface document.
+
+Clocks and domains
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - source
+     - logic
+   * - ``core_clk``
+     - 122.88 MHz
+     - 8.138 ns
+     - board radio reference
+     - parser, tracker, reorder store, rebuilder, framer, RMA, BIST
+   * - ``eth_rx_clk``
+     - 62.5 MHz
+     - 16.000 ns
+     - forwarded by the MAC device
+     - Ethernet edge, ingress FIFO write side, return FIFO read side, return stream
+   * - ``cpri_clk``
+     - 61.44 MHz
+     - 16.276 ns
+     - forwarded by the serializer
+     - CPRI FIFO read side and output registers
+
+The three clocks are asynchronous to each other. ``cpri_clk`` and ``core_clk`` come from one reference on the board, so their phase is constant but unknown. Every crossing is a FIFO with Gray-coded pointers and two-stage synchronizers, or a level signal through a two-stage synchronizer. No clock is divided or generated inside the chip.
+
+Resets
+------
+
+``rst_n`` asserts every reset asynchronously. Each domain releases it through its own reset synchronizer, two edges of that domain's clock after ``rst_n`` rises. The synchronizers are bypassed only while ``test_mode`` and ``scan_en`` are both 1 (scan shift). Their flip-flops are not on a scan chain, so a shifted pattern can never assert a reset in capture. The register-driven domain resets below are masked while ``test_mode`` is 1.
+
+Three self-clearing bits of the CONTROL register reset one domain each. Writing 1 starts the sequence, and the bit reads 1 until the domain has been released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - held in reset
+     - length
+     - effect on the other domains
+   * - ``core_reset``
+     - parser, tracker, reorder scheduler, rebuilder, framer timing, both sides of the ingress FIFO, the write side of the CPRI FIFO
+     - 16 ``core_clk`` cycles
+     - The Ethernet edge discards input until the next last beat. The CPRI output is idle until the FIFO is centred again. RMA, registers and the return stream keep working.
+   * - ``cpri_reset``
+     - CPRI edge and both sides of the CPRI FIFO
+     - 16 ``core_clk`` cycles
+     - The framer keeps its timing and the flows keep playing. Basic frames are dropped while the FIFO is in reset. The output restarts at the next basic frame once the FIFO is centred.
+   * - ``eth_reset``
+     - Ethernet edge, both sides of the ingress FIFO, both sides of the return FIFO, return stream
+     - 64 ``core_clk`` cycles, after the return FIFO has drained
+     - The parser and tracker abandon an open packet, which stays uncommitted. Playout and the CPRI output go on.
+
+The Ethernet reset is a request. The RMA write that sets ``eth_reset`` is answered first, and the core waits until the return FIFO is empty and the return stream idle before it asserts the reset. The core clears the bit when it sees the release come back through a synchronizer. After any reset of its domain, the Ethernet edge discards beats up to and including the next beat with ``eth_rx_last``, because a frame cut by the reset has no start marker.
+
+No interface accepts a transfer while the logic behind it is in reset. The ingress FIFO writes nothing while either side is in reset. The return stream keeps ``ret_valid`` at 0. The CPRI output sends zero data with K flags at 0.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - pins
+     - clocks
+     - status pins
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - as above
+     - ``status[0]`` frame lock, ``status[1]`` alarm
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - all three at 25 MHz from one tester source
+     - scan
+   * - ``mbist``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``core_clk`` at speed
+     - ``status[0]`` BIST done, ``status[1]`` BIST fail
+
+``bist_start`` is ignored unless ``test_mode`` is 1. Four scan chains run from ``scan_in[n]`` to ``scan_out[n]``. They are stitched after placement, and ``scan_out`` is driven low in functional mode.
+
+Ethernet input
+==============
+
+A beat is a cycle of ``eth_rx_clk`` with ``eth_rx_valid`` at 1. The first byte of a beat on the wire is ``eth_rx_data[15:8]``. ``eth_rx_last`` marks the last beat of a frame, and the next valid beat starts a new frame. ``eth_rx_valid`` may fall inside a frame. ``eth_rx_error`` on any beat marks the frame as errored. The MAC device has removed preamble and FCS, and a frame of an odd byte count ends with one pad byte.
+
+The Ethernet edge registers the pins under their pads, pairs beats into 32-bit words (first beat in bits 31:16) and writes them with a last flag and the frame's error flag into the ingress FIFO (16 words). A frame of an odd beat count ends with a half word whose low 16 bits are zero. If the FIFO is full, the rest of the frame is discarded and its last word is written with the error flag as soon as there is room. The overflow is counted.
+
+Frame formats
+-------------
+
+Byte offsets count from the first byte of the Ethernet destination address. Multi-byte fields are big-endian. An optional VLAN tag (TPID 0x8100) moves every later field by four bytes. Let h be 14 without a tag and 18 with one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - EtherType
+     - bytes
+     - field
+   * - 0xAEFE (eCPRI)
+     - h
+     - revision in bits 7:4 (must be 1), C bit in bit 0 (must be 0)
+   * -
+     - h+1
+     - message type: 0 IQ data, 4 RMA
+   * -
+     - h+2, h+3
+     - payload size in bytes, counted after the common header
+   * - eCPRI type 0
+     - h+4, h+5
+     - PC_ID, the flow key
+   * -
+     - h+6
+     - sequence number
+   * -
+     - h+7
+     - E bit and subsequence (ignored)
+   * -
+     - h+8 on
+     - IQ payload, payload size less 4 bytes
+   * - 0xFC3D (IEEE 1914.3)
+     - h
+     - subType, must equal register ROE_SUBTYPE
+   * -
+     - h+1
+     - flowID, the flow key
+   * -
+     - h+2, h+3
+     - payload length in bytes, after the 8-byte header
+   * -
+     - h+4 to h+7
+     - orderingInfo; the sequence number is byte h+7
+   * -
+     - h+8 on
+     - IQ payload
+
+The IQ payload starts at byte h+8 in both formats, which is always half way through a 32-bit word. The parser realigns it by 16 bits.
+
+A frame with another EtherType, another message type, a bad revision, a key that matches no enabled flow, a payload length other than the flow's packet length, or fewer bytes than its header announces is dropped and counted. Bytes after the announced payload (Ethernet padding) are ignored.
+
+Flows
+=====
+
+A flow is one antenna-carrier. Its table entry holds its key, its ring in the reorder store, its packet length and its start.
+
+The payload of a flow's packets is one continuous bit stream, the flow's containers laid end to end. Stream bit k is bit (k mod 32) of payload word k/32, where payload word j holds payload bytes 4j to 4j+3 with byte 4j in bits 7:0. Every packet of a flow has exactly L payload words (register FLOW_LENGTH, 1 to 511), so packet s covers stream bits from 32·L·(s − s0) on, where s0 is the flow's first sequence number. Sequence numbers count modulo 256.
+
+The flow starts playing when it is enabled and the framer's time {HFN, BF} equals its start time. From then on, every basic frame takes the next w bits of the stream, where w is the flow's width in that basic frame's container-map entry (0 to 240). So a packet's presentation time follows from s0, the start time, L and the map alone, and no packet carries a timestamp. If a packet has not been committed by its read-ahead point, its bits play as zeros and the stream position moves on as if it had played.
+
+Reorder window and ring
+-----------------------
+
+``REORDER_SLOTS`` is 32 (allowed 16, 32 or 64, a power of two). A flow's ring starts at word FLOW_RING_BASE of the 4,096-word pool and holds K extents of L words (FLOW_RING_EXTENTS, 1 to ``REORDER_SLOTS``). Packet s is stored in extent e(s) = (s − s0) mod K, at words FLOW_RING_BASE + e(s)·L onwards. Its space is therefore known before it arrives and is free again as soon as the packet three extents back has played, whatever order packets arrive in. The reorder window of a flow is K packets, at most ``REORDER_SLOTS``.
+
+Software must give flows rings that do not overlap and fit in 4,096 words. Eight flows of 600-byte payloads (L = 150) fit three extents each (450 words of 512). A 1,492-byte payload (L = 373) is accepted, and a flow needs K ≥ 2 to reorder at all.
+
+Sequence-window tracker
+-----------------------
+
+For each flow the tracker holds the base, which is the sequence number of the packet now playing (or of the first packet before the flow starts), and a bitmap of ``REORDER_SLOTS`` bits indexed by sequence number modulo ``REORDER_SLOTS``. Let d = (s − base) mod 256.
+
+At the header of packet s the tracker decides in one cycle:
+
+- late: d ≥ K, or s is at or behind the flow's read-ahead point. Dropped and counted.
+- duplicate: the bitmap bit of s is set. Dropped and counted.
+- accepted otherwise. The payload words are written into extent e(s) as they arrive.
+
+At the last word of an accepted packet the tracker commits it, which sets its bitmap bit and writes its descriptor, if and only if the frame has no error flag, its length was exactly L words, and s is still ahead of the read-ahead point. A commit in the same cycle as the read-ahead of its own slot is in time. Otherwise the packet is dropped and counted, its bit stays clear and its extent may be written again by a retransmission of s.
+
+When a packet has played its last bit, the scheduler releases it: its bitmap bit is cleared and the base moves to s + 1. The bitmap update and the window check close in one cycle, so a release and a header check of the next sequence number in the same cycle see each other's effect.
+
+Descriptors
+-----------
+
+A descriptor has 64 bits at 32 slots: bits 11:0 start word, bits 20:12 length in words, bits 28:21 sequence number, bit 31 valid, and bits 63:32 the arrival time {HFN, BF, cycle} for diagnosis. It is stored at address flow·32 + (s mod 32), its low half in descriptor SRAM 0 and its high half in SRAM 1. The tracker writes it through port A at the commit, and the scheduler reads it through port B.
+
+The scheduler reads the descriptor of a flow's next packet during the basic frame before the one that plays the packet's first bit. That read is the flow's read-ahead point. A packet committed before the read starts plays. A packet committed during that basic frame may play or not (the order is free), and one committed later is late. When a commit and a read-ahead meet on one descriptor in one cycle, the read is suppressed and the written data are loaded into the scheduler's copy, so no SRAM port pair reads and writes one address in the same cycle.
+
+Container rebuilder
+===================
+
+Each basic frame has a playout match, the core cycle in which the framer starts it. The container map and the control word of a basic frame are read before its match. At the match the rebuilder lays the flows' containers into the frame in flow order, from IQ bit 0 (frame bit 16) up, each w bits wide. Frame bit b is bit (b mod 16) of CPRI word b/16, and word 0 is the control word.
+
+The container bit pointer advances by up to 32 bits a cycle, and its stuffing decision closes in the same cycle: once the pointer reaches 240, or the last flow's container ends, the rest of the IQ field is zero. A map entry whose widths add up to more than 240 cannot be written. If the pointer would pass 240 anyway, it stops at 240, the rest of the frame is zero and the map alarm is set.
+
+The shift-merge has two registered stages: a coarse stage selects the 32-bit lane, and a fine stage funnel-shifts by 0 to 31 bits over two adjacent lanes with a bit mask, because most containers cross a lane boundary.
+
+A basic frame's first IQ word reaches the CPRI crossing within 9 core cycles of its match. Basic frames follow each other every 32 core cycles.
+
+Until MAP_VALID is set the IQ field is all zero, because the map SRAM's content is undefined after power-up and after BIST.
+
+Framer and CPRI output
+======================
+
+The framer counts basic frames (BF, 0 to 255), hyperframes (HFN, 0 to 149) and radio frames (BFN, 0 to 4095). A synchronized rising edge of ``frame_sync`` starts BF 0 of HFN 0 and a new BFN at the next basic-frame boundary, 32 to 63 core cycles after the edge reaches the pin. The first edge after reset sets BFN to 0 and frame lock (``status[0]``). A later edge that does not fall on a radio-frame boundary (within one basic frame) sets the sync alarm and realigns the count. Without an edge the framer runs freely from reset without lock.
+
+Each basic frame's control word Z.X (X = BF) comes from the control-word SRAM, except:
+
+.. list-table::
+   :header-rows: 1
+
+   * - X
+     - byte 0 (``cpri_tx_data[7:0]``, K flag ``cpri_tx_k[0]``)
+     - byte 1 (``cpri_tx_data[15:8]``)
+   * - 0
+     - 0xBC, K28.5, K flag 1
+     - 0x50
+   * - 64
+     - HFN
+     - SRAM byte 1
+   * - 128
+     - BFN bits 7:0
+     - SRAM byte 1
+   * - 192
+     - BFN bits 11:8 (upper four bits 0)
+     - SRAM byte 1
+
+Until CW_VALID is set, every byte that the SRAM would give is 0, so undefined SRAM content never reaches the radio. All K flags are 0 except on Z.0.0.
+
+The CPRI crossing FIFO holds 32 words. After reset its read side starts once 16 words are written, and each ``cpri_clk`` cycle sends one word. The core side watches the level. If it moves more than 4 words from 16, the slip alarm is set, and at the next hyperframe the FIFO is emptied and centred again. The output is idle (zero data, K flags 0) while the FIFO is not running.
+
+RMA and the return stream
+=========================
+
+An RMA request (eCPRI type 4) has these fields after the common header at h: h+4 RMA ID, h+5 read/write in bits 7:4 (0 read, 1 write) and request/response in bits 3:0 (0 request), h+6 and h+7 element ID, h+8 to h+13 address (the low 16 bits are used, the rest must be 0), h+14 and h+15 data length in bytes, h+16 on the write data. Lengths are 4 to 64 bytes in steps of 4, and the address is a multiple of 4.
+
+Each request is answered with one Ethernet frame on the return stream: destination and source addresses swapped, the same VLAN tag if any, EtherType 0xAEFE, eCPRI revision 1, type 4, and the request's RMA ID, element ID, address and data length. The response code (bits 3:0 of byte h+5) is 1 for a good response and 2 for a failure. A read response carries the data. A write response carries none. Failures are an unmapped or read-only address, a bad length, a map write that is not exactly one whole entry, and a map entry whose widths add up to more than 240.
+
+At the request header, before any data, the RMA unit checks that the whole response fits in the free space of the return FIFO (64 words). A request that does not fit is dropped without answer and counted, so the parser never waits.
+
+The return stream sends one byte a cycle of ``eth_rx_clk``, ``ret_data`` first byte first, with ``ret_valid`` high through the frame and ``ret_last`` on its last byte. A frame of fewer than 60 bytes is padded with zeros to 60.
+
+Registers
+=========
+
+The register map, field by field, is in the interface document.
+
+Memory BIST
+===========
+
+With ``test_mode`` at 1, a rising edge of ``bist_start`` (through a synchronizer) runs a March C− test on all twelve SRAMs through their BIST ports at ``core_clk``. ``status[0]`` rises when it ends and ``status[1]`` is 1 if any read miscompared. The SRAM contents are undefined afterwards.
+
+Sustained workload figures
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - meaning
+   * - ``ingress_word_interval_cycles``
+     - at most 3
+     - core cycles per ingress word that the core accepts without loss
+   * - ``basic_frame_interval_cycles``
+     - exactly 32
+     - core cycles between basic frames at the CPRI output
+   * - ``playout_latency_cycles``
+     - at most 9
+     - core cycles from a basic frame's playout match to its first IQ word at the CPRI crossing
