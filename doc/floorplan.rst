@@ -1,0 +1,189 @@
+=========
+Floorplan
+=========
+
+The die is pad-limited. Its width is set by the 43 pads of the south row, and its height by the memory stack and the cell region that the core must hold. The cell region lies against the south pad row and spans the core width. The twelve SRAMs sit in three rows inside it, with a channel for the reorder logic between the two bank rows and a region for the framer east of them. The rest of the core, up to the north pad row, is kept free for decap.
+
+The floorplan is built by ``flow/floorplan.tcl`` and the power grid by ``flow/pdn.tcl``. Their numbers are in ``flow/settings.tcl``. Every position is computed from these numbers and from the sizes of the cells as read from LEF, and every object is found by its master name or instance name. All coordinates below are in um from the die's lower left corner.
+
+Die and pad ring
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - pad cell (``sg13g2_IOPad*``), width x depth
+     - 80 x 180
+   * - corner cell (``sg13g2_Corner``)
+     - 180 x 180
+   * - bond pad outside each pad cell (``bondpad_70x70``)
+     - 70
+   * - seal ring allowance outside the bond pads
+     - 70
+
+The pad cells therefore start 140 um inside the die edge, and the core side of the ring lies 320 um inside it. The south row needs 43 x 80 = 3,440 um between the corners. The die width is 2 x (70 + 70 + 180) + 3,440 + 20 = 4,100 um. The 20 um left over in the south row go into the five gaps on both sides of the four supply pads, 4 um each, and the other pads of that row abut. The north row (34 pads) is spread evenly with 21 um gaps, and the east and west rows (4 pads each) with 148 um gaps. IO fillers close every gap, so the ring's supply rails run round the die.
+
+The die height of 1,700 um leaves 1,060 um inside the pad cells. The macro stack needs about 830 um of it (see below), the cell region at the target utilization about 850 um, and the decap region takes the rest. The die is 2.41 times wider than tall.
+
+The pads follow the pinout of the specification, west to east on the north and south rows and south to north on the east and west rows. The order is listed in ``flow/settings.tcl``, and the floorplan stops if the ``u_pad_*`` instances of the netlist differ from that list. The design's ports are placed on the bond pads, on TopMetal2.
+
+Core
+====
+
+Between the pad cells and the core there are 35 um for the core ring. From the core outwards these hold a 4 um gap, the VSS ring wire (10 um), a 5 um space, the VDD ring wire (10 um) and 6 um of clearance to the pad cells. The core box is snapped inwards to the placement grid of 0.48 x 3.78 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core
+     - (355.20, 355.32) to (3,744.96, 1,341.90)
+   * - core size
+     - 3,389.76 x 986.58 um, 261 rows
+   * - cell region
+     - 225 rows, up to y = 1,205.82
+   * - decap region
+     - 36 rows, y = 1,205.82 to 1,341.90, under a placement blockage
+
+SRAM pins and orientation
+=========================
+
+The SRAM LEF views put every signal pin on the macro's lower edge (y = 0 in the macro) on Metal2. The supply pins are vertical Metal4 stripes. ``VSS!`` and part of ``VDD!`` run the full height, the rest of ``VDD!`` covers only the periphery next to the pin edge, and ``VDDARRAY!`` covers the array above it. Orientation R0 therefore puts the pins south and MX puts them north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - signal pins
+     - periphery ``VDD!`` from pin edge
+     - ``VDDARRAY!`` from pin edge
+   * - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 376, Metal2, lower edge
+     - 0 to 47.05
+     - 53.41 to 219.77
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 372, Metal2, lower edge
+     - 0 to 47.05
+     - 53.41 to 136.97
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 346, Metal2, lower edge
+     - 0 to 38.83
+     - 45.47 to 118.78
+   * - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.80 x 118.78
+     - 106, Metal2, lower edge
+     - 0 to 38.83
+     - 45.47 to 118.78
+
+After placing the macros, the floorplan measures on which edge each macro's signal pins lie and stops if that is not the planned one.
+
+Macro rows
+==========
+
+The macros are found by the unit above their ``u_macro`` instance (``u_bank_0``, ``u_desc_1``, ``u_map_ram`` and so on). From south to north the cell region holds the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - contents
+     - orientation
+     - y (um)
+     - pins face
+   * - south strip
+     - Ethernet edge, parser, flow table, tracker, CPRI edge
+     -
+     - 355.32 to 396.01
+     -
+   * - row C
+     - ``u_desc_0``, ``u_desc_1``, ``u_map_ram``
+     - R0
+     - tops at 532.98
+     - south, to the strip
+   * - row A
+     - ``u_bank_0`` to ``u_bank_3``
+     - MX
+     - 544.32 to 764.09
+     - north, to the channel
+   * - channel
+     - bank port registers, scheduler, shift-merge
+     -
+     - 764.09 to 967.68
+     -
+   * - row B
+     - ``u_bank_4`` to ``u_bank_7``
+     - R0
+     - 967.68 to 1,187.45
+     - south, to the channel
+   * - north band
+     - RMA and return stream
+     -
+     - 1,187.45 to 1,205.82
+     -
+
+The south strip is 40 um high, rounded up so that row C ends on a row boundary. Row A sits back to back with row C, 11.34 um above it, so the halos of the two rows meet and no rows remain between them. The channel between the pin edges of rows A and B is at least 200 um and comes out at 203.59 um after rounding.
+
+Each bank row starts 20 um from the core's west edge and has 80 um gaps. The gap follows from the descriptor SRAM, which is 17.34 um wider than a bank. Row C puts ``u_desc_0`` and ``u_desc_1`` under ``u_bank_0`` and ``u_bank_1`` with their west edges aligned, and ``u_map_ram`` under ``u_bank_3`` in the same way. The gap between the descriptors is then 80 - 17.34 = 62.66 um (62.77 um on the site grid), which keeps the minimum of 60 um. It lies under row A's first gap, so the ingress bus runs straight north through rows C and A in all three bank gaps (62.8 um, 62.8 um and 80.1 um wide in row C). The container map reaches 99 um east of the bank rows.
+
+The bank rows end at x = 3,357.65. The east region beyond them is 387 um wide and holds the framer, the CPRI crossing's write side and the MBIST controller. ``u_cw_ram`` sits in it against the core's east edge (20 um margin), R0, with its pin edge at the level of the channel's top, 130.5 um from ``u_bank_7``.
+
+Halos and blockages
+===================
+
+Rows within 10 um of a macro are removed. A soft placement blockage covers every gap between neighbours in a macro row that is narrower than 150 um, which are the six bank gaps and the gap between the descriptors. Global placement leaves these gaps to the ingress wires, and detailed placement may still use them. A gap narrower than 60 um stops the floorplan. The decap region carries a hard placement blockage over its rows, so that decap can be placed there later.
+
+Cell region height
+==================
+
+The height of the cell region is the setting ``cell_region_height`` (make variable ``CELL_REGION_HEIGHT``), rounded down to whole rows. It is chosen so that standard cells fill 53% of the free row area, which is the region's rows less the macros and their halos. The rows under the soft blockages count as free.
+
+The first estimate is 851 um (225 rows, 850.50 um). It gives 1,159,144 um2 of free rows, which hold 614,000 um2 of cells at 53%, about 31,000 cells at 20 um2 each. Every um of height above row B adds 3,389.76 um2 of rows, so for a cell area A the height becomes 850.50 + (A / 0.53 - 1,159,144) / 3,389.76 um. The floorplan reports the utilization on every run, and stops if the region ends less than one halo above row B.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - layer
+     - width (um)
+     - placement
+   * - core ring
+     - TopMetal1 (east, west), TopMetal2 (north, south)
+     - 10
+     - VSS inner, VDD outer, 5 um apart, 4 um outside the core
+   * - straps
+     - TopMetal1 vertical, TopMetal2 horizontal
+     - 2.2
+     - VDD and VSS 37.8 um apart, pitch 75.6 um, offset 13.6 um, out to the ring
+   * - rails
+     - Metal1
+     - 0.44
+     - along every row, joined to the TopMetal1 straps
+   * - SRAM straps
+     - Metal5 horizontal
+     - 2.2
+     - across every SRAM, VDD and VSS 10 um apart, pitch 20 um, offset 5 um
+   * - pad feeds
+     - TopMetal2 (VDD), TopMetal1 (VSS)
+     - up to 80
+     - from each core supply pad to its ring wire
+
+The Metal5 straps join the SRAM's Metal4 pins ``VDD!``, ``VDDARRAY!`` (both on VDD) and ``VSS!`` below them and the TopMetal1 straps above them. A 20 um pitch puts at least one VDD strap on the periphery part of ``VDD!``, which is 38.8 um or more high, and several on ``VDDARRAY!``.
+
+The ring is fed from the six core pad pairs. On the east and west rows the ring wires run along the pad cells, and TopMetal2 straps join them to the supply rails of the pad ring. On the north and south rows a TopMetal1 strap from a pad to the ring would cross the pad's other supply rail, so each core supply pad gets a feed of its own. The VDD pad's TopMetal2 port (65 um wide) is extended as a plate onto the outer ring wire. The VSS pad's TopMetal1 rail is extended as plates onto the inner ring wire, kept 5 um clear of the VDD straps, with TopVia2 arrays of 0.9 um cuts at 1.96 um pitch where they cross the ring. ``check_power_grid`` must find every VDD and VSS shape connected.
+
+Signals route on Metal1 to TopMetal1. TopMetal2 carries supply only.
+
+Building it
+===========
+
+``make -f flow/flow.mk place`` runs synthesis, floorplan, power grid, global placement and detailed placement, and draws a picture of the placed design. Each stage writes a database (``.odb``) and a DEF under ``build/flow/``. The make variables are listed at the top of ``flow/flow.mk``, and the tools behind each step are named in ``tools/README.rst``. Scan stitching by location is to be added as a script named by ``POST_GLOBAL_PLACE_HOOK``, which global placement runs before it writes its database.

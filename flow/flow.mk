@@ -1,0 +1,63 @@
+# make -f flow/flow.mk synth | floorplan | pdn | global_place | detail_place | place | image
+# variables: RTL_FILES, NETLIST, SDC, THREADS, CELL_REGION_HEIGHT, POST_GLOBAL_PLACE_HOOK
+
+ifeq ($(origin PNR_RUN),undefined)
+include tools/tools.mk
+endif
+
+FLOW_BUILD ?= build/flow
+TOP ?= gilmer_fhb
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+NETLIST ?= $(FLOW_BUILD)/synth.v
+SDC ?= constraints/func.sdc
+THREADS ?= 8
+CELL_REGION_HEIGHT ?=
+POST_GLOBAL_PLACE_HOOK ?=
+DONT_USE ?= sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# kit files
+KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS ?= RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TECH_LEF ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+IO_LEF ?= $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+BONDPAD_LEF ?= $(KIT_PLATFORM)/lef/bondpad_70x70.lef
+MACRO_LEFS ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+CELL_LIB ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IO_LIB ?= $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+MACRO_LIBS ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+RC_TCL ?= $(KIT_PLATFORM)/setRC.tcl
+
+export FLOW_BUILD TOP RTL_FILES NETLIST SDC THREADS CELL_REGION_HEIGHT POST_GLOBAL_PLACE_HOOK DONT_USE
+export TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF MACRO_LEFS CELL_LIB IO_LIB MACRO_LIBS RC_TCL
+
+FLOW_SCRIPTS = flow/settings.tcl flow/load.tcl
+FLOW_LOGS = $(FLOW_BUILD)/logs
+
+.PHONY: synth floorplan pdn global_place detail_place place image
+
+synth: $(NETLIST)
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+global_place: $(FLOW_BUILD)/global_place.odb
+detail_place: $(FLOW_BUILD)/detail_place.odb
+place: detail_place image
+image: $(FLOW_BUILD)/place.png
+
+$(FLOW_BUILD)/synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl
+	@mkdir -p $(FLOW_LOGS)
+	NETLIST=$@ $(SYNTH_RUN) > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
+
+$(FLOW_BUILD)/floorplan.odb: $(NETLIST) $(SDC) flow/floorplan.tcl $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl $(FLOW_SCRIPTS) $(POST_GLOBAL_PLACE_HOOK)
+$(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl $(FLOW_SCRIPTS)
+
+$(FLOW_BUILD)/%.odb:
+	@mkdir -p $(FLOW_LOGS)
+	$(PNR_RUN) -log $(FLOW_LOGS)/$*.log flow/$*.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/$*.log; exit 1; }
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/detail_place.odb flow/image.tcl
+	$(VIEWER_RUN) -log $(FLOW_LOGS)/image.log flow/image.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/image.log; exit 1; }

@@ -1,0 +1,95 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# design and build, from make
+set top $env(TOP)
+set build_dir $env(FLOW_BUILD)
+set netlist $env(NETLIST)
+set sdc_file $env(SDC)
+set threads $env(THREADS)
+set dont_use $env(DONT_USE)
+
+# floorplan
+set die_width 4100
+set die_height 1700
+set seal_ring_width 70
+set bond_pad_master bondpad_70x70
+set corner_master sg13g2_Corner
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set core_ring_space 35
+set core_site CoreSite
+
+# pad order, west to east and south to north
+proc pad_bus {name from to} {
+  set step [expr {$from <= $to ? 1 : -1}]
+  set pads {}
+  for {set bit $from} {$bit != $to + $step} {incr bit $step} {
+    lappend pads u_pad_${name}_$bit
+  }
+  return $pads
+}
+set south_pads [concat \
+  [pad_bus eth_rx_data 0 15] \
+  u_pad_eth_rx_valid u_pad_eth_rx_last u_pad_eth_rx_error u_pad_eth_rx_clk \
+  u_pad_vdd_south u_pad_vss_south u_pad_iovdd_south u_pad_iovss_south \
+  u_pad_cpri_clk [pad_bus cpri_tx_k 1 0] [pad_bus cpri_tx_data 15 0]]
+set north_pads [concat \
+  [pad_bus ret_data 0 7] u_pad_ret_valid u_pad_ret_last \
+  u_pad_vdd_north_0 u_pad_vss_north_0 \
+  u_pad_test_mode u_pad_scan_en [pad_bus scan_in 0 3] u_pad_bist_start u_pad_core_clk \
+  u_pad_iovdd_north u_pad_iovss_north \
+  u_pad_rst_n u_pad_frame_sync [pad_bus status 0 1] \
+  u_pad_vdd_north_1 u_pad_vss_north_1 \
+  [pad_bus scan_out 0 3] \
+  u_pad_vdd_north_2 u_pad_vss_north_2]
+set east_pads {u_pad_vdd_east u_pad_vss_east u_pad_iovdd_east u_pad_iovss_east}
+set west_pads {u_pad_vdd_west u_pad_vss_west u_pad_iovdd_west u_pad_iovss_west}
+
+# cell region and macro rows, in um
+set cell_region_height [setting CELL_REGION_HEIGHT 851]
+set target_utilization 0.53
+set macro_halo 10
+set macro_min_gap 60
+set narrow_gap 150
+set bank_gap 80
+set west_margin 20
+set strip_height 40
+set back_to_back_gap 10
+set channel_height 200
+
+# units above each u_macro, west to east
+# row C pairs each macro with the row A macro that it aligns under
+set row_a_macros {u_bank_0 u_bank_1 u_bank_2 u_bank_3}
+set row_b_macros {u_bank_4 u_bank_5 u_bank_6 u_bank_7}
+set row_c_macros {u_desc_0 u_bank_0 u_desc_1 u_bank_1 u_map_ram u_bank_3}
+set east_macros {u_cw_ram}
+
+# power grid
+set core_ring_layers {TopMetal1 TopMetal2}
+set core_ring_width 10.0
+set core_ring_spacing 5.0
+set core_ring_offset 4.0
+set supply_pad_feeds {sg13g2_IOPadVdd {vdd VDD TopMetal2} sg13g2_IOPadVss {vss VSS TopMetal1}}
+set feed_space 5.0
+set feed_via_cut 0.9
+set feed_via_pitch 1.96
+set feed_via_enclosure 0.5
+set rail_layer Metal1
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_layer Metal5
+set macro_strap_width 2.2
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+
+# placement
+set signal_layers Metal1-TopMetal1
+set place_density 0.60
+set post_global_place_hook [setting POST_GLOBAL_PLACE_HOOK ""]
+set tie_separation 2.0
