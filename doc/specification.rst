@@ -62,7 +62,7 @@ Three self-clearing bits of the CONTROL register reset one domain each. Writing 
      - 64 ``core_clk`` cycles, after the return FIFO has drained
      - The parser and tracker abandon an open packet, which stays uncommitted. Playout and the CPRI output go on.
 
-The Ethernet reset is a request. The RMA write that sets ``eth_reset`` is answered first, and the core waits until the return FIFO is empty and the return stream idle before it asserts the reset. The core clears the bit when it sees the release come back through a synchronizer. After any reset of its domain, the Ethernet edge discards beats up to and including the next beat with ``eth_rx_last``, because a frame cut by the reset has no start marker.
+The Ethernet reset is a request. The RMA write that sets ``eth_reset`` is answered first, and the core waits until the return FIFO is empty and the return stream idle before it asserts the reset. The core clears the bit when it sees the release come back through a synchronizer. After any reset of its domain, power-up included, the Ethernet edge discards beats up to and including the next beat with ``eth_rx_last``, because a frame cut by the reset has no start marker. The first frame after a reset is therefore always lost, and a MAC device must send one frame (any frame) before the first frame that matters.
 
 No interface accepts a transfer while the logic behind it is in reset. The ingress FIFO writes nothing while either side is in reset. The return stream keeps ``ret_valid`` at 0. The CPRI output sends zero data with K flags at 0.
 
@@ -162,7 +162,7 @@ The flow starts playing when it is enabled and the framer's time {HFN, BF} equal
 Reorder window and ring
 -----------------------
 
-``REORDER_SLOTS`` is 32 (allowed 16, 32 or 64, a power of two). A flow's ring starts at word FLOW_RING_BASE of the 4,096-word pool and holds K extents of L words (FLOW_RING_EXTENTS, 1 to ``REORDER_SLOTS``). Packet s is stored in extent e(s) = (s − s0) mod K, at words FLOW_RING_BASE + e(s)·L onwards. Its space is therefore known before it arrives and is free again as soon as the packet three extents back has played, whatever order packets arrive in. The reorder window of a flow is K packets, at most ``REORDER_SLOTS``.
+``REORDER_SLOTS`` is 32 (allowed 16, 32 or 64, a power of two). A flow's ring starts at word FLOW_RING_BASE of the 4,096-word pool and holds K extents of L words (FLOW_RING_EXTENTS, 1 to ``REORDER_SLOTS``). Packet s is stored in extent e(s) = (s − s0) mod K, at words FLOW_RING_BASE + e(s)·L onwards. The tracker keeps the extent of the base packet and counts on from it modulo K, so e(s) stays right across the 8-bit wrap when K does not divide 256. A packet's space is known before it arrives and is free again as soon as the packet K sequence numbers earlier has played, whatever order packets arrive in. The reorder window of a flow is K packets, at most ``REORDER_SLOTS``.
 
 Software must give flows rings that do not overlap and fit in 4,096 words. Eight flows of 600-byte payloads (L = 150) fit three extents each (450 words of 512). A 1,492-byte payload (L = 373) is accepted, and a flow needs K ≥ 2 to reorder at all.
 
@@ -238,7 +238,7 @@ An RMA request (eCPRI type 4) has these fields after the common header at h: h+4
 
 Each request is answered with one Ethernet frame on the return stream: destination and source addresses swapped, the same VLAN tag if any, EtherType 0xAEFE, eCPRI revision 1, type 4, and the request's RMA ID, element ID, address and data length. The response code (bits 3:0 of byte h+5) is 1 for a good response and 2 for a failure. A read response carries the data. A write response carries none. Failures are an unmapped or read-only address, a bad length, a map write that is not exactly one whole entry, and a map entry whose widths add up to more than 240.
 
-At the request header, before any data, the RMA unit checks that the whole response fits in the free space of the return FIFO (64 words). A request that does not fit is dropped without answer and counted, so the parser never waits.
+At the request header, before any data, the RMA unit checks that the whole response fits in the free space of the return FIFO (64 words) and that the previous request has finished. A request that fails either check is dropped without answer and counted, so the parser never waits. A request is carried out at its last word, and only if its frame has no error flag. Requests that arrive while the Ethernet reset is pending are dropped and counted the same way.
 
 The return stream sends one byte a cycle of ``eth_rx_clk``, ``ret_data`` first byte first, with ``ret_valid`` high through the frame and ``ret_last`` on its last byte. A frame of fewer than 60 bytes is padded with zeros to 60.
 

@@ -88,7 +88,11 @@ Resets
    * - ``eth_rst_n``
      - ``eth_rx_clk``
      - ``rst_n``, core reset, Ethernet reset
-     - Ethernet edge, write side of the ingress FIFO, read side of the return FIFO, return stream
+     - Ethernet edge, write side of the ingress FIFO
+   * - ``ret_eth_rst_n``
+     - ``eth_rx_clk``
+     - ``rst_n``, Ethernet reset
+     - read side of the return FIFO, return stream
    * - ``cpri_rst_n``
      - ``cpri_clk``
      - ``rst_n``, core reset, CPRI reset

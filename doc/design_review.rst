@@ -1,0 +1,126 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again by a second reading of the plan. Each row below was shown with a failing case. The fix is the one built, and the last column names the test or run that shows it. Bench runs are listed in the verification plan.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Fixed slots of 512 / ``REORDER_SLOTS`` words hold 64 bytes at 32 slots. A 64-byte payload costs about 110 bytes on the wire, so the link carries about 580 Mb/s of IQ against the 921.6 Mb/s of a full option 2 IQ field, and a 1,492-byte payload fits nowhere.
+     - high
+     - Each flow has a ring of K extents of L words anywhere in the pooled 4,096 words, set by register. ``REORDER_SLOTS`` sets only the sequence window.
+     - bench ``workload`` (payloads of several hundred bytes) and ``jumbo`` (1,492 bytes); message model
+   * - R2
+     - The scheduler has read the descriptor of packet s ahead of its match when the tail of s arrives and writes it, so s plays stale data or zeros although it was in time. A write and a read of one descriptor in one cycle return undefined data from the two-port SRAM.
+     - high
+     - The scheduler publishes its read-ahead point per flow. A commit at or behind it is late and the slot plays zeros. A commit in the cycle of its own read-ahead is forwarded into the scheduler's copy and the SRAM read is suppressed.
+     - pipeline model; bench ``loss`` (commits just before and just after the read-ahead point); assertion in ``fhb_reorder`` that no descriptor or bank address is read and written in one cycle
+   * - R3
+     - The bitmap bit was set at the sequence word. An errored or over-long packet then plays, and its good retransmission is dropped as a duplicate.
+     - high
+     - The header only checks for late and duplicate. The commit at the last word sets the bit and writes the descriptor only with no error, the exact length and the slot still ahead of the read-ahead point.
+     - bench ``loss`` (errored and over-long packets, each followed by a good copy); message model
+   * - R4
+     - An RMA write of the Ethernet reset bit resets the return path that carries its own response, so the bit never clears. Resetting one side of a crossing leaves the other side's pointer stale.
+     - high
+     - The bit is a request. The core waits for the return FIFO to drain, holds the Ethernet domain and the core sides of both Ethernet crossings for 64 cycles, then clears the bit. Every crossing FIFO is reset on both sides when either domain is reset.
+     - bench ``resets`` (each domain alone in mid-traffic, the Ethernet reset by RMA, an RMA read in the first cycle after each release)
+   * - R5
+     - 43 south pads need 3,440 um between the corners plus fillers, and a 70 um bond pad and the seal ring lie outside the I/O cells. A 4.0 mm die holds 42.
+     - high
+     - Die about 4.10 x 1.70 mm, derived in the floorplan document.
+     - floorplan run with all 85 pads placed; the floorplan check on pad sides and die size
+   * - R6
+     - Metal5 is horizontal in this kit, so the ingress bus cannot cross the macros north to south on it. Macros 40 um apart failed global routing in earlier IHP layouts.
+     - high
+     - The ingress bus runs through gaps of at least 60 um between macros on Metal2 and Metal4, or on TopMetal1 between straps. The gaps carry soft placement blockages, and no pin edge faces a narrow channel.
+     - placement and global route: overflow, congestion map and layout picture in the run records
+   * - R7
+     - With 48 slots, seq mod 48 jumps at the 8-bit wrap, so sequence 0 lands on sequence 240's slot while 240 is still buffered.
+     - medium
+     - ``REORDER_SLOTS`` is a power of two. Extents count from the flow's first sequence number modulo K, and a packet is accepted only within K of the base, so no two live packets share an extent.
+     - bench ``wrap`` (several wraps); message model across the wrap
+   * - R8
+     - The IQ field starts at frame bit 16, so most containers cross a 32-bit lane. A fine shift inside one lane drops the bits that cross.
+     - medium
+     - The fine stage is a funnel shift of 0 to 31 bits over two adjacent lanes with a bit mask.
+     - bench ``map`` (widths that cross every lane boundary, checked bit for bit)
+   * - R9
+     - Asynchronous clock groups remove the bound that the Gray pointers need, and in shift mode they leave every lockup-latch hop untimed.
+     - medium
+     - No clock groups. Each ordered pair of clocks has ``set_max_delay -ignore_clock_latency`` of at most 8.138 ns and a false hold path. In shift mode the three clocks share one waveform.
+     - ``signoff run --early`` in CI; the constrained and exceptions checks of the full run
+   * - R10
+     - RMA reads take far longer on the 8-bit return stream than on the input. If RMA waits, the parser stops and the ingress FIFO, which has no ready towards the MAC, overflows into the IQ packets behind.
+     - medium
+     - At the request header the RMA unit checks for room for the whole response. A request that does not fit is dropped and counted, and the parser never waits.
+     - bench ``rma_flood``
+   * - R11
+     - A container-map entry written in two halves sums to 256 bits between them, and the pointer runs into the next control word. Power-up or BIST leftovers do the same.
+     - medium
+     - Map entries are written only whole, in one SRAM cycle, and an entry over 240 bits is refused. The pointer stops at 240 and raises the alarm. IQ bits are zero until MAP_VALID.
+     - bench ``map`` (partial and oversized writes refused, live update, a run after BIST)
+   * - R12
+     - With the reset synchronizers bypassed whenever ``test_mode`` is 1, memory BIST releases ``rst_n`` asynchronously at 122.88 MHz.
+     - medium
+     - Bypass only while ``test_mode`` and ``scan_en`` are both 1.
+     - bench ``mbist``; the crossings check in every mode
+   * - R13
+     - A framer 1.6 mm from the rebuilder leaves no stage for the run in the 9-cycle playout latency.
+     - medium
+     - The framer and the CPRI FIFO's write side sit east of the bank rows beside the rebuilder. The FIFO's read side spans the distance at 16.3 ns.
+     - bench figure ``playout_latency_cycles``; placed timing of the path
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - case
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - S1
+     - Space freed in arrival order: after the arrival order 0, 2, 1, 3, 4 at 600-byte payloads, packet 4 finds only 62 free words and is dropped although packet 1 has played.
+     - high
+     - Fixed differently. A packet's extent follows from its sequence number, so it is free as soon as the packet K numbers earlier has played, whatever the arrival order.
+     - bench ``workload`` (that arrival order at L = 150, K = 3); message model
+   * - S2
+     - A lost packet's duration is unknown, so later packets can shift.
+     - high
+     - Fixed. Every packet of a flow has L payload words, the flow starts at a registered time and first sequence number, and a packet of another length is dropped and counted.
+     - bench ``loss`` (a lost packet between played ones, a packet of the wrong length)
+   * - S3
+     - An Ethernet reset in mid-frame joins the rest of the next frame to the open packet, which then commits another flow's samples.
+     - high
+     - Fixed. After its reset the Ethernet edge discards input up to the next last beat, and the parser and tracker abandon an open packet.
+     - bench ``resets``
+   * - S4
+     - A commit and the scheduler's read of one descriptor meet in one cycle. The read-ahead check has passed, and the SRAM returns undefined data.
+     - high
+     - Fixed. The reorder store compares the commit with the read in the same cycle, suppresses the read and takes the written descriptor.
+     - pipeline model; assertion in ``fhb_reorder``
+   * - S5
+     - In scan capture a shifted-in value in a reset synchronizer or in a reset request bit asserts a domain reset before the capture edge.
+     - medium
+     - Fixed differently. The reset synchronizers' flip-flops are kept off the scan chains and the register-driven resets are masked while ``test_mode`` is 1, so memory BIST keeps its synchronized release.
+     - scan shift and capture simulation on the final netlist
+   * - S6
+     - Undefined control words reach the radio until software writes the SRAM, and a set reset bit repeats in every hyperframe.
+     - medium
+     - Fixed. CONTROL bit ``cw_valid``, cleared by reset, gates every byte that the SRAM gives. Sync byte, HFN and BFN come from the framer.
+     - bench ``sync``
