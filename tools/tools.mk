@@ -5,3 +5,10 @@ VIEWER ?= openroad
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# the tools come with the machine; a missing one fails here rather than as a skipped test
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(VIEWER) eqcheck poppy verilator signoff; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
