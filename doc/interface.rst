@@ -219,7 +219,7 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - undefined
      - width of flow f in bits 8f+7:8f of the 64-bit entry; the word at +0 holds flows 0 to 3
 
-Counters saturate at 0xFFFF. FLOW_RING, FLOW_LENGTH and FLOW_START can be written only while the flow is disabled; a write while it is enabled fails. Clearing a flow's enable bit stops its playout at the next basic frame, clears its bitmap and sets its base to its first sequence number.
+Counters saturate at 0xFFFF. A frame with the error flag counts only in RX_ERRORED. A frame dropped for its EtherType, message type, revision, key, length or a short body counts in RX_DROPPED, as does an RMA message that is not a request. FLOW_RING, FLOW_LENGTH and FLOW_START can be written only while the flow is disabled; a write while it is enabled fails. Clearing a flow's enable bit stops its playout at the next basic frame, clears its bitmap and sets its base to its first sequence number.
 
 Where requests meet
 ===================

@@ -155,9 +155,9 @@ Flows
 
 A flow is one antenna-carrier. Its table entry holds its key, its ring in the reorder store, its packet length and its start.
 
-The payload of a flow's packets is one continuous bit stream, the flow's containers laid end to end. Stream bit k is bit (k mod 32) of payload word k/32, where payload word j holds payload bytes 4j to 4j+3 with byte 4j in bits 7:0. Every packet of a flow has exactly L payload words (register FLOW_LENGTH, 1 to 511), so packet s covers stream bits from 32·L·(s − s0) on, where s0 is the flow's first sequence number. Sequence numbers count modulo 256.
+The payload of a flow's packets is one continuous bit stream, the flow's containers laid end to end. Stream bit k is bit (k mod 32) of payload word k/32, where payload word j holds payload bytes 4j to 4j+3 with byte 4j in bits 7:0. Every packet of a flow has exactly L payload words (register FLOW_LENGTH, 8 to 511), so packet s covers stream bits from 32·L·(s − s0) on, where s0 is the flow's first sequence number. Sequence numbers count modulo 256.
 
-The flow starts playing when it is enabled and the framer's time {HFN, BF} equals its start time. From then on, every basic frame takes the next w bits of the stream, where w is the flow's width in that basic frame's container-map entry (0 to 240). So a packet's presentation time follows from s0, the start time, L and the map alone, and no packet carries a timestamp. If a packet has not been committed by its read-ahead point, its bits play as zeros and the stream position moves on as if it had played.
+The flow starts playing when it is enabled and the framer's time {HFN, BF} equals its start time. From then on, every basic frame takes the next w bits of the stream, where w is the flow's width in that basic frame's container-map entry (0 to 240). So a packet's presentation time follows from s0, the start time, L and the map alone, and no packet carries a timestamp. If a packet has not been committed by its read-ahead point, its bits play as zeros and the stream position moves on as if it had played. A flow that is disabled or has not reached its start time keeps its container in the frame, filled with zeros. While MAP_VALID is 0 every width counts as 0, so no flow's stream position moves.
 
 Reorder window and ring
 -----------------------
@@ -179,7 +179,7 @@ At the header of packet s the tracker decides in one cycle:
 
 At the last word of an accepted packet the tracker commits it, which sets its bitmap bit and writes its descriptor, if and only if the frame has no error flag, its length was exactly L words, and s is still ahead of the read-ahead point. A commit in the same cycle as the read-ahead of its own slot is in time. Otherwise the packet is dropped and counted, its bit stays clear and its extent may be written again by a retransmission of s.
 
-When a packet has played its last bit, the scheduler releases it: its bitmap bit is cleared and the base moves to s + 1. The bitmap update and the window check close in one cycle, so a release and a header check of the next sequence number in the same cycle see each other's effect.
+When the scheduler plans the basic frame that plays a packet's last bit, it releases the packet: its bitmap bit is cleared and the base moves to s + 1. A packet that played as zeros is released the same way. Only the start word of a descriptor is used for playout, and whether a packet is committed is taken from its bitmap bit at the read-ahead. The bitmap update and the window check close in one cycle, so a release and a header check of the next sequence number in the same cycle see each other's effect.
 
 Descriptors
 -----------
@@ -191,9 +191,9 @@ The scheduler reads the descriptor of a flow's next packet during the basic fram
 Container rebuilder
 ===================
 
-Each basic frame has a playout match, the core cycle in which the framer starts it. The container map and the control word of a basic frame are read before its match. At the match the rebuilder lays the flows' containers into the frame in flow order, from IQ bit 0 (frame bit 16) up, each w bits wide. Frame bit b is bit (b mod 16) of CPRI word b/16, and word 0 is the control word.
+Each basic frame has a playout match, the core cycle in which the framer starts it. The container map and the control word of a basic frame are read before its match. At the match the rebuilder lays the flows' containers into the frame in flow order, from IQ bit 0 (frame bit 16) up, each w bits wide. A width is 0 or from 8 to 240, so the first IQ word of a frame draws on at most three containers. Frame bit b is bit (b mod 16) of CPRI word b/16, and word 0 is the control word.
 
-The container bit pointer advances by up to 32 bits a cycle, and its stuffing decision closes in the same cycle: once the pointer reaches 240, or the last flow's container ends, the rest of the IQ field is zero. A map entry whose widths add up to more than 240 cannot be written. If the pointer would pass 240 anyway, it stops at 240, the rest of the frame is zero and the map alarm is set.
+The container bit pointer advances by up to 32 bits a cycle, and its stuffing decision closes in the same cycle: once the pointer reaches 240, or the last flow's container ends, the rest of the IQ field is zero. A map entry whose widths add up to more than 240 cannot be written. If the pointer would pass 240 anyway (SRAM content after power-up or BIST), it stops at 240, the rest of the frame is zero and the map alarm is set. The flows whose containers did not fit still move their stream positions by their full widths, so their later packets keep their times.
 
 The shift-merge has two registered stages: a coarse stage selects the 32-bit lane, and a fine stage funnel-shifts by 0 to 31 bits over two adjacent lanes with a bit mask, because most containers cross a lane boundary.
 
@@ -204,7 +204,7 @@ Until MAP_VALID is set the IQ field is all zero, because the map SRAM's content 
 Framer and CPRI output
 ======================
 
-The framer counts basic frames (BF, 0 to 255), hyperframes (HFN, 0 to 149) and radio frames (BFN, 0 to 4095). A synchronized rising edge of ``frame_sync`` starts BF 0 of HFN 0 and a new BFN at the next basic-frame boundary, 32 to 63 core cycles after the edge reaches the pin. The first edge after reset sets BFN to 0 and frame lock (``status[0]``). A later edge that does not fall on a radio-frame boundary (within one basic frame) sets the sync alarm and realigns the count. Without an edge the framer runs freely from reset without lock.
+The framer counts basic frames (BF, 0 to 255), hyperframes (HFN, 0 to 149) and radio frames (BFN, 0 to 4095). A synchronized rising edge of ``frame_sync`` starts BF 0 of HFN 0 and a new BFN at the next basic-frame boundary, 32 to 63 core cycles after the edge reaches the pin. The first edge after reset sets BFN to 0 and frame lock (``status[0]``). A later edge that does not fall on a radio-frame boundary (within one basic frame) sets the sync alarm and restarts the count at BF 0, HFN 0 and the next BFN, keeping the phase of the basic frames. Lock stays set until the next reset. Without an edge the framer runs freely from reset without lock, and a pin that is already high when reset ends is no edge.
 
 Each basic frame's control word Z.X (X = BF) comes from the control-word SRAM, except:
 
@@ -229,16 +229,16 @@ Each basic frame's control word Z.X (X = BF) comes from the control-word SRAM, e
 
 Until CW_VALID is set, every byte that the SRAM would give is 0, so undefined SRAM content never reaches the radio. All K flags are 0 except on Z.0.0.
 
-The CPRI crossing FIFO holds 32 words. After reset its read side starts once 16 words are written, and each ``cpri_clk`` cycle sends one word. The core side watches the level. If it moves more than 4 words from 16, the slip alarm is set, and at the next hyperframe the FIFO is emptied and centred again. The output is idle (zero data, K flags 0) while the FIFO is not running.
+The CPRI crossing FIFO holds 16 words. After reset its read side starts once 8 words are written, and each ``cpri_clk`` cycle sends one word. The core side checks the level once per basic frame. If it moves more than 4 words from 8, the slip alarm is set, and at the end of the hyperframe the FIFO is emptied and centred again, so the output restarts with K28.5. The output is idle (zero data, K flags 0) while the FIFO is not running.
 
 RMA and the return stream
 =========================
 
-An RMA request (eCPRI type 4) has these fields after the common header at h: h+4 RMA ID, h+5 read/write in bits 7:4 (0 read, 1 write) and request/response in bits 3:0 (0 request), h+6 and h+7 element ID, h+8 to h+13 address (the low 16 bits are used, the rest must be 0), h+14 and h+15 data length in bytes, h+16 on the write data. Lengths are 4 to 64 bytes in steps of 4, and the address is a multiple of 4.
+An RMA request (eCPRI type 4) has these fields after the common header at h: h+4 RMA ID, h+5 read/write in bits 7:4 (0 read, 1 write) and request/response in bits 3:0 (0 request), h+6 and h+7 element ID, h+8 to h+13 address (the low 16 bits are used, the rest must be 0), h+14 and h+15 data length in bytes, h+16 on the write data. Lengths are 4 to 32 bytes in steps of 4, and the address is a multiple of 4.
 
-Each request is answered with one Ethernet frame on the return stream: destination and source addresses swapped, the same VLAN tag if any, EtherType 0xAEFE, eCPRI revision 1, type 4, and the request's RMA ID, element ID, address and data length. The response code (bits 3:0 of byte h+5) is 1 for a good response and 2 for a failure. A read response carries the data. A write response carries none. Failures are an unmapped or read-only address, a bad length, a map write that is not exactly one whole entry, and a map entry whose widths add up to more than 240.
+Each request is answered with one Ethernet frame on the return stream: destination and source addresses swapped, the same VLAN tag if any, EtherType 0xAEFE, eCPRI revision 1, type 4, and the request's RMA ID, element ID, address and data length. The response code (bits 3:0 of byte h+5) is 1 for a good response and 2 for a failure. A read response carries the data. A write response carries none. Failures are an unmapped or read-only address, a bad length, a map write that is not exactly one whole entry, a map entry with a width from 1 to 7, and a map entry whose widths add up to more than 240.
 
-At the request header, before any data, the RMA unit checks that the whole response fits in the free space of the return FIFO (64 words) and that the previous request has finished. A request that fails either check is dropped without answer and counted, so the parser never waits. A request is carried out at its last word, and only if its frame has no error flag. Requests that arrive while the Ethernet reset is pending are dropped and counted the same way.
+At the request header, before any data, the RMA unit checks that the whole response fits in the free space of the return FIFO (32 words) and that the previous request has finished. A request that fails either check is dropped without answer and counted, so the parser never waits. A request is carried out at its last word, and only if its frame has no error flag. Requests that arrive while the Ethernet reset is pending are dropped and counted the same way.
 
 The return stream sends one byte a cycle of ``eth_rx_clk``, ``ret_data`` first byte first, with ``ret_valid`` high through the frame and ``ret_last`` on its last byte. A frame of fewer than 60 bytes is padded with zeros to 60.
 
@@ -250,7 +250,7 @@ The register map, field by field, is in the interface document.
 Memory BIST
 ===========
 
-With ``test_mode`` at 1, a rising edge of ``bist_start`` (through a synchronizer) runs a March C− test on all twelve SRAMs through their BIST ports at ``core_clk``. ``status[0]`` rises when it ends and ``status[1]`` is 1 if any read miscompared. The SRAM contents are undefined afterwards.
+With ``test_mode`` at 1, a rising edge of ``bist_start`` (through a synchronizer) runs a March C− test on all twelve SRAMs through their BIST ports at ``core_clk``, over addresses 0 to 511 with the 256-word SRAMs idle in the upper half. ``status[0]`` rises when it ends (after about 5,100 cycles) and ``status[1]`` is 1 if any read miscompared. A new start clears both, and a fall of ``test_mode`` ends the run. The SRAM contents are undefined afterwards.
 
 Sustained workload figures
 ==========================

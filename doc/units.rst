@@ -35,7 +35,7 @@ Units and their ports
      - ``fhb_framer`` (``u_cw_ram``, ``u_map_ram``, write side of the CPRI FIFO)
      - ``core_clk``
    * - ``u_cpri_fifo``
-     - ``fhb_async_fifo`` (32 x 18)
+     - ``fhb_async_fifo`` (16 x 18)
      - ``core_clk`` to ``cpri_clk``
    * - ``u_cpri_tx``
      - ``fhb_cpri_tx``
@@ -44,7 +44,7 @@ Units and their ports
      - ``fhb_rma`` (registers, counters, response builder)
      - ``core_clk``
    * - ``u_ret_fifo``
-     - ``fhb_async_fifo`` (64 x 34)
+     - ``fhb_async_fifo`` (32 x 34)
      - ``core_clk`` to ``eth_rx_clk``
    * - ``u_ret_tx``
      - ``fhb_ret_tx``
