@@ -15,7 +15,7 @@ read_rtl -top $env(TOP) {*}$env(RTL_FILES)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared -group 8
 set_thread_count $env(THREADS)
 
 read_sdc $env(SDC)
