@@ -104,11 +104,11 @@ module fhb_core #(
   wire         cpri_write;
   wire [17:0]  cpri_write_data;
   wire         cpri_full;
-  wire [5:0]   cpri_write_level;
+  wire [4:0]   cpri_write_level;
   wire         cpri_empty;
   wire [17:0]  cpri_data;
   wire         cpri_read;
-  wire [5:0]   cpri_read_level;
+  wire [4:0]   cpri_read_level;
   wire         cpri_running;
   wire         cpri_running_core;
 
@@ -149,11 +149,11 @@ module fhb_core #(
   wire         ret_write;
   wire [33:0]  ret_write_data;
   wire         ret_full;
-  wire [6:0]   ret_write_level;
+  wire [5:0]   ret_write_level;
   wire         ret_empty;
   wire [33:0]  ret_fifo_data;
   wire         ret_read;
-  wire [6:0]   ret_read_level;
+  wire [5:0]   ret_read_level;
 
   // events
   wire ev_slip;
@@ -418,7 +418,7 @@ module fhb_core #(
 
   fhb_async_fifo #(
     .WIDTH(18),
-    .DEPTH(32)
+    .DEPTH(16)
   ) u_cpri_fifo (
     .wr_clk(core_clk),
     .wr_rst_n(cpri_core_rst_n),
@@ -516,7 +516,7 @@ module fhb_core #(
 
   fhb_async_fifo #(
     .WIDTH(34),
-    .DEPTH(64)
+    .DEPTH(32)
   ) u_ret_fifo (
     .wr_clk(core_clk),
     .wr_rst_n(ret_core_rst_n),
@@ -532,7 +532,7 @@ module fhb_core #(
     .rd_level(ret_read_level)
   );
 
-  assign ret_fifo_empty = (ret_write_level == 7'd0);
+  assign ret_fifo_empty = (ret_write_level == 6'd0);
 
   fhb_ret_tx u_ret_tx (
     .clk(eth_rx_clk),

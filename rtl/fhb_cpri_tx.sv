@@ -5,7 +5,7 @@ module fhb_cpri_tx (
   // CPRI crossing FIFO read side: 17:16 K flags, 15:0 word
   input  wire         fifo_empty,
   input  wire [17:0]  fifo_data,
-  input  wire [5:0]   fifo_level,
+  input  wire [4:0]   fifo_level,
   output wire         fifo_read,
 
   // pins
@@ -16,8 +16,8 @@ module fhb_cpri_tx (
   output wire         running
 );
 
-  // the level seen here trails the writes by the pointer synchronizer, so 11 here means 16 written
-  localparam logic [5:0] START_LEVEL = 6'd11;
+  // the level seen here trails the writes by the pointer synchronizer, so 3 here means 8 written
+  localparam logic [4:0] START_LEVEL = 5'd3;
 
   logic        running_q;
   logic        read_word;

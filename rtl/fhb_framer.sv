@@ -33,7 +33,7 @@ module fhb_framer (
   // CPRI crossing FIFO write side: 17:16 K flags, 15:0 word
   output wire         fifo_write,
   output wire [17:0]  fifo_write_data,
-  input  wire [5:0]   fifo_level,
+  input  wire [4:0]   fifo_level,
   input  wire         cpri_running,
   output wire         recentre_req,
 
@@ -59,8 +59,8 @@ module fhb_framer (
   localparam logic [4:0] LAST_CYCLE = 5'd31;
 
   // the write side is centred when its level lies within this band
-  localparam logic [5:0] LEVEL_LOW = 6'd12;
-  localparam logic [5:0] LEVEL_HIGH = 6'd20;
+  localparam logic [4:0] LEVEL_LOW = 5'd4;
+  localparam logic [4:0] LEVEL_HIGH = 5'd12;
 
   // frame_sync edge
   logic sync_level;
@@ -203,7 +203,7 @@ module fhb_framer (
     .bist_enable((bist_write | bist_read) & ~bist_addr[8]),
     .bist_write(bist_write),
     .bist_addr(bist_addr[7:0]),
-    .bist_data({16{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   fhb_sram_1p256x64 u_map_ram (
@@ -218,7 +218,7 @@ module fhb_framer (
     .bist_enable((bist_write | bist_read) & ~bist_addr[8]),
     .bist_write(bist_write),
     .bist_addr(bist_addr[7:0]),
-    .bist_data({64{bist_pattern}})
+    .bist_pattern(bist_pattern)
   );
 
   assign bist_read_data = {map_read_data, cw_read_data};
@@ -289,7 +289,7 @@ module fhb_framer (
   logic        write_iq;
   logic        fifo_room;
 
-  assign fifo_room = (fifo_level < 6'd32);
+  assign fifo_room = (fifo_level < 5'd16);
   assign write_cw = cw_slot_q & fifo_room;
   assign write_iq = iq_valid & write_run_q & fifo_room;
 

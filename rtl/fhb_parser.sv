@@ -143,7 +143,7 @@ module fhb_parser (
   logic [15:0] ethertype_q;
   logic        r_valid_q;
   logic [31:0] r_data_q;
-  logic [9:0]  r_index_q;
+  logic [4:0]  r_index_q;
   logic        r_last_q;
   logic        r_error_q;
   logic        r_end_q;
@@ -178,8 +178,8 @@ module fhb_parser (
           r_valid_q <= 1'b1;
           if (!r_started_q) begin
             r_index_q <= '0;
-          end else if (r_index_q != 10'h3FF) begin
-            r_index_q <= r_index_q + 10'd1;
+          end else if (r_index_q != 5'h1F) begin
+            r_index_q <= r_index_q + 5'd1;
           end
         end
         r_started_q <= header_done & ~a_last_q;
@@ -234,9 +234,9 @@ module fhb_parser (
   logic         rma_fields_ok;
   logic         is_header_frame;
 
-  assign r_word0 = r_valid_q & (r_index_q == 10'd0);
-  assign r_word1 = r_valid_q & (r_index_q == 10'd1);
-  assign r_payload = r_valid_q & (r_index_q >= 10'd2);
+  assign r_word0 = r_valid_q & (r_index_q == 5'd0);
+  assign r_word1 = r_valid_q & (r_index_q == 5'd1);
+  assign r_payload = r_valid_q & (r_index_q >= 5'd2);
 
   always_comb begin
     class_now = CLASS_DROP;
@@ -526,7 +526,7 @@ module fhb_parser (
   always_ff @(posedge clk) begin
     if (r_valid_q) begin
       rma_word_q <= r_data_q;
-      rma_word_index_q <= (r_index_q > 10'd31) ? 5'd31 : r_index_q[4:0];
+      rma_word_index_q <= r_index_q;
     end
     if (r_end_q) begin
       rma_error_q <= r_error_q;

@@ -248,45 +248,35 @@ module fhb_rebuilder (
     end
   end
 
-  // coarse stage: the unpacked chunk is registered in its 32-bit lane
-  logic [7:0]   frame_bit;
-  logic [255:0] lanes;
+  // coarse stage: the unpacked chunk and the lane it starts in
+  logic [7:0]  frame_bit;
 
   assign frame_bit = delay_pointer_q[2] + 8'd16;
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      lanes[32*i +: 32] = (frame_bit[7:5] == 3'(i)) ? unpacked : 32'd0;
-    end
-  end
+  logic        coarse_valid_q;
+  logic [31:0] coarse_word_q;
+  logic [4:0]  coarse_shift_q;
+  logic [7:0]  coarse_low_q;
+  logic [7:0]  coarse_high_q;
+  logic [63:0] coarse_mask_q;
+  logic [8:0]  coarse_cover_q;
+  logic        coarse_start_q;
+  logic        coarse_end_q;
 
-  logic           coarse_valid_q;
-  logic [255:0]   coarse_lanes_q;
-  logic [4:0]     coarse_shift_q [8];
-  logic [7:0]     coarse_low_q;
-  logic [7:0]     coarse_high_q;
-  logic [63:0]    coarse_mask_q;
-  logic [8:0]     coarse_cover_q;
-  logic           coarse_start_q;
-  logic           coarse_end_q;
-
-  // the shift is kept once per lane, as its fan-out would otherwise bind the fine stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coarse_valid_q <= 1'b0;
+      coarse_shift_q <= '0;
       coarse_low_q <= '0;
       coarse_high_q <= '0;
       coarse_mask_q <= '0;
       coarse_cover_q <= '0;
       coarse_start_q <= 1'b0;
       coarse_end_q <= 1'b0;
-      for (int i = 0; i < 8; i++) begin
-        coarse_shift_q[i] <= '0;
-      end
     end else begin
       coarse_valid_q <= unpack_valid;
+      coarse_shift_q <= frame_bit[4:0];
       for (int i = 0; i < 8; i++) begin
-        coarse_shift_q[i] <= frame_bit[4:0];
         coarse_low_q[i] <= unpack_valid && frame_bit[7:5] == 3'(i);
         coarse_high_q[i] <= unpack_valid && i > 0 && frame_bit[7:5] == 3'(i - 1);
       end
@@ -298,38 +288,43 @@ module fhb_rebuilder (
   end
 
   always_ff @(posedge clk) begin
-    coarse_lanes_q <= lanes;
+    coarse_word_q <= unpacked;
   end
 
   // fine stage: funnel shift over two adjacent lanes, merged under a bit mask
-  logic [255:0] fine_bits;
-  logic [255:0] fine_mask;
+  logic [63:0]   funnel_bits;
+  logic [255:16] fine_bits;
 
+  assign funnel_bits = 64'(coarse_word_q) << coarse_shift_q;
+
+  // frame bits 15:0 are the control word, which the framer adds
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      logic [31:0] below;
-      below = (i == 0) ? 32'd0 : coarse_lanes_q[32*(i-1) +: 32];
-      fine_bits[32*i +: 32] = (coarse_lanes_q[32*i +: 32] << coarse_shift_q[i]) |
-                              32'(64'(below) >> (6'd32 - 6'(coarse_shift_q[i])));
+      logic [31:0] lane;
       if (coarse_low_q[i]) begin
-        fine_mask[32*i +: 32] = coarse_mask_q[31:0];
+        lane = funnel_bits[31:0] & coarse_mask_q[31:0];
       end else if (coarse_high_q[i]) begin
-        fine_mask[32*i +: 32] = coarse_mask_q[63:32];
+        lane = funnel_bits[63:32] & coarse_mask_q[63:32];
       end else begin
-        fine_mask[32*i +: 32] = 32'd0;
+        lane = 32'd0;
+      end
+      if (i == 0) begin
+        fine_bits[31:16] = lane[31:16];
+      end else begin
+        fine_bits[32*i +: 32] = lane;
       end
     end
   end
 
-  logic [255:0] frame_q;
-  logic [8:0]   cover_q;
-  logic         done_q;
+  logic [255:16] frame_q;
+  logic [8:0]    cover_q;
+  logic          done_q;
 
   always_ff @(posedge clk) begin
     if (coarse_start_q) begin
-      frame_q <= fine_bits & fine_mask;
+      frame_q <= fine_bits;
     end else begin
-      frame_q <= frame_q | (fine_bits & fine_mask);
+      frame_q <= frame_q | fine_bits;
     end
   end
 

@@ -60,6 +60,14 @@ module fhb_reorder #(
 
   localparam int SLOT_BITS = $clog2(REORDER_SLOTS);
 
+  // a descriptor has 64 bits over both SRAMs up to 32 slots, and 32 bits at 64 slots, where flows 4 to 7 use SRAM 1
+  localparam bit DESC_SPLIT = REORDER_SLOTS == 64;
+  localparam int DESC_SEQ_BITS = DESC_SPLIT ? 6 : 5;
+
+  if (REORDER_SLOTS != 16 && REORDER_SLOTS != 32 && REORDER_SLOTS != 64) begin : g_slots_check
+    $error("fhb_reorder: REORDER_SLOTS must be 16, 32 or 64");
+  end
+
   localparam logic [1:0] IN_CURRENT = 2'd0;
   localparam logic [1:0] IN_NEXT = 2'd1;
   localparam logic [1:0] BEYOND = 2'd2;
@@ -114,7 +122,7 @@ module fhb_reorder #(
   logic        read_issue;
   logic [2:0]  read_flow;
   logic [7:0]  read_seq;
-  logic [7:0]  read_addr;
+  logic [8:0]  read_addr;
   logic        read_forward;
   logic        read_bit;
   logic        read_into_next;
@@ -130,6 +138,7 @@ module fhb_reorder #(
   logic [63:0] ahead_bits;
   logic [31:0] desc_low_data;
   logic [31:0] desc_high_data;
+  logic [11:0] desc_start;
   logic [11:0] fetched_start;
   logic        fetched_ok;
 
@@ -142,7 +151,7 @@ module fhb_reorder #(
     end
     read_issue = |read_pending_q;
     read_seq = ahead_q[read_flow] + 8'd1;
-    read_addr = {read_flow, read_seq[4:0]};
+    read_addr = 9'({read_flow, read_seq[DESC_SEQ_BITS-1:0]});
     read_forward = commit_valid && commit_flow == read_flow && commit_seq == read_seq;
     read_bit = slot_bitmap[{read_flow, read_seq[SLOT_BITS-1:0]}];
     read_into_next = (read_seq != seq_q[read_flow]);
@@ -176,7 +185,8 @@ module fhb_reorder #(
     end
   end
 
-  assign fetched_start = fetch_forward_q[2] ? fetch_start_q[2] : desc_low_data[11:0];
+  assign desc_start = (DESC_SPLIT && fetch_flow_q[2][2]) ? desc_high_data[11:0] : desc_low_data[11:0];
+  assign fetched_start = fetch_forward_q[2] ? fetch_start_q[2] : desc_start;
   assign fetched_ok = fetch_ok_q[2];
 
   // release pulses, one flow a cycle
@@ -599,13 +609,11 @@ module fhb_reorder #(
   logic        bist_bank_read;
   logic        bist_desc_write;
   logic        bist_desc_read;
-  logic [31:0] bist_word;
 
   assign bist_bank_write = bist_write;
   assign bist_bank_read = bist_read;
   assign bist_desc_write = bist_write & ~bist_addr[8];
   assign bist_desc_read = bist_read & ~bist_addr[8];
-  assign bist_word = {32{bist_pattern}};
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -627,7 +635,7 @@ module fhb_reorder #(
     .bist_write_en(bist_bank_write),
     .bist_read_en(bist_bank_read),
     .bist_addr(bist_addr),
-    .bist_data(bist_word)
+    .bist_pattern(bist_pattern)
   );
 
   fhb_sram_2p512x32 u_bank_1 (
@@ -643,7 +651,7 @@ module fhb_reorder #(
     .bist_write_en(bist_bank_write),
     .bist_read_en(bist_bank_read),
     .bist_addr(bist_addr),
-    .bist_data(bist_word)
+    .bist_pattern(bist_pattern)
   );
 
   fhb_sram_2p512x32 u_bank_2 (
@@ -659,7 +667,7 @@ module fhb_reorder #(
     .bist_write_en(bist_bank_write),
     .bist_read_en(bist_bank_read),
     .bist_addr(bist_addr),
-    .bist_data(bist_word)
+    .bist_pattern(bist_pattern)
   );
 
   fhb_sram_2p512x32 u_bank_3 (
@@ -675,7 +683,7 @@ module fhb_reorder #(
     .bist_write_en(bist_bank_write),
     .bist_read_en(bist_bank_read),
     .bist_addr(bist_addr),
-    .bist_data(bist_word)
+    .bist_pattern(bist_pattern)
   );
 
   fhb_sram_2p512x32 u_bank_4 (
@@ -691,7 +699,7 @@ module fhb_reorder #(
     .bist_write_en(bist_bank_write),
     .bist_read_en(bist_bank_read),
     .bist_addr(bist_addr),
-    .bist_data(bist_word)
+    .bist_pattern(bist_pattern)
   );
 
   fhb_sram_2p512x32 u_bank_5 (
@@ -707,7 +715,7 @@ module fhb_reorder #(
     .bist_write_en(bist_bank_write),
     .bist_read_en(bist_bank_read),
     .bist_addr(bist_addr),
-    .bist_data(bist_word)
+    .bist_pattern(bist_pattern)
   );
 
   fhb_sram_2p512x32 u_bank_6 (
@@ -723,7 +731,7 @@ module fhb_reorder #(
     .bist_write_en(bist_bank_write),
     .bist_read_en(bist_bank_read),
     .bist_addr(bist_addr),
-    .bist_data(bist_word)
+    .bist_pattern(bist_pattern)
   );
 
   fhb_sram_2p512x32 u_bank_7 (
@@ -739,46 +747,61 @@ module fhb_reorder #(
     .bist_write_en(bist_bank_write),
     .bist_read_en(bist_bank_read),
     .bist_addr(bist_addr),
-    .bist_data(bist_word)
+    .bist_pattern(bist_pattern)
   );
 
   // descriptors: port A commits, port B read-ahead; the low half holds the start word
-  logic [7:0] commit_addr;
-  logic       desc_read_en;
+  logic [8:0]  commit_addr;
+  logic        desc_read;
+  logic [1:0]  desc_write_en;
+  logic [1:0]  desc_read_en;
+  logic [63:0] desc_write_data;
 
-  assign commit_addr = {commit_flow, commit_seq[4:0]};
-  assign desc_read_en = read_issue & ~read_forward;
+  assign commit_addr = 9'({commit_flow, commit_seq[DESC_SEQ_BITS-1:0]});
+  assign desc_read = read_issue & ~read_forward;
+
+  always_comb begin
+    if (DESC_SPLIT) begin
+      desc_write_en = {commit_valid & commit_addr[8], commit_valid & ~commit_addr[8]};
+      desc_read_en = {desc_read & read_addr[8], desc_read & ~read_addr[8]};
+      desc_write_data = {2{commit_desc[31:0]}};
+    end else begin
+      desc_write_en = {2{commit_valid}};
+      desc_read_en = {2{desc_read}};
+      desc_write_data = commit_desc;
+    end
+  end
 
   fhb_sram_2p256x32 u_desc_0 (
     .clk(clk),
     .rst_n(rst_n),
-    .write_en(commit_valid),
-    .write_addr(commit_addr),
-    .write_data(commit_desc[31:0]),
-    .read_en(desc_read_en),
-    .read_addr(read_addr),
+    .write_en(desc_write_en[0]),
+    .write_addr(commit_addr[7:0]),
+    .write_data(desc_write_data[31:0]),
+    .read_en(desc_read_en[0]),
+    .read_addr(read_addr[7:0]),
     .read_data(desc_low_data),
     .bist_en(bist_en),
     .bist_write_en(bist_desc_write),
     .bist_read_en(bist_desc_read),
     .bist_addr(bist_addr[7:0]),
-    .bist_data(bist_word)
+    .bist_pattern(bist_pattern)
   );
 
   fhb_sram_2p256x32 u_desc_1 (
     .clk(clk),
     .rst_n(rst_n),
-    .write_en(commit_valid),
-    .write_addr(commit_addr),
-    .write_data(commit_desc[63:32]),
-    .read_en(desc_read_en),
-    .read_addr(read_addr),
+    .write_en(desc_write_en[1]),
+    .write_addr(commit_addr[7:0]),
+    .write_data(desc_write_data[63:32]),
+    .read_en(desc_read_en[1]),
+    .read_addr(read_addr[7:0]),
     .read_data(desc_high_data),
     .bist_en(bist_en),
     .bist_write_en(bist_desc_write),
     .bist_read_en(bist_desc_read),
     .bist_addr(bist_addr[7:0]),
-    .bist_data(bist_word)
+    .bist_pattern(bist_pattern)
   );
 
   assign bist_read_data = {desc_high_data, desc_low_data, bank_read_data[7], bank_read_data[6],
@@ -798,7 +821,7 @@ module fhb_reorder #(
 
   // checks
   desc_read_write: assert property (@(posedge clk) disable iff (!rst_n)
-    !(desc_read_en && commit_valid && commit_addr == read_addr))
+    !(desc_read && commit_valid && commit_addr == read_addr))
     else $error("fhb_reorder: descriptor read and written at one address in one cycle");
 
   // the staged walk state reads the load words a cycle after the last descriptor has landed

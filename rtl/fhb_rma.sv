@@ -18,7 +18,7 @@ module fhb_rma (
   // return FIFO write side: 33 two bytes only (31:16), 32 last, 31:0 bytes, first in 31:24
   output wire         ret_write,
   output wire [33:0]  ret_write_data,
-  input  wire [6:0]   ret_level,
+  input  wire [5:0]   ret_level,
 
   // framer memories
   output wire         mem_req,
@@ -74,7 +74,7 @@ module fhb_rma (
 );
 
   localparam logic [31:0] CHIP_ID = 32'h4648_0001;
-  localparam int FIFO_WORDS = 64;
+  localparam int FIFO_WORDS = 32;
 
   typedef enum logic [1:0] {
     REGION_NONE = 2'd0,
@@ -100,6 +100,7 @@ module fhb_rma (
   // request reception
   logic        rx_open_q;
   logic        rx_dropped_q;
+  logic        rx_busy_q;
   logic [47:0] req_dst_q;
   logic [47:0] req_src_q;
   logic        req_vlan_q;
@@ -113,29 +114,31 @@ module fhb_rma (
   logic [4:0]  req_words_seen_q;
   logic [5:0]  words_seen_now;
   logic        length_ok_now_q;
-  logic [31:0] data_q [16];
+  logic [31:0] data_q [8];
   logic        ready_q;
   logic        short_drop_q;
   logic        room_drop_q;
   logic        engine_busy;
+  logic        engine_header;
   logic        engine_start;
-  logic [5:0]  data_words_now;
-  logic [6:0]  response_words_now;
-  logic [6:0]  free_words;
+  logic [3:0]  data_words_now;
+  logic [5:0]  response_words_now;
+  logic [5:0]  free_words;
   logic        length_ok_now;
   logic        ctrl_eth_q;
 
   // response size: the header with the length field, 30 bytes or 34 with a tag, then the read data
-  assign length_ok_now = (rma_word[15:0] >= 16'd4) && (rma_word[15:0] <= 16'd64) && (rma_word[1:0] == 2'd0);
-  assign data_words_now = (!req_write_q && length_ok_now) ? {1'b0, rma_word[6:2]} : 6'd0;
-  assign response_words_now = 7'd8 + {6'd0, req_vlan_q} + {1'b0, data_words_now};
-  assign free_words = 7'(FIFO_WORDS) - ret_level;
+  assign length_ok_now = (rma_word[15:0] >= 16'd4) && (rma_word[15:0] <= 16'd32) && (rma_word[1:0] == 2'd0);
+  assign data_words_now = (!req_write_q && length_ok_now) ? rma_word[5:2] : 4'd0;
+  assign response_words_now = 6'd8 + {5'd0, req_vlan_q} + {2'd0, data_words_now};
+  assign free_words = 6'(FIFO_WORDS) - ret_level;
   assign words_seen_now = rma_start ? 6'd1 : {1'b0, req_words_seen_q} + {5'd0, rma_word_valid && rx_open_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_open_q <= 1'b0;
       rx_dropped_q <= 1'b0;
+      rx_busy_q <= 1'b0;
       ready_q <= 1'b0;
       short_drop_q <= 1'b0;
       room_drop_q <= 1'b0;
@@ -153,14 +156,15 @@ module fhb_rma (
         if (rma_start) begin
           rx_open_q <= 1'b1;
           rx_dropped_q <= 1'b0;
+          rx_busy_q <= engine_header;
           req_words_seen_q <= 5'd1;
         end else if (rx_open_q) begin
           if (req_words_seen_q != 5'd31) begin
             req_words_seen_q <= req_words_seen_q + 5'd1;
           end
-          // room for the whole response, checked before any data
+          // room for the whole response and an idle engine, checked before any data
           if (rma_word_index == 5'd3 && !rx_dropped_q) begin
-            if (engine_busy || ctrl_eth_q || free_words < response_words_now) begin
+            if (rx_busy_q || engine_busy || ctrl_eth_q || free_words < response_words_now) begin
               rx_dropped_q <= 1'b1;
               room_drop_q <= 1'b1;
             end
@@ -171,7 +175,7 @@ module fhb_rma (
       if (rma_end && (rx_open_q || (rma_word_valid && rma_start))) begin
         rx_open_q <= 1'b0;
         if (!rma_error && !rx_dropped_q && !rma_abort) begin
-          if (words_seen_now < 6'd4 || (req_write_q && length_ok_now_q && words_seen_now < 6'd4 + {1'b0, req_length_q[6:2]})) begin
+          if (words_seen_now < 6'd4 || (req_write_q && length_ok_now_q && words_seen_now < 6'd4 + {2'd0, req_length_q[5:2]})) begin
             short_drop_q <= 1'b1;
           end else begin
             ready_q <= 1'b1;
@@ -181,15 +185,17 @@ module fhb_rma (
     end
   end
 
+  // the answer in progress reads these until its header is out, so a request that starts before then is
+  // dropped without touching them
   always_ff @(posedge clk) begin
     if (rma_word_valid) begin
-      if (rma_start) begin
+      if (rma_start && !engine_header) begin
         req_dst_q <= rma_dst_mac;
         req_src_q <= rma_src_mac;
         req_vlan_q <= rma_vlan;
         req_tci_q <= rma_vlan_tci;
       end
-      if (rx_open_q && !rx_dropped_q) begin
+      if (rx_open_q && !rx_dropped_q && !rx_busy_q) begin
         case (rma_word_index)
           5'd1: begin
             req_id_q <= rma_word[31:24];
@@ -203,8 +209,8 @@ module fhb_rma (
             length_ok_now_q <= length_ok_now;
           end
           default: begin
-            if (rma_word_index >= 5'd4 && rma_word_index <= 5'd19) begin
-              data_q[4'(rma_word_index - 5'd4)] <= rma_word;
+            if (rma_word_index >= 5'd4 && rma_word_index <= 5'd11) begin
+              data_q[3'(rma_word_index - 5'd4)] <= rma_word;
             end
           end
         endcase
@@ -404,7 +410,7 @@ module fhb_rma (
     return region;
   endfunction
 
-  function automatic logic writable(input logic [15:0] addr);
+  function automatic logic writable(input logic [15:0] addr, input logic [31:0] value);
     logic allowed;
     allowed = 1'b1;
     if (addr == 16'h0000 || addr == 16'h0008 || addr == 16'h0018) begin
@@ -418,17 +424,33 @@ module fhb_rma (
       if (addr[4:0] != 5'h00 && flow_enable_q[addr[7:5]]) begin
         allowed = 1'b0;
       end
+      // FLOW_LENGTH takes 8 to 511 words
+      if (addr[4:0] == 5'h08 && (value < 32'd8 || value > 32'd511)) begin
+        allowed = 1'b0;
+      end
     end
     return allowed;
   endfunction
 
+  // a container is 0 or 8 to 240 bits wide
+  function automatic logic width_refused(input logic [31:0] widths);
+    logic refused;
+    refused = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (widths[8*i +: 8] != 8'd0 && widths[8*i +: 8] < 8'd8) begin
+        refused = 1'b1;
+      end
+    end
+    return refused;
+  endfunction
+
   // request engine
   engine_t     engine_q;
-  logic [4:0]  word_q;
-  logic [4:0]  words_q;
+  logic [3:0]  word_q;
+  logic [3:0]  words_q;
   logic [15:0] addr_q;
   logic        fail_q;
-  logic [9:0]  sum_q;
+  logic [10:0] sum_q;
   logic [9:0]  byte_sum_q;
   logic [3:0]  header_q;
   logic [15:0] carry_q;
@@ -436,10 +458,9 @@ module fhb_rma (
   logic        ret_write_q;
   logic [33:0] ret_data_q;
   logic        mem_req_q;
-  logic        mem_write_q;
+  logic        engine_write_q;
   logic        mem_sel_q;
   logic [7:0]  mem_addr_q;
-  logic [63:0] mem_wdata_q;
   logic        reg_write_q;
   logic [15:0] reg_addr_q;
   logic [31:0] reg_wdata_q;
@@ -452,7 +473,8 @@ module fhb_rma (
 
   assign engine_start = ready_q && engine_q == ENGINE_IDLE;
   assign engine_busy = engine_q != ENGINE_IDLE || ready_q;
-  assign data_word = data_q[word_q[3:0]];
+  assign engine_header = ready_q || engine_q inside {ENGINE_CHECK, ENGINE_SUM, ENGINE_VERDICT, ENGINE_HEADER};
+  assign data_word = data_q[word_q[2:0]];
   assign region = region_of(addr_q);
   assign good = !fail_q;
   assign last_header = req_vlan_q ? 4'd7 : 4'd6;
@@ -505,8 +527,9 @@ module fhb_rma (
           if (engine_start) begin
             engine_q <= ENGINE_CHECK;
             word_q <= '0;
-            words_q <= req_length_q[6:2];
+            words_q <= req_length_q[5:2];
             addr_q <= req_addr_q;
+            engine_write_q <= req_write_q;
             sum_q <= '0;
             byte_sum_q <= '0;
             header_q <= '0;
@@ -520,29 +543,32 @@ module fhb_rma (
           if (region == REGION_NONE) begin
             fail_q <= 1'b1;
           end
-          if (req_write_q && region == REGION_REG && !writable(addr_q)) begin
+          if (req_write_q && region == REGION_REG && !writable(addr_q, data_word)) begin
             fail_q <= 1'b1;
           end
           if (req_write_q && region == REGION_MAP && (req_length_q != 16'd8 || req_addr_q[2] != 1'b0)) begin
             fail_q <= 1'b1;
           end
-          sum_q <= sum_q + byte_sum_q;
+          if (req_write_q && region == REGION_MAP && width_refused(data_word)) begin
+            fail_q <= 1'b1;
+          end
+          sum_q <= sum_q + 11'(byte_sum_q);
           byte_sum_q <= {2'd0, data_word[31:24]} + {2'd0, data_word[23:16]} +
                         {2'd0, data_word[15:8]} + {2'd0, data_word[7:0]};
           addr_q <= addr_q + 16'd4;
-          word_q <= word_q + 5'd1;
-          if (fail_q || word_q + 5'd1 == words_q) begin
+          word_q <= word_q + 4'd1;
+          if (fail_q || word_q + 4'd1 == words_q) begin
             engine_q <= ENGINE_SUM;
           end
         end
 
         ENGINE_SUM: begin
-          sum_q <= sum_q + byte_sum_q;
+          sum_q <= sum_q + 11'(byte_sum_q);
           engine_q <= ENGINE_VERDICT;
         end
 
         ENGINE_VERDICT: begin
-          if (req_write_q && region_of(req_addr_q) == REGION_MAP && sum_q > 10'd240) begin
+          if (req_write_q && region_of(req_addr_q) == REGION_MAP && sum_q > 11'd240) begin
             fail_q <= 1'b1;
           end
           engine_q <= ENGINE_HEADER;
@@ -565,11 +591,11 @@ module fhb_rma (
           if (word_q == words_q) begin
             engine_q <= ENGINE_TAIL;
           end else if (region == REGION_REG) begin
-            if (req_write_q) begin
+            if (engine_write_q) begin
               reg_write_q <= 1'b1;
               reg_addr_q <= addr_q;
               reg_wdata_q <= data_word;
-              word_q <= word_q + 5'd1;
+              word_q <= word_q + 4'd1;
               addr_q <= addr_q + 16'd4;
             end else begin
               read_word_q <= read_register(addr_q);
@@ -577,10 +603,8 @@ module fhb_rma (
             end
           end else begin
             mem_req_q <= 1'b1;
-            mem_write_q <= req_write_q;
             mem_sel_q <= region == REGION_MAP;
             mem_addr_q <= (region == REGION_MAP) ? addr_q[10:3] : addr_q[9:2];
-            mem_wdata_q <= (region == REGION_MAP) ? {data_q[word_q[3:0] + 4'd1], data_word} : {48'd0, data_word[15:0]};
             engine_q <= ENGINE_MEM;
           end
         end
@@ -588,9 +612,9 @@ module fhb_rma (
         ENGINE_MEM: begin
           if (mem_grant) begin
             mem_req_q <= 1'b0;
-            if (mem_write_q) begin
+            if (engine_write_q) begin
               // a map write takes both words of the entry
-              word_q <= word_q + (mem_sel_q ? 5'd2 : 5'd1);
+              word_q <= word_q + (mem_sel_q ? 4'd2 : 4'd1);
               addr_q <= addr_q + (mem_sel_q ? 16'd8 : 16'd4);
               engine_q <= ENGINE_ACCESS;
             end else begin
@@ -615,7 +639,7 @@ module fhb_rma (
           ret_write_q <= 1'b1;
           ret_data_q <= {2'b00, carry_q, read_word_q[31:16]};
           carry_q <= read_word_q[15:0];
-          word_q <= word_q + 5'd1;
+          word_q <= word_q + 4'd1;
           addr_q <= addr_q + 16'd4;
           engine_q <= ENGINE_ACCESS;
         end
@@ -640,10 +664,11 @@ module fhb_rma (
   assign ret_write = ret_write_q;
   assign ret_write_data = ret_data_q;
   assign mem_req = mem_req_q;
-  assign mem_write = mem_write_q;
+  assign mem_write = engine_write_q;
   assign mem_sel = mem_sel_q;
   assign mem_addr = mem_addr_q;
-  assign mem_wdata = mem_wdata_q;
+  // the request data are held until the answer ends, so memory writes take them without a copy
+  assign mem_wdata = {data_q[word_q[2:0] + 3'd1], data_word};
 
   assign core_reset_req = core_request_q;
   assign cpri_reset_req = cpri_request_q;

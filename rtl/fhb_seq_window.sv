@@ -50,6 +50,10 @@ module fhb_seq_window #(
 
   localparam int SLOT_BITS = $clog2(REORDER_SLOTS);
 
+  if (REORDER_SLOTS != 16 && REORDER_SLOTS != 32 && REORDER_SLOTS != 64) begin : g_slots_check
+    $error("fhb_seq_window: REORDER_SLOTS must be 16, 32 or 64");
+  end
+
   // s is after a when (s - a) mod 256 lies in 1 to 127
   function automatic logic seq_after(input logic [7:0] s, input logic [7:0] a);
     logic [7:0] diff;
@@ -60,24 +64,6 @@ module fhb_seq_window #(
   logic [7:0]               base_q [8];
   logic [6:0]               extent_q [8];
   logic [REORDER_SLOTS-1:0] bitmap_q [8];
-
-  // arrival time: cycles counted since the basic frame last changed
-  logic [7:0]  last_bf_q;
-  logic [15:0] cycle_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_bf_q <= '0;
-      cycle_q <= '0;
-    end else begin
-      last_bf_q <= frame_time[7:0];
-      if (frame_time[7:0] != last_bf_q) begin
-        cycle_q <= '0;
-      end else if (cycle_q != 16'hFFFF) begin
-        cycle_q <= cycle_q + 16'd1;
-      end
-    end
-  end
 
   // header check: window, read-ahead point and bitmap, seen after this cycle's release
   logic [7:0]  hdr_base;
@@ -176,21 +162,51 @@ module fhb_seq_window #(
   // open packet, from its header to its last word
   logic [2:0]  open_flow_q;
   logic [7:0]  open_seq_q;
-  logic [31:0] open_time_q;
+  logic [31:0] open_time;
 
   always_ff @(posedge clk) begin
     if (hdr_valid) begin
       open_flow_q <= hdr_flow;
       open_seq_q <= hdr_seq;
-      open_time_q <= {frame_time[15:8], frame_time[7:0], cycle_q};
     end
+  end
+
+  // arrival time {HFN, BF, cycle} for the upper half of a 64-bit descriptor
+  if (REORDER_SLOTS < 64) begin : g_arrival
+    logic [7:0]  last_bf_q;
+    logic [5:0]  cycle_q;
+    logic [21:0] open_time_q;
+
+    // BF holds for two basic frames at most (a sync restart at BF 0), so the cycle count stays below 64
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last_bf_q <= '0;
+        cycle_q <= '0;
+      end else begin
+        last_bf_q <= frame_time[7:0];
+        if (frame_time[7:0] != last_bf_q) begin
+          cycle_q <= '0;
+        end else if (cycle_q != 6'h3F) begin
+          cycle_q <= cycle_q + 6'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hdr_valid) begin
+        open_time_q <= {frame_time[15:8], frame_time[7:0], cycle_q};
+      end
+    end
+
+    assign open_time = {open_time_q[21:6], 10'd0, open_time_q[5:0]};
+  end else begin : g_no_arrival
+    assign open_time = '0;
   end
 
   // commit: in time against the read-ahead point of the previous cycle, and not read in this one
   logic        pending_q;
   logic        pending_in_time_q;
   logic [11:0] pending_start_q;
-  logic [8:0]  pending_length_q;
   logic        commit;
   logic        commit_late;
   logic [7:0]  ahead_now;
@@ -208,7 +224,6 @@ module fhb_seq_window #(
   always_ff @(posedge clk) begin
     if (end_valid) begin
       pending_start_q <= end_start;
-      pending_length_q <= flow_length[9*open_flow_q +: 9];
     end
   end
 
@@ -219,7 +234,8 @@ module fhb_seq_window #(
   assign commit_valid = commit;
   assign commit_flow = open_flow_q;
   assign commit_seq = open_seq_q;
-  assign commit_desc = {open_time_q, 1'b1, 2'b00, open_seq_q, pending_length_q, pending_start_q};
+  // the flow table holds still while a flow is enabled, and only an enabled flow commits
+  assign commit_desc = {open_time, 1'b1, 2'b00, open_seq_q, flow_length[9*open_flow_q +: 9], pending_start_q};
 
   // window state: release, commit and disable close in this one cycle
   always_ff @(posedge clk or negedge rst_n) begin

@@ -12,7 +12,7 @@ module fhb_sram_1p256x64 (
   input  wire        bist_enable,
   input  wire        bist_write,
   input  wire [7:0]  bist_addr,
-  input  wire [63:0] bist_data
+  input  wire        bist_pattern
 );
 
   // port registers
@@ -26,7 +26,7 @@ module fhb_sram_1p256x64 (
   logic        bist_wen_q;
   logic        bist_ren_q;
   logic [7:0]  bist_addr_q;
-  logic [63:0] bist_data_q;
+  logic        bist_pattern_q;
   logic [63:0] dout;
   logic [63:0] dout_q;
 
@@ -54,7 +54,7 @@ module fhb_sram_1p256x64 (
     addr_q <= addr;
     din_q <= write_data;
     bist_addr_q <= bist_addr;
-    bist_data_q <= bist_data;
+    bist_pattern_q <= bist_pattern;
   end
 
   // read data straight from the macro pins
@@ -80,7 +80,7 @@ module fhb_sram_1p256x64 (
     .A_BIST_WEN(bist_wen_q),
     .A_BIST_REN(bist_ren_q),
     .A_BIST_ADDR(bist_addr_q),
-    .A_BIST_DIN(bist_data_q),
+    .A_BIST_DIN({64{bist_pattern_q}}),
     .A_BIST_BM({64{1'b1}})
   );
 

@@ -14,7 +14,7 @@ module fhb_sram_2p512x32 (
   input  wire        bist_write_en,
   input  wire        bist_read_en,
   input  wire [8:0]  bist_addr,
-  input  wire [31:0] bist_data
+  input  wire        bist_pattern
 );
 
   // port registers
@@ -27,7 +27,7 @@ module fhb_sram_2p512x32 (
   logic        bist_write_q;
   logic        bist_read_q;
   logic [8:0]  bist_addr_q;
-  logic [31:0] bist_data_q;
+  logic        bist_pattern_q;
   logic [31:0] dout;
   logic [31:0] dout_q;
 
@@ -52,7 +52,7 @@ module fhb_sram_2p512x32 (
     a_din_q <= write_data;
     b_addr_q <= read_addr;
     bist_addr_q <= bist_addr;
-    bist_data_q <= bist_data;
+    bist_pattern_q <= bist_pattern;
   end
 
   // read data straight from the macro pins
@@ -78,7 +78,7 @@ module fhb_sram_2p512x32 (
     .A_BIST_WEN(bist_write_q),
     .A_BIST_REN(1'b0),
     .A_BIST_ADDR(bist_addr_q),
-    .A_BIST_DIN(bist_data_q),
+    .A_BIST_DIN({32{bist_pattern_q}}),
     .A_BIST_BM({32{1'b1}}),
     .B_CLK(clk),
     .B_MEN(b_men_q),
