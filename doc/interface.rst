@@ -172,7 +172,7 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - RMA_DROPPED
      - RO, write clears
      - 0
-     - 15:0 requests dropped for lack of return FIFO space
+     - 15:0 requests dropped for lack of return FIFO space, while the previous answer is built, or while the Ethernet reset is pending
    * - 0x0038
      - CPRI_SLIPS
      - RO, write clears

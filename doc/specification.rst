@@ -184,7 +184,7 @@ When the scheduler plans the basic frame that plays a packet's last bit, it rele
 Descriptors
 -----------
 
-A descriptor has 64 bits at 32 slots: bits 11:0 start word, bits 20:12 length in words, bits 28:21 sequence number, bit 31 valid, and bits 63:32 the arrival time {HFN, BF, cycle} for diagnosis. It is stored at address flow·32 + (s mod 32), its low half in descriptor SRAM 0 and its high half in SRAM 1. The tracker writes it through port A at the commit, and the scheduler reads it through port B.
+A descriptor has 64 bits at 32 slots: bits 11:0 start word, bits 20:12 length in words, bits 28:21 sequence number, bit 31 valid, and bits 63:32 the arrival time {HFN, BF, cycle} for diagnosis. It is stored at address flow·32 + (s mod 32), its low half in descriptor SRAM 0 and its high half in SRAM 1. At 16 slots the layout is the same and half of each SRAM is unused. At 64 slots a descriptor is its low 32 bits alone, stored at {flow, s mod 64}, so flows 0 to 3 use SRAM 0 and flows 4 to 7 use SRAM 1. The tracker writes it through port A at the commit, and the scheduler reads it through port B.
 
 The scheduler reads the descriptor of a flow's next packet during the basic frame before the one that plays the packet's first bit. That read is the flow's read-ahead point. A packet committed before the read starts plays. A packet committed during that basic frame may play or not (the order is free), and one committed later is late. When a commit and a read-ahead meet on one descriptor in one cycle, the read is suppressed and the written data are loaded into the scheduler's copy, so no SRAM port pair reads and writes one address in the same cycle.
 
@@ -236,7 +236,7 @@ RMA and the return stream
 
 An RMA request (eCPRI type 4) has these fields after the common header at h: h+4 RMA ID, h+5 read/write in bits 7:4 (0 read, 1 write) and request/response in bits 3:0 (0 request), h+6 and h+7 element ID, h+8 to h+13 address (the low 16 bits are used, the rest must be 0), h+14 and h+15 data length in bytes, h+16 on the write data. Lengths are 4 to 32 bytes in steps of 4, and the address is a multiple of 4.
 
-Each request is answered with one Ethernet frame on the return stream: destination and source addresses swapped, the same VLAN tag if any, EtherType 0xAEFE, eCPRI revision 1, type 4, and the request's RMA ID, element ID, address and data length. The response code (bits 3:0 of byte h+5) is 1 for a good response and 2 for a failure. A read response carries the data. A write response carries none. Failures are an unmapped or read-only address, a bad length, a map write that is not exactly one whole entry, a map entry with a width from 1 to 7, and a map entry whose widths add up to more than 240.
+Each request is answered with one Ethernet frame on the return stream: destination and source addresses swapped, the same VLAN tag if any, EtherType 0xAEFE, eCPRI revision 1, type 4, and the request's RMA ID, element ID, address and data length. The response code (bits 3:0 of byte h+5) is 1 for a good response and 2 for a failure. A read response carries the data. A write response carries none. Failures are an unmapped or read-only address, a bad length, a map write that is not exactly one whole entry, a map entry with a width from 1 to 7, a map entry whose widths add up to more than 240, a FLOW_LENGTH below 8, and a FLOW_RING with K of 0 or above ``REORDER_SLOTS``.
 
 At the request header, before any data, the RMA unit checks that the whole response fits in the free space of the return FIFO (32 words) and that the previous request has finished. A request that fails either check is dropped without answer and counted, so the parser never waits. A request is carried out at its last word, and only if its frame has no error flag. Requests that arrive while the Ethernet reset is pending are dropped and counted the same way.
 

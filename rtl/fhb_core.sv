@@ -453,7 +453,9 @@ module fhb_core #(
     .q(cpri_running_core)
   );
 
-  fhb_rma u_rma (
+  fhb_rma #(
+    .REORDER_SLOTS(REORDER_SLOTS)
+  ) u_rma (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .rma_start(rma_start),

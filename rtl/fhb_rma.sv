@@ -1,4 +1,6 @@
-module fhb_rma (
+module fhb_rma #(
+  parameter int REORDER_SLOTS = 32
+) (
   input  wire         clk,
   input  wire         rst_n,
 
@@ -425,7 +427,11 @@ module fhb_rma (
         allowed = 1'b0;
       end
       // FLOW_LENGTH takes 8 to 511 words
-      if (addr[4:0] == 5'h08 && (value < 32'd8 || value > 32'd511)) begin
+      if (addr[4:0] == 5'h08 && value[8:0] < 9'd8) begin
+        allowed = 1'b0;
+      end
+      // FLOW_RING takes 1 to REORDER_SLOTS extents
+      if (addr[4:0] == 5'h04 && (value[22:16] == 7'd0 || value[22:16] > 7'(REORDER_SLOTS))) begin
         allowed = 1'b0;
       end
     end
