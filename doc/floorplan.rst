@@ -2,7 +2,7 @@
 Floorplan
 =========
 
-The die is pad-limited. Its width is set by the 43 pads of the south row, and its height by the memory stack and the cell region that the core must hold. The cell region lies against the south pad row and spans the core width. The twelve SRAMs sit in three rows inside it, with a channel for the reorder logic between the two bank rows and a region for the framer east of them. The rest of the core, up to the north pad row, is kept free for decap.
+The die is pad-limited. Its width is set by the 43 pads of the south row, and its height by the memory stack and the cell region that the core must hold. The cell region lies against the south pad row and spans the core width. The twelve SRAMs sit in three rows inside it, with a channel for the reorder logic between the two bank rows and a region for the framer east of them. The cell region takes all but the top five rows of the core, which are kept free for decap.
 
 The floorplan is built by ``flow/floorplan.tcl`` and the power grid by ``flow/pdn.tcl``. Their numbers are in ``flow/settings.tcl``. Every position is computed from these numbers and from the sizes of the cells as read from LEF, and every object is found by its master name or instance name. All coordinates below are in um from the die's lower left corner.
 
@@ -25,7 +25,7 @@ Die and pad ring
 
 The pad cells therefore start 140 um inside the die edge, and the core side of the ring lies 320 um inside it. The south row needs 43 x 80 = 3,440 um between the corners. The die width is 2 x (70 + 70 + 180) + 3,440 + 20 = 4,100 um. The 20 um left over in the south row go into the five gaps on both sides of the four supply pads, 4 um each, and the other pads of that row abut. The north row (34 pads) is spread evenly with 21 um gaps, and the east and west rows (4 pads each) with 148 um gaps. IO fillers close every gap, so the ring's supply rails run round the die.
 
-The die height of 1,700 um leaves 1,060 um inside the pad cells. The macro stack needs about 830 um of it (see below), the cell region at the target utilization about 850 um, and the decap region takes the rest. The die is 2.41 times wider than tall.
+The die height of 1,700 um leaves 1,060 um inside the pad cells. The macro stack needs about 830 um of it (see below), the cell region at the target utilization about 968 um, and the decap region takes the rest. The die is 2.41 times wider than tall.
 
 The pads follow the pinout of the specification, west to east on the north and south rows and south to north on the east and west rows. The order is listed in ``flow/settings.tcl``, and the floorplan stops if the ``u_pad_*`` instances of the netlist differ from that list. The design's ports are placed on the bond pads, on TopMetal2.
 
@@ -44,9 +44,9 @@ Between the pad cells and the core there are 35 um for the core ring. From the c
    * - core size
      - 3,389.76 x 986.58 um, 261 rows
    * - cell region
-     - 225 rows, up to y = 1,205.82
+     - 256 rows, up to y = 1,323.00
    * - decap region
-     - 36 rows, y = 1,205.82 to 1,341.90, under a placement blockage
+     - 5 rows, y = 1,323.00 to 1,341.90, under a placement blockage
 
 SRAM pins and orientation
 =========================
@@ -125,7 +125,7 @@ The macros are found by the unit above their ``u_macro`` instance (``u_bank_0``,
    * - north band
      - RMA and return stream
      -
-     - 1,187.45 to 1,205.82
+     - 1,187.45 to 1,323.00
      -
 
 The south strip is 40 um high, rounded up so that row C ends on a row boundary. Row A sits back to back with row C, 11.34 um above it, so the halos of the two rows meet and no rows remain between them. The channel between the pin edges of rows A and B is at least 200 um and comes out at 203.59 um after rounding.
@@ -137,14 +137,39 @@ The bank rows end at x = 3,357.65. The east region beyond them is 387 um wide an
 Halos and blockages
 ===================
 
-Rows within 10 um of a macro are removed. A soft placement blockage covers every gap between neighbours in a macro row that is narrower than 150 um, which are the six bank gaps and the gap between the descriptors. Global placement leaves these gaps to the ingress wires, and detailed placement may still use them. A gap narrower than 60 um stops the floorplan. The decap region carries a hard placement blockage over its rows, so that decap can be placed there later.
+Rows within 10 um of a macro are removed. A soft placement blockage covers every gap between neighbours in a macro row that is narrower than 150 um, which are the six bank gaps and the gap between the descriptors. Global placement leaves these gaps to the ingress wires, and detailed placement may still use them. A gap narrower than 60 um stops the floorplan. The decap region, where the cell region leaves one, carries a hard placement blockage over its rows, so that decap can be placed there later.
 
 Cell region height
 ==================
 
-The height of the cell region is the setting ``cell_region_height`` (make variable ``CELL_REGION_HEIGHT``), rounded down to whole rows. It is chosen so that standard cells fill 53% of the free row area, which is the region's rows less the macros and their halos. The rows under the soft blockages count as free.
+The height of the cell region is the setting ``cell_region_height`` (make variable ``CELL_REGION_HEIGHT``), rounded down to whole rows and limited to the core. It is chosen so that standard cells fill at most 53% of the free row area, which is the region's rows less the macros and their halos. The rows under the soft blockages count as free. The cell area is taken after the repair of detailed placement, scan flops, tie cells and the scan enable tree included.
 
-The first estimate is 851 um (225 rows, 850.50 um). It gives 1,159,144 um2 of free rows, which hold 614,000 um2 of cells at 53%, about 31,000 cells at 20 um2 each. Every um of height above row B adds 3,389.76 um2 of rows, so for a cell area A the height becomes 850.50 + (A / 0.53 - 1,159,144) / 3,389.76 um. The floorplan reports the utilization on every run, and stops if the region ends less than one halo above row B.
+The first estimate was 851 um (225 rows, 850.50 um), for 614,000 um2 of cells (about 31,000 cells at 20 um2 each). The first synthesis of the full RTL gave 0.86 mm2, which would have filled 64% of the whole core once the scan flops were counted. The region is now derived from the flow run on the RTL with the 32-word return FIFO and the 16-word CPRI FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - standard cells
+     - cell area (um2)
+   * - synthesis
+     - 39,126
+     - 666,342
+   * - floorplan, with scan flops
+     - 39,126
+     - 780,660
+   * - global placement, with tie cells, lockup latches and the scan enable tree
+     - 43,393
+     - 809,427
+   * - detailed placement, after repair
+     - 44,548
+     - 819,418
+
+Each um of height above row B adds 3,389.76 um2 of free rows (12,813.29 um2 a row), and the whole core (261 rows) has 1,620,422 um2. For a cell area A the region needs A / 0.53 of free rows, so it gives up floor((1,620,422 - A / 0.53) / 12,813.29) rows at the top of the core. For A = 819,418 um2 that is 5 rows, and the region is 256 rows high (967.68 um, setting 968). Its free rows are 1,556,356 um2, and the run placed the cells at 52.6%.
+
+The decap region shrinks from 36 rows to these 5 rows (18.9 um), so nearly all decap goes into the row area that the cells leave empty inside the cell region, 47% of its free rows after detailed placement. The clock tree, hold repair and the spare groups still add area. The whole core holds 858,824 um2 at 53%, only 4.8% more than the area above, so after those stages the region takes the whole core (``CELL_REGION_HEIGHT=987``) and the decap region goes. A cell area beyond that breaks the 53% target, because the die is set by the pad ring.
+
+The floorplan reports the utilization on every run, and stops if the region ends less than one halo above row B.
 
 Power grid
 ==========
@@ -183,7 +208,58 @@ The ring is fed from the six core pad pairs. On the east and west rows the ring 
 
 Signals route on Metal1 to TopMetal1. TopMetal2 carries supply only.
 
+Tie cells
+=========
+
+Every flip-flop of the kit has a reset pin, so each flip-flop without reset has its ``RESET_B`` tied high, 4,793 pins in the run above. The SRAMs add 2,142 tied pins (bit masks, the unused data and enable inputs of each port, ``A_DLY`` and ``B_DLY``). Synthesis gives each value one tie cell with buffers of eight pins behind it. After the first global placement, ``flow/ties.tcl`` removes those buffers and gives every run of up to eight tied pins within a tile of 60 x 30.24 um a tie cell of its own, placed at the pins' centre. The tie nets are then marked dont_touch, because ``repair_design`` would give every SRAM pin among them a tie cell of its own. The run above has 6,974 tied pins on 1,274 tie cells. No tie cell drives more than eight pins, which is the library's fanout limit, and 99% of the tie nets span less than 75 um (the longest 105 um).
+
+Scan chains
+===========
+
+The floorplan step ends by swapping every flip-flop for its scan version (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``, and so on), except the reset synchronizers, so that a shifted pattern never reaches a reset. A synchronizer's first stage is the only kind of flip-flop with D tied high and a live reset, and its second stage is the flip-flop that the first one drives. After the first global placement, ``flow/scan_stitch.tcl`` (the default ``POST_GLOBAL_PLACE_HOOK``) stitches the chains by location and writes their order to ``build/flow/scan_chains.txt``, one instance a line with its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - chains
+     - four, ``scan_in[n]`` to ``scan_out[n]``, each a strip of the core with a quarter of the flip-flops (1,963 or 1,964 in the run above)
+   * - order
+     - by clock inside a strip, then in bands of 30.24 um from south to north, back and forth
+   * - lockup latch
+     - ``sg13g2_dllrq_1`` with ``RESET_B`` tied high, clocked by the clock of the flip-flop before it, wherever a chain changes clock (6 in the run above)
+   * - chain end
+     - never a synchronizer's first stage
+   * - ``scan_out[n]``
+     - driven by the last flip-flop, in place of the tie-low that the RTL gives it
+   * - ``scan_en``
+     - a tree of ``sg13g2_buf_2``, eight loads each, grouped in chain order (1,123 buffers in four levels)
+
+Checks
+======
+
+Each of these stops the flow with a non-zero exit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - step
+   * - a warning while the constraints are read, such as a name that matches nothing
+     - floorplan
+   * - an unconstrained endpoint in functional mode (``check_setup -unconstrained_endpoints``)
+     - floorplan, and global placement after stitching
+   * - a macro outside the core, off the manufacturing grid or over another macro, or with its pins on the wrong edge
+     - floorplan
+   * - a supply pin of any instance on no net
+     - power grid, and global placement
+   * - a VDD or VSS shape not joined to the grid (``check_power_grid``)
+     - power grid
+   * - an illegal or overlapping cell (``check_placement``)
+     - detailed placement
+
 Building it
 ===========
 
-``make -f flow/flow.mk place`` runs synthesis, floorplan, power grid, global placement and detailed placement, and draws a picture of the placed design. Each stage writes a database (``.odb``) and a DEF under ``build/flow/``. The make variables are listed at the top of ``flow/flow.mk``, and the tools behind each step are named in ``tools/README.rst``. Scan stitching by location is to be added as a script named by ``POST_GLOBAL_PLACE_HOOK``, which global placement runs before it writes its database.
+``make -f flow/flow.mk place`` runs synthesis, floorplan, power grid, global placement and detailed placement, and draws a picture of the placed design. Each stage writes a database (``.odb``) and a DEF under ``build/flow/``. The make variables are listed at the top of ``flow/flow.mk``, and the tools behind each step are named in ``tools/README.rst``. Detailed placement writes the worst setup slack of each path group at the slow corner to ``build/flow/reports/detail_place_setup.rpt`` and the ten worst ``core_clk`` paths to ``detail_place_paths.rpt`` beside it.

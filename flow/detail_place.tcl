@@ -21,4 +21,11 @@ report_wns
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# setup at the slow corner, worst slack per path group and the worst paths of core_clk
+file mkdir $build_dir/reports
+report_checks -path_delay max -format slack_only > $build_dir/reports/detail_place_setup.rpt
+report_checks -path_delay max -path_group core_clk -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $build_dir/reports/detail_place_paths.rpt
+report_checks -path_delay max -format slack_only
+
 save_checkpoint detail_place

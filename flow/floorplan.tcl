@@ -10,8 +10,17 @@ foreach lef $env(MACRO_LEFS) {
 read_libraries
 read_verilog $netlist
 link_design $top
-read_sdc $sdc_file
 set_thread_count $threads
+
+# a constraint that matches nothing is only a warning of the reader, and an endpoint without
+# a constraint goes untimed, so both stop the flow here
+tee -variable sdc_messages [list read_sdc $sdc_file]
+if {[regexp -nocase {warning} $sdc_messages]} {
+  error "the constraints in $sdc_file gave warnings"
+}
+if {![check_setup -verbose -unconstrained_endpoints]} {
+  error "the constraints in $sdc_file leave endpoints unconstrained"
+}
 
 # supply nets of cells, macros and pads
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -258,18 +267,49 @@ if {$east_gap < $macro_min_gap} {
   error "east region macro $east_gap um from the bank rows"
 }
 
-# decap region above the cell region
+# every macro inside the core, on the manufacturing grid, and clear of every other
+set grid [[$db getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro [$macro getName] lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "macro [$macro getName] is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros [$macro getName] and [$other getName] overlap"
+    }
+  }
+}
+
+# decap region above the cell region, unless the cell region takes the whole core
 set region_top [cell_region_top]
 set row_b_top [tcl::mathfunc::max {*}[lmap unit $row_b_macros {lindex [macro_box $unit] 3}]]
 set north_band [expr {$region_top - $row_b_top}]
 if {$north_band < $macro_halo} {
   error "cell region of $cell_region_height um ends [format %.2f $north_band] um above row B"
 }
-create_blockage -region [list $core_x $region_top $core_x2 $core_y2]
+if {$region_top < $core_y2} {
+  create_blockage -region [list $core_x $region_top $core_x2 $core_y2]
+}
 
 puts [format "core %.2f x %.2f um, cell region %.2f um high, %.2f um above row B" \
   [expr {$core_x2 - $core_x}] [expr {$core_y2 - $core_y}] [expr {$region_top - $core_y}] $north_band]
 puts [format "soft blockages in %d gaps" $gap_count]
+
+# scan flops before the grid, so that utilization counts them
+source [file join [file dirname [info script]] scan_replace.tcl]
+global_connect
 report_utilization
 
 save_checkpoint floorplan

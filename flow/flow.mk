@@ -12,7 +12,7 @@ NETLIST ?= $(FLOW_BUILD)/synth.v
 SDC ?= constraints/func.sdc
 THREADS ?= 8
 CELL_REGION_HEIGHT ?=
-POST_GLOBAL_PLACE_HOOK ?=
+POST_GLOBAL_PLACE_HOOK ?= flow/scan_stitch.tcl
 DONT_USE ?= sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # kit files
@@ -50,9 +50,9 @@ $(FLOW_BUILD)/synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl
 	@mkdir -p $(FLOW_LOGS)
 	NETLIST=$@ $(SYNTH_RUN) > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
 
-$(FLOW_BUILD)/floorplan.odb: $(NETLIST) $(SDC) flow/floorplan.tcl $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/floorplan.odb: $(NETLIST) $(SDC) flow/floorplan.tcl flow/scan_replace.tcl $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
-$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl $(FLOW_SCRIPTS) $(POST_GLOBAL_PLACE_HOOK)
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/ties.tcl $(FLOW_SCRIPTS) $(POST_GLOBAL_PLACE_HOOK)
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl $(FLOW_SCRIPTS)
 
 $(FLOW_BUILD)/%.odb:

@@ -25,12 +25,29 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# top of the cell region, on a row boundary
+# top of the cell region, on a row boundary and at most the core's top
 proc cell_region_top {} {
   set block [ord::get_db_block]
-  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-  set rows [expr {int(floor($::cell_region_height / $row_height))}]
-  return [expr {[um [[$block getCoreArea] yMin]] + $rows * $row_height}]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set rows [expr {int(floor($::cell_region_height / [um $row_height]))}]
+  return [um [expr {min([$core yMax], [$core yMin] + $rows * $row_height)}]]
+}
+
+# every supply pin of every instance on a net
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
 }
 
 proc report_utilization {} {

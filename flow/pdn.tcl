@@ -160,6 +160,7 @@ foreach pad_name [concat $south_pads $north_pads] {
   }
 }
 
+check_supply_pins
 check_power_grid -net VDD
 check_power_grid -net VSS
 

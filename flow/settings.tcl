@@ -50,7 +50,7 @@ set east_pads {u_pad_vdd_east u_pad_vss_east u_pad_iovdd_east u_pad_iovss_east}
 set west_pads {u_pad_vdd_west u_pad_vss_west u_pad_iovdd_west u_pad_iovss_west}
 
 # cell region and macro rows, in um
-set cell_region_height [setting CELL_REGION_HEIGHT 851]
+set cell_region_height [setting CELL_REGION_HEIGHT 968]
 set target_utilization 0.53
 set macro_halo 10
 set macro_min_gap 60
@@ -88,8 +88,23 @@ set macro_strap_width 2.2
 set macro_strap_pitch 20.0
 set macro_strap_offset 5.0
 
+# scan
+set scan_chain_count 4
+set scan_masters {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set lockup_latch sg13g2_dllrq_1
+set scan_buffer sg13g2_buf_2
+set scan_fanout 8
+set scan_band_height 30.24
+
 # placement
 set signal_layers Metal1-TopMetal1
-set place_density 0.60
+set place_density 0.65
+set tie_fanout 8
+set tie_tile_width 60.0
+set tie_tile_height 30.24
 set post_global_place_hook [setting POST_GLOBAL_PLACE_HOOK ""]
-set tie_separation 2.0
