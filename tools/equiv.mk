@@ -5,13 +5,13 @@ EQ_STAGE ?= global_place
 EQ_DIR = $(shell mkdir -p $(FLOW_BUILD) && cd $(FLOW_BUILD) && pwd -P)/equiv/$(EQ_STAGE)
 EQ_LIBS := $(CELL_LIB) $(IO_LIB) $(MACRO_LIBS)
 EQ_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQ_LIBS),'$(lib)')))
-EQ_REMOVED_PORTS ?= scan_out
 
 equivalence: $(FLOW_BUILD)/$(EQ_STAGE).odb flow/netlist.tcl
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED_PORTS)) \
+	cp -r $(FLOW_BUILD)/stages $(EQ_DIR)/in/st
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --all-boxes \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	NETLIST_STAGE=$(EQ_STAGE) NETLIST_OUT=$(EQ_DIR)/in/net.v REMOVED_PORTS="$(EQ_REMOVED_PORTS)" \
+	NETLIST_STAGE=$(EQ_STAGE) NETLIST_OUT=$(EQ_DIR)/in/net.v HOLD_SCAN_ENABLE=1 \
 	  $(PNR_RUN) -log $(EQ_DIR)/netlist.log flow/netlist.tcl > /dev/null 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -24,6 +24,7 @@ equivalence: $(FLOW_BUILD)/$(EQ_STAGE).odb flow/netlist.tcl
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'eth_rx_clk', 'cpri_clk']"; \
 	  echo "control_rule: off"; \
+	  echo "hints: ['in/st']"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; \

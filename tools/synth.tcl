@@ -23,7 +23,8 @@ read_sdc $env(SDC)
 # every pad stays, also one whose core side is not read yet
 set_dont_touch [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
 
-synthesize
+# inner stages guide the equivalence checker, and change nothing in the netlist
+synthesize -stages $env(STAGES)
 report_results
 report_design_area
 write_netlist $env(NETLIST)
