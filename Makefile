@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 THREADS ?= 8
+EQ_STAGE ?= detail_place
 CONFIG := signoff/gilmer_fhb.toml
 
 include tools/tools.mk
@@ -10,16 +11,16 @@ include tools/equiv.mk
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff
 
 # the test that every landing runs
-test: tools-check function global_place equivalence early floorplan-check
+test: tools-check function detail_place equivalence early floorplan-check
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
-early: $(FLOW_BUILD)/global_place.def
+early: $(FLOW_BUILD)/detail_place.def
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out build/signoff/early
 
-floorplan-check: $(FLOW_BUILD)/global_place.odb
-	$(PNR_RUN) -log $(FLOW_BUILD)/logs/floorplan_check.log scripts/check_floorplan.tcl
+floorplan-check: $(FLOW_BUILD)/detail_place.odb
+	CHECK_STAGE=detail_place $(PNR_RUN) -log $(FLOW_BUILD)/logs/floorplan_check.log scripts/check_floorplan.tcl
 
 signoff:
 	signoff run $(CONFIG) -j $(THREADS)

@@ -85,6 +85,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # bit through the next rising edge of either clock
 set tie_master [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster $lockup_latch]
+set gate_master [$db findMaster sg13g2_and2_1]
+set gate_loads {}
 set lockups 0
 set chain_file [open $build_dir/scan_chains.txt w]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -115,12 +117,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend names "[string map {{\[} {[} {\]} {]}} [$inst getName]] $domain"
   }
 
-  # the scan_out pad takes the chain in place of the tie-low that synthesis gave it
+  # the scan_out pad takes the chain in place of the tie-low that synthesis gave it, through a
+  # gate that holds it low outside shift, so that functional and BIST modes see the RTL's constant
   set scan_out [[$block findInst u_pad_scan_out_$chain] findITerm c2p]
   set tie_net [$scan_out getNet]
   unset_dont_touch [get_nets [$tie_net getName]]
   $scan_out disconnect
-  $scan_out connect $previous
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  $scan_out connect [output_net $gate X]
+  lassign [lindex $order end] tail_inst tail_x tail_y
+  $gate setLocation $tail_x $tail_y
+  $gate setPlacementStatus PLACED
+  lappend gate_loads [list [$gate findITerm B] $tail_x $tail_y]
   while {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set driver [[lindex [$tie_net getITerms] 0] getInst]
     set master [[$driver getMaster] getName]
@@ -149,6 +158,7 @@ foreach order $chains {
     lappend loads [list [[lindex $flop 0] findITerm SCE] [lindex $flop 1] [lindex $flop 2]]
   }
 }
+set loads [concat $loads $gate_loads]
 set level 0
 set buffers 0
 while {[llength $loads] > $scan_fanout} {

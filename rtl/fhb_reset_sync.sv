@@ -19,7 +19,14 @@ module fhb_reset_sync (
     end
   end
 
-  // scan shift drives the reset from the pin, so a shifted pattern never pulses it
-  assign rst_out_n = bypass ? rst_n : stage2_q;
+  // scan shift drives the reset from the pin, so a shifted pattern never pulses it.
+  // a mux cell keeps the bypass one glitch-free gate, where synthesis would build it from gates that leave
+  // rst_n on the reset net in functional mode
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2_q),
+    .A1(rst_n),
+    .S(bypass),
+    .X(rst_out_n)
+  );
 
 endmodule
