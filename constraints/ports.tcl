@@ -1,0 +1,42 @@
+# Ethernet input, timed at the eth_rx_clk pin
+set ethernet_inputs [get_ports {eth_rx_data[*] eth_rx_valid eth_rx_last eth_rx_error}]
+set_input_delay -clock eth_rx_clk -max 7.2 $ethernet_inputs
+set_input_delay -clock eth_rx_clk -min 0.0 $ethernet_inputs
+
+# return stream, timed at the eth_rx_clk pin
+set return_outputs [get_ports {ret_data[*] ret_valid ret_last}]
+set_output_delay -clock eth_rx_clk -max 7.2 $return_outputs
+set_output_delay -clock eth_rx_clk -min 0.0 $return_outputs
+
+# CPRI output, timed at the cpri_clk pin
+set cpri_outputs [get_ports {cpri_tx_data[*] cpri_tx_k[*]}]
+set_output_delay -clock cpri_clk -max 6.5 $cpri_outputs
+set_output_delay -clock cpri_clk -min 0.0 $cpri_outputs
+
+# scan chains, from the tester at the core_clk pin
+set_input_delay -clock core_clk -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
+
+# scan ports outside shift
+if {![info exists scan_shift] || !$scan_shift} {
+  # the tester moves scan_in only at its own 25 MHz cycle, so these paths get its 40 ns, not the core period
+  set_max_delay 40.0 -from [get_ports {scan_in[*]}]
+  # the tester reads scan_out only at its own 25 MHz cycle, so these paths get its 40 ns, not the core period
+  set_max_delay 40.0 -to [get_ports {scan_out[*]}]
+}
+
+# asynchronous inputs
+# bound rst_n, frame_sync and bist_start to one core period and drop their hold checks, because the board
+# drives them with no clock and each enters through a synchronizer. the zero input delay only makes each a
+# start point, so that the bound reaches the first synchronizer stage
+set_input_delay -clock core_clk 0.0 [get_ports {rst_n frame_sync bist_start}]
+set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_n frame_sync bist_start}]
+set_false_path -hold -from [get_ports {rst_n frame_sync bist_start}]
+
+# status levels
+# bound status[1:0] to one core period and drop their hold checks, because the board reads them as levels
+# with no clock
+set_max_delay 8.138 -ignore_clock_latency -to [get_ports {status[*]}]
+set_false_path -hold -to [get_ports {status[*]}]
