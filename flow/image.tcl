@@ -7,10 +7,11 @@ read_lef $env(BONDPAD_LEF)
 foreach lef $env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $build_dir/detail_place.def
+set stage [setting IMAGE_STAGE detail_place]
+read_def $build_dir/$stage.def
 
 # cells and macros, without the supply wires over them
-save_image -width 2400 \
+save_image -width [setting IMAGE_WIDTH 2400] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  $build_dir/place.png
+  [setting IMAGE_OUT $build_dir/place.png]

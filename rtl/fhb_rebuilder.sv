@@ -370,6 +370,10 @@ module fhb_rebuilder (
 
   logic        iq_valid_q;
   logic [15:0] iq_data_q;
+  logic [255:0] frame_words;
+
+  // word 0 is the framer's control word; it is never emitted here, but the select must stay in range
+  assign frame_words = {frame_q, 16'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,7 +385,7 @@ module fhb_rebuilder (
 
   always_ff @(posedge clk) begin
     if (emit_now) begin
-      iq_data_q <= frame_q[16*emit_word_q +: 16];
+      iq_data_q <= frame_words[16*emit_word_q +: 16];
     end
   end
 
