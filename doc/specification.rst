@@ -162,7 +162,7 @@ The flow starts playing when it is enabled and the framer's time {HFN, BF} equal
 Reorder window and ring
 -----------------------
 
-``REORDER_SLOTS`` is 32 (allowed 16, 32 or 64, a power of two). A flow's ring starts at word FLOW_RING_BASE of the 4,096-word pool and holds K extents of L words (FLOW_RING_EXTENTS, 1 to ``REORDER_SLOTS``). Packet s is stored in extent e(s) = (s − s0) mod K, at words FLOW_RING_BASE + e(s)·L onwards. The tracker keeps the extent of the base packet and counts on from it modulo K, so e(s) stays right across the 8-bit wrap when K does not divide 256. A packet's space is known before it arrives and is free again as soon as the packet K sequence numbers earlier has played, whatever order packets arrive in. The reorder window of a flow is K packets, at most ``REORDER_SLOTS``.
+``REORDER_SLOTS`` is 16 (allowed 16, 32 or 64, a power of two). The value is the allowed one that brings the placed instance count nearest the planned 31,000: synthesis gave 39,138 cells at 16 slots, 39,171 at 32 and 40,718 at 64, so the reorder window is at most 16 packets per flow. A flow's ring starts at word FLOW_RING_BASE of the 4,096-word pool and holds K extents of L words (FLOW_RING_EXTENTS, 1 to ``REORDER_SLOTS``). Packet s is stored in extent e(s) = (s − s0) mod K, at words FLOW_RING_BASE + e(s)·L onwards. The tracker keeps the extent of the base packet and counts on from it modulo K, so e(s) stays right across the 8-bit wrap when K does not divide 256. A packet's space is known before it arrives and is free again as soon as the packet K sequence numbers earlier has played, whatever order packets arrive in. The reorder window of a flow is K packets, at most ``REORDER_SLOTS``.
 
 Software must give flows rings that do not overlap and fit in 4,096 words. Eight flows of 600-byte payloads (L = 150) fit three extents each (450 words of 512). A 1,492-byte payload (L = 373) is accepted, and a flow needs K ≥ 2 to reorder at all.
 
@@ -184,7 +184,7 @@ When the scheduler plans the basic frame that plays a packet's last bit, it rele
 Descriptors
 -----------
 
-A descriptor has 64 bits at 32 slots: bits 11:0 start word, bits 20:12 length in words, bits 28:21 sequence number, bit 31 valid, and bits 63:32 the arrival time {HFN, BF, cycle} for diagnosis. It is stored at address flow·32 + (s mod 32), its low half in descriptor SRAM 0 and its high half in SRAM 1. At 16 slots the layout is the same and half of each SRAM is unused. At 64 slots a descriptor is its low 32 bits alone, stored at {flow, s mod 64}, so flows 0 to 3 use SRAM 0 and flows 4 to 7 use SRAM 1. The tracker writes it through port A at the commit, and the scheduler reads it through port B.
+A descriptor has 64 bits at 16 and 32 slots: bits 11:0 start word, bits 20:12 length in words, bits 28:21 sequence number, bit 31 valid, and bits 63:32 the arrival time {HFN, BF, cycle} for diagnosis. It is stored at address flow·32 + (s mod 32), its low half in descriptor SRAM 0 and its high half in SRAM 1. At 16 slots the layout is the same and half of each SRAM is unused. At 64 slots a descriptor is its low 32 bits alone, stored at {flow, s mod 64}, so flows 0 to 3 use SRAM 0 and flows 4 to 7 use SRAM 1. The tracker writes it through port A at the commit, and the scheduler reads it through port B.
 
 The scheduler reads the descriptor of a flow's next packet during the basic frame before the one that plays the packet's first bit. That read is the flow's read-ahead point. A packet committed before the read starts plays. A packet committed during that basic frame may play or not (the order is free), and one committed later is late. When a commit and a read-ahead meet on one descriptor in one cycle, the read is suppressed and the written data are loaded into the scheduler's copy, so no SRAM port pair reads and writes one address in the same cycle.
 
