@@ -13,18 +13,20 @@ set cpri_outputs [get_ports {cpri_tx_data[*] cpri_tx_k[*]}]
 set_output_delay -clock cpri_clk -max 6.5 $cpri_outputs
 set_output_delay -clock cpri_clk -min 0.0 $cpri_outputs
 
-# scan chains, from the tester at the core_clk pin
-set_input_delay -clock core_clk -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
-
-# scan ports outside shift
-if {![info exists scan_shift] || !$scan_shift} {
-  # the tester moves scan_in only at its own 25 MHz cycle, so these paths get its 40 ns, not the core period
-  set_max_delay 40.0 -from [get_ports {scan_in[*]}]
-  # the tester reads scan_out only at its own 25 MHz cycle, so these paths get its 40 ns, not the core period
-  set_max_delay 40.0 -to [get_ports {scan_out[*]}]
+# scan chains
+# in shift the tester drives and reads them at the core_clk pin. outside shift scan_out is held low
+if {[info exists scan_shift] && $scan_shift} {
+  set_input_delay -clock core_clk -max 10.0 [get_ports {scan_in[*]}]
+  set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
+  set_output_delay -clock core_clk -max 10.0 [get_ports {scan_out[*]}]
+  set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
+} else {
+  set_input_delay -clock core_clk 0.0 [get_ports {scan_in[*]}]
+  set_output_delay -clock core_clk 0.0 [get_ports {scan_out[*]}]
+  # outside shift scan_in is a level that the board holds, so it is bounded like the asynchronous inputs
+  set_max_delay 8.138 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  # no hold check on a level that the board holds
+  set_false_path -hold -from [get_ports {scan_in[*]}]
 }
 
 # asynchronous inputs

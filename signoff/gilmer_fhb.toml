@@ -61,10 +61,12 @@ output_ns = [0.0, 7.2]
 
 [[timing.port]]
 name = ["scan_in*"]
+modes = ["shift"]
 input_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]
