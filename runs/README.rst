@@ -1,0 +1,85 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is the worst setup slack of ``core_clk`` at the slow corner (1.08 V, 125 C) with 5% derates and the specified uncertainty; before the clock tree the clocks are ideal and wires are estimated from placement. Area is standard-cell area without pads and SRAMs. Runs use 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - first synthesis
+     - 11d98c6
+     - synthesis
+     - met by the synthesis estimate
+     - 
+     - not run
+     - not run
+     - not run
+     - 51,234
+     - 871,900
+   * - first placement of the real core
+     - 11d98c6
+     - detailed placement
+     - not recorded
+     - 
+     - not run
+     - not run
+     - not run
+     - 63,578, of which 9,296 tie cells
+     - 82% of an 851 um cell region
+   * - area cuts
+     - 90ac30b
+     - synthesis
+     - met by the synthesis estimate
+     - 
+     - not run
+     - not run
+     - not run
+     - 39,073
+     - 665,961
+   * - placement with scan and grouped ties
+     - f38c5cc
+     - detailed placement
+     - +0.53 (with the scan inputs unconstrained)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 44,548
+     - 819,418
+   * - placement with the committed constraints
+     - 405452a
+     - detailed placement
+     - -0.18
+     - -0.18
+     - not run
+     - not run
+     - not run
+     - 44,548
+     - 819,418
+   * - placement at 16 reorder slots
+     - 8e70578
+     - detailed placement
+     - +0.52
+     - 0
+     - not run
+     - not run
+     - not run
+     - 43,453
+     - 802,716
+
+Records
+=======
+
+- ``first_synthesis.rst``: the first synthesis of the whole RTL, the area cuts that followed and the size of the cell region.
+- ``placement.rst``: the first placements, tie cells, scan, the placed timing and the equivalence proof.
