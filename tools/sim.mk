@@ -1,0 +1,45 @@
+# scan shift and four-state reset simulations
+
+SIM ?= poppy
+SIM_BUILD ?= build/sim
+SIM_THREADS ?= 4
+SIM_SEED ?= 1
+SIM_STAGE ?= detail_place
+
+SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
+SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+
+SCAN_NETLIST ?= $(SIM_BUILD)/$(SIM_STAGE).v
+SCAN_CHAINS ?= $(SIM_BUILD)/scan_chains.txt
+
+.PHONY: scan-shift reset-state reset-state-netlist
+
+# the flow can rewrite its folder during a run, so the database and its chain list are copied together
+$(SIM_BUILD)/$(SIM_STAGE).odb $(SIM_BUILD)/scan_chains.txt &: $(FLOW_BUILD)/$(SIM_STAGE).odb
+	@mkdir -p $(SIM_BUILD)
+	cp $(FLOW_BUILD)/$(SIM_STAGE).odb $(FLOW_BUILD)/scan_chains.txt $(SIM_BUILD)/
+
+$(SIM_BUILD)/$(SIM_STAGE).v: $(SIM_BUILD)/$(SIM_STAGE).odb flow/netlist.tcl
+	FLOW_BUILD=$(SIM_BUILD) NETLIST_STAGE=$(SIM_STAGE) NETLIST_OUT=$@ \
+	  $(PNR_RUN) -log $(SIM_BUILD)/netlist.log flow/netlist.tcl > /dev/null 2>&1 || { tail -20 $(SIM_BUILD)/netlist.log; exit 1; }
+
+# label, testbench, design and log; only the testbench's PASS line passes, so a run that stops early fails
+define sim_check
+	@mkdir -p $(SIM_BUILD)
+	$(SIM_RUN) --top $(2) $(SIM_MODELS) $(3) scripts/$(2).sv > $(SIM_BUILD)/$(4).log 2>&1; \
+	  status=$$?; grep -E "$(1)|^chain|unknown in|K28.5" $(SIM_BUILD)/$(4).log | head -30; \
+	  grep -q "^$(1): PASS" $(SIM_BUILD)/$(4).log && exit $$status; echo "$(1): FAIL, see $(SIM_BUILD)/$(4).log"; exit 1
+endef
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift_tb.sv
+	$(call sim_check,scan shift,scan_shift_tb,+chains=$(SCAN_CHAINS) $(SCAN_NETLIST),scan_shift)
+
+reset-state: scripts/reset_state_tb.sv
+	$(call sim_check,reset state,reset_state_tb,$(RTL_FILES),reset_state)
+
+reset-state-netlist: $(SCAN_NETLIST) scripts/reset_state_tb.sv
+	$(call sim_check,reset state,reset_state_tb,$(SCAN_NETLIST),reset_state_netlist)
