@@ -6,6 +6,7 @@ CONFIG := signoff/gilmer_fhb.toml
 include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/sim.mk
 -include model/murphi/model.mk
 
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff

@@ -86,7 +86,7 @@ foreach value {1 0} {
   set output_pin [expr {$value ? "L_HI" : "L_LO"}]
   foreach group $groups {
     set tie [odb::dbInst_create $block $master tie_${value}_$ties]
-    set net [odb::dbNet_create $block tie_${value}_$ties]
+    set net [odb::dbNet_create $block tie_net_${value}_$ties]
     [$tie findITerm $output_pin] connect $net
     set sum_x 0
     set sum_y 0

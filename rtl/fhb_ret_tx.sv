@@ -51,6 +51,7 @@ module fhb_ret_tx (
       count_q <= '0;
       valid_q <= 1'b0;
       last_q <= 1'b0;
+      data_q <= 8'd0;
       idle_q <= 1'b1;
       word_last_q <= 1'b0;
       word_half_q <= 1'b0;
