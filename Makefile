@@ -12,7 +12,7 @@ include tools/sim.mk
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff
 
 # the test that every landing runs
-test: tools-check function detail_place equivalence early floorplan-check
+test: tools-check function detail_place equivalence early floorplan-check scan-shift reset-state reset-state-netlist
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function

@@ -82,4 +82,5 @@ Records
 =======
 
 - ``first_synthesis.rst``: the first synthesis of the whole RTL, the area cuts that followed and the size of the cell region.
+- ``scan_and_reset_checks.rst``: the scan shift and reset-state simulations on the placed netlist, and the bad inputs they were seen to fail on.
 - ``placement.rst``: the first placements, tie cells, scan, the placed timing and the equivalence proof.
