@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
+include flow/finish.mk
 -include model/murphi/model.mk
 
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff
