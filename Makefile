@@ -8,6 +8,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include flow/finish.mk
+include scripts/checks.mk
 -include model/murphi/model.mk
 
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff
@@ -24,5 +25,12 @@ early: $(FLOW_BUILD)/detail_place.def
 floorplan-check: $(FLOW_BUILD)/detail_place.odb
 	CHECK_STAGE=detail_place $(PNR_RUN) -log $(FLOW_BUILD)/logs/floorplan_check.log scripts/check_floorplan.tcl
 
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# the whole sign-off on the final layout, then the project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
+
+signoff: $(FLOW_BUILD)/final.gds
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	exit $$status

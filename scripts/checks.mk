@@ -1,0 +1,26 @@
+# make checks [CHECK_STAGE=detail_place]: the project's own layout targets, beside sign-off
+
+CHECK_STAGE ?= final
+CHECK_BUILD ?= build/checks
+RCX_RULES ?= $(KIT_PLATFORM)/IHP_rcx_patterns.rules
+OWN_CHECKS = utilization spares decap clocks gds
+
+.PHONY: checks check-utilization check-spares check-decap check-clocks check-gds
+
+# every check runs, and any failure fails the target
+checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory check-$$check CHECK_STAGE=$(CHECK_STAGE) || status=1; done; \
+	for bench in scan-shift reset-state-netlist; do $(MAKE) --no-print-directory $$bench SIM_STAGE=$(CHECK_STAGE) || status=1; done; \
+	exit $$status
+
+# each script prints its own lines after its name or FAIL; the log holds the rest
+check-utilization check-spares check-decap check-clocks: check-%: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	@mkdir -p $(CHECK_BUILD)
+	CHECK_STAGE=$(CHECK_STAGE) RCX_RULES=$(RCX_RULES) $(PNR_RUN) -log $(CHECK_BUILD)/$*.log scripts/check_$*.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E "^(FAIL|$*)" $(CHECK_BUILD)/$*.log; [ $$status -eq 0 ] || tail -3 $(CHECK_BUILD)/$*.log; exit $$status
+
+check-gds: $(FLOW_BUILD)/$(CHECK_STAGE).gds
+	@mkdir -p $(CHECK_BUILD)
+	$(PYTHON) scripts/check_gds.py $< --def $(FLOW_BUILD)/$(CHECK_STAGE).def --top $(TOP) > $(CHECK_BUILD)/gds.log 2>&1; \
+	  status=$$?; cat $(CHECK_BUILD)/gds.log; exit $$status
