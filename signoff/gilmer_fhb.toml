@@ -153,8 +153,18 @@ reason = "a FIFO word is read only at an address that follows the synchronized w
 [power]
 mode = "func"
 corner = "typ_1p20V_25C"
-# sources are still to come. VDD, VSS, IOVDD and IOVSS enter at the supply pads, and are fed there once the
-# pad ring's DEF gives them block pins on the pads, or else at points listed here as ["TopMetal2", x, y]
+
+# each core supply pad feeds the core ring beside it, so the ring is held at the pad's centre. IOVDD and
+# IOVSS feed no core cell and keep their block pins on the west bond pads
+[power.sources]
+VDD = [
+  ["TopMetal2", 1964.0, 331.32], ["TopMetal2", 1391.0, 1365.9], ["TopMetal2", 3007.0, 1365.9],
+  ["TopMetal2", 3613.0, 1365.9], ["TopMetal1", 3768.96, 508.0], ["TopMetal1", 331.2, 508.0],
+]
+VSS = [
+  ["TopMetal2", 2048.0, 346.32], ["TopMetal2", 1492.0, 1350.9], ["TopMetal2", 3108.0, 1350.9],
+  ["TopMetal2", 3714.0, 1350.9], ["TopMetal1", 3753.96, 736.0], ["TopMetal1", 346.2, 736.0],
+]
 
 [decks]
 extra_rules = false
