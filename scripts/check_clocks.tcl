@@ -15,11 +15,9 @@ set failures 0
 # routed wires are extracted, placed ones estimated
 set routed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" || [$net getWire] ne "NULL"} {
-    if {[$net getWire] ne "NULL"} {
-      set routed 1
-      break
-    }
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
   }
 }
 if {$routed} {
