@@ -6,7 +6,9 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT ?= klayout
 KIT_KLAYOUT ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 LAYER_MAP ?= $(KIT_KLAYOUT)/tech/sg13g2.map
-FILL_OPTIONS ?=
+# the kit's Activ and GatPoly fill works flat, and on this die it had not ended after 13 minutes
+# at 23 GB and growing, so the fill covers the seven metals only
+FILL_OPTIONS ?= -rd no_activ
 
 # layouts of every master; the bond pad's comes with its LEF in the flow platform
 CELL_GDS ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
