@@ -1,7 +1,7 @@
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$build_dir/detail_place.def"}]
-set decap_share 0.70
+source flow/settings.tcl
 read_db $build_dir/$stage.odb
 set db [ord::get_db]
 set block [ord::get_db_block]

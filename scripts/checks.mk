@@ -2,7 +2,7 @@
 
 CHECK_STAGE ?= final
 CHECK_BUILD ?= build/checks
-RCX_RULES ?= $(KIT_PLATFORM)/IHP_rcx_patterns.rules
+RCX_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
 OWN_CHECKS = utilization spares decap clocks gds
 
 .PHONY: checks check-utilization check-spares check-decap check-clocks check-gds
