@@ -1,0 +1,2419 @@
+`timescale 1ns/1ps
+
+interface fhb_bench_pins;
+  logic [15:0] eth_rx_data;
+  logic eth_rx_valid;
+  logic eth_rx_last;
+  logic eth_rx_error;
+  logic eth_rx_clk;
+  logic cpri_clk;
+  logic [1:0] cpri_tx_k;
+  logic [15:0] cpri_tx_data;
+  logic [7:0] ret_data;
+  logic ret_valid;
+  logic ret_last;
+  logic test_mode;
+  logic scan_en;
+  logic [3:0] scan_in;
+  logic [3:0] scan_out;
+  logic bist_start;
+  logic core_clk;
+  logic rst_n;
+  logic frame_sync;
+  logic [1:0] status;
+
+  // clock control and the core cycle count
+  longint cycle;
+  real core_period = 8.138;
+  real eth_period = 16.0;
+  int cpri_skip;
+  int cpri_extra;
+endinterface
+
+package fhb_tb_pkg;
+  import fhb_model_pkg::*;
+
+  // one frame for the Ethernet input
+  class fhb_ingress_item;
+    byte unsigned bytes[$];
+    longint not_before;
+    int gap_beats = 12;
+    int error_beat = -1;
+    int hold_beat = -1;
+    bit hold_for_release;
+    longint hold_until;
+    int header_beat;
+    real eth_period_ns;
+    bit parsed = 1;
+    bit format_drop;
+
+    fhb_rma_request request;
+
+    fhb_session session;
+    int packet;
+    int variant;
+    bit error;
+    bit truncated;
+    bit cut;
+    bit must_commit;
+    fhb_arrival arrival;
+
+    longint t_first;
+    longint t_header;
+    longint t_last;
+    real ns_first;
+    real ns_last;
+    bit sent;
+  endclass
+endpackage
+
+import fhb_model_pkg::*;
+import fhb_tb_pkg::*;
+
+class fhb_bench;
+    virtual fhb_bench_pins pins;
+
+    // a word written into the centred CPRI FIFO has 8 words ahead of it and then passes the output
+    // register, each one cpri_clk cycle of two core cycles
+    localparam int CPRI_CROSSING_TO_PIN_CYCLES = 18;
+
+    localparam real ETH_PERIOD_NS = 16.0;
+
+    string test_name = "workload";
+    int errors;
+    longint watchdog_cycles = 400000;
+    int seed = 1;
+
+    fhb_register_model registers = new;
+    fhb_playout_model model = new;
+    fhb_ethernet host = new;
+    fhb_ethernet flow_eth[FLOWS];
+
+    // reporting
+    function void fail(string message);
+      errors++;
+      $display("ERROR at cycle %0d: %s", pins.cycle, message);
+      if (errors >= 40) begin
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+        $finish;
+      end
+    endfunction
+
+    function void note(string message);
+      $display("[%0d] %s", pins.cycle, message);
+    endfunction
+
+    task finish_test();
+      if (model.problems != 0) fail($sformatf("the reference model reported %0d problems", model.problems));
+      note($sformatf("checked %0d basic frames, %0d IQ fields, %0d control words and %0d responses",
+                     frames_checked, iq_frames_checked, cw_frames_checked, responses));
+      if (errors == 0) begin
+        $display("test %s done at cycle %0d", test_name, pins.cycle);
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      end
+      $finish;
+    endtask
+
+
+    task wait_cycles(longint n);
+      repeat (n) @(posedge pins.core_clk);
+    endtask
+
+    task wait_until(longint t);
+      while (pins.cycle < t) @(posedge pins.core_clk);
+    endtask
+
+    // Ethernet input
+    fhb_ingress_item ingress_queue[$];
+    fhb_ingress_item rma_queue[$];
+    bit ingress_release;
+    bit ingress_busy;
+    int rma_outstanding;
+    int parsed_frames;
+    int format_drops;
+    int errored_extra;
+    fhb_rma_request outstanding[$];
+
+    task drive_idle();
+      pins.eth_rx_valid = 0;
+      pins.eth_rx_last = 0;
+      pins.eth_rx_error = 0;
+      pins.eth_rx_data = 16'h0000;
+    endtask
+
+    function longint frame_cycles(fhb_ingress_item item);
+      return longint'((beat_count(item.bytes.size()) + item.gap_beats + 4) * pins.eth_period / pins.core_period);
+    endfunction
+
+    task drive_item(fhb_ingress_item item);
+      int beats;
+      beats = beat_count(item.bytes.size());
+      if (item.eth_period_ns != 0.0) pins.eth_period = item.eth_period_ns;
+      for (int i = 0; i < beats; i++) begin
+        if (i == item.hold_beat) begin
+          while ((item.hold_for_release && !ingress_release) || pins.cycle < item.hold_until) begin
+            @(negedge pins.eth_rx_clk);
+            drive_idle();
+          end
+        end
+        @(negedge pins.eth_rx_clk);
+        pins.eth_rx_valid = 1;
+        pins.eth_rx_data = beat_of(item.bytes, i);
+        pins.eth_rx_last = (i == beats - 1);
+        pins.eth_rx_error = (i == item.error_beat);
+        if (i == 0) begin
+          item.t_first = pins.cycle;
+          item.ns_first = $realtime;
+        end
+        if (i == item.header_beat) item.t_header = pins.cycle;
+        if (i == beats - 1) begin
+          item.t_last = pins.cycle;
+          item.ns_last = $realtime;
+        end
+      end
+      repeat (item.gap_beats) begin
+        @(negedge pins.eth_rx_clk);
+        drive_idle();
+      end
+    endtask
+
+    // an RMA request may go when its predecessor has been answered and no IQ frame is due
+    bit ret_in_progress;
+
+    function bit pacing_allows(fhb_rma_request request);
+      if (request.paced_on_start) return rma_outstanding == 0 || (rma_outstanding == 1 && ret_in_progress);
+      if (request.paced) return rma_outstanding == 0;
+      return 1;
+    endfunction
+
+    function bit rma_may_go();
+      if (rma_queue.size() == 0) return 0;
+      if (!pacing_allows(rma_queue[0].request)) return 0;
+      if (ingress_queue.size() == 0) return 1;
+      return ingress_queue[0].not_before > pins.cycle + frame_cycles(rma_queue[0]);
+    endfunction
+
+    task before_send(fhb_ingress_item item);
+      fhb_effect effects[$];
+      if (item.request != null) begin
+        registers.access(item.request, effects);
+        item.request.effects = effects;
+        item.request.parsed_before = parsed_frames;
+        outstanding.push_back(item.request);
+        rma_outstanding++;
+      end
+    endtask
+
+    task after_send(fhb_ingress_item item);
+      item.sent = 1;
+      if (item.parsed) parsed_frames++;
+      if (item.format_drop) format_drops++;
+      if (item.request != null) begin
+        item.request.t_last_beat = item.t_last;
+        open_effects(item.request);
+      end
+      if (item.session != null) begin
+        item.arrival = model.arrive(item.session, item.packet, item.variant, item.error, item.truncated, item.cut,
+                                    item.t_header, item.t_last);
+        if (item.arrival.header_verdict == VERDICT_AMBIGUOUS)
+          fail($sformatf("flow %0d packet %0d arrived inside a decision window of the tracker",
+                         item.session.flow, item.packet));
+        if (item.must_commit && item.t_last > model.window_close(item.session, item.packet))
+          fail($sformatf("flow %0d packet %0d could not be delivered before its read-ahead",
+                         item.session.flow, item.packet));
+      end
+    endtask
+
+    task ingress_driver();
+      fhb_ingress_item item;
+      drive_idle();
+      forever begin
+        item = null;
+        if (ingress_queue.size() > 0 && ingress_queue[0].not_before <= pins.cycle &&
+            (ingress_queue[0].request == null || pacing_allows(ingress_queue[0].request)))
+          item = ingress_queue.pop_front();
+        else if (rma_may_go())
+          item = rma_queue.pop_front();
+        if (item == null) begin
+          ingress_busy = 0;
+          @(negedge pins.eth_rx_clk);
+          drive_idle();
+          continue;
+        end
+        ingress_busy = 1;
+        before_send(item);
+        drive_item(item);
+        after_send(item);
+      end
+    endtask
+
+    task wait_ingress_idle();
+      while (ingress_queue.size() != 0 || rma_queue.size() != 0 || ingress_busy) @(posedge pins.core_clk);
+    endtask
+
+    // return stream
+    longint responses;
+
+    function string bytes_text(ref byte unsigned b[$], input int from, input int count);
+      string text;
+      text = "";
+      for (int i = from; i < from + count && i < b.size(); i++) text = {text, $sformatf("%02x", b[i])};
+      return text;
+    endfunction
+
+    // effects are entered when the request leaves, open-ended, and closed or withdrawn at its response
+    task open_effects(fhb_rma_request request);
+      fhb_timeline_entry entry;
+      request.pending = {};
+      if (!request.expected_ok) return;
+      foreach (request.effects[i]) begin
+        entry = null;
+        case (request.effects[i].kind)
+          EFFECT_CW: entry = model.cw_write(request.effects[i].index, request.effects[i].value[15:0], request.t_last_beat, NEVER);
+          EFFECT_MAP: entry = model.map_write(request.effects[i].index, request.effects[i].value, request.t_last_beat, NEVER);
+          EFFECT_CONTROL: entry = model.control_write(request.effects[i].value[31:0], request.t_last_beat, NEVER);
+          default: ;
+        endcase
+        if (entry != null) request.pending.push_back(entry);
+      end
+    endtask
+
+    task close_effects(fhb_rma_request request, bit done);
+      foreach (request.pending[i]) begin
+        if (done) request.pending[i].t_hi = request.t_response;
+        else model.withdraw(request.pending[i]);
+      end
+    endtask
+
+    task take_response(ref byte unsigned frame[$], input longint t_first);
+      int h;
+      int index;
+      int expected_size;
+      fhb_rma_request request;
+
+      responses++;
+      if (frame.size() < MIN_FRAME_BYTES) fail($sformatf("response of %0d bytes, under 60", frame.size()));
+      h = ({frame[12], frame[13]} == TPID_VLAN) ? 18 : 14;
+      index = -1;
+      foreach (outstanding[i]) begin
+        if (outstanding[i].id == frame[h + 4]) begin
+          index = i;
+          break;
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("response with RMA ID %0d matches no request: %s", frame[h + 4], bytes_text(frame, 0, 40)));
+        return;
+      end
+
+      // older requests that got no answer were dropped
+      for (int i = 0; i < index; i++) begin
+        request = outstanding.pop_front();
+        request.dropped = 1;
+        rma_dropped++;
+        close_effects(request, 0);
+        rma_outstanding--;
+        if (!request.may_drop) fail($sformatf("RMA request %0d to 0x%04x got no response", request.id, request.address[15:0]));
+      end
+      request = outstanding.pop_front();
+      rma_outstanding--;
+      request.answered = 1;
+      request.t_response = t_first;
+      request.response = frame;
+
+      expected_size = request.expected.size();
+      if (expected_size < MIN_FRAME_BYTES) expected_size = MIN_FRAME_BYTES;
+      if (frame.size() != expected_size)
+        fail($sformatf("response to request %0d (0x%04x) has %0d bytes, expected %0d",
+                       request.id, request.address[15:0], frame.size(), expected_size));
+      for (int i = 0; i < frame.size() && i < expected_size; i++) begin
+        if (i < request.expected.size()) begin
+          if (((frame[i] ^ request.expected[i]) & request.expected_mask[i]) != 0) begin
+            fail($sformatf("response to request %0d (0x%04x): byte %0d is %02x, expected %02x; got %s",
+                           request.id, request.address[15:0], i, frame[i], request.expected[i],
+                           bytes_text(frame, 0, 48)));
+            break;
+          end
+        end else if (frame[i] != 0) begin
+          fail($sformatf("response to request %0d: pad byte %0d is %02x", request.id, i, frame[i]));
+          break;
+        end
+      end
+      close_effects(request, frame.size() > h + 5 && frame[h + 5][3:0] == 4'h1);
+    endtask
+
+    task return_monitor();
+      byte unsigned frame[$];
+      longint t_first;
+      forever begin
+        @(posedge pins.eth_rx_clk);
+        if (!pins.rst_n) begin
+          frame = {};
+          ret_in_progress = 0;
+          continue;
+        end
+        if (pins.ret_valid) begin
+          if (frame.size() == 0) t_first = pins.cycle;
+          ret_in_progress = 1;
+          frame.push_back(pins.ret_data);
+          if (pins.ret_last) begin
+            take_response(frame, t_first);
+            frame = {};
+            ret_in_progress = 0;
+          end
+        end else begin
+          if (frame.size() != 0) begin
+            fail($sformatf("ret_valid fell after %0d bytes of a response", frame.size()));
+            frame = {};
+            ret_in_progress = 0;
+          end
+          if (pins.ret_last) fail("ret_last without ret_valid");
+        end
+      end
+    endtask
+
+    // RMA access
+    byte unsigned rma_id_next = 8'h11;
+
+    function fhb_rma_request new_request(bit write, int address, int length);
+      fhb_rma_request request;
+      request = new;
+      request.eth = host;
+      request.id = rma_id_next;
+      rma_id_next++;
+      request.write = write;
+      request.element = 16'h0A00 + request.id;
+      request.address = address;
+      request.length = length;
+      return request;
+    endfunction
+
+    function fhb_ingress_item rma_item(fhb_rma_request request);
+      fhb_ingress_item item;
+      item = new;
+      item.request = request;
+      request.build(item.bytes);
+      item.header_beat = 0;
+      return item;
+    endfunction
+
+    task rma_post(fhb_rma_request request);
+      rma_queue.push_back(rma_item(request));
+    endtask
+
+    task rma_wait(fhb_rma_request request, longint timeout = 40000);
+      longint limit;
+      limit = pins.cycle + timeout;
+      while (!request.answered && !request.dropped && pins.cycle < limit) @(posedge pins.core_clk);
+      if (!request.answered && !request.dropped) begin
+        foreach (outstanding[i]) begin
+          if (outstanding[i] == request) begin
+            outstanding.delete(i);
+            rma_outstanding--;
+            break;
+          end
+        end
+        request.dropped = 1;
+        rma_dropped++;
+        close_effects(request, 0);
+        if (!request.may_drop)
+          fail($sformatf("RMA request %0d to 0x%04x got no response", request.id, request.address[15:0]));
+      end
+    endtask
+
+    // one paced access; the register model decides the expected outcome and expect_ok confirms the intent
+    task rma_access(fhb_rma_request request, bit expect_ok = 1);
+      rma_post(request);
+      rma_wait(request);
+      if (request.answered && request.expected_ok != expect_ok)
+        fail($sformatf("request to 0x%04x: the register model expects %s, the test %s",
+                       request.address[15:0], request.expected_ok ? "success" : "failure",
+                       expect_ok ? "success" : "failure"));
+    endtask
+
+    task rma_write(int address, byte unsigned data[$], bit expect_ok = 1);
+      fhb_rma_request request;
+      request = new_request(1, address, data.size());
+      request.data = data;
+      rma_access(request, expect_ok);
+    endtask
+
+    task rma_write32(int address, bit [31:0] value, bit expect_ok = 1);
+      byte unsigned data[$];
+      for (int i = 3; i >= 0; i--) data.push_back(value[8*i +: 8]);
+      rma_write(address, data, expect_ok);
+    endtask
+
+    task rma_read(int address, int length, output byte unsigned data[$], input bit expect_ok = 1);
+      fhb_rma_request request;
+      int h;
+      request = new_request(0, address, length);
+      rma_access(request, expect_ok);
+      data = {};
+      if (!request.answered) return;
+      h = request.eth.header_length();
+      for (int i = h + 16; i < h + 16 + length && i < request.response.size(); i++) data.push_back(request.response[i]);
+    endtask
+
+    task rma_read32(int address, output bit [31:0] value);
+      byte unsigned data[$];
+      rma_read(address, 4, data);
+      value = 0;
+      if (data.size() == 4) value = {data[0], data[1], data[2], data[3]};
+    endtask
+
+    function void response_data(fhb_rma_request request, ref byte unsigned data[$]);
+      int h;
+      h = request.eth.header_length();
+      data = {};
+      for (int i = h + 16; i < h + 16 + request.length && i < request.response.size(); i++) data.push_back(request.response[i]);
+    endfunction
+
+    function bit [31:0] word_at(ref byte unsigned data[$], input int index);
+      if (data.size() < 4 * index + 4) return 32'hDEAD_BEEF;
+      return {data[4*index], data[4*index + 1], data[4*index + 2], data[4*index + 3]};
+    endfunction
+
+    // CPRI output
+    localparam int BREAK_NONE = 0;
+    localparam int BREAK_RESUME = 1;
+    localparam int BREAK_REALIGN = 2;
+    localparam int BREAK_FREE = 3;
+    localparam int BREAK_LEARN = 4;
+    localparam int BREAK_RESUME_K28 = 5;
+
+    int cpri_break;
+    bit cpri_locked;
+    int cpri_index;
+    int cpri_x;
+    bit cpri_labelled;
+    int cpri_hfn;
+    bit cpri_bfn_known;
+    int cpri_bfn;
+    int cpri_bfn_low;
+    int cpri_expect_bfn = -1;
+    bit cpri_check_iq;
+    bit [15:0] cpri_words[WORDS_PER_BF];
+    longint cpri_word0_time;
+
+    bit [15:0] pending_words[$];
+    int pending_x[$];
+    longint pending_time[$];
+
+    longint k28_count;
+    longint k28_time;
+    int k28_hfn;
+    longint hyperframe_interval;
+    longint hyperframes_timed;
+    longint realign_count;
+    longint realign_time;
+    longint resume_count;
+    longint resume_time;
+    bit [15:0] resume_word;
+    int idle_run;
+    int idle_run_before;
+    longint pin_latency = -1;
+    longint frames_checked;
+    longint iq_frames_checked;
+    longint cw_frames_checked;
+    longint last_checked_q = -1;
+
+    function void cpri_unlock();
+      cpri_locked = 0;
+      cpri_labelled = 0;
+      pending_words = {};
+      pending_x = {};
+      pending_time = {};
+    endfunction
+
+    function longint q_of(int hfn, int x);
+      return longint'(hfn) * BF_PER_HF + x;
+    endfunction
+
+    // the IQ field of a basic frame, IQ bit 0 in bit 0 of word 1
+    function bit [IQ_BITS-1:0] iq_field(bit [15:0] words[WORDS_PER_BF]);
+      bit [IQ_BITS-1:0] iq;
+      for (int w = 1; w < WORDS_PER_BF; w++) iq[16*(w-1) +: 16] = words[w];
+      return iq;
+    endfunction
+
+    function int first_difference(bit [IQ_BITS-1:0] a, bit [IQ_BITS-1:0] b, bit [IQ_BITS-1:0] care);
+      for (int i = 0; i < IQ_BITS; i++) if (care[i] && a[i] != b[i]) return i;
+      return -1;
+    endfunction
+
+    task check_frame(int x, int hfn, int bfn, bit [15:0] words[WORDS_PER_BF], longint t);
+      longint q;
+      longint lo;
+      longint hi;
+      bit [15:0] value;
+      bit [15:0] care;
+      bit [1:0] k;
+      bit [IQ_BITS-1:0] observed;
+      bit [IQ_BITS-1:0] expected;
+      bit [IQ_BITS-1:0] expected_care;
+      bit [63:0] control;
+      string message;
+      int wrong;
+      int bit_index;
+
+      frames_checked++;
+      q = q_of(hfn, x);
+      if (model.timebase.anchored) model.read_window(q, lo, hi);
+      else begin
+        lo = t - 240 - FRAMER_READ_LEAD;
+        hi = t - 8;
+      end
+
+      // control word
+      if (!cpri_bfn_known && (x == 128 || x == 192)) begin
+        if (x == 128) cpri_bfn_low = words[0][7:0];
+        else begin
+          cpri_bfn = {words[0][3:0], cpri_bfn_low[7:0]};
+          cpri_bfn_known = 1;
+          if (words[0][7:4] != 0) fail($sformatf("BFN byte at Z.192 is %02x, its upper bits must be 0", words[0][7:0]));
+        end
+      end else begin
+        model.control_word(lo, hi, x, hfn, bfn, value, care, k);
+        cw_frames_checked++;
+        if (((words[0] ^ value) & care) != 0)
+          fail($sformatf("control word Z.%0d.0 of HFN %0d is %04x, expected %04x (mask %04x)",
+                         x, hfn, words[0], value, care));
+      end
+
+      // IQ field
+      observed = iq_field(words);
+      if (cpri_check_iq && model.timebase.anchored) begin
+        wrong = model.check_iq(q, observed, message, expected, expected_care);
+        iq_frames_checked++;
+        last_checked_q = q;
+        if (wrong != 0) begin
+          bit_index = first_difference(observed, expected, expected_care);
+          fail($sformatf("basic frame %0d (HFN %0d, BF %0d): %s; first at IQ bit %0d; got %060x expected %060x",
+                         q, hfn, x, message, bit_index, observed, expected));
+        end
+      end else if (model.control_timeline.value_at(0, lo, hi, control) == 1 && !control[4]) begin
+        if (observed != 0) fail($sformatf("IQ field of BF %0d is not zero while MAP_VALID is clear", x));
+      end
+    endtask
+
+    task process_frame();
+      if (!cpri_labelled) begin
+        for (int w = 0; w < WORDS_PER_BF; w++) pending_words.push_back(cpri_words[w]);
+        pending_x.push_back(cpri_x);
+        pending_time.push_back(cpri_word0_time);
+        if (cpri_x == 64) begin
+          bit [15:0] words[WORDS_PER_BF];
+          cpri_hfn = cpri_words[0][7:0];
+          cpri_labelled = 1;
+          k28_hfn = cpri_hfn;
+          if (cpri_hfn >= HF_PER_RF) fail($sformatf("HFN %0d at Z.64 is out of range", cpri_hfn));
+          foreach (pending_x[i]) begin
+            for (int w = 0; w < WORDS_PER_BF; w++) words[w] = pending_words[WORDS_PER_BF * i + w];
+            check_frame(pending_x[i], cpri_hfn, cpri_bfn, words, pending_time[i]);
+          end
+          pending_words = {};
+          pending_x = {};
+          pending_time = {};
+        end
+        return;
+      end
+      check_frame(cpri_x, cpri_hfn, cpri_bfn, cpri_words, cpri_word0_time);
+    endtask
+
+    // labels of a frame that restarts after a break, counted on from the last K28.5 by time
+    task relock_by_time(bit is_k);
+      longint words;
+      longint frames;
+      longint elapsed;
+      elapsed = pins.cycle - (k28_time - k28_shift);
+      cpri_phase_shift = 0;
+      if (elapsed % 2 != 0 || (elapsed / 2) % WORDS_PER_BF != 0) begin
+        fail($sformatf("CPRI output restarted %0d core cycles after the last K28.5, off a basic-frame boundary", elapsed));
+        cpri_unlock();
+        cpri_break = BREAK_LEARN;
+        return;
+      end
+      words = elapsed / 2;
+      frames = words / WORDS_PER_BF;
+      cpri_locked = 1;
+      cpri_index = 0;
+      cpri_x = frames % BF_PER_HF;
+      cpri_hfn = (k28_hfn + frames / BF_PER_HF) % HF_PER_RF;
+      cpri_labelled = 1;
+      if (is_k != (cpri_x == 0))
+        fail($sformatf("after the restart the K28.5 is %s but the time gives BF %0d", is_k ? "present" : "absent", cpri_x));
+    endtask
+
+    int cpri_phase_shift;
+    int k28_shift;
+    int hyperframe_untimed;
+
+    task note_k28(bit continuous);
+      if (continuous && hyperframe_untimed > 0) begin
+        hyperframe_untimed--;
+      end else if (continuous) begin
+        hyperframe_interval = pins.cycle - k28_time;
+        hyperframes_timed++;
+        if (hyperframe_interval != HF_CYCLES)
+          fail($sformatf("hyperframe took %0d core cycles, not %0d", hyperframe_interval, HF_CYCLES));
+      end
+      k28_time = pins.cycle;
+      k28_shift = cpri_phase_shift;
+      k28_count++;
+    endtask
+
+    task cpri_word(bit [15:0] data, bit [1:0] k);
+      bit is_k;
+      bit idle;
+      bit fresh;
+      is_k = (k == 2'b01) && (data == 16'h50BC);
+      idle = (data == 0) && (k == 0);
+      if (k[1]) fail($sformatf("K flag on byte 1 (data %04x)", data));
+      if (k[0] && !is_k) fail($sformatf("K flag on byte 0 of word %04x, which is not K28.5 with 0x50", data));
+      idle_run_before = idle_run;
+      if (idle) idle_run++;
+      else idle_run = 0;
+      fresh = 0;
+
+      case (cpri_break)
+        BREAK_FREE: begin
+          cpri_unlock();
+          return;
+        end
+        BREAK_LEARN: begin
+          if (!is_k) return;
+          cpri_unlock();
+          cpri_break = BREAK_NONE;
+          cpri_locked = 1;
+          cpri_index = 0;
+          cpri_x = 0;
+          cpri_bfn_known = 0;
+          fresh = 1;
+          note_k28(0);
+        end
+        BREAK_RESUME, BREAK_RESUME_K28: begin
+          cpri_locked = 0;
+          if (idle || idle_run_before < WORDS_PER_BF) return;
+          if (cpri_break == BREAK_RESUME_K28 && !is_k) return;
+          resume_count++;
+          resume_time = pins.cycle;
+          resume_word = data;
+          cpri_break = BREAK_NONE;
+          relock_by_time(is_k);
+          if (!cpri_locked) return;
+          fresh = 1;
+          if (is_k) note_k28(0);
+        end
+        default: ;
+      endcase
+
+      if (!cpri_locked) begin
+        if (!is_k) return;
+        cpri_locked = 1;
+        cpri_index = 0;
+        cpri_x = 0;
+        cpri_labelled = 0;
+        note_k28(0);
+      end else if (fresh) begin
+      end else if (cpri_index == 0) begin
+        if (is_k && cpri_x != 0) begin
+          if (cpri_break == BREAK_REALIGN) begin
+            cpri_break = BREAK_NONE;
+            realign_count++;
+            realign_time = pins.cycle;
+            cpri_x = 0;
+            cpri_hfn = 0;
+            cpri_labelled = 1;
+            pending_words = {};
+            pending_x = {};
+            pending_time = {};
+            if (cpri_expect_bfn >= 0) begin
+              cpri_bfn = cpri_expect_bfn;
+              cpri_bfn_known = 1;
+            end else begin
+              cpri_bfn_known = 0;
+            end
+            if (pin_latency >= 0) model.timebase.set(pins.cycle - pin_latency, 0);
+            note_k28(0);
+          end else begin
+            fail($sformatf("K28.5 where BF %0d should start", cpri_x));
+            cpri_x = 0;
+            cpri_labelled = 0;
+            note_k28(0);
+          end
+        end else if (is_k) begin
+          if (cpri_labelled) begin
+            cpri_hfn = (cpri_hfn + 1) % HF_PER_RF;
+            if (cpri_hfn == 0) cpri_bfn = (cpri_bfn + 1) % 4096;
+          end
+          note_k28(1);
+        end else if (cpri_x == 0) begin
+          fail($sformatf("no K28.5 where BF 0 should start (word %04x)", data));
+          cpri_unlock();
+          return;
+        end
+      end else if (is_k && cpri_index != 0) begin
+        fail($sformatf("K28.5 in word %0d of BF %0d", cpri_index, cpri_x));
+        cpri_unlock();
+        cpri_locked = 1;
+        cpri_index = 0;
+        cpri_x = 0;
+        note_k28(0);
+      end
+
+      if (cpri_index == 0) begin
+        cpri_word0_time = pins.cycle;
+        if (cpri_x == 0) k28_hfn = cpri_labelled ? cpri_hfn : 0;
+      end
+      cpri_words[cpri_index] = data;
+      cpri_index++;
+      if (cpri_index == WORDS_PER_BF) begin
+        process_frame();
+        cpri_index = 0;
+        cpri_x = (cpri_x + 1) % BF_PER_HF;
+      end
+    endtask
+
+    task cpri_monitor();
+      forever begin
+        @(posedge pins.cpri_clk);
+        if (!pins.rst_n) begin
+          cpri_unlock();
+          cpri_break = BREAK_NONE;
+          idle_run = 0;
+          continue;
+        end
+        if (pins.test_mode) begin
+          cpri_unlock();
+          continue;
+        end
+        cpri_word(pins.cpri_tx_data, pins.cpri_tx_k);
+      end
+    endtask
+
+    // pins that must hold their value
+    bit scan_out_reported;
+
+    task pin_monitor();
+      forever begin
+        @(posedge pins.core_clk);
+        if (pins.rst_n && !pins.test_mode && pins.scan_out != 4'b0000 && !scan_out_reported) begin
+          scan_out_reported = 1;
+          fail($sformatf("scan_out is %b in functional mode", pins.scan_out));
+        end
+      end
+    endtask
+
+    // chip reset and bring-up
+    int rx_frames_self;
+    int mark_parsed;
+    int mark_format;
+    int mark_errored;
+    int rma_dropped;
+    int mark_rma_dropped;
+
+    task chip_reset(bit mbist_mode);
+      pins.test_mode = mbist_mode;
+      pins.scan_en = 0;
+      pins.scan_in = 0;
+      pins.bist_start = 0;
+      pins.frame_sync = 0;
+      pins.rst_n = 0;
+      ingress_queue = {};
+      rma_queue = {};
+      outstanding = {};
+      rma_outstanding = 0;
+      wait_cycles(24);
+      if (pins.cpri_tx_data != 0 || pins.cpri_tx_k != 0) fail("CPRI output is not idle in reset");
+      if (pins.ret_valid) fail("ret_valid is high in reset");
+      registers.chip_reset();
+      model.chip_reset();
+      model.timebase.anchored = 0;
+      pin_latency = -1;
+      @(negedge pins.core_clk);
+      pins.rst_n = 1;
+      wait_cycles(40);
+    endtask
+
+    // the Ethernet edge drops the first frame after its reset
+    task send_filler();
+      fhb_ingress_item item;
+      item = new;
+      host.put_header(item.bytes, 16'h88B5);
+      for (int i = 0; i < 50; i++) item.bytes.push_back(i);
+      item.parsed = 0;
+      ingress_queue.push_back(item);
+      wait_ingress_idle();
+    endtask
+
+    task clear_counters();
+      byte unsigned zeros[$];
+      for (int i = 0; i < 4 * COUNTERS; i++) zeros.push_back(0);
+      rma_write(REG_RX_FRAMES, zeros);
+      mark_parsed = parsed_frames;
+      mark_format = format_drops;
+      mark_errored = errored_extra;
+      mark_rma_dropped = rma_dropped;
+    endtask
+
+    // whether RX_FRAMES read by a request already holds that request's own frame
+    task calibrate_rx_frames();
+      bit [31:0] value;
+      clear_counters();
+      rma_read32(REG_RX_FRAMES, value);
+      if (value > 1) fail($sformatf("RX_FRAMES reads %0d right after it was cleared", value));
+      rx_frames_self = value;
+      clear_counters();
+    endtask
+
+    task bring_up(bit mbist_mode = 0);
+      bit [31:0] value;
+      chip_reset(mbist_mode);
+      send_filler();
+      rma_read32(REG_ID, value);
+      calibrate_rx_frames();
+    endtask
+
+    // counters against the model and the frames the bench sent
+    task check_counters(int slips = 0, bit check_drops = 1);
+      byte unsigned data[$];
+      fhb_rma_request request;
+      int late;
+      int duplicate;
+      int errored;
+      int dropped;
+      int committed;
+      int undecided;
+      int expected[COUNTERS];
+      bit [31:0] value;
+      string message;
+      string names[COUNTERS];
+
+      names = '{"RX_FRAMES", "RX_DROPPED", "RX_ERRORED", "LATE", "DUPLICATE", "RMA_DROPPED", "CPRI_SLIPS", "COMMITTED"};
+      request = new_request(0, REG_RX_FRAMES, 4 * COUNTERS);
+      rma_access(request);
+      if (!request.answered) return;
+      model.counts(late, duplicate, errored, dropped, committed, undecided, message);
+      if (undecided != 0) fail($sformatf("%0d packet copies left undecided: %s", undecided, message));
+      expected[COUNT_RX_FRAMES] = request.parsed_before - mark_parsed + rx_frames_self;
+      expected[COUNT_RX_DROPPED] = format_drops - mark_format + dropped;
+      expected[COUNT_RX_ERRORED] = errored + errored_extra - mark_errored;
+      expected[COUNT_LATE] = late;
+      expected[COUNT_DUPLICATE] = duplicate;
+      expected[COUNT_RMA_DROPPED] = rma_dropped - mark_rma_dropped;
+      expected[COUNT_CPRI_SLIPS] = slips;
+      expected[COUNT_COMMITTED] = committed;
+      response_data(request, data);
+      for (int c = 0; c < COUNTERS; c++) begin
+        value = word_at(data, c);
+        if (!check_drops && (c == COUNT_RX_FRAMES || c == COUNT_RX_DROPPED || c == COUNT_RX_ERRORED)) continue;
+        if (value != expected[c]) fail($sformatf("%s is %0d, expected %0d", names[c], value, expected[c]));
+      end
+      note($sformatf("counters: frames %0d dropped %0d errored %0d late %0d duplicate %0d rma_dropped %0d slips %0d committed %0d",
+                     word_at(data, 0), word_at(data, 1), word_at(data, 2), word_at(data, 3),
+                     word_at(data, 4), word_at(data, 5), word_at(data, 6), word_at(data, 7)));
+    endtask
+
+    // frame_sync: one edge, and the pin time of the K28.5 that it starts
+    task pulse_frame_sync(output longint edge_cycle);
+      @(negedge pins.core_clk);
+      pins.frame_sync = 1;
+      edge_cycle = pins.cycle;
+      repeat (4) @(negedge pins.core_clk);
+      pins.frame_sync = 0;
+    endtask
+
+    task sync_probe(longint at, output longint delay);
+      longint count_before;
+      longint edge_cycle;
+      wait_until(at);
+      count_before = k28_count;
+      cpri_break = BREAK_REALIGN;
+      pulse_frame_sync(edge_cycle);
+      while (!(k28_count > count_before && k28_time > edge_cycle) && pins.cycle < edge_cycle + 600) @(posedge pins.core_clk);
+      if (k28_count == count_before) fail("no K28.5 followed a frame_sync edge");
+      delay = k28_time - edge_cycle;
+      if (cpri_break == BREAK_REALIGN) cpri_break = BREAK_NONE;
+    endtask
+
+    // The match of a realigned BF 0 lies 32 to 63 cycles after the edge, so over 32 edge phases the
+    // shortest edge-to-pin delay is the pin latency plus 32.  A binary search finds that phase.
+    task sync_sweep();
+      longint edge_cycle;
+      longint base;
+      longint delay;
+      longint first;
+      int lo;
+      int hi;
+      int middle;
+      int jump;
+
+      cpri_break = BREAK_REALIGN;
+      cpri_expect_bfn = -1;
+      pulse_frame_sync(edge_cycle);
+      wait_cycles(600);
+      cpri_break = BREAK_NONE;
+
+      base = ((pins.cycle + 64) / BF_CYCLES + 1) * BF_CYCLES;
+      sync_probe(base, first);
+      base += 10 * BF_CYCLES;
+      lo = 1;
+      hi = BF_CYCLES - 1;
+      jump = BF_CYCLES;
+      while (lo <= hi) begin
+        middle = (lo + hi) / 2;
+        sync_probe(base + middle, delay);
+        base += 10 * BF_CYCLES;
+        if (delay + middle - first == BF_CYCLES) begin
+          jump = middle;
+          hi = middle - 1;
+        end else if (delay + middle - first == 0) begin
+          lo = middle + 1;
+        end else begin
+          fail($sformatf("frame_sync at phase %0d gave a K28.5 %0d cycles later, against %0d at phase 0", middle, delay, first));
+          lo = hi + 1;
+        end
+      end
+      pin_latency = first - (jump - 1) - 32;
+      model.timebase.set(realign_time - pin_latency, 0);
+      note($sformatf("frame_sync phase found: pin latency %0d core cycles from the match to the K28.5", pin_latency));
+      rma_write32(REG_ALARM, 32'hF);
+    endtask
+
+    // framer memories and control
+    function bit [63:0] map_entry(int widths[FLOWS]);
+      bit [63:0] entry;
+      for (int f = 0; f < FLOWS; f++) entry[8*f +: 8] = widths[f];
+      return entry;
+    endfunction
+
+    function void map_bytes(bit [63:0] entry, ref byte unsigned data[$]);
+      data = {};
+      for (int i = 0; i < 8; i++) data.push_back(entry[8 * (3 - i % 4) + 32 * (i / 4) +: 8]);
+    endfunction
+
+    task write_map_entry(int x, bit [63:0] entry, bit expect_ok = 1);
+      byte unsigned data[$];
+      map_bytes(entry, data);
+      rma_write(REG_MAP_BASE + 8 * x, data, expect_ok);
+    endtask
+
+    task write_map(bit [63:0] entries[BF_PER_HF]);
+      for (int x = 0; x < BF_PER_HF; x++) write_map_entry(x, entries[x]);
+    endtask
+
+    int cw_block = 8;
+
+    task write_cws(bit [15:0] words[BF_PER_HF]);
+      byte unsigned data[$];
+      for (int block = 0; block < BF_PER_HF / cw_block; block++) begin
+        data = {};
+        for (int i = 0; i < cw_block; i++) begin
+          data.push_back(0);
+          data.push_back(0);
+          data.push_back(words[cw_block * block + i][15:8]);
+          data.push_back(words[cw_block * block + i][7:0]);
+        end
+        rma_write(REG_CW_BASE + 4 * cw_block * block, data);
+      end
+    endtask
+
+    function bit [15:0] random_cw();
+      bit [15:0] word;
+      word = $urandom;
+      if (word[7:0] == 0) word[7:0] = 8'h5A;
+      if (word[15:8] == 0) word[15:8] = 8'hA5;
+      return word;
+    endfunction
+
+    task write_random_cws();
+      bit [15:0] words[BF_PER_HF];
+      foreach (words[x]) words[x] = random_cw();
+      write_cws(words);
+    endtask
+
+    task set_control(bit [31:0] value);
+      rma_write32(REG_CONTROL, value);
+    endtask
+
+    // flows
+    fhb_session flow_session[FLOWS];
+
+    function int flow_address(int f, int offset);
+      return REG_FLOW_BASE + REG_FLOW_STRIDE * f + offset;
+    endfunction
+
+    task open_flow(int f, bit roe, int key, int ring_base, int extents, int length_words, int s0,
+                             longint q_start, output fhb_session s);
+      byte unsigned data[$];
+      bit [31:0] words[4];
+      fhb_rma_request request;
+      int hfn;
+      int bf;
+      hfn = (q_start / BF_PER_HF) % HF_PER_RF;
+      bf = q_start % BF_PER_HF;
+      words[0] = {15'h0, roe, key[15:0]};
+      words[1] = {9'h0, extents[6:0], 4'h0, ring_base[11:0]};
+      words[2] = {23'h0, length_words[8:0]};
+      words[3] = {8'h0, hfn[7:0], bf[7:0], s0[7:0]};
+      foreach (words[i]) for (int b = 3; b >= 0; b--) data.push_back(words[i][8*b +: 8]);
+      rma_write(flow_address(f, FLOW_KEY), data);
+      request = new_request(1, flow_address(f, FLOW_KEY), 4);
+      words[0][31] = 1;
+      for (int b = 3; b >= 0; b--) request.data.push_back(words[0][8*b +: 8]);
+      rma_access(request);
+      if (model.timebase.match_lo(q_start) - FRAMER_READ_LEAD - BF_CYCLES <= request.t_response)
+        fail($sformatf("flow %0d was enabled too close to its start", f));
+      s = model.open_session(f, roe, key, s0, length_words, extents, ring_base, q_start);
+      flow_session[f] = s;
+      note($sformatf("flow %0d enabled, first sequence %0d, plays from basic frame %0d", f, s0, q_start));
+    endtask
+
+    task close_flow(fhb_session s);
+      fhb_rma_request request;
+      bit [31:0] key;
+      key = {15'h0, s.kind[0], s.key[15:0]};
+      request = new_request(1, flow_address(s.flow, FLOW_KEY), 4);
+      for (int b = 3; b >= 0; b--) request.data.push_back(key[8*b +: 8]);
+      s.stop_lo = model.timebase.q_at(pins.cycle) + 1;
+      s.stop_hi = NEVER;
+      rma_access(request);
+      model.stop_session(s, request.t_last_beat, request.t_response);
+      note($sformatf("flow %0d disabled, stops between basic frames %0d and %0d", s.flow, s.stop_lo, s.stop_hi));
+    endtask
+
+    // IQ frames of a session
+    function fhb_iq_frame iq_frame(fhb_session s, int n, int variant);
+      fhb_iq_frame frame;
+      frame = new;
+      frame.eth = flow_eth[s.flow];
+      frame.roe = s.kind;
+      frame.key = s.key;
+      frame.subtype = registers.roe_subtype[7:0];
+      frame.flow = s.flow;
+      frame.packet = model.payload_packet(s, n);
+      frame.variant = variant;
+      frame.sequence_number = s.s0 + n;
+      frame.payload_bytes = 4 * s.length_words;
+      frame.length_field = s.kind ? 4 * s.length_words : 4 * s.length_words + 4;
+      return frame;
+    endfunction
+
+    function fhb_ingress_item frame_item(fhb_iq_frame frame, fhb_session s, int n);
+      fhb_ingress_item item;
+      item = new;
+      frame.build(item.bytes);
+      item.header_beat = frame.sequence_byte_index() / 2;
+      item.session = s;
+      item.packet = n;
+      item.variant = frame.variant;
+      return item;
+    endfunction
+
+    function fhb_ingress_item iq_item(fhb_session s, int n, int variant);
+      return frame_item(iq_frame(s, n, variant), s, n);
+    endfunction
+
+    task wait_sent(fhb_ingress_item item);
+      while (!item.sent) @(posedge pins.core_clk);
+    endtask
+
+    bit feeders_stop;
+
+    // send packet n of a session as soon as its extent is free
+    task send_when_open(fhb_session s, int n, int variant, output fhb_ingress_item item);
+      longint open;
+      item = null;
+      open = model.window_open(s, n);
+      while (pins.cycle < open && !feeders_stop) @(posedge pins.core_clk);
+      if (feeders_stop) return;
+      item = iq_item(s, n, variant);
+      item.must_commit = 1;
+      ingress_queue.push_back(item);
+      wait_sent(item);
+    endtask
+
+    task feed(fhb_session s, int order[$], int variant = 1);
+      fhb_ingress_item item;
+      foreach (order[i]) begin
+        send_when_open(s, order[i], variant, item);
+        if (item == null) return;
+      end
+    endtask
+
+    function void in_order(int first, int count, ref int order[$]);
+      order = {};
+      for (int n = first; n < first + count; n++) order.push_back(n);
+    endfunction
+
+    // wait until the output has shown the last bit of packet n
+    task wait_played(fhb_session s, int n);
+      longint q;
+      q = model.last_bf(s, n, NEVER);
+      while (last_checked_q < q + 2) @(posedge pins.core_clk);
+    endtask
+
+    task wait_q(longint q);
+      wait_until(model.timebase.match_hi(q));
+    endtask
+
+    // common configuration of the framer memories for IQ traffic
+    task configure_framer(int widths[FLOWS]);
+      bit [63:0] entries[BF_PER_HF];
+      foreach (entries[x]) entries[x] = map_entry(widths);
+      write_map(entries);
+      write_random_cws();
+      rma_write32(REG_ROE_SUBTYPE, 32'h02);
+      set_control(CONTROL_MAP_VALID | CONTROL_CW_VALID);
+      cpri_check_iq = 1;
+    endtask
+
+    function int flow_key_of(int f, bit roe);
+      return roe ? 16'h0020 + f : 16'h0100 + 16'h11 * f;
+    endfunction
+
+    // eight flows at line rate, each 600-byte payload lasting 160 basic frames; packets 1 and 2 of every
+    // flow arrive swapped, and the fifth group arrives as a burst at one word per three core cycles
+    task test_workload();
+      fhb_session s[FLOWS];
+      int widths[FLOWS];
+      int s0[FLOWS];
+      int packet;
+      longint q0;
+      longint g0;
+      fhb_ingress_item item;
+      fhb_ingress_item items[$];
+      int words;
+      real span;
+      real interval;
+      bit [31:0] alarm;
+
+      watchdog_cycles = 200000;
+      s0 = '{37, 200, 9, 254, 120, 77, 250, 3};
+      bring_up();
+      sync_sweep();
+      foreach (widths[f]) widths[f] = 30;
+      configure_framer(widths);
+
+      q0 = model.timebase.q_after(pins.cycle + 6000);
+      g0 = model.timebase.match_hi(q0);
+      for (int f = 0; f < FLOWS; f++)
+        open_flow(f, f >= 6, flow_key_of(f, f >= 6), 512 * f, 3, 150, s0[f], q0 + 240 + 20 * f, s[f]);
+      if (pins.cycle > g0 - 200) fail("flow set-up overran the first packet group");
+
+      for (int g = 0; g < 6; g++) begin
+        packet = (g == 1) ? 2 : (g == 2) ? 1 : g;
+        for (int f = 0; f < FLOWS; f++) begin
+          item = iq_item(s[f], packet, 1);
+          item.must_commit = 1;
+          if (f == 0) item.not_before = g0 + g * 160 * BF_CYCLES;
+          if (g == 4) begin
+            item.eth_period_ns = 1.5 * pins.core_period;
+            item.gap_beats = 0;
+          end
+          if (g == 5 && f == 0) item.eth_period_ns = ETH_PERIOD_NS;
+          ingress_queue.push_back(item);
+          items.push_back(item);
+        end
+      end
+      foreach (items[i]) wait_sent(items[i]);
+
+      words = 0;
+      for (int i = 32; i < 40; i++) words += (beat_count(items[i].bytes.size()) + 1) / 2;
+      span = items[39].ns_last - items[32].ns_first + 1.5 * pins.core_period;
+      interval = span / pins.core_period / words;
+
+      for (int f = 0; f < FLOWS; f++) wait_played(s[f], 5);
+      rma_read32(REG_ALARM, alarm);
+      if (alarm != 0) fail($sformatf("ALARM is %h after the workload", alarm));
+      check_counters();
+      if (hyperframes_timed == 0) fail("no two K28.5 one hyperframe apart were seen");
+
+      $display("FIGURE ingress_word_interval_cycles %0.2f", interval);
+      $display("FIGURE basic_frame_interval_cycles %0d", hyperframe_interval / BF_PER_HF);
+      $display("FIGURE playout_latency_cycles %0d", pin_latency + 2 - CPRI_CROSSING_TO_PIN_CYCLES);
+    endtask
+
+    // two flows of 1,492-byte payloads (L = 373), one eCPRI with K = 3 and a swap, one IEEE 1914.3 with K = 2
+    task test_jumbo();
+      fhb_session s[2];
+      int widths[FLOWS];
+      longint q0;
+      int order0[$];
+      int order1[$];
+
+      watchdog_cycles = 200000;
+      bring_up();
+      sync_sweep();
+      widths = '{120, 120, 0, 0, 0, 0, 0, 0};
+      configure_framer(widths);
+      q0 = model.timebase.q_after(pins.cycle + 4000);
+      open_flow(0, 0, flow_key_of(0, 0), 0, 3, 373, 100, q0 + 80, s[0]);
+      open_flow(1, 1, flow_key_of(1, 1), 1200, 2, 373, 254, q0 + 130, s[1]);
+      order0 = '{0, 2, 1, 3, 4, 5};
+      in_order(0, 6, order1);
+      fork
+        feed(s[0], order0);
+        feed(s[1], order1);
+      join
+      wait_played(s[0], 5);
+      wait_played(s[1], 5);
+      check_counters();
+    endtask
+
+    task send_at(fhb_ingress_item item, longint t);
+      wait_until(t);
+      ingress_queue.push_back(item);
+      wait_sent(item);
+    endtask
+
+    // frames that the parser must drop for their format or key
+    function fhb_ingress_item dropped_item(int kind, fhb_session s);
+      fhb_iq_frame frame;
+      fhb_ingress_item item;
+      frame = iq_frame(s, 0, 3);
+      case (kind)
+        0: frame.ethertype_override = 16'h0800;
+        1: frame.message_type = 8'h02;
+        2: frame.revision_byte = 8'h20;
+        3: frame.revision_byte = 8'h11;
+        4: frame.key = 16'h7777;
+        5: frame.key = flow_key_of(5, 0);
+        6: frame.length_field = frame.length_field + 4;
+        7: frame.sent_bytes = frame.eth.header_length() + 6;
+        default: ;
+      endcase
+      item = new;
+      frame.build(item.bytes);
+      item.format_drop = 1;
+      return item;
+    endfunction
+
+    function fhb_ingress_item roe_dropped_item(int kind, fhb_session s);
+      fhb_iq_frame frame;
+      fhb_ingress_item item;
+      frame = iq_frame(s, 0, 3);
+      if (kind == 0) frame.subtype = frame.subtype + 1;
+      else frame.length_field = frame.length_field - 4;
+      item = new;
+      frame.build(item.bytes);
+      item.format_drop = 1;
+      return item;
+    endfunction
+
+    // flow 0: a lost packet and a late one; flow 1: errored, over-long, truncated and padded copies,
+    // each followed by a good copy; flow 2: a duplicate, a packet beyond the window and a swap;
+    // flow 3: commits just before, inside and after the read-ahead basic frame
+    task loss_flow_0(fhb_session s);
+      fhb_ingress_item item;
+      for (int n = 0; n < 10; n++) begin
+        if (n == 3) continue;
+        if (n == 6) begin
+          item = iq_item(s, n, 1);
+          send_at(item, model.timebase.match_hi(model.read_ahead_bf(s, n) + 1) + 64);
+          continue;
+        end
+        send_when_open(s, n, 1, item);
+      end
+    endtask
+
+    task loss_flow_1(fhb_session s);
+      fhb_ingress_item item;
+      fhb_iq_frame frame;
+      for (int n = 0; n < 10; n++) begin
+        wait_until(model.window_open(s, n));
+        case (n)
+          2: begin
+            item = iq_item(s, n, 5);
+            item.error = 1;
+            item.error_beat = beat_count(item.bytes.size()) - 1;
+            send_at(item, 0);
+          end
+          4: begin
+            frame = iq_frame(s, n, 5);
+            frame.length_field += 4;
+            frame.extra_bytes = 4;
+            item = new;
+            frame.build(item.bytes);
+            item.format_drop = 1;
+            send_at(item, 0);
+          end
+          5: begin
+            frame = iq_frame(s, n, 5);
+            frame.sent_bytes = frame.eth.header_length() + 8 + frame.payload_bytes - 12;
+            item = frame_item(frame, s, n);
+            item.truncated = 1;
+            send_at(item, 0);
+          end
+          7: begin
+            frame = iq_frame(s, n, 1);
+            frame.extra_bytes = 6;
+            item = frame_item(frame, s, n);
+            item.must_commit = 1;
+            send_at(item, 0);
+            continue;
+          end
+          8: begin
+            item = iq_item(s, n, 6);
+            item.error = 1;
+            item.error_beat = 20;
+            send_at(item, 0);
+          end
+          default: ;
+        endcase
+        send_when_open(s, n, 1, item);
+      end
+    endtask
+
+    task loss_flow_2(fhb_session s);
+      fhb_ingress_item item;
+      int order[$];
+      order = '{0, 1, 2, 3, 4, 5, 6, 8, 7, 9};
+      foreach (order[i]) begin
+        send_when_open(s, order[i], 1, item);
+        if (order[i] == 1) begin
+          send_at(iq_item(s, 1, 9), 0);
+          send_at(iq_item(s, 5, 8), 0);
+        end
+      end
+    endtask
+
+    task loss_flow_3(fhb_session s);
+      fhb_ingress_item item;
+      longint read_lo;
+      longint read_hi;
+      longint duration;
+      for (int n = 0; n < 10; n++) begin
+        item = iq_item(s, n, 1);
+        duration = frame_cycles(item);
+        read_lo = model.timebase.match_lo(model.read_ahead_bf(s, n));
+        read_hi = model.timebase.match_hi(model.read_ahead_bf(s, n)) + BF_CYCLES;
+        case (n)
+          2: begin
+            item.must_commit = 1;
+            item.hold_beat = beat_count(item.bytes.size()) - 1;
+            item.hold_until = read_lo - INGRESS_LATENCY_MAX - 8;
+            send_at(item, read_lo - 400);
+          end
+          4: begin
+            item.hold_beat = beat_count(item.bytes.size()) - 1;
+            item.hold_until = read_lo + 4;
+            send_at(item, read_lo - 400);
+          end
+          6: begin
+            item.hold_beat = beat_count(item.bytes.size()) - 1;
+            item.hold_until = read_hi + 100;
+            send_at(item, read_lo - 300);
+          end
+          default: send_when_open(s, n, 1, item);
+        endcase
+      end
+    endtask
+
+    task test_loss();
+      fhb_session s[FLOWS];
+      fhb_session again;
+      fhb_ingress_item item;
+      int widths[FLOWS];
+      longint q0;
+      bit [31:0] value;
+      byte unsigned data[$];
+      fhb_rma_request request;
+      int released_lo;
+      int released_hi;
+      int base;
+      int ahead;
+
+      watchdog_cycles = 200000;
+      bring_up();
+      sync_sweep();
+      widths = '{16, 16, 16, 16, 0, 0, 0, 0};
+      configure_framer(widths);
+      q0 = model.timebase.q_after(pins.cycle + 5000);
+      open_flow(0, 0, flow_key_of(0, 0), 0, 4, 16, 10, q0 + 40, s[0]);
+      open_flow(1, 0, flow_key_of(1, 0), 64, 4, 16, 250, q0 + 48, s[1]);
+      open_flow(2, 1, flow_key_of(2, 1), 128, 4, 16, 128, q0 + 56, s[2]);
+      open_flow(3, 0, flow_key_of(3, 0), 192, 4, 16, 0, q0 + 64, s[3]);
+
+      // frames that never reach the tracker
+      for (int kind = 0; kind < 8; kind++) send_at(dropped_item(kind, s[0]), 0);
+      send_at(roe_dropped_item(0, s[2]), 0);
+      send_at(roe_dropped_item(1, s[2]), 0);
+
+      fork
+        loss_flow_0(s[0]);
+        loss_flow_1(s[1]);
+        loss_flow_2(s[2]);
+        loss_flow_3(s[3]);
+      join
+
+      // FLOW_STATE of flow 2 while it plays
+      request = new_request(0, flow_address(2, FLOW_STATE), 4);
+      rma_access(request);
+      response_data(request, data);
+      value = word_at(data, 0);
+      released_lo = model.released_by(s[2], model.timebase.q_at(request.t_last_beat) - 1);
+      released_hi = model.released_by(s[2], model.timebase.q_after(request.t_response) + 1);
+      base = value[7:0];
+      ahead = value[15:8];
+      if (!value[31]) fail("FLOW_STATE of flow 2 does not show it playing");
+      if (((base - s[2].s0 + 256) % 256) < released_lo || ((base - s[2].s0 + 256) % 256) > released_hi)
+        fail($sformatf("FLOW_STATE base sequence is %0d, expected %0d plus %0d to %0d", base, s[2].s0, released_lo, released_hi));
+      if (((ahead - base + 256) % 256) > 1 && ((ahead - base + 256) % 256) != 255)
+        fail($sformatf("FLOW_STATE read-ahead sequence %0d is not beside the base %0d", ahead, base));
+
+      // set-up registers of an enabled flow cannot be written; a disabled one restarts from its first sequence
+      rma_write32(flow_address(1, FLOW_RING), 32'h0004_0100, 0);
+      close_flow(s[0]);
+      rma_write32(flow_address(0, FLOW_RING), {9'h0, 7'd4, 4'h0, 12'd0});
+      q0 = model.timebase.q_after(pins.cycle + 3000);
+      open_flow(0, 0, flow_key_of(0, 0), 0, 4, 16, 10, q0, again);
+      for (int n = 0; n < 3; n++) send_when_open(again, n, 2, item);
+      wait_played(again, 2);
+      for (int f = 1; f < 4; f++) wait_played(s[f], 9);
+      check_counters();
+    endtask
+
+    int feeders_running;
+    int feed_sent[FLOWS];
+
+    task feeder(int f, fhb_session s, longint t_stop, int first);
+      feed_until(s, t_stop, first, feed_sent[f]);
+      feeders_running--;
+    endtask
+
+    task start_feeder(int f, fhb_session s, longint t_stop, int first = 0);
+      feeders_running++;
+      fork
+        feeder(f, s, t_stop, first);
+      join_none
+    endtask
+
+    task wait_feeders(fhb_session s[FLOWS]);
+      while (feeders_running != 0) @(posedge pins.core_clk);
+      for (int f = 0; f < FLOWS; f++) if (s[f] != null && feed_sent[f] > 0) wait_played(s[f], feed_sent[f] - 1);
+      note($sformatf("packets per flow: %0d %0d %0d %0d %0d %0d %0d %0d", feed_sent[0], feed_sent[1], feed_sent[2],
+                     feed_sent[3], feed_sent[4], feed_sent[5], feed_sent[6], feed_sent[7]));
+    endtask
+
+    // packets of a session as their extents free up, until the window opens after t_stop
+    task feed_until(fhb_session s, longint t_stop, int first, output int sent);
+      fhb_ingress_item item;
+      sent = first;
+      for (int n = first; model.window_open(s, n) < t_stop; n++) begin
+        send_when_open(s, n, 1, item);
+        if (item == null) return;
+        sent++;
+      end
+    endtask
+
+    function bit [63:0] random_entry(int max_sum);
+      int widths[FLOWS];
+      int sum;
+      sum = 0;
+      for (int f = 0; f < FLOWS; f++) begin
+        widths[f] = $urandom_range(0, 2 * max_sum / FLOWS);
+        if (sum + widths[f] > max_sum) widths[f] = max_sum - sum;
+        if (widths[f] < MIN_WIDTH) widths[f] = 0;
+        sum += widths[f];
+      end
+      return map_entry(widths);
+    endfunction
+
+    // Containers must cross each of the seven lane boundaries of the 256-bit frame and start at every
+    // bit offset within a lane.
+    function bit map_coverage(bit [63:0] entries[BF_PER_HF], output string missing);
+      bit crossed[8];
+      bit started[32];
+      int p;
+      int w;
+      missing = "";
+      foreach (entries[x]) begin
+        p = 16;
+        for (int f = 0; f < FLOWS; f++) begin
+          w = entries[x][8*f +: 8];
+          if (w > 0) begin
+            started[p % 32] = 1;
+            for (int k = 1; k < 8; k++) if (p < 32 * k && p + w > 32 * k) crossed[k] = 1;
+          end
+          p += w;
+        end
+      end
+      for (int k = 1; k < 8; k++) if (!crossed[k]) missing = {missing, $sformatf(" boundary %0d", 32 * k)};
+      for (int o = 0; o < 32; o++) if (!started[o]) missing = {missing, $sformatf(" offset %0d", o)};
+      return missing == "";
+    endfunction
+
+    task wait_status(int index, bit value, longint timeout, string what);
+      longint limit;
+      limit = pins.cycle + timeout;
+      while (pins.status[index] != value && pins.cycle < limit) @(posedge pins.core_clk);
+      if (pins.status[index] != value) fail($sformatf("status[%0d] did not become %0d: %s", index, value, what));
+    endtask
+
+    longint bist_cycles;
+
+    task run_bist();
+      longint start;
+      pins.test_mode = 1;
+      wait_cycles(20);
+      @(negedge pins.core_clk);
+      pins.bist_start = 1;
+      start = pins.cycle;
+      wait_cycles(8);
+      pins.bist_start = 0;
+      wait_status(0, 1, 400000, "memory BIST did not finish");
+      bist_cycles = pins.cycle - start;
+      if (pins.status[1]) fail("memory BIST reports a failure");
+      note($sformatf("memory BIST done after %0d core cycles", bist_cycles));
+      wait_cycles(64);
+      if (!pins.status[0] || pins.status[1]) fail("BIST status did not hold");
+      registers.forget_memories();
+      model.forget_memories();
+    endtask
+
+    // container maps over every lane boundary, a live update, refused writes, and the chip after BIST
+    task test_map();
+      fhb_session s[FLOWS];
+      bit [63:0] entries[BF_PER_HF];
+      bit [63:0] entry;
+      int widths[FLOWS];
+      string missing;
+      longint q0;
+      longint t_stop;
+      int x;
+      byte unsigned data[$];
+      bit [31:0] alarm;
+
+      watchdog_cycles = 300000;
+      bring_up();
+      sync_sweep();
+
+      for (x = 0; x < 32; x++) begin
+        widths = '{8 + x, 33, 31, 9, 17, 0, 24, 40};
+        entries[x] = map_entry(widths);
+      end
+      entries[32] = map_entry('{240, 0, 0, 0, 0, 0, 0, 0});
+      entries[33] = map_entry('{0, 0, 0, 0, 0, 0, 0, 240});
+      entries[34] = map_entry('{8, 8, 8, 8, 8, 8, 8, 184});
+      entries[35] = map_entry('{30, 30, 30, 30, 30, 30, 30, 30});
+      entries[36] = map_entry('{32, 32, 32, 32, 32, 32, 32, 16});
+      entries[37] = 0;
+      for (x = 38; x < BF_PER_HF; x++) entries[x] = random_entry(150);
+      if (!map_coverage(entries, missing)) fail($sformatf("the container maps miss%s", missing));
+      write_map(entries);
+      write_random_cws();
+      rma_write32(REG_ROE_SUBTYPE, 32'h02);
+      set_control(CONTROL_MAP_VALID | CONTROL_CW_VALID);
+      cpri_check_iq = 1;
+
+      q0 = model.timebase.q_after(pins.cycle + 6000);
+      for (int f = 0; f < FLOWS; f++)
+        open_flow(f, f == 5, flow_key_of(f, f == 5), 192 * f, 6, 32, 16 * f, q0 + 4 * f, s[f]);
+      t_stop = model.timebase.match_lo(q0 + 2 * BF_PER_HF);
+
+      for (int f = 0; f < FLOWS; f++) start_feeder(f, s[f], t_stop);
+
+      // live updates, each well ahead of the framer
+      wait_q(q0 + 100);
+      for (int i = 0; i < 8; i++) begin
+        x = (model.timebase.q_at(pins.cycle) + 90 + 7 * i) % BF_PER_HF;
+        write_map_entry(x, random_entry(150));
+      end
+
+      // refused writes leave the entry as it was
+      x = (model.timebase.q_at(pins.cycle) + 60) % BF_PER_HF;
+      map_bytes(random_entry(100), data);
+      data = data[0:3];
+      rma_write(REG_MAP_BASE + 8 * x, data, 0);
+      rma_write(REG_MAP_BASE + 8 * x + 4, data, 0);
+      map_bytes(random_entry(100), data);
+      rma_write(REG_MAP_BASE + 8 * x + 4, data, 0);
+      data = {data, data};
+      rma_write(REG_MAP_BASE + 8 * x, data, 0);
+      write_map_entry(x, map_entry('{40, 40, 40, 40, 40, 40, 40, 1}), 0);
+      write_map_entry(x, map_entry('{241, 0, 0, 0, 0, 0, 0, 0}), 0);
+      write_map_entry(x, map_entry('{8, 7, 0, 0, 0, 0, 0, 0}), 0);
+      write_map_entry(x, map_entry('{0, 0, 0, 0, 0, 0, 0, 1}), 0);
+      rma_read(REG_MAP_BASE + 8 * x, 8, data);
+
+      wait_feeders(s);
+      check_counters();
+
+      // after BIST the map and control words are undefined, and the framer must keep its frame
+      for (int f = 0; f < FLOWS; f++) close_flow(s[f]);
+      wait_cycles(4 * BF_CYCLES);
+      cpri_break = BREAK_FREE;
+      run_bist();
+      pins.test_mode = 0;
+      model.timebase.anchored = 0;
+      wait_cycles(64);
+      cpri_break = BREAK_LEARN;
+      wait_cycles(2 * HF_CYCLES);
+      rma_read32(REG_ALARM, alarm);
+      note($sformatf("ALARM after BIST with MAP_VALID still set: %h", alarm));
+      set_control(0);
+      rma_write32(REG_ALARM, 32'hF);
+      wait_cycles(HF_CYCLES + 4 * BF_CYCLES);
+      if (frames_checked == 0) fail("no basic frame was checked");
+    endtask
+
+    // requests that were never answered once the return stream has gone quiet
+    task settle_outstanding();
+      longint quiet;
+      quiet = 0;
+      while (quiet < 3000) begin
+        @(posedge pins.core_clk);
+        if (ret_in_progress || ingress_busy) quiet = 0;
+        else quiet++;
+      end
+      while (outstanding.size() != 0) begin
+        fhb_rma_request request;
+        request = outstanding.pop_front();
+        request.dropped = 1;
+        rma_dropped++;
+        close_effects(request, 0);
+        rma_outstanding--;
+        if (!request.may_drop) fail($sformatf("RMA request %0d to 0x%04x got no response", request.id, request.address[15:0]));
+      end
+    endtask
+
+    // 64-byte RMA reads as fast as the link allows while four flows play
+    task test_rma_flood();
+      fhb_session s[FLOWS];
+      int widths[FLOWS];
+      longint q0;
+      longint t_stop;
+      int posted;
+      int answered;
+      fhb_rma_request request;
+      fhb_rma_request flood[$];
+      bit [31:0] alarm;
+
+      watchdog_cycles = 200000;
+      bring_up();
+      sync_sweep();
+      widths = '{30, 30, 30, 30, 0, 0, 0, 0};
+      configure_framer(widths);
+      q0 = model.timebase.q_after(pins.cycle + 4000);
+      for (int f = 0; f < 4; f++)
+        open_flow(f, f == 3, flow_key_of(f, f == 3), 512 * f, 3, 150, 60 * f + 7, q0 + 40 + 40 * f, s[f]);
+      t_stop = model.timebase.match_lo(q0 + 3 * 160);
+      for (int f = 0; f < 4; f++) start_feeder(f, s[f], t_stop);
+
+      posted = 0;
+      while (pins.cycle < t_stop) begin
+        if (rma_queue.size() < 2) begin
+          request = new_request(0, REG_CW_BASE + 32 * (posted % 8), 32);
+          request.paced = 0;
+          request.may_drop = 1;
+          rma_post(request);
+          flood.push_back(request);
+          posted++;
+        end
+        @(posedge pins.core_clk);
+      end
+      wait_feeders(s);
+      settle_outstanding();
+      answered = 0;
+      foreach (flood[i]) if (flood[i].answered) answered++;
+      note($sformatf("RMA flood: %0d reads posted, %0d answered, %0d dropped", posted, answered, posted - answered));
+      if (answered == 0 || answered == posted) fail("the RMA flood neither filled the return FIFO nor got answers");
+
+      rma_read32(REG_ALARM, alarm);
+      if (alarm[ALARM_INGRESS_OVERFLOW]) fail("the ingress FIFO overflowed during the RMA flood");
+      check_counters();
+    endtask
+
+    // CPRI slips: a stall within the margin, then a stall and a speed-up beyond it
+    task cpri_slip(int skip, int extra, int slips);
+      longint limit;
+      longint count;
+      longint q;
+      longint latency;
+      bit [31:0] value;
+      count = resume_count;
+      cpri_break = BREAK_RESUME_K28;
+      cpri_phase_shift += 2 * skip - extra;
+      pins.cpri_skip = 2 * skip;
+      pins.cpri_extra = extra;
+      limit = pins.cycle + 3 * HF_CYCLES;
+      while (resume_count == count && pins.cycle < limit) @(posedge pins.core_clk);
+      if (resume_count == count) begin
+        fail("the CPRI output did not restart after a slip");
+        return;
+      end
+      if (resume_word != 16'h50BC) fail($sformatf("after the slip the output restarted with %04x, not with K28.5", resume_word));
+      q = q_of(k28_hfn, 0);
+      latency = resume_time - model.timebase.match_lo(q);
+      if (latency != pin_latency)
+        fail($sformatf("after re-centring the pin latency is %0d core cycles, %0d before", latency, pin_latency));
+      rma_read32(REG_ALARM, value);
+      if (!value[ALARM_SLIP]) fail("the slip alarm is not set");
+      wait_status(1, 1, 64, "the slip alarm does not reach status[1]");
+      rma_read32(REG_STATUS, value);
+      if (!value[1]) fail("STATUS does not show the CPRI FIFO running after re-centring");
+      rma_write32(REG_ALARM, 32'h1 << ALARM_SLIP);
+      wait_status(1, 0, 64, "status[1] stays set after the slip alarm was cleared");
+    endtask
+
+    task test_slip();
+      bit [31:0] value;
+      watchdog_cycles = 200000;
+      bring_up();
+      sync_sweep();
+      write_random_cws();
+      set_control(CONTROL_CW_VALID);
+      wait_cycles(HF_CYCLES);
+
+      // two words of stall stay inside the margin of four
+      hyperframe_untimed = 1;
+      cpri_phase_shift += 4;
+      pins.cpri_skip = 4;
+      wait_cycles(2 * HF_CYCLES);
+      rma_read32(REG_ALARM, value);
+      if (value[ALARM_SLIP]) fail("a stall of two words set the slip alarm");
+      if (pins.status[1]) fail("status[1] is set after a stall inside the margin");
+
+      cpri_slip(6, 0, 1);
+      wait_cycles(HF_CYCLES);
+      cpri_slip(0, 12, 2);
+      wait_cycles(HF_CYCLES);
+      check_counters(2);
+    endtask
+
+    // sequence numbers across two 8-bit wraps, one flow with a full window of 32 and shuffled blocks,
+    // one IEEE 1914.3 flow whose five extents do not divide 256
+    task wrap_feed(fhb_session s, int count, bit shuffle);
+      int order[$];
+      int block[8];
+      int j;
+      int t;
+      for (int n = 0; n < count; n += 8) begin
+        for (int i = 0; i < 8; i++) block[i] = n + i;
+        if (shuffle) begin
+          for (int i = 7; i > 0; i--) begin
+            j = $urandom_range(0, i);
+            t = block[i];
+            block[i] = block[j];
+            block[j] = t;
+          end
+        end else begin
+          t = block[2];
+          block[2] = block[3];
+          block[3] = t;
+        end
+        for (int i = 0; i < 8; i++) if (block[i] < count) order.push_back(block[i]);
+      end
+      feed(s, order);
+    endtask
+
+    task test_wrap();
+      fhb_session s[FLOWS];
+      int widths[FLOWS];
+      longint q0;
+      byte unsigned data[$];
+      bit [31:0] value;
+
+      watchdog_cycles = 300000;
+      bring_up();
+      sync_sweep();
+      widths = '{16, 16, 0, 0, 0, 0, 0, 0};
+      configure_framer(widths);
+      q0 = model.timebase.q_after(pins.cycle + 3000);
+      open_flow(0, 0, flow_key_of(0, 0), 0, 16, 8, 250, q0 + 40, s[0]);
+      open_flow(1, 1, flow_key_of(1, 1), 256, 5, 8, 255, q0 + 42, s[1]);
+      fork
+        wrap_feed(s[0], 272, 1);
+        wrap_feed(s[1], 264, 0);
+      join
+      wait_played(s[0], 271);
+      wait_played(s[1], 263);
+      rma_read(flow_address(0, FLOW_STATE), 4, data);
+      value = word_at(data, 0);
+      if (!value[31]) fail("FLOW_STATE of flow 0 does not show it playing");
+      check_counters();
+    endtask
+
+    // every reset of one domain alone in mid-traffic
+    task stop_feeders();
+      feeders_stop = 1;
+      while (feeders_running != 0) @(posedge pins.core_clk);
+      wait_ingress_idle();
+      feeders_stop = 0;
+    endtask
+
+    function fhb_ingress_item junk_item(int bytes);
+      fhb_ingress_item item;
+      item = new;
+      host.put_header(item.bytes, 16'h88B5);
+      for (int i = 0; i < bytes; i++) item.bytes.push_back(8'hC3 ^ i);
+      item.parsed = 0;
+      return item;
+    endfunction
+
+    task test_resets();
+      fhb_session s[FLOWS];
+      int widths[FLOWS];
+      longint q0;
+      longint t_stop;
+      longint limit;
+      longint count;
+      fhb_rma_request request;
+      fhb_rma_request read_long;
+      fhb_rma_request first_read;
+      fhb_ingress_item item_a;
+      fhb_ingress_item item_b;
+      fhb_ingress_item item_j;
+      fhb_ingress_item item;
+      bit [31:0] value;
+      bit [31:0] keep;
+      byte unsigned data[$];
+      int na;
+      int nb;
+
+      watchdog_cycles = 300000;
+      bring_up();
+      sync_sweep();
+      widths = '{30, 30, 30, 30, 0, 0, 0, 0};
+      configure_framer(widths);
+      keep = CONTROL_MAP_VALID | CONTROL_CW_VALID;
+      q0 = model.timebase.q_after(pins.cycle + 4000);
+      for (int f = 0; f < 4; f++)
+        open_flow(f, f == 2, flow_key_of(f, f == 2), 128 * f, 4, 16, 40 * f + 5, q0 + 24 + 4 * f, s[f]);
+      t_stop = model.timebase.match_lo(q0 + 30 * 16);
+      for (int f = 0; f < 4; f++) start_feeder(f, s[f], t_stop);
+
+      // CPRI reset: the framer keeps its time and the flows keep playing
+      wait_q(q0 + 24 + 4 * 16);
+      count = resume_count;
+      cpri_break = BREAK_RESUME;
+      rma_write32(REG_CONTROL, keep | CONTROL_CPRI_RESET);
+      limit = pins.cycle + 4000;
+      do begin
+        rma_read32(REG_CONTROL, value);
+      end while (value[1] && pins.cycle < limit);
+      if (value[1]) fail("CONTROL cpri_reset did not clear");
+      limit = pins.cycle + 2 * HF_CYCLES;
+      while (resume_count == count && pins.cycle < limit) @(posedge pins.core_clk);
+      if (resume_count == count) fail("the CPRI output did not restart after the CPRI reset");
+      rma_read32(REG_STATUS, value);
+      if (!value[1] || value[2]) fail($sformatf("STATUS is %h after the CPRI reset", value));
+
+      // Ethernet reset by RMA: frame A is open when the reset comes, frame B spans its release,
+      // and an RMA read follows B at once
+      wait_q(q0 + 24 + 9 * 16);
+      stop_feeders();
+      na = feed_sent[0];
+      nb = feed_sent[1];
+      wait_until(model.window_open(s[0], na));
+      wait_until(model.window_open(s[1], nb));
+      request = new_request(1, REG_CONTROL, 4);
+      value = keep | CONTROL_ETH_RESET;
+      for (int b = 3; b >= 0; b--) request.data.push_back(value[8*b +: 8]);
+      item = rma_item(request);
+      item_a = iq_item(s[0], na, 7);
+      item_a.cut = 1;
+      item_a.hold_beat = 20;
+      item_a.hold_for_release = 1;
+      item_a.gap_beats = 0;
+      item_b = iq_item(s[1], nb, 7);
+      item_b.session = null;
+      item_b.parsed = 0;
+      item_b.gap_beats = 0;
+      first_read = new_request(0, REG_CONTROL, 4);
+      ingress_release = 0;
+      ingress_queue.push_back(item);
+      ingress_queue.push_back(item_a);
+      ingress_queue.push_back(item_b);
+      ingress_queue.push_back(rma_item(first_read));
+      rma_wait(request);
+      wait_cycles(16);
+      ingress_release = 1;
+      rma_wait(first_read);
+      if (first_read.answered) begin
+        response_data(first_read, data);
+        if (word_at(data, 0) != keep) fail($sformatf("CONTROL reads %h after the Ethernet reset", word_at(data, 0)));
+      end
+      ingress_release = 0;
+      item = iq_item(s[0], na, 2);
+      item.must_commit = 1;
+      send_at(item, 0);
+      item = iq_item(s[1], nb, 2);
+      item.must_commit = 1;
+      send_at(item, 0);
+      t_stop = pins.cycle + 6 * 16 * BF_CYCLES;
+      start_feeder(0, s[0], t_stop, na + 1);
+      start_feeder(1, s[1], t_stop, nb + 1);
+      start_feeder(2, s[2], t_stop, feed_sent[2]);
+      start_feeder(3, s[3], t_stop, feed_sent[3]);
+      wait_feeders(s);
+      check_counters(0, 0);
+
+      // core reset: a long response in flight and the reset request's own response both arrive,
+      // the frame that spans the release is dropped, and the read right after it is answered
+      stop_feeders();
+      read_long = new_request(0, REG_FLOW_BASE, 32);
+      request = new_request(1, REG_CONTROL, 4);
+      value = keep | CONTROL_CORE_RESET;
+      for (int b = 3; b >= 0; b--) request.data.push_back(value[8*b +: 8]);
+      request.paced_on_start = 1;
+      item_j = junk_item(400);
+      item_j.gap_beats = 0;
+      first_read = new_request(0, REG_ID, 4);
+      cpri_break = BREAK_FREE;
+      cpri_check_iq = 0;
+      rma_post(read_long);
+      rma_post(request);
+      while (request.t_last_beat == 0) @(posedge pins.core_clk);
+      ingress_queue.push_back(item_j);
+      ingress_queue.push_back(rma_item(first_read));
+      rma_wait(read_long);
+      rma_wait(request);
+      model.timebase.anchored = 0;
+      rma_wait(first_read);
+      limit = pins.cycle + 4000;
+      do begin
+        rma_read32(REG_CONTROL, value);
+      end while (value[0] && pins.cycle < limit);
+      if (value[0]) fail("CONTROL core_reset did not clear");
+
+      // registers keep their values; software restarts the flows after a new sync
+      for (int f = 0; f < 4; f++) begin
+        rma_read32(flow_address(f, FLOW_KEY), value);
+        close_flow(s[f]);
+      end
+      model.sessions = {};
+      model.decided_until = -1;
+      clear_counters();
+      cpri_break = BREAK_LEARN;
+      wait_cycles(HF_CYCLES + 64);
+      sync_sweep();
+      cpri_check_iq = 1;
+      q0 = model.timebase.q_after(pins.cycle + 4000);
+      for (int f = 0; f < 4; f++)
+        open_flow(f, f == 2, flow_key_of(f, f == 2), 128 * f, 4, 16, 40 * f + 9, q0 + 24 + 4 * f, s[f]);
+      t_stop = model.timebase.match_lo(q0 + 6 * 16);
+      for (int f = 0; f < 4; f++) start_feeder(f, s[f], t_stop);
+      wait_feeders(s);
+      check_counters();
+    endtask
+
+    // memory BIST from reset, then the functional chip with undefined memories
+    task test_mbist();
+      byte unsigned data[$];
+      bit [15:0] words[16];
+      fhb_rma_request request;
+
+      watchdog_cycles = 400000;
+      chip_reset(1);
+      wait_cycles(200);
+      if (pins.status != 2'b00) fail($sformatf("status is %b in mbist mode before bist_start", pins.status));
+      run_bist();
+      pins.bist_start = 0;
+      wait_cycles(200);
+      if (pins.status != 2'b01) fail($sformatf("status is %b after BIST, expected done without failure", pins.status));
+
+      // after a chip reset, undefined control words and map never reach the radio
+      bring_up();
+      registers.forget_memories();
+      model.forget_memories();
+      if (pins.status != 2'b00) fail($sformatf("status is %b in functional mode without frame lock or alarm", pins.status));
+      wait_cycles(HF_CYCLES + 8 * BF_CYCLES);
+      if (cw_frames_checked < 200) fail("too few control words were checked after BIST");
+
+      // bist_start is ignored in functional mode: the memories keep what was written
+      for (int i = 0; i < 16; i++) words[i] = random_cw();
+      for (int i = 0; i < 16; i++) rma_write32(REG_CW_BASE + 4 * (100 + i), {16'h0, words[i]});
+      @(negedge pins.core_clk);
+      pins.bist_start = 1;
+      wait_cycles(8);
+      pins.bist_start = 0;
+      wait_cycles(bist_cycles + 2000);
+      if (pins.status[0]) fail("bist_start started BIST in functional mode");
+      for (int i = 0; i < 16; i++) begin
+        request = new_request(0, REG_CW_BASE + 4 * (100 + i), 4);
+        rma_access(request);
+      end
+      set_control(CONTROL_CW_VALID);
+      wait_cycles(HF_CYCLES + 8 * BF_CYCLES);
+    endtask
+
+    // frame timing, lock, control words and the time register
+    task check_time_register();
+      fhb_rma_request request;
+      byte unsigned data[$];
+      bit [31:0] value;
+      longint l_time;
+      longint l_before;
+      longint l_after;
+      int x_before;
+      int hfn_before;
+      x_before = cpri_x;
+      hfn_before = cpri_hfn;
+      l_before = q_of(cpri_hfn, cpri_x);
+      request = new_request(0, REG_TIME, 4);
+      rma_access(request);
+      response_data(request, data);
+      value = word_at(data, 0);
+      l_after = q_of(cpri_hfn, cpri_x);
+      if (l_after < l_before) l_after += BF_PER_HF * HF_PER_RF;
+      l_time = q_of(value[15:8], value[7:0]);
+      if (l_time < l_before) l_time += BF_PER_HF * HF_PER_RF;
+      if (value[27:16] != cpri_bfn) fail($sformatf("TIME shows BFN %0d, the output %0d", value[27:16], cpri_bfn));
+      if (l_time < l_before || l_time > l_after + 8)
+        fail($sformatf("TIME shows HFN %0d BF %0d outside the output's HFN %0d BF %0d to HFN %0d BF %0d",
+                       value[15:8], value[7:0], hfn_before, x_before, cpri_hfn, cpri_x));
+    endtask
+
+    task test_sync();
+      bit [31:0] value;
+      longint edge_cycle;
+      longint limit;
+      longint count;
+      int bfn;
+
+      watchdog_cycles = 200000;
+      bring_up();
+
+      // free-running from reset: no lock, BFN 0, HFN counting
+      wait_cycles(HF_CYCLES + 8 * BF_CYCLES);
+      if (pins.status[0]) fail("frame lock without any frame_sync edge");
+      rma_read32(REG_STATUS, value);
+      if (value[0]) fail("STATUS shows lock without any frame_sync edge");
+      wait_cycles(HF_CYCLES);
+      if (!cpri_bfn_known || cpri_bfn != 0) fail($sformatf("the free-running framer sends BFN %0d", cpri_bfn));
+      check_time_register();
+
+      // control words: only the framer's own bytes until CW_VALID
+      write_random_cws();
+      wait_cycles(HF_CYCLES + 8 * BF_CYCLES);
+      set_control(CONTROL_CW_VALID);
+      wait_cycles(HF_CYCLES + 8 * BF_CYCLES);
+
+      // first edge: BF 0 of HFN 0, BFN 0 and lock; later edges realign and raise the alarm
+      count = realign_count;
+      cpri_expect_bfn = 0;
+      cpri_break = BREAK_REALIGN;
+      pulse_frame_sync(edge_cycle);
+      wait_status(0, 1, 200, "no frame lock after the first frame_sync edge");
+      wait_cycles(600);
+      if (realign_count == count && cpri_x > 40) fail("the first frame_sync edge did not start BF 0");
+      cpri_break = BREAK_NONE;
+      rma_read32(REG_STATUS, value);
+      if (!value[0]) fail("STATUS does not show lock");
+      rma_read32(REG_ALARM, value);
+      if (value[ALARM_SYNC_MOVED]) fail("the first frame_sync edge set the sync alarm");
+      wait_cycles(3 * HF_CYCLES);
+      check_time_register();
+
+      bfn = cpri_bfn;
+      for (int i = 0; i < 3; i++) begin
+        count = realign_count;
+        cpri_expect_bfn = (bfn + 1 + i) % 4096;
+        cpri_break = BREAK_REALIGN;
+        pulse_frame_sync(edge_cycle);
+        limit = pins.cycle + 400;
+        while (realign_count == count && pins.cycle < limit) @(posedge pins.core_clk);
+        if (realign_count == count) fail("a frame_sync edge off the radio-frame boundary did not realign");
+        else if (realign_time - edge_cycle < 32) fail($sformatf("BF 0 reached the pins %0d cycles after the edge", realign_time - edge_cycle));
+        wait_cycles(700 + 97 * i);
+      end
+      cpri_break = BREAK_NONE;
+      rma_read32(REG_ALARM, value);
+      if (!value[ALARM_SYNC_MOVED]) fail("a realigning frame_sync edge did not set the sync alarm");
+      wait_status(1, 1, 64, "the sync alarm does not reach status[1]");
+      if (!pins.status[0]) fail("frame lock dropped at a realignment");
+
+      // the alarm enable masks status[1]; writing 1 clears the alarm
+      rma_write32(REG_ALARM_ENABLE, 32'hB);
+      wait_status(1, 0, 64, "status[1] ignores ALARM_ENABLE");
+      rma_write32(REG_ALARM_ENABLE, 32'hF);
+      wait_status(1, 1, 64, "status[1] does not return with ALARM_ENABLE");
+      rma_write32(REG_ALARM, 32'h0);
+      rma_read32(REG_ALARM, value);
+      if (!value[ALARM_SYNC_MOVED]) fail("writing 0 cleared the sync alarm");
+      rma_write32(REG_ALARM, 32'h1 << ALARM_SYNC_MOVED);
+      rma_read32(REG_ALARM, value);
+      if (value != 0) fail($sformatf("ALARM is %h after it was cleared", value));
+      wait_status(1, 0, 64, "status[1] stays set after the alarm was cleared");
+
+      sync_sweep();
+      wait_cycles(2 * HF_CYCLES);
+      check_time_register();
+    endtask
+
+    // register map through RMA: reset values, refused accesses, field widths, counters and alarms
+    task rma_expect(bit write, int address, int length, bit expect_ok, bit [47:0] full_address = 0);
+      fhb_rma_request request;
+      request = new_request(write, address, length);
+      if (full_address != 0) request.address = full_address;
+      if (write) for (int i = 0; i < length; i++) request.data.push_back(8'h5A + i);
+      rma_access(request, expect_ok);
+    endtask
+
+    task test_registers();
+      byte unsigned data[$];
+      bit [31:0] value;
+      bit [63:0] entry;
+      fhb_rma_request request;
+      fhb_ethernet tagged_host;
+      longint edge_cycle;
+      int unmapped[$];
+
+      watchdog_cycles = 200000;
+      bring_up();
+
+      // reset values: ID, CONTROL, ALARM_ENABLE, ROE_SUBTYPE, the counters and every flow
+      rma_read(REG_ID, 24, data);
+      rma_read(REG_RX_FRAMES, 32, data);
+      for (int f = 0; f < FLOWS; f++) rma_read(flow_address(f, FLOW_KEY), 20, data);
+      rma_read32(REG_STATUS, value);
+      if (value[0] || value[2]) fail($sformatf("STATUS is %h after reset", value));
+
+      // unmapped addresses, bad lengths and misaligned or out-of-range addresses fail
+      unmapped = '{'h001C, 'h0040, 'h00FC, 'h0114, 'h011C, 'h0200, 'h0FFC, 'h1400, 'h1FFC, 'h2800, 'hFFFC};
+      foreach (unmapped[i]) rma_expect(0, unmapped[i], 4, 0);
+      foreach (unmapped[i]) rma_expect(1, unmapped[i], 4, 0);
+      rma_expect(0, REG_ROE_SUBTYPE, 12, 0);
+      rma_expect(0, REG_ID, 0, 0);
+      rma_expect(0, REG_ID, 2, 0);
+      rma_expect(0, REG_ID, 6, 0);
+      rma_expect(0, REG_ID, 36, 0);
+      rma_expect(0, REG_CW_BASE, 64, 0);
+      rma_expect(0, REG_ID + 2, 4, 0);
+      rma_expect(0, REG_ID, 4, 0, 48'h0001_0000_0000);
+      rma_expect(0, REG_ID, 4, 0, 48'h0000_0001_0000);
+
+      // read-only registers refuse writes and keep their value
+      rma_expect(1, REG_ID, 4, 0);
+      rma_expect(1, REG_STATUS, 4, 0);
+      rma_expect(1, REG_TIME, 4, 0);
+      rma_expect(1, flow_address(3, FLOW_STATE), 4, 0);
+      rma_read32(REG_ID, value);
+
+      // defined bits only
+      rma_write32(REG_ALARM_ENABLE, 32'hFFFF_FFFF);
+      rma_read32(REG_ALARM_ENABLE, value);
+      rma_write32(REG_ROE_SUBTYPE, 32'hFFFF_FF5C);
+      rma_read32(REG_ROE_SUBTYPE, value);
+      rma_write32(REG_CONTROL, 32'hFFFF_FFF0 & ~CONTROL_MAP_VALID & ~CONTROL_CW_VALID);
+      rma_read32(REG_CONTROL, value);
+      rma_write32(flow_address(6, FLOW_KEY), 32'h7FFE_FFFF);
+      rma_write32(flow_address(6, FLOW_RING), 32'hFFFF_FFFF, 0);
+      rma_write32(flow_address(6, FLOW_RING), 32'h0000_0100, 0);
+      rma_write32(flow_address(6, FLOW_RING), 32'h0011_0100, 0);
+      rma_write32(flow_address(6, FLOW_RING), 32'hFF90_FFFF);
+      rma_write32(flow_address(6, FLOW_RING), 32'h0001_0100);
+      rma_write32(flow_address(6, FLOW_LENGTH), 32'h0000_0007, 0);
+      rma_write32(flow_address(6, FLOW_LENGTH), 32'h0000_0000, 0);
+      rma_write32(flow_address(6, FLOW_LENGTH), 32'hFFFF_FE08);
+      rma_write32(flow_address(6, FLOW_LENGTH), 32'hFFFF_FFFF);
+      rma_write32(flow_address(6, FLOW_START), 32'hFFFF_FFFF);
+      rma_read(flow_address(6, FLOW_KEY), 20, data);
+
+      // an enabled flow refuses set-up writes, its key register does not
+      rma_write32(flow_address(6, FLOW_KEY), 32'h8001_0042);
+      rma_write32(flow_address(6, FLOW_RING), 32'h0003_0000, 0);
+      rma_write32(flow_address(6, FLOW_LENGTH), 32'h0000_0010, 0);
+      rma_write32(flow_address(6, FLOW_START), 32'h0000_0000, 0);
+      rma_write32(flow_address(6, FLOW_KEY), 32'h0001_0042);
+      rma_write32(flow_address(6, FLOW_LENGTH), 32'h0000_0010);
+      rma_read(flow_address(6, FLOW_KEY), 16, data);
+
+      // framer memories: several words at once, whole map entries only, at most 240 bits
+      for (int i = 0; i < 8; i++) begin
+        data.push_back(8'h00);
+        data.push_back(8'h00);
+        data.push_back(8'h30 + i);
+        data.push_back(8'h81 + i);
+      end
+      data = data[data.size() - 32 : data.size() - 1];
+      rma_write(REG_CW_BASE + 4 * 32, data);
+      rma_read(REG_CW_BASE + 4 * 32, 32, data);
+      rma_read(REG_CW_BASE + 4 * 40, 16, data);
+      entry = map_entry('{240, 0, 0, 0, 0, 0, 0, 0});
+      write_map_entry(7, entry);
+      write_map_entry(8, map_entry('{8, 16, 24, 32, 40, 48, 56, 0}));
+      rma_read(REG_MAP_BASE + 8 * 7, 16, data);
+      write_map_entry(7, map_entry('{200, 41, 0, 0, 0, 0, 0, 0}), 0);
+      write_map_entry(7, map_entry('{0, 0, 0, 0, 0, 0, 0, 241}), 0);
+      rma_expect(1, REG_MAP_BASE + 8 * 7, 4, 0);
+      rma_expect(1, REG_MAP_BASE + 8 * 7 + 4, 4, 0);
+      rma_expect(1, REG_MAP_BASE + 8 * 7, 16, 0);
+      rma_expect(1, REG_MAP_BASE + 8 * 7 + 4, 8, 0);
+      rma_read(REG_MAP_BASE + 8 * 7, 8, data);
+
+      // a tagged request gets a tagged response with its own addresses swapped
+      tagged_host = new;
+      tagged_host.vlan = 1;
+      tagged_host.tci = 16'hA123;
+      tagged_host.src = 48'h02_12_34_56_78_9A;
+      tagged_host.dst = 48'h02_FF_EE_DD_CC_BB;
+      request = new_request(0, REG_ID, 8);
+      request.eth = tagged_host;
+      rma_access(request);
+
+      // counters clear on write; the alarm is write-one-to-clear and ALARM_ENABLE masks status[1]
+      cpri_break = BREAK_FREE;
+      pulse_frame_sync(edge_cycle);
+      wait_cycles(600);
+      pulse_frame_sync(edge_cycle);
+      wait_cycles(600);
+      cpri_break = BREAK_LEARN;
+      wait_status(1, 1, 600, "a realigning frame_sync edge does not reach status[1]");
+      rma_write32(REG_ALARM_ENABLE, 32'h0);
+      wait_status(1, 0, 64, "status[1] ignores ALARM_ENABLE");
+      rma_write32(REG_ALARM_ENABLE, 32'hF);
+      rma_write32(REG_ALARM, 32'hB);
+      rma_read32(REG_ALARM, value);
+      if (value != 32'h4) fail($sformatf("ALARM is %h, expected the sync alarm alone", value));
+      rma_write32(REG_ALARM, 32'h4);
+      wait_status(1, 0, 64, "status[1] stays set after the alarm was cleared");
+
+      // requests that the parser must drop without an answer
+      for (int kind = 0; kind < 3; kind++) begin
+        request = new_request(0, REG_ID, 4);
+        if (kind == 0) request.revision_byte = 8'h20;
+        if (kind == 1) request.revision_byte = 8'h11;
+        if (kind == 2) request.message_type = 8'h05;
+        request.may_drop = 1;
+        rma_post(request);
+        rma_queue[$].format_drop = 1;
+        rma_wait(request, 3000);
+        if (request.answered) fail($sformatf("a malformed request (%0d) was answered", kind));
+        else rma_dropped--;
+      end
+
+      // back-to-back requests: the second is dropped and counted while the first is still open
+      for (int i = 0; i < 4; i++) begin
+        request = new_request(0, REG_CW_BASE + 32 * i, 32);
+        request.paced = 0;
+        request.may_drop = 1;
+        rma_post(request);
+      end
+      settle_outstanding();
+      check_counters();
+    endtask
+
+    task watchdog();
+      forever begin
+        @(posedge pins.core_clk);
+        if (pins.cycle >= watchdog_cycles) begin
+          $display("BENCH FAIL: watchdog after %0d core cycles in test %s", pins.cycle, test_name);
+          $finish;
+        end
+      end
+    endtask
+
+    // run selection
+    task run();
+      void'($value$plusargs("test=%s", test_name));
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      $display("test %s, core period %0.3f ns", test_name, pins.core_period);
+      foreach (flow_eth[f]) begin
+        flow_eth[f] = new;
+        flow_eth[f].src = 48'h02_AA_BB_CC_10_00 + f;
+        flow_eth[f].vlan = f[0];
+        flow_eth[f].tci = 16'h2000 + f;
+      end
+      drive_idle();
+      pins.rst_n = 0;
+      pins.test_mode = 0;
+      pins.scan_en = 0;
+      pins.scan_in = 0;
+      pins.bist_start = 0;
+      pins.frame_sync = 0;
+      fork
+        watchdog();
+        ingress_driver();
+        return_monitor();
+        cpri_monitor();
+        pin_monitor();
+      join_none
+      case (test_name)
+        "workload": test_workload();
+        "jumbo": test_jumbo();
+        "loss": test_loss();
+        "map": test_map();
+        "rma_flood": test_rma_flood();
+        "slip": test_slip();
+        "wrap": test_wrap();
+        "resets": test_resets();
+        "mbist": test_mbist();
+        "sync": test_sync();
+        "registers": test_registers();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_test();
+    endtask
+endclass
+
+module gilmer_fhb_tb;
+  fhb_bench_pins pins ();
+
+  gilmer_fhb dut (
+    .eth_rx_data(pins.eth_rx_data),
+    .eth_rx_valid(pins.eth_rx_valid),
+    .eth_rx_last(pins.eth_rx_last),
+    .eth_rx_error(pins.eth_rx_error),
+    .eth_rx_clk(pins.eth_rx_clk),
+    .cpri_clk(pins.cpri_clk),
+    .cpri_tx_k(pins.cpri_tx_k),
+    .cpri_tx_data(pins.cpri_tx_data),
+    .ret_data(pins.ret_data),
+    .ret_valid(pins.ret_valid),
+    .ret_last(pins.ret_last),
+    .test_mode(pins.test_mode),
+    .scan_en(pins.scan_en),
+    .scan_in(pins.scan_in),
+    .scan_out(pins.scan_out),
+    .bist_start(pins.bist_start),
+    .core_clk(pins.core_clk),
+    .rst_n(pins.rst_n),
+    .frame_sync(pins.frame_sync),
+    .status(pins.status)
+  );
+
+  // core_clk and cpri_clk come from one reference at exactly 2:1
+  initial begin
+    void'($value$plusargs("period_ns=%f", pins.core_period));
+    pins.core_clk = 0;
+    forever #(pins.core_period / 2.0) pins.core_clk = ~pins.core_clk;
+  end
+
+  initial begin
+    pins.cpri_clk = 0;
+    forever begin
+      @(posedge pins.core_clk);
+      #(pins.core_period * 0.3);
+      if (pins.cpri_skip > 0) pins.cpri_skip--;
+      else pins.cpri_clk = ~pins.cpri_clk;
+      if (pins.cpri_extra > 0) begin
+        #(pins.core_period * 0.5);
+        pins.cpri_clk = ~pins.cpri_clk;
+        pins.cpri_extra--;
+      end
+    end
+  end
+
+  initial begin
+    pins.eth_rx_clk = 0;
+    #(3.3);
+    forever #(pins.eth_period / 2.0) pins.eth_rx_clk = ~pins.eth_rx_clk;
+  end
+
+  initial pins.cycle = 0;
+  always @(posedge pins.core_clk) pins.cycle <= pins.cycle + 1;
+
+  fhb_bench bench;
+
+  initial begin
+    bench = new;
+    bench.pins = pins;
+    bench.run();
+  end
+endmodule
