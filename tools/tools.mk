@@ -6,6 +6,10 @@ SYNTH_RUN = STAGES=$(FLOW_BUILD)/stages $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 
+# the tree builder's own options: a bound on skew, and pin latencies built as skew and then removed
+CTS_OPTIONS ?= -max_skew 0.2 -latency_as_skew
+export CTS_OPTIONS
+
 # the tools come with the machine; a missing one fails here rather than as a skipped test
 .PHONY: tools-check
 tools-check:
