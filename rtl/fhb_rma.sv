@@ -127,6 +127,7 @@ module fhb_rma #(
   logic [5:0]  response_words_now;
   logic [5:0]  free_words;
   logic        length_ok_now;
+  logic        room_fail_now;
   logic        ctrl_eth_q;
 
   // response size: the header with the length field, 30 bytes or 34 with a tag, then the read data
@@ -135,6 +136,10 @@ module fhb_rma #(
   assign response_words_now = 6'd8 + {5'd0, req_vlan_q} + {2'd0, data_words_now};
   assign free_words = 6'(FIFO_WORDS) - ret_level;
   assign words_seen_now = rma_start ? 6'd1 : {1'b0, req_words_seen_q} + {5'd0, rma_word_valid && rx_open_q};
+
+  // a read request ends on the word that is checked, so the end below must see this cycle's verdict
+  assign room_fail_now = rma_word_valid && !rma_start && rx_open_q && rma_word_index == 5'd3 && !rx_dropped_q
+                         && (rx_busy_q || engine_busy || ctrl_eth_q || free_words < response_words_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,18 +170,16 @@ module fhb_rma #(
             req_words_seen_q <= req_words_seen_q + 5'd1;
           end
           // room for the whole response and an idle engine, checked before any data
-          if (rma_word_index == 5'd3 && !rx_dropped_q) begin
-            if (rx_busy_q || engine_busy || ctrl_eth_q || free_words < response_words_now) begin
-              rx_dropped_q <= 1'b1;
-              room_drop_q <= 1'b1;
-            end
+          if (room_fail_now) begin
+            rx_dropped_q <= 1'b1;
+            room_drop_q <= 1'b1;
           end
         end
       end
 
       if (rma_end && (rx_open_q || (rma_word_valid && rma_start))) begin
         rx_open_q <= 1'b0;
-        if (!rma_error && !rx_dropped_q && !rma_abort) begin
+        if (!rma_error && !rx_dropped_q && !room_fail_now && !rma_abort) begin
           if (words_seen_now < 6'd4 || (req_write_q && length_ok_now_q && words_seen_now < 6'd4 + {2'd0, req_length_q[5:2]})) begin
             short_drop_q <= 1'b1;
           end else begin
