@@ -229,7 +229,7 @@ Each basic frame's control word Z.X (X = BF) comes from the control-word SRAM, e
 
 Until CW_VALID is set, every byte that the SRAM would give is 0, so undefined SRAM content never reaches the radio. All K flags are 0 except on Z.0.0.
 
-The CPRI crossing FIFO holds 16 words. After reset its read side starts once 8 words are written, and each ``cpri_clk`` cycle sends one word. The core side checks the level once per basic frame. If it moves more than 4 words from 8, the slip alarm is set, and at the end of the hyperframe the FIFO is emptied and centred again, so the output restarts with K28.5. The output is idle (zero data, K flags 0) while the FIFO is not running.
+The CPRI crossing FIFO holds 16 words. After reset its read side starts once 8 words are written, and each ``cpri_clk`` cycle sends one word. The core side checks the level once per basic frame. If it moves more than 4 words from 8, the slip alarm is set, and at the end of the hyperframe the FIFO is emptied and centred again, so the output restarts with K28.5. If the read side finds the FIFO empty while it runs, it stops and stays stopped until the FIFO is centred again, and the core counts the stop as a slip in the same way. The output is idle (zero data, K flags 0) while the FIFO is not running.
 
 RMA and the return stream
 =========================

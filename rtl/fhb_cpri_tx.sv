@@ -20,19 +20,24 @@ module fhb_cpri_tx (
   localparam logic [4:0] START_LEVEL = 5'd3;
 
   logic        running_q;
+  logic        underrun_q;
   logic        read_word;
   logic [15:0] data_q;
   logic [1:0]  k_q;
 
   assign read_word = running_q & ~fifo_empty;
 
+  // an underrun stops the output until the core re-centres the FIFO, which resets this side, so the
+  // core sees the stop as a slip instead of a gap inside a basic frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running_q <= 1'b0;
+      underrun_q <= 1'b0;
     end else if (!running_q) begin
-      running_q <= (fifo_level >= START_LEVEL);
+      running_q <= (fifo_level >= START_LEVEL) & ~underrun_q;
     end else begin
       running_q <= ~fifo_empty;
+      underrun_q <= fifo_empty;
     end
   end
 

@@ -328,12 +328,15 @@ module fhb_framer (
     end else begin
       slip_q <= 1'b0;
       recentre_q <= 1'b0;
+      // once settled, an output that has stopped counts as a slip as well
       if (cw_slot_q) begin
-        if (!cpri_running || !write_run_q) begin
+        if (!write_run_q) begin
           settle_q <= '0;
         end else if (settle_q != 2'd3) begin
-          settle_q <= settle_q + 2'd1;
-        end else if (level_off && !recentre_pending_q) begin
+          if (cpri_running) begin
+            settle_q <= settle_q + 2'd1;
+          end
+        end else if ((level_off || !cpri_running) && !recentre_pending_q) begin
           slip_q <= 1'b1;
           recentre_pending_q <= 1'b1;
         end
