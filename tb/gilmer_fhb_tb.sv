@@ -1307,10 +1307,32 @@ class fhb_bench;
     // flow 0: a lost packet and a late one; flow 1: errored, over-long, truncated and padded copies,
     // each followed by a good copy; flow 2: a duplicate, a packet beyond the window and a swap;
     // flow 3: commits just before, inside and after the read-ahead basic frame
+    // a packet whose length differs from FLOW_LENGTH is dropped and counted, and never replaces the lost one
+    function fhb_ingress_item resized_item(fhb_session s, int n, int words);
+      fhb_iq_frame frame;
+      fhb_ingress_item item;
+      frame = iq_frame(s, n, 4);
+      frame.payload_bytes = 4 * words;
+      frame.length_field = s.kind ? 4 * words : 4 * words + 4;
+      item = new;
+      frame.build(item.bytes);
+      item.format_drop = 1;
+      return item;
+    endfunction
+
     task loss_flow_0(fhb_session s);
       fhb_ingress_item item;
       for (int n = 0; n < 10; n++) begin
-        if (n == 3) continue;
+        if (n == 3) begin
+          wait_until(model.window_open(s, n));
+          send_at(resized_item(s, n, s.length_words - 2), 0);
+          continue;
+        end
+        if (n == 8) begin
+          wait_until(model.window_open(s, n));
+          send_at(resized_item(s, n, s.length_words + 3), 0);
+          continue;
+        end
         if (n == 6) begin
           item = iq_item(s, n, 1);
           send_at(item, model.timebase.match_hi(model.read_ahead_bf(s, n) + 1) + 64);
@@ -1903,8 +1925,8 @@ class fhb_bench;
       rma_read32(REG_STATUS, value);
       if (!value[1] || value[2]) fail($sformatf("STATUS is %h after the CPRI reset", value));
 
-      // Ethernet reset by RMA: frame A is open when the reset comes, frame B spans its release,
-      // and an RMA read follows B at once
+      // Ethernet reset by RMA: frame A of flow 0 is open when the reset comes, frame B of flow 1 spans its
+      // release, and an RMA read follows B at once; neither packet is sent again, so both play as zeros
       wait_q(q0 + 24 + 9 * 16);
       stop_feeders();
       na = feed_sent[0];
@@ -1939,12 +1961,6 @@ class fhb_bench;
         if (word_at(data, 0) != keep) fail($sformatf("CONTROL reads %h after the Ethernet reset", word_at(data, 0)));
       end
       ingress_release = 0;
-      item = iq_item(s[0], na, 2);
-      item.must_commit = 1;
-      send_at(item, 0);
-      item = iq_item(s[1], nb, 2);
-      item.must_commit = 1;
-      send_at(item, 0);
       t_stop = pins.cycle + 6 * 16 * BF_CYCLES;
       start_feeder(0, s[0], t_stop, na + 1);
       start_feeder(1, s[1], t_stop, nb + 1);
@@ -2309,6 +2325,66 @@ class fhb_bench;
       end
     endtask
 
+    // commits swept one core cycle at a time across the read-ahead of their own descriptor
+    task test_race();
+      fhb_session s;
+      fhb_ingress_item item;
+      fhb_ingress_item swept[$];
+      int widths[FLOWS];
+      int offsets[$];
+      longint q0;
+      longint read_lo;
+      int played;
+      int switches;
+      int first_zero;
+      int last_play;
+      bit outcome[$];
+
+      watchdog_cycles = 200000;
+      bring_up();
+      sync_sweep();
+      widths = '{32, 0, 0, 0, 0, 0, 0, 0};
+      configure_framer(widths);
+      q0 = model.timebase.q_after(pins.cycle + 3000);
+      open_flow(0, 0, flow_key_of(0, 0), 0, REORDER_SLOTS, MIN_FLOW_LENGTH, 200, q0 + 40, s);
+      for (int n = 0; n < 4; n++) send_when_open(s, n, 1, item);
+
+      // each frame leaves early and waits on its last beat until the chosen offset from its read-ahead basic frame
+      for (int k = 0; k < 72; k++) begin
+        item = iq_item(s, 4 + k, 1);
+        read_lo = model.timebase.match_lo(model.read_ahead_bf(s, 4 + k));
+        item.hold_beat = beat_count(item.bytes.size()) - 1;
+        item.hold_until = read_lo - 40 + k;
+        send_at(item, read_lo - 180);
+        swept.push_back(item);
+        offsets.push_back(k - 40);
+      end
+      wait_played(s, 4 + 71);
+
+      // a packet plays exactly when its commit is no later than the read, so the outcome switches once
+      switches = 0;
+      first_zero = -1;
+      last_play = -1000;
+      foreach (swept[i]) begin
+        if (swept[i].arrival.bits_seen == 0) begin
+          played = (swept[i].arrival.commit_verdict == VERDICT_COMMIT);
+        end else begin
+          played = (swept[i].arrival.data_mismatch == 0);
+          if (played == 0 && swept[i].arrival.zero_mismatch != 0)
+            fail($sformatf("packet %0d at offset %0d played neither its data nor zeros", 4 + i, offsets[i]));
+        end
+        outcome.push_back(played);
+        if (i > 0 && outcome[i] != outcome[i - 1]) switches++;
+        if (played) last_play = offsets[i];
+        else if (first_zero < 0) first_zero = offsets[i];
+      end
+      note($sformatf("commit sweep: last beat up to %0d cycles after the read-ahead basic frame starts plays, %0d on plays zeros",
+                     last_play, first_zero));
+      if (switches != 1 || !outcome[0] || outcome[outcome.size() - 1])
+        fail($sformatf("the commit sweep switches %0d times between playing and zeros", switches));
+      check_counters();
+    endtask
+
     // run selection
     task run();
       void'($value$plusargs("test=%s", test_name));
@@ -2346,6 +2422,7 @@ class fhb_bench;
         "mbist": test_mbist();
         "sync": test_sync();
         "registers": test_registers();
+        "race": test_race();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();
