@@ -1,5 +1,6 @@
 # make -f flow/flow.mk synth | floorplan | pdn | global_place | detail_place | place | image
-# variables: RTL_FILES, NETLIST, SDC, THREADS, CELL_REGION_HEIGHT, POST_GLOBAL_PLACE_HOOK
+#   | sram_registers | cts | spares | global_route | decap | detail_route | antenna | eco | final | layout_image
+# variables: RTL_FILES, NETLIST, SDC, MODE_SDCS, THREADS, CELL_REGION_HEIGHT, POST_GLOBAL_PLACE_HOOK
 
 ifeq ($(origin PNR_RUN),undefined)
 include tools/tools.mk
@@ -10,6 +11,7 @@ TOP ?= gilmer_fhb
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 NETLIST ?= $(FLOW_BUILD)/synth.v
 SDC ?= constraints/func.sdc
+MODE_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 THREADS ?= 8
 CELL_REGION_HEIGHT ?=
 POST_GLOBAL_PLACE_HOOK ?= flow/scan_stitch.tcl
@@ -28,21 +30,36 @@ MACRO_LEFS ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 CELL_LIB ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IO_LIB ?= $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 MACRO_LIBS ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_CELL_LIB ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_IO_LIB ?= $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+FAST_MACRO_LIBS ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 RC_TCL ?= $(KIT_PLATFORM)/setRC.tcl
+RCX_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
 
-export FLOW_BUILD TOP RTL_FILES NETLIST SDC THREADS CELL_REGION_HEIGHT POST_GLOBAL_PLACE_HOOK DONT_USE
-export TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF MACRO_LEFS CELL_LIB IO_LIB MACRO_LIBS RC_TCL
+export FLOW_BUILD TOP RTL_FILES NETLIST SDC MODE_SDCS THREADS CELL_REGION_HEIGHT POST_GLOBAL_PLACE_HOOK DONT_USE
+export TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF MACRO_LEFS CELL_LIB IO_LIB MACRO_LIBS RC_TCL RCX_RULES
+export FAST_CELL_LIB FAST_IO_LIB FAST_MACRO_LIBS
 
 FLOW_SCRIPTS = flow/settings.tcl flow/load.tcl
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: synth floorplan pdn global_place detail_place place image
+.PHONY: synth floorplan pdn global_place detail_place sram_registers cts spares global_route decap detail_route antenna eco final place image layout_image
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 global_place: $(FLOW_BUILD)/global_place.odb
 detail_place: $(FLOW_BUILD)/detail_place.odb
+sram_registers: $(FLOW_BUILD)/sram_registers.odb
+cts: $(FLOW_BUILD)/cts.odb
+spares: $(FLOW_BUILD)/spares.odb
+global_route: $(FLOW_BUILD)/global_route.odb
+decap: $(FLOW_BUILD)/decap.odb
+detail_route: $(FLOW_BUILD)/detail_route.odb
+antenna: $(FLOW_BUILD)/antenna.odb
+eco: $(FLOW_BUILD)/eco.odb
+final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v
+layout_image: $(FLOW_BUILD)/layout.png
 place: detail_place image
 image: $(FLOW_BUILD)/place.png
 
@@ -54,10 +71,30 @@ $(FLOW_BUILD)/floorplan.odb: $(NETLIST) $(SDC) flow/floorplan.tcl flow/scan_repl
 $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/ties.tcl $(FLOW_SCRIPTS) $(POST_GLOBAL_PLACE_HOOK)
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/sram_registers.odb: $(FLOW_BUILD)/detail_place.odb flow/sram_registers.tcl $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/sram_registers.odb flow/cts.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/cts.odb flow/spares.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/spares.odb flow/global_route.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/decap.odb: $(FLOW_BUILD)/global_route.odb flow/decap.tcl $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/decap.odb flow/detail_route.tcl $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/detail_route.odb flow/antenna.tcl $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb flow/final.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
 
 $(FLOW_BUILD)/%.odb:
 	@mkdir -p $(FLOW_LOGS)
 	$(PNR_RUN) -log $(FLOW_LOGS)/$*.log flow/$*.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/$*.log; exit 1; }
 
+# each stage writes its def beside its database
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb ;
+
+$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb flow/netlist.tcl $(FLOW_SCRIPTS)
+	NETLIST_STAGE=final NETLIST_OUT=$@ $(PNR_RUN) -log $(FLOW_LOGS)/final_netlist.log flow/netlist.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/final_netlist.log; exit 1; }
+
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/detail_place.odb flow/image.tcl
 	$(VIEWER_RUN) -log $(FLOW_LOGS)/image.log flow/image.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/image.log; exit 1; }
+
+$(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/final.odb flow/image.tcl
+	IMAGE_STAGE=final IMAGE_OUT=$@ $(VIEWER_RUN) -log $(FLOW_LOGS)/layout_image.log flow/image.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/layout_image.log; exit 1; }

@@ -7,13 +7,66 @@ proc read_libraries {} {
   }
 }
 
-proc load_checkpoint {name} {
+proc load_checkpoint {name {timing ideal}} {
   read_db $::build_dir/$name.odb
   read_libraries
-  read_sdc $::sdc_file
+  if {$timing eq "ideal"} {
+    read_sdc $::sdc_file
+  } else {
+    read_scenes
+  }
   source $::env(RC_TCL)
   set_dont_use $::dont_use
   set_thread_count $::threads
+}
+
+# behind the clock tree every mode is timed at the slow and the fast corner. each constraint file
+# is read into a mode of its own, and scan_shift is cleared first because shift.sdc sets it
+proc read_scenes {} {
+  set slow [concat $::env(CELL_LIB) $::env(IO_LIB) $::env(MACRO_LIBS)]
+  set fast [concat $::env(FAST_CELL_LIB) $::env(FAST_IO_LIB) $::env(FAST_MACRO_LIBS)]
+  foreach lib $fast {
+    read_liberty $lib
+  }
+  set ::clock_tree_built 1
+  foreach sdc $::mode_sdc_files {
+    set mode [file rootname [file tail $sdc]]
+    unset -nocomplain ::scan_shift
+    read_sdc -mode $mode $sdc
+    define_scene ${mode}_slow -mode $mode -liberty $slow
+    define_scene ${mode}_fast -mode $mode -liberty $fast
+  }
+  unset -nocomplain ::scan_shift
+}
+
+proc scene_names {} {
+  set names {}
+  foreach sdc $::mode_sdc_files {
+    foreach corner {slow fast} {
+      lappend names [file rootname [file tail $sdc]]_$corner
+    }
+  }
+  return $names
+}
+
+# worst slack of each group, clock latency and skew, for every scene
+proc report_scenes {stage} {
+  file mkdir $::build_dir/reports
+  set report $::build_dir/reports/${stage}_timing.rpt
+  file delete $report
+  foreach scene [scene_names] {
+    puts [format "%-12s setup %7.3f tns %8.3f  hold %7.3f tns %8.3f" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    set stream [open $report a]
+    puts $stream "scene $scene"
+    close $stream
+    report_checks -path_delay max -format slack_only -scenes $scene >> $report
+    report_checks -path_delay min -format slack_only -scenes $scene >> $report
+    report_clock_latency -scenes $scene >> $report
+    report_clock_skew -scenes $scene >> $report
+    report_clock_skew -hold -scenes $scene >> $report
+  }
 }
 
 proc save_checkpoint {name} {
@@ -65,11 +118,22 @@ proc report_utilization {} {
   set cell_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isCore]} {
+    if {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
       incr cell_count
     }
   }
   puts [format "standard cells %d, %.0f um2 on %.0f um2 of free rows: utilization %.1f %%, target %.0f %%" \
     $cell_count $cell_area $row_area [expr {100.0 * $cell_area / $row_area}] [expr {100.0 * $::target_utilization}]]
+}
+
+# entries of a report of the router, one for each violation or overflowing gcell edge
+proc count_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
 }

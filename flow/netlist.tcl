@@ -21,11 +21,11 @@ if {[setting HOLD_SCAN_ENABLE 0]} {
   }
 }
 
-# bond pads, corners and pad fillers carry no logic
+# bond pads, corners, pad fillers, decap and fill cells carry no logic
 set physical_masters {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[regexp {^(bondpad_|sg13g2_Corner|sg13g2_Filler)} [$master getName]]} {
+    if {[regexp {^(bondpad_|sg13g2_Corner|sg13g2_Filler|sg13g2_decap_|sg13g2_fill_)} [$master getName]]} {
       lappend physical_masters [$master getName]
     }
   }

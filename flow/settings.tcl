@@ -10,6 +10,7 @@ set top $env(TOP)
 set build_dir $env(FLOW_BUILD)
 set netlist $env(NETLIST)
 set sdc_file $env(SDC)
+set mode_sdc_files $env(MODE_SDCS)
 set threads $env(THREADS)
 set dont_use $env(DONT_USE)
 
@@ -108,3 +109,32 @@ set tie_fanout 8
 set tie_tile_width 60.0
 set tie_tile_height 30.24
 set post_global_place_hook [setting POST_GLOBAL_PLACE_HOOK ""]
+
+# clock tree
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_step 250.0
+set clock_leaf_buffer sg13g2_buf_8
+set clock_fanout 8
+set sram_clock_lead 0.15
+set cts_options [setting CTS_OPTIONS ""]
+
+# timing repair
+set setup_margin 0.0
+set hold_margin 0.1
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+
+# spare groups
+set spare_tile 200.0
+set spare_area_limit 0.03
+
+# routing
+set routing_adjustments {Metal1 0.4 Metal2 0.25 Metal3 0.2 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set antenna_rounds 3
+
+# decap and fill
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set filler_cells {sg13g2_fill_2 sg13g2_fill_1}
+set decap_share 0.7
