@@ -105,8 +105,8 @@ class fhb_bench;
 
     task finish_test();
       if (model.problems != 0) fail($sformatf("the reference model reported %0d problems", model.problems));
-      note($sformatf("checked %0d basic frames, %0d IQ fields, %0d control words and %0d responses",
-                     frames_checked, iq_frames_checked, cw_frames_checked, responses));
+      note($sformatf("checked %0d basic frames, %0d IQ fields against the model, %0d zero IQ fields, %0d control words and %0d responses",
+                     frames_checked, iq_frames_checked, zero_iq_checked, cw_frames_checked, responses));
       if (errors == 0) begin
         $display("test %s done at cycle %0d", test_name, pins.cycle);
         $display("BENCH PASS");
@@ -519,6 +519,7 @@ class fhb_bench;
     longint iq_frames_checked;
     longint cw_frames_checked;
     longint last_checked_q = -1;
+    longint zero_iq_checked;
 
     function void cpri_unlock();
       cpri_locked = 0;
@@ -595,6 +596,7 @@ class fhb_bench;
                          q, hfn, x, message, bit_index, observed, expected));
         end
       end else if (model.control_timeline.value_at(0, lo, hi, control) == 1 && !control[4]) begin
+        zero_iq_checked++;
         if (observed != 0) fail($sformatf("IQ field of BF %0d is not zero while MAP_VALID is clear", x));
       end
     endtask
@@ -2021,6 +2023,11 @@ class fhb_bench;
     // memory BIST from reset, then the functional chip with undefined memories
     task test_mbist();
       byte unsigned data[$];
+      bit [31:0] value;
+      bit [15:0] start_time;
+      longint marked;
+      fhb_session unplayed[2];
+      fhb_ingress_item item;
       bit [15:0] words[16];
       fhb_rma_request request;
 
@@ -2056,6 +2063,38 @@ class fhb_bench;
       end
       set_control(CONTROL_CW_VALID);
       wait_cycles(HF_CYCLES + 8 * BF_CYCLES);
+
+      // two flows set up and fed after BIST, the map left as BIST left it: the IQ field stays zero
+      rma_write32(REG_ROE_SUBTYPE, 32'h02);
+      rma_read32(REG_TIME, value);
+      start_time = {value[15:8], value[7:0]} + 40;
+      marked = zero_iq_checked;
+      for (int f = 0; f < 2; f++) begin
+        unplayed[f] = new;
+        unplayed[f].flow = f;
+        unplayed[f].kind = f;
+        unplayed[f].key = flow_key_of(f, f);
+        unplayed[f].s0 = 10 + f;
+        unplayed[f].length_words = 16;
+        unplayed[f].extents = 4;
+        rma_write32(flow_address(f, FLOW_RING), {9'h0, 7'd4, 4'h0, 12'(256 * f)});
+        rma_write32(flow_address(f, FLOW_LENGTH), 32'd16);
+        rma_write32(flow_address(f, FLOW_START), {8'h0, start_time, 8'(10 + f)});
+        rma_write32(flow_address(f, FLOW_KEY), {1'b1, 14'h0, f[0], 16'(flow_key_of(f, f))});
+      end
+      for (int n = 0; n < 4; n++) begin
+        for (int f = 0; f < 2; f++) begin
+          item = iq_item(unplayed[f], n, 1);
+          item.session = null;
+          send_at(item, 0);
+        end
+      end
+      wait_cycles(HF_CYCLES / 2);
+      rma_read32(REG_COMMITTED, value);
+      if (value != 8) fail($sformatf("COMMITTED is %0d after eight packets for flows without a valid map", value));
+      rma_read32(flow_address(0, FLOW_STATE), value);
+      if (!value[31]) fail("flow 0 is not playing after its start time");
+      if (zero_iq_checked - marked < BF_PER_HF / 2) fail("too few zero IQ fields were checked after BIST");
     endtask
 
     // frame timing, lock, control words and the time register
