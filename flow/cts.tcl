@@ -123,6 +123,20 @@ foreach pad {u_pad_core_clk u_pad_eth_rx_clk u_pad_cpri_clk} {
   }
 }
 
+# scan_en is held constant in every mode, so repair would size its tree for area alone. the upper
+# levels get sg13g2_buf_4 and the whole tree stays as built
+set scan_en_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_en_buffer_(\d+)_} [$inst getName] match level]} {
+    if {$level > 0} {
+      $inst swapMaster [[ord::get_db] findMaster $scan_en_upper_buffer]
+    }
+    lappend scan_en_buffers [$inst getName]
+  }
+}
+set_dont_touch $scan_en_buffers
+puts "scan_en tree: [llength $scan_en_buffers] buffers kept"
+
 # propagated clocks, every mode
 read_scenes
 estimate_parasitics -placement

@@ -117,11 +117,12 @@ set clock_leaf_buffer sg13g2_buf_8
 set clock_fanout 8
 set sram_clock_lead 0.15
 set cts_options [setting CTS_OPTIONS ""]
+set scan_en_upper_buffer sg13g2_buf_4
 
 # timing repair
-set setup_margin 0.0
+set setup_margin 0.2
 set hold_margin 0.1
-set eco_setup_margin 0.05
+set eco_setup_margin 0.2
 set eco_hold_margin 0.05
 
 # spare groups
