@@ -236,6 +236,94 @@ The floorplan step ends by swapping every flip-flop for its scan version (``sg13
    * - ``scan_en``
      - a tree of ``sg13g2_buf_2``, eight loads each, grouped in chain order (1,123 buffers in four levels)
 
+Clock trees
+===========
+
+``flow/sram_registers.tcl`` first moves each SRAM wrapper's read-data register (``dout_q``) into the row beside the macro pin that feeds it, and removes the buffers and inverter pairs that repair had put between them. The read path then has no wire to speak of, and the macro's clock-to-output (6.6 to 6.9 ns at the slow corner) is the whole path.
+
+``flow/cts.tcl`` builds three trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - tree
+   * - ``core_clk``
+     - north pad
+     - a trunk of ``sg13g2_buf_16`` at most 250 um apart, from the pad south through the decap band, along the north band to the row B gap nearest the pad, down that gap and along the channel to its centre, then a tree of fanout 8 from the trunk's end
+   * - ``eth_rx_clk``
+     - south pad
+     - a tree of fanout 8 from the pad, with a branch north through the macro rows to the return-stream registers in the north band
+   * - ``cpri_clk``
+     - south pad
+     - a tree of fanout 8 from the pad
+
+The trunk avoids the centre gap of row B, which carries most of the wires between the north band and the channel. The SRAM clock pins (``A_CLK``, ``B_CLK`` and the BIST clocks) get a latency of -0.15 ns before the tree is built, so that the tree clocks them that much ahead of the registers, and the read path gains that time. The lead also eases the hold checks into the SRAMs, whose hold times reach 1.4 ns at the slow corner. The tree builder's skew is bounded at 0.2 ns. A clock whose registers the tree builder leaves on the source net gets one buffer there, so that every clock has a tree.
+
+``scan_en`` keeps the buffer tree that scan stitching built (``sg13g2_buf_2``, eight loads each).
+
+After the trees are built, the constraints of every mode are read again with ``clock_tree_built`` set, so that the clocks are propagated and the port delays count from the clock pins through the trees. From here on every stage times three modes (``func``, ``shift``, ``mbist``) at two corners each, slow (1.08 V, 125 C) and fast (1.32 V, -40 C), with the fast Liberty of the cells, pads and SRAMs. Repair aims at 0 ns of setup slack and 0.1 ns of hold slack, because hold into the SRAMs otherwise fails after routing.
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` places a spare group in every 200 um tile of the cell region whose rows have room for it, as near the tile's centre as the rows allow. A group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1`` and one ``sg13g2_dfrbpq_1`` on no scan chain, with every input tied by a tie-low and a tie-high of its own (eight pins at most each). The cells are dont_touch and FIRM, so later legalization leaves them in their tiles. The stage stops if a group leaves its tile or the groups take over 3% of the cell area.
+
+Routing
+=======
+
+Signals route on Metal1 to TopMetal1. TopMetal2 carries supply only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - global route
+     - ``flow/global_route.tcl``
+     - route, repair slew, capacitance, setup and hold on the routes, antenna diodes, route again what moved
+   * - decap and fill
+     - ``flow/decap.tcl``
+     - open the decap band, ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every gap of four sites or more, ``sg13g2_fill_2`` and ``sg13g2_fill_1`` in the rest
+   * - detailed route
+     - ``flow/detail_route.tcl``
+     - route, with the router's own antenna cure
+   * - antenna repair
+     - ``flow/antenna.tcl``
+     - up to three rounds of diodes and routing while ``check_antennas`` finds violations
+   * - routed repair
+     - ``flow/eco.tcl``
+     - extract the routes, and where a scene has less than 0.2 ns of setup or 0.05 ns of hold slack repair, place, fill and route again
+   * - final
+     - ``flow/final.tcl``, ``flow/netlist.tcl``
+     - ``build/flow/final.def`` and ``.odb``, and the netlist ``build/flow/final.v`` without pad fillers, decap and fill cells
+
+The global router keeps a share of each layer's tracks in reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+   * - reserve
+     - 40%
+     - 25%
+     - 20%
+     - 0
+     - 0
+     - 0
+
+The SRAMs block Metal1 to Metal4, so the wires between the north band and the channel cross row B either in its three 80 um gaps (Metal2, Metal4 and TopMetal1) or over the macros on TopMetal1 alone. Most of them take the centre gap, which lies nearest the logic at both ends. With the reserves of 65%, 65%, 50% and 15% that halve the routing time of larger IHP designs, that gap and its mouths overflowed by 1,525 tracks on 821 gcell edges (run "routing with the draft stages"). The detailed router here finishes the whole chip in under a minute, so the reserves are cut to what the gaps need. The decap cells go in before detailed routing, so that the router works around them.
+
+The routed repair extracts with the kit's nominal rules, while sign-off times the slow corner on maximum RC, about 11% above nominal. The setup margin of 0.2 ns covers that difference, which was 0.12 ns on the worst path of the run "reserves cut, trunk moved".
+
 Checks
 ======
 
@@ -262,4 +350,4 @@ Each of these stops the flow with a non-zero exit.
 Building it
 ===========
 
-``make -f flow/flow.mk place`` runs synthesis, floorplan, power grid, global placement and detailed placement, and draws a picture of the placed design. Each stage writes a database (``.odb``) and a DEF under ``build/flow/``. The make variables are listed at the top of ``flow/flow.mk``, and the tools behind each step are named in ``tools/README.rst``. Detailed placement writes the worst setup slack of each path group at the slow corner to ``build/flow/reports/detail_place_setup.rpt`` and the ten worst ``core_clk`` paths to ``detail_place_paths.rpt`` beside it.
+``make -f flow/flow.mk place`` runs synthesis, floorplan, power grid, global placement and detailed placement, and draws a picture of the placed design. ``make final`` goes on through the stages of the two sections above and writes ``build/flow/final.def`` and ``build/flow/final.v``, and ``make layout_image`` draws the routed design. Each stage writes a database (``.odb``) and a DEF under ``build/flow/``. The make variables are listed at the top of ``flow/flow.mk``, and the tools behind each step are named in ``tools/README.rst``. Detailed placement writes the worst setup slack of each path group at the slow corner to ``build/flow/reports/detail_place_setup.rpt`` and the ten worst ``core_clk`` paths to ``detail_place_paths.rpt`` beside it.
