@@ -77,6 +77,26 @@ Each run that decided something has a record beside this table. Slack is the wor
      - not run
      - 43,453
      - 802,716
+   * - routing with the draft stages
+     - 8b3221d
+     - global route
+     - +0.46 (global-route estimate)
+     - 0
+     - +0.09
+     - 1,525 tracks on 821 gcell edges
+     - 0 (trial detailed route)
+     - 47,118
+     - 859,160
+   * - reserves cut, trunk moved
+     - b6b6b3f
+     - detailed route and routed repair
+     - -0.060 at sign-off (+0.065 by the flow's extraction)
+     - -0.255 at sign-off
+     - +0.107 at sign-off
+     - 1 track on 1 gcell edge
+     - 0
+     - 46,703 at global route, and 77,609 decap and fill cells
+     - 853,298 at global route
 
 Records
 =======
@@ -84,3 +104,4 @@ Records
 - ``first_synthesis.rst``: the first synthesis of the whole RTL, the area cuts that followed and the size of the cell region.
 - ``scan_and_reset_checks.rst``: the scan shift and reset-state simulations on the placed netlist, and the bad inputs they were seen to fail on.
 - ``placement.rst``: the first placements, tie cells, scan, the placed timing and the equivalence proof.
+- ``routing.rst``: SRAM read registers, clock trees, the global-route overflow in the centre gap of row B, and the first sign-off of the routed design.
