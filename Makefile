@@ -17,7 +17,7 @@ include scripts/checks.mk
 test: tools-check function detail_place equivalence early floorplan-check scan-shift reset-state reset-state-netlist
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
 
 early: $(FLOW_BUILD)/detail_place.def
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out build/signoff/early
