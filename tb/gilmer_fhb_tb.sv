@@ -1306,10 +1306,7 @@ class fhb_bench;
       return item;
     endfunction
 
-    // flow 0: a lost packet and a late one; flow 1: errored, over-long, truncated and padded copies,
-    // each followed by a good copy; flow 2: a duplicate, a packet beyond the window and a swap;
-    // flow 3: commits just before, inside and after the read-ahead basic frame
-    // a packet whose length differs from FLOW_LENGTH is dropped and counted, and never replaces the lost one
+    // a packet of another length than FLOW_LENGTH, dropped and counted
     function fhb_ingress_item resized_item(fhb_session s, int n, int words);
       fhb_iq_frame frame;
       fhb_ingress_item item;
@@ -1322,6 +1319,7 @@ class fhb_bench;
       return item;
     endfunction
 
+    // flow 0: packets of another length that are never replaced, and a late packet
     task loss_flow_0(fhb_session s);
       fhb_ingress_item item;
       for (int n = 0; n < 10; n++) begin
@@ -1344,6 +1342,7 @@ class fhb_bench;
       end
     endtask
 
+    // flow 1: errored, over-long, truncated and padded copies, each followed by a good copy
     task loss_flow_1(fhb_session s);
       fhb_ingress_item item;
       fhb_iq_frame frame;
@@ -1392,6 +1391,7 @@ class fhb_bench;
       end
     endtask
 
+    // flow 2: a duplicate, a packet beyond the window and a swap
     task loss_flow_2(fhb_session s);
       fhb_ingress_item item;
       int order[$];
@@ -1405,6 +1405,7 @@ class fhb_bench;
       end
     endtask
 
+    // flow 3: commits before, inside and after the read-ahead basic frame
     task loss_flow_3(fhb_session s);
       fhb_ingress_item item;
       longint read_lo;
@@ -1705,7 +1706,7 @@ class fhb_bench;
       end
     endtask
 
-    // 64-byte RMA reads as fast as the link allows while four flows play
+    // 32-byte RMA reads as fast as the link allows while four flows play
     task test_rma_flood();
       fhb_session s[FLOWS];
       int widths[FLOWS];
@@ -1809,7 +1810,7 @@ class fhb_bench;
       check_counters(2);
     endtask
 
-    // sequence numbers across two 8-bit wraps, one flow with a full window of 32 and shuffled blocks,
+    // sequence numbers across two 8-bit wraps, one flow with the full window and shuffled blocks,
     // one IEEE 1914.3 flow whose five extents do not divide 256
     task wrap_feed(fhb_session s, int count, bit shuffle);
       int order[$];
@@ -2126,6 +2127,9 @@ class fhb_bench;
 
     task test_sync();
       bit [31:0] value;
+      byte unsigned data[$];
+      bit overrun;
+      int sum;
       longint edge_cycle;
       longint limit;
       longint count;
@@ -2199,6 +2203,23 @@ class fhb_bench;
       sync_sweep();
       wait_cycles(2 * HF_CYCLES);
       check_time_register();
+
+      // map entries as power-up left them: one over 240 bits raises the map alarm once MAP_VALID is set
+      overrun = 0;
+      for (int x = 0; x < 8; x++) begin
+        rma_read(REG_MAP_BASE + 8 * x, 8, data);
+        sum = 0;
+        foreach (data[i]) sum += data[i];
+        if (sum > IQ_BITS) overrun = 1;
+      end
+      rma_write32(REG_ALARM, 32'hF);
+      set_control(CONTROL_CW_VALID | CONTROL_MAP_VALID);
+      wait_cycles(HF_CYCLES + 4 * BF_CYCLES);
+      rma_read32(REG_ALARM, value);
+      if (overrun) note($sformatf("map entries 0 to 7 exceed 240 bits, ALARM %h", value));
+      else note($sformatf("map entries 0 to 7 stay within 240 bits, ALARM %h", value));
+      if (overrun && !value[ALARM_MAP_OVERRUN]) fail("a map entry over 240 bits with MAP_VALID set did not raise the map alarm");
+      if (overrun) wait_status(1, 1, 64, "the map alarm does not reach status[1]");
     endtask
 
     // register map through RMA: reset values, refused accesses, field widths, counters and alarms
@@ -2436,12 +2457,17 @@ class fhb_bench;
         flow_eth[f].tci = 16'h2000 + f;
       end
       drive_idle();
-      pins.rst_n = 0;
       pins.test_mode = 0;
       pins.scan_en = 0;
       pins.scan_in = 0;
       pins.bist_start = 0;
       pins.frame_sync = 0;
+
+      // a falling edge of rst_n before the first clock edge resets every flip-flop whatever its start state
+      pins.rst_n = 1;
+      #1;
+      pins.rst_n = 0;
+
       fork
         watchdog();
         ingress_driver();
