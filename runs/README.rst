@@ -97,6 +97,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 46,703 at global route, and 77,609 decap and fill cells
      - 853,298 at global route
+   * - routed, scan_en tree kept, 0.2 ns setup margin
+     - 1531b0d
+     - final DEF and netlist
+     - +0.584 at sign-off, every mode and corner
+     - 0
+     - +0.109 at sign-off (fast)
+     - 1 track on 1 gcell edge
+     - 0
+     - 47,407, and decap and fill
+     - 866,614
 
 Records
 =======

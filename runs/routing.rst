@@ -77,3 +77,62 @@ Sign-off times the slow corner on maximum RC, about 11% over the nominal rules t
    * - slew faults at sign-off
      - not run
      - 27, on the scan_en tree
+
+Routed run with both fixes
+==========================
+
+At commit 1531b0d, ``make final`` rebuilt every stage in build/flow. ``signoff run --only slack,electrical`` on ``build/flow/final.def`` passed both groups, 60 of 60 slack items and 28 of 28 electrical items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - setup, fast (ns)
+     - hold, fast (ns)
+   * - func
+     - +0.584
+     - +0.325
+     - +3.660
+     - +0.109
+   * - shift
+     - +1.877
+     - +0.325
+     - +5.378
+     - +0.109
+   * - mbist
+     - +0.584
+     - +0.325
+     - +3.660
+     - +0.109
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells (without decap and fill), area
+     - 47,407, 866,614 um2, 55.7% of the free rows
+   * - spare groups
+     - 61 of 10 cells, 7,415 um2, 0.87% of the cell area
+   * - decap in the cell region
+     - 647,117 um2, 93.1% of the 695,440 um2 of rows left empty after the routed repair
+   * - decap in the decap band
+     - 64,048 um2 of 64,066 um2
+   * - global route overflow
+     - 1 track on 1 gcell edge, over the adjusted capacity only
+   * - detailed route violations, antenna violations
+     - 0, 0
+   * - stage times (s): registers, tree, spares, global route, decap, detailed route, antennas, routed repair, final
+     - 2, 45, 6, 33, under 5, 30, under 5, 29, 5
+
+The flow's own extraction read the worst setup slack as +0.105 ns and the sign-off as +0.584 ns. On the flow's extraction the pad net of ``core_clk`` carries 1.86 pF, against 0.24 pF at sign-off, so the flow's clock latencies (3.8 to 4.6 ns for ``core_clk`` at the slow corner) are about 2 ns above sign-off's. The difference has not been traced.
+
+Not met or not checked:
+
+- Two tiles of the cell region, at (355, 555) and (355, 955), hold only the 10 um of rows between the core's west edge and the halos of ``u_bank_0`` and ``u_bank_4``. The spare flop is 12.96 um wide, so these tiles have no spare group.
+- One gcell edge at a corner of a row B macro stays one track over the global router's adjusted capacity, with free tracks left.
+- The global-route estimate of setup (+0.55 ns) and the routed extraction (-0.74 ns before the routed repair) disagree by 1.3 ns, and the paths behind it were not read.
+- The sign-off groups routing, antenna, placement, clocks, power, ir, drc and lvs were not run on this DEF. ``clocks`` passed (27 of 27) on the run "reserves cut, trunk moved".
+- The decap share is measured against the rows left empty after the routed repair (695,440 um2), not after detailed placement (757,145 um2 at 799,211 um2 of cells). Against the latter it is 85.5%.
