@@ -1403,6 +1403,9 @@ class fhb_bench;
           send_at(iq_item(s, 5, 8), 0);
         end
       end
+
+      // a copy of a committed packet after its read-ahead is late, not a duplicate
+      send_at(iq_item(s, 9, 10), model.timebase.match_hi(model.read_ahead_bf(s, 9) + 1) + 64);
     endtask
 
     // flow 3: commits before, inside and after the read-ahead basic frame
@@ -1594,6 +1597,8 @@ class fhb_bench;
       bist_cycles = pins.cycle - start;
       if (pins.status[1]) fail("memory BIST reports a failure");
       note($sformatf("memory BIST done after %0d core cycles", bist_cycles));
+      if (bist_cycles < 5000 || bist_cycles > 5250)
+        fail($sformatf("memory BIST took %0d core cycles, where March C- over 512 addresses takes about 5,100", bist_cycles));
       wait_cycles(64);
       if (!pins.status[0] || pins.status[1]) fail("BIST status did not hold");
       registers.forget_memories();
@@ -1787,6 +1792,9 @@ class fhb_bench;
 
     task test_slip();
       bit [31:0] value;
+      fhb_rma_request request;
+      longint count;
+      longint limit;
       watchdog_cycles = 200000;
       bring_up();
       sync_sweep();
@@ -1808,6 +1816,34 @@ class fhb_bench;
       cpri_slip(0, 12, 2);
       wait_cycles(HF_CYCLES);
       check_counters(2);
+
+      // cpri_clk stops while the CPRI reset is held, so the bit and STATUS show the reset until the clock runs
+      request = new_request(1, REG_CONTROL, 4);
+      value = CONTROL_CW_VALID | CONTROL_CPRI_RESET;
+      for (int b = 3; b >= 0; b--) request.data.push_back(value[8*b +: 8]);
+      cpri_break = BREAK_RESUME;
+      count = resume_count;
+      rma_post(request);
+      while (request.t_last_beat == 0) @(posedge pins.core_clk);
+      wait_until(request.t_last_beat + 32);
+      pins.cpri_skip = 3000;
+      rma_wait(request);
+      rma_read32(REG_CONTROL, value);
+      if (!value[1]) fail($sformatf("CONTROL is %h while the CPRI domain cannot be released", value));
+      rma_read32(REG_STATUS, value);
+      if (!value[2] || value[1]) fail($sformatf("STATUS is %h while the CPRI reset is held", value));
+      while (pins.cpri_skip > 0) @(posedge pins.core_clk);
+      limit = pins.cycle + 4000;
+      do begin
+        rma_read32(REG_CONTROL, value);
+      end while (value[1] && pins.cycle < limit);
+      if (value[1]) fail("CONTROL cpri_reset did not clear once cpri_clk ran");
+      limit = pins.cycle + 2 * HF_CYCLES;
+      while (resume_count == count && pins.cycle < limit) @(posedge pins.core_clk);
+      if (resume_count == count) fail("the CPRI output did not restart after the CPRI reset");
+      wait_cycles(HF_CYCLES);
+      rma_read32(REG_ALARM, value);
+      if (value[ALARM_SLIP]) fail("the CPRI reset with a stopped clock raised the slip alarm");
     endtask
 
     // sequence numbers across two 8-bit wraps, one flow with the full window and shuffled blocks,
@@ -2096,6 +2132,35 @@ class fhb_bench;
       rma_read32(flow_address(0, FLOW_STATE), value);
       if (!value[31]) fail("flow 0 is not playing after its start time");
       if (zero_iq_checked - marked < BF_PER_HF / 2) fail("too few zero IQ fields were checked after BIST");
+
+      // rst_n pulsed during scan shift, where the synchronizers are bypassed, resets every domain at once
+      cpri_break = BREAK_FREE;
+      pins.test_mode = 1;
+      pins.scan_en = 1;
+      wait_cycles(8);
+      pins.rst_n = 0;
+      wait_cycles(8);
+      pins.rst_n = 1;
+      wait_cycles(8);
+      pins.scan_en = 0;
+      pins.test_mode = 0;
+      registers.chip_reset();
+      model.chip_reset();
+      outstanding = {};
+      rma_outstanding = 0;
+      cpri_break = BREAK_LEARN;
+      wait_cycles(40);
+      send_filler();
+      rma_read32(REG_ID, value);
+      if (value != CHIP_ID) fail($sformatf("ID reads %h after a reset in scan shift", value));
+      rma_read(REG_RX_FRAMES, 4 * COUNTERS, data);
+      for (int c = 0; c < COUNTERS; c++)
+        if (c != COUNT_RX_FRAMES && word_at(data, c) != 0)
+          fail($sformatf("counter %0d reads %0d after a reset in scan shift", c, word_at(data, c)));
+      if (word_at(data, COUNT_RX_FRAMES) > 3) fail($sformatf("RX_FRAMES reads %0d after a reset in scan shift", word_at(data, COUNT_RX_FRAMES)));
+      rma_read(flow_address(0, FLOW_KEY), 16, data);
+      wait_cycles(HF_CYCLES + 8 * BF_CYCLES);
+      if (pins.status != 2'b00) fail($sformatf("status is %b after a reset in scan shift", pins.status));
     endtask
 
     // frame timing, lock, control words and the time register
@@ -2330,6 +2395,18 @@ class fhb_bench;
       tagged_host.src = 48'h02_12_34_56_78_9A;
       tagged_host.dst = 48'h02_FF_EE_DD_CC_BB;
       request = new_request(0, REG_ID, 8);
+      request.eth = tagged_host;
+      rma_access(request);
+      request = new_request(1, REG_CW_BASE + 4 * 48, 32);
+      request.eth = tagged_host;
+      for (int i = 0; i < 8; i++) begin
+        request.data.push_back(8'h00);
+        request.data.push_back(8'h00);
+        request.data.push_back(8'h61 + i);
+        request.data.push_back(8'h17 + 3 * i);
+      end
+      rma_access(request);
+      request = new_request(0, REG_CW_BASE + 4 * 48, 32);
       request.eth = tagged_host;
       rma_access(request);
 
