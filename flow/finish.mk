@@ -7,7 +7,7 @@ KLAYOUT ?= klayout
 KIT_KLAYOUT ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 LAYER_MAP ?= $(KIT_KLAYOUT)/tech/sg13g2.map
 # the kit's Activ and GatPoly fill works flat, and on this die it had not ended after 13 minutes
-# at 23 GB and growing, so the fill covers the seven metals only
+# at 23 GB and growing, so it fills the seven metals only and flow/gds_fill_front.py the front end
 FILL_OPTIONS ?= -rd no_activ
 
 # layouts of every master; the bond pad's comes with its LEF in the flow platform
@@ -19,7 +19,8 @@ BONDPAD_GDS ?= $(KIT_PLATFORM)/gds/bondpad_70x70.gds
 KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz
 
 .PHONY: gds
-.PRECIOUS: $(GDS_BUILD)/%_merged.gds $(GDS_BUILD)/%_sealed.gds
+# a stage's def comes with its database by a pattern rule, and make would delete it as an intermediate
+.PRECIOUS: $(FLOW_BUILD)/%.def $(GDS_BUILD)/%_merged.gds $(GDS_BUILD)/%_sealed.gds $(GDS_BUILD)/%_metal.gds
 
 gds: $(FLOW_BUILD)/$(GDS_STAGE).gds
 
@@ -41,8 +42,14 @@ $(GDS_BUILD)/%_sealed.gds: $(GDS_BUILD)/%_merged.gds
 	    -rd input=$< -rd output=$@ > $(GDS_BUILD)/$*_sealring.log 2>&1 || { tail -20 $(GDS_BUILD)/$*_sealring.log; exit 1; }
 	@test -s $@ || { echo "the seal ring generator wrote no $@"; exit 1; }
 
-$(FLOW_BUILD)/%.gds: $(GDS_BUILD)/%_sealed.gds
+$(GDS_BUILD)/%_metal.gds: $(GDS_BUILD)/%_sealed.gds
 	$(KIT_KLAYOUT_RUN) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(GDS_BUILD)/$*_filled.gds \
 	  $(FILL_OPTIONS) $< > $(GDS_BUILD)/$*_fill.log 2>&1 || { tail -20 $(GDS_BUILD)/$*_fill.log; exit 1; }
 	@test -s $(GDS_BUILD)/$*_filled.gds || { echo "the fill script wrote no layout"; exit 1; }
 	mv $(GDS_BUILD)/$*_filled.gds $@
+
+$(FLOW_BUILD)/%.gds: $(GDS_BUILD)/%_metal.gds flow/gds_fill_front.py
+	$(PYTHON) flow/gds_fill_front.py $< --top $(TOP) --out $(GDS_BUILD)/$*_front.gds > $(GDS_BUILD)/$*_front.log 2>&1 \
+	  || { tail -20 $(GDS_BUILD)/$*_front.log; exit 1; }
+	@cat $(GDS_BUILD)/$*_front.log
+	mv $(GDS_BUILD)/$*_front.gds $@
