@@ -61,13 +61,13 @@ else:
     if not inner.contains(others.p1) or not inner.contains(others.p2):
         fail(f"cells reach {others}, beyond the seal ring's opening {inner}")
 
-# fill on every metal, and on the front end where it was run
+# fill on every metal and on the front end
 metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 front = {"Activ": 1, "GatPoly": 5}
 for name, number in {**metals, **front}.items():
     shapes = region(number, 22)
     print(f"{name:9s} fill {shapes.count():8d} shapes, {shapes.area() * layout.dbu ** 2 / 1e6:7.3f} mm2")
-    if name in metals and shapes.is_empty():
+    if shapes.is_empty():
         fail(f"{name} has no fill")
 
 # pins: every pin shape of the top cell lies on drawn metal of its layer, and carries a label
