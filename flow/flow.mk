@@ -1,5 +1,6 @@
 # make -f flow/flow.mk synth | floorplan | pdn | global_place | detail_place | place | image
 #   | sram_registers | cts | spares | global_route | decap | detail_route | antenna | eco | final | layout_image
+#   | handoff
 # variables: RTL_FILES, NETLIST, SDC, MODE_SDCS, THREADS, CELL_REGION_HEIGHT, POST_GLOBAL_PLACE_HOOK
 
 ifeq ($(origin PNR_RUN),undefined)
@@ -43,7 +44,7 @@ export FAST_CELL_LIB FAST_IO_LIB FAST_MACRO_LIBS
 FLOW_SCRIPTS = flow/settings.tcl flow/load.tcl
 FLOW_LOGS = $(FLOW_BUILD)/logs
 
-.PHONY: synth floorplan pdn global_place detail_place sram_registers cts spares global_route decap detail_route antenna eco final place image layout_image
+.PHONY: synth floorplan pdn global_place detail_place sram_registers cts spares global_route decap detail_route antenna eco final place image layout_image handoff
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -98,3 +99,24 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/detail_place.odb flow/image.tcl
 $(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/final.odb flow/image.tcl
 	IMAGE_STAGE=final IMAGE_OUT=$@ $(VIEWER_RUN) -log $(FLOW_LOGS)/layout_image.log flow/image.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/layout_image.log; exit 1; }
+
+# hand-off views of the final database, read back by a fresh session
+HANDOFF = $(FLOW_BUILD)/handoff
+HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP)_power.v \
+  $(foreach sdc,$(MODE_SDCS),$(HANDOFF)/$(TOP)_$(basename $(notdir $(sdc))).sdc)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib $(HANDOFF)/$(TOP).v flow/handoff_check.tcl
+	$(PNR_RUN) -log $(FLOW_LOGS)/handoff_check.log flow/handoff_check.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/handoff_check.log; exit 1; }
+	@grep -E "^(FAIL|handoff:)" $(FLOW_LOGS)/handoff_check.log
+
+$(HANDOFF_VIEWS) &: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
+	@mkdir -p $(HANDOFF)
+	$(PNR_RUN) -log $(FLOW_LOGS)/handoff.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/handoff.log; exit 1; }
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP).spef flow/handoff_model.tcl
+	HANDOFF_CORNER=$* $(PNR_RUN) -log $(FLOW_LOGS)/handoff_$*.log flow/handoff_model.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/handoff_$*.log; exit 1; }
+
+$(HANDOFF)/$(TOP).v: $(FLOW_BUILD)/final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
