@@ -64,6 +64,8 @@ Three self-clearing bits of the CONTROL register reset one domain each. Writing 
 
 The Ethernet reset is a request. The RMA write that sets ``eth_reset`` is answered first, and the core waits until the return FIFO is empty and the return stream idle before it asserts the reset. The core clears the bit when it sees the release come back through a synchronizer. After any reset of its domain, power-up included, the Ethernet edge discards beats up to and including the next beat with ``eth_rx_last``, because a frame cut by the reset has no start marker. The first frame after a reset is therefore always lost, and a MAC device must send one frame (any frame) before the first frame that matters.
 
+The write side of the CPRI FIFO is released only after the core has seen the CPRI side's release come back through a synchronizer. A ``cpri_clk`` that is stopped at power-up or during ``cpri_reset`` therefore keeps both sides in reset, the ``cpri_reset`` bit reads 1 until the clock runs again, and the output then starts centred at a basic frame without a slip.
+
 No interface accepts a transfer while the logic behind it is in reset. The ingress FIFO writes nothing while either side is in reset. The return stream keeps ``ret_valid`` at 0. The CPRI output sends zero data with K flags at 0.
 
 Modes

@@ -259,6 +259,12 @@ module fhb_reset_ctrl (
   assign ingress_source_n = rst_n & ~core_hold & ~eth_hold;
   assign ret_source_n = rst_n & ~eth_hold;
   assign cpri_source_n = rst_n & ~core_hold & ~cpri_hold;
+
+  // the FIFO's write side waits for the CPRI side's release, so a stopped cpri_clk cannot leave a full,
+  // uncentred FIFO behind it
+  logic cpri_core_source_n;
+
+  assign cpri_core_source_n = cpri_source_n & ~(func_mode & ~cpri_released);
   assign eth_source_n = rst_n & ~core_hold & ~eth_hold;
   assign ret_eth_source_n = rst_n & ~eth_hold;
 
@@ -285,7 +291,7 @@ module fhb_reset_ctrl (
 
   fhb_reset_sync u_cpri_core_sync (
     .clk(core_clk),
-    .rst_n(cpri_source_n),
+    .rst_n(cpri_core_source_n),
     .bypass(bypass),
     .rst_out_n(cpri_core_rst_n)
   );
