@@ -4,9 +4,18 @@ load_checkpoint antenna scenes
 set_routing_layers -signal $signal_layers
 file mkdir $build_dir/reports
 
+# nets without a wire stay out of the file. These are mainly the pad nets, whose bond pad abuts the pad
+# cell. With the pad Liberty loaded, extraction puts 1.5 pF on the pad pin's shapes, against the 0.22 pF
+# that the Liberty gives, and that added about 1.7 ns to every clock's latency at the slow corner
 proc extract_routes {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::build_dir/$name.spef
+  set wired_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend wired_nets [$net getName]
+    }
+  }
+  write_spef -nets $wired_nets $::build_dir/$name.spef
   read_spef $::build_dir/$name.spef
 }
 
