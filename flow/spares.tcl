@@ -41,9 +41,61 @@ set group {
 }
 
 set group_width 0
+set widest_cell 0
 foreach master [concat sg13g2_tielo sg13g2_tiehi [lmap {cell master pins} $group {set master}]] {
   incr group_width [[$db findMaster $master] getWidth]
+  set widest_cell [expr {max($widest_cell, [[$db findMaster $master] getWidth])}]
 }
+
+# rows too narrow for the spare flop are removed from a tile that has no wider row, because no group
+# could ever be whole there. Such tiles hold only the 10 um strips between the core's west edge and the
+# halos of rows A and B. The few cells in the strips move to rows nearby
+set removed_rows {}
+for {set y1 [$core yMin]} {$y1 < $region_top} {incr y1 $tile} {
+  for {set x1 [$core xMin]} {$x1 < [$core xMax]} {incr x1 $tile} {
+    set x2 [expr {min($x1 + $tile, [$core xMax])}]
+    set y2 [expr {min($y1 + $tile, $region_top)}]
+    set narrow_rows {}
+    set keep 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+        continue
+      }
+      if {[$box dx] >= $widest_cell || [$box xMin] < $x1 || [$box xMax] > $x2} {
+        set keep 1
+        break
+      }
+      lappend narrow_rows $row
+    }
+    if {!$keep} {
+      lappend removed_rows {*}$narrow_rows
+    }
+  }
+}
+set removed_boxes [lmap row $removed_rows {$row getBBox}]
+set removed_area 0.0
+foreach box $removed_boxes {
+  set removed_area [expr {$removed_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set moved_cells {}
+foreach inst [$block getInsts] {
+  set cell [$inst getBBox]
+  if {![[$inst getMaster] isCore]} {
+    continue
+  }
+  foreach box $removed_boxes {
+    if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
+      lappend moved_cells [$inst getName]
+      break
+    }
+  }
+}
+foreach row $removed_rows {
+  odb::dbRow_destroy $row
+}
+puts [format "rows too narrow for a spare group removed: %d, %.0f um2, with %d cells to move: %s" \
+  [llength $removed_rows] $removed_area [llength $moved_cells] $moved_cells]
 
 set groups 0
 set narrow_tiles {}
