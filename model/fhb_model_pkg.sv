@@ -192,6 +192,7 @@ package fhb_model_pkg;
     byte unsigned data[$];
     bit [7:0] revision_byte = 8'h10;
     bit [7:0] message_type = 8'h04;
+    int padding;
 
     // filled by the bench
     bit may_drop;
@@ -226,6 +227,7 @@ package fhb_model_pkg;
       b.push_back(length[7:0]);
       if (write)
         foreach (data[i]) b.push_back(data[i]);
+      repeat (padding) b.push_back(8'h00);
     endfunction
 
     // response header; data and masks are appended by the register model

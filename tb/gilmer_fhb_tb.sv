@@ -2082,8 +2082,8 @@ class fhb_bench;
       registers.forget_memories();
       model.forget_memories();
       if (pins.status != 2'b00) fail($sformatf("status is %b in functional mode without frame lock or alarm", pins.status));
-      wait_cycles(HF_CYCLES + 8 * BF_CYCLES);
-      if (cw_frames_checked < 200) fail("too few control words were checked after BIST");
+      wait_cycles(2 * HF_CYCLES);
+      if (cw_frames_checked < 200) fail($sformatf("only %0d control words were checked after BIST", cw_frames_checked));
 
       // bist_start is ignored in functional mode: the memories keep what was written
       for (int i = 0; i < 16; i++) words[i] = random_cw();
@@ -2138,10 +2138,11 @@ class fhb_bench;
       pins.test_mode = 1;
       pins.scan_en = 1;
       wait_cycles(8);
+      @(negedge pins.core_clk);
       pins.rst_n = 0;
-      wait_cycles(8);
+      @(negedge pins.core_clk);
       pins.rst_n = 1;
-      wait_cycles(8);
+      wait_cycles(2);
       pins.scan_en = 0;
       pins.test_mode = 0;
       registers.chip_reset();
@@ -2154,6 +2155,8 @@ class fhb_bench;
       rma_read32(REG_ID, value);
       if (value != CHIP_ID) fail($sformatf("ID reads %h after a reset in scan shift", value));
       rma_read(REG_RX_FRAMES, 4 * COUNTERS, data);
+      note($sformatf("after the reset in scan shift: RX_FRAMES %0d, RX_DROPPED %0d, COMMITTED %0d",
+                     word_at(data, COUNT_RX_FRAMES), word_at(data, COUNT_RX_DROPPED), word_at(data, COUNT_COMMITTED)));
       for (int c = 0; c < COUNTERS; c++)
         if (c != COUNT_RX_FRAMES && word_at(data, c) != 0)
           fail($sformatf("counter %0d reads %0d after a reset in scan shift", c, word_at(data, c)));
@@ -2408,6 +2411,13 @@ class fhb_bench;
       rma_access(request);
       request = new_request(0, REG_CW_BASE + 4 * 48, 32);
       request.eth = tagged_host;
+      rma_access(request);
+      request = new_request(1, REG_CW_BASE + 4 * 56, 32);
+      request.padding = 26;
+      for (int i = 0; i < 32; i++) request.data.push_back(i[1:0] < 2 ? 8'h00 : 8'h3C + 5 * i);
+      rma_access(request);
+      request = new_request(0, REG_CW_BASE + 4 * 56, 32);
+      request.padding = 26;
       rma_access(request);
 
       // counters clear on write; the alarm is write-one-to-clear and ALARM_ENABLE masks status[1]
