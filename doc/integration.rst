@@ -7,27 +7,47 @@ gilmer-fhb is delivered as a whole chip with its pad ring, so integration means 
 Hand-off views
 ==============
 
+``make handoff`` writes the hand-off views from the final database into ``build/flow/handoff/``, and ``make gds`` writes the layout. A fresh session then reads every view back, and the target fails if the pins of the LEF abstract or of either Liberty model differ from the 65 signal ports of the netlist, or if the power-aware netlist differs from the gate netlist by more than its supply ports.
+
 .. list-table::
    :header-rows: 1
 
    * - view
-     - made by
-     - state
-   * - GDS with pads, fill and seal ring
-     - ``make signoff``
-     - not built yet; the flow ends at detailed placement
-   * - LEF abstract and Liberty at the three corners
-     - ``make signoff``
-     - not built yet
+     - file
+     - how made
+     - corner
+   * - layout
+     - ``build/flow/final.gds``
+     - ``make gds``, the final DEF with the kit's cell, pad and SRAM layouts, the seal ring and metal fill
+     - all
+   * - LEF abstract
+     - ``gilmer_fhb.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, the die outline with each port on its bond pad (TopMetal2) and every layer blocked
+     - all
+   * - timing model
+     - ``gilmer_fhb_slow.lib``, ``gilmer_fhb_fast.lib``
+     - ``write_timing_model`` in functional mode, one session for each corner with that corner's libraries alone, on the SPEF below
+     - slow (1.08 V, 125 C), fast (1.32 V, -40 C)
    * - gate netlist
-     - ``make detail_place`` (``build/flow/detail_place.v`` by ``flow/netlist.tcl``)
-     - placed netlist with scan, proved equal to the RTL
-   * - SPEF
-     - sign-off extraction
-     - not built yet
-   * - SDC per mode
-     - ``constraints/``
-     - ``func.sdc``, ``shift.sdc``, ``mbist.sdc``
+     - ``gilmer_fhb.v``
+     - copy of ``build/flow/final.v``, without bond pads, corners, pad fillers, decap and fill cells
+     - all
+   * - power-aware netlist
+     - ``gilmer_fhb_power.v``
+     - ``write_verilog -include_pwr_gnd``, the same cells with their supply pins and the ports ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
+     - all
+   * - parasitics
+     - ``gilmer_fhb.spef``
+     - ``extract_parasitics`` with the flow's extraction rules, then ``write_spef``
+     - slow and fast, nominal RC
+   * - constraints
+     - ``gilmer_fhb_func.sdc``, ``gilmer_fhb_shift.sdc``, ``gilmer_fhb_mbist.sdc``
+     - ``write_sdc -mode`` for each mode after the clock tree, with propagated clocks
+     - all
+
+The kit's extraction rules hold a single nominal model, so one SPEF serves both corners. It leaves out the nets without a wire. These are the pad nets, on which each bond pad abuts its pad cell, and the unused SRAM and spare outputs. A timer then takes each pad's input capacitance from the pad Liberty (0.22 to 0.24 pF).
+
+The timing models are made from the functional SDC without its ``set_driving_cell`` lines, because the written SDC names the slow library there and because the model would otherwise carry the board's driver into every input arc. The board's own drive and load must be given where the model is used. The model leaves out path exceptions given with ``-to``, which here are the bounds between the clocks and the 8.138 ns bound on ``status``, so ``status`` appears with plain clock-to-output arcs from ``core_clk``. The scan outputs have no arcs, because ``scan_en`` is held low in functional mode and gates them. The model writer gives every supply the core voltage, so ``IOVDD`` is set afterwards from the pad library (3.0 V slow, 3.6 V fast).
 
 Supplies and pads
 =================
