@@ -1,0 +1,276 @@
+============
+Verification
+============
+
+gilmer-fhb is verified at its pins by one self-checking testbench, ``gilmer_fhb_tb`` in ``tb/gilmer_fhb_tb.sv``, against the reference model in ``model/fhb_model_pkg.sv``. The testbench instantiates the chip once, as ``dut``, with the kit's pad and SRAM models, and never looks inside it. Every run is named by its ``+test`` plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed in the ``bench`` section of ``design.json``, which the sign-off bench, mutant and gate-level checks read.
+
+Testbench
+=========
+
+The pins sit in the interface ``fhb_bench_pins``, and the whole testbench is the class ``fhb_bench``, which reaches them through a virtual interface. Keeping the tests in class methods lets Verilator compile each task once, instead of inlining every task into one process, and a build takes about half a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source in the testbench
+   * - ``core_clk``
+     - ``+period_ns`` (8.138 ns)
+     - free-running
+   * - ``eth_rx_clk``
+     - 16.0 ns, first edge at 3.3 ns
+     - free-running, faster only during the ingress burst of ``workload``
+   * - ``cpri_clk``
+     - exactly two ``core_clk`` periods
+     - toggled 0.3 of a core period after each ``core_clk`` edge, so the two keep a fixed, unknown phase
+
+A slip is made by holding ``cpri_clk`` for some half periods or by adding extra half periods, which moves the FIFO level by one word for every two half periods.
+
+The Ethernet driver sends queued frames at the pins, one beat a cycle, with the gaps, error beats and held beats that a test asks for. RMA requests wait until the previous one is answered unless a test sends them back to back. The return monitor collects each response frame and compares it byte for byte with the response that the register model expects. The CPRI monitor finds K28.5, labels every basic frame with its BF, HFN and BFN, and checks the control word and the IQ field of every basic frame. A chip reset, a CPRI reset or re-centring, and a ``frame_sync`` edge are announced to the monitor, which then waits for the restart that the specification gives.
+
+Each run starts the same way: ``rst_n`` low for 24 core cycles, one filler frame (the first frame after an Ethernet-domain reset is discarded), a read of ID, and the counters cleared. Runs that check IQ data then find the framer's playout match from the pins. A ``frame_sync`` edge starts BF 0 at the first basic-frame boundary at least 32 core cycles after the edge reaches the pin, so a search over the phase of the edge finds the phase at which the K28.5 moves by one basic frame, and with it the core cycle of every match.
+
+Reference model
+===============
+
+The register model holds every register and both framer memories as software sees them. It decides the outcome of each request (range, length, alignment, read-only, a flow-table write while the flow is enabled, a FLOW_LENGTH below 8, a FLOW_RING with K of 0 or above ``REORDER_SLOTS``, a map write that is not exactly one entry, a width from 1 to 7, a width sum above 240) and builds the expected response. Contents that are undefined after power-up or BIST are masked.
+
+The playout model follows every flow from its FLOW_START, FLOW_LENGTH, FLOW_RING and the container map, so it knows the basic frame that holds every stream bit. For each copy of a packet it decides the tracker's verdict at the header (late, duplicate or accepted) and at the commit (in time or late), from the releases and read-aheads that have certainly or possibly happened. Pin-to-core latencies are not known exactly, so each event is given a window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - core cycles
+   * - pin beat to the parser (header or last word)
+     - 2 to 64
+   * - read of the map and control word before a match
+     - 64
+   * - release after the match of a packet's last basic frame
+     - up to 64
+
+A header whose verdict depends on where in its window it fell fails the run, so every test places its frames clear of these windows. A commit that falls inside the basic frame of its own read-ahead may play or not. The model then accepts either the packet's data or zeros for it and counts it as committed or late according to what played, so the COMMITTED and LATE counters still check it. Every other IQ bit is compared exactly. A flow that is disabled, not yet started or has no valid map contributes zeros, and while MAP_VALID is clear the whole IQ field must be zero.
+
+Checks in every run
+===================
+
+- Every word at the CPRI pins: K flags only on the K28.5 of Z.0.0 and never on byte 1, K28.5 exactly every 256 basic frames (8,192 core cycles), HFN and BFN bytes consistent from frame to frame, control words equal to the model (zero bytes until CW_VALID), IQ fields bit for bit once the run has found the match.
+- Every response: addresses swapped, tag kept, fields, response code, data, padding to 60 bytes, and ``ret_valid`` high through the frame. A request that is never answered fails the run unless the test allows it to be dropped.
+- Counters read back and compared with the model and with the frames sent.
+- ``scan_out`` is 0 in functional mode, the CPRI output is idle and ``ret_valid`` low in reset.
+- The assertions in the RTL (no write into a full FIFO, no read and write of one descriptor or bank address in one cycle, read-ahead at least two cycles before the match, commits only into clear bitmap bits, no control word and IQ word in one cycle, no gap inside a response).
+- A watchdog on core cycles in every run.
+
+Runs
+====
+
+All twelve runs together take about 22 seconds in Verilator 5.046.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - run
+     - stimulus
+     - checks beyond those of every run
+   * - ``workload``
+     - Eight flows (six eCPRI, two IEEE 1914.3, odd flows VLAN-tagged), 600-byte payloads (L = 150, K = 3), 30 bits each in every basic frame, so the rebuilder fills all 240 IQ bits of every frame. Six packets per flow, arriving in the order 0, 2, 1, 3, 4, 5, back to back at line rate. The fifth group of eight frames arrives with no gaps at one word every three core cycles.
+     - All 48 packets commit and play, none is late or dropped, ALARM stays 0 (no ingress overflow). Prints the three figures.
+   * - ``jumbo``
+     - Two flows of 1,492-byte payloads (L = 373): eCPRI with K = 3 in the order 0, 2, 1, 3, 4, 5, and IEEE 1914.3 with K = 2 in order, 120 bits each.
+     - Every packet plays, counters.
+   * - ``loss``
+     - Four flows, L = 16, K = 4. Flow 0: a packet 8 bytes short and a packet 12 bytes long, neither sent again, and a late packet. Flow 1: an error flag on the last beat, an over-long packet, a truncated packet and Ethernet padding, each followed by a good copy. Flow 2: a duplicate, a packet beyond the window, a swap, and a copy of a committed packet after its read-ahead. Flow 3: commits well before, inside and after the basic frame of the read-ahead. Ten frames that the parser must drop for EtherType, message type, revision, key, length, short body and subType. A set-up write to an enabled flow, and a flow restarted after it was disabled.
+     - Lost and short packets play zeros in their own time and the packets after them keep theirs. The good copy plays after each bad one. The copy after the read-ahead counts as late, not as a duplicate. RX_DROPPED, RX_ERRORED, LATE, DUPLICATE and COMMITTED. FLOW_STATE while playing.
+   * - ``map``
+     - 38 fixed map entries and 218 random ones, with eight flows (L = 32, K = 6). The fixed entries start a container at every bit offset of a 32-bit lane and cross every lane boundary, and include widths of 240 for the first and the last flow and a sum of exactly 240. Eight live entry writes during traffic. Refused writes: half an entry at either word, twelve bytes, sixteen bytes, sums of 281 and 241, widths of 7 and 1. After two hyperframes, BIST with the map still marked valid, then MAP_VALID cleared.
+     - Every container bit for bit, refused writes answered with failure and leaving the entry as it was, zero IQ while MAP_VALID is clear.
+   * - ``rma_flood``
+     - Four flows of 600-byte payloads while 32-byte RMA reads are sent with no pacing.
+     - No IQ bit lost or wrong, no ingress overflow, every unanswered request counted in RMA_DROPPED, and some requests answered and some dropped.
+   * - ``slip``
+     - Random control words with CW_VALID. A stall of two words, then a stall of six words, then a gain of six words. Then a CPRI reset by CONTROL with ``cpri_clk`` stopped from 32 core cycles after the request's last beat for 3,000 core cycles.
+     - The two-word stall raises nothing. Each larger move sets the slip alarm and ``status[1]``, counts in CPRI_SLIPS, and restarts the output with K28.5 at the next hyperframe with the same match-to-pin latency as before. The alarm clears on write. While the clock is stopped, CONTROL bit 1 and STATUS bit 2 read 1 and STATUS bit 1 reads 0. Once it runs, the bit clears and the output restarts at a basic-frame boundary with no slip.
+   * - ``wrap``
+     - An eCPRI flow with K = 16 (the whole window) in shuffled blocks of eight and an IEEE 1914.3 flow with K = 5, which does not divide 256, with pairs swapped, each for 264 to 272 packets of L = 8 from sequence numbers 250 and 255.
+     - Every packet plays its own samples across two wraps, FLOW_STATE, counters.
+   * - ``resets``
+     - Four flows in traffic. A CPRI reset, then an Ethernet reset requested by RMA while a frame of flow 0 is half sent, released while a frame of flow 1 is in progress, with an RMA read right behind it. Then a core reset with a 32-byte read answer in flight and a frame spanning the release, a read right after it, and the flows started again after a new ``frame_sync``.
+     - Each reset bit clears by itself. The reset requests are answered. The output restarts at a basic frame after the CPRI reset and the flows keep playing. Neither cut packet is committed and both play zeros. The first access after each reset is answered with the right data. Registers keep their values across the core reset.
+   * - ``mbist``
+     - ``test_mode`` = 1, ``scan_en`` = 0, a ``bist_start`` pulse. Then a chip reset, a ``bist_start`` pulse in functional mode, and two flows set up and fed without writing the map. Last, ``rst_n`` pulsed low with ``test_mode`` and ``scan_en`` both 1.
+     - ``status`` reads 00 before and 01 after BIST, which takes 5,000 to 5,250 cycles. Control words zero until CW_VALID. ``bist_start`` is ignored in functional mode. The eight packets commit, the flows play, and the IQ field stays zero because MAP_VALID is clear. After the pulse in scan shift every domain starts afresh: ID, counters at 0, flow registers at their reset values, ``status`` 00.
+   * - ``sync``
+     - Started with every register and memory bit random (``+verilator+rand+reset+2``). Free-running framer, random control words, the first ``frame_sync`` edge, three edges off the radio-frame boundary, the alarm enable. Last, MAP_VALID set over the map as power-up left it.
+     - Every control word byte from the SRAM is 0 until CW_VALID, even with random SRAM contents. No lock without an edge, BFN 0 and lock after the first edge, realignment with BFN + 1 and the sync alarm after the others, ``status`` bits against ALARM_ENABLE, and TIME against the output. When one of map entries 0 to 7 (read back first) sums to more than 240 bits, the map alarm and ``status[1]`` are set.
+   * - ``registers``
+     - Every register through RMA: reset values, unmapped addresses, lengths of 0, 2, 6, 36 and 64 bytes, misaligned and out-of-range addresses, read-only registers, reserved bits, refused FLOW_RING and FLOW_LENGTH values, control-word blocks, map entries, VLAN-tagged reads and a tagged 32-byte write, malformed requests, back-to-back requests.
+     - Every response, the alarm clear and enable, malformed requests dropped without answer, back-to-back requests dropped and counted.
+   * - ``race``
+     - One flow (L = 8, K = 16). Each of 72 frames is held on its last beat until a chosen cycle, from 40 cycles before to 31 cycles after the start of the basic frame in which its descriptor is read ahead, one cycle further for each frame.
+     - Every packet either plays its data or plays zeros and is counted late, and the outcome switches exactly once along the sweep.
+
+Figures
+=======
+
+The ``workload`` run prints the figures that the limits of the specification hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+     - how the run measures it
+   * - ``ingress_word_interval_cycles``
+     - 2.99
+     - at most 3
+     - Eight frames are sent back to back with ``eth_rx_clk`` at 1.5 core periods, that is one 32-bit word every three core cycles. The figure is the time from the first to the last beat over the words sent. All eight packets must commit and play, and the ingress overflow alarm must stay clear.
+   * - ``basic_frame_interval_cycles``
+     - 32
+     - exactly 32
+     - The core cycles between two K28.5 at the pins one hyperframe apart, divided by 256. Every hyperframe of every run is held to 8,192 cycles.
+   * - ``playout_latency_cycles``
+     - 7
+     - at most 9
+     - The core cycle of the match, found from ``frame_sync`` as above, to the first IQ word of the same basic frame at the pins, less 18 cycles from the CPRI crossing to the pin. A word written into the centred FIFO has 8 words ahead of it and then passes the output register, each one ``cpri_clk`` cycle of two core cycles. The ``slip`` run checks that the match-to-pin time is the same after every re-centring.
+
+Review rows
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - covered by
+   * - R1
+     - ``workload`` (600-byte payloads), ``jumbo`` (1,492 bytes)
+   * - R2
+     - ``race`` (commits around the read-ahead, one cycle apart), ``loss`` (flow 3), and the descriptor assertions in every run
+   * - R3
+     - ``loss`` (flow 1)
+   * - R4
+     - ``resets``
+   * - R5
+     - not a bench item (floorplan)
+   * - R6
+     - not a bench item (placement and global route)
+   * - R7
+     - ``wrap``
+   * - R8
+     - ``map``
+   * - R9
+     - not a bench item (constraints)
+   * - R10
+     - ``rma_flood``, ``registers`` (back-to-back requests)
+   * - R11
+     - ``map`` (refused writes, live updates, BIST), ``mbist`` (flows after BIST without a valid map)
+   * - R12
+     - ``mbist``
+   * - R13
+     - ``workload`` (``playout_latency_cycles``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - covered by
+     - result
+   * - S1
+     - ``workload``: eight flows of 600-byte payloads (L = 150, K = 3) in the order 0, 2, 1, 3, 4, 5
+     - every packet plays, none is dropped or late
+   * - S2
+     - ``loss``: on flow 0, packet 3 arrives 8 bytes short and packet 8 arrives 12 bytes long, and neither is sent again
+     - both are dropped and counted in RX_DROPPED, play zeros in their own time, and the packets after them play at their own times
+   * - S3
+     - ``resets``: the Ethernet reset takes effect while a frame of flow 0 is half sent and is released during a frame of flow 1
+     - neither packet is committed, both play zeros, and the flows go on with the next packets
+   * - S4
+     - ``race``: the commit sweep across the read-ahead
+     - the outcome switches once, between the last beat 6 and 7 cycles after the read-ahead basic frame starts. A probe of the descriptor port outside the testbench showed that the packet of offset 6 commits in the cycle of its own read-ahead, with the SRAM read suppressed, and it plays its data.
+   * - S5
+     - not a bench item (scan shift and capture simulation)
+     -
+   * - S6
+     - ``sync`` (random start), ``mbist`` (after BIST)
+     - every control word byte that comes from the SRAM is 0 until CW_VALID
+
+Of the counterexamples of the protocol models, the bench covers messages 1 (``wrap``), 4 (``resets``), 5 (``loss``), pipeline 1 and 2 (``race``) and pipeline 4 (the RTL assertion ``read_ahead_in_time``).
+
+Results
+=======
+
+All twelve runs pass in Verilator. Times are for one run at a time. The runs also pass in the team's event-driven simulator (tools/README.rst), from the same files with the kit's pad, standard-cell and SRAM models, with ``sync`` started from random two-state values in the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - Verilator
+   * - ``workload``
+     - pass, 2.3 s
+   * - ``jumbo``
+     - pass, 2.3 s
+   * - ``loss``
+     - pass, 2.2 s
+   * - ``map``
+     - pass, 2.1 s
+   * - ``rma_flood``
+     - pass, 2.2 s
+   * - ``slip``
+     - pass, 1.6 s
+   * - ``wrap``
+     - pass, 4.5 s
+   * - ``resets``
+     - pass, 1.9 s
+   * - ``mbist``
+     - pass, 1.3 s
+   * - ``sync``
+     - pass, 2.6 s
+   * - ``registers``
+     - pass, 0.7 s
+   * - ``race``
+     - pass, 1.7 s
+
+Three faults of earlier RTL were found by these runs and are fixed: a read request whose room check failed on its last word was answered anyway and could overflow the return FIFO (``rma_flood``, ``registers``), an underrun of the CPRI FIFO left a gap in the output with no alarm (``slip``), and after a CPRI reset the FIFO's core side left reset before a stopped ``cpri_clk`` had released its CPRI side, so the output restarted from a full FIFO (``slip``).
+
+Mutants
+-------
+
+The sign-off mutant check with all twelve runs catches 25 of the 30 mutants drawn over all modules, one short of the bar of 26, and 15 of the 20 in control logic, which meets the bar of 14. The five survivors of the first draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run catches it
+   * - ``u_bank_2.a_men_q`` without reset
+     - writes one pool word before reset ends, and a packet always writes its words before it is committed and read
+   * - ``u_desc_1.a_din_q[11]`` stuck at 1
+     - the high half of a descriptor (arrival time) is never read for playout and has no register
+   * - ``u_ingress_core_sync`` bypass input stuck at 1
+     - shows only when ``rst_n`` falls during scan shift; the ``mbist`` run pulses it there but sees no difference at the pins
+   * - ``natural_wrap`` compares BF with 239
+     - shows only at HFN 149, 149 hyperframes after the first edge
+   * - ``bank_write_valid_q`` set while the Ethernet reset abandons a packet
+     - rewrites the last pool word with the data it already holds
+
+Not covered
+===========
+
+- The header of base + K arriving in the cycle of the release of the base (pipeline 3), a flow that loses every packet for more than 256 sequence numbers (messages 3), and a frame held open until its read-ahead has passed it (messages 6, pipeline 5). The model's header windows cannot tell these cycles apart at the pins.
+- The pointer stopping at 240 over power-up or BIST leftovers in the map. ``sync`` checks the map alarm from a random start, but plays no flows, so the IQ bits of flows whose containers did not fit and their stream positions are not checked.
+- Counter saturation at 0xFFFF, and a counter cleared in the cycle of an increment.
+- Scan shift itself, which has its own simulation. The bench only pulses ``rst_n`` in shift mode.
+- The HFN wrap from 149 to 0 and a ``frame_sync`` edge exactly on it, which need 149 hyperframes (1.2 million core cycles) after the first edge, more than the time budget of the runs allows.
+- Reads of CONTROL within the 16-cycle hold of a core or CPRI reset, which RMA cannot reach in time. The CPRI case is covered by stopping ``cpri_clk``.
+- The high half of a descriptor (arrival time), which only serves diagnosis and is not readable.
+
+Known weaknesses
+================
+
+- ``playout_latency_cycles`` is measured from the pins, so it rests on two readings of the specification: the match follows from the shortest ``frame_sync`` edge-to-boundary delay of 32 cycles, and the crossing-to-pin time is the 18 cycles of a centred FIFO and the output register.
+- The race sweep steps the last beat one core cycle at a time, but the crossing decides the cycle in which the parser sees it, so the bench cannot show at the pins that one commit lands in the cycle of its own read. It checks only that the switch is single and that counters and data agree.
+- ``ingress_word_interval_cycles`` is the rate the testbench drives, with ``eth_rx_clk`` faster than 62.5 MHz for that burst, and not the fastest rate the core would accept.
+- The model's windows of up to 64 cycles leave packets near a decision point judged by what played, not by a fixed verdict.
