@@ -116,7 +116,8 @@ for {set y1 [$core yMin]} {$y1 < $region_top} {incr y1 $tile} {
     set name spare_[expr {($x1 - [$core xMin]) / $tile}]_[expr {($y1 - [$core yMin]) / $tile}]
     foreach value {0 1} master {sg13g2_tielo sg13g2_tiehi} pin {L_LO L_HI} {
       set tie [odb::dbInst_create $block [$db findMaster $master] ${name}_tie$value]
-      set tie_net($value) [odb::dbNet_create $block ${name}_tie$value]
+      # a net named like its cell breaks netlist readers that keep one name space
+      set tie_net($value) [odb::dbNet_create $block ${name}_level$value]
       [$tie findITerm $pin] connect $tie_net($value)
       lappend spare_cells $tie
       lappend spare_nets $tie_net($value)
