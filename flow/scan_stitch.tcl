@@ -64,15 +64,22 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set keyed [lsort -integer -index 0 $keyed]
   set order [lmap entry $keyed {lindex $entry 3}]
 
-  # a chain must not end on a synchronizer's first stage, which would time its capture from
-  # another clock into scan_out
+  # a synchronizer's first stage must not end a chain, which would time its capture from another
+  # clock into scan_out, nor end a clock domain's run, where a lockup latch would load its output
   set last [expr {[llength $order] - 1}]
-  if {[string match *.stage1_q* [[lindex $order $last 0] getName]]} {
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+  for {set end 0} {$end <= $last} {incr end} {
+    set domain [lindex $order $end 3]
+    if {$end < $last && [lindex $order [expr {$end + 1}] 3] eq $domain} {
+      continue
+    }
+    if {![string match *.stage1_q* [[lindex $order $end 0] getName]]} {
+      continue
+    }
+    for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
       set flop [lindex $order $index]
-      if {![string match *.stage1_q* [[lindex $flop 0] getName]] && [lindex $flop 3] eq [lindex $order $last 3]} {
-        lset order $index [lindex $order $last]
-        lset order $last $flop
+      if {![string match *.stage1_q* [[lindex $flop 0] getName]] && [lindex $flop 3] eq $domain} {
+        lset order $index [lindex $order $end]
+        lset order $end $flop
         break
       }
     }
