@@ -91,6 +91,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four scan chains are stitched after placement, and scan_out is tied low until then"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch, transparent while its clock is low, holds the last bit of one clock's run for half a cycle where a scan chain passes to another clock"
+
 # resets
 [[crossing]]
 scheme = "reset"
