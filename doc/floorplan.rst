@@ -295,7 +295,7 @@ Signals route on Metal1 to TopMetal1. TopMetal2 carries supply only.
      - up to three rounds of diodes and routing while ``check_antennas`` finds violations
    * - routed repair
      - ``flow/eco.tcl``
-     - extract the routes, and where a scene has less than 0.2 ns of setup or 0.05 ns of hold slack repair, place, fill and route again
+     - extract the routes, and where a scene has less than 0.4 ns of setup or 0.05 ns of hold slack repair, place, fill and route again
    * - final
      - ``flow/final.tcl``, ``flow/netlist.tcl``
      - ``build/flow/final.def`` and ``.odb``, and the netlist ``build/flow/final.v`` without pad fillers, decap and fill cells
@@ -322,7 +322,7 @@ The global router keeps a share of each layer's tracks in reserve.
 
 The SRAMs block Metal1 to Metal4, so the wires between the north band and the channel cross row B either in its three 80 um gaps (Metal2, Metal4 and TopMetal1) or over the macros on TopMetal1 alone. Most of them take the centre gap, which lies nearest the logic at both ends. With the reserves of 65%, 65%, 50% and 15% that halve the routing time of larger IHP designs, that gap and its mouths overflowed by 1,525 tracks on 821 gcell edges (run "routing with the draft stages"). The detailed router here finishes the whole chip in under a minute, so the reserves are cut to what the gaps need. The decap cells go in before detailed routing, so that the router works around them.
 
-The routed repair extracts with the kit's nominal rules, while sign-off times the slow corner on maximum RC, about 11% above nominal. The setup margin of 0.2 ns covers that difference, which was 0.12 ns on the worst path of the run "reserves cut, trunk moved".
+The routed repair extracts with the kit's nominal rules, while sign-off times the slow corner on maximum RC, about 11% above nominal. The setup margin of 0.4 ns covers that difference, which was 0.12 ns on the worst path of the run "reserves cut, trunk moved" and 0.31 ns on a path of weak gates with slow edges in the run "pad nets left out, same routes".
 
 Checks
 ======

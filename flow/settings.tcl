@@ -122,7 +122,7 @@ set scan_en_upper_buffer sg13g2_buf_4
 # timing repair
 set setup_margin 0.2
 set hold_margin 0.1
-set eco_setup_margin 0.2
+set eco_setup_margin 0.4
 set eco_hold_margin 0.05
 
 # spare groups
