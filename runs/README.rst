@@ -107,6 +107,46 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 47,407, and decap and fill
      - 866,614
+   * - pad nets left out, same routes
+     - 193b3f9
+     - routed repair on the routes of 21d2003
+     - -0.041 at sign-off, func and mbist slow (+0.272 by the flow's extraction)
+     - -0.057 at sign-off
+     - +0.109 at sign-off (fast)
+     - as on 21d2003
+     - 0
+     - 47,100, and decap and fill
+     - 861,475
+   * - margin 0.4, same routes
+     - 4cc70b0 (routed repair only)
+     - routed repair on the routes of 21d2003
+     - +0.152 at sign-off (+0.485 by the flow's extraction)
+     - 0
+     - +0.109 at sign-off (fast)
+     - as on 21d2003
+     - 0
+     - 47,100, and decap and fill
+     - 861,486
+   * - strips removed, pad nets left out
+     - 539456f
+     - final DEF and netlist, hand-off views
+     - +0.029 at sign-off, every mode and corner (+0.328 by the flow's extraction)
+     - 0
+     - +0.104 at sign-off (fast)
+     - 1 track on 1 gcell edge
+     - 0
+     - 46,988, and decap and fill
+     - 860,552
+   * - margin 0.4
+     - 4cc70b0
+     - final DEF and netlist, hand-off views
+     - +0.061 at sign-off, every mode and corner (+0.425 by the flow's extraction)
+     - 0
+     - +0.103 at sign-off (fast)
+     - 1 track on 1 gcell edge
+     - 0
+     - 47,701, and decap and fill
+     - 866,605
 
 Records
 =======
@@ -115,3 +155,6 @@ Records
 - ``scan_and_reset_checks.rst``: the scan shift and reset-state simulations on the placed netlist, and the bad inputs they were seen to fail on.
 - ``placement.rst``: the first placements, tie cells, scan, the placed timing and the equivalence proof.
 - ``routing.rst``: SRAM read registers, clock trees, the global-route overflow in the centre gap of row B, and the first sign-off of the routed design.
+- ``spare_tiles.rst``: the two tiles west of rows A and B that could hold no whole spare group, and the rows removed there.
+- ``pad_net_extraction.rst``: the 1.5 pF that extraction put on every pad net, and the SPEF of the routed repair without it.
+- ``handoff_views.rst``: the first hand-off views and their read-back.
