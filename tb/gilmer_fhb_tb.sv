@@ -117,8 +117,19 @@ class fhb_bench;
     endtask
 
 
+    // a long wait sleeps between edges and counts only its last few, because every edge that a
+    // class process waits for costs Verilator far more than a delay
     task wait_cycles(longint n);
-      repeat (n) @(posedge pins.core_clk);
+      longint start;
+      if (n <= 16) begin
+        repeat (n) @(posedge pins.core_clk);
+        return;
+      end
+      @(posedge pins.core_clk);
+      #(pins.core_period / 4.0);
+      start = pins.cycle;
+      while (pins.cycle - start < n - 9) #((n - 9 - (pins.cycle - start)) * pins.core_period);
+      repeat (n - 1 - (pins.cycle - start)) @(posedge pins.core_clk);
     endtask
 
     task wait_until(longint t);
@@ -344,33 +355,31 @@ class fhb_bench;
       close_effects(request, frame.size() > h + 5 && frame[h + 5][3:0] == 4'h1);
     endtask
 
-    task return_monitor();
-      byte unsigned frame[$];
-      longint t_first;
-      forever begin
-        @(posedge pins.eth_rx_clk);
-        if (!pins.rst_n) begin
-          frame = {};
+    byte unsigned ret_frame[$];
+    longint ret_first;
+
+    task return_sample();
+      if (!pins.rst_n) begin
+        ret_frame = {};
+        ret_in_progress = 0;
+        return;
+      end
+      if (pins.ret_valid) begin
+        if (ret_frame.size() == 0) ret_first = pins.cycle;
+        ret_in_progress = 1;
+        ret_frame.push_back(pins.ret_data);
+        if (pins.ret_last) begin
+          take_response(ret_frame, ret_first);
+          ret_frame = {};
           ret_in_progress = 0;
-          continue;
         end
-        if (pins.ret_valid) begin
-          if (frame.size() == 0) t_first = pins.cycle;
-          ret_in_progress = 1;
-          frame.push_back(pins.ret_data);
-          if (pins.ret_last) begin
-            take_response(frame, t_first);
-            frame = {};
-            ret_in_progress = 0;
-          end
-        end else begin
-          if (frame.size() != 0) begin
-            fail($sformatf("ret_valid fell after %0d bytes of a response", frame.size()));
-            frame = {};
-            ret_in_progress = 0;
-          end
-          if (pins.ret_last) fail("ret_last without ret_valid");
+      end else begin
+        if (ret_frame.size() != 0) begin
+          fail($sformatf("ret_valid fell after %0d bytes of a response", ret_frame.size()));
+          ret_frame = {};
+          ret_in_progress = 0;
         end
+        if (pins.ret_last) fail("ret_last without ret_valid");
       end
     endtask
 
@@ -779,19 +788,14 @@ class fhb_bench;
       end
     endtask
 
-    task cpri_monitor();
-      forever begin
-        @(posedge pins.cpri_clk);
-        if (!pins.rst_n) begin
-          cpri_unlock();
-          cpri_break = BREAK_NONE;
-          idle_run = 0;
-          continue;
-        end
-        if (pins.test_mode) begin
-          cpri_unlock();
-          continue;
-        end
+    task cpri_sample();
+      if (!pins.rst_n) begin
+        cpri_unlock();
+        cpri_break = BREAK_NONE;
+        idle_run = 0;
+      end else if (pins.test_mode) begin
+        cpri_unlock();
+      end else begin
         cpri_word(pins.cpri_tx_data, pins.cpri_tx_k);
       end
     endtask
@@ -799,15 +803,16 @@ class fhb_bench;
     // pins that must hold their value
     bit scan_out_reported;
 
-    task pin_monitor();
-      forever begin
-        @(posedge pins.core_clk);
-        if (pins.rst_n && !pins.test_mode && pins.scan_out != 4'b0000 && !scan_out_reported) begin
-          scan_out_reported = 1;
-          fail($sformatf("scan_out is %b in functional mode", pins.scan_out));
-        end
+    function void pin_sample();
+      if (pins.rst_n && !pins.test_mode && pins.scan_out != 4'b0000 && !scan_out_reported) begin
+        scan_out_reported = 1;
+        fail($sformatf("scan_out is %b in functional mode", pins.scan_out));
       end
-    endtask
+      if (pins.cycle >= watchdog_cycles) begin
+        $display("BENCH FAIL: watchdog after %0d core cycles in test %s", pins.cycle, test_name);
+        $finish;
+      end
+    endfunction
 
     // chip reset and bring-up
     int rx_frames_self;
@@ -2288,6 +2293,7 @@ class fhb_bench;
       else note($sformatf("map entries 0 to 7 stay within 240 bits, ALARM %h", value));
       if (overrun && !value[ALARM_MAP_OVERRUN]) fail("a map entry over 240 bits with MAP_VALID set did not raise the map alarm");
       if (overrun) wait_status(1, 1, 64, "the map alarm does not reach status[1]");
+
     endtask
 
     // register map through RMA: reset values, refused accesses, field widths, counters and alarms
@@ -2462,16 +2468,6 @@ class fhb_bench;
       check_counters();
     endtask
 
-    task watchdog();
-      forever begin
-        @(posedge pins.core_clk);
-        if (pins.cycle >= watchdog_cycles) begin
-          $display("BENCH FAIL: watchdog after %0d core cycles in test %s", pins.cycle, test_name);
-          $finish;
-        end
-      end
-    endtask
-
     // commits swept one core cycle at a time across the read-ahead of their own descriptor
     task test_race();
       fhb_session s;
@@ -2533,6 +2529,8 @@ class fhb_bench;
     endtask
 
     // run selection
+    bit monitoring;
+
     task run();
       void'($value$plusargs("test=%s", test_name));
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -2555,12 +2553,9 @@ class fhb_bench;
       #1;
       pins.rst_n = 0;
 
+      monitoring = 1;
       fork
-        watchdog();
         ingress_driver();
-        return_monitor();
-        cpri_monitor();
-        pin_monitor();
       join_none
       case (test_name)
         "workload": test_workload();
@@ -2639,6 +2634,11 @@ module gilmer_fhb_tb;
   always @(posedge pins.core_clk) pins.cycle <= pins.cycle + 1;
 
   fhb_bench bench;
+
+  // the monitors sample here, where Verilator schedules them far faster than waits inside a class
+  always @(posedge pins.core_clk) if (bench != null && bench.monitoring) bench.pin_sample();
+  always @(posedge pins.eth_rx_clk) if (bench != null && bench.monitoring) bench.return_sample();
+  always @(posedge pins.cpri_clk) if (bench != null && bench.monitoring) bench.cpri_sample();
 
   initial begin
     bench = new;
