@@ -237,10 +237,17 @@ class fhb_bench;
       end
     endtask
 
+    // set only while nothing is queued for a long stretch, so the driver sleeps instead of polling every beat
+    bit parked;
+
     task ingress_driver();
       fhb_ingress_item item;
       drive_idle();
       forever begin
+        if (parked) begin
+          #(64 * pins.eth_period);
+          continue;
+        end
         item = null;
         if (ingress_queue.size() > 0 && ingress_queue[0].not_before <= pins.cycle &&
             (ingress_queue[0].request == null || pacing_allows(ingress_queue[0].request)))
@@ -499,6 +506,7 @@ class fhb_bench;
     int cpri_x;
     bit cpri_labelled;
     int cpri_hfn;
+    int cpri_radio_frames;
     bit cpri_bfn_known;
     int cpri_bfn;
     int cpri_bfn_low;
@@ -570,7 +578,7 @@ class fhb_bench;
       int bit_index;
 
       frames_checked++;
-      q = q_of(hfn, x);
+      q = q_of(hfn, x) + longint'(cpri_radio_frames) * HF_PER_RF * BF_PER_HF;
       if (model.timebase.anchored) model.read_window(q, lo, hi);
       else begin
         lo = t - 240 - FRAMER_READ_LEAD;
@@ -652,6 +660,7 @@ class fhb_bench;
       cpri_locked = 1;
       cpri_index = 0;
       cpri_x = frames % BF_PER_HF;
+      cpri_radio_frames += (k28_hfn + frames / BF_PER_HF) / HF_PER_RF;
       cpri_hfn = (k28_hfn + frames / BF_PER_HF) % HF_PER_RF;
       cpri_labelled = 1;
       if (is_k != (cpri_x == 0))
@@ -737,6 +746,7 @@ class fhb_bench;
             realign_time = pins.cycle;
             cpri_x = 0;
             cpri_hfn = 0;
+            cpri_radio_frames = 0;
             cpri_labelled = 1;
             pending_words = {};
             pending_x = {};
@@ -758,7 +768,10 @@ class fhb_bench;
         end else if (is_k) begin
           if (cpri_labelled) begin
             cpri_hfn = (cpri_hfn + 1) % HF_PER_RF;
-            if (cpri_hfn == 0) cpri_bfn = (cpri_bfn + 1) % 4096;
+            if (cpri_hfn == 0) begin
+              cpri_bfn = (cpri_bfn + 1) % 4096;
+              cpri_radio_frames++;
+            end
           end
           note_k28(1);
         end else if (cpri_x == 0) begin
@@ -839,6 +852,7 @@ class fhb_bench;
       registers.chip_reset();
       model.chip_reset();
       model.timebase.anchored = 0;
+      cpri_radio_frames = 0;
       pin_latency = -1;
       @(negedge pins.core_clk);
       pins.rst_n = 1;
@@ -2208,7 +2222,7 @@ class fhb_bench;
       longint count;
       int bfn;
 
-      watchdog_cycles = 200000;
+      watchdog_cycles = 1400000;
       bring_up();
 
       // free-running from reset: no lock, BFN 0, HFN counting
@@ -2294,6 +2308,49 @@ class fhb_bench;
       if (overrun && !value[ALARM_MAP_OVERRUN]) fail("a map entry over 240 bits with MAP_VALID set did not raise the map alarm");
       if (overrun) wait_status(1, 1, 64, "the map alarm does not reach status[1]");
 
+      hyperframe_wrap();
+    endtask
+
+    // The count wraps by itself 150 hyperframes after the last edge.  A flow plays across the wrap
+    // on a map whose widths change from one basic frame to the next, so every IQ bit shows the BF.
+    task hyperframe_wrap();
+      bit [63:0] entries[BF_PER_HF];
+      int widths[FLOWS];
+      int order[$];
+      fhb_session s;
+      longint wrap_q;
+      longint checked;
+      int bfn;
+
+      wrap_q = HF_PER_RF * BF_PER_HF;
+      set_control(CONTROL_CW_VALID);
+      widths = '{0, 0, 0, 0, 0, 0, 0, 0};
+      foreach (entries[x]) begin
+        widths[3] = 16 + 8 * (x % 8);
+        entries[x] = map_entry(widths);
+      end
+      write_map(entries);
+      set_control(CONTROL_MAP_VALID | CONTROL_CW_VALID);
+      cpri_check_iq = 1;
+      open_flow(3, 0, flow_key_of(3, 0), 0, 6, 32, 200, wrap_q - 300, s);
+
+      // nothing to send until shortly before the flow starts
+      parked = 1;
+      wait_cycles(model.timebase.match_lo(wrap_q - 400) - pins.cycle);
+      parked = 0;
+      if (cpri_radio_frames != 0 || cpri_hfn != HF_PER_RF - 2)
+        fail($sformatf("the output is at HFN %0d, not two hyperframes before the wrap", cpri_hfn));
+      bfn = cpri_bfn;
+      checked = frames_checked;
+
+      in_order(0, 24, order);
+      feed(s, order);
+      wait_played(s, 23);
+      if (cpri_radio_frames != 1 || cpri_bfn != (bfn + 1) % 4096)
+        fail($sformatf("across the hyperframe wrap the output went from BFN %0d to %0d", bfn, cpri_bfn));
+      if (frames_checked - checked < 500) fail("too few basic frames were checked around the hyperframe wrap");
+      check_time_register();
+      check_counters();
     endtask
 
     // register map through RMA: reset values, refused accesses, field widths, counters and alarms
