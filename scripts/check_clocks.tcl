@@ -45,12 +45,26 @@ proc is_macro {pin} {
   return [[[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]
 }
 
-# insertion delay and spread of each clock at its registers, macros aside, for the record
+# the clock's arrival where its pad hands it to the core; the port's own net is left out, since
+# extraction prices the bond pad's metal on it far above the sign-off parasitics
+proc pad_output_arrival {clock} {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $clock]]] {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      return [arrival $output]
+    }
+  }
+  puts "FAIL no pad drives $clock"
+  incr ::failures
+  return 0.0
+}
+
+# insertion delay from the pad and spread of each clock at its registers, macros aside, for the record
 foreach clock {core_clk eth_rx_clk cpri_clk} {
+  set root [pad_output_arrival $clock]
   set times {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![is_macro $pin]} {
-      lappend times [arrival $pin]
+      lappend times [expr {[arrival $pin] - $root}]
     }
   }
   if {[llength $times] == 0} {
@@ -61,7 +75,7 @@ foreach clock {core_clk eth_rx_clk cpri_clk} {
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts [format "clocks: %-10s %5d registers, insertion %.3f to %.3f ns (mean %.3f), spread %.3f ns" \
+  puts [format "clocks: %-10s %5d registers, insertion from the pad %.3f to %.3f ns (mean %.3f), spread %.3f ns" \
     $clock [llength $times] $low $high $mean [expr {$high - $low}]]
 }
 
