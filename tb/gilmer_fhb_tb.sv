@@ -2636,6 +2636,16 @@ endclass
 module gilmer_fhb_tb;
   fhb_bench_pins pins ();
 
+  // logic that a pin feeds combinationally is left stale in Verilator when a class writes the pin
+  // through the virtual interface, so the chip takes the mode pins from copies made here
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+
+  always @(negedge pins.core_clk) begin
+    test_mode <= pins.test_mode;
+    scan_en <= pins.scan_en;
+  end
+
   gilmer_fhb dut (
     .eth_rx_data(pins.eth_rx_data),
     .eth_rx_valid(pins.eth_rx_valid),
@@ -2648,8 +2658,8 @@ module gilmer_fhb_tb;
     .ret_data(pins.ret_data),
     .ret_valid(pins.ret_valid),
     .ret_last(pins.ret_last),
-    .test_mode(pins.test_mode),
-    .scan_en(pins.scan_en),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .scan_in(pins.scan_in),
     .scan_out(pins.scan_out),
     .bist_start(pins.bist_start),
