@@ -2381,6 +2381,12 @@ class fhb_bench;
       rma_read32(REG_STATUS, value);
       if (value[0] || value[2]) fail($sformatf("STATUS is %h after reset", value));
 
+      // the kind bit of every flow, which the traffic runs leave at 0 on their eCPRI flows
+      for (int f = 0; f < FLOWS; f++) begin
+        rma_write32(flow_address(f, FLOW_KEY), {15'h0, 1'b1, 16'(16'h0F00 + f)});
+        rma_read(flow_address(f, FLOW_KEY), 4, data);
+      end
+
       // unmapped addresses, bad lengths and misaligned or out-of-range addresses fail
       unmapped = '{'h001C, 'h0040, 'h00FC, 'h0114, 'h011C, 'h0200, 'h0FFC, 'h1400, 'h1FFC, 'h2800, 'hFFFC};
       foreach (unmapped[i]) rma_expect(0, unmapped[i], 4, 0);
