@@ -51,7 +51,7 @@ set east_pads {u_pad_vdd_east u_pad_vss_east u_pad_iovdd_east u_pad_iovss_east}
 set west_pads {u_pad_vdd_west u_pad_vss_west u_pad_iovdd_west u_pad_iovss_west}
 
 # cell region and macro rows, in um
-set cell_region_height [setting CELL_REGION_HEIGHT 968]
+set cell_region_height [setting CELL_REGION_HEIGHT 987]
 set target_utilization 0.53
 set macro_halo 10
 set macro_min_gap 60
