@@ -115,7 +115,7 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_step 250.0
 set clock_leaf_buffer sg13g2_buf_8
 set clock_fanout 8
-set sram_clock_lead 0.15
+set sram_clock_lead 0.7
 set cts_options [setting CTS_OPTIONS ""]
 set scan_en_upper_buffer sg13g2_buf_4
 
