@@ -2528,6 +2528,20 @@ class fhb_bench;
         rma_post(request);
       end
       settle_outstanding();
+
+      // writes right behind reads, which run on past the word of the room check
+      for (int i = 0; i < 4; i++) begin
+        request = new_request(0, REG_CW_BASE + 32 * i, 32);
+        request.paced = 0;
+        request.may_drop = 1;
+        rma_post(request);
+        request = new_request(1, REG_CW_BASE + 128 + 32 * i, 32);
+        for (int b = 0; b < 32; b++) request.data.push_back(b[1:0] < 2 ? 8'h00 : 8'hA0 + 7 * i + b);
+        request.paced = 0;
+        request.may_drop = 1;
+        rma_post(request);
+      end
+      settle_outstanding();
       check_counters();
     endtask
 
