@@ -6,7 +6,8 @@ file mkdir $build_dir/reports
 
 # nets without a wire stay out of the file. These are mainly the pad nets, whose bond pad abuts the pad
 # cell. With the pad Liberty loaded, extraction puts 1.5 pF on the pad pin's shapes, against the 0.22 pF
-# that the Liberty gives, and that added about 1.7 ns to every clock's latency at the slow corner
+# that the Liberty gives, and that added about 1.7 ns to every clock's latency at the slow corner.
+# the rules are nominal, so each corner reads a copy whose capacitance unit carries that corner's factor
 proc extract_routes {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set wired_nets {}
@@ -16,7 +17,25 @@ proc extract_routes {name} {
     }
   }
   write_spef -nets $wired_nets $::build_dir/$name.spef
-  read_spef $::build_dir/$name.spef
+
+  dict for {corner factor} $::rc_corner_factors {
+    set spef $::build_dir/${name}_$corner.spef
+    set in [open $::build_dir/$name.spef]
+    set out [open $spef w]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line match value unit]} {
+        set line "*C_UNIT [expr {$value * $factor}] $unit"
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    foreach scene [scene_names] {
+      if {[string match *_$corner $scene]} {
+        read_spef -corner $scene $spef
+      }
+    }
+  }
 }
 
 extract_routes eco_before

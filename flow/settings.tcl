@@ -122,8 +122,10 @@ set scan_en_upper_buffer sg13g2_buf_4
 # timing repair
 set setup_margin 0.2
 set hold_margin 0.1
-set eco_setup_margin 0.4
+set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+# capacitance of the extracted routes at each corner, as sign-off takes its maximum and minimum RC
+set rc_corner_factors {slow 1.12 fast 0.88}
 
 # spare groups
 set spare_tile 200.0
