@@ -147,6 +147,56 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 47,701, and decap and fill
      - 866,605
+   * - whole core, same stages
+     - afb2a4b
+     - final DEF and netlist
+     - +0.084 at sign-off, func and mbist slow (+0.427 by the flow's extraction)
+     - 0
+     - +0.109 at sign-off (fast)
+     - 2 gcell edges over the adjusted capacity
+     - 0
+     - 47,020, and decap and fill
+     - 856,547, 53.0% of the whole core's free rows
+   * - lead trials at the clock tree
+     - afb2a4b, SRAM lead 0.7, 0.9 and 1.1 ns
+     - clock tree, on the placement of "whole core, same stages"
+     - +1.115, +1.133, +0.256 (placement estimate)
+     - 0
+     - +0.100, +0.100, +0.101 (fast, placement estimate)
+     - not run
+     - not run
+     - 45,008, 44,546, 44,471
+     - 830,640, 830,730, 831,380
+   * - corner RC on the same routes
+     - ad975eb (routed repair only)
+     - routed repair on the routes of "whole core, same stages"
+     - +0.052 by the flow at 1.12 times the capacitance (-0.741 before the repair)
+     - 0
+     - +0.098 by the flow (fast)
+     - as in "whole core, same stages"
+     - 0
+     - not recorded
+     - not recorded
+   * - SRAM lead 0.7, hold margin 0.05
+     - ad975eb, hold margin 0.05 ns
+     - final DEF and netlist
+     - +0.419 at sign-off, func and mbist slow (+0.206 by the flow)
+     - 0
+     - +0.071 at sign-off (fast)
+     - 1 gcell edge over the adjusted capacity
+     - 0
+     - 46,246, and decap and fill
+     - 843,050, 52.2%
+   * - SRAM lead 0.7, corner RC
+     - ad975eb
+     - final DEF and netlist
+     - +0.318 at sign-off, func and mbist slow (+0.054 by the flow)
+     - 0
+     - +0.108 at sign-off (fast)
+     - 1 gcell edge over the adjusted capacity
+     - 0
+     - 46,245, and decap and fill
+     - 843,981, 52.2%
 
 Records
 =======
@@ -158,3 +208,4 @@ Records
 - ``spare_tiles.rst``: the two tiles west of rows A and B that could hold no whole spare group, and the rows removed there.
 - ``pad_net_extraction.rst``: the 1.5 pF that extraction put on every pad net, and the SPEF of the routed repair without it.
 - ``handoff_views.rst``: the first hand-off views and their read-back.
+- ``cell_area.rst``: the cell region over the whole core, the cell area added after placement, the lead of the SRAM clock pins and the routed repair on sign-off's RC corners.
