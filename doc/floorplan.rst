@@ -2,7 +2,7 @@
 Floorplan
 =========
 
-The die is pad-limited. Its width is set by the 43 pads of the south row, and its height by the memory stack and the cell region that the core must hold. The cell region lies against the south pad row and spans the core width. The twelve SRAMs sit in three rows inside it, with a channel for the reorder logic between the two bank rows and a region for the framer east of them. The cell region takes all but the top five rows of the core, which are kept free for decap.
+The die is pad-limited. Its width is set by the 43 pads of the south row, and its height by the memory stack and the cell region that the core must hold. The cell region lies against the south pad row and spans the core width. The twelve SRAMs sit in three rows inside it, with a channel for the reorder logic between the two bank rows and a region for the framer east of them. The cell region takes the whole core, and decap fills the rows that the cells leave empty.
 
 The floorplan is built by ``flow/floorplan.tcl`` and the power grid by ``flow/pdn.tcl``. Their numbers are in ``flow/settings.tcl``. Every position is computed from these numbers and from the sizes of the cells as read from LEF, and every object is found by its master name or instance name. All coordinates below are in um from the die's lower left corner.
 
@@ -25,7 +25,7 @@ Die and pad ring
 
 The pad cells therefore start 140 um inside the die edge, and the core side of the ring lies 320 um inside it. The south row needs 43 x 80 = 3,440 um between the corners. The die width is 2 x (70 + 70 + 180) + 3,440 + 20 = 4,100 um. The 20 um left over in the south row go into the five gaps on both sides of the four supply pads, 4 um each, and the other pads of that row abut. The north row (34 pads) is spread evenly with 21 um gaps, and the east and west rows (4 pads each) with 148 um gaps. IO fillers close every gap, so the ring's supply rails run round the die.
 
-The die height of 1,700 um leaves 1,060 um inside the pad cells. The macro stack needs about 830 um of it (see below), the cell region at the target utilization about 968 um, and the decap region takes the rest. The die is 2.41 times wider than tall.
+The die height of 1,700 um leaves 1,060 um inside the pad cells. The macro stack needs about 830 um of it (see below), and the cell region at the target utilization needs the whole core of 987 um (see Cell region height). The die is 2.41 times wider than tall.
 
 The pads follow the pinout of the specification, west to east on the north and south rows and south to north on the east and west rows. The order is listed in ``flow/settings.tcl``, and the floorplan stops if the ``u_pad_*`` instances of the netlist differ from that list. The design's ports are placed on the bond pads, on TopMetal2.
 
@@ -44,9 +44,7 @@ Between the pad cells and the core there are 35 um for the core ring. From the c
    * - core size
      - 3,389.76 x 986.58 um, 261 rows
    * - cell region
-     - 256 rows, up to y = 1,323.00
-   * - decap region
-     - 5 rows, y = 1,323.00 to 1,341.90, under a placement blockage
+     - 261 rows, the whole core
 
 SRAM pins and orientation
 =========================
@@ -125,7 +123,7 @@ The macros are found by the unit above their ``u_macro`` instance (``u_bank_0``,
    * - north band
      - RMA and return stream
      -
-     - 1,187.45 to 1,323.00
+     - 1,187.45 to 1,341.90
      -
 
 The south strip is 40 um high, rounded up so that row C ends on a row boundary. Row A sits back to back with row C, 11.34 um above it, so the halos of the two rows meet and no rows remain between them. The channel between the pin edges of rows A and B is at least 200 um and comes out at 203.59 um after rounding.
@@ -165,9 +163,39 @@ The first estimate was 851 um (225 rows, 850.50 um), for 614,000 um2 of cells (a
      - 44,548
      - 819,418
 
-Each um of height above row B adds 3,389.76 um2 of free rows (12,813.29 um2 a row), and the whole core (261 rows) has 1,620,422 um2. For a cell area A the region needs A / 0.53 of free rows, so it gives up floor((1,620,422 - A / 0.53) / 12,813.29) rows at the top of the core. For A = 819,418 um2 that is 5 rows, and the region is 256 rows high (967.68 um, setting 968). Its free rows are 1,556,356 um2, and the run placed the cells at 52.6%.
+Each um of height above row B adds 3,389.76 um2 of free rows (12,813.29 um2 a row), and the whole core (261 rows) has 1,620,422 um2. For a cell area A the region needs A / 0.53 of free rows, so it gives up floor((1,620,422 - A / 0.53) / 12,813.29) rows at the top of the core. For A = 819,418 um2 that is 5 rows, which set the first region of 256 rows (967.68 um, setting 968).
 
-The decap region shrinks from 36 rows to these 5 rows (18.9 um), so nearly all decap goes into the row area that the cells leave empty inside the cell region, 47% of its free rows after detailed placement. The clock tree, hold repair and the spare groups still add area. The whole core holds 858,824 um2 at 53%, only 4.8% more than the area above, so after those stages the region takes the whole core (``CELL_REGION_HEIGHT=987``) and the decap region goes. A cell area beyond that breaks the 53% target, because the die is set by the pad ring.
+The clock trees, hold repair, the spare groups and the routed repair add area after detailed placement, and with that first region the routed design filled 55.7% of its free rows (866,614 um2 of cells, run "routed, scan_en tree kept, 0.2 ns setup margin"). The die is set by the pad ring, so the region cannot grow beyond the core. The region now takes the whole core (setting 987), and no decap band is left. The spare stage removes 4,039 um2 of rows that are too narrow for a spare group (see the run record "Spare tiles"), so 1,616,384 um2 of free rows remain, which hold 856,683 um2 of cells at 53%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (run "SRAM lead 0.7, corner RC")
+     - standard cells
+     - cell area (um2)
+     - utilization
+   * - detailed placement
+     - 43,324
+     - 800,831
+     - 49.4%
+   * - clock trees, with their repair
+     - 45,008
+     - 830,640
+     - 51.3%
+   * - spare groups
+     - 45,618
+     - 838,055
+     - 51.8%
+   * - global route, with its repair and antenna diodes
+     - 46,061
+     - 842,633
+     - 52.1%
+   * - routed repair, final
+     - 46,245
+     - 843,981
+     - 52.2%
+
+The final design keeps 12,702 um2 (0.8 points) below the target. The 43,150 um2 added after detailed placement are the clock trees (20,847 um2), the hold cells (15,431 um2 in 1,218 cells, 9,319 um2 of them at SRAM inputs) and the spare groups (7,415 um2), less 545 um2 that the other cells lost in all. Decap fills 88.4% of the row area that detailed placement leaves empty. The lead of the SRAM clock pins (see Clock trees) and the routed repair on sign-off's RC corners (see Routing) keep the hold cells and the routed repair this small, and the run record "Cell area after placement" gives the figures.
 
 The floorplan reports the utilization on every run, and stops if the region ends less than one halo above row B.
 
@@ -251,7 +279,7 @@ Clock trees
      - tree
    * - ``core_clk``
      - north pad
-     - a trunk of ``sg13g2_buf_16`` at most 250 um apart, from the pad south through the decap band, along the north band to the row B gap nearest the pad, down that gap and along the channel to its centre, then a tree of fanout 8 from the trunk's end
+     - a trunk of ``sg13g2_buf_16`` at most 250 um apart, from the pad south into the north band, along it to the row B gap nearest the pad, down that gap and along the channel to its centre, then a tree of fanout 8 from the trunk's end
    * - ``eth_rx_clk``
      - south pad
      - a tree of fanout 8 from the pad, with a branch north through the macro rows to the return-stream registers in the north band
@@ -259,11 +287,11 @@ Clock trees
      - south pad
      - a tree of fanout 8 from the pad
 
-The trunk avoids the centre gap of row B, which carries most of the wires between the north band and the channel. The SRAM clock pins (``A_CLK``, ``B_CLK`` and the BIST clocks) get a latency of -0.15 ns before the tree is built, so that the tree clocks them that much ahead of the registers, and the read path gains that time. The lead also eases the hold checks into the SRAMs, whose hold times reach 1.4 ns at the slow corner. The tree builder's skew is bounded at 0.2 ns. A clock whose registers the tree builder leaves on the source net gets one buffer there, so that every clock has a tree.
+The trunk avoids the centre gap of row B, which carries most of the wires between the north band and the channel. The SRAM clock pins (``A_CLK``, ``B_CLK`` and the BIST clocks) get a latency of -0.7 ns before the tree is built, so that the tree clocks them that much ahead of the registers. The lead is set by hold into the SRAMs at the slow corner. A bank's data pins hold for 0.89 ns after the clock at the slew that they see, the register that drives each pin switches 0.38 ns after its own clock (run "whole core, same stages"), and repair keeps 0.1 ns of hold slack beyond the 0.05 ns of uncertainty, so these paths need about 0.66 ns of lead. The address pins hold for up to 1.38 ns at slow edges, and a few delay cells still pad them. The write paths start at registers beside the pins and have the setup slack to give, and the read path gains the lead. The tree builder makes the lead mostly by clocking the registers later, and the tree's latencies from the trunk's end spread from 0.63 to 1.37 ns (run "SRAM lead 0.7, corner RC"), where they were 0.98 to 1.18 ns with a lead of 0.15 ns. The tree builder's skew is bounded at 0.2 ns. A clock whose registers the tree builder leaves on the source net gets one buffer there, so that every clock has a tree.
 
 ``scan_en`` keeps the buffer tree that scan stitching built (``sg13g2_buf_2``, eight loads each).
 
-After the trees are built, the constraints of every mode are read again with ``clock_tree_built`` set, so that the clocks are propagated and the port delays count from the clock pins through the trees. From here on every stage times three modes (``func``, ``shift``, ``mbist``) at two corners each, slow (1.08 V, 125 C) and fast (1.32 V, -40 C), with the fast Liberty of the cells, pads and SRAMs. Repair aims at 0 ns of setup slack and 0.1 ns of hold slack, because hold into the SRAMs otherwise fails after routing.
+After the trees are built, the constraints of every mode are read again with ``clock_tree_built`` set, so that the clocks are propagated and the port delays count from the clock pins through the trees. From here on every stage times three modes (``func``, ``shift``, ``mbist``) at two corners each, slow (1.08 V, 125 C) and fast (1.32 V, -40 C), with the fast Liberty of the cells, pads and SRAMs. Repair at the clock tree and at global route aims at 0.2 ns of setup slack and 0.1 ns of hold slack.
 
 Spare cells
 -----------
@@ -286,7 +314,7 @@ Signals route on Metal1 to TopMetal1. TopMetal2 carries supply only.
      - route, repair slew, capacitance, setup and hold on the routes, antenna diodes, route again what moved
    * - decap and fill
      - ``flow/decap.tcl``
-     - open the decap band, ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every gap of four sites or more, ``sg13g2_fill_2`` and ``sg13g2_fill_1`` in the rest
+     - open the decap band if the region leaves one, ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every gap of four sites or more, ``sg13g2_fill_2`` and ``sg13g2_fill_1`` in the rest
    * - detailed route
      - ``flow/detail_route.tcl``
      - route, with the router's own antenna cure
@@ -295,7 +323,7 @@ Signals route on Metal1 to TopMetal1. TopMetal2 carries supply only.
      - up to three rounds of diodes and routing while ``check_antennas`` finds violations
    * - routed repair
      - ``flow/eco.tcl``
-     - extract the routes, and where a scene has less than 0.4 ns of setup or 0.05 ns of hold slack repair, place, fill and route again
+     - extract the routes, read them into each corner with that corner's capacitance, and where a scene has less than 0.05 ns of setup or hold slack repair, place, fill and route again
    * - final
      - ``flow/final.tcl``, ``flow/netlist.tcl``
      - ``build/flow/final.def`` and ``.odb``, and the netlist ``build/flow/final.v`` without pad fillers, decap and fill cells
@@ -322,7 +350,7 @@ The global router keeps a share of each layer's tracks in reserve.
 
 The SRAMs block Metal1 to Metal4, so the wires between the north band and the channel cross row B either in its three 80 um gaps (Metal2, Metal4 and TopMetal1) or over the macros on TopMetal1 alone. Most of them take the centre gap, which lies nearest the logic at both ends. With the reserves of 65%, 65%, 50% and 15% that halve the routing time of larger IHP designs, that gap and its mouths overflowed by 1,525 tracks on 821 gcell edges (run "routing with the draft stages"). The detailed router here finishes the whole chip in under a minute, so the reserves are cut to what the gaps need. The decap cells go in before detailed routing, so that the router works around them.
 
-The routed repair extracts with the kit's nominal rules, while sign-off times the slow corner on maximum RC, about 11% above nominal. The setup margin of 0.4 ns covers that difference, which was 0.12 ns on the worst path of the run "reserves cut, trunk moved" and 0.31 ns on a path of weak gates with slow edges in the run "pad nets left out, same routes".
+Sign-off extracts the routes with the kit's nominal rules and times the slow corner with 1.12 times and the fast corner with 0.88 times the extracted capacitance. The routed repair extracts with the same rules and reads the result into each corner with the same factor, so it repairs the paths that sign-off finds, also those of weak gates with slow edges whose delay grows far more than the capacitance. On the same routes the flow's extraction reads about 7% more capacitance a net than sign-off's (median over the nets of the run "whole core, same stages"), so the flow's slow corner is the more pessimistic one. On the run "SRAM lead 0.7, corner RC" the flow read +0.054 ns of setup slack and sign-off +0.318 ns. The global-route estimates keep the nominal values.
 
 Checks
 ======
