@@ -45,9 +45,8 @@ foreach left [lrange $row_b 0 end-1] right [lrange $row_b 1 end] {
 }
 set band_y [expr {([[[lindex $row_b 0] getBBox] yMax] + [ord::microns_to_dbu [cell_region_top]]) / 2}]
 
-# core_clk trunk from the pad through the decap band, along the north band to the gap, down the gap
-# and along the channel to its centre, with a buffer every clock_trunk_step. the tree fans out from
-# the last net
+# core_clk trunk from the pad into the north band, along it to the gap, down the gap and along the
+# channel to its centre, with a buffer every clock_trunk_step. the tree fans out from the last net
 set corners [list \
   [list $pad_x [[$block getCoreArea] yMax]] \
   [list $pad_x $band_y] \
