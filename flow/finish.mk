@@ -10,6 +10,10 @@ LAYER_MAP ?= $(KIT_KLAYOUT)/tech/sg13g2.map
 # at 23 GB and growing, so it fills the seven metals only and flow/gds_fill_front.py the front end
 FILL_OPTIONS ?= -rd no_activ
 
+# over the SRAM rows the kit's Metal5 fill left 800 um windows at 23.6%, under the kit's 25% minimum,
+# so the gaps of these layers (GDS numbers) get squares of their own
+GAP_FILL_LAYERS ?= 67
+
 # layouts of every master; the bond pad's comes with its LEF in the flow platform
 CELL_GDS ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 IO_GDS ?= $(KIT)/sg13g2_io/gds/sg13g2_io.gds
@@ -48,8 +52,12 @@ $(GDS_BUILD)/%_metal.gds: $(GDS_BUILD)/%_sealed.gds
 	@test -s $(GDS_BUILD)/$*_filled.gds || { echo "the fill script wrote no layout"; exit 1; }
 	mv $(GDS_BUILD)/$*_filled.gds $@
 
-$(FLOW_BUILD)/%.gds: $(GDS_BUILD)/%_metal.gds flow/gds_fill_front.py
+$(FLOW_BUILD)/%.gds: $(GDS_BUILD)/%_metal.gds flow/gds_fill_front.py flow/gds_fill_metal.py
 	$(PYTHON) flow/gds_fill_front.py $< --top $(TOP) --out $(GDS_BUILD)/$*_front.gds > $(GDS_BUILD)/$*_front.log 2>&1 \
 	  || { tail -20 $(GDS_BUILD)/$*_front.log; exit 1; }
+	$(PYTHON) flow/gds_fill_metal.py $(GDS_BUILD)/$*_front.gds --top $(TOP) --out $(GDS_BUILD)/$*_gaps.gds \
+	  $(foreach layer,$(GAP_FILL_LAYERS),--layer $(layer)) >> $(GDS_BUILD)/$*_front.log 2>&1 \
+	  || { tail -20 $(GDS_BUILD)/$*_front.log; exit 1; }
 	@cat $(GDS_BUILD)/$*_front.log
-	mv $(GDS_BUILD)/$*_front.gds $@
+	rm $(GDS_BUILD)/$*_front.gds
+	mv $(GDS_BUILD)/$*_gaps.gds $@

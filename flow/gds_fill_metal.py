@@ -1,0 +1,48 @@
+import argparse
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("gds")
+parser.add_argument("--top", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--layer", type=int, action="append", required=True, help="GDS layer number of a metal")
+args = parser.parse_args()
+
+layout = db.Layout()
+layout.read(args.gds)
+top = layout.cell(args.top)
+if top is None:
+    sys.exit(f"{args.gds} has no cell {args.top}")
+
+
+def um(value):
+    return round(value / layout.dbu)
+
+
+# the kit's filler rules: width 2 to 5 um, 0.6 um between fills and 0.42 um to the metal, 1 um to TRANS
+side, space, clearance = 2.1, 0.7, 0.6
+
+edge_seal = db.Region(top.begin_shapes_rec(layout.layer(39, 0))).merged()
+if edge_seal.is_empty():
+    sys.exit("no seal ring: the fill goes inside it")
+inside = edge_seal.holes().sized(-um(2.0))
+trans = db.Region(top.begin_shapes_rec(layout.layer(26, 0))).sized(um(1.0))
+die = top.bbox().area() * layout.dbu ** 2
+
+# the kit's fill leaves gaps wider than its own pitch; squares of 2.1 um take them
+for number in args.layer:
+    drawn, filled = layout.layer(number, 0), layout.layer(number, 22)
+    taken = db.Region(top.begin_shapes_rec(drawn))
+    taken.insert(top.begin_shapes_rec(filled))
+    taken.insert(top.begin_shapes_rec(layout.layer(number, 23)))
+    free = inside - taken.merged().sized(um(clearance)) - trans
+    square = layout.create_cell(f"Metal{number}_GAP_FILL_CELL")
+    square.shapes(filled).insert(db.Box(0, 0, um(side), um(side)))
+    before = db.Region(top.begin_shapes_rec(filled)).area()
+    pitch = um(side + space)
+    top.fill_region(free, square.cell_index(), db.Box(0, 0, pitch, pitch), None, None, db.Vector(), None)
+    added = (db.Region(top.begin_shapes_rec(filled)).area() - before) * layout.dbu ** 2
+    print(f"layer {number}: {added / 1e6:.3f} mm2 of fill added, {100 * added / die:.2f} % of the die")
+layout.write(args.out)
