@@ -27,7 +27,11 @@ The pins sit in the interface ``fhb_bench_pins``, and the whole testbench is the
 
 A slip is made by holding ``cpri_clk`` for some half periods or by adding extra half periods, which moves the FIFO level by one word for every two half periods.
 
-The Ethernet driver sends queued frames at the pins, one beat a cycle, with the gaps, error beats and held beats that a test asks for. RMA requests wait until the previous one is answered unless a test sends them back to back. The return monitor collects each response frame and compares it byte for byte with the response that the register model expects. The CPRI monitor finds K28.5, labels every basic frame with its BF, HFN and BFN, and checks the control word and the IQ field of every basic frame. A chip reset, a CPRI reset or re-centring, and a ``frame_sync`` edge are announced to the monitor, which then waits for the restart that the specification gives.
+The Ethernet driver sends queued frames at the pins, one beat a cycle, with the gaps, error beats and held beats that a test asks for. RMA requests wait until the previous one is answered unless a test sends them back to back. The return monitor collects each response frame and compares it byte for byte with the response that the register model expects. The CPRI monitor finds K28.5, labels every basic frame with its BF, HFN and BFN, and checks the control word and the IQ field of every basic frame. It also counts radio frames, so the basic-frame number that the model works with keeps rising when HFN wraps from 149 to 0. A chip reset, a CPRI reset or re-centring, and a ``frame_sync`` edge are announced to the monitor, which then waits for the restart that the specification gives.
+
+The CPRI and return monitors, the check of ``scan_out`` and the watchdog are called from always blocks of the testbench module on their clock edges, and a long wait sleeps between ``core_clk`` edges and counts only its last few. Verilator runs an edge that a class process waits for several times slower than either, so this cuts the CPU time of every run without changing a line of its output. While ``sync`` waits for the hyperframe wrap, the Ethernet driver sleeps too, because nothing is queued.
+
+Logic that a pin feeds combinationally is left stale in Verilator when a class writes the pin through the virtual interface. ``test_mode`` and ``scan_en`` therefore reach the chip through copies that the testbench module takes on the falling edge of ``core_clk``. Before this, the scan bypass of the reset synchronizers never engaged in Verilator, and the ``rst_n`` pulse of the ``mbist`` run went through the synchronizers as in functional mode. The other inputs feed flip-flops, or asynchronous resets in the case of ``rst_n``, and these see every change.
 
 Each run starts the same way: ``rst_n`` low for 24 core cycles, one filler frame (the first frame after an Ethernet-domain reset is discarded), a read of ID, and the counters cleared. Runs that check IQ data then find the framer's playout match from the pins. A ``frame_sync`` edge starts BF 0 at the first basic-frame boundary at least 32 core cycles after the edge reaches the pin, so a search over the phase of the edge finds the phase at which the K28.5 moves by one basic frame, and with it the core cycle of every match.
 
@@ -65,7 +69,7 @@ Checks in every run
 Runs
 ====
 
-All twelve runs together take about 22 seconds in Verilator 5.046.
+All twelve runs together take 25.7 s of CPU time in Verilator 5.046 (see Results), against the 40 s that the sign-off allows. About half of it is ``sync``, which waits 150 hyperframes for the wrap of the hyperframe count.
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +103,13 @@ All twelve runs together take about 22 seconds in Verilator 5.046.
      - Four flows in traffic. A CPRI reset, then an Ethernet reset requested by RMA while a frame of flow 0 is half sent, released while a frame of flow 1 is in progress, with an RMA read right behind it. Then a core reset with a 32-byte read answer in flight and a frame spanning the release, a read right after it, and the flows started again after a new ``frame_sync``.
      - Each reset bit clears by itself. The reset requests are answered. The output restarts at a basic frame after the CPRI reset and the flows keep playing. Neither cut packet is committed and both play zeros. The first access after each reset is answered with the right data. Registers keep their values across the core reset.
    * - ``mbist``
-     - ``test_mode`` = 1, ``scan_en`` = 0, a ``bist_start`` pulse. Then a chip reset, a ``bist_start`` pulse in functional mode, and two flows set up and fed without writing the map. Last, ``rst_n`` pulsed low with ``test_mode`` and ``scan_en`` both 1.
-     - ``status`` reads 00 before and 01 after BIST, which takes 5,000 to 5,250 cycles. Control words zero until CW_VALID. ``bist_start`` is ignored in functional mode. The eight packets commit, the flows play, and the IQ field stays zero because MAP_VALID is clear. After the pulse in scan shift every domain starts afresh: ID, counters at 0, flow registers at their reset values, ``status`` 00.
+     - ``test_mode`` = 1, ``scan_en`` = 0, a ``bist_start`` pulse. Then a chip reset, a ``bist_start`` pulse in functional mode, and two flows set up and fed without writing the map. Last, ``rst_n`` pulsed low with ``test_mode`` and ``scan_en`` both 1, which bypasses the reset synchronizers.
+     - ``status`` reads 00 before and 01 after BIST, which takes 5,000 to 5,250 cycles. Control words zero until CW_VALID. ``bist_start`` is ignored in functional mode. The eight packets commit, the flows play, and the IQ field stays zero because MAP_VALID is clear. After the pulse in scan shift every domain starts afresh: ID, counters at 0, flow registers at their reset values, ``status`` 00, and no request is answered a second time from words left in the ingress FIFO.
    * - ``sync``
-     - Started with every register and memory bit random (``+verilator+rand+reset+2``). Free-running framer, random control words, the first ``frame_sync`` edge, three edges off the radio-frame boundary, the alarm enable. Last, MAP_VALID set over the map as power-up left it.
-     - Every control word byte from the SRAM is 0 until CW_VALID, even with random SRAM contents. No lock without an edge, BFN 0 and lock after the first edge, realignment with BFN + 1 and the sync alarm after the others, ``status`` bits against ALARM_ENABLE, and TIME against the output. When one of map entries 0 to 7 (read back first) sums to more than 240 bits, the map alarm and ``status[1]`` are set.
+     - Started with every register and memory bit random (``+verilator+rand+reset+2``). Free-running framer, random control words, the first ``frame_sync`` edge, three edges off the radio-frame boundary, the alarm enable. Then MAP_VALID set over the map as power-up left it. Last, a new map in which flow 3 has 16 + 8·(BF mod 8) bits, and one eCPRI flow (L = 32, K = 6, 24 packets) that starts 300 basic frames before the natural wrap of the hyperframe count, 150 hyperframes after the last edge.
+     - Every control word byte from the SRAM is 0 until CW_VALID, even with random SRAM contents. No lock without an edge, BFN 0 and lock after the first edge, realignment with BFN + 1 and the sync alarm after the others, ``status`` bits against ALARM_ENABLE, and TIME against the output. When one of map entries 0 to 7 (read back first) sums to more than 240 bits, the map alarm and ``status[1]`` are set. At the wrap, HFN 149 has 256 basic frames and is followed by HFN 0 with BFN + 1, at the K28.5, at Z.64, Z.128 and Z.192 and in TIME, and every IQ bit of the flow plays in its own basic frame on both sides of the wrap.
    * - ``registers``
-     - Every register through RMA: reset values, unmapped addresses, lengths of 0, 2, 6, 36 and 64 bytes, misaligned and out-of-range addresses, read-only registers, reserved bits, refused FLOW_RING and FLOW_LENGTH values, control-word blocks, map entries, VLAN-tagged reads and a tagged 32-byte write, malformed requests, back-to-back requests.
+     - Every register through RMA: reset values, unmapped addresses, lengths of 0, 2, 6, 36 and 64 bytes, misaligned and out-of-range addresses, read-only registers, reserved bits, refused FLOW_RING and FLOW_LENGTH values, the kind bit of every flow, control-word blocks, map entries, VLAN-tagged reads and a tagged 32-byte write, malformed requests, back-to-back requests.
      - Every response, the alarm clear and enable, malformed requests dropped without answer, back-to-back requests dropped and counted.
    * - ``race``
      - One flow (L = 8, K = 16). Each of 72 frames is held on its last beat until a chosen cycle, from 40 cycles before to 31 cycles after the start of the basic frame in which its descriptor is read ahead, one cycle further for each frame.
@@ -201,60 +205,100 @@ Of the counterexamples of the protocol models, the bench covers messages 1 (``wr
 Results
 =======
 
-All twelve runs pass in Verilator. Times are for one run at a time. The runs also pass in the team's event-driven simulator (tools/README.rst), from the same files with the kit's pad, standard-cell and SRAM models, with ``sync`` started from random two-state values in the chip.
+All twelve runs pass in Verilator and in the team's event-driven simulator (tools/README.rst). The Verilator times are the CPU times that the sign-off bench check measured in the mutant run below (checks lock, design, bench and mutants, four jobs at a time), 25.7 s in all, on a shared machine under load. The event-driven simulator ran from the same files with the kit's pad, standard-cell and SRAM models and four threads, one run at a time, with ``sync`` started from random two-state values in the chip. Its times are wall-clock times, build included.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - Verilator
+     - event-driven simulator
    * - ``workload``
-     - pass, 2.3 s
+     - pass, 1.4 s
+     - pass, 6.5 s
    * - ``jumbo``
-     - pass, 2.3 s
+     - pass, 0.8 s
+     - pass, 5.8 s
    * - ``loss``
-     - pass, 2.2 s
-   * - ``map``
-     - pass, 2.1 s
-   * - ``rma_flood``
-     - pass, 2.2 s
-   * - ``slip``
-     - pass, 1.6 s
-   * - ``wrap``
-     - pass, 4.5 s
-   * - ``resets``
-     - pass, 1.9 s
-   * - ``mbist``
-     - pass, 1.3 s
-   * - ``sync``
-     - pass, 2.6 s
-   * - ``registers``
      - pass, 0.7 s
+     - pass, 4.3 s
+   * - ``map``
+     - pass, 1.5 s
+     - pass, 6.7 s
+   * - ``rma_flood``
+     - pass, 1.0 s
+     - pass, 5.6 s
+   * - ``slip``
+     - pass, 0.6 s
+     - pass, 4.2 s
+   * - ``wrap``
+     - pass, 3.1 s
+     - pass, 10.6 s
+   * - ``resets``
+     - pass, 1.2 s
+     - pass, 6.2 s
+   * - ``mbist``
+     - pass, 0.6 s
+     - pass, 5.8 s
+   * - ``sync``
+     - pass, 13.2 s
+     - pass, 164 s
+   * - ``registers``
+     - pass, 0.5 s
+     - pass, 2.6 s
    * - ``race``
-     - pass, 1.7 s
+     - pass, 1.0 s
+     - pass, 6.5 s
+
+The sign-off coverage check (checks lock, design, bench and coverage, four jobs at a time) reaches 98.0% of the RTL's lines (1,676 of 1,710) and 96.2% of its branches (661 of 687) with the same runs, against bars of 90%.
 
 Three faults of earlier RTL were found by these runs and are fixed: a read request whose room check failed on its last word was answered anyway and could overflow the return FIFO (``rma_flood``, ``registers``), an underrun of the CPRI FIFO left a gap in the output with no alarm (``slip``), and after a CPRI reset the FIFO's core side left reset before a stopped ``cpri_clk`` had released its CPRI side, so the output restarted from a full FIFO (``slip``).
 
 Mutants
 -------
 
-The sign-off mutant check with all twelve runs catches 25 of the 30 mutants drawn over all modules, one short of the bar of 26, and 15 of the 20 in control logic, which meets the bar of 14. The five survivors of the first draw:
+The sign-off mutant check (checks lock, design, bench and mutants, four jobs at a time) catches 27 of the 30 mutants drawn over all modules, against a bar of 26, and 17 of the 20 drawn in control logic, against a bar of 14. One more control mutant (``chunk_valid`` stuck at 1 in the logic of ``walk_last_index_q``) is proved equivalent. The first draw left 25 and 15. The later runs catch these:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
+     - caught by
+   * - ``natural_wrap`` compares BF with 239
+     - ``sync``, at the natural wrap (HFN 150 at Z.64 instead of 0)
+   * - ``u_ingress_core_sync`` bypass input stuck at 1
+     - ``mbist``, once the mode pins reach the chip through the testbench module. The read side of the ingress FIFO keeps its pointer through the pulse in scan shift, reads the old words again, and the chip answers an earlier request a second time.
+   * - FLOW_KEY writes skip the kind bit of one flow
+     - ``registers``, which writes and reads back the kind bit of every flow
+   * - the RMA drop flag never sets (``rma_word_valid`` stuck at 0 in its logic)
+     - ``registers``, where writes sent right behind reads are dropped at the room check. The chip carried such a write out and answered it, and RMA_DROPPED still counted it.
+
+The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - draw
      - why no run catches it
    * - ``u_bank_2.a_men_q`` without reset
-     - writes one pool word before reset ends, and a packet always writes its words before it is committed and read
+     - all
+     - The enable still follows the parser's write enable, which is 0 in reset, one edge later. The extra write can only land at the first edge of a reset. At power-up it puts undefined data into a pool that is undefined anyway, and later it repeats the last write with the same address and data.
    * - ``u_desc_1.a_din_q[11]`` stuck at 1
-     - the high half of a descriptor (arrival time) is never read for playout and has no register
-   * - ``u_ingress_core_sync`` bypass input stuck at 1
-     - shows only when ``rst_n`` falls during scan shift; the ``mbist`` run pulses it there but sees no difference at the pins
-   * - ``natural_wrap`` compares BF with 239
-     - shows only at HFN 149, 149 hyperframes after the first edge
+     - all
+     - Descriptor SRAM 1 holds only the high half of each descriptor (arrival time), which no logic reads for playout and no register shows.
    * - ``bank_write_valid_q`` set while the Ethernet reset abandons a packet
-     - rewrites the last pool word with the data it already holds
+     - all
+     - The address and data registers of the pool write hold during the abandon, so the extra write goes into the abandoned packet's own extent. That packet is never committed, and the next copy writes the word again before anything reads it.
+   * - ``stage_load`` stuck at 1 in the logic of ``stage_offset_q``
+     - control
+     - The staged offset is read only by a flow's first chunk, and that chunk always comes in the cycle after a load (after the match for the first flow, after the last chunk of the flow before for the others). The extra loads are never read, so the mutant is equivalent, but its proof did not finish in the time allowed.
+   * - ``release_flow`` compared with f − 1 instead of f (f odd) in the logic of ``base_q``
+     - control
+     - No run shows it, ``map`` included, whose flows play at different rates. The reason was not found.
+   * - the ``ENGINE_ACCESS`` match stuck at 1 in the logic of ``mem_addr_q``
+     - control
+     - ``mem_addr_q`` is then loaded from ``addr_q`` in every engine state. The framer memories use it only while a request waits for its grant, when ``addr_q`` does not change, so every access sees the address it would have seen.
 
 Not covered
 ===========
@@ -263,7 +307,7 @@ Not covered
 - The pointer stopping at 240 over power-up or BIST leftovers in the map. ``sync`` checks the map alarm from a random start, but plays no flows, so the IQ bits of flows whose containers did not fit and their stream positions are not checked.
 - Counter saturation at 0xFFFF, and a counter cleared in the cycle of an increment.
 - Scan shift itself, which has its own simulation. The bench only pulses ``rst_n`` in shift mode.
-- The HFN wrap from 149 to 0 and a ``frame_sync`` edge exactly on it, which need 149 hyperframes (1.2 million core cycles) after the first edge, more than the time budget of the runs allows.
+- A ``frame_sync`` edge within one basic frame of the natural HFN wrap. Each wrap needs 150 hyperframes (1.23 million core cycles) after the last edge, and ``sync`` already spends about half the time budget of the runs on one.
 - Reads of CONTROL within the 16-cycle hold of a core or CPRI reset, which RMA cannot reach in time. The CPRI case is covered by stopping ``cpri_clk``.
 - The high half of a descriptor (arrival time), which only serves diagnosis and is not readable.
 
@@ -274,3 +318,4 @@ Known weaknesses
 - The race sweep steps the last beat one core cycle at a time, but the crossing decides the cycle in which the parser sees it, so the bench cannot show at the pins that one commit lands in the cycle of its own read. It checks only that the switch is single and that counters and data agree.
 - ``ingress_word_interval_cycles`` is the rate the testbench drives, with ``eth_rx_clk`` faster than 62.5 MHz for that burst, and not the fastest rate the core would accept.
 - The model's windows of up to 64 cycles leave packets near a decision point judged by what played, not by a fixed verdict.
+- ``sync`` spends about half of the runs' CPU time waiting for the hyperframe wrap. The twelve runs measured between 25.7 and 29.9 s in the sign-off bench checks of the last four mutant runs, as the load of the shared machine changed, so the margin to the 40 s limit depends on that load.
