@@ -1,0 +1,146 @@
+========
+Sign-off
+========
+
+gilmer-fhb is signed off as one flat level, from the routed DEF of the final stage and a GDS streamed from it. The sign-off command judges function, logic, timing, layout and the kit's decks, and only its verdict SIGNOFF PASS counts. A few targets of the floorplan that it does not measure are held by the project's own checks, which run in the same make target. Every target that is not met stands in ``signoff/pending`` with its figure.
+
+GDS
+===
+
+``make gds`` builds ``build/flow/final.gds`` from ``build/flow/final.def`` in five steps. ``GDS_STAGE`` names another stage, for example ``GDS_STAGE=detail_place``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - result
+   * - merge
+     - ``flow/gds_merge.py`` in KLayout
+     - the DEF's routing and pins with the layout of every master, top cell ``gilmer_fhb``
+   * - seal ring
+     - the kit's ``sealring.py``, run in place
+     - the kit's seal ring, sized to the die's outline from the DEF
+   * - metal fill
+     - the kit's ``filler.py``, run in place
+     - fill (datatype 22) on Metal1 to Metal5, TopMetal1 and TopMetal2, in the top cell inside the seal ring
+   * - front-end fill
+     - ``flow/gds_fill_front.py`` in KLayout
+     - Activ and GatPoly fill (datatype 22) in the top cell, inside the seal ring and clear of every placed cell
+   * - gap fill
+     - ``flow/gds_fill_metal.py`` in KLayout
+     - Metal5 fill squares in the gaps that the kit's fill leaves
+
+The masters come from these layouts, all read where they are installed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - masters
+     - layout
+   * - standard cells
+     - the kit's ``sg13g2_stdcell.gds``
+   * - pad cells, corners and I/O fillers
+     - the kit's ``sg13g2_io.gds``
+   * - SRAMs
+     - the kit's ``RM_IHPSG13_*.gds``, one file per macro
+   * - bond pads
+     - ``bondpad_70x70.gds`` of the flow platform for the kit, the layout that belongs to the ``bondpad_70x70`` LEF placed by the floorplan
+
+The kit's own ``bondpad`` cell is an 80 um octagon on TopMetal2 alone and does not match that LEF, so the platform's square 70 um pad with its via stack is used. The merge stops if a master has no layout or the layout has more than one top cell.
+
+The DEF is read with the kit's KLayout layer map. It streams each pin to the drawn metal (datatype 0) and to the pin layer (datatype 2), and its name to datatype 25. The drawn copy is what the DRC deck reads, so no pin has to be copied from the pin datatype as on sky130. The GDS check below holds every pin shape of the top cell to drawn metal of its layer.
+
+The seal ring generator takes its width argument as the ring's height, so ``flow/finish.mk`` passes the die's sides crosswise. On the 4,100 x 1,700 um die the ring's outer edge is the die's edge, its metal lies between 25 and about 36.4 um from the edge (more at the chamfered corners), and the bond pads start 70 um from the edge.
+
+The kit's fill script fills only inside the seal ring. Its Activ and GatPoly step works on the flat layout, and on this die it had not finished after 13 minutes, at 23 GB and still growing, so ``FILL_OPTIONS`` turns that step off (``-rd no_activ``) and the metals alone are filled by it. Without front-end fill the placed cells, pads and SRAMs gave 33.45% Activ and 10.80% GatPoly over the die of the first whole run (run record Sign-off), below the kit's global minima of 35% and 15%, and with it the kit's density deck read 36.49% and 16.73%. ``flow/gds_fill_front.py`` therefore fills the area inside the seal ring that no cell covers, kept 1.2 um from every cell outline and 2 um from the seal ring. A tile of 15.4 x 5.4 um holds two GatPoly squares of 4.5 um and an Activ bar of 3.7 x 4.5 um, 0.9 um apart, and smaller tiles fill what it leaves. The fill keeps the kit's filler widths and spacings, and GatPoly fill never touches Activ fill, so its end cap rule does not arise.
+
+Over the SRAM rows the kit's Metal5 fill leaves gaps wider than its own pitch, and in the first whole run three 800 um windows there held 23.6 to 24.3% Metal5, under the kit's minimum of 25%. ``flow/gds_fill_metal.py`` fills the gaps of the layers in ``GAP_FILL_LAYERS`` (Metal5 by default) with squares of 2.1 um, 0.7 um apart and 0.6 um from other metal.
+
+Configuration
+=============
+
+``signoff/gilmer_fhb.toml`` gives the synthesized netlist, the final DEF and the GDS. The sign-off command writes the final netlist and extracts the parasitics itself, so no netlist or SPEF is named.
+
+The core supplies are held at the core ring beside each of the six VDD and six VSS pads, at the pad's centre along its row. The south and north ring wires are on TopMetal2 and the east and west ones on TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - pads
+     - ring wire
+   * - VDD
+     - south, north (3), east, west
+     - outer, centre 24 um outside the core
+   * - VSS
+     - south, north (3), east, west
+     - inner, centre 9 um outside the core
+   * - IOVDD, IOVSS
+     - south, north, east, west
+     - none; block pins on the west bond pads
+
+IOVDD and IOVSS supply no core cell, so the drop check leaves them out, and they keep their block pins.
+
+Own checks
+==========
+
+``make checks`` runs these on ``CHECK_STAGE`` (default ``final``), and then the scan shift and reset-state simulations of ``tools/sim.mk`` on that stage's netlist. Each prints its figure, and any failure fails the target, the others still running. A check that cannot read its input fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - rule
+   * - cell region utilization
+     - ``scripts/check_utilization.tcl``
+     - standard cells (fill and decap aside) fill at most 53% of the cell region's free rows
+   * - spare groups
+     - ``scripts/check_spares.tcl``
+     - every 200 um tile of the cell region that holds rows has two NAND2, two NOR2, two inverters, a MUX2 and a flip-flop with every input tied and no load, and the spares with their own tie cells take under 3% of the cell area
+   * - decap
+     - ``scripts/check_decap.tcl``
+     - decap cells cover at least 70% of the row area that was empty after detailed placement
+   * - clock tree
+     - ``scripts/check_clocks.tcl``
+     - at the slow corner in functional mode, every SRAM's clock pins arrive ahead of the mean of its port registers, by at most twice the planned lead of 0.15 ns; the insertion delay and spread of each clock are printed
+   * - GDS
+     - ``scripts/check_gds.py``
+     - one top cell, a seal ring spanning the die with every cell inside its opening, fill on every metal, and every pin of the top cell on drawn metal with its label
+
+Tiles are counted from the core's lower left corner, and a spare belongs to the tile that holds its centre. A spare is recognised by its function, not its name. The port registers of an SRAM are the registers that its read data reaches through buffers, inverters and delay cells, and those that drive its inputs in the same way. Skew between registers is judged by the sign-off command's clock check, not here. The clock check extracts the routed wires with the flow platform's rules and estimates unrouted ones from placement. The planned lead, the tile size, the spare area limit, the decap share, the utilization target and the cell region height are read from ``flow/settings.tcl``.
+
+Each check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - utilization
+     - detailed placement with ``CELL_REGION_HEIGHT=700``
+     - ``FAIL cell region utilization 75.6 % is above 53.0 %``
+   * - spares
+     - detailed placement, before the spares are added
+     - ``FAIL 63 of 63 tiles without a spare group``
+   * - decap
+     - detailed placement, before decap
+     - ``FAIL decap covers 0.0 % of the empty row area, planned at least 70 %``
+   * - clocks
+     - detailed placement, before the clock tree
+     - all 12 SRAMs outside the band, for example ``FAIL u_core.u_reorder.u_bank_0.u_macro leads its port registers by -0.762 to -0.762 ns``
+   * - GDS
+     - the merged GDS of detailed placement, before seal ring and fill
+     - ``FAIL 0 seal ring instances and no EdgeSeal`` and ``FAIL Metal1 has no fill``
+
+Running it
+==========
+
+``make signoff`` builds ``build/flow/final.gds`` and whatever it depends on, runs the whole sign-off into ``build/signoff/full`` on 8 threads, and then ``make checks``. It fails if either fails. ``SIGNOFF_FLAGS=--record`` writes the run's figures to ``runs/signoff.csv``, which the record check of later runs compares with. The whole run takes about an hour, most of it in DRC, and only one whole run fits the machine at a time. Between layouts, ``signoff run signoff/gilmer_fhb.toml --only slack,electrical`` with an ``--out`` of its own takes minutes.
+
+Open items
+==========
+
+``signoff/pending`` holds a row for each target not met. Rows keyed ``gilmer_fhb:CHECK`` or ``gilmer_fhb:CHECK:ITEM`` are the sign-off command's own misses, and rows with a plain key are the project's checks. Each row gives the figure and its cause, and a row is removed once nothing under it fails. Runs and their figures are recorded in ``runs/``.
