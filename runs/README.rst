@@ -197,6 +197,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0
      - 46,245, and decap and fill
      - 843,981, 52.2%
+   * - first whole sign-off
+     - 2a50154, GDS of fdb42b4
+     - final DEF, GDS, whole sign-off (FAIL)
+     - +0.584 at sign-off, func and mbist slow
+     - 0
+     - +0.109 at sign-off (fast)
+     - not recorded
+     - 3 Metal5 density windows; layout clean
+     - 47,407, and decap and fill
+     - 866,614, 55.7% of the 968 um region
 
 Records
 =======
@@ -208,4 +218,5 @@ Records
 - ``spare_tiles.rst``: the two tiles west of rows A and B that could hold no whole spare group, and the rows removed there.
 - ``pad_net_extraction.rst``: the 1.5 pF that extraction put on every pad net, and the SPEF of the routed repair without it.
 - ``handoff_views.rst``: the first hand-off views and their read-back.
+- ``signoff.rst``: the whole sign-off runs, their failures by class, the worst slack in every mode and corner, and the own checks.
 - ``cell_area.rst``: the cell region over the whole core, the cell area added after placement, the lead of the SRAM clock pins and the routed repair on sign-off's RC corners.
