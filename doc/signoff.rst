@@ -104,12 +104,15 @@ Own checks
      - decap cells cover at least 70% of the row area that was empty after detailed placement
    * - clock tree
      - ``scripts/check_clocks.tcl``
-     - at the slow corner in functional mode, every SRAM's clock pins arrive ahead of the mean of its port registers, by at most twice the planned lead of 0.15 ns; the insertion delay and spread of each clock are printed
+     - at the slow corner in functional mode, every SRAM's clock pins arrive ahead of the mean of its port registers, by at most twice the planned lead (0.7 ns, the setting ``sram_clock_lead``); the insertion delay and spread of each clock are printed
+   * - signal layers
+     - ``scripts/check_signal_layers.tcl``
+     - no wire or via of a signal or clock net lies above the top signal layer of the setting ``signal_layers`` (TopMetal1)
    * - GDS
      - ``scripts/check_gds.py``
      - one top cell, a seal ring spanning the die with every cell inside its opening, fill on every metal, and every pin of the top cell on drawn metal with its label
 
-Tiles are counted from the core's lower left corner, and a spare belongs to the tile that holds its centre. A spare is recognised by its function, not its name. The port registers of an SRAM are the registers that its read data reaches through buffers, inverters and delay cells, and those that drive its inputs in the same way. Skew between registers is judged by the sign-off command's clock check, not here. The clock check extracts the routed wires with the flow platform's rules and estimates unrouted ones from placement. The planned lead, the tile size, the spare area limit, the decap share, the utilization target and the cell region height are read from ``flow/settings.tcl``.
+Tiles are counted from the core's lower left corner, and a spare belongs to the tile that holds its centre. A spare is recognised by its function, not its name. The port registers of an SRAM are the registers that its read data reaches through buffers, inverters and delay cells, and those that drive its inputs in the same way. Skew between registers is judged by the sign-off command's clock check, not here. The signal-layer check stands in for the sign-off command's top-layer item, which also counts the chip's ports on the bond pads' TopMetal2 (see the pending list). The clock check extracts the routed wires with the flow platform's rules and estimates unrouted ones from placement. The planned lead, the tile size, the spare area limit, the decap share, the utilization target and the cell region height are read from ``flow/settings.tcl``.
 
 Each check was seen to fail on a bad input:
 
@@ -131,6 +134,9 @@ Each check was seen to fail on a bad input:
    * - clocks
      - detailed placement, before the clock tree
      - all 12 SRAMs outside the band, for example ``FAIL u_core.u_reorder.u_bank_0.u_macro leads its port registers by -0.762 to -0.762 ns``
+   * - signal layers
+     - the final database with the wires of ``u_core.status_q[0]`` replaced by one TopMetal2 segment
+     - ``FAIL 3 shapes above TopMetal1``
    * - GDS
      - the merged GDS of detailed placement, before seal ring and fill
      - ``FAIL 0 seal ring instances and no EdgeSeal`` and ``FAIL Metal1 has no fill``

@@ -3,9 +3,9 @@
 CHECK_STAGE ?= final
 CHECK_BUILD ?= build/checks
 RCX_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
-OWN_CHECKS = utilization spares decap clocks gds
+OWN_CHECKS = utilization spares decap clocks signal_layers gds
 
-.PHONY: checks check-utilization check-spares check-decap check-clocks check-gds
+.PHONY: checks check-utilization check-spares check-decap check-clocks check-signal_layers check-gds
 
 # every check runs, and any failure fails the target
 checks:
@@ -15,7 +15,7 @@ checks:
 	exit $$status
 
 # each script prints its own lines after its name or FAIL; the log holds the rest
-check-utilization check-spares check-decap check-clocks: check-%: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+check-utilization check-spares check-decap check-clocks check-signal_layers: check-%: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	@mkdir -p $(CHECK_BUILD)
 	CHECK_STAGE=$(CHECK_STAGE) RCX_RULES=$(RCX_RULES) $(PNR_RUN) -log $(CHECK_BUILD)/$*.log scripts/check_$*.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E "^(FAIL|$*)" $(CHECK_BUILD)/$*.log; [ $$status -eq 0 ] || tail -3 $(CHECK_BUILD)/$*.log; exit $$status
