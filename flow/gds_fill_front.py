@@ -60,9 +60,9 @@ single.shapes(gatpoly).insert(box(0.45, 0.45, 4.95, 4.95))
 
 # each smaller tile fills what the larger one left
 left, rest = db.Region(), db.Region()
-top.fill_region(free, pattern.cell_index(), box(0, 0, 15.4, 5.4), None, left, db.Vector(), None)
-top.fill_region(left, pair.cell_index(), box(0, 0, 10.8, 5.4), None, rest, db.Vector(), None)
-top.fill_region(rest, single.cell_index(), box(0, 0, 5.4, 5.4), None, None, db.Vector(), None)
+top.fill_region(free, pattern.cell_index(), box(0, 0, 15.4, 5.4), db.Point(0, 0), left, db.Vector(), None)
+top.fill_region(left, pair.cell_index(), box(0, 0, 10.8, 5.4), db.Point(0, 0), rest, db.Vector(), None)
+top.fill_region(rest, single.cell_index(), box(0, 0, 5.4, 5.4), db.Point(0, 0), None, db.Vector(), None)
 
 area = top.bbox().area() * layout.dbu ** 2
 for name, index in (("Activ", activ), ("GatPoly", gatpoly)):

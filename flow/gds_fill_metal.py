@@ -42,7 +42,7 @@ for number in args.layer:
     square.shapes(filled).insert(db.Box(0, 0, um(side), um(side)))
     before = db.Region(top.begin_shapes_rec(filled)).area()
     pitch = um(side + space)
-    top.fill_region(free, square.cell_index(), db.Box(0, 0, pitch, pitch), None, None, db.Vector(), None)
+    top.fill_region(free, square.cell_index(), db.Box(0, 0, pitch, pitch), db.Point(0, 0), None, db.Vector(), None)
     added = (db.Region(top.begin_shapes_rec(filled)).area() - before) * layout.dbu ** 2
     print(f"layer {number}: {added / 1e6:.3f} mm2 of fill added, {100 * added / die:.2f} % of the die")
 layout.write(args.out)
