@@ -208,6 +208,17 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 47,407, and decap and fill
      - 866,614, 55.7% of the 968 um region
 
+   * - whole sign-off of the whole-core layout
+     - 507f6b9
+     - final DEF, GDS, whole sign-off (FAIL on gatesim, drc, rtl, routing)
+     - +0.318 at sign-off, func and mbist slow
+     - 0
+     - +0.108 at sign-off (fast)
+     - 1 track on 1 gcell edge
+     - 1,764 off-grid Metal5 fill squares; router 0
+     - 46,245, and decap and fill
+     - 843,981, 52.2% of the whole core
+
 Records
 =======
 
@@ -220,3 +231,4 @@ Records
 - ``handoff_views.rst``: the first hand-off views and their read-back.
 - ``signoff.rst``: the whole sign-off runs, their failures by class, the worst slack in every mode and corner, and the own checks.
 - ``cell_area.rst``: the cell region over the whole core, the cell area added after placement, the lead of the SRAM clock pins and the routed repair on sign-off's RC corners.
+- ``release_signoff.rst``: the whole sign-off of the layout with the cell region over the whole core, its figures and what followed each failure. ``signoff.csv`` holds the figures that this run recorded (written by the sign-off command's ``--record``).
