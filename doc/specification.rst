@@ -6,6 +6,8 @@ gilmer-fhb bridges 1 Gb/s Ethernet fronthaul onto one CPRI option 2 link. Ethern
 
 The chip is one level, ``gilmer_fhb``: the pad ring and one core instance ``u_core`` of ``fhb_core``. The floorplan and its derivation are in the floorplan document. Ports, registers and the outcome of every conflict are in the interface document.
 
+The RTL is frozen at ``REORDER_SLOTS`` = 16, and the cell region is fixed over the whole core, where the routed cells fill 52.2% of its free rows (whole sign-off in the run records). A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
+
 Clocks and domains
 ==================
 

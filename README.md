@@ -2,31 +2,35 @@
 
 gilmer-fhb is a fronthaul bridge chip in IHP SG13G2. It takes 1 Gb/s Ethernet fronthaul (eCPRI IQ data and IEEE 1914.3 structure-aware packets for up to eight antenna-carrier flows) on a 16-bit stream at 62.5 MHz, reorders each flow's packets by sequence number, holds them to their presentation time and rebuilds them into CPRI option 2 basic frames on a 16-bit link at 61.44 MHz. eCPRI remote memory access messages on the same input configure the chip and are answered on an 8-bit return stream. The core runs at 122.88 MHz from the board's radio reference. The chip is one flat level with 85 pads and 12 SRAM macros, on a pad-limited die of 4.10 x 1.70 mm.
 
-![placed chip](doc/images/layout.png)
+![routed chip](doc/images/layout.png)
 
-The picture shows the detailed placement: the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, and the control-word SRAM at the east edge.
+The picture shows the routed chip (drawn by `make layout_image` and reduced to 1,200 pixels): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the whole core.
 
 ## Targets and results
 
-Every figure names the run that gave it. "placement" is `make detail_place` at commit 8e70578, on 8 threads, recorded in `runs/placement.rst`.
+Every figure names the run that gave it. "sign-off" is `make signoff SIGNOFF_FLAGS=--record` at commit 507f6b9 on 6 threads, recorded in `runs/release_signoff.rst`, with the figures in `runs/signoff.csv`. "own checks" are the project's scripts that the same target ran on the same database.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 122.88 MHz (8.138 ns) at slow, 1.08 V, 125 C | worst setup slack +0.52 ns (ideal clocks, estimated wires, 5% derate, 0.25 ns uncertainty) | placement |
-| Ethernet and CPRI clocks | 62.5 MHz, 61.44 MHz | worst setup slack +4.23 ns and +4.21 ns | placement |
-| standard cells | about 31,000 placed (estimate) | 43,453 after detailed placement, of which 7,743 flops, 1,106 scan-enable buffers and 1,326 tie cells; 39,138 after synthesis | placement |
-| cell region utilization | 53% | 51.6% of the free rows of a 968 um region (802,716 um2 of cells) | placement |
-| pads | 85, pinout of the earlier bridge | 85, order and sides checked | `make floorplan-check` |
-| scan | four chains | four chains of 1,931 and 1,932 flops, 6 lockup latches | placement |
-| equivalence | placed netlist equal to the RTL | proved (scan enable held at 0) | `make equivalence` on placement |
-| constraints | every mode constrained, bounded and within the limits | early sign-off PARTIAL: lock, sdc, constrained, exceptions pass | `make early` on placement |
-| ingress word interval | at most 3 cycles | not yet measured | bench |
-| basic frame interval | exactly 32 cycles | not yet measured | bench |
-| playout latency | at most 9 cycles | 7 to 8 cycles by unit simulation of the rebuilder; not yet measured by the bench | unit simulation |
-| IR drop | 2% at 1.25 times peak power | not run | |
-| DRC, LVS, antennas, fill, seal ring | clean | not run | |
+| core clock | 122.88 MHz (8.138 ns) at slow, 1.08 V, 125 C, and hold at fast | worst setup slack +0.318 ns (func and mbist, slow), worst hold slack +0.108 ns (fast), extracted parasitics, 5% derate, 0.25 ns and 0.05 ns uncertainty | sign-off |
+| scan shift | 25 MHz on four chains | setup +1.732 ns, hold +0.108 ns; four chains of 1,932 flops with six lockup latches, shifted through in simulation on the routed netlist | sign-off, own checks |
+| memory BIST | at speed through the macros' BIST ports | timed with the functional mode (same slack); the bench's mbist run passes on the RTL and the synthesized netlist, and failed on the routed netlist (see below) | sign-off |
+| Ethernet and CPRI ports | input 7.2 ns, outputs 6.5 ns and 7.2 ns, 5 pF | met in the slack check; port register skew at most 0.038 ns | sign-off |
+| ingress word interval | at most 3 cycles | 2.99 | sign-off (bench run `workload`) |
+| basic frame interval | exactly 32 cycles | 32 | sign-off (bench run `workload`) |
+| playout latency | at most 9 cycles | 7 | sign-off (bench run `workload`) |
+| standard cells | about 31,000 placed (estimate) | 46,245 routed (fill and decap aside), 38,379 after synthesis, 7,744 registers | sign-off |
+| cell region utilization | 53% | 52.2% (843,981 um2 of cells in the whole core's free rows) | own checks |
+| die | pad-limited, about 2.4 times wider than tall | 4,100 x 1,700 um (2.41:1), core 3,389.76 x 986.58 um, 85 pads | sign-off |
+| static IR drop | 2% per rail at 1.25 times the workload's power (1.6% at its power) | 0.35% on VDD, 0.26% on VSS at 58.6 mW | sign-off |
+| spare groups | one in every 200 um tile, under 3% of cell area | 61 of 61 tiles, 0.88% | own checks |
+| decap | at least 70% of the row area left empty after detailed placement | 88.4% | own checks |
+| routing layers | signals on Metal1 to TopMetal1 | no signal wire above TopMetal1 (own check); sign-off's top-layer item counts the ports on the bond pads (pending) | sign-off, own checks |
+| LVS, antennas, routing rules | clean | clean | sign-off |
+| DRC, seal ring, fill | clean, with seal ring and fill on every layer | 1,764 off-grid Metal5 fill squares; the fill was changed after the run | sign-off |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.0% and 96.2%; 27 of 30 and 17 of 20 | sign-off |
 
-The design is not signed off. It is placed at full size; clock trees, routing, the GDS and the full sign-off run are the next work. Open items stand in `signoff/pending`.
+The design is not signed off. The whole run gave SIGNOFF FAIL on four checks: the bench's mbist run on the routed netlist, off-grid Metal5 fill, the register pairing of the rtl check, and the top-layer item of the routing check. `signoff/pending` lists every miss that stands, with its figure and reason, and `runs/release_signoff.rst` says what followed each failure. The RTL is frozen: later RTL changes need a reason from a report, a review or a failing test.
 
 ## Building and testing
 
@@ -34,17 +38,21 @@ The test command is
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints on the placed design, and the floorplan check. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
 
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make detail_place` | one stage of the flow and those before it |
-| `make image` | picture of the placed design |
+| `make sram_registers`, `make cts`, `make spares`, `make global_route`, `make decap`, `make detail_route`, `make antenna`, `make eco`, `make final` | the stages after placement, to the routed database and netlist |
+| `make gds` | the merged GDS with seal ring and fill |
+| `make handoff` | the hand-off views: LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC of each mode |
+| `make image`, `make layout_image` | pictures of the placed and the routed design |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make early` | sign-off of the constraints and placement before routing |
+| `make checks` | the project's own checks on the final layout (utilization, spares, decap, clocks, signal layers, GDS, scan shift, reset state) |
 | `make model` | the two protocol models (needs the Debian package `rumur`) |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | builds everything to the GDS, runs the whole sign-off and then the own checks |
 
 ## Tools
 
