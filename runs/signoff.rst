@@ -2,8 +2,10 @@
 Sign-off
 ========
 
+Two whole sign-off runs were made on routed layouts of the final stage. The second, on the flow with the cell region over the whole core, fails on four checks, and the own checks pass on it.
+
 First whole run
-===============
+---------------
 
 The first whole sign-off ran on the routed layout that the stages after detailed placement had written into ``build/flow`` (DEF sha256 ``dd008703...``), with the 968 um cell region, the SRAM clock pins 0.15 ns ahead and the spare groups of the first spare stage. The GDS came from ``make gds`` with the kit's metal fill and the project's Activ and GatPoly fill (commit fdb42b4), not yet with the Metal5 gap fill. The command was ``signoff run signoff/gilmer_fhb.toml -j 8 --out build/signoff/full --record`` at commit 2a50154, and it took 51 minutes, 47 of them in DRC.
 
@@ -117,8 +119,129 @@ The own checks on the same layout:
      - pass, four chains of 1,932 flops
 
 Fixes after the first run
-=========================
+-------------------------
 
 The flow now names the spare groups' tie nets apart from their cells (``spare_0_0_level0``), takes the cell region over the whole core, removes the rows of the two tiles that could hold no spare group, and leads the SRAM clock pins by 0.7 ns. ``make gds`` adds Metal5 squares of 2.1 um in the gaps that the kit's fill leaves. On the first run's layout that took the three windows from 23.6% to 27.2%, and the lowest Metal5 window anywhere to 27.2%, by the project's own window count on the same 800 um grid with a step of 400 um. The sign-off's DRC has not yet read that GDS.
 
 A second whole run was started by mistake from ``make -n signoff``, whose single recipe line held both the run and a recursive make, so make ran it. The flow and the GDS were rebuilt under it, so it was stopped after 30 minutes, and its partial output is not used. It wrote over the first run's report folder after the figures above had been read from it. The run now stands on a line of its own in the Makefile.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` with ``SIGNOFF_OUT=build/signoff/release`` and 6 threads ran on the layout that the flow of commit 507f6b9 wrote (the cell region over the whole core, the SRAM clock pins 0.7 ns ahead, the spare tie nets named apart, DEF sha256 ``7dbc716d...``) and the GDS that ``make gds`` built at the same commit (sha256 ``1852f483...``). The run took 66 minutes and wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   verdict FAIL: 25 passed; failed: gatesim, rtl, routing, drc; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - slow 1.08 V, 125 C
+     - +0.318
+     - +0.320
+   * - func
+     - typical 1.20 V, 25 C
+     - +3.544
+     - +0.186
+   * - func
+     - fast 1.32 V, -40 C
+     - +3.715
+     - +0.108
+   * - shift
+     - slow
+     - +1.732
+     - +0.320
+   * - shift
+     - typical
+     - +4.206
+     - +0.186
+   * - shift
+     - fast
+     - +5.616
+     - +0.108
+   * - mbist
+     - slow
+     - +0.318
+     - +0.320
+   * - mbist
+     - typical
+     - +3.544
+     - +0.186
+   * - mbist
+     - fast
+     - +3.715
+     - +0.108
+
+The netlist is now read by every check: equiv, structure, crossings, power (58.6 mW) and ir (0.35% drop on the ring sources) pass, and so do the bench, coverage and mutants. The failures fall into four classes.
+
+Logic. The RTL check pairs registers by name, and 939 RTL registers and 835 netlist registers found no partner. Of those it could pair, 220 in ``u_reorder``, ``u_parser``, ``u_rma`` and ``u_seq_window`` were found to differ. Outputs, clocks, resets and macro inputs were proved equal.
+
+.. code-block:: text
+
+   fail registers: 220 of 6895 registers' next states differ from the RTL: u_core.u_parser.ev_drop_format_q,
+         u_core.u_parser.format_bad_q, u_core.u_parser.hdr_flow_q[0] ... and 215 more
+
+Gate simulation. The final netlist fails the test ``mbist`` from every start state, where the synthesized netlist passes it and equiv proves the two equal with ``scan_en`` held at 0. Every other test passes on both.
+
+.. code-block:: text
+
+   fail final/test=mbist: fails from seed1, seed2, seed3, ones: BENCH FAIL: 14 errors in test mbist, after:
+         ERROR at cycle 51676: response with RMA ID 16 matches no request
+
+Routing. As in the first run, the 65 signal ports on the bond pads' TopMetal2 count as nets above TopMetal1. The router's checker found no violation, and no signal wire runs on TopMetal2.
+
+DRC. The Metal5 gap fill had placed its squares where they fitted best, off the 5 nm grid, and the deck found 1,764 of them. Everything else was clean, density included: Activ 36.48%, GatPoly 16.84%, and every metal above its window minimum. The fill tiles now start from the die's origin (commit ba87dd5), which puts every fill placement on the grid by the project's own count, and on this run's layout leaves the lowest Metal5 window at 25.9%. The sign-off's DRC has not read that GDS.
+
+.. code-block:: text
+
+   fail rule/metal5_filler_Offgrid: 1764 of '3.1 metal5_filler_Offgrid: metal5_filler layer is Offgrid
+         (All features are on a drawing grid of 5 nm)' at (3895.60, 1457.99) ... and 1761 more
+
+The own checks on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - utilization
+     - pass, 52.2% (843,981 um2 of cells on 1,616,384 um2 of free rows of the 987 um region)
+   * - spares
+     - pass, 61 of 61 tiles with rows hold a group, 0.88% of the cell area
+   * - decap
+     - pass, 88.4% of the 819,592 um2 left empty after detailed placement
+   * - clocks
+     - pass, SRAM leads 0.709 to 0.813 ns (planned 0.7), ``core_clk`` 2.34 to 2.52 ns from its pad
+   * - GDS
+     - pass
+
+.. list-table:: First run against release run
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - release run
+   * - checks passed, failed
+     - 16, 13
+     - 25, 4
+   * - worst setup, hold (ns)
+     - +0.584, +0.109
+     - +0.318, +0.108
+   * - placed cells, cell area (um2)
+     - 47,407, 866,614
+     - 46,245, 843,981
+   * - utilization of the cell region
+     - 55.7%
+     - 52.2%
+   * - DRC markers counted
+     - 3 (Metal5 density)
+     - 1,764 (Metal5 fill off grid)
+
+Not checked: the kit's extra rules (``extra_rules = false`` over 10,000 cells), the inside of the kit's pads and SRAMs, which the decks take as black boxes, and the antenna rules of the bond pads and output pads, whose LEF has no gate area.
