@@ -207,16 +207,6 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 3 Metal5 density windows; layout clean
      - 47,407, and decap and fill
      - 866,614, 55.7% of the 968 um region
-   * - release sign-off
-     - 507f6b9
-     - final DEF, GDS, whole sign-off (FAIL)
-     - +0.318 at sign-off, func and mbist slow
-     - 0
-     - +0.108 at sign-off (fast)
-     - not recorded
-     - 1,764 Metal5 fill squares off grid; layout and density clean
-     - 46,245, and decap and fill
-     - 843,981, 52.2%
 
    * - whole sign-off of the whole-core layout
      - 507f6b9
