@@ -103,8 +103,8 @@ All twelve runs together take 25.7 s of CPU time in Verilator 5.046 (see Results
      - Four flows in traffic. A CPRI reset, then an Ethernet reset requested by RMA while a frame of flow 0 is half sent, released while a frame of flow 1 is in progress, with an RMA read right behind it. Then a core reset with a 32-byte read answer in flight and a frame spanning the release, a read right after it, and the flows started again after a new ``frame_sync``.
      - Each reset bit clears by itself. The reset requests are answered. The output restarts at a basic frame after the CPRI reset and the flows keep playing. Neither cut packet is committed and both play zeros. The first access after each reset is answered with the right data. Registers keep their values across the core reset.
    * - ``mbist``
-     - ``test_mode`` = 1, ``scan_en`` = 0, a ``bist_start`` pulse. Then a chip reset, a ``bist_start`` pulse in functional mode, and two flows set up and fed without writing the map. Last, ``rst_n`` pulsed low with ``test_mode`` and ``scan_en`` both 1, which bypasses the reset synchronizers.
-     - ``status`` reads 00 before and 01 after BIST, which takes 5,000 to 5,250 cycles. Control words zero until CW_VALID. ``bist_start`` is ignored in functional mode. The eight packets commit, the flows play, and the IQ field stays zero because MAP_VALID is clear. After the pulse in scan shift every domain starts afresh: ID, counters at 0, flow registers at their reset values, ``status`` 00, and no request is answered a second time from words left in the ingress FIFO.
+     - ``test_mode`` = 1, ``scan_en`` = 0, a ``bist_start`` pulse. Then a chip reset, a ``bist_start`` pulse in functional mode, and two flows set up and fed without writing the map. Last, ``rst_n`` asserted with ``test_mode`` and ``scan_en`` both 1, and both mode pins returned to 0 four cycles before ``rst_n`` is released.
+     - ``status`` reads 00 before and 01 after BIST, which takes 5,000 to 5,250 cycles. Control words zero until CW_VALID. ``bist_start`` is ignored in functional mode. The eight packets commit, the flows play, and the IQ field stays zero because MAP_VALID is clear. After this reset every domain starts afresh: ID, counters at 0, flow registers at their reset values, ``status`` 00, and no request is answered a second time from words left in the ingress FIFO.
    * - ``sync``
      - Started with every register and memory bit random (``+verilator+rand+reset+2``). Free-running framer, random control words, the first ``frame_sync`` edge, three edges off the radio-frame boundary, the alarm enable. Then MAP_VALID set over the map as power-up left it. Last, a new map in which flow 3 has 16 + 8·(BF mod 8) bits, and one eCPRI flow (L = 32, K = 6, 24 packets) that starts 300 basic frames before the natural wrap of the hyperframe count, 150 hyperframes after the last edge.
      - Every control word byte from the SRAM is 0 until CW_VALID, even with random SRAM contents. No lock without an edge, BFN 0 and lock after the first edge, realignment with BFN + 1 and the sync alarm after the others, ``status`` bits against ALARM_ENABLE, and TIME against the output. When one of map entries 0 to 7 (read back first) sums to more than 240 bits, the map alarm and ``status[1]`` are set. At the wrap, HFN 149 has 256 basic frames and is followed by HFN 0 with BFN + 1, at the K28.5, at Z.64, Z.128 and Z.192 and in TIME, and every IQ bit of the flow plays in its own basic frame on both sides of the wrap.
@@ -254,6 +254,36 @@ The sign-off coverage check (checks lock, design, bench and coverage, four jobs 
 
 Three faults of earlier RTL were found by these runs and are fixed: a read request whose room check failed on its last word was answered anyway and could overflow the return FIFO (``rma_flood``, ``registers``), an underrun of the CPRI FIFO left a gap in the output with no alarm (``slip``), and after a CPRI reset the FIFO's core side left reset before a stopped ``cpri_clk`` had released its CPRI side, so the output restarted from a full FIFO (``slip``).
 
+Gate level
+----------
+
+The sign-off gate-level check runs every run on the synthesized netlist and on the final netlist, from three random starts and from all ones. It failed ``mbist`` on the final netlist from every start. The last segment of the run then released ``rst_n`` two ``core_clk`` cycles before it left scan shift, and those two shift edges loaded the scan chains and ``scan_in`` into the flip-flops. The RTL and the synthesized netlist have no chains, so they passed. From the log of the first random start:
+
+.. code-block:: text
+
+   ERROR at cycle 51676: response with RMA ID 16 matches no request: 088000104503c801022042080c07a014...
+   ERROR at cycle 91675: ID reads 00000000 after a reset in scan shift
+
+The segment now returns ``test_mode`` and ``scan_en`` to 0 while ``rst_n`` is still low, so no clock edge in shift follows the release. The ``mbist`` run was built again with the gate-level check's own build and run commands, on the netlists that the check had flattened:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - start
+     - before
+     - after
+   * - final
+     - random seeds 1, 2 and 3, all ones
+     - fail
+     - pass
+   * - synthesized
+     - random seed 1, all ones
+     - pass
+     - pass
+
+Seeds 2 and 3 were not run again on the synthesized netlist, and the whole gate-level check has not been run again since the change.
+
 Mutants
 -------
 
@@ -306,7 +336,7 @@ Not covered
 - The header of base + K arriving in the cycle of the release of the base (pipeline 3), a flow that loses every packet for more than 256 sequence numbers (messages 3), and a frame held open until its read-ahead has passed it (messages 6, pipeline 5). The model's header windows cannot tell these cycles apart at the pins.
 - The pointer stopping at 240 over power-up or BIST leftovers in the map. ``sync`` checks the map alarm from a random start, but plays no flows, so the IQ bits of flows whose containers did not fit and their stream positions are not checked.
 - Counter saturation at 0xFFFF, and a counter cleared in the cycle of an increment.
-- Scan shift itself, which has its own simulation. The bench only pulses ``rst_n`` in shift mode.
+- Scan shift itself, which has its own simulation. The bench only asserts ``rst_n`` in shift mode and leaves shift before the release, so the bypass of the reset synchronizers at the release is not checked. Every clock edge in shift moves the scan chains into the flip-flops of the final netlist, and the specification promises no functional state after a shift, so a release inside shift cannot be checked at the pins.
 - A ``frame_sync`` edge within one basic frame of the natural HFN wrap. Each wrap needs 150 hyperframes (1.23 million core cycles) after the last edge, and ``sync`` already spends about half the time budget of the runs on one.
 - Reads of CONTROL within the 16-cycle hold of a core or CPRI reset, which RMA cannot reach in time. The CPRI case is covered by stopping ``cpri_clk``.
 - The high half of a descriptor (arrival time), which only serves diagnosis and is not readable.

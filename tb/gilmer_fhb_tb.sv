@@ -2152,22 +2152,27 @@ class fhb_bench;
       if (!value[31]) fail("flow 0 is not playing after its start time");
       if (zero_iq_checked - marked < BF_PER_HF / 2) fail("too few zero IQ fields were checked after BIST");
 
-      // rst_n pulsed during scan shift, where the synchronizers are bypassed, resets every domain at once
+      // rst_n asserted during scan shift resets every domain at once
       cpri_break = BREAK_FREE;
       pins.test_mode = 1;
       pins.scan_en = 1;
       wait_cycles(8);
       @(negedge pins.core_clk);
       pins.rst_n = 0;
-      @(negedge pins.core_clk);
-      pins.rst_n = 1;
       wait_cycles(2);
+
+      // Shift ends while rst_n is still low, because every clock edge in shift moves the scan chains
+      // into the flip-flops. The mode pins reach the chip one falling edge later.
+      @(negedge pins.core_clk);
       pins.scan_en = 0;
       pins.test_mode = 0;
+      wait_cycles(4);
       registers.chip_reset();
       model.chip_reset();
       outstanding = {};
       rma_outstanding = 0;
+      @(negedge pins.core_clk);
+      pins.rst_n = 1;
       cpri_break = BREAK_LEARN;
       wait_cycles(40);
       send_filler();
