@@ -287,7 +287,7 @@ Seeds 2 and 3 were not run again on the synthesized netlist, and the whole gate-
 Mutants
 -------
 
-The sign-off mutant check (checks lock, design, bench and mutants, four jobs at a time) catches 27 of the 30 mutants drawn over all modules, against a bar of 26, and 17 of the 20 drawn in control logic, against a bar of 14. One more control mutant (``chunk_valid`` stuck at 1 in the logic of ``walk_last_index_q``) is proved equivalent. The first draw left 25 and 15. The later runs catch these:
+The sign-off mutant check (checks lock, design, bench and mutants, four jobs at a time) catches 26 of the 30 mutants drawn over all modules, against a bar of 26, and 17 of the 20 drawn in control logic, against a bar of 14. One more control mutant (``chunk_valid`` stuck at 1 in the logic of ``walk_last_index_q``) is proved equivalent. The first draw left 25 and 15. Before ``mbist`` left scan shift ahead of the release, 27 were caught over all modules, the difference being the ``u_ingress_core_sync`` mutant in the survivors below. The later runs catch these:
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +296,6 @@ The sign-off mutant check (checks lock, design, bench and mutants, four jobs at 
      - caught by
    * - ``natural_wrap`` compares BF with 239
      - ``sync``, at the natural wrap (HFN 150 at Z.64 instead of 0)
-   * - ``u_ingress_core_sync`` bypass input stuck at 1
-     - ``mbist``, once the mode pins reach the chip through the testbench module. The read side of the ingress FIFO keeps its pointer through the pulse in scan shift, reads the old words again, and the chip answers an earlier request a second time.
    * - FLOW_KEY writes skip the kind bit of one flow
      - ``registers``, which writes and reads back the kind bit of every flow
    * - the RMA drop flag never sets (``rma_word_valid`` stuck at 0 in its logic)
@@ -317,6 +315,9 @@ The survivors:
    * - ``u_desc_1.a_din_q[11]`` stuck at 1
      - all
      - Descriptor SRAM 1 holds only the high half of each descriptor (arrival time), which no logic reads for playout and no register shows.
+   * - ``u_ingress_core_sync`` with ``rst_n`` stuck at 1 at the pin input of its bypass mux
+     - all
+     - It changes the reset of the ingress FIFO's read side only while the bypass is on. The ``mbist`` run leaves scan shift while ``rst_n`` is still low, and the synchronizer's own flip-flops then hold that reset, so the read side is reset as before. The run caught it while it released ``rst_n`` inside scan shift, but the shift edges after such a release load the scan chains into the final netlist (see Gate level).
    * - ``bank_write_valid_q`` set while the Ethernet reset abandons a packet
      - all
      - The address and data registers of the pool write hold during the abandon, so the extra write goes into the abandoned packet's own extent. That packet is never committed, and the next copy writes the word again before anything reads it.
