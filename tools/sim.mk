@@ -43,3 +43,20 @@ reset-state: scripts/reset_state_tb.sv
 
 reset-state-netlist: $(SCAN_NETLIST) scripts/reset_state_tb.sv
 	$(call sim_check,reset state,reset_state_tb,$(SCAN_NETLIST),reset_state_netlist)
+
+# the top-level testbench in the simulator, every run that design.json lists; sync starts from random values
+BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].replace('+test=', '') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bench-sim
+
+bench-sim:
+	@mkdir -p $(SIM_BUILD)/bench
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  extra=""; [ $$run = sync ] && extra="--two-state=random:7 --two-state-module gilmer_fhb"; \
+	  log=$(SIM_BUILD)/bench/$$run.log; \
+	  $(SIM_RUN) $$extra --top gilmer_fhb_tb $(SIM_MODELS) $(BENCH_FILES) +test=$$run +period_ns=8.138 > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then echo "$$run: BENCH PASS"; \
+	  else echo "$$run: FAIL, see $$log"; status=1; fi; \
+	done; exit $$status
