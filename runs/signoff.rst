@@ -197,7 +197,7 @@ Gate simulation. The final netlist fails the test ``mbist`` from every start sta
 
 Routing. As in the first run, the 65 signal ports on the bond pads' TopMetal2 count as nets above TopMetal1. The router's checker found no violation, and no signal wire runs on TopMetal2.
 
-DRC. The Metal5 gap fill had placed its squares where they fitted best, off the 5 nm grid, and the deck found 1,764 of them. Everything else was clean, density included: Activ 36.48%, GatPoly 16.84%, and every metal above its window minimum. The fill tiles now start from the die's origin (commit ba87dd5), which puts every fill placement on the grid by the project's own count, and on this run's layout leaves the lowest Metal5 window at 25.9%. The sign-off's DRC has not read that GDS.
+DRC. The Metal5 gap fill had placed its squares where they fitted best, off the 5 nm grid, and the deck found 1,764 of them. Everything else was clean, density included: Activ 36.48%, GatPoly 16.84%, and every metal above its window minimum. The fill tiles now start from the die's origin (commit ba87dd5), which puts every fill placement on the grid by the project's own count, and on this run's layout leaves the lowest Metal5 window at 25.9%. The kit's density deck, run alone on that GDS, found nothing (Activ 36.00%, GatPoly 15.81%), but the sign-off's DRC has not read it.
 
 .. code-block:: text
 
