@@ -219,6 +219,17 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 46,245, and decap and fill
      - 843,981, 52.2% of the whole core
 
+   * - second whole sign-off, same layout
+     - ca4f31e
+     - final DEF, GDS, whole sign-off (every check met but the top-layer item, which is open; three stale pending rows failed)
+     - +0.318 at sign-off, func and mbist slow
+     - 0
+     - +0.108 at sign-off (fast)
+     - 1 track on 1 gcell edge
+     - 0 outside the pads' black boxes; router 0
+     - 46,245, and decap and fill
+     - 843,981, 52.2% of the whole core
+
 Records
 =======
 
