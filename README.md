@@ -8,13 +8,13 @@ The picture shows the routed chip (drawn by `make layout_image` and reduced to 1
 
 ## Targets and results
 
-Every figure names the run that gave it. "sign-off" is `make signoff SIGNOFF_FLAGS=--record` at commit 507f6b9 on 6 threads, recorded in `runs/release_signoff.rst`, with the figures in `runs/signoff.csv`. "own checks" are the project's scripts that the same target ran on the same database.
+Every figure names the run that gave it. "sign-off" is `make signoff SIGNOFF_FLAGS=--record` at commit ca4f31e on 8 threads, the second whole run on the routed layout, recorded in `runs/release_signoff.rst` with the figures in `runs/signoff.csv`. "own checks" are the project's scripts that the same target ran on the same database.
 
 | target | required | measured | run |
 |---|---|---|---|
 | core clock | 122.88 MHz (8.138 ns) at slow, 1.08 V, 125 C, and hold at fast | worst setup slack +0.318 ns (func and mbist, slow), worst hold slack +0.108 ns (fast), extracted parasitics, 5% derate, 0.25 ns and 0.05 ns uncertainty | sign-off |
 | scan shift | 25 MHz on four chains | setup +1.732 ns, hold +0.108 ns; four chains of 1,932 flops with six lockup latches, shifted through in simulation on the routed netlist | sign-off, own checks |
-| memory BIST | at speed through the macros' BIST ports | timed with the functional mode (same slack); the bench's mbist run passes on the RTL and the synthesized netlist, and failed on the routed netlist (see below) | sign-off |
+| memory BIST | at speed through the macros' BIST ports | timed with the functional mode (same slack); the bench's mbist run, from `bist_start` to `status`, passes on the RTL, the synthesized and the routed netlist | sign-off |
 | Ethernet and CPRI ports | input 7.2 ns, outputs 6.5 ns and 7.2 ns, 5 pF | met in the slack check; port register skew at most 0.038 ns | sign-off |
 | ingress word interval | at most 3 cycles | 2.99 | sign-off (bench run `workload`) |
 | basic frame interval | exactly 32 cycles | 32 | sign-off (bench run `workload`) |
@@ -27,10 +27,10 @@ Every figure names the run that gave it. "sign-off" is `make signoff SIGNOFF_FLA
 | decap | at least 70% of the row area left empty after detailed placement | 88.4% | own checks |
 | routing layers | signals on Metal1 to TopMetal1 | no signal wire above TopMetal1 (own check); sign-off's top-layer item counts the ports on the bond pads (pending) | sign-off, own checks |
 | LVS, antennas, routing rules | clean | clean | sign-off |
-| DRC, seal ring, fill | clean, with seal ring and fill on every layer | 1,764 off-grid Metal5 fill squares; the fill was changed after the run | sign-off |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.0% and 96.2%; 27 of 30 and 17 of 20 | sign-off |
+| DRC, seal ring, fill | clean, with seal ring and fill on every layer | clean (591 rules with density); the kit's seal ring and metal fill, and the project's Activ, GatPoly and Metal5 gap fill (own GDS check) | sign-off, own checks |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.0% and 96.2%; 26 of 30 and 17 of 20 | sign-off |
 
-The design is not signed off. The whole run gave SIGNOFF FAIL on four checks: the bench's mbist run on the routed netlist, off-grid Metal5 fill, the register pairing of the rtl check, and the top-layer item of the routing check. `signoff/pending` lists every miss that stands, with its figure and reason, and `runs/release_signoff.rst` says what followed each failure. The RTL is frozen: later RTL changes need a reason from a report, a review or a failing test.
+The design is not signed off. In the second whole run every check passed but one: the top-layer item of the routing check, which counts the chip's ports on the bond pads' TopMetal2 as nets above TopMetal1. That item stands open in `signoff/pending` as a fault of the check, and the own signal-layer check stands in for it. The run still ended SIGNOFF FAIL, because it read three pending rows of the first run's failures, under which nothing failed any more; those rows are removed, and a run with the list as it now stands has not been made. `runs/release_signoff.rst` gives both runs and what followed each failure. The RTL is frozen: later RTL changes need a reason from a report, a review or a failing test.
 
 ## Building and testing
 
