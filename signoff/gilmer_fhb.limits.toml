@@ -86,3 +86,8 @@ max = 32
 [[goal]]
 figure = "bench_playout_latency_cycles"
 max = 9
+
+# outline fixed at RTL freeze: the pad-limited die of 4,100 x 1,700 um, whose whole core is the cell region at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 6970000
