@@ -127,11 +127,11 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - ALARM
      - W1C
      - 0
-     - 0 CPRI slip, 1 map overrun, 2 sync moved, 3 ingress overflow
+     - 0 CPRI slip, 1 map overrun, 2 sync moved, 3 ingress overflow, 4 descriptor error
    * - 0x0010
      - ALARM_ENABLE
      - RW
-     - 0xF
+     - 0x1F
      - alarms that drive ``status[1]``
    * - 0x0014
      - ROE_SUBTYPE
@@ -183,6 +183,11 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - RO, write clears
      - 0
      - 15:0 packets committed
+   * - 0x0040
+     - DESC_ERRORS
+     - RO, write clears
+     - 0
+     - 15:0 committed packets whose descriptor failed the check at the read-ahead
    * - 0x0100 + 0x20·f
      - FLOW_KEY
      - RW
@@ -208,6 +213,11 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - RO
      - 0
      - 31 playing, 15:8 read-ahead sequence, 7:0 base sequence
+   * - 0x0114 + 0x20·f
+     - FLOW_MARGIN
+     - RO, a read sets it back to its reset value
+     - 0x007FFFFF
+     - 31 a margin was measured, 22:0 least arrival margin in core cycles since the last read
    * - 0x1000 + 4·X
      - CW[X]
      - RW
@@ -219,7 +229,7 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - undefined
      - width of flow f in bits 8f+7:8f of the 64-bit entry; the word at +0 holds flows 0 to 3
 
-Counters saturate at 0xFFFF. A frame with the error flag counts only in RX_ERRORED. A frame dropped for its EtherType, message type, revision, key, length or a short body counts in RX_DROPPED, as does an RMA message that is not a request. FLOW_RING, FLOW_LENGTH and FLOW_START can be written only while the flow is disabled; a write while it is enabled fails. Clearing a flow's enable bit stops its playout at the next basic frame, clears its bitmap and sets its base to its first sequence number.
+Counters saturate at 0xFFFF. FLOW_MARGIN reads 0x007FFFFF at 64 slots, where no arrival time is kept. A frame with the error flag counts only in RX_ERRORED. A frame dropped for its EtherType, message type, revision, key, length or a short body counts in RX_DROPPED, as does an RMA message that is not a request. FLOW_RING, FLOW_LENGTH and FLOW_START can be written only while the flow is disabled; a write while it is enabled fails. Clearing a flow's enable bit stops its playout at the next basic frame, clears its bitmap and sets its base to its first sequence number.
 
 Where requests meet
 ===================
@@ -241,6 +251,8 @@ Where requests meet
      - Cannot meet. A packet is written only into the extent of a sequence number that is ahead of the base, and only committed extents at or after the base are read.
    * - a flow-table write and a header lookup in one cycle
      - The lookup uses the table as it was before the write.
+   * - a FLOW_MARGIN read and a margin measurement of that flow in one cycle
+     - The read returns the value without the new measurement, and the register then holds only the new one.
    * - a counter read and an increment in one cycle
      - The read returns the count without the increment. A write that clears the counter in the cycle of an increment leaves it at 0.
    * - a release and a header check of one flow in one cycle

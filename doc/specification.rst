@@ -6,7 +6,7 @@ gilmer-fhb bridges 1 Gb/s Ethernet fronthaul onto one CPRI option 2 link. Ethern
 
 The chip is one level, ``gilmer_fhb``: the pad ring and one core instance ``u_core`` of ``fhb_core``. The floorplan and its derivation are in the floorplan document. Ports, registers and the outcome of every conflict are in the interface document.
 
-The RTL is frozen at ``REORDER_SLOTS`` = 16, and the cell region is fixed over the whole core, where the routed cells fill 52.2% of its free rows (whole sign-off in the run records). A later RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
+The RTL was frozen at ``REORDER_SLOTS`` = 16 with the cell region fixed over the whole core. A later RTL change needs a reason from a report, a review or a failing test, and is recorded here with it. Two changes were made after the freeze, both from the design review at freeze (third review table in the design review document). ``REORDER_SLOTS`` is 32, the planned value, because the cell counts at 16 and 32 slots differ by less than synthesis settings alone move a count, and 16 slots left half of both descriptor SRAMs empty. The scheduler now checks every descriptor that it reads and the arrival time feeds a per-flow margin register, because most descriptor bits were written and never read.
 
 Clocks and domains
 ==================
@@ -166,7 +166,7 @@ The flow starts playing when it is enabled and the framer's time {HFN, BF} equal
 Reorder window and ring
 -----------------------
 
-``REORDER_SLOTS`` is 16 (allowed 16, 32 or 64, a power of two). The value is the allowed one that brings the placed instance count nearest the planned 31,000: synthesis gave 39,138 cells at 16 slots, 39,171 at 32 and 40,718 at 64, so the reorder window is at most 16 packets per flow. A flow's ring starts at word FLOW_RING_BASE of the 4,096-word pool and holds K extents of L words (FLOW_RING_EXTENTS, 1 to ``REORDER_SLOTS``). Packet s is stored in extent e(s) = (s − s0) mod K, at words FLOW_RING_BASE + e(s)·L onwards. The tracker keeps the extent of the base packet and counts on from it modulo K, so e(s) stays right across the 8-bit wrap when K does not divide 256. A packet's space is known before it arrives and is free again as soon as the packet K sequence numbers earlier has played, whatever order packets arrive in. The reorder window of a flow is K packets, at most ``REORDER_SLOTS``.
+``REORDER_SLOTS`` is 32 (allowed 16, 32 or 64, a power of two), the planned value, so the reorder window is at most 32 packets per flow and the eight flows' descriptors fill the 256 words of each descriptor SRAM. A flow's ring starts at word FLOW_RING_BASE of the 4,096-word pool and holds K extents of L words (FLOW_RING_EXTENTS, 1 to ``REORDER_SLOTS``). Packet s is stored in extent e(s) = (s − s0) mod K, at words FLOW_RING_BASE + e(s)·L onwards. The tracker keeps the extent of the base packet and counts on from it modulo K, so e(s) stays right across the 8-bit wrap when K does not divide 256. A packet's space is known before it arrives and is free again as soon as the packet K sequence numbers earlier has played, whatever order packets arrive in. The reorder window of a flow is K packets, at most ``REORDER_SLOTS``.
 
 Software must give flows rings that do not overlap and fit in 4,096 words. Eight flows of 600-byte payloads (L = 150) fit three extents each (450 words of 512). A 1,492-byte payload (L = 373) is accepted, and a flow needs K ≥ 2 to reorder at all.
 
@@ -183,14 +183,18 @@ At the header of packet s the tracker decides in one cycle:
 
 At the last word of an accepted packet the tracker commits it, which sets its bitmap bit and writes its descriptor, if and only if the frame has no error flag, its length was exactly L words, and s is still ahead of the read-ahead point. A commit in the same cycle as the read-ahead of its own slot is in time. Otherwise the packet is dropped and counted, its bit stays clear and its extent may be written again by a retransmission of s.
 
-When the scheduler plans the basic frame that plays a packet's last bit, it releases the packet: its bitmap bit is cleared and the base moves to s + 1. A packet that played as zeros is released the same way. Only the start word of a descriptor is used for playout, and whether a packet is committed is taken from its bitmap bit at the read-ahead. The bitmap update and the window check close in one cycle, so a release and a header check of the next sequence number in the same cycle see each other's effect.
+When the scheduler plans the basic frame that plays a packet's last bit, it releases the packet: its bitmap bit is cleared and the base moves to s + 1. A packet that played as zeros is released the same way. Whether a packet is committed is taken from its bitmap bit at the read-ahead, and its descriptor is then checked as described below. The bitmap update and the window check close in one cycle, so a release and a header check of the next sequence number in the same cycle see each other's effect.
 
 Descriptors
 -----------
 
-A descriptor has 64 bits at 16 and 32 slots: bits 11:0 start word, bits 20:12 length in words, bits 28:21 sequence number, bit 31 valid, and bits 63:32 the arrival time {HFN, BF, cycle} for diagnosis. It is stored at address flow·32 + (s mod 32), its low half in descriptor SRAM 0 and its high half in SRAM 1. At 16 slots the layout is the same and half of each SRAM is unused. At 64 slots a descriptor is its low 32 bits alone, stored at {flow, s mod 64}, so flows 0 to 3 use SRAM 0 and flows 4 to 7 use SRAM 1. The tracker writes it through port A at the commit, and the scheduler reads it through port B.
+A descriptor has 64 bits at 16 and 32 slots. The low half holds bits 11:0 start word, bits 20:12 length in words, bits 28:21 sequence number and bit 31 valid. The high half holds the arrival time in bits 22:0: {BFN bits 1:0, HFN, BF, core cycle within the basic frame}, as the framer counts them in the cycle of the commit. Bits 30:29 of the low half and 31:23 of the high half are reserved and written 0. A descriptor is stored at address flow·32 + (s mod 32), its low half in descriptor SRAM 0 and its high half in SRAM 1. At 16 slots the layout is the same and half of each SRAM is unused. At 64 slots a descriptor is its low 32 bits alone, stored at {flow, s mod 64}, so flows 0 to 3 use SRAM 0 and flows 4 to 7 use SRAM 1, and no arrival time is kept. The tracker writes it through port A at the commit, and the scheduler reads it through port B.
 
 The scheduler reads the descriptor of a flow's next packet during the basic frame before the one that plays the packet's first bit. That read is the flow's read-ahead point. A packet committed before the read starts plays. A packet committed during that basic frame may play or not (the order is free), and one committed later is late. When a commit and a read-ahead meet on one descriptor in one cycle, the read is suppressed and the written data are loaded into the scheduler's copy, so no SRAM port pair reads and writes one address in the same cycle.
+
+The scheduler checks the descriptor of every committed packet that it reads. The descriptor must be valid, hold the packet's sequence number and the flow's FLOW_LENGTH, and have its reserved bits at 0. A descriptor that fails the check means the descriptor store is faulty: the packet plays as zeros and is released as usual, DESC_ERRORS counts it and the descriptor alarm is set. A committed descriptor taken from the commit in the cycle of its read passes the check.
+
+For a packet that passes, the scheduler measures its arrival margin, the time from its commit to its read-ahead: m = (T_read − T_commit) mod 4,915,200 core cycles, where T = (((BFN mod 4)·150 + HFN)·256 + BF)·32 + cycle. FLOW_MARGIN of the flow keeps the least m since it was last read. This is the late-arrival diagnostic of a fronthaul link, and a margin near 0 warns of packets that are about to arrive late. The modulus spans four radio frames, more than a full window of 32 packets of the longest length at the narrowest width.
 
 Container rebuilder
 ===================
