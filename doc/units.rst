@@ -2,7 +2,7 @@
 Units and their ports
 =====================
 
-``fhb_core`` holds the units below. Every signal between units is on ``core_clk``, active high unless it ends in ``_n``, and driven from a register wherever the pipeline allows. ``REORDER_SLOTS`` is a parameter of ``fhb_core``, ``fhb_seq_window``, ``fhb_reorder`` and ``fhb_rma`` (default 16).
+``fhb_core`` holds the units below. Every signal between units is on ``core_clk``, active high unless it ends in ``_n``, and driven from a register wherever the pipeline allows. ``REORDER_SLOTS`` is a parameter of ``fhb_core``, ``fhb_seq_window``, ``fhb_reorder`` and ``fhb_rma`` (default 32).
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
 module fhb_core #(
-  parameter int REORDER_SLOTS = 16
+  parameter int REORDER_SLOTS = 32
 ) (
   input  wire [15:0] eth_rx_data,
   input  wire        eth_rx_valid,

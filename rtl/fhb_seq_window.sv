@@ -1,5 +1,5 @@
 module fhb_seq_window #(
-  parameter int REORDER_SLOTS = 16
+  parameter int REORDER_SLOTS = 32
 ) (
   input  wire                        clk,
   input  wire                        rst_n,
