@@ -102,19 +102,44 @@ $(FLOW_BUILD)/layout.png: $(FLOW_BUILD)/final.odb flow/image.tcl
 
 # hand-off views of the final database, read back by a fresh session
 HANDOFF = $(FLOW_BUILD)/handoff
-HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).spef $(HANDOFF)/$(TOP)_power.v \
-  $(foreach sdc,$(MODE_SDCS),$(HANDOFF)/$(TOP)_$(basename $(notdir $(sdc))).sdc)
+HANDOFF_CORNERS ?= slow typ fast
+TYP_CELL_LIB ?= $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYP_IO_LIB ?= $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+TYP_MACRO_LIBS ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+HANDOFF_LIBS_slow = $(CELL_LIB) $(IO_LIB) $(MACRO_LIBS)
+HANDOFF_LIBS_typ = $(TYP_CELL_LIB) $(TYP_IO_LIB) $(TYP_MACRO_LIBS)
+HANDOFF_LIBS_fast = $(FAST_CELL_LIB) $(FAST_IO_LIB) $(FAST_MACRO_LIBS)
+SPECIFICATION ?= doc/specification.rst
+PINOUT_TABLE ?= doc/pinout.csv
+HANDOFF_ENV = HANDOFF=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib $(HANDOFF)/$(TOP).v flow/handoff_check.tcl
-	$(PNR_RUN) -log $(FLOW_LOGS)/handoff_check.log flow/handoff_check.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/handoff_check.log; exit 1; }
-	@grep -E "^(FAIL|handoff:)" $(FLOW_LOGS)/handoff_check.log
+HANDOFF_VIEWS = $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_power.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) \
+  $(foreach sdc,$(MODE_SDCS),$(HANDOFF)/$(TOP)_$(basename $(notdir $(sdc))).sdc)
+HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+
+# the pinout is written from the database on every run and then held to the specification. every check runs
+# whatever the others find, and the target fails if any failed. the GDS is only read: make gds builds it
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF)/$(TOP).v flow/pinout.tcl flow/handoff_check.tcl flow/handoff_gds.py
+	@rm -f $(HANDOFF)/pinout.csv; status=0; \
+	HANDOFF_RUN=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown) PINOUT=$(HANDOFF)/pinout.csv SPECIFICATION=$(SPECIFICATION) \
+	  $(PNR_RUN) -log $(FLOW_LOGS)/pinout.log flow/pinout.tcl > /dev/null 2>&1 || status=1; \
+	grep -E "^(FAIL|pinout:|Error)" $(FLOW_LOGS)/pinout.log; \
+	if [ -s $(HANDOFF)/pinout.csv ]; then cp $(HANDOFF)/pinout.csv $(PINOUT_TABLE); else echo "FAIL no pinout table"; status=1; fi; \
+	$(HANDOFF_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/handoff_check.log flow/handoff_check.tcl > /dev/null 2>&1 || status=1; \
+	grep -E "^(FAIL|handoff:|Error)" $(FLOW_LOGS)/handoff_check.log; \
+	$(PYTHON) flow/handoff_gds.py --gds $(FLOW_BUILD)/final.gds --database $(FLOW_BUILD)/final.odb --lef $(HANDOFF)/$(TOP).lef \
+	  --pinout $(HANDOFF)/pinout.csv --map $(LAYER_MAP) --top $(TOP) || status=1; \
+	(cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS) $(HANDOFF_MODELS)) $(TOP).v pinout.csv ../final.gds > manifest.sha256) || status=1; \
+	exit $$status
 
 $(HANDOFF_VIEWS) &: $(FLOW_BUILD)/final.odb flow/handoff.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
 	@mkdir -p $(HANDOFF)
-	$(PNR_RUN) -log $(FLOW_LOGS)/handoff.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/handoff.log; exit 1; }
+	$(HANDOFF_ENV) $(PNR_RUN) -log $(FLOW_LOGS)/handoff.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/handoff.log; exit 1; }
 
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP).spef flow/handoff_model.tcl
-	HANDOFF_CORNER=$* $(PNR_RUN) -log $(FLOW_LOGS)/handoff_$*.log flow/handoff_model.tcl > /dev/null 2>&1 \
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_%.spef flow/handoff_model.tcl
+	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
+	  $(PNR_RUN) -log $(FLOW_LOGS)/handoff_$*.log flow/handoff_model.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/handoff_$*.log; exit 1; }
 
 $(HANDOFF)/$(TOP).v: $(FLOW_BUILD)/final.v
