@@ -129,7 +129,7 @@ Tracker and parser to reorder store
      - sequence number
    * - ``commit_desc``
      - 64
-     - descriptor as the specification lays it out
+     - descriptor as the specification lays it out, with the framer's time of the commit cycle in the high half
    * - ``slot_bitmap``
      - 8 x ``REORDER_SLOTS``
      - registered bitmaps, flow f at bits f·SLOTS onwards
@@ -157,6 +157,30 @@ Reorder store to tracker
      - read-ahead point per flow: the last sequence number whose descriptor was read (before the first read: start sequence − 1)
 
 A commit of sequence s is in time if s is after ``ahead_seq`` as registered at the start of the cycle. When the scheduler reads the descriptor of the same flow and sequence number in the cycle of the commit, ``fhb_reorder`` suppresses the SRAM read and takes ``commit_desc`` and a set bitmap bit instead.
+
+Reorder store to registers
+==========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``ev_desc_error``
+     - 1
+     - a committed descriptor failed the check, one pulse per packet
+   * - ``margin_valid``
+     - 1
+     - an arrival margin was measured
+   * - ``margin_flow``
+     - 3
+     - flow
+   * - ``margin_cycles``
+     - 23
+     - the margin in core cycles, 0 to 4,915,199
+
+The read time of a margin is the cycle in which the scheduler issues the descriptor read, or takes the descriptor from the commit. The descriptor data leave the SRAM wrapper three cycles after the read and are checked from that register. The result reaches ``ev_desc_error`` four cycles after the read, and the margin reaches ``fhb_rma`` six cycles after it. The ok bit of the packet lands one cycle after its start word, so the whole read-ahead still ends before the next match (assertion ``read_ahead_in_time``). At 64 slots ``margin_valid`` stays 0.
 
 Reorder store and rebuilder
 ===========================
@@ -244,4 +268,4 @@ The framer's own reads have priority. An RMA access waits at most one cycle for 
 Status and events
 =================
 
-The framer gives ``frame_time`` (BFN 12, HFN 8, BF 8 bits) and ``frame_lock``. One-cycle event pulses go to ``fhb_rma`` for the counters and alarms: ``ev_slip``, ``ev_map_overrun``, ``ev_sync_moved`` from the framer, ``ev_ingress_overflow`` from the Ethernet edge (synchronized), ``ev_rx_frame``, ``ev_drop_format``, ``ev_drop_error`` from the parser, ``ev_late``, ``ev_duplicate``, ``ev_commit`` from the tracker.
+The framer gives ``frame_time`` (BFN 12, HFN 8, BF 8 bits), ``frame_cycle`` (5 bits, the core cycle within the basic frame, 0 in the cycle of the match) and ``frame_lock``. The tracker and the scheduler take the arrival and read times from ``frame_time`` and ``frame_cycle``. One-cycle event pulses go to ``fhb_rma`` for the counters and alarms: ``ev_slip``, ``ev_map_overrun``, ``ev_sync_moved`` from the framer, ``ev_ingress_overflow`` from the Ethernet edge (synchronized), ``ev_rx_frame``, ``ev_drop_format``, ``ev_drop_error`` from the parser, ``ev_late``, ``ev_duplicate``, ``ev_commit`` from the tracker, ``ev_desc_error`` from the reorder store. ``fhb_rma`` keeps FLOW_MARGIN, and a register read of FLOW_MARGIN sets it back in the cycle in which the response takes its value.

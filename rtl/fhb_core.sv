@@ -98,6 +98,7 @@ module fhb_core #(
   wire         iq_valid;
   wire [15:0]  iq_data;
   wire [27:0]  frame_time;
+  wire [4:0]   frame_cycle;
   wire         frame_lock;
 
   // CPRI crossing
@@ -166,6 +167,12 @@ module fhb_core #(
   wire ev_late;
   wire ev_duplicate;
   wire ev_commit;
+  wire ev_desc_error;
+
+  // arrival margins
+  wire         margin_valid;
+  wire [2:0]   margin_flow;
+  wire [22:0]  margin_cycles;
 
   // memory BIST
   wire         bist_en;
@@ -289,6 +296,7 @@ module fhb_core #(
     .flow_length(flow_length),
     .flow_start_seq(flow_start_seq),
     .frame_time(frame_time),
+    .frame_cycle(frame_cycle),
     .hdr_valid(hdr_valid),
     .hdr_flow(hdr_flow),
     .hdr_seq(hdr_seq),
@@ -338,6 +346,8 @@ module fhb_core #(
     .bf_plan(bf_plan),
     .next_map(next_map),
     .next_time(next_time),
+    .frame_time(frame_time),
+    .frame_cycle(frame_cycle),
     .chunk_valid(chunk_valid),
     .chunk_flow(chunk_flow),
     .chunk_bits(chunk_bits),
@@ -349,6 +359,10 @@ module fhb_core #(
     .word_load(word_load),
     .word_stale(word_stale),
     .word_mute(word_mute),
+    .ev_desc_error(ev_desc_error),
+    .margin_valid(margin_valid),
+    .margin_flow(margin_flow),
+    .margin_cycles(margin_cycles),
     .bist_en(bist_en),
     .bist_write(bist_write),
     .bist_read(bist_read),
@@ -405,6 +419,7 @@ module fhb_core #(
     .cpri_running(cpri_running_core),
     .recentre_req(recentre_req),
     .frame_time(frame_time),
+    .frame_cycle(frame_cycle),
     .frame_lock(frame_lock),
     .ev_slip(ev_slip),
     .ev_sync_moved(ev_sync_moved),
@@ -513,7 +528,11 @@ module fhb_core #(
     .ev_drop_error(ev_drop_error),
     .ev_late(ev_late),
     .ev_duplicate(ev_duplicate),
-    .ev_commit(ev_commit)
+    .ev_commit(ev_commit),
+    .ev_desc_error(ev_desc_error),
+    .margin_valid(margin_valid),
+    .margin_flow(margin_flow),
+    .margin_cycles(margin_cycles)
   );
 
   fhb_async_fifo #(

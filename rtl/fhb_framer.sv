@@ -39,6 +39,7 @@ module fhb_framer (
 
   // status and events
   output wire [27:0]  frame_time,
+  output wire [4:0]   frame_cycle,
   output wire         frame_lock,
   output wire         ev_slip,
   output wire         ev_sync_moved,
@@ -171,6 +172,7 @@ module fhb_framer (
   assign bf_match = match_q;
   assign bf_plan = plan_q;
   assign frame_time = {bfn_q, hfn_q, bf_q};
+  assign frame_cycle = cycle_q;
   assign frame_lock = lock_q;
   assign ev_sync_moved = sync_moved_q;
 

@@ -33,6 +33,8 @@ module fhb_reorder #(
   input  wire                        bf_plan,
   input  wire [63:0]                 next_map,
   input  wire [15:0]                 next_time,
+  input  wire [27:0]                 frame_time,
+  input  wire [4:0]                  frame_cycle,
 
   // chunk requests from the rebuilder
   input  wire                        chunk_valid,
@@ -48,6 +50,12 @@ module fhb_reorder #(
   output wire                        word_load,
   output wire                        word_stale,
   output wire                        word_mute,
+
+  // descriptor check and arrival margin to the registers
+  output wire                        ev_desc_error,
+  output wire                        margin_valid,
+  output wire [2:0]                  margin_flow,
+  output wire [22:0]                 margin_cycles,
 
   // memory BIST
   input  wire                        bist_en,
@@ -71,6 +79,18 @@ module fhb_reorder #(
   localparam logic [1:0] IN_CURRENT = 2'd0;
   localparam logic [1:0] IN_NEXT = 2'd1;
   localparam logic [1:0] BEYOND = 2'd2;
+
+  // hyperframes counted over four radio frames, 0 to 599
+  function automatic logic [9:0] hyperframe_index(input logic [1:0] bfn, input logic [7:0] hfn);
+    logic [9:0] first;
+    case (bfn)
+      2'd0: first = 10'd0;
+      2'd1: first = 10'd150;
+      2'd2: first = 10'd300;
+      default: first = 10'd450;
+    endcase
+    return first + 10'(hfn);
+  endfunction
 
   // flow table fields
   logic [8:0]  length [8];
@@ -133,14 +153,17 @@ module fhb_reorder #(
   logic        fetch_ok_q [3];
   logic        fetch_forward_q [3];
   logic [11:0] fetch_start_q [3];
+  logic [7:0]  fetch_seq_q [3];
+  logic [8:0]  fetch_length_q [3];
+  logic [22:0] fetch_time_q [3];
 
   logic [7:0]  flow_playing_bits;
   logic [63:0] ahead_bits;
   logic [31:0] desc_low_data;
   logic [31:0] desc_high_data;
-  logic [11:0] desc_start;
+  logic [31:0] fetched_low;
   logic [11:0] fetched_start;
-  logic        fetched_ok;
+  logic        fetched_good;
 
   always_comb begin
     read_flow = 3'd0;
@@ -166,6 +189,9 @@ module fhb_reorder #(
         fetch_ok_q[i] <= 1'b0;
         fetch_forward_q[i] <= 1'b0;
         fetch_start_q[i] <= '0;
+        fetch_seq_q[i] <= '0;
+        fetch_length_q[i] <= '0;
+        fetch_time_q[i] <= '0;
       end
     end else begin
       fetch_valid_q[0] <= read_issue;
@@ -174,6 +200,9 @@ module fhb_reorder #(
       fetch_ok_q[0] <= read_forward | read_bit;
       fetch_forward_q[0] <= read_forward;
       fetch_start_q[0] <= commit_desc[11:0];
+      fetch_seq_q[0] <= read_seq;
+      fetch_length_q[0] <= length[read_flow];
+      fetch_time_q[0] <= {frame_time[17:0], frame_cycle};
       for (int i = 1; i < 3; i++) begin
         fetch_valid_q[i] <= fetch_valid_q[i-1];
         fetch_flow_q[i] <= fetch_flow_q[i-1];
@@ -181,13 +210,111 @@ module fhb_reorder #(
         fetch_ok_q[i] <= fetch_ok_q[i-1];
         fetch_forward_q[i] <= fetch_forward_q[i-1];
         fetch_start_q[i] <= fetch_start_q[i-1];
+        fetch_seq_q[i] <= fetch_seq_q[i-1];
+        fetch_length_q[i] <= fetch_length_q[i-1];
+        fetch_time_q[i] <= fetch_time_q[i-1];
       end
     end
   end
 
-  assign desc_start = (DESC_SPLIT && fetch_flow_q[2][2]) ? desc_high_data[11:0] : desc_low_data[11:0];
-  assign fetched_start = fetch_forward_q[2] ? fetch_start_q[2] : desc_start;
-  assign fetched_ok = fetch_ok_q[2];
+  assign fetched_low = (DESC_SPLIT && fetch_flow_q[2][2]) ? desc_high_data : desc_low_data;
+  assign fetched_start = fetch_forward_q[2] ? fetch_start_q[2] : fetched_low[11:0];
+
+  // descriptor check on the registered read data: valid, sequence, length and reserved bits
+  assign fetched_good = (fetched_low[31:12] == {1'b1, 2'b00, fetch_seq_q[2], fetch_length_q[2]})
+                        && (DESC_SPLIT || desc_high_data[31:23] == 9'd0);
+
+  // the check result lands a cycle after the start word; a forwarded descriptor passes
+  logic        check_valid_q;
+  logic [2:0]  check_flow_q;
+  logic        check_into_next_q;
+  logic        check_ok_q;
+  logic        check_error_q;
+  logic [22:0] check_read_time_q;
+  logic [22:0] check_commit_time_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid_q <= 1'b0;
+      check_flow_q <= '0;
+      check_into_next_q <= 1'b0;
+      check_ok_q <= 1'b0;
+      check_error_q <= 1'b0;
+    end else begin
+      check_valid_q <= fetch_valid_q[2];
+      check_flow_q <= fetch_flow_q[2];
+      check_into_next_q <= fetch_into_next_q[2];
+      check_ok_q <= fetch_ok_q[2] && (fetch_forward_q[2] || fetched_good);
+      check_error_q <= fetch_valid_q[2] && fetch_ok_q[2] && !fetch_forward_q[2] && !fetched_good;
+    end
+  end
+
+  // a forwarded descriptor was committed in the cycle of its read
+  always_ff @(posedge clk) begin
+    check_read_time_q <= fetch_time_q[2];
+    check_commit_time_q <= fetch_forward_q[2] ? fetch_time_q[2] : desc_high_data[22:0];
+  end
+
+  assign ev_desc_error = check_error_q;
+
+  // arrival margin (read time - commit time) mod 4,915,200 cycles, split at the hyperframe
+  if (!DESC_SPLIT) begin : g_margin
+    logic [13:0] low_difference;
+    logic        step_valid_q;
+    logic [2:0]  step_flow_q;
+    logic [12:0] step_low_q;
+    logic        step_borrow_q;
+    logic [9:0]  step_read_hyper_q;
+    logic [10:0] step_read_wrap_q;
+    logic [9:0]  step_commit_hyper_q;
+    logic [10:0] hyper_difference;
+    logic [9:0]  hyper_wrapped;
+    logic        margin_valid_q;
+    logic [2:0]  margin_flow_q;
+    logic [22:0] margin_cycles_q;
+    logic [9:0]  read_hyper;
+    logic [9:0]  commit_hyper;
+
+    assign low_difference = {1'b0, check_read_time_q[12:0]} - {1'b0, check_commit_time_q[12:0]};
+    assign read_hyper = hyperframe_index(check_read_time_q[22:21], check_read_time_q[20:13]);
+    assign commit_hyper = hyperframe_index(check_commit_time_q[22:21], check_commit_time_q[20:13]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_valid_q <= 1'b0;
+        margin_valid_q <= 1'b0;
+      end else begin
+        step_valid_q <= check_valid_q && check_ok_q;
+        margin_valid_q <= step_valid_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      step_flow_q <= check_flow_q;
+      step_low_q <= low_difference[12:0];
+      step_borrow_q <= low_difference[13];
+      step_read_hyper_q <= read_hyper;
+      step_read_wrap_q <= {1'b0, read_hyper} + 11'd600;
+      step_commit_hyper_q <= commit_hyper;
+    end
+
+    // the wrapped difference is formed beside the plain one and taken when that is negative
+    assign hyper_difference = {1'b0, step_read_hyper_q} - {1'b0, step_commit_hyper_q} - 11'(step_borrow_q);
+    assign hyper_wrapped = 10'(step_read_wrap_q - {1'b0, step_commit_hyper_q} - 11'(step_borrow_q));
+
+    always_ff @(posedge clk) begin
+      margin_flow_q <= step_flow_q;
+      margin_cycles_q <= {hyper_difference[10] ? hyper_wrapped[9:0] : hyper_difference[9:0], step_low_q};
+    end
+
+    assign margin_valid = margin_valid_q;
+    assign margin_flow = margin_flow_q;
+    assign margin_cycles = margin_cycles_q;
+  end else begin : g_no_margin
+    assign margin_valid = 1'b0;
+    assign margin_flow = '0;
+    assign margin_cycles = '0;
+  end
 
   // release pulses, one flow a cycle
   logic [7:0] release_pending_q;
@@ -587,11 +714,17 @@ module fhb_reorder #(
 
       if (fetch_valid_q[2]) begin
         if (fetch_into_next_q[2]) begin
-          next_ok_q[fetch_flow_q[2]] <= fetched_ok;
           next_start_q[fetch_flow_q[2]] <= fetched_start;
         end else begin
-          current_ok_q[fetch_flow_q[2]] <= fetched_ok;
           current_start_q[fetch_flow_q[2]] <= fetched_start;
+        end
+      end
+
+      if (check_valid_q) begin
+        if (check_into_next_q) begin
+          next_ok_q[check_flow_q] <= check_ok_q;
+        end else begin
+          current_ok_q[check_flow_q] <= check_ok_q;
         end
       end
 
@@ -824,20 +957,16 @@ module fhb_reorder #(
     !(desc_read && commit_valid && commit_addr == read_addr))
     else $error("fhb_reorder: descriptor read and written at one address in one cycle");
 
-  // the staged walk state reads the load words a cycle after the last descriptor has landed
-  logic fetch_landed_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fetch_landed_q <= 1'b0;
-    end else begin
-      fetch_landed_q <= fetch_valid_q[2];
-    end
-  end
-
+  // the staged walk state reads the load words a cycle after the last start word has landed, and the ok bits
+  // after the last check, so no part of the read-ahead may meet the match
   read_ahead_in_time: assert property (@(posedge clk) disable iff (!rst_n)
-    !(bf_match && (read_issue || fetch_valid_q[0] || fetch_valid_q[1] || fetch_valid_q[2] || fetch_landed_q)))
+    !(bf_match && (read_issue || fetch_valid_q[0] || fetch_valid_q[1] || fetch_valid_q[2] || check_valid_q)))
     else $error("fhb_reorder: descriptor read-ahead still running at the match");
+
+  // the ok bit lands after the start word, so the plan must not move the packets of a flow in between
+  check_before_plan: assert property (@(posedge clk) disable iff (!rst_n)
+    !(check_valid_q && (bf_plan || plan_step_q[0])))
+    else $error("fhb_reorder: descriptor check lands during the plan");
 
   bank_read_write: assert property (@(posedge clk) disable iff (!rst_n)
     !(pool_read && bank_write_valid && bank_write_addr == source_addr))

@@ -72,11 +72,19 @@ module fhb_rma #(
   input  wire         ev_drop_error,
   input  wire         ev_late,
   input  wire         ev_duplicate,
-  input  wire         ev_commit
+  input  wire         ev_commit,
+  input  wire         ev_desc_error,
+
+  // arrival margins from the scheduler
+  input  wire         margin_valid,
+  input  wire [2:0]   margin_flow,
+  input  wire [22:0]  margin_cycles
 );
 
   localparam logic [31:0] CHIP_ID = 32'h4648_0001;
   localparam int FIFO_WORDS = 32;
+  localparam int COUNTERS = 9;
+  localparam logic [22:0] MARGIN_NONE = 23'h7FFFFF;
 
   typedef enum logic [1:0] {
     REGION_NONE = 2'd0,
@@ -227,10 +235,10 @@ module fhb_rma #(
   logic [2:0]  ctrl_reset_q;
   logic        map_valid_q;
   logic        cw_valid_q;
-  logic [3:0]  alarm_q;
-  logic [3:0]  alarm_enable_q;
+  logic [4:0]  alarm_q;
+  logic [4:0]  alarm_enable_q;
   logic [7:0]  roe_subtype_q;
-  logic [15:0] counter_q [8];
+  logic [15:0] counter_q [COUNTERS];
   logic        flow_enable_q [8];
   logic        flow_kind_q [8];
   logic [15:0] flow_key_q [8];
@@ -239,6 +247,8 @@ module fhb_rma #(
   logic [8:0]  length_q [8];
   logic [7:0]  start_seq_q [8];
   logic [15:0] start_time_q [8];
+  logic        margin_seen [8];
+  logic [22:0] margin_least [8];
   logic        alarm_out_q;
 
   logic        reg_write;
@@ -252,11 +262,12 @@ module fhb_rma #(
   assign ctrl_eth_q = ctrl_reset_q[2];
 
   // counter increments
-  logic [7:0] counter_event;
-  logic [7:0] counter_event_extra;
+  logic [COUNTERS-1:0] counter_event;
+  logic [COUNTERS-1:0] counter_event_extra;
 
-  assign counter_event = {ev_commit, ev_slip, room_drop_q, ev_duplicate, ev_late, ev_drop_error, ev_drop_format, ev_rx_frame};
-  assign counter_event_extra = {5'd0, 1'b0, short_drop_q, 1'b0};
+  assign counter_event = {ev_desc_error, ev_commit, ev_slip, room_drop_q, ev_duplicate, ev_late, ev_drop_error,
+                          ev_drop_format, ev_rx_frame};
+  assign counter_event_extra = {6'd0, 1'b0, short_drop_q, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,13 +275,15 @@ module fhb_rma #(
       map_valid_q <= 1'b0;
       cw_valid_q <= 1'b0;
       alarm_q <= '0;
-      alarm_enable_q <= 4'hF;
+      alarm_enable_q <= 5'h1F;
       roe_subtype_q <= '0;
       alarm_out_q <= 1'b0;
       core_request_q <= 1'b0;
       cpri_request_q <= 1'b0;
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < COUNTERS; i++) begin
         counter_q[i] <= '0;
+      end
+      for (int i = 0; i < 8; i++) begin
         flow_enable_q[i] <= 1'b0;
         flow_kind_q[i] <= 1'b0;
         flow_key_q[i] <= '0;
@@ -296,7 +309,7 @@ module fhb_rma #(
       end
 
       // counters: a clearing write wins over an increment
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < COUNTERS; i++) begin
         if (reg_write && reg_addr == 16'h0020 + 16'(4 * i)) begin
           counter_q[i] <= '0;
         end else if (counter_event[i] && counter_event_extra[i]) begin
@@ -308,12 +321,13 @@ module fhb_rma #(
 
       // alarms: an event in the cycle of a clearing write stays set
       if (reg_write && reg_addr == 16'h000C) begin
-        alarm_q <= alarm_q & ~reg_wdata[3:0];
+        alarm_q <= alarm_q & ~reg_wdata[4:0];
       end
       if (ev_slip) alarm_q[0] <= 1'b1;
       if (ev_map_overrun) alarm_q[1] <= 1'b1;
       if (ev_sync_moved) alarm_q[2] <= 1'b1;
       if (ev_ingress_overflow) alarm_q[3] <= 1'b1;
+      if (ev_desc_error) alarm_q[4] <= 1'b1;
       alarm_out_q <= |(alarm_q & alarm_enable_q);
 
       if (reg_write) begin
@@ -333,7 +347,7 @@ module fhb_rma #(
               ctrl_reset_q[2] <= 1'b1;
             end
           end
-          16'h0010: alarm_enable_q <= reg_wdata[3:0];
+          16'h0010: alarm_enable_q <= reg_wdata[4:0];
           16'h0014: roe_subtype_q <= reg_wdata[7:0];
           default: ;
         endcase
@@ -367,12 +381,12 @@ module fhb_rma #(
       16'h0000: value = CHIP_ID;
       16'h0004: value = {26'd0, cw_valid_q, map_valid_q, 1'b0, ctrl_reset_q};
       16'h0008: value = {29'd0, |ctrl_reset_q, cpri_running, frame_lock};
-      16'h000C: value = {28'd0, alarm_q};
-      16'h0010: value = {28'd0, alarm_enable_q};
+      16'h000C: value = {27'd0, alarm_q};
+      16'h0010: value = {27'd0, alarm_enable_q};
       16'h0014: value = {24'd0, roe_subtype_q};
       16'h0018: value = {4'd0, frame_time};
       default: begin
-        for (int i = 0; i < 8; i++) begin
+        for (int i = 0; i < COUNTERS; i++) begin
           if (addr == 16'h0020 + 16'(4 * i)) begin
             value = {16'd0, counter_q[i]};
           end
@@ -393,6 +407,9 @@ module fhb_rma #(
           if (addr == 16'h0110 + 16'(32 * f)) begin
             value = {flow_playing[f], 15'd0, ahead_seq[8*f +: 8], flow_base[8*f +: 8]};
           end
+          if (addr == 16'h0114 + 16'(32 * f)) begin
+            value = {margin_seen[f], 8'd0, margin_least[f]};
+          end
         end
       end
     endcase
@@ -403,9 +420,9 @@ module fhb_rma #(
   function automatic region_t region_of(input logic [15:0] addr);
     region_t region;
     region = REGION_NONE;
-    if (addr[15:6] == 10'd0 && addr != 16'h001C) begin
+    if ((addr[15:6] == 10'd0 && addr != 16'h001C) || addr == 16'h0040) begin
       region = REGION_REG;
-    end else if (addr[15:8] == 8'h01 && addr[4:0] <= 5'h10) begin
+    end else if (addr[15:8] == 8'h01 && addr[4:0] <= 5'h14) begin
       region = REGION_REG;
     end else if (addr[15:10] == 6'b000100) begin
       region = REGION_CW;
@@ -422,7 +439,7 @@ module fhb_rma #(
       allowed = 1'b0;
     end
     if (addr[15:8] == 8'h01) begin
-      if (addr[4:0] == 5'h10) begin
+      if (addr[4:0] == 5'h10 || addr[4:0] == 5'h14) begin
         allowed = 1'b0;
       end
       // ring, length and start only while the flow is disabled
@@ -663,6 +680,55 @@ module fhb_rma #(
           end
         end
       endcase
+    end
+  end
+
+  // arrival margins, the least since the last read of FLOW_MARGIN
+  if (REORDER_SLOTS < 64) begin : g_margin
+    logic        margin_read;
+    logic        margin_seen_q [8];
+    logic [22:0] margin_least_q [8];
+
+    assign margin_read = engine_q == ENGINE_ACCESS && word_q != words_q && !engine_write_q
+                         && addr_q[15:8] == 8'h01 && addr_q[4:0] == 5'h14;
+
+    // a read in the cycle of a measurement returns the old value and keeps only the new one
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int f = 0; f < 8; f++) begin
+          margin_seen_q[f] <= 1'b0;
+          margin_least_q[f] <= MARGIN_NONE;
+        end
+      end else begin
+        for (int f = 0; f < 8; f++) begin
+          logic measured;
+          measured = margin_valid && margin_flow == 3'(f);
+          if (margin_read && addr_q[7:5] == 3'(f)) begin
+            margin_seen_q[f] <= measured;
+            margin_least_q[f] <= measured ? margin_cycles : MARGIN_NONE;
+          end else if (measured) begin
+            margin_seen_q[f] <= 1'b1;
+            if (!margin_seen_q[f] || margin_cycles < margin_least_q[f]) begin
+              margin_least_q[f] <= margin_cycles;
+            end
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int f = 0; f < 8; f++) begin
+        margin_seen[f] = margin_seen_q[f];
+        margin_least[f] = margin_least_q[f];
+      end
+    end
+  end else begin : g_no_margin
+    // no arrival time is kept at 64 slots
+    always_comb begin
+      for (int f = 0; f < 8; f++) begin
+        margin_seen[f] = 1'b0;
+        margin_least[f] = MARGIN_NONE;
+      end
     end
   end
 

@@ -10,8 +10,9 @@ module fhb_seq_window #(
   input  wire [71:0]                 flow_length,
   input  wire [63:0]                 flow_start_seq,
 
-  // {BFN, HFN, BF} from the framer, for the arrival time
+  // {BFN, HFN, BF} and the cycle within the basic frame, for the arrival time
   input  wire [27:0]                 frame_time,
+  input  wire [4:0]                  frame_cycle,
 
   // header check from the parser
   input  wire                        hdr_valid,
@@ -162,7 +163,6 @@ module fhb_seq_window #(
   // open packet, from its header to its last word
   logic [2:0]  open_flow_q;
   logic [7:0]  open_seq_q;
-  logic [31:0] open_time;
 
   always_ff @(posedge clk) begin
     if (hdr_valid) begin
@@ -171,36 +171,13 @@ module fhb_seq_window #(
     end
   end
 
-  // arrival time {HFN, BF, cycle} for the upper half of a 64-bit descriptor
+  // arrival time {BFN[1:0], HFN, BF, cycle} in the cycle of the commit, for the high half of a descriptor
+  logic [31:0] arrival_word;
+
   if (REORDER_SLOTS < 64) begin : g_arrival
-    logic [7:0]  last_bf_q;
-    logic [5:0]  cycle_q;
-    logic [21:0] open_time_q;
-
-    // BF holds for two basic frames at most (a sync restart at BF 0), so the cycle count stays below 64
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        last_bf_q <= '0;
-        cycle_q <= '0;
-      end else begin
-        last_bf_q <= frame_time[7:0];
-        if (frame_time[7:0] != last_bf_q) begin
-          cycle_q <= '0;
-        end else if (cycle_q != 6'h3F) begin
-          cycle_q <= cycle_q + 6'd1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (hdr_valid) begin
-        open_time_q <= {frame_time[15:8], frame_time[7:0], cycle_q};
-      end
-    end
-
-    assign open_time = {open_time_q[21:6], 10'd0, open_time_q[5:0]};
+    assign arrival_word = {9'd0, frame_time[17:0], frame_cycle};
   end else begin : g_no_arrival
-    assign open_time = '0;
+    assign arrival_word = '0;
   end
 
   // commit: in time against the read-ahead point of the previous cycle, and not read in this one
@@ -235,7 +212,7 @@ module fhb_seq_window #(
   assign commit_flow = open_flow_q;
   assign commit_seq = open_seq_q;
   // the flow table holds still while a flow is enabled, and only an enabled flow commits
-  assign commit_desc = {open_time, 1'b1, 2'b00, open_seq_q, flow_length[9*open_flow_q +: 9], pending_start_q};
+  assign commit_desc = {arrival_word, 1'b1, 2'b00, open_seq_q, flow_length[9*open_flow_q +: 9], pending_start_q};
 
   // window state: release, commit and disable close in this one cycle
   always_ff @(posedge clk or negedge rst_n) begin
