@@ -28,6 +28,42 @@ report_parasitic_annotation
 report_checks -path_delay min_max -format slack_only
 puts [format "handoff: %s flat timing, setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
 
+# the board's view of the ports of each clock: the outputs' arrival after the edge at the clock's pin, and the
+# worst slack against the budgets. ports bounded without a clock (status) are left out
+foreach kind {input output} {
+  set figures [dict create]
+  foreach delay {max min} {
+    if {$kind eq "input"} {
+      set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay $delay -group_path_count 10000 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to [all_outputs] -path_delay $delay -group_path_count 10000 -endpoint_path_count 1]
+    }
+    foreach path $paths {
+      set clock [get_property $path [expr {$kind eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
+      if {$clock eq ""} {
+        continue
+      }
+      set port [get_full_name [get_property $path [expr {$kind eq "input" ? "startpoint" : "endpoint"}]]]
+      dict lappend figures "[get_name $clock] ports" $port
+      dict lappend figures "[get_name $clock] $delay slack" [get_property $path slack]
+      dict lappend figures "[get_name $clock] $delay arrival" [get_property $path arrival]
+    }
+  }
+  foreach clock [lsort -unique [lmap key [dict keys $figures] {lindex $key 0}]] {
+    set line [format "handoff: %s %ss of %s, %d ports" $corner $kind $clock [llength [lsort -unique [dict get $figures "$clock ports"]]]]
+    foreach {delay check} {max setup min hold} {
+      if {[dict exists $figures "$clock $delay slack"]} {
+        append line [format ", %s slack %.3f ns" $check [tcl::mathfunc::min {*}[dict get $figures "$clock $delay slack"]]]
+      }
+    }
+    if {$kind eq "output"} {
+      append line [format ", clock to output %.3f to %.3f ns" [tcl::mathfunc::min {*}[dict get $figures "$clock min arrival"]] \
+        [tcl::mathfunc::max {*}[dict get $figures "$clock max arrival"]]]
+    }
+    puts $line
+  }
+}
+
 set model $handoff_dir/${top}_$corner.lib
 write_timing_model -library_name ${top}_$corner -cell_name $top $model
 
