@@ -11,9 +11,9 @@ foreach lib $env(MACRO_LIBS) {
 }
 set_dont_use $env(DONT_USE)
 
-read_rtl -top $env(TOP) {*}$env(RTL_FILES)
+read_rtl -top $env(TOP) -arrays bits {*}$env(RTL_FILES)
 set_design_rules -same_polarity
-set_register_policy keep
+set_register_policy -like $env(REGISTER_NAMES) keep
 set_keep_registers
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared -group 8
 set_thread_count $env(THREADS)
