@@ -11,6 +11,7 @@ FLOW_BUILD ?= build/flow
 TOP ?= gilmer_fhb
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 NETLIST ?= $(FLOW_BUILD)/synth.v
+REGISTER_NAMES ?= $(FLOW_BUILD)/register_names.txt
 SDC ?= constraints/func.sdc
 MODE_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 THREADS ?= 8
@@ -37,7 +38,7 @@ FAST_MACRO_LIBS ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fas
 RC_TCL ?= $(KIT_PLATFORM)/setRC.tcl
 RCX_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
 
-export FLOW_BUILD TOP RTL_FILES NETLIST SDC MODE_SDCS THREADS CELL_REGION_HEIGHT POST_GLOBAL_PLACE_HOOK DONT_USE
+export FLOW_BUILD TOP RTL_FILES NETLIST REGISTER_NAMES SDC MODE_SDCS THREADS CELL_REGION_HEIGHT POST_GLOBAL_PLACE_HOOK DONT_USE
 export TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF MACRO_LEFS CELL_LIB IO_LIB MACRO_LIBS RC_TCL RCX_RULES
 export FAST_CELL_LIB FAST_IO_LIB FAST_MACRO_LIBS
 
@@ -64,9 +65,16 @@ layout_image: $(FLOW_BUILD)/layout.png
 place: detail_place image
 image: $(FLOW_BUILD)/place.png
 
-$(FLOW_BUILD)/synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl
+$(FLOW_BUILD)/synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl $(REGISTER_NAMES)
 	@mkdir -p $(FLOW_LOGS)
 	NETLIST=$@ $(SYNTH_RUN) > $(FLOW_LOGS)/synth.log 2>&1 || { tail -20 $(FLOW_LOGS)/synth.log; exit 1; }
+
+# the RTL's registers by the names of a flattened elaboration, for synthesis to keep
+$(REGISTER_NAMES): $(RTL_FILES) flow/register_names.tcl flow/register_names.py
+	@mkdir -p $(FLOW_LOGS)
+	ELABORATED=$(FLOW_BUILD)/elaborated.v yosys -c flow/register_names.tcl > $(FLOW_LOGS)/register_names.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/register_names.log; exit 1; }
+	$(PYTHON) flow/register_names.py $(FLOW_BUILD)/elaborated.v $@
 
 $(FLOW_BUILD)/floorplan.odb: $(NETLIST) $(SDC) flow/floorplan.tcl flow/scan_replace.tcl $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
