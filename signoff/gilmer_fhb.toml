@@ -91,15 +91,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four scan chains are stitched after placement, and scan_out is tied low until then"
 
-# the equivalence proof of the placed netlist against the RTL (make equivalence) pairs these registers
-[[retimed]]
-registers = [
-  "u_core.u_reorder.*", "u_core.u_seq_window.*", "u_core.u_parser.*", "u_core.u_rma.*",
-  "u_core.u_rebuilder.cover_q*", "u_core.u_rebuilder.coarse_cover_q*",
-  "u_core.slot_bitmap*", "u_core.flow_base*", "u_core.ahead_seq*",
-]
-reason = "synthesis names the bits of unpacked register arrays by element and bit, and flattening names a register by its own unit where the RTL reader takes the name of the net in the level above, so the register-by-register comparison pairs none of them"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
