@@ -13,6 +13,6 @@ export CTS_OPTIONS
 # the tools come with the machine; a missing one fails here rather than as a skipped test
 .PHONY: tools-check
 tools-check:
-	@for tool in $(SYNTH) $(PNR) $(VIEWER) eqcheck poppy verilator signoff; do \
+	@for tool in $(SYNTH) $(PNR) $(VIEWER) eqcheck poppy verilator signoff yosys; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
