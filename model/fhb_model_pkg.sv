@@ -1,7 +1,7 @@
 package fhb_model_pkg;
 
   // chip constants
-  localparam int REORDER_SLOTS = 16;
+  localparam int REORDER_SLOTS = 32;
   localparam int POOL_WORDS = 4096;
   localparam int FLOWS = 8;
   localparam int IQ_BITS = 240;
@@ -38,6 +38,7 @@ package fhb_model_pkg;
   localparam int REG_RMA_DROPPED = 'h0034;
   localparam int REG_CPRI_SLIPS = 'h0038;
   localparam int REG_COMMITTED = 'h003C;
+  localparam int REG_DESC_ERRORS = 'h0040;
   localparam int REG_FLOW_BASE = 'h0100;
   localparam int REG_FLOW_STRIDE = 'h20;
   localparam int REG_CW_BASE = 'h1000;
@@ -48,6 +49,12 @@ package fhb_model_pkg;
   localparam int FLOW_LENGTH = 8;
   localparam int FLOW_START = 12;
   localparam int FLOW_STATE = 16;
+  localparam int FLOW_MARGIN = 20;
+
+  // FLOW_MARGIN: reset value, the measured flag, and the modulus of the arrival time (four radio frames)
+  localparam bit [31:0] MARGIN_RESET = 32'h007F_FFFF;
+  localparam int MARGIN_MEASURED = 31;
+  localparam longint MARGIN_MODULUS = 4 * HF_PER_RF * HF_CYCLES;
 
   localparam bit [31:0] CONTROL_CORE_RESET = 32'h01;
   localparam bit [31:0] CONTROL_CPRI_RESET = 32'h02;
@@ -59,8 +66,10 @@ package fhb_model_pkg;
   localparam int ALARM_MAP_OVERRUN = 1;
   localparam int ALARM_SYNC_MOVED = 2;
   localparam int ALARM_INGRESS_OVERFLOW = 3;
+  localparam int ALARM_DESCRIPTOR = 4;
+  localparam bit [31:0] ALARMS_ALL = 32'h1F;
 
-  // counters in register order from RX_FRAMES
+  // counters in register order from RX_FRAMES; DESC_ERRORS lies past the 32 bytes that one request reaches
   localparam int COUNT_RX_FRAMES = 0;
   localparam int COUNT_RX_DROPPED = 1;
   localparam int COUNT_RX_ERRORED = 2;
@@ -282,7 +291,7 @@ package fhb_model_pkg;
   // register file as software sees it through RMA
   class fhb_register_model;
     bit [31:0] control;
-    bit [31:0] alarm_enable = 32'hF;
+    bit [31:0] alarm_enable = ALARMS_ALL;
     bit [31:0] roe_subtype;
     bit [31:0] flow_key[FLOWS];
     bit [31:0] flow_ring[FLOWS];
@@ -301,7 +310,7 @@ package fhb_model_pkg;
 
     function void chip_reset();
       control = 0;
-      alarm_enable = 32'hF;
+      alarm_enable = ALARMS_ALL;
       roe_subtype = 0;
       foreach (flow_key[f]) begin
         flow_key[f] = 0;
@@ -344,6 +353,7 @@ package fhb_model_pkg;
           FLOW_LENGTH: begin defined = 32'h0000_01FF; return KIND_RW; end
           FLOW_START: begin defined = 32'h00FF_FFFF; return KIND_RW; end
           FLOW_STATE: begin defined = 32'h8000_FFFF; volatile_bits = defined; return KIND_RO_VOLATILE; end
+          FLOW_MARGIN: begin defined = 32'h807F_FFFF; volatile_bits = defined; return KIND_RO_VOLATILE; end
           default: return KIND_NONE;
         endcase
       end
@@ -351,12 +361,12 @@ package fhb_model_pkg;
         REG_ID: begin defined = 32'hFFFF_FFFF; return KIND_RO_FIXED; end
         REG_CONTROL: begin defined = 32'h0000_0037; volatile_bits = 32'h0000_0007; return KIND_RW; end
         REG_STATUS: begin defined = 32'h0000_0007; volatile_bits = defined; return KIND_RO_VOLATILE; end
-        REG_ALARM: begin defined = 32'h0000_000F; volatile_bits = defined; return KIND_ALARM; end
-        REG_ALARM_ENABLE: begin defined = 32'h0000_000F; return KIND_RW; end
+        REG_ALARM: begin defined = ALARMS_ALL; volatile_bits = defined; return KIND_ALARM; end
+        REG_ALARM_ENABLE: begin defined = ALARMS_ALL; return KIND_RW; end
         REG_ROE_SUBTYPE: begin defined = 32'h0000_00FF; return KIND_RW; end
         REG_TIME: begin defined = 32'h0FFF_FFFF; volatile_bits = defined; return KIND_RO_VOLATILE; end
         REG_RX_FRAMES, REG_RX_DROPPED, REG_RX_ERRORED, REG_LATE,
-        REG_DUPLICATE, REG_RMA_DROPPED, REG_CPRI_SLIPS, REG_COMMITTED: begin
+        REG_DUPLICATE, REG_RMA_DROPPED, REG_CPRI_SLIPS, REG_COMMITTED, REG_DESC_ERRORS: begin
           defined = 32'h0000_FFFF;
           volatile_bits = defined;
           return KIND_COUNTER;
@@ -660,6 +670,11 @@ package fhb_model_pkg;
     int zero_mismatch;
   endclass
 
+  // what the read-ahead finds in the descriptor store
+  localparam int DESC_GOOD = 0;
+  localparam int DESC_FAILS_CHECK = 1;
+  localparam int DESC_OTHER_START = 2;
+
   class fhb_packet;
     fhb_arrival arrivals[$];
     longint first_bf = -1;
@@ -667,6 +682,9 @@ package fhb_model_pkg;
     bit resolved;
     int outcome;
     fhb_arrival played;
+    int descriptor = DESC_GOOD;
+    int start_packet;
+    int start_variant;
   endclass
 
   // one enabled period of a flow
@@ -1018,7 +1036,8 @@ package fhb_model_pkg;
         if (record.arrivals[i].header_verdict != VERDICT_ACCEPT || !good_copy(record.arrivals[i])) continue;
         record.arrivals[i].commit_verdict = decide_commit(s, record.arrivals[i]);
         record.played = record.arrivals[i];
-        if (record.arrivals[i].commit_verdict == VERDICT_COMMIT) record.outcome = OUTCOME_PLAY;
+        if (record.arrivals[i].commit_verdict == VERDICT_COMMIT)
+          record.outcome = (record.descriptor == DESC_FAILS_CHECK) ? OUTCOME_ZERO : OUTCOME_PLAY;
         else if (record.arrivals[i].commit_verdict == VERDICT_EITHER) record.outcome = OUTCOME_EITHER;
         else record.played = null;
         break;
@@ -1050,7 +1069,10 @@ package fhb_model_pkg;
         b = (p + i) % s.packet_bits();
         case (record.outcome)
           OUTCOME_PLAY: begin
-            value[offset + i] = payload_bit(s.flow, payload_packet(s, n), record.played.variant, b);
+            if (record.descriptor == DESC_OTHER_START)
+              value[offset + i] = payload_bit(s.flow, payload_packet(s, record.start_packet), record.start_variant, b);
+            else
+              value[offset + i] = payload_bit(s.flow, payload_packet(s, n), record.played.variant, b);
             care[offset + i] = 1;
           end
           OUTCOME_ZERO: begin
@@ -1150,7 +1172,7 @@ package fhb_model_pkg;
 
     // counters that the packets so far must have moved; EITHER copies count as observed
     function void counts(output int late, output int duplicate, output int errored, output int dropped,
-                         output int committed, output int undecided, output string message);
+                         output int committed, output int desc_errors, output int undecided, output string message);
       fhb_packet record;
       fhb_arrival a;
       late = 0;
@@ -1158,6 +1180,7 @@ package fhb_model_pkg;
       errored = 0;
       dropped = 0;
       committed = 0;
+      desc_errors = 0;
       undecided = 0;
       message = "";
       foreach (sessions[i]) begin
@@ -1179,7 +1202,10 @@ package fhb_model_pkg;
                 else begin
                   if (a.commit_verdict == VERDICT_NONE) a.commit_verdict = decide_commit(sessions[i], a);
                   case (a.commit_verdict)
-                    VERDICT_COMMIT: committed++;
+                    VERDICT_COMMIT: begin
+                      committed++;
+                      if (record.descriptor == DESC_FAILS_CHECK) desc_errors++;
+                    end
                     VERDICT_LATE: late++;
                     VERDICT_EITHER: begin
                       if (a.bits_seen == 0 || (a.data_mismatch != 0 && a.zero_mismatch != 0)) begin
@@ -1217,6 +1243,14 @@ package fhb_model_pkg;
       q = first_bf(s, n, NEVER);
       if (q < 0) return NEVER;
       return timebase.match_lo(q - 1) - INGRESS_LATENCY_MAX - 1;
+    endfunction
+
+    // arrival margin of a copy that commits in time: its commit window against the read-ahead basic frame
+    function void margin_window(fhb_session s, fhb_arrival a, output longint lo, output longint hi);
+      longint q;
+      q = read_ahead_bf(s, a.packet);
+      lo = timebase.match_lo(q) - a.commit_hi;
+      hi = timebase.match_hi(q) + BF_CYCLES - a.commit_lo;
     endfunction
 
     // the read-ahead basic frame of packet n
