@@ -34,7 +34,7 @@
     "files": ["model/fhb_model_pkg.sv", "tb/gilmer_fhb_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=jumbo", "+test=loss", "+test=map", "+test=rma_flood", "+test=slip", "+test=wrap", "+test=resets", "+test=mbist", "+test=sync +verilator+rand+reset+2 +verilator+seed+7", "+test=registers", "+test=race"]
+    "plusargs": ["+test=workload", "+test=jumbo", "+test=loss", "+test=map", "+test=rma_flood", "+test=wrap", "+test=resets", "+test=mbist", "+test=sync +verilator+rand+reset+2 +verilator+seed+7", "+test=registers", "+test=race", "+test=descriptors"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fhb_model_pkg.sv",

@@ -28,6 +28,11 @@ interface fhb_bench_pins;
   real eth_period = 16.0;
   int cpri_skip;
   int cpri_extra;
+
+  // stuck-at masks on the read data of descriptor SRAMs 0 and 1, applied only where the fault harness is built in
+  bit desc_faults_built;
+  logic [31:0] desc_stuck_one [2];
+  logic [31:0] desc_stuck_zero [2];
 endinterface
 
 package fhb_tb_pkg;
@@ -101,6 +106,11 @@ class fhb_bench;
 
     function void note(string message);
       $display("[%0d] %s", pins.cycle, message);
+    endfunction
+
+    // counted from the start of each test, so that one run can hold several
+    function void watchdog(longint cycles);
+      watchdog_cycles = pins.cycle + cycles;
     endfunction
 
     task finish_test();
@@ -846,6 +856,10 @@ class fhb_bench;
       rma_queue = {};
       outstanding = {};
       rma_outstanding = 0;
+      pins.cpri_skip = 0;
+      pins.cpri_extra = 0;
+      cpri_phase_shift = 0;
+      hyperframe_untimed = 0;
       wait_cycles(24);
       if (pins.cpri_tx_data != 0 || pins.cpri_tx_k != 0) fail("CPRI output is not idle in reset");
       if (pins.ret_valid) fail("ret_valid is high in reset");
@@ -873,6 +887,7 @@ class fhb_bench;
     task clear_counters();
       byte unsigned zeros[$];
       for (int i = 0; i < 4 * COUNTERS; i++) zeros.push_back(0);
+      rma_write32(REG_DESC_ERRORS, 0);
       rma_write(REG_RX_FRAMES, zeros);
       mark_parsed = parsed_frames;
       mark_format = format_drops;
@@ -907,6 +922,7 @@ class fhb_bench;
       int errored;
       int dropped;
       int committed;
+      int desc_errors;
       int undecided;
       int expected[COUNTERS];
       bit [31:0] value;
@@ -917,7 +933,7 @@ class fhb_bench;
       request = new_request(0, REG_RX_FRAMES, 4 * COUNTERS);
       rma_access(request);
       if (!request.answered) return;
-      model.counts(late, duplicate, errored, dropped, committed, undecided, message);
+      model.counts(late, duplicate, errored, dropped, committed, desc_errors, undecided, message);
       if (undecided != 0) fail($sformatf("%0d packet copies left undecided: %s", undecided, message));
       expected[COUNT_RX_FRAMES] = request.parsed_before - mark_parsed + rx_frames_self;
       expected[COUNT_RX_DROPPED] = format_drops - mark_format + dropped;
@@ -936,6 +952,8 @@ class fhb_bench;
       note($sformatf("counters: frames %0d dropped %0d errored %0d late %0d duplicate %0d rma_dropped %0d slips %0d committed %0d",
                      word_at(data, 0), word_at(data, 1), word_at(data, 2), word_at(data, 3),
                      word_at(data, 4), word_at(data, 5), word_at(data, 6), word_at(data, 7)));
+      rma_read32(REG_DESC_ERRORS, value);
+      if (value != desc_errors) fail($sformatf("DESC_ERRORS is %0d, expected %0d", value, desc_errors));
     endtask
 
     // frame_sync: one edge, and the pin time of the K28.5 that it starts
@@ -1001,7 +1019,7 @@ class fhb_bench;
       pin_latency = first - (jump - 1) - 32;
       model.timebase.set(realign_time - pin_latency, 0);
       note($sformatf("frame_sync phase found: pin latency %0d core cycles from the match to the K28.5", pin_latency));
-      rma_write32(REG_ALARM, 32'hF);
+      rma_write32(REG_ALARM, ALARMS_ALL);
     endtask
 
     // framer memories and control
@@ -1212,7 +1230,7 @@ class fhb_bench;
       real interval;
       bit [31:0] alarm;
 
-      watchdog_cycles = 200000;
+      watchdog(200000);
       s0 = '{37, 200, 9, 254, 120, 77, 250, 3};
       bring_up();
       sync_sweep();
@@ -1266,7 +1284,7 @@ class fhb_bench;
       int order0[$];
       int order1[$];
 
-      watchdog_cycles = 200000;
+      watchdog(200000);
       bring_up();
       sync_sweep();
       widths = '{120, 120, 0, 0, 0, 0, 0, 0};
@@ -1466,15 +1484,8 @@ class fhb_bench;
       fhb_ingress_item item;
       int widths[FLOWS];
       longint q0;
-      bit [31:0] value;
-      byte unsigned data[$];
-      fhb_rma_request request;
-      int released_lo;
-      int released_hi;
-      int base;
-      int ahead;
 
-      watchdog_cycles = 200000;
+      watchdog(200000);
       bring_up();
       sync_sweep();
       widths = '{16, 16, 16, 16, 0, 0, 0, 0};
@@ -1497,20 +1508,7 @@ class fhb_bench;
         loss_flow_3(s[3]);
       join
 
-      // FLOW_STATE of flow 2 while it plays
-      request = new_request(0, flow_address(2, FLOW_STATE), 4);
-      rma_access(request);
-      response_data(request, data);
-      value = word_at(data, 0);
-      released_lo = model.released_by(s[2], model.timebase.q_at(request.t_last_beat) - 1);
-      released_hi = model.released_by(s[2], model.timebase.q_after(request.t_response) + 1);
-      base = value[7:0];
-      ahead = value[15:8];
-      if (!value[31]) fail("FLOW_STATE of flow 2 does not show it playing");
-      if (((base - s[2].s0 + 256) % 256) < released_lo || ((base - s[2].s0 + 256) % 256) > released_hi)
-        fail($sformatf("FLOW_STATE base sequence is %0d, expected %0d plus %0d to %0d", base, s[2].s0, released_lo, released_hi));
-      if (((ahead - base + 256) % 256) > 1 && ((ahead - base + 256) % 256) != 255)
-        fail($sformatf("FLOW_STATE read-ahead sequence %0d is not beside the base %0d", ahead, base));
+      check_flow_state(s[2]);
 
       // set-up registers of an enabled flow cannot be written; a disabled one restarts from its first sequence
       rma_write32(flow_address(1, FLOW_RING), 32'h0004_0100, 0);
@@ -1522,6 +1520,35 @@ class fhb_bench;
       wait_played(again, 2);
       for (int f = 1; f < 4; f++) wait_played(s[f], 9);
       check_counters();
+    endtask
+
+    // FLOW_STATE of a playing flow: the base among the packets released around the read, the read-ahead beside it
+    task check_flow_state(fhb_session s);
+      fhb_rma_request request;
+      byte unsigned data[$];
+      bit [31:0] value;
+      int released_lo;
+      int released_hi;
+      int base;
+      int ahead;
+      bit found;
+      request = new_request(0, flow_address(s.flow, FLOW_STATE), 4);
+      rma_access(request);
+      response_data(request, data);
+      value = word_at(data, 0);
+      released_lo = model.released_by(s, model.timebase.q_at(request.t_last_beat) - 1);
+      released_hi = model.released_by(s, model.timebase.q_after(request.t_response) + 1);
+      base = value[7:0];
+      ahead = value[15:8];
+      found = 0;
+      for (int r = released_lo; r <= released_hi; r++) if ((s.s0 + r) % 256 == base) found = 1;
+      if (!value[31]) fail($sformatf("FLOW_STATE of flow %0d does not show it playing", s.flow));
+      if (!found)
+        fail($sformatf("FLOW_STATE base sequence of flow %0d is %0d, expected %0d plus %0d to %0d",
+                       s.flow, base, s.s0, released_lo, released_hi));
+      if (((ahead - base + 256) % 256) > 1 && ((ahead - base + 256) % 256) != 255)
+        fail($sformatf("FLOW_STATE read-ahead sequence %0d of flow %0d is not beside the base %0d", ahead, s.flow, base));
+      note($sformatf("FLOW_STATE of flow %0d: base %0d, read-ahead %0d", s.flow, base, ahead));
     endtask
 
     int feeders_running;
@@ -1637,7 +1664,7 @@ class fhb_bench;
       byte unsigned data[$];
       bit [31:0] alarm;
 
-      watchdog_cycles = 300000;
+      watchdog(300000);
       bring_up();
       sync_sweep();
 
@@ -1705,7 +1732,7 @@ class fhb_bench;
       rma_read32(REG_ALARM, alarm);
       note($sformatf("ALARM after BIST with MAP_VALID still set: %h", alarm));
       set_control(0);
-      rma_write32(REG_ALARM, 32'hF);
+      rma_write32(REG_ALARM, ALARMS_ALL);
       wait_cycles(HF_CYCLES + 4 * BF_CYCLES);
       if (frames_checked == 0) fail("no basic frame was checked");
     endtask
@@ -1742,7 +1769,7 @@ class fhb_bench;
       fhb_rma_request flood[$];
       bit [31:0] alarm;
 
-      watchdog_cycles = 200000;
+      watchdog(200000);
       bring_up();
       sync_sweep();
       widths = '{30, 30, 30, 30, 0, 0, 0, 0};
@@ -1814,7 +1841,7 @@ class fhb_bench;
       fhb_rma_request request;
       longint count;
       longint limit;
-      watchdog_cycles = 200000;
+      watchdog(200000);
       bring_up();
       sync_sweep();
       write_random_cws();
@@ -1865,14 +1892,14 @@ class fhb_bench;
       if (value[ALARM_SLIP]) fail("the CPRI reset with a stopped clock raised the slip alarm");
     endtask
 
-    // sequence numbers across two 8-bit wraps, one flow with the full window and shuffled blocks,
+    // sequence numbers across two 8-bit wraps, one flow with the whole window and shuffled blocks,
     // one IEEE 1914.3 flow whose five extents do not divide 256
-    task wrap_feed(fhb_session s, int count, bit shuffle);
+    task wrap_feed(fhb_session s, int first, int count, bit shuffle);
       int order[$];
       int block[8];
       int j;
       int t;
-      for (int n = 0; n < count; n += 8) begin
+      for (int n = first; n < count; n += 8) begin
         for (int i = 0; i < 8; i++) block[i] = n + i;
         if (shuffle) begin
           for (int i = 7; i > 0; i--) begin
@@ -1891,30 +1918,42 @@ class fhb_bench;
       feed(s, order);
     endtask
 
+    // Flow 0 gets its whole first window of 32 in reverse order before it starts, then the packet one
+    // past that window, which is late, and then shuffled blocks.  Flow 1 starts 78 basic frames before
+    // flow 0, so a window of flow 1 that moved on flow 0's releases would drop its packets as late.
     task test_wrap();
       fhb_session s[FLOWS];
       int widths[FLOWS];
+      int order[$];
       longint q0;
-      byte unsigned data[$];
       bit [31:0] value;
 
-      watchdog_cycles = 300000;
+      watchdog(300000);
       bring_up();
       sync_sweep();
       widths = '{16, 16, 0, 0, 0, 0, 0, 0};
       configure_framer(widths);
       q0 = model.timebase.q_after(pins.cycle + 3000);
-      open_flow(0, 0, flow_key_of(0, 0), 0, 16, 8, 250, q0 + 40, s[0]);
       open_flow(1, 1, flow_key_of(1, 1), 256, 5, 8, 255, q0 + 42, s[1]);
+      open_flow(0, 0, flow_key_of(0, 0), 0, REORDER_SLOTS, 8, 250, q0 + 120, s[0]);
+      for (int n = REORDER_SLOTS - 1; n >= 0; n--) order.push_back(n);
       fork
-        wrap_feed(s[0], 272, 1);
-        wrap_feed(s[1], 264, 0);
+        begin
+          feed(s[0], order);
+          send_at(iq_item(s[0], REORDER_SLOTS, 2), 0);
+          rma_read32(flow_address(0, FLOW_STATE), value);
+          if (pins.cycle > model.timebase.match_lo(s[0].q_start) - 2 * BF_CYCLES)
+            fail("the reversed window of flow 0 was not in before the flow started");
+          if (value[31] || value[7:0] != s[0].s0)
+            fail($sformatf("FLOW_STATE of flow 0 is %h before its start, expected base %0d and not playing", value, s[0].s0));
+          wrap_feed(s[0], REORDER_SLOTS, 272, 1);
+        end
+        wrap_feed(s[1], 0, 264, 0);
       join
       wait_played(s[0], 271);
       wait_played(s[1], 263);
-      rma_read(flow_address(0, FLOW_STATE), 4, data);
-      value = word_at(data, 0);
-      if (!value[31]) fail("FLOW_STATE of flow 0 does not show it playing");
+      check_flow_state(s[0]);
+      check_flow_state(s[1]);
       check_counters();
     endtask
 
@@ -1955,7 +1994,7 @@ class fhb_bench;
       int na;
       int nb;
 
-      watchdog_cycles = 300000;
+      watchdog(300000);
       bring_up();
       sync_sweep();
       widths = '{30, 30, 30, 30, 0, 0, 0, 0};
@@ -2087,7 +2126,7 @@ class fhb_bench;
       bit [15:0] words[16];
       fhb_rma_request request;
 
-      watchdog_cycles = 400000;
+      watchdog(400000);
       chip_reset(1);
       wait_cycles(200);
       if (pins.status != 2'b00) fail($sformatf("status is %b in mbist mode before bist_start", pins.status));
@@ -2227,7 +2266,7 @@ class fhb_bench;
       longint count;
       int bfn;
 
-      watchdog_cycles = 1400000;
+      watchdog(1400000);
       bring_up();
 
       // free-running from reset: no lock, BFN 0, HFN counting
@@ -2282,7 +2321,7 @@ class fhb_bench;
       // the alarm enable masks status[1]; writing 1 clears the alarm
       rma_write32(REG_ALARM_ENABLE, 32'hB);
       wait_status(1, 0, 64, "status[1] ignores ALARM_ENABLE");
-      rma_write32(REG_ALARM_ENABLE, 32'hF);
+      rma_write32(REG_ALARM_ENABLE, ALARMS_ALL);
       wait_status(1, 1, 64, "status[1] does not return with ALARM_ENABLE");
       rma_write32(REG_ALARM, 32'h0);
       rma_read32(REG_ALARM, value);
@@ -2304,7 +2343,7 @@ class fhb_bench;
         foreach (data[i]) sum += data[i];
         if (sum > IQ_BITS) overrun = 1;
       end
-      rma_write32(REG_ALARM, 32'hF);
+      rma_write32(REG_ALARM, ALARMS_ALL);
       set_control(CONTROL_CW_VALID | CONTROL_MAP_VALID);
       wait_cycles(HF_CYCLES + 4 * BF_CYCLES);
       rma_read32(REG_ALARM, value);
@@ -2376,13 +2415,19 @@ class fhb_bench;
       longint edge_cycle;
       int unmapped[$];
 
-      watchdog_cycles = 200000;
+      watchdog(200000);
       bring_up();
 
       // reset values: ID, CONTROL, ALARM_ENABLE, ROE_SUBTYPE, the counters and every flow
       rma_read(REG_ID, 24, data);
+      if (word_at(data, 4) != ALARMS_ALL) fail($sformatf("ALARM_ENABLE is %h after reset", word_at(data, 4)));
       rma_read(REG_RX_FRAMES, 32, data);
-      for (int f = 0; f < FLOWS; f++) rma_read(flow_address(f, FLOW_KEY), 20, data);
+      rma_read32(REG_DESC_ERRORS, value);
+      if (value != 0) fail($sformatf("DESC_ERRORS is %0d after reset", value));
+      for (int f = 0; f < FLOWS; f++) begin
+        rma_read(flow_address(f, FLOW_KEY), 24, data);
+        if (word_at(data, 5) != MARGIN_RESET) fail($sformatf("FLOW_MARGIN of flow %0d is %h after reset", f, word_at(data, 5)));
+      end
       rma_read32(REG_STATUS, value);
       if (value[0] || value[2]) fail($sformatf("STATUS is %h after reset", value));
 
@@ -2393,7 +2438,7 @@ class fhb_bench;
       end
 
       // unmapped addresses, bad lengths and misaligned or out-of-range addresses fail
-      unmapped = '{'h001C, 'h0040, 'h00FC, 'h0114, 'h011C, 'h0200, 'h0FFC, 'h1400, 'h1FFC, 'h2800, 'hFFFC};
+      unmapped = '{'h001C, 'h0044, 'h00FC, 'h0118, 'h011C, 'h01F8, 'h0200, 'h0FFC, 'h1400, 'h1FFC, 'h2800, 'hFFFC};
       foreach (unmapped[i]) rma_expect(0, unmapped[i], 4, 0);
       foreach (unmapped[i]) rma_expect(1, unmapped[i], 4, 0);
       rma_expect(0, REG_ROE_SUBTYPE, 12, 0);
@@ -2411,7 +2456,15 @@ class fhb_bench;
       rma_expect(1, REG_STATUS, 4, 0);
       rma_expect(1, REG_TIME, 4, 0);
       rma_expect(1, flow_address(3, FLOW_STATE), 4, 0);
+      rma_expect(1, flow_address(5, FLOW_MARGIN), 4, 0);
       rma_read32(REG_ID, value);
+      rma_read32(flow_address(5, FLOW_MARGIN), value);
+      if (value != MARGIN_RESET) fail($sformatf("FLOW_MARGIN of flow 5 is %h after a refused write", value));
+
+      // DESC_ERRORS clears on a write like every counter
+      rma_write32(REG_DESC_ERRORS, 32'h0000_FFFF);
+      rma_read32(REG_DESC_ERRORS, value);
+      if (value != 0) fail($sformatf("DESC_ERRORS is %0d after a write", value));
 
       // defined bits only
       rma_write32(REG_ALARM_ENABLE, 32'hFFFF_FFFF);
@@ -2423,8 +2476,10 @@ class fhb_bench;
       rma_write32(flow_address(6, FLOW_KEY), 32'h7FFE_FFFF);
       rma_write32(flow_address(6, FLOW_RING), 32'hFFFF_FFFF, 0);
       rma_write32(flow_address(6, FLOW_RING), 32'h0000_0100, 0);
-      rma_write32(flow_address(6, FLOW_RING), 32'h0011_0100, 0);
+      rma_write32(flow_address(6, FLOW_RING), 32'h0021_0100, 0);
       rma_write32(flow_address(6, FLOW_RING), 32'hFF90_FFFF);
+      rma_write32(flow_address(6, FLOW_RING), 32'hFFA0_0FFF);
+      rma_read32(flow_address(6, FLOW_RING), value);
       rma_write32(flow_address(6, FLOW_RING), 32'h0001_0100);
       rma_write32(flow_address(6, FLOW_LENGTH), 32'h0000_0007, 0);
       rma_write32(flow_address(6, FLOW_LENGTH), 32'h0000_0000, 0);
@@ -2504,8 +2559,8 @@ class fhb_bench;
       wait_status(1, 1, 600, "a realigning frame_sync edge does not reach status[1]");
       rma_write32(REG_ALARM_ENABLE, 32'h0);
       wait_status(1, 0, 64, "status[1] ignores ALARM_ENABLE");
-      rma_write32(REG_ALARM_ENABLE, 32'hF);
-      rma_write32(REG_ALARM, 32'hB);
+      rma_write32(REG_ALARM_ENABLE, ALARMS_ALL);
+      rma_write32(REG_ALARM, 32'h1B);
       rma_read32(REG_ALARM, value);
       if (value != 32'h4) fail($sformatf("ALARM is %h, expected the sync alarm alone", value));
       rma_write32(REG_ALARM, 32'h4);
@@ -2564,8 +2619,9 @@ class fhb_bench;
       int first_zero;
       int last_play;
       bit outcome[$];
+      bit [31:0] value;
 
-      watchdog_cycles = 200000;
+      watchdog(200000);
       bring_up();
       sync_sweep();
       widths = '{32, 0, 0, 0, 0, 0, 0, 0};
@@ -2607,6 +2663,328 @@ class fhb_bench;
                      last_play, first_zero));
       if (switches != 1 || !outcome[0] || outcome[outcome.size() - 1])
         fail($sformatf("the commit sweep switches %0d times between playing and zeros", switches));
+
+      // The last beats step by one core cycle against the read-ahead and reach the pins on edges of
+      // eth_rx_clk, two core cycles apart, so the last packet in time commits at most two cycles
+      // before its read.
+      rma_read32(flow_address(0, FLOW_MARGIN), value);
+      note($sformatf("least arrival margin of the sweep: %0d core cycles (FLOW_MARGIN %h)", value[22:0], value));
+      if (!value[MARGIN_MEASURED] || value[30:23] != 0 || value[22:0] > 2)
+        fail($sformatf("FLOW_MARGIN is %h after the commit sweep, expected a least margin of 0 to 2 cycles", value));
+      check_counters();
+    endtask
+
+    // descriptor check and arrival margin
+    localparam int MARGIN_SPREAD = 3;
+
+    localparam int FAULT_CHECK = 0;
+    localparam int FAULT_START = 1;
+    localparam int FAULT_TIME = 2;
+
+    longint offset_lo;
+    longint offset_hi;
+    int desc_errors_expected;
+    fhb_ingress_item desc_items[int];
+
+    // the packet's last beat is held until d core cycles before its read-ahead basic frame starts
+    task send_before_read(fhb_session s, int n, longint d);
+      fhb_ingress_item item;
+      item = iq_item(s, n, 1);
+      item.must_commit = 1;
+      item.hold_beat = beat_count(item.bytes.size()) - 1;
+      item.hold_until = model.timebase.match_lo(model.read_ahead_bf(s, n)) - d;
+      desc_items[n] = item;
+      send_at(item, item.hold_until - 160);
+    endtask
+
+    task send_early(fhb_session s, int n);
+      fhb_ingress_item item;
+      item = iq_item(s, n, 1);
+      item.must_commit = 1;
+      desc_items[n] = item;
+      send_at(item, 0);
+    endtask
+
+    task wait_read_ahead(fhb_session s, int n);
+      wait_until(model.timebase.match_hi(model.read_ahead_bf(s, n) + 1) + 8);
+    endtask
+
+    // margin less the time from the last beat to the read-ahead match, the same for every packet if
+    // the read lands on a fixed cycle of its basic frame
+    function longint margin_offset(fhb_session s, int n, longint margin);
+      return margin + desc_items[n].t_last - model.timebase.match_lo(model.read_ahead_bf(s, n));
+    endfunction
+
+    // the margin that packet n must show, from the offsets seen so far, moved by shift
+    function bit margin_expected(fhb_session s, int n, longint shift, longint margin);
+      longint base;
+      longint lo;
+      base = model.timebase.match_lo(model.read_ahead_bf(s, n)) - desc_items[n].t_last;
+      lo = ((offset_lo + base + shift) % MARGIN_MODULUS + MARGIN_MODULUS) % MARGIN_MODULUS;
+      return ((margin - lo) % MARGIN_MODULUS + MARGIN_MODULUS) % MARGIN_MODULUS <= offset_hi - offset_lo;
+    endfunction
+
+    // FLOW_MARGIN after the read-ahead of packet n: measured, and inside the window that the model gives
+    task read_margin(fhb_session s, int n, output longint margin);
+      bit [31:0] value;
+      longint lo;
+      longint hi;
+      rma_read32(flow_address(s.flow, FLOW_MARGIN), value);
+      margin = value[22:0];
+      model.margin_window(s, desc_items[n].arrival, lo, hi);
+      if (!value[MARGIN_MEASURED] || value[30:23] != 0)
+        fail($sformatf("FLOW_MARGIN is %h after packet %0d, expected a measured margin", value, n));
+      else if (margin < lo || margin > hi)
+        fail($sformatf("FLOW_MARGIN of packet %0d is %0d, outside the %0d to %0d that commit and read-ahead allow",
+                       n, margin, lo, hi));
+    endtask
+
+    task expect_margin_reset(int flow, string when);
+      bit [31:0] value;
+      rma_read32(flow_address(flow, FLOW_MARGIN), value);
+      if (value != MARGIN_RESET) fail($sformatf("FLOW_MARGIN is %h %s, expected %h", value, when, MARGIN_RESET));
+    endtask
+
+    task stick(int sram, int bit_index, bit value);
+      pins.desc_stuck_one[sram] = value ? 32'h1 << bit_index : 32'h0;
+      pins.desc_stuck_zero[sram] = value ? 32'h0 : 32'h1 << bit_index;
+    endtask
+
+    task unstick();
+      for (int i = 0; i < 2; i++) begin
+        pins.desc_stuck_one[i] = 0;
+        pins.desc_stuck_zero[i] = 0;
+      end
+    endtask
+
+    // a bit of the arrival-time field that cannot change over the commit window of packet n, and the
+    // move of the margin when that bit is stuck at its other value
+    function void time_bit(fhb_session s, int n, string field, output int bit_index, output bit value,
+                           output longint shift);
+      longint q_lo;
+      longint q_hi;
+      int lsb;
+      int width;
+      longint weight;
+      bit [7:0] field_value;
+      bit [7:0] all_ones;
+      bit [7:0] any_one;
+      q_lo = model.timebase.q_at(desc_items[n].t_last + INGRESS_LATENCY_MIN) - 2;
+      q_hi = model.timebase.q_at(desc_items[n].t_last + INGRESS_LATENCY_MAX) + 2;
+      all_ones = 8'hFF;
+      any_one = 0;
+      case (field)
+        "BF": begin lsb = 5; width = 8; weight = BF_CYCLES; end
+        "HFN": begin lsb = 13; width = 8; weight = HF_CYCLES; end
+        default: begin lsb = 21; width = 2; weight = longint'(HF_PER_RF) * HF_CYCLES; end
+      endcase
+      for (longint q = q_lo; q <= q_hi; q++) begin
+        case (field)
+          "BF": field_value = q % BF_PER_HF;
+          "HFN": field_value = (q / BF_PER_HF) % HF_PER_RF;
+          default: field_value = cpri_bfn % 4;
+        endcase
+        all_ones &= field_value;
+        any_one |= field_value;
+      end
+      all_ones &= (8'h1 << width) - 1;
+      any_one |= ~((8'h1 << width) - 1);
+
+      // a bit that is 1 is stuck at 0, which keeps HFN below 150; otherwise a bit that is 0 is stuck at 1
+      bit_index = -1;
+      for (int b = 0; b < width; b++) if (all_ones[b]) bit_index = b;
+      if (bit_index >= 0) begin
+        value = 0;
+        shift = weight << bit_index;
+      end else begin
+        for (int b = width - 1; b >= 0; b--) if (!any_one[b]) bit_index = b;
+        value = 1;
+        shift = -(weight << bit_index);
+      end
+      bit_index += lsb;
+    endfunction
+
+    // one stuck bit over the read-ahead of packet n; packets n + 1 and on are sent around it
+    task fault_case(fhb_session s, int n, string field, int sram, int bit_index, bit value, int reaction,
+                    longint shift, bit check_enable);
+      fhb_packet record;
+      bit [31:0] value_read;
+      longint margin;
+
+      record = s.packet_record(n);
+      if (reaction == FAULT_CHECK) record.descriptor = DESC_FAILS_CHECK;
+      if (reaction == FAULT_START) begin
+        record.descriptor = DESC_OTHER_START;
+        record.start_packet = n + 1;
+        record.start_variant = 1;
+      end
+      wait_until(model.timebase.match_lo(model.read_ahead_bf(s, n)) - 2 * BF_CYCLES);
+      stick(sram, bit_index, value);
+      wait_read_ahead(s, n);
+      unstick();
+      send_early(s, n + 2);
+      send_early(s, n + 3);
+
+      rma_read32(flow_address(s.flow, FLOW_MARGIN), value_read);
+      margin = value_read[22:0];
+      if (reaction == FAULT_CHECK) begin
+        desc_errors_expected++;
+        if (value_read != MARGIN_RESET)
+          fail($sformatf("%s stuck: FLOW_MARGIN is %h, but a descriptor that fails the check gives no margin", field, value_read));
+        wait_status(1, 1, 64, $sformatf("%s stuck: the descriptor alarm does not reach status[1]", field));
+        rma_read32(REG_ALARM, value_read);
+        if (value_read != 32'h1 << ALARM_DESCRIPTOR)
+          fail($sformatf("%s stuck: ALARM is %h, expected the descriptor alarm alone", field, value_read));
+        rma_read32(REG_DESC_ERRORS, value_read);
+        if (value_read != desc_errors_expected)
+          fail($sformatf("%s stuck: DESC_ERRORS is %0d, expected %0d", field, value_read, desc_errors_expected));
+        if (check_enable) begin
+          rma_write32(REG_ALARM_ENABLE, ALARMS_ALL & ~(32'h1 << ALARM_DESCRIPTOR));
+          wait_status(1, 0, 64, "status[1] ignores bit 4 of ALARM_ENABLE");
+          rma_write32(REG_ALARM_ENABLE, ALARMS_ALL);
+          wait_status(1, 1, 64, "status[1] does not return with bit 4 of ALARM_ENABLE");
+        end
+        rma_write32(REG_ALARM, 32'h1 << ALARM_DESCRIPTOR);
+        wait_status(1, 0, 64, "status[1] stays set after the descriptor alarm was cleared");
+      end else begin
+        if (!value_read[MARGIN_MEASURED] || !margin_expected(s, n, shift, margin))
+          fail($sformatf("%s stuck: FLOW_MARGIN is %h, expected %0d to %0d cycles moved by %0d", field, value_read,
+                         offset_lo + model.timebase.match_lo(model.read_ahead_bf(s, n)) - desc_items[n].t_last,
+                         offset_hi + model.timebase.match_lo(model.read_ahead_bf(s, n)) - desc_items[n].t_last, shift));
+        rma_read32(REG_ALARM, value_read);
+        if (value_read != 0 || pins.status[1]) fail($sformatf("%s stuck: ALARM is %h, expected no alarm", field, value_read));
+      end
+      note($sformatf("%s: bit %0d of descriptor SRAM %0d stuck at %0d over the read-ahead of packet %0d, FLOW_MARGIN %0d",
+                     field, bit_index, sram, value, n, margin));
+
+      // the packet after it plays as usual and shows its own margin, which also clears the register
+      wait_read_ahead(s, n + 1);
+      read_margin(s, n + 1, margin);
+      if (!margin_expected(s, n + 1, 0, margin))
+        fail($sformatf("FLOW_MARGIN of packet %0d is %0d, off the offsets %0d to %0d", n + 1, margin, offset_lo, offset_hi));
+    endtask
+
+    // Flow 1 plays alone, one packet every 32 basic frames.  The margins of packets whose commits
+    // sweep over the phases of a basic frame give the offset of the read within its basic frame.
+    task test_descriptors();
+      fhb_session s;
+      int widths[FLOWS];
+      longint q0;
+      longint margin;
+      longint offset;
+      longint least_lo;
+      longint least_hi;
+      longint base;
+      int depths[4];
+      int moved;
+      int kept;
+      int n;
+      int bit_index;
+      bit value;
+      longint shift;
+      bit faults;
+      bit [31:0] margin_read;
+
+      watchdog(200000);
+      faults = pins.desc_faults_built;
+      if ($test$plusargs("desc_faults") && !faults) fail("the fault cases were asked for, but the fault harness is not built in");
+      bring_up();
+      sync_sweep();
+      widths = '{0, 8, 0, 0, 0, 0, 0, 0};
+      configure_framer(widths);
+      expect_margin_reset(1, "before any packet");
+      q0 = model.timebase.q_after(pins.cycle + 3000);
+      open_flow(1, 0, flow_key_of(1, 0), 0, 8, MIN_FLOW_LENGTH, 77, q0 + 40, s);
+
+      // margins over the phases of the commit, each read at once, which clears the register
+      for (n = 0; n < 12; n++) begin
+        send_before_read(s, n, 96 + 37 * n);
+        wait_read_ahead(s, n);
+        read_margin(s, n, margin);
+        offset = margin_offset(s, n, margin);
+        if (n == 0 || offset < offset_lo) offset_lo = offset;
+        if (n == 0 || offset > offset_hi) offset_hi = offset;
+      end
+      note($sformatf("arrival margin less the last beat's lead on the read-ahead basic frame: %0d to %0d core cycles",
+                     offset_lo, offset_hi));
+      if (offset_hi - offset_lo > MARGIN_SPREAD)
+        fail($sformatf("the arrival margin does not follow the commit cycle for cycle: offsets from %0d to %0d",
+                       offset_lo, offset_hi));
+      expect_margin_reset(1, "on a second read");
+
+      // four packets without a read between them: the register keeps the least
+      depths = '{420, 130, 260, 350};
+      least_lo = MARGIN_MODULUS;
+      least_hi = MARGIN_MODULUS;
+      for (int i = 0; i < 4; i++) begin
+        send_before_read(s, 12 + i, depths[i]);
+        base = model.timebase.match_lo(model.read_ahead_bf(s, 12 + i)) - desc_items[12 + i].t_last;
+        if (base + offset_lo < least_lo) least_lo = base + offset_lo;
+        if (base + offset_hi < least_hi) least_hi = base + offset_hi;
+      end
+      wait_read_ahead(s, 15);
+      rma_read32(flow_address(s.flow, FLOW_MARGIN), margin_read);
+      if (!margin_read[MARGIN_MEASURED] || margin_read[22:0] < least_lo || margin_read[22:0] > least_hi)
+        fail($sformatf("FLOW_MARGIN is %h after four packets, expected the least margin, %0d to %0d", margin_read,
+                       least_lo, least_hi));
+      expect_margin_reset(1, "after the least margin was read");
+
+      if (faults) begin
+        // the arrival cycle's bit 4 stuck at 1 over four commits eight cycles apart: the margins of
+        // those whose bit was 0 move by 16
+        moved = 0;
+        kept = 0;
+        stick(1, 4, 1);
+        for (n = 16; n < 20; n++) begin
+          send_before_read(s, n, 300 + 8 * (n - 16));
+          wait_read_ahead(s, n);
+          read_margin(s, n, margin);
+          if (margin_expected(s, n, 0, margin)) kept++;
+          else if (margin_expected(s, n, -16, margin)) moved++;
+          else fail($sformatf("arrival cycle bit 4 stuck: FLOW_MARGIN of packet %0d is %0d, neither its margin nor 16 less", n, margin));
+        end
+        unstick();
+        note($sformatf("arrival cycle bit 4 stuck at 1: %0d margins moved by 16, %0d kept", moved, kept));
+        if (moved == 0 || kept == 0) fail("the stuck arrival cycle bit did not move exactly the margins whose bit was 0");
+
+        // one stuck bit a case, every second packet
+        send_early(s, 20);
+        send_early(s, 21);
+        n = 20;
+        fault_case(s, n, "start word", 0, 3, 1, FAULT_START, 0, 0);
+        n += 2;
+        fault_case(s, n, "length", 0, 12, 1, FAULT_CHECK, 0, 1);
+        n += 2;
+        fault_case(s, n, "sequence number", 0, 21, s.sequence_of(n) % 2 == 0, FAULT_CHECK, 0, 0);
+        n += 2;
+        fault_case(s, n, "valid bit", 0, 31, 0, FAULT_CHECK, 0, 0);
+        n += 2;
+        fault_case(s, n, "reserved bit 29", 0, 29, 1, FAULT_CHECK, 0, 0);
+        n += 2;
+        fault_case(s, n, "reserved bit 30", 0, 30, 1, FAULT_CHECK, 0, 0);
+        n += 2;
+        fault_case(s, n, "high reserved bit 23", 1, 23, 1, FAULT_CHECK, 0, 0);
+        n += 2;
+        fault_case(s, n, "high reserved bit 31", 1, 31, 1, FAULT_CHECK, 0, 0);
+        n += 2;
+        if (!cpri_bfn_known) fail("BFN is not known from the output before the arrival-time cases");
+        time_bit(s, n, "BF", bit_index, value, shift);
+        fault_case(s, n, "arrival BF", 1, bit_index, value, FAULT_TIME, shift, 0);
+        n += 2;
+        time_bit(s, n, "HFN", bit_index, value, shift);
+        fault_case(s, n, "arrival HFN", 1, bit_index, value, FAULT_TIME, shift, 0);
+        n += 2;
+        time_bit(s, n, "BFN", bit_index, value, shift);
+        fault_case(s, n, "arrival BFN", 1, bit_index, value, FAULT_TIME, shift, 0);
+        n += 2;
+        wait_played(s, n + 1);
+      end else begin
+        wait_played(s, 15);
+      end
+
+      check_flow_state(s);
+      rma_read32(REG_ALARM, margin_read);
+      if (margin_read != 0) fail($sformatf("ALARM is %h at the end", margin_read));
       check_counters();
     endtask
 
@@ -2629,6 +3007,7 @@ class fhb_bench;
       pins.scan_in = 0;
       pins.bist_start = 0;
       pins.frame_sync = 0;
+      unstick();
 
       // a falling edge of rst_n before the first clock edge resets every flip-flop whatever its start state
       pins.rst_n = 1;
@@ -2645,13 +3024,16 @@ class fhb_bench;
         "loss": test_loss();
         "map": test_map();
         "rma_flood": test_rma_flood();
-        "slip": test_slip();
         "wrap": test_wrap();
-        "resets": test_resets();
+        "resets": begin
+          test_slip();
+          test_resets();
+        end
         "mbist": test_mbist();
         "sync": test_sync();
         "registers": test_registers();
         "race": test_race();
+        "descriptors": test_descriptors();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();
