@@ -18,6 +18,11 @@ set_keep_registers
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -shared -group 8
 set_thread_count $env(THREADS)
 
+# the unit report keeps each unit of the core as a module, to count its cells
+if {[info exists env(KEEP_UNITS)]} {
+  set_keep_hierarchy $env(KEEP_UNITS)
+}
+
 read_sdc $env(SDC)
 
 # every pad stays, also one whose core side is not read yet
@@ -27,4 +32,7 @@ set_dont_touch [get_cells -filter "ref_name =~ sg13g2_IOPad*"]
 synthesize -stages $env(STAGES)
 report_results
 report_design_area
+if {[info exists env(KEEP_UNITS)]} {
+  report_cell_usage
+}
 write_netlist $env(NETLIST)
