@@ -1,89 +1,270 @@
-=================
-Integration notes
+===========
+Integration
+===========
+
+gilmer-fhb is delivered as a whole chip with its pad ring, on a die of 4,100 x 1,700 um with 85 bond pads (65 signal and 20 supply). This manual gives what the package, board, test and chip-integration engineers need beyond the specification and the interface document.
+
+Figures name the run that made them. "hand-off" is ``make handoff`` at commit 31d0ae6 on 3 threads, run on a copy of the flow build whose layout ``make final gds`` made at commit 507f6b9 (the layout of the whole sign-off). "sign-off" is ``make signoff`` at commit ca4f31e on that same layout, recorded in the run record "Whole sign-off of the routed chip". The RTL has changed since that layout was built, so the release run remakes every view and every figure below from its own flow build.
+
+Pads and supplies
 =================
 
-gilmer-fhb is delivered as a whole chip with its pad ring, so integration means the package, the board and the software that configures it. This page gives what those need beyond the specification and the interface document.
+The pinout table ``doc/pinout.csv`` is written by ``flow/pinout.tcl`` from the final database on every ``make handoff``, and its first line names the commit and database of the run. It lists, one row per pad, the side, the place along the side (west to east on the south and north rows, south to north on the east and west rows), the pad instance, its cell, the signal or supply, the direction, the bond-pad centre in um from the die's lower left corner and the IO supply pair. The same run holds the table to the pinout section of the specification and fails on any difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+     - of which supply
+     - bond-pad pitch (um)
+   * - south
+     - 43
+     - ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``
+     - 80, and 84 on both sides of each supply pad
+   * - north
+     - 34
+     - ``VDD`` and ``VSS`` three times, ``IOVDD``, ``IOVSS``
+     - 101
+   * - east
+     - 4
+     - all four
+     - 228
+   * - west
+     - 4
+     - all four
+     - 228
+
+Each bond pad is a 70 um square on TopMetal2 whose centre lies 105 um from its die edge. The inputs use ``sg13g2_IOPadIn`` (0.22 pF on the pad at every corner, from the pad Liberty) and the outputs ``sg13g2_IOPadOut16mA``.
+
+The core runs from ``VDD``/``VSS`` at 1.2 V (1.08 V to 1.32 V over the corners) and the pad ring from ``IOVDD``/``IOVSS`` at 3.3 V (3.0 V to 3.6 V). Six core pairs feed the core ring. Four IO pairs feed the ring's IO rails, which run unbroken round the die, so every IO pair serves every pad. The table gives each pad the IO pair nearest to it along the ring as a guide for package and decoupling planning. The counts and pitches here are those of the hand-off's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IO pair
+     - pads
+     - outputs
+     - inputs
+   * - ``iovdd_south``/``iovss_south``
+     - 39
+     - 17
+     - 18
+   * - ``iovdd_north``/``iovss_north``
+     - 26
+     - 10
+     - 10
+   * - ``iovdd_west``/``iovss_west``
+     - 13
+     - 6
+     - 3
+   * - ``iovdd_east``/``iovss_east``
+     - 7
+     - 1
+     - 0
+
+The 18 CPRI outputs switch together on each ``cpri_clk`` edge, and 17 of them lie nearest the south IO pair (hand-off).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - frequency
+     - board source
+     - note
+   * - ``core_clk``
+     - 122.88 MHz (8.138 ns)
+     - the board's radio reference
+     - runs the core and memory BIST
+   * - ``eth_rx_clk``
+     - 62.5 MHz (16.000 ns)
+     - forwarded by the MAC device with the Ethernet data
+     - also clocks the return stream out
+   * - ``cpri_clk``
+     - 61.44 MHz (16.276 ns)
+     - forwarded by the CPRI serializer
+     - must come from the same reference as ``core_clk``
+
+The three clocks are asynchronous to each other inside the chip. ``core_clk`` and ``cpri_clk`` may have any phase, but it must stay constant, because the CPRI FIFO is centred once and a drift of more than four words sets the slip alarm. In scan shift all three pins are driven from one 25 MHz tester clock.
+
+Resets
+======
+
+``rst_n`` is active low and asserts every reset at once. Each clock domain releases it through its own two-stage synchronizer, two edges of that domain's clock after ``rst_n`` rises, so every clock must run for the release to complete. Software can reset one domain through a self-clearing bit of CONTROL. The bit reads 1 until the domain is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - held in reset
+     - length
+     - what the board sees
+   * - ``rst_n``
+     - every domain
+     - as long as the pin is low, then two edges of each domain's clock
+     - the CPRI output idle (zero data, K flags 0), ``ret_valid`` low, ``scan_out`` low, ``status`` 00
+   * - ``core_reset``
+     - parser, tracker, reorder scheduler, rebuilder, framer timing, ingress FIFO, write side of the CPRI FIFO
+     - 16 ``core_clk`` cycles
+     - the Ethernet edge discards input up to the next last beat, and the CPRI output idles until its FIFO is centred again, while RMA and the return stream keep working
+   * - ``cpri_reset``
+     - CPRI edge and both sides of the CPRI FIFO
+     - 16 ``core_clk`` cycles, and until ``cpri_clk`` runs
+     - basic frames are dropped, and the output restarts centred at the next basic frame
+   * - ``eth_reset``
+     - Ethernet edge, ingress FIFO, return FIFO and return stream
+     - 64 ``core_clk`` cycles, after the RMA answer and the return FIFO have drained
+     - the frame being received is lost, and the first frame after the release is discarded
+
+After every reset of the Ethernet domain, power-up included, the MAC device must send one frame of any kind before the first frame that matters. While ``test_mode`` is 1 the three CONTROL resets are masked. In scan shift the synchronizers are bypassed, so ``rst_n`` resets the chip directly.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - ``status[1]``, ``status[0]``
+   * - ``func``
+     - 0
+     - 0
+     - as above
+     - alarm, frame lock
+   * - ``shift``
+     - 1
+     - 1
+     - all three pins from one 25 MHz tester clock
+     - not used
+   * - ``mbist``
+     - 1
+     - 0
+     - ``core_clk`` at 122.88 MHz
+     - BIST fail, BIST done
+
+Both mode pins are static and must stay at their values for the whole of a mode.
+
+Scan shift runs four chains from ``scan_in[n]`` to ``scan_out[n]``, each of 1,932 flip-flops, with six lockup latches where a chain passes from one clock to another (hand-off database, ``scan_chains.txt`` of the flow build). The tester holds ``rst_n`` high while it shifts. To leave scan shift after a reset, ``test_mode`` and ``scan_en`` must return to 0 while ``rst_n`` is still low. A ``core_clk`` edge in shift after ``rst_n`` rises loads the chains into the flip-flops. In functional mode ``scan_out`` is driven low.
+
+Memory BIST starts on a rising edge of ``bist_start`` while ``test_mode`` is 1 and ``scan_en`` is 0. It runs March C− over all twelve SRAMs at ``core_clk``. ``status[0]`` rises when it ends, after about 5,100 cycles (5,000 to 5,250 in the testbench's ``mbist`` run, Verification manual, section Runs), and ``status[1]`` is 1 if any read miscompared. A new edge of ``bist_start`` clears both, and a fall of ``test_mode`` ends the run. The SRAM contents are undefined afterwards, so the control words and the container map must be written again (``cw_valid`` and ``map_valid``). ``bist_start`` is ignored while ``test_mode`` is 0.
+
+Board timing
+============
+
+The budgets below are those of ``constraints/`` and are timed at the clock's pin, with the edge at the pin as time 0. The constraints load every output with the board's 5 pF and drive every input through ``sg13g2_buf_4`` as a stand-in for the board's driver. They add 0.25 ns (setup) and 0.05 ns (hold) of clock uncertainty and 5% derates. The chip's own figures are from the hand-off's timing runs, which time the flat netlist with the corner's SPEF and without the board's driver, so the board must add its own driver's delay on the clock and data pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock, rising edge
+     - budget at the pins
+     - chip at the pins, slow corner
+     - chip at the pins, fast corner
+   * - ``eth_rx_data``, ``eth_rx_valid``, ``eth_rx_last``, ``eth_rx_error``
+     - ``eth_rx_clk``
+     - input delay 7.2 ns maximum and 0 ns minimum, so the input changes between the edge that launches it and 7.2 ns after it, and is taken on the next edge
+     - setup slack 5.562 ns
+     - hold slack 0.382 ns
+   * - ``ret_data``, ``ret_valid``, ``ret_last``
+     - ``eth_rx_clk``
+     - output delay 7.2 ns maximum and 0 ns minimum, so the output must be valid 8.8 ns after the edge and may not change before it
+     - clock to output 4.976 to 6.237 ns
+     - clock to output 1.853 to 2.573 ns
+   * - ``cpri_tx_data``, ``cpri_tx_k``
+     - ``cpri_clk``
+     - output delay 6.5 ns maximum and 0 ns minimum, so the output must be valid 9.776 ns after the edge and may not change before it
+     - clock to output 4.547 to 5.501 ns
+     - clock to output 1.679 to 2.283 ns
+   * - ``status``
+     - none
+     - a level, at most 8.138 ns from its register
+     - met (sign-off)
+     - no hold check
+   * - ``scan_in``, ``scan_out`` in shift
+     - ``core_clk`` at 25 MHz
+     - input 10 ns maximum and 0 ns minimum, output 10 ns maximum and 0 ns minimum
+     - setup slack +1.732 ns in shift (sign-off)
+     - hold slack +0.108 ns (sign-off)
+
+The sign-off met every budget in every mode and corner, with a worst setup slack of +0.318 ns (func and mbist, slow) and a worst hold slack of +0.108 ns (fast), and the port registers of each interface within 0.038 ns of each other (sign-off).
+
+Asynchronous inputs
+-------------------
+
+``rst_n``, ``frame_sync`` and ``bist_start`` have no clock. Each passes a two-stage synchronizer clocked by ``core_clk``, and the constraints bound each to one ``core_clk`` period (8.138 ns) up to the first synchronizer stage, with no hold check. ``rst_n`` asserts the resets at once and is released through the synchronizers. ``frame_sync`` and ``bist_start`` act on a rising edge as the synchronizer sees it, so a pulse shorter than a ``core_clk`` period can be missed, and each should stay high for at least two periods (16.3 ns). A ``frame_sync`` edge starts basic frame 0 of a new radio frame 32 to 63 ``core_clk`` cycles after it reaches the pin. ``test_mode`` and ``scan_en`` are static. Outside scan shift ``scan_in`` is a level that the board holds and is bounded like the asynchronous inputs.
 
 Hand-off views
 ==============
 
-``make handoff`` writes the hand-off views from the final database into ``build/flow/handoff/``, and ``make gds`` writes the layout. A fresh session then reads every view back, and the target fails if the pins of the LEF abstract or of either Liberty model differ from the 65 signal ports of the netlist, or if the power-aware netlist differs from the gate netlist by more than its supply ports.
+``make handoff`` writes every view from the database of the flow build named by ``FLOW_BUILD`` (``build/flow`` by default) into ``FLOW_BUILD/handoff/``, together with ``manifest.sha256``, which lists the checksum of each view and of the GDS. ``make gds`` builds the GDS. ``make handoff`` only reads it and fails if it is older than the final database, so a release runs ``make final gds handoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - how made
+     - made by
      - corner
    * - layout
-     - ``build/flow/final.gds``
-     - ``make gds``, the final DEF with the kit's cell, pad and SRAM layouts, the seal ring and metal fill
+     - ``final.gds`` (beside the folder)
+     - ``make gds``: the final DEF with the kit's cell, pad and SRAM layouts, seal ring and fill
+     - all
+   * - pinout
+     - ``pinout.csv``, also committed as ``doc/pinout.csv``
+     - ``flow/pinout.tcl`` from the final database
      - all
    * - LEF abstract
      - ``gilmer_fhb.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``, the die outline with each port on its bond pad (TopMetal2) and every layer blocked
+     - ``write_abstract_lef -bloat_occupied_layers``: the die with each port on its bond pad (TopMetal2) and every layer blocked
      - all
-   * - timing model
-     - ``gilmer_fhb_slow.lib``, ``gilmer_fhb_fast.lib``
-     - ``write_timing_model`` in functional mode, one session for each corner with that corner's libraries alone, on the SPEF below
-     - slow (1.08 V, 125 C), fast (1.32 V, -40 C)
+   * - timing models
+     - ``gilmer_fhb_slow.lib``, ``gilmer_fhb_typ.lib``, ``gilmer_fhb_fast.lib``
+     - ``write_timing_model`` in functional mode, one tool run for each corner with only that corner's libraries, on that corner's SPEF
+     - slow (1.08 V, 125 C), typical (1.2 V, 25 C), fast (1.32 V, -40 C; SRAMs -55 C)
    * - gate netlist
      - ``gilmer_fhb.v``
-     - copy of ``build/flow/final.v``, without bond pads, corners, pad fillers, decap and fill cells
+     - copy of the final netlist, without bond pads, corners, pad fillers, decap and fill cells
      - all
    * - power-aware netlist
      - ``gilmer_fhb_power.v``
-     - ``write_verilog -include_pwr_gnd``, the same cells with their supply pins and the ports ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
+     - ``write_verilog -include_pwr_gnd``: the same cells with their supply pins and the ports ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS``
      - all
    * - parasitics
-     - ``gilmer_fhb.spef``
-     - ``extract_parasitics`` with the flow's extraction rules, then ``write_spef``
-     - slow and fast, nominal RC
+     - ``gilmer_fhb_slow.spef``, ``gilmer_fhb_typ.spef``, ``gilmer_fhb_fast.spef``
+     - one extraction with the flow platform's rules, written once for each corner
+     - slow (maximum RC), typical (nominal), fast (minimum RC)
    * - constraints
      - ``gilmer_fhb_func.sdc``, ``gilmer_fhb_shift.sdc``, ``gilmer_fhb_mbist.sdc``
      - ``write_sdc -mode`` for each mode after the clock tree, with propagated clocks
      - all
 
-The kit's extraction rules hold a single nominal model, so one SPEF serves both corners. It leaves out the nets without a wire. These are the pad nets, on which each bond pad abuts its pad cell, and the unused SRAM and spare outputs. A timer then takes each pad's input capacitance from the pad Liberty (0.22 to 0.24 pF).
+The extraction rules are nominal. As in the routed repair and the sign-off, the slow file carries 1.12 times the extracted capacitance and the fast file 0.88 times, through the capacitance unit in its header, and resistance is nominal in all three. The SDC writer names the slow library in ``set_driving_cell``, which a tool run with the fast libraries alone cannot find, so the library is taken out of the written files and the cell is found by its name.
 
-The timing models are made from the functional SDC without its ``set_driving_cell`` lines, because the written SDC names the slow library there and because the model would otherwise carry the board's driver into every input arc. The board's own drive and load must be given where the model is used. The model leaves out path exceptions given with ``-to``, which here are the bounds between the clocks and the 8.138 ns bound on ``status``, so ``status`` appears with plain clock-to-output arcs from ``core_clk``. The scan outputs have no arcs, because ``scan_en`` is held low in functional mode and gates them. The model writer gives every supply the core voltage, so ``IOVDD`` is set afterwards from the pad library (3.0 V slow, 3.6 V fast).
+A fresh run of the tool then reads every view back. It fails if the netlist's pads or their cells differ from the pinout table, if a LEF pin shape or a GDS pin label is not on the bond pad that the table gives for its signal, if the pins of the LEF, of a timing model or of a SPEF differ from the 65 ports of the netlist, if the slow model's delays are not the longest and the fast model's the shortest, if a SPEF's capacitance unit is not its corner's factor, if an SDC names a library or a port that the netlist lacks, or differs from its mode's case analysis, or if the power-aware netlist differs from the gate netlist by more than its supply ports. The run record "Hand-off views" gives what the last run printed.
 
-Supplies and pads
-=================
+What the views leave out
+------------------------
 
-The core runs from ``VDD``/``VSS`` at 1.2 V and the pad ring from ``IOVDD``/``IOVSS`` at 3.3 V. Six core pairs feed the core ring: one on the south side, three on the north side and one on each of the east and west sides. Four IO pairs feed the ring's IO rails. All outputs are 16 mA pads and are timed into the board's 5 pF.
-
-Board timing
-============
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - clock at the pin
-     - budget
-   * - ``eth_rx_data``, ``eth_rx_valid``, ``eth_rx_last``, ``eth_rx_error``
-     - ``eth_rx_clk`` rising
-     - valid 7.2 ns after the edge at the latest, held 0 ns after it
-   * - ``ret_data``, ``ret_valid``, ``ret_last``
-     - ``eth_rx_clk`` rising
-     - 7.2 ns left for the board and the receiver after the chip's output
-   * - ``cpri_tx_data``, ``cpri_tx_k``
-     - ``cpri_clk`` rising
-     - 6.5 ns left for the board and the serializer after the chip's output
-   * - ``rst_n``, ``frame_sync``, ``bist_start``
-     - none
-     - asynchronous; each passes a two-stage synchronizer
-
-``core_clk`` and ``cpri_clk`` must come from one reference. Their phase may be anything, but it must stay constant, because the CPRI FIFO is centred once and a drift of more than four words sets the slip alarm.
+- The SPEF leaves out the nets without a wire: the 65 pad nets, on which each bond pad abuts its pad cell, the unused SRAM outputs and the spare-cell outputs (904 drivers, hand-off). A timer then takes each pad's own capacitance from the pad Liberty.
+- The timing models are made in functional mode alone. The scan and BIST modes have no model.
+- The models leave out path exceptions given with ``-to`` or ``-through``: the 8.138 ns bounds between the clocks and the 8.138 ns bound on ``status``. ``status`` appears with plain clock-to-output arcs from ``core_clk``.
+- The four ``scan_out`` pins have no timing arcs, because functional mode holds ``scan_en`` at 0 and that gates them.
+- The models are made without ``set_driving_cell``, because the model would otherwise carry the board's driver into every input arc. The board's drive and load must be given where the model is used. The output arcs are tabled up to 15 pF.
+- The model writer gives every supply the core voltage, so ``IOVDD`` is set afterwards from the pad library of the corner (3.0 V slow, 3.3 V typical, 3.6 V fast).
 
 Bring-up
 ========
 
 After ``rst_n`` rises, software configures the chip through RMA and then enables the flows:
 
-1. Send one frame of any kind. The Ethernet edge discards the first frame after every reset of its domain, because it cannot tell where a frame cut by the reset ends.
+1. Send one frame of any kind, which the Ethernet edge discards.
 2. Write the control words (``CW``), then set ``cw_valid``. Until then every control-word byte but the sync byte, HFN and BFN is zero.
 3. Write the container map (``MAP``), one whole entry per request, then set ``map_valid``. Until then the IQ field is zero and no flow's stream moves.
 4. For each flow, write ``FLOW_RING``, ``FLOW_LENGTH`` and ``FLOW_START`` while it is disabled, then write ``FLOW_KEY`` with the enable bit. Rings must not overlap and must fit in the 4,096-word pool.
@@ -91,14 +272,18 @@ After ``rst_n`` rises, software configures the chip through RMA and then enables
 
 ``status[1]`` shows any alarm that ALARM_ENABLE selects. The ALARM register tells which, and a write of 1 clears a bit.
 
-Test
-====
-
-With ``test_mode`` and ``scan_en`` at 1, four scan chains run from ``scan_in[n]`` to ``scan_out[n]`` at up to 25 MHz, with all three clock pins driven from one tester clock. The reset synchronizers are bypassed then, so ``rst_n`` resets the chip directly. With ``test_mode`` at 1 and ``scan_en`` at 0, a rising edge of ``bist_start`` runs memory BIST at the full ``core_clk`` rate, and ``status[0]`` and ``status[1]`` show done and fail.
-
 Known limits
 ============
 
 - A frame that ends exactly two bytes short of its announced length is not detected as short, because the FIFO word carries no half-word flag.
 - An RMA request that arrives while the previous answer is still being built is dropped and counted in RMA_DROPPED, so back-to-back requests need a gap of about one response time.
-- A frame held open for more than about 256 packet times of its flow, by ``eth_rx_valid`` low, can see its sequence number come round again; the tracker's window check then judges it against the new base.
+- A frame held open for more than about 256 packet times of its flow, by ``eth_rx_valid`` low, can see its sequence number come round again. The tracker's window check then judges it against the new base.
+
+Open items
+==========
+
+- The specification has no pinout section, so ``make handoff`` fails at the pinout check while every view reads back. The pads follow the order of the RTL's pad ring and of the floorplan settings, and the check passed against a copy of the specification with that order added as a section titled Pinout (one list-table row for each side, the pads in order and their count).
+- The models were not compared with flat timing of the netlist and SPEF at the top, and the LEF abstract was not placed in another design or compared with the GDS beyond the pin labels.
+- No simultaneous-switching or package model was run, and the IO pair of each pad in the table is a guide only.
+- The scan chain order is written by the flow (``scan_chains.txt``) but is no hand-off view, and no test patterns exist.
+- Every figure above is from the earlier layout. The release run remakes the views from its own flow build.
