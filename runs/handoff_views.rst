@@ -2,19 +2,58 @@
 Hand-off views
 ==============
 
-``make handoff`` first ran on the run "strips removed, pad nets left out" (commit 539456f). It took 17 s on 8 threads, and the read-back session printed:
+The run below was made on a copy of the flow build of the earlier layout, the one that ``make final gds`` built at commit 507f6b9 and that both whole sign-offs judged. The RTL has changed since, and the release run will remake every view from its own flow build. The copy lies in ``build/handoff_dev``, and its stages were touched in order so that make took the database as built:
 
 .. code-block:: text
 
+   make handoff FLOW_BUILD=build/handoff_dev THREADS=3 -o build/handoff_dev/final.odb -o build/handoff_dev/final.v
+
+The two ``-o`` options keep make from rebuilding the flow from RTL that was being changed in the working tree at the time. The run was made at commit 31d0ae6, whose hand-off scripts are those of 70c24a1, and took 36 s from an empty hand-off folder (74 s of CPU, at most 0.75 GB). It ended in failure, because the specification has no pinout section. Every view was written and read back without a fault.
+
+What the run printed
+====================
+
+.. code-block:: text
+
+   pinout: 85 pads, 65 signal and 20 supply, 65 signal ports
+   pinout: south 43 pads
+   pinout: north 34 pads
+   pinout: east 4 pads
+   pinout: west 4 pads
+   pinout: IO pairs iovdd_east/iovss_east, iovdd_north/iovss_north, iovdd_south/iovss_south, iovdd_west/iovss_west
+   FAIL doc/specification.rst: the specification has no section titled Pinout
+   handoff: pinout.csv with 85 pads, 65 signal and supplies IOVDD IOVSS VDD VSS
    handoff: netlist gilmer_fhb with 65 ports
-   handoff: gilmer_fhb.lef with 65 signal pins
-   handoff: gilmer_fhb_slow.lib with 65 pins
-   handoff: gilmer_fhb_fast.lib with 65 pins
-   handoff: gilmer_fhb_func.sdc read, 3 clocks
-   handoff: gilmer_fhb_shift.sdc read, 3 clocks
-   handoff: gilmer_fhb_mbist.sdc read, 3 clocks
-   handoff: gilmer_fhb_power.v with 47085 cells and the supply ports IOVDD IOVSS VDD VSS
+   handoff: gilmer_fhb.v with 85 pads as in the pinout
+   handoff: gilmer_fhb.lef, 4100 x 1700 um, 65 signal pins, 85 pin shapes on the bond pads
+   handoff: gilmer_fhb_slow.lib, 1.08 V, 125.0 C, 65 pins, 119 timing groups, longest delay 9.022 ns
+   handoff: gilmer_fhb_typ.lib, 1.20 V, 25.0 C, 65 pins, 119 timing groups, longest delay 5.569 ns
+   handoff: gilmer_fhb_fast.lib, 1.32 V, -40.0 C, 65 pins, 119 timing groups, longest delay 3.782 ns
+   handoff: gilmer_fhb_slow.spef for gilmer_fhb, capacitance unit 1.12 pF, 65 ports
+   handoff: gilmer_fhb_typ.spef for gilmer_fhb, capacitance unit 1.0 pF, 65 ports
+   handoff: gilmer_fhb_fast.spef for gilmer_fhb, capacitance unit 0.88 pF, 65 ports
+   handoff: gilmer_fhb_func.sdc, clocks core_clk cpri_clk eth_rx_clk propagated, scan_en=0, test_mode=0
+   handoff: gilmer_fhb_shift.sdc, clocks core_clk cpri_clk eth_rx_clk propagated, scan_en=1, test_mode=1
+   handoff: gilmer_fhb_mbist.sdc, clocks core_clk cpri_clk eth_rx_clk propagated, scan_en=0, test_mode=1
+   handoff: gilmer_fhb_power.v with 46342 cells and the supply ports IOVDD IOVSS VDD VSS
    handoff: views read back
+   handoff: final.gds, 112,198,340 bytes, top gilmer_fhb, 4100 x 1700 um, 85 pin labels for 85 bond pads
+
+Each timing model's run timed the flat netlist on its corner's SPEF before it wrote the model. The slow corner's setup slack is the +0.054 ns that the flow gave this layout (run "SRAM lead 0.7, corner RC" in the runs table), against +0.318 ns at the sign-off, which extracts the layout on its own.
+
+.. code-block:: text
+
+   handoff: slow flat timing, setup 0.054 ns, hold 0.275 ns
+   handoff: slow inputs of eth_rx_clk, 19 ports, setup slack 5.562 ns, hold slack 0.946 ns
+   handoff: slow outputs of cpri_clk, 18 ports, setup slack 4.025 ns, hold slack 4.497 ns, clock to output 4.547 to 5.501 ns
+   handoff: slow outputs of eth_rx_clk, 10 ports, setup slack 2.313 ns, hold slack 4.926 ns, clock to output 4.976 to 6.237 ns
+   handoff: typ flat timing, setup 3.386 ns, hold 0.172 ns
+   handoff: fast flat timing, setup 3.653 ns, hold 0.078 ns
+   handoff: fast inputs of eth_rx_clk, 19 ports, setup slack 7.346 ns, hold slack 0.382 ns
+   handoff: fast outputs of cpri_clk, 18 ports, setup slack 7.243 ns, hold slack 1.629 ns, clock to output 1.679 to 2.283 ns
+   handoff: fast outputs of eth_rx_clk, 10 ports, setup slack 5.977 ns, hold slack 1.803 ns, clock to output 1.853 to 2.573 ns
+
+At every corner 904 drivers had no parasitics, all on nets without a wire, as in the first hand-off run.
 
 .. list-table::
    :header-rows: 1
@@ -24,33 +63,91 @@ Hand-off views
      - contents
    * - ``gilmer_fhb.lef``
      - 19,967
-     - 4,100 x 1,700 um, 65 signal pins and 4 supply pins
-   * - ``gilmer_fhb_slow.lib``
-     - 133,189
-     - one cell, 65 pins, 119 timing groups
-   * - ``gilmer_fhb_fast.lib``
-     - 130,692
-     - one cell, 65 pins, 119 timing groups
+     - 4,100 x 1,700 um, 65 signal pins and the 20 supply bond pads on 4 supply pins
+   * - ``gilmer_fhb_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - 133,345, 130,093, 130,424
+     - one cell, 65 pins, 119 timing groups each
    * - ``gilmer_fhb.v``
-     - 6,620,897
-     - 47,085 cells
+     - 6,568,985
+     - the final netlist, 65 ports
    * - ``gilmer_fhb_power.v``
-     - 8,036,997
-     - the same cells with supply pins, 69 ports
-   * - ``gilmer_fhb.spef``
-     - 81,756,582
-     - 46,925 nets
+     - 7,962,795
+     - 46,342 cells with supply pins, 69 ports
+   * - ``gilmer_fhb_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - 79,289,393, 79,289,392, 79,289,393
+     - 46,179 nets each
    * - ``gilmer_fhb_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
-     - 21,767, 21,212, 21,767
+     - 20,527, 19,972, 20,527
      - 3 clocks each, propagated
+   * - ``pinout.csv``
+     - 9,502
+     - 85 pads, committed as ``doc/pinout.csv``
+   * - ``final.gds`` (listed, built by ``make gds``)
+     - 112,198,340
+     - top cell ``gilmer_fhb``, 85 pin labels
 
-On the run "margin 0.4" (commit 4cc70b0) the read-back printed the same lines, with 47,798 cells in the power-aware netlist.
+Changes from the first hand-off run
+===================================
 
-Read back against the gate netlist, 904 drivers had no parasitics in the SPEF, all on nets without a wire. 96 drive the 65 pad nets (the pads' ``pad`` pins, which are bidirectional, and the 31 input ports), 320 are unused SRAM outputs (32 on each bank and descriptor SRAM) and 488 are spare-cell outputs.
+The first run wrote one SPEF at the nominal extraction and models at two corners, and its read-back compared pin names alone. Its SDC could not be read with the fast libraries alone, which stopped the timer at the first ``set_driving_cell`` line:
 
-Not met or not checked:
+.. code-block:: text
 
-- The timing models carry no path exceptions given with ``-to``, as the tool warned, so ``status`` has plain clock-to-output arcs from ``core_clk`` in place of its 8.138 ns bound.
-- The four ``scan_out`` pins have no timing arcs in either model, because functional mode holds ``scan_en`` low.
-- The models were not compared with flat timing of the netlist and SPEF.
-- The abstract LEF was read back, but not placed in another design or checked against the GDS.
+   [ERROR STA-0115] set_driving_cell: no library is named sg13g2_stdcell_slow_1p08V_125C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first run (539456f, 8 threads)
+     - this run (31d0ae6, 3 threads)
+   * - timing models
+     - slow, fast
+     - slow, typical, fast, each on its own corner's SPEF
+   * - SPEF
+     - one, nominal
+     - one for each sign-off RC corner, capacitance 1.12, 1.0 and 0.88 times nominal
+   * - SDC at the fast corner alone
+     - stops (STA-0115)
+     - reads
+   * - pinout
+     - none
+     - 85 rows from the database, held to the specification
+   * - read-back
+     - pin names of LEF and models, supply ports of the power-aware netlist
+     - also pads and cells of the netlist, LEF shapes and GDS labels on the bond pads, SPEF ports and units, SDC ports and case analysis, delays from slow to fast
+   * - time
+     - 17 s
+     - 36 s
+
+Bad inputs
+==========
+
+Each check was seen to fail once. The read-back and model checks below ran with a copy of the specification that has a pinout section in the order of the table, so that only the planted fault fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - what the run printed
+   * - the LEF with the pin ``frame_sync`` removed
+     - ``FAIL gilmer_fhb.lef lacks 1: frame_sync`` and ``FAIL gilmer_fhb.lef has 84 pin shapes for 85 pads``
+   * - the fast model replaced by the slow one under the fast library's name
+     - ``FAIL the longest model delays do not fall from slow to fast: slow 9.0224 typ 5.56923 fast 9.0224``
+   * - the pinout with the bond pad of ``rst_n`` moved by 1 um (GDS check alone)
+     - ``FAIL ...final.gds: no label rst_n at 2604.000, 1595.000 um`` and ``FAIL ...final.gds: label rst_n at 2603.000, 1595.000 um is on no bond pad of the pinout``
+   * - a specification whose north row gives ``frame_sync`` before ``rst_n`` and a count of 35
+     - ``FAIL the specification gives north a count of 35 and lists 34 pads``, ``FAIL north pad 23: specification frame_sync, database u_pad_rst_n (rst_n)`` and the same for pad 24
+   * - the specification as committed
+     - ``FAIL doc/specification.rst: the specification has no section titled Pinout``
+
+With the pinout section added to the copy and no fault planted, the same command ended without a failure.
+
+Not met or not checked
+======================
+
+- ``make handoff`` fails until the specification has a pinout section. The check stays in and fails. The section it reads is titled Pinout and holds a list-table with a row for each side, the pads in order as names in double back quotes (a bus as ``name[a:b]``) and the side's count.
+- The SPEF scales capacitance alone, as the routed repair and the sign-off do. Resistance is nominal at every corner.
+- The models were not compared with flat timing of the netlist and SPEF at a top level, and the LEF abstract was not placed in another design.
+- The pin figures above leave out the board's driver on the clock and data pins, which the sign-off includes.
+- The scan chain order is no hand-off view.
