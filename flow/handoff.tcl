@@ -5,7 +5,7 @@ set handoff_dir $env(HANDOFF)
 file mkdir $handoff_dir
 
 # constraints of each mode as timed after the clock tree. the writer names the slow library in set_driving_cell,
-# which a session of another corner cannot find, so the library is taken out and the cell found by its name
+# which a run with another corner's libraries cannot find, so the library is taken out and the cell found by its name
 foreach sdc $mode_sdc_files {
   set mode [file rootname [file tail $sdc]]
   set written $handoff_dir/${top}_$mode.sdc

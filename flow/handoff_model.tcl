@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 set corner $env(HANDOFF_CORNER)
 set handoff_dir $env(HANDOFF)
 
-# each corner in a session of its own, with that corner's libraries alone. with several corners loaded, a
+# each corner in a run of its own, with that corner's libraries alone. with several corners loaded, a
 # model takes the slow corner's clock-to-output at the fast corner too
 foreach lib $env(HANDOFF_LIBS) {
   read_liberty $lib
