@@ -9,6 +9,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include flow/finish.mk
 include scripts/checks.mk
+include tests/cases.mk
 -include model/murphi/model.mk
 
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff

@@ -1,0 +1,156 @@
+# make check-cases: each own check on a bad input made from the flow build, where it must fail
+# make scan-table: the chain figures of the test document, from the routed netlist
+
+CASES_BUILD ?= $(FLOW_BUILD)/cases
+CASE_SIM_THREADS ?= $(THREADS)
+CASES = utilization spares decap clocks signal_layers gds_seal_ring gds_pin \
+  scan_shift reset_state reset_state_netlist floorplan_pads floorplan_lockup
+
+.PHONY: check-cases scan-table $(addprefix case-,$(CASES))
+
+# every case runs, and one that misses fails the target
+check-cases:
+	@start=$$(date +%s); missed=0; \
+	for case in $(CASES); do $(MAKE) --no-print-directory case-$$case || missed=$$((missed + 1)); done; \
+	echo "check-cases: $$(( $(words $(CASES)) - missed )) passed, $$missed failed in $$(( $$(date +%s) - start )) s"; \
+	[ $$missed -eq 0 ]
+
+# The bad inputs are made anew on every run and the flow's files are no prerequisites here,
+# because make would otherwise rebuild a flow build that is older than its scripts.
+case_dir = $(CASES_BUILD)/$*
+
+$(addprefix case-,$(CASES)): case-%:
+	@rm -rf $(case_dir); mkdir -p $(case_dir)/logs; start=$$(date +%s); \
+	for file in $($*_needs); do \
+	  [ -e $$file ] || { echo "$*: MISS, cannot run without $$file (make final gds first)"; exit 1; }; \
+	done; \
+	( $($*_make) ) > $(case_dir)/make.log 2>&1 || { echo "$*: MISS, the bad input was not made:"; tail -3 $(case_dir)/make.log; exit 1; }; \
+	$(MAKE) --no-print-directory $($*_target) $($*_args) > $(case_dir)/check.log 2>&1; status=$$?; \
+	seen=$$(grep -o -m1 -E "$($*_expect).*" $(case_dir)/check.log); \
+	echo "$*: $($*_target) on $($*_input) ($$(( $$(date +%s) - start )) s)"; \
+	if [ $$status -ne 0 ] && [ -n "$$seen" ]; then echo "  $$seen"; \
+	elif [ $$status -eq 0 ]; then echo "  MISS, the check passed; see $(case_dir)/check.log"; exit 1; \
+	else echo "  MISS, the check failed without \"$($*_expect)\":"; tail -3 $(case_dir)/check.log; exit 1; fi
+
+# layout checks, each on a database of its own under the case's folder
+case_layout = -o $(case_dir)/$(1).odb FLOW_BUILD=$(case_dir) CHECK_STAGE=$(1) CHECK_BUILD=$(case_dir)/logs
+
+utilization_target = check-utilization
+utilization_needs = $(FLOW_BUILD)/detail_place.odb
+utilization_input = utilization/rows_removed.odb, detailed placement without its rows from 600 um above the core's south edge
+utilization_make = CASE_INPUT=$(FLOW_BUILD)/detail_place.odb CASE_OUTPUT=$(case_dir)/rows_removed.odb CASE_ROWS_BELOW=600 \
+  $(PNR_RUN) -log $(case_dir)/logs/rows_removed.log tests/cases/rows_removed.tcl
+utilization_args = $(call case_layout,rows_removed)
+utilization_expect = ^FAIL cell region utilization [0-9.]+ % is above
+
+spares_target = check-spares
+spares_needs = $(FLOW_BUILD)/final.odb
+spares_input = spares/spare_used.odb, the final database with the MUX2 of one spare group driving an inverter of its group
+spares_make = CASE_INPUT=$(FLOW_BUILD)/final.odb CASE_OUTPUT=$(case_dir)/spare_used.odb \
+  $(PNR_RUN) -log $(case_dir)/logs/spare_used.log tests/cases/spare_used.tcl
+spares_args = $(call case_layout,spare_used)
+spares_expect = ^FAIL 1 of [0-9]+ tiles without a spare group
+
+decap_target = check-decap
+decap_needs = $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/detail_place.def
+decap_input = decap/before_decap.odb, the detailed placement
+decap_make = ln -s $(abspath $(FLOW_BUILD))/detail_place.odb $(case_dir)/before_decap.odb && \
+  ln -s $(abspath $(FLOW_BUILD))/detail_place.def $(case_dir)/detail_place.def
+decap_args = $(call case_layout,before_decap)
+decap_expect = ^FAIL decap covers 0\.0 % of the empty row area
+
+# four delay cells put the SRAM's clock pins about 1.7 ns behind its port registers at the slow corner
+clocks_target = check-clocks
+clocks_needs = $(FLOW_BUILD)/cts.odb
+clocks_input = clocks/sram_clock_late.odb, the clock tree database with four delay cells in front of the clock pins of u_cw_ram
+clocks_make = CASE_INPUT=$(FLOW_BUILD)/cts.odb CASE_OUTPUT=$(case_dir)/sram_clock_late.odb \
+  CASE_MACRO=u_core.u_framer.u_cw_ram.u_macro CASE_DELAY_CELL=sg13g2_dlygate4sd3_1 CASE_DELAY_STAGES=4 \
+  $(PNR_RUN) -log $(case_dir)/logs/sram_clock_late.log tests/cases/sram_clock_late.tcl
+clocks_args = $(call case_layout,sram_clock_late)
+clocks_expect = ^FAIL u_core\.u_framer\.u_cw_ram\.u_macro leads its port registers by -
+
+signal_layers_target = check-signal_layers
+signal_layers_needs = $(FLOW_BUILD)/final.odb
+signal_layers_input = signal_layers/wire_on_top.odb, the final database with the net into the status[0] pad routed as one TopMetal2 segment
+signal_layers_make = CASE_INPUT=$(FLOW_BUILD)/final.odb CASE_OUTPUT=$(case_dir)/wire_on_top.odb \
+  CASE_PAD=u_pad_status_0 CASE_LAYER=TopMetal2 \
+  $(PNR_RUN) -log $(case_dir)/logs/wire_on_top.log tests/cases/wire_on_top.tcl
+signal_layers_args = $(call case_layout,wire_on_top)
+signal_layers_expect = ^FAIL [0-9]+ shapes above TopMetal1
+
+# the GDS check reads the die from the DEF of the same name
+case_gds = -o $(case_dir)/$(1).gds FLOW_BUILD=$(case_dir) CHECK_STAGE=$(1) CHECK_BUILD=$(case_dir)/logs
+case_gds_make = $(PYTHON) tests/cases/gds_edit.py $(FLOW_BUILD)/final.gds --top $(TOP) --out $(case_dir)/$(1).gds $(2) && \
+  ln -s $(abspath $(FLOW_BUILD))/final.def $(case_dir)/$(1).def
+
+gds_seal_ring_target = check-gds
+gds_seal_ring_needs = $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+gds_seal_ring_input = gds_seal_ring/no_seal_ring.gds, the final GDS without its seal ring
+gds_seal_ring_make = $(call case_gds_make,no_seal_ring,--remove-seal-ring)
+gds_seal_ring_args = $(call case_gds,no_seal_ring)
+gds_seal_ring_expect = ^FAIL 0 seal ring instances and no EdgeSeal
+
+gds_pin_target = check-gds
+gds_pin_needs = $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.def
+gds_pin_input = gds_pin/pin_off_pad.gds, the final GDS with the pin shape of status[0] moved 200 um outward, off its bond pad
+gds_pin_make = $(call case_gds_make,pin_off_pad,--move-pin "status[0]")
+gds_pin_args = $(call case_gds,pin_off_pad)
+gds_pin_expect = ^FAIL 1 TopMetal2 pin shapes lie off the drawn TopMetal2
+
+# simulations, on copies of the final netlist and of the RTL
+case_sim = SIM_BUILD=$(case_dir) SIM_THREADS=$(CASE_SIM_THREADS)
+
+scan_shift_target = scan-shift
+scan_shift_needs = $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
+scan_shift_input = scan_shift/chain_cut.v, the final netlist with the scan input of the middle flop of chain 1 tied low
+scan_shift_make = cp $(FLOW_BUILD)/scan_chains.txt $(case_dir)/chains.txt && \
+  flop=$$(awk '/^chain / {on = $$2 == 1; half = int($$5 / 2); next} on && $$3 != "lockup" && ++count == half {print $$1}' $(case_dir)/chains.txt) && \
+  $(PYTHON) tests/cases/tie_pin.py $(FLOW_BUILD)/final.v --out $(case_dir)/chain_cut.v --instance "$$flop" --pin SCD --value "1'b0"
+scan_shift_args = $(case_sim) SCAN_NETLIST=$(case_dir)/chain_cut.v SCAN_CHAINS=$(case_dir)/chains.txt
+scan_shift_expect = scan shift: chain 1 cycle [0-9]+: scan_out 0, sent 1
+
+reset_state_target = reset-state
+reset_state_needs = $(RTL_FILES)
+reset_state_input = reset_state/rtl, the RTL with the reset of the alarm register in fhb_rma removed
+# the dot stands for the quote of '0, which the awk program between quotes cannot hold
+reset_state_make = mkdir -p $(case_dir)/rtl && cp $(RTL_FILES) $(case_dir)/rtl/ && \
+  awk '/^ *alarm_q <= .0;/ {dropped++; next} {print} END {exit dropped != 1}' rtl/fhb_rma.sv > $(case_dir)/rtl/fhb_rma.sv
+reset_state_args = $(case_sim) RTL_FILES="$(addprefix $(case_dir)/rtl/,$(notdir $(RTL_FILES)))"
+reset_state_expect = reset state: status is x
+
+reset_state_netlist_target = reset-state-netlist
+reset_state_netlist_needs = $(FLOW_BUILD)/final.v
+reset_state_netlist_input = reset_state_netlist/alarm_unreset.v, the final netlist with the reset pin of alarm_q[0] in fhb_rma tied high
+reset_state_netlist_make = $(PYTHON) tests/cases/tie_pin.py $(FLOW_BUILD)/final.v --out $(case_dir)/alarm_unreset.v \
+  --match 'u_rma\.alarm_q\[0\]' --pin RESET_B --value "1'b1"
+reset_state_netlist_args = $(case_sim) SCAN_NETLIST=$(case_dir)/alarm_unreset.v
+reset_state_netlist_expect = reset state: status is x
+
+# the floorplan check reads the detailed placement and the chain list of its flow folder
+case_floorplan = -o $(case_dir)/detail_place.odb FLOW_BUILD=$(case_dir)
+
+floorplan_pads_target = floorplan-check
+floorplan_pads_needs = $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/scan_chains.txt
+floorplan_pads_input = floorplan_pads/detail_place.odb, the detailed placement with the pads of scan_in[0] and scan_in[1] swapped
+floorplan_pads_make = CASE_INPUT=$(FLOW_BUILD)/detail_place.odb CASE_OUTPUT=$(case_dir)/detail_place.odb \
+  CASE_PADS="u_pad_scan_in_0 u_pad_scan_in_1" \
+  $(PNR_RUN) -log $(case_dir)/logs/pads_swapped.log tests/cases/pads_swapped.tcl && \
+  ln -s $(abspath $(FLOW_BUILD))/scan_chains.txt $(case_dir)/scan_chains.txt
+floorplan_pads_args = $(case_floorplan)
+floorplan_pads_expect = ^FAIL north pads are out of the pinout's order
+
+floorplan_lockup_target = floorplan-check
+floorplan_lockup_needs = $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/scan_chains.txt
+floorplan_lockup_input = floorplan_lockup/scan_chains.txt, the chain list without the first lockup latch of chain 2
+floorplan_lockup_make = ln -s $(abspath $(FLOW_BUILD))/detail_place.odb $(case_dir)/detail_place.odb && \
+  awk '/^chain / {chain = $$2} chain == 2 && $$3 == "lockup" && !dropped {dropped = 1; next} {print} END {exit !dropped}' \
+    $(FLOW_BUILD)/scan_chains.txt > $(case_dir)/scan_chains.txt
+floorplan_lockup_args = $(case_floorplan)
+floorplan_lockup_expect = ^FAIL chain 2 changes clock from [a-z_]+ to [a-z_]+ at .* without a lockup latch
+
+scan-table:
+	@for file in $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt; do \
+	  [ -e $$file ] || { echo "scan-table: cannot run without $$file (make final first)"; exit 1; }; \
+	done
+	$(PYTHON) tests/scan_chains.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt \
+	  --run "make scan-table at commit $$(git rev-parse --short HEAD)" --out tests/scan_chains.rst
