@@ -180,7 +180,7 @@ Reorder store to registers
      - 23
      - the margin in core cycles, 0 to 4,915,199
 
-The read time of a margin is the cycle in which the scheduler issues the descriptor read, or takes the descriptor from the commit. The descriptor data leave the SRAM wrapper three cycles after the read and are checked from that register. The result reaches ``ev_desc_error`` four cycles after the read, and the margin reaches ``fhb_rma`` six cycles after it. The ok bit of the packet lands one cycle after its start word, so the whole read-ahead still ends before the next match (assertion ``read_ahead_in_time``). At 64 slots ``margin_valid`` stays 0.
+The read time of a margin is the cycle in which the scheduler issues the descriptor read, or takes the descriptor from the commit. The descriptor data leave the SRAM wrapper three cycles after the read and are checked from that register against the flow's read-ahead sequence and FLOW_LENGTH. A flow that has been disabled since the read is not checked and not measured. The result reaches ``ev_desc_error`` four cycles after the read, and the margin reaches ``fhb_rma`` five cycles after it. The ok bit of the packet lands one cycle after its start word, so the whole read-ahead still ends before the next match (assertion ``read_ahead_in_time``). Because no match falls between a read and its check, the check takes the read time from the framer (assertion ``read_in_frame``). At 64 slots ``margin_valid`` stays 0.
 
 Reorder store and rebuilder
 ===========================

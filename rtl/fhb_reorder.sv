@@ -153,9 +153,6 @@ module fhb_reorder #(
   logic        fetch_ok_q [3];
   logic        fetch_forward_q [3];
   logic [11:0] fetch_start_q [3];
-  logic [7:0]  fetch_seq_q [3];
-  logic [8:0]  fetch_length_q [3];
-  logic [22:0] fetch_time_q [3];
 
   logic [7:0]  flow_playing_bits;
   logic [63:0] ahead_bits;
@@ -163,7 +160,6 @@ module fhb_reorder #(
   logic [31:0] desc_high_data;
   logic [31:0] fetched_low;
   logic [11:0] fetched_start;
-  logic        fetched_good;
 
   always_comb begin
     read_flow = 3'd0;
@@ -189,9 +185,6 @@ module fhb_reorder #(
         fetch_ok_q[i] <= 1'b0;
         fetch_forward_q[i] <= 1'b0;
         fetch_start_q[i] <= '0;
-        fetch_seq_q[i] <= '0;
-        fetch_length_q[i] <= '0;
-        fetch_time_q[i] <= '0;
       end
     end else begin
       fetch_valid_q[0] <= read_issue;
@@ -200,9 +193,6 @@ module fhb_reorder #(
       fetch_ok_q[0] <= read_forward | read_bit;
       fetch_forward_q[0] <= read_forward;
       fetch_start_q[0] <= commit_desc[11:0];
-      fetch_seq_q[0] <= read_seq;
-      fetch_length_q[0] <= length[read_flow];
-      fetch_time_q[0] <= {frame_time[17:0], frame_cycle};
       for (int i = 1; i < 3; i++) begin
         fetch_valid_q[i] <= fetch_valid_q[i-1];
         fetch_flow_q[i] <= fetch_flow_q[i-1];
@@ -210,9 +200,6 @@ module fhb_reorder #(
         fetch_ok_q[i] <= fetch_ok_q[i-1];
         fetch_forward_q[i] <= fetch_forward_q[i-1];
         fetch_start_q[i] <= fetch_start_q[i-1];
-        fetch_seq_q[i] <= fetch_seq_q[i-1];
-        fetch_length_q[i] <= fetch_length_q[i-1];
-        fetch_time_q[i] <= fetch_time_q[i-1];
       end
     end
   end
@@ -220,18 +207,40 @@ module fhb_reorder #(
   assign fetched_low = (DESC_SPLIT && fetch_flow_q[2][2]) ? desc_high_data : desc_low_data;
   assign fetched_start = fetch_forward_q[2] ? fetch_start_q[2] : fetched_low[11:0];
 
-  // descriptor check on the registered read data: valid, sequence, length and reserved bits
-  assign fetched_good = (fetched_low[31:12] == {1'b1, 2'b00, fetch_seq_q[2], fetch_length_q[2]})
+  // descriptor check on the registered read data: valid, sequence, length and reserved bits. ahead_q holds
+  // the sequence of the read until the flow's next read, and a flow disabled since the read is not checked,
+  // because its table may already hold the next setting
+  logic [7:0]  fetched_seq;
+  logic [8:0]  fetched_length;
+  logic        fetched_live;
+  logic        fetched_good;
+
+  assign fetched_seq = ahead_q[fetch_flow_q[2]];
+  assign fetched_length = length[fetch_flow_q[2]];
+  assign fetched_live = flow_enable[fetch_flow_q[2]];
+  assign fetched_good = (fetched_low[31:12] == {1'b1, 2'b00, fetched_seq, fetched_length})
                         && (DESC_SPLIT || desc_high_data[31:23] == 9'd0);
 
-  // the check result lands a cycle after the start word; a forwarded descriptor passes
+  // the read lies three cycles back in this basic frame (assertion read_in_frame), so its time is taken
+  // from the framer here; a forwarded descriptor was committed in the cycle of its read
+  logic [22:0] read_time;
+  logic [22:0] commit_time;
+  logic [13:0] low_difference;
+
+  assign read_time = {frame_time[17:0], frame_cycle - 5'd3};
+  assign commit_time = fetch_forward_q[2] ? read_time : desc_high_data[22:0];
+  assign low_difference = {1'b0, read_time[12:0]} - {1'b0, commit_time[12:0]};
+
+  // check result and the first step of the margin, a cycle after the start word has landed
   logic        check_valid_q;
   logic [2:0]  check_flow_q;
   logic        check_into_next_q;
   logic        check_ok_q;
   logic        check_error_q;
-  logic [22:0] check_read_time_q;
-  logic [22:0] check_commit_time_q;
+  logic        check_measure_q;
+  logic [12:0] check_low_q;
+  logic        check_borrow_q;
+  logic [9:0]  check_commit_hyper_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -240,71 +249,49 @@ module fhb_reorder #(
       check_into_next_q <= 1'b0;
       check_ok_q <= 1'b0;
       check_error_q <= 1'b0;
+      check_measure_q <= 1'b0;
     end else begin
       check_valid_q <= fetch_valid_q[2];
       check_flow_q <= fetch_flow_q[2];
       check_into_next_q <= fetch_into_next_q[2];
       check_ok_q <= fetch_ok_q[2] && (fetch_forward_q[2] || fetched_good);
-      check_error_q <= fetch_valid_q[2] && fetch_ok_q[2] && !fetch_forward_q[2] && !fetched_good;
+      check_error_q <= fetch_valid_q[2] && fetch_ok_q[2] && !fetch_forward_q[2] && !fetched_good && fetched_live;
+      check_measure_q <= fetch_valid_q[2] && fetch_ok_q[2] && (fetch_forward_q[2] || fetched_good) && fetched_live;
     end
   end
 
-  // a forwarded descriptor was committed in the cycle of its read
   always_ff @(posedge clk) begin
-    check_read_time_q <= fetch_time_q[2];
-    check_commit_time_q <= fetch_forward_q[2] ? fetch_time_q[2] : desc_high_data[22:0];
+    check_low_q <= low_difference[12:0];
+    check_borrow_q <= low_difference[13];
+    check_commit_hyper_q <= hyperframe_index(commit_time[22:21], commit_time[20:13]);
   end
 
   assign ev_desc_error = check_error_q;
 
-  // arrival margin (read time - commit time) mod 4,915,200 cycles, split at the hyperframe
+  // arrival margin (read time - commit time) mod 4,915,200 cycles, its hyperframes wrapped at 600
   if (!DESC_SPLIT) begin : g_margin
-    logic [13:0] low_difference;
-    logic        step_valid_q;
-    logic [2:0]  step_flow_q;
-    logic [12:0] step_low_q;
-    logic        step_borrow_q;
-    logic [9:0]  step_read_hyper_q;
-    logic [10:0] step_read_wrap_q;
-    logic [9:0]  step_commit_hyper_q;
+    logic [9:0]  read_hyper;
     logic [10:0] hyper_difference;
     logic [9:0]  hyper_wrapped;
     logic        margin_valid_q;
     logic [2:0]  margin_flow_q;
     logic [22:0] margin_cycles_q;
-    logic [9:0]  read_hyper;
-    logic [9:0]  commit_hyper;
 
-    assign low_difference = {1'b0, check_read_time_q[12:0]} - {1'b0, check_commit_time_q[12:0]};
-    assign read_hyper = hyperframe_index(check_read_time_q[22:21], check_read_time_q[20:13]);
-    assign commit_hyper = hyperframe_index(check_commit_time_q[22:21], check_commit_time_q[20:13]);
+    assign read_hyper = hyperframe_index(frame_time[17:16], frame_time[15:8]);
+    assign hyper_difference = {1'b0, read_hyper} - {1'b0, check_commit_hyper_q} - 11'(check_borrow_q);
+    assign hyper_wrapped = 10'(hyper_difference + 11'd600);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        step_valid_q <= 1'b0;
         margin_valid_q <= 1'b0;
       end else begin
-        step_valid_q <= check_valid_q && check_ok_q;
-        margin_valid_q <= step_valid_q;
+        margin_valid_q <= check_measure_q;
       end
     end
 
     always_ff @(posedge clk) begin
-      step_flow_q <= check_flow_q;
-      step_low_q <= low_difference[12:0];
-      step_borrow_q <= low_difference[13];
-      step_read_hyper_q <= read_hyper;
-      step_read_wrap_q <= {1'b0, read_hyper} + 11'd600;
-      step_commit_hyper_q <= commit_hyper;
-    end
-
-    // the wrapped difference is formed beside the plain one and taken when that is negative
-    assign hyper_difference = {1'b0, step_read_hyper_q} - {1'b0, step_commit_hyper_q} - 11'(step_borrow_q);
-    assign hyper_wrapped = 10'(step_read_wrap_q - {1'b0, step_commit_hyper_q} - 11'(step_borrow_q));
-
-    always_ff @(posedge clk) begin
-      margin_flow_q <= step_flow_q;
-      margin_cycles_q <= {hyper_difference[10] ? hyper_wrapped[9:0] : hyper_difference[9:0], step_low_q};
+      margin_flow_q <= check_flow_q;
+      margin_cycles_q <= {hyper_difference[10] ? hyper_wrapped : hyper_difference[9:0], check_low_q};
     end
 
     assign margin_valid = margin_valid_q;
@@ -965,8 +952,13 @@ module fhb_reorder #(
 
   // the ok bit lands after the start word, so the plan must not move the packets of a flow in between
   check_before_plan: assert property (@(posedge clk) disable iff (!rst_n)
-    !(check_valid_q && (bf_plan || plan_step_q[0])))
+    !((fetch_valid_q[2] || check_valid_q) && (bf_plan || plan_step_q[0])))
     else $error("fhb_reorder: descriptor check lands during the plan");
+
+  // the check takes the read time and the read's hyperframe from the framer
+  read_in_frame: assert property (@(posedge clk) disable iff (!rst_n)
+    !((fetch_valid_q[2] && frame_cycle < 5'd3) || (check_valid_q && frame_cycle < 5'd4)))
+    else $error("fhb_reorder: descriptor check and its read in different basic frames");
 
   bank_read_write: assert property (@(posedge clk) disable iff (!rst_n)
     !(pool_read && bank_write_valid && bank_write_addr == source_addr))
