@@ -95,6 +95,32 @@ Modes
 
 ``bist_start`` is ignored unless ``test_mode`` is 1. Four scan chains run from ``scan_in[n]`` to ``scan_out[n]``. They are stitched after placement, and ``scan_out`` is driven low in functional mode.
 
+Pinout
+------
+
+The chip has 85 pads on a pad-limited die of 4,100 x 1,700 um. The south order is kept from the earlier bridge, so the Ethernet bits ascend and the CPRI bits descend from west to east. ``VDD`` and ``VSS`` are the 1.2 V core supply and ``IOVDD`` and ``IOVSS`` the 3.3 V pad supply. Pads are listed west to east on the south and north sides and south to north on the east and west sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads in order
+     - count
+   * - south
+     - ``eth_rx_data[0:15]``, ``eth_rx_valid``, ``eth_rx_last``, ``eth_rx_error``, ``eth_rx_clk``, ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``, ``cpri_clk``, ``cpri_tx_k[1:0]``, ``cpri_tx_data[15:0]``
+     - 43
+   * - north
+     - ``ret_data[0:7]``, ``ret_valid``, ``ret_last``, ``VDD``, ``VSS``, ``test_mode``, ``scan_en``, ``scan_in[0:3]``, ``bist_start``, ``core_clk``, ``IOVDD``, ``IOVSS``, ``rst_n``, ``frame_sync``, ``status[0:1]``, ``VDD``, ``VSS``, ``scan_out[0:3]``, ``VDD``, ``VSS``
+     - 34
+   * - east
+     - ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``
+     - 4
+   * - west
+     - ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``
+     - 4
+
+Every output has a 16 mA pad for the board's 5 pF load. Bond-pad centres, pad cells and the pad supply pair next to each signal are in the generated pinout table of the hand-off.
+
 Ethernet input
 ==============
 
