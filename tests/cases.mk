@@ -153,4 +153,4 @@ scan-table:
 	  [ -e $$file ] || { echo "scan-table: cannot run without $$file (make final first)"; exit 1; }; \
 	done
 	$(PYTHON) tests/scan_chains.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt \
-	  --run "make scan-table at commit $$(git rev-parse --short HEAD)" --out tests/scan_chains.rst
+	  --target "make scan-table" --commit $$(git rev-parse --short HEAD) --out tests/scan_chains.rst
