@@ -16,11 +16,3 @@ tools-check:
 	@for tool in $(SYNTH) $(PNR) $(VIEWER) eqcheck poppy verilator signoff yosys; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
-
-# cells of each unit, from a synthesis that keeps the units as modules; the flow's netlist stays flat
-UNITS_BUILD = $(FLOW_BUILD)/units
-synth-units: $(REGISTER_NAMES)
-	@mkdir -p $(UNITS_BUILD)
-	KEEP_UNITS="fhb_*" NETLIST=$(UNITS_BUILD)/synth.v STAGES=$(UNITS_BUILD)/stages $(SYNTH) tools/synth.tcl \
-	  > $(UNITS_BUILD)/synth.log 2>&1 || { tail -20 $(UNITS_BUILD)/synth.log; exit 1; }
-	@grep -E "FLOW-040" $(UNITS_BUILD)/synth.log
