@@ -76,6 +76,14 @@ $(REGISTER_NAMES): $(RTL_FILES) flow/register_names.tcl flow/register_names.py
 	  || { tail -20 $(FLOW_LOGS)/register_names.log; exit 1; }
 	$(PYTHON) flow/register_names.py $(FLOW_BUILD)/elaborated.v $@
 
+# cells of each unit, from a synthesis that keeps the units as modules; the flow's netlist stays flat
+UNITS_BUILD = $(FLOW_BUILD)/units
+synth-units: $(REGISTER_NAMES)
+	@mkdir -p $(UNITS_BUILD)
+	KEEP_UNITS="fhb_*" NETLIST=$(UNITS_BUILD)/synth.v STAGES=$(UNITS_BUILD)/stages $(SYNTH) tools/synth.tcl \
+	  > $(UNITS_BUILD)/synth.log 2>&1 || { tail -20 $(UNITS_BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(UNITS_BUILD)/synth.log
+
 $(FLOW_BUILD)/floorplan.odb: $(NETLIST) $(SDC) flow/floorplan.tcl flow/scan_replace.tcl $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/ties.tcl $(FLOW_SCRIPTS) $(POST_GLOBAL_PLACE_HOOK)
