@@ -114,32 +114,65 @@ Own checks
 
 Tiles are counted from the core's lower left corner, and a spare belongs to the tile that holds its centre. A spare is recognised by its function, not its name. The port registers of an SRAM are the registers that its read data reaches through buffers, inverters and delay cells, and those that drive its inputs in the same way. Skew between registers is judged by the sign-off command's clock check, not here. The signal-layer check stands in for the sign-off command's top-layer item, which also counts the chip's ports on the bond pads' TopMetal2 (see the pending list). The clock check extracts the routed wires with the flow platform's rules and estimates unrouted ones from placement. The planned lead, the tile size, the spare area limit, the decap share, the utilization target and the cell region height are read from ``flow/settings.tcl``.
 
-Each check was seen to fail on a bad input:
+Each own check was seen to fail on a bad input of its own. ``make check-cases`` makes every bad input anew from a flow build that ``make final gds`` left, runs the check on it, and passes only if each check fails with its expected line. The cases and how their inputs are made are listed in Bad inputs, in the tests folder. The lines below were printed by ``make check-cases FLOW_BUILD=build/cases_dev/flow THREADS=3`` at commit cd3eaea, on a copy of the flow build of the whole sign-off at ca4f31e, and the run took 91 s. It ended ``check-cases: 12 passed, 0 failed``.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
+   * - case
+     - check
      - bad input
      - what it printed
-   * - utilization
-     - detailed placement with ``CELL_REGION_HEIGHT=700``
-     - ``FAIL cell region utilization 75.6 % is above 53.0 %``
-   * - spares
-     - detailed placement, before the spares are added
-     - ``FAIL 63 of 63 tiles without a spare group``
-   * - decap
+   * - ``utilization``
+     - ``check-utilization``
+     - detailed placement without its rows from 600 um above the core's south edge, the cells left in place
+     - ``FAIL cell region utilization 77.5 % is above 53.0 %``
+   * - ``spares``
+     - ``check-spares``
+     - final database after an ECO that drives an inverter of the first spare group from the group's MUX2
+     - ``FAIL 1 of 61 tiles without a spare group, first at (355, 355)``
+   * - ``decap``
+     - ``check-decap``
      - detailed placement, before decap
      - ``FAIL decap covers 0.0 % of the empty row area, planned at least 70 %``
-   * - clocks
-     - detailed placement, before the clock tree
-     - all 12 SRAMs outside the band, for example ``FAIL u_core.u_reorder.u_bank_0.u_macro leads its port registers by -0.762 to -0.762 ns``
-   * - signal layers
-     - the final database with the wires of ``u_core.status_q[0]`` replaced by one TopMetal2 segment
-     - ``FAIL 3 shapes above TopMetal1``
-   * - GDS
-     - the merged GDS of detailed placement, before seal ring and fill
-     - ``FAIL 0 seal ring instances and no EdgeSeal`` and ``FAIL Metal1 has no fill``
+   * - ``clocks``
+     - ``check-clocks``
+     - clock tree database with four ``sg13g2_dlygate4sd3_1`` in front of the clock pins of ``u_cw_ram``
+     - ``FAIL u_core.u_framer.u_cw_ram.u_macro leads its port registers by -1.684 to -1.684 ns, planned 0.700 within 0 to 1.400``
+   * - ``signal_layers``
+     - ``check-signal_layers``
+     - final database with the net into the ``status[0]`` pad routed as one TopMetal2 segment
+     - ``FAIL 3 shapes above TopMetal1, first: {net3593 TopMetal2} {net3593 TopMetal2} {net3593 TopMetal2}``
+   * - ``gds_seal_ring``
+     - ``check-gds``
+     - final GDS without its seal ring
+     - ``FAIL 0 seal ring instances and no EdgeSeal``
+   * - ``gds_pin``
+     - ``check-gds``
+     - final GDS with the pin shape of ``status[0]`` moved 200 um outward, off its bond pad
+     - ``FAIL 1 TopMetal2 pin shapes lie off the drawn TopMetal2 (datatype 0)``
+   * - ``scan_shift``
+     - ``scan-shift``
+     - final netlist with the scan input of the middle flop of chain 1 tied low
+     - ``scan shift: chain 1 cycle 1933: scan_out 0, sent 1 at cycle 1``
+   * - ``reset_state``
+     - ``reset-state``
+     - RTL without the reset value of ``alarm_q`` in ``fhb_rma``
+     - ``reset state: status is x0 at    3419.3 ns``
+   * - ``reset_state_netlist``
+     - ``reset-state-netlist``
+     - final netlist with the reset pin of the ``alarm_q[0]`` flop tied high
+     - ``reset state: status is x0 at    3419.3 ns``
+   * - ``floorplan_pads``
+     - ``floorplan-check``
+     - detailed placement with the pads of ``scan_in[0]`` and ``scan_in[1]`` swapped
+     - ``FAIL north pads are out of the pinout's order``
+   * - ``floorplan_lockup``
+     - ``floorplan-check``
+     - the chain list without the first lockup latch of chain 2
+     - ``FAIL chain 2 changes clock from core_clk to cpri_clk at u_core.u_cpri_tx.k_q[0]$_DFF_PN0_ without a lockup latch``
+
+The signal-layer check counts every step of a decoded wire, so the one segment (its start and two points) shows as three shapes. The clock case starts from the clock tree database, because extraction refuses a routed database in which a wire meets the pin of another net. The reset-state simulation fails on an output that stays unknown, so both reset cases remove the reset of a register that holds its value (the sticky alarm bit behind ``status[1]``), and a register that is only reset to a wrong value would pass it.
 
 Running it
 ==========
