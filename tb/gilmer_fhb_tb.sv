@@ -1551,6 +1551,34 @@ class fhb_bench;
       note($sformatf("FLOW_STATE of flow %0d: base %0d, read-ahead %0d", s.flow, base, ahead));
     endtask
 
+    // FLOW_MARGIN of a flow whose packets have all been read ahead: the least of their windows
+    task check_least_margin(fhb_session s);
+      fhb_packet record;
+      longint lo;
+      longint hi;
+      longint least_lo;
+      longint least_hi;
+      bit [31:0] value;
+      least_lo = MARGIN_MODULUS;
+      least_hi = MARGIN_MODULUS;
+      foreach (s.packets[n]) begin
+        record = model.resolve(s, n);
+        foreach (record.arrivals[i]) begin
+          if (record.arrivals[i].commit_verdict != VERDICT_COMMIT || record.descriptor == DESC_FAILS_CHECK) continue;
+          model.margin_window(s, record.arrivals[i], lo, hi);
+          if (lo < least_lo) least_lo = lo;
+          if (hi < least_hi) least_hi = hi;
+        end
+      end
+      rma_read32(flow_address(s.flow, FLOW_MARGIN), value);
+      if (least_lo == MARGIN_MODULUS && value != MARGIN_RESET)
+        fail($sformatf("FLOW_MARGIN of flow %0d is %h with no packet measured", s.flow, value));
+      else if (least_lo < MARGIN_MODULUS && (!value[MARGIN_MEASURED] || value[22:0] < least_lo || value[22:0] > least_hi))
+        fail($sformatf("FLOW_MARGIN of flow %0d is %h, expected a least margin of %0d to %0d", s.flow, value, least_lo, least_hi));
+      else
+        note($sformatf("FLOW_MARGIN of flow %0d: least margin %0d, window %0d to %0d", s.flow, value[22:0], least_lo, least_hi));
+    endtask
+
     int feeders_running;
     int feed_sent[FLOWS];
 
@@ -1718,6 +1746,7 @@ class fhb_bench;
 
       wait_feeders(s);
       check_counters();
+      for (int f = 0; f < FLOWS; f++) check_least_margin(s[f]);
 
       // after BIST the map and control words are undefined, and the framer must keep its frame
       for (int f = 0; f < FLOWS; f++) close_flow(s[f]);
@@ -2923,6 +2952,7 @@ class fhb_bench;
         if (base + offset_hi < least_hi) least_hi = base + offset_hi;
       end
       wait_read_ahead(s, 15);
+      rma_write32(flow_address(s.flow, FLOW_MARGIN), 32'h0, 0);
       rma_read32(flow_address(s.flow, FLOW_MARGIN), margin_read);
       if (!margin_read[MARGIN_MEASURED] || margin_read[22:0] < least_lo || margin_read[22:0] > least_hi)
         fail($sformatf("FLOW_MARGIN is %h after four packets, expected the least margin, %0d to %0d", margin_read,
