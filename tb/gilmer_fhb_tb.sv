@@ -2295,7 +2295,7 @@ class fhb_bench;
       longint count;
       int bfn;
 
-      watchdog(1400000);
+      watchdog(1450000);
       bring_up();
 
       // free-running from reset: no lock, BFN 0, HFN counting
@@ -2386,18 +2386,42 @@ class fhb_bench;
 
     // The count wraps by itself 150 hyperframes after the last edge.  A flow plays across the wrap
     // on a map whose widths change from one basic frame to the next, so every IQ bit shows the BF.
+    // The arrival time counts hyperframes over four radio frames, so edges first bring BFN to 3
+    // modulo 4, and the count of the margin passes from hyperframe 599 to 0 at the wrap.  Flow 5
+    // gets its first packet twelve hyperframes before it starts, just after the wrap.
     task hyperframe_wrap();
       bit [63:0] entries[BF_PER_HF];
       int widths[FLOWS];
       int order[$];
       fhb_session s;
+      fhb_session early;
+      fhb_ingress_item item;
       longint wrap_q;
       longint checked;
+      longint edge_cycle;
+      longint count;
+      longint limit;
       int bfn;
+
+      if (!cpri_bfn_known) fail("BFN is not known from the output before the wrap");
+      while (cpri_bfn % 4 != 3) begin
+        count = realign_count;
+        cpri_expect_bfn = (cpri_bfn + 1) % 4096;
+        cpri_break = BREAK_REALIGN;
+        pulse_frame_sync(edge_cycle);
+        limit = pins.cycle + 400;
+        while (realign_count == count && pins.cycle < limit) @(posedge pins.core_clk);
+        if (realign_count == count) begin
+          fail("a frame_sync edge before the wrap did not realign");
+          break;
+        end
+        wait_cycles(700);
+      end
+      cpri_break = BREAK_NONE;
 
       wrap_q = HF_PER_RF * BF_PER_HF;
       set_control(CONTROL_CW_VALID);
-      widths = '{0, 0, 0, 0, 0, 0, 0, 0};
+      widths = '{0, 0, 0, 0, 0, 8, 0, 0};
       foreach (entries[x]) begin
         widths[3] = 16 + 8 * (x % 8);
         entries[x] = map_entry(widths);
@@ -2407,7 +2431,14 @@ class fhb_bench;
       cpri_check_iq = 1;
       open_flow(3, 0, flow_key_of(3, 0), 0, 6, 32, 200, wrap_q - 300, s);
 
-      // nothing to send until shortly before the flow starts
+      // nothing to send until flow 5's first packet, and then until shortly before flow 3 starts
+      parked = 1;
+      wait_cycles(model.timebase.match_lo(wrap_q - 12 * BF_PER_HF) - pins.cycle);
+      parked = 0;
+      open_flow(5, 0, flow_key_of(5, 0), 1024, 4, MIN_FLOW_LENGTH, 40, wrap_q + 8, early);
+      item = iq_item(early, 0, 1);
+      item.must_commit = 1;
+      send_at(item, 0);
       parked = 1;
       wait_cycles(model.timebase.match_lo(wrap_q - 400) - pins.cycle);
       parked = 0;
@@ -2419,10 +2450,13 @@ class fhb_bench;
       in_order(0, 24, order);
       feed(s, order);
       wait_played(s, 23);
+      note($sformatf("across the hyperframe wrap the output went from BFN %0d to %0d", bfn, cpri_bfn));
       if (cpri_radio_frames != 1 || cpri_bfn != (bfn + 1) % 4096)
         fail($sformatf("across the hyperframe wrap the output went from BFN %0d to %0d", bfn, cpri_bfn));
       if (frames_checked - checked < 500) fail("too few basic frames were checked around the hyperframe wrap");
       check_time_register();
+      check_least_margin(s);
+      check_least_margin(early);
       check_counters();
     endtask
 
