@@ -220,6 +220,8 @@ The scheduler reads the descriptor of a flow's next packet during the basic fram
 
 The scheduler checks the descriptor of every committed packet that it reads. The descriptor must be valid, hold the packet's sequence number and the flow's FLOW_LENGTH, and have its reserved bits at 0. A descriptor that fails the check means the descriptor store is faulty: the packet plays as zeros and is released as usual, DESC_ERRORS counts it and the descriptor alarm is set. A committed descriptor taken from the commit in the cycle of its read passes the check.
 
+The scheduler decides the read-aheads of a basic frame in its core cycle 19, counting the cycle of the basic frame's playout match as 0, and issues them one a cycle from cycle 20 on, lowest flow first. The read of flow f therefore falls in cycle 20 + n, where n is the number of lower flows that read ahead in the same basic frame.
+
 For a packet that passes, the scheduler measures its arrival margin, the time from its commit to its read-ahead: m = (T_read − T_commit) mod 4,915,200 core cycles, where T = (((BFN mod 4)·150 + HFN)·256 + BF)·32 + cycle. FLOW_MARGIN of the flow keeps the least m since it was last read. This is the late-arrival diagnostic of a fronthaul link, and a margin near 0 warns of packets that are about to arrive late. The modulus spans four radio frames, more than a full window of 32 packets of the longest length at the narrowest width.
 
 Container rebuilder
