@@ -86,6 +86,9 @@ package fhb_model_pkg;
   localparam int FRAMER_READ_LEAD = 64;
   localparam int RELEASE_LAG = 64;
 
+  // the first read-ahead of a basic frame, in core cycles after its playout match
+  localparam int READ_AHEAD_CYCLE = 20;
+
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   typedef byte unsigned byte_queue_t[$];
@@ -1245,12 +1248,36 @@ package fhb_model_pkg;
       return timebase.match_lo(q - 1) - INGRESS_LATENCY_MAX - 1;
     endfunction
 
-    // arrival margin of a copy that commits in time: its commit window against the read-ahead basic frame
-    function void margin_window(fhb_session s, fhb_arrival a, output longint lo, output longint hi);
+    // flows below f that read a descriptor ahead in basic frame q, because a packet of theirs starts in q + 1
+    function int lower_reads(int f, longint q);
+      fhb_session other;
+      longint p;
+      longint k;
+      int w;
+      int count;
+      count = 0;
+      for (int g = 0; g < f; g++) begin
+        other = session_at(g, q + 1);
+        if (other == null || q + 1 >= other.stop_lo || !extend(other, q + 1)) continue;
+        p = other.position[q + 1 - other.q_start];
+        w = other.width[q + 1 - other.q_start];
+        k = (p + other.packet_bits() - 1) / other.packet_bits();
+        if (w > 0 && k * other.packet_bits() < p + w) count++;
+      end
+      return count;
+    endfunction
+
+    // the core cycle of the read-ahead of packet n
+    function longint read_time(fhb_session s, int n);
       longint q;
-      q = read_ahead_bf(s, a.packet);
-      lo = timebase.match_lo(q) - a.commit_hi;
-      hi = timebase.match_hi(q) + BF_CYCLES - a.commit_lo;
+      q = read_ahead_bf(s, n);
+      return timebase.match_lo(q) + READ_AHEAD_CYCLE + lower_reads(s.flow, q);
+    endfunction
+
+    // arrival margin of a copy that commits in time: from its commit window to its read
+    function void margin_window(fhb_session s, fhb_arrival a, output longint lo, output longint hi);
+      lo = read_time(s, a.packet) - a.commit_hi;
+      hi = read_time(s, a.packet) - a.commit_lo;
     endfunction
 
     // the read-ahead basic frame of packet n
