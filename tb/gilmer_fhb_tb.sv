@@ -2744,8 +2744,9 @@ class fhb_bench;
     localparam int FAULT_START = 1;
     localparam int FAULT_TIME = 2;
 
-    longint offset_lo;
-    longint offset_hi;
+    longint lag_lo;
+    longint lag_hi;
+    bit lag_seen;
     int desc_errors_expected;
     fhb_ingress_item desc_items[int];
 
@@ -2760,11 +2761,9 @@ class fhb_bench;
       send_at(item, item.hold_until - 160);
     endtask
 
-    task send_early(fhb_session s, int n);
-      fhb_ingress_item item;
+    task send_early(fhb_session s, int n, output fhb_ingress_item item);
       item = iq_item(s, n, 1);
       item.must_commit = 1;
-      desc_items[n] = item;
       send_at(item, 0);
     endtask
 
@@ -2772,34 +2771,39 @@ class fhb_bench;
       wait_until(model.timebase.match_hi(model.read_ahead_bf(s, n) + 1) + 8);
     endtask
 
-    // margin less the time from the last beat to the read-ahead match, the same for every packet if
-    // the read lands on a fixed cycle of its basic frame
-    function longint margin_offset(fhb_session s, int n, longint margin);
-      return margin + desc_items[n].t_last - model.timebase.match_lo(model.read_ahead_bf(s, n));
+    // cycles from the last beat at the pins to the commit, as the margin shows them; the same for
+    // every packet if the read falls where the specification puts it
+    function longint commit_lag(fhb_session s, fhb_ingress_item item, longint margin);
+      return model.read_time(s, item.packet) - margin - item.t_last;
     endfunction
 
-    // the margin that packet n must show, from the offsets seen so far, moved by shift
-    function bit margin_expected(fhb_session s, int n, longint shift, longint margin);
-      longint base;
+    function void note_lag(longint lag);
+      if (!lag_seen || lag < lag_lo) lag_lo = lag;
+      if (!lag_seen || lag > lag_hi) lag_hi = lag;
+      lag_seen = 1;
+    endfunction
+
+    // the margin that a packet must show with the commit lags seen so far, moved by shift
+    function bit margin_expected(fhb_session s, fhb_ingress_item item, longint shift, longint margin);
       longint lo;
-      base = model.timebase.match_lo(model.read_ahead_bf(s, n)) - desc_items[n].t_last;
-      lo = ((offset_lo + base + shift) % MARGIN_MODULUS + MARGIN_MODULUS) % MARGIN_MODULUS;
-      return ((margin - lo) % MARGIN_MODULUS + MARGIN_MODULUS) % MARGIN_MODULUS <= offset_hi - offset_lo;
+      lo = model.read_time(s, item.packet) - item.t_last - lag_hi + shift;
+      lo = (lo % MARGIN_MODULUS + MARGIN_MODULUS) % MARGIN_MODULUS;
+      return ((margin - lo) % MARGIN_MODULUS + MARGIN_MODULUS) % MARGIN_MODULUS <= lag_hi - lag_lo;
     endfunction
 
-    // FLOW_MARGIN after the read-ahead of packet n: measured, and inside the window that the model gives
-    task read_margin(fhb_session s, int n, output longint margin);
+    // FLOW_MARGIN after the read-ahead of one packet: measured, and inside the window that the model gives
+    task read_margin(fhb_session s, fhb_ingress_item item, output longint margin);
       bit [31:0] value;
       longint lo;
       longint hi;
       rma_read32(flow_address(s.flow, FLOW_MARGIN), value);
       margin = value[22:0];
-      model.margin_window(s, desc_items[n].arrival, lo, hi);
+      model.margin_window(s, item.arrival, lo, hi);
       if (!value[MARGIN_MEASURED] || value[30:23] != 0)
-        fail($sformatf("FLOW_MARGIN is %h after packet %0d, expected a measured margin", value, n));
+        fail($sformatf("FLOW_MARGIN of flow %0d is %h after packet %0d, expected a measured margin", s.flow, value, item.packet));
       else if (margin < lo || margin > hi)
-        fail($sformatf("FLOW_MARGIN of packet %0d is %0d, outside the %0d to %0d that commit and read-ahead allow",
-                       n, margin, lo, hi));
+        fail($sformatf("FLOW_MARGIN of flow %0d packet %0d is %0d, outside the %0d to %0d that commit and read-ahead allow",
+                       s.flow, item.packet, margin, lo, hi));
     endtask
 
     task expect_margin_reset(int flow, string when);
@@ -2885,8 +2889,8 @@ class fhb_bench;
       stick(sram, bit_index, value);
       wait_read_ahead(s, n);
       unstick();
-      send_early(s, n + 2);
-      send_early(s, n + 3);
+      send_early(s, n + 2, desc_items[n + 2]);
+      send_early(s, n + 3, desc_items[n + 3]);
 
       rma_read32(flow_address(s.flow, FLOW_MARGIN), value_read);
       margin = value_read[22:0];
@@ -2910,10 +2914,9 @@ class fhb_bench;
         rma_write32(REG_ALARM, 32'h1 << ALARM_DESCRIPTOR);
         wait_status(1, 0, 64, "status[1] stays set after the descriptor alarm was cleared");
       end else begin
-        if (!value_read[MARGIN_MEASURED] || !margin_expected(s, n, shift, margin))
-          fail($sformatf("%s stuck: FLOW_MARGIN is %h, expected %0d to %0d cycles moved by %0d", field, value_read,
-                         offset_lo + model.timebase.match_lo(model.read_ahead_bf(s, n)) - desc_items[n].t_last,
-                         offset_hi + model.timebase.match_lo(model.read_ahead_bf(s, n)) - desc_items[n].t_last, shift));
+        if (!value_read[MARGIN_MEASURED] || !margin_expected(s, desc_items[n], shift, margin))
+          fail($sformatf("%s stuck: FLOW_MARGIN is %h, expected the margin of a commit %0d to %0d cycles after the last beat, moved by %0d",
+                         field, value_read, lag_lo, lag_hi, shift));
         rma_read32(REG_ALARM, value_read);
         if (value_read != 0 || pins.status[1]) fail($sformatf("%s stuck: ALARM is %h, expected no alarm", field, value_read));
       end
@@ -2922,19 +2925,22 @@ class fhb_bench;
 
       // the packet after it plays as usual and shows its own margin, which also clears the register
       wait_read_ahead(s, n + 1);
-      read_margin(s, n + 1, margin);
-      if (!margin_expected(s, n + 1, 0, margin))
-        fail($sformatf("FLOW_MARGIN of packet %0d is %0d, off the offsets %0d to %0d", n + 1, margin, offset_lo, offset_hi));
+      read_margin(s, desc_items[n + 1], margin);
+      if (!margin_expected(s, desc_items[n + 1], 0, margin))
+        fail($sformatf("FLOW_MARGIN of packet %0d is %0d, not that of a commit %0d to %0d cycles after its last beat",
+                       n + 1, margin, lag_lo, lag_hi));
     endtask
 
-    // Flow 1 plays alone, one packet every 32 basic frames.  The margins of packets whose commits
-    // sweep over the phases of a basic frame give the offset of the read within its basic frame.
+    // Flows 1 to 7 start together, one packet every 32 basic frames, so their reads ahead fall in
+    // the same basic frames and flow f reads f - 1 cycles after flow 1.  Flow 0 stays disabled.
+    // Flow 1's commits sweep over the phases of a basic frame; flows 2 to 7 send one packet each.
     task test_descriptors();
       fhb_session s;
+      fhb_session others[FLOWS];
+      fhb_ingress_item first_items[FLOWS];
       int widths[FLOWS];
       longint q0;
       longint margin;
-      longint offset;
       longint least_lo;
       longint least_hi;
       longint base;
@@ -2953,37 +2959,35 @@ class fhb_bench;
       if ($test$plusargs("desc_faults") && !faults) fail("the fault cases were asked for, but the fault harness is not built in");
       bring_up();
       sync_sweep();
-      widths = '{0, 8, 0, 0, 0, 0, 0, 0};
+      widths = '{0, 8, 8, 8, 8, 8, 8, 8};
       configure_framer(widths);
       expect_margin_reset(1, "before any packet");
       q0 = model.timebase.q_after(pins.cycle + 3000);
-      open_flow(1, 0, flow_key_of(1, 0), 0, 8, MIN_FLOW_LENGTH, 77, q0 + 40, s);
+      open_flow(1, 0, flow_key_of(1, 0), 64, 8, MIN_FLOW_LENGTH, 77, q0 + 120, s);
+      for (int f = 2; f < FLOWS; f++)
+        open_flow(f, 0, flow_key_of(f, 0), 64 * f, 8, MIN_FLOW_LENGTH, 30 * f, q0 + 120, others[f]);
+      for (int f = 2; f < FLOWS; f++) send_early(others[f], 0, first_items[f]);
 
       // margins over the phases of the commit, each read at once, which clears the register
+      lag_seen = 0;
       for (n = 0; n < 12; n++) begin
         send_before_read(s, n, 96 + 37 * n);
         wait_read_ahead(s, n);
-        read_margin(s, n, margin);
-        offset = margin_offset(s, n, margin);
-        if (n == 0 || offset < offset_lo) offset_lo = offset;
-        if (n == 0 || offset > offset_hi) offset_hi = offset;
+        read_margin(s, desc_items[n], margin);
+        note_lag(commit_lag(s, desc_items[n], margin));
       end
-      note($sformatf("arrival margin less the last beat's lead on the read-ahead basic frame: %0d to %0d core cycles",
-                     offset_lo, offset_hi));
-      if (offset_hi - offset_lo > MARGIN_SPREAD)
-        fail($sformatf("the arrival margin does not follow the commit cycle for cycle: offsets from %0d to %0d",
-                       offset_lo, offset_hi));
+      note($sformatf("flow 1 commits %0d to %0d core cycles after the last beat, as its margins show", lag_lo, lag_hi));
       expect_margin_reset(1, "on a second read");
 
-      // four packets without a read between them: the register keeps the least
+      // four packets without a read between them: the register keeps the least, and a refused write leaves it
       depths = '{420, 130, 260, 350};
       least_lo = MARGIN_MODULUS;
       least_hi = MARGIN_MODULUS;
       for (int i = 0; i < 4; i++) begin
         send_before_read(s, 12 + i, depths[i]);
-        base = model.timebase.match_lo(model.read_ahead_bf(s, 12 + i)) - desc_items[12 + i].t_last;
-        if (base + offset_lo < least_lo) least_lo = base + offset_lo;
-        if (base + offset_hi < least_hi) least_hi = base + offset_hi;
+        base = model.read_time(s, 12 + i) - desc_items[12 + i].t_last;
+        if (base - lag_hi < least_lo) least_lo = base - lag_hi;
+        if (base - lag_lo < least_hi) least_hi = base - lag_lo;
       end
       wait_read_ahead(s, 15);
       rma_write32(flow_address(s.flow, FLOW_MARGIN), 32'h0, 0);
@@ -3002,9 +3006,9 @@ class fhb_bench;
         for (n = 16; n < 20; n++) begin
           send_before_read(s, n, 300 + 8 * (n - 16));
           wait_read_ahead(s, n);
-          read_margin(s, n, margin);
-          if (margin_expected(s, n, 0, margin)) kept++;
-          else if (margin_expected(s, n, -16, margin)) moved++;
+          read_margin(s, desc_items[n], margin);
+          if (margin_expected(s, desc_items[n], 0, margin)) kept++;
+          else if (margin_expected(s, desc_items[n], -16, margin)) moved++;
           else fail($sformatf("arrival cycle bit 4 stuck: FLOW_MARGIN of packet %0d is %0d, neither its margin nor 16 less", n, margin));
         end
         unstick();
@@ -3012,8 +3016,8 @@ class fhb_bench;
         if (moved == 0 || kept == 0) fail("the stuck arrival cycle bit did not move exactly the margins whose bit was 0");
 
         // one stuck bit a case, every second packet
-        send_early(s, 20);
-        send_early(s, 21);
+        send_early(s, 20, desc_items[20]);
+        send_early(s, 21, desc_items[21]);
         n = 20;
         fault_case(s, n, "start word", 0, 3, 1, FAULT_START, 0, 0);
         n += 2;
@@ -3045,6 +3049,16 @@ class fhb_bench;
       end else begin
         wait_played(s, 15);
       end
+
+      // flows 2 to 7 read in later cycles of the same basic frames, so their margins show the same lag
+      for (int f = 2; f < FLOWS; f++) begin
+        read_margin(others[f], first_items[f], margin);
+        note_lag(commit_lag(others[f], first_items[f], margin));
+      end
+      note($sformatf("flows 1 to 7 commit %0d to %0d core cycles after the last beat, as their margins show", lag_lo, lag_hi));
+      if (lag_hi - lag_lo > MARGIN_SPREAD)
+        fail($sformatf("the margins do not follow the read cycle and the commit cycle for cycle: lags from %0d to %0d",
+                       lag_lo, lag_hi));
 
       check_flow_state(s);
       rma_read32(REG_ALARM, margin_read);
