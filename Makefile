@@ -8,6 +8,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/sim.mk
 include flow/finish.mk
+include flow/power.mk
 include scripts/checks.mk
 include tests/cases.mk
 -include model/murphi/model.mk
