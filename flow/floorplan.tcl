@@ -237,7 +237,7 @@ dict for {unit side} $pin_side {
 }
 
 # halos, then soft blockages in the gaps between neighbours of a row
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 proc macro_box {unit} {
   set box [[find_macro $unit] getBBox]
@@ -296,7 +296,7 @@ foreach macro $macros {
 set region_top [cell_region_top]
 set row_b_top [tcl::mathfunc::max {*}[lmap unit $row_b_macros {lindex [macro_box $unit] 3}]]
 set north_band [expr {$region_top - $row_b_top}]
-if {$north_band < $macro_halo} {
+if {$north_band < $macro_halo_y} {
   error "cell region of $cell_region_height um ends [format %.2f $north_band] um above row B"
 }
 if {$region_top < $core_y2} {

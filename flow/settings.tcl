@@ -53,7 +53,9 @@ set west_pads {u_pad_vdd_west u_pad_vss_west u_pad_iovdd_west u_pad_iovss_west}
 # cell region and macro rows, in um
 set cell_region_height [setting CELL_REGION_HEIGHT 987]
 set target_utilization 0.53
-set macro_halo 10
+# rows are kept 5 um off a macro's pin edges and 3 um off its other edges
+set macro_halo_x 3
+set macro_halo_y 5
 set macro_min_gap 60
 set narrow_gap 150
 set bank_gap 80
@@ -106,8 +108,8 @@ set scan_band_height 30.24
 set signal_layers Metal1-TopMetal1
 set place_density 0.65
 set tie_fanout 8
-set tie_tile_width 60.0
-set tie_tile_height 30.24
+set tie_tile_width 120.0
+set tie_tile_height 60.48
 set post_global_place_hook [setting POST_GLOBAL_PLACE_HOOK ""]
 
 # clock tree

@@ -19,13 +19,18 @@ proc row_point {x1 y1 x2 y2 width} {
     if {[$box yMin] < $y1 || [$box yMax] > $y2 || $right < $left} {
       continue
     }
+    set site_width [[$row getSite] getWidth]
     set x [expr {max($left, min($centre_x - $width / 2, $right))}]
+    set x [expr {[$box xMin] + ($x - [$box xMin] + $site_width - 1) / $site_width * $site_width}]
+    if {$x > $right} {
+      continue
+    }
     set distance [expr {abs($x + $width / 2 - $centre_x) + abs([$box yMin] - $centre_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $x [$box yMin]]
+      set best [list $distance $x [$box yMin] [$row getOrient]]
     }
   }
-  return [lrange $best 1 2]
+  return [lrange $best 1 3]
 }
 
 # every input of a group is tied, eight pins at most to a tie cell
@@ -41,14 +46,12 @@ set group {
 }
 
 set group_width 0
-set widest_cell 0
 foreach master [concat sg13g2_tielo sg13g2_tiehi [lmap {cell master pins} $group {set master}]] {
   incr group_width [[$db findMaster $master] getWidth]
-  set widest_cell [expr {max($widest_cell, [[$db findMaster $master] getWidth])}]
 }
 
-# rows too narrow for the spare flop are removed from a tile that has no wider row, because no group
-# could ever be whole there. Such tiles hold only the 10 um strips between the core's west edge and the
+# rows too narrow for a whole group are removed from a tile that has no wider row, because no group
+# could ever be whole there. Such tiles hold only the strips between the core's west edge and the
 # halos of rows A and B. The few cells in the strips move to rows nearby
 set removed_rows {}
 for {set y1 [$core yMin]} {$y1 < $region_top} {incr y1 $tile} {
@@ -62,7 +65,7 @@ for {set y1 [$core yMin]} {$y1 < $region_top} {incr y1 $tile} {
       if {[$box yMin] < $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
         continue
       }
-      if {[$box dx] >= $widest_cell || [$box xMin] < $x1 || [$box xMax] > $x2} {
+      if {[$box dx] >= $group_width || [$box xMin] < $x1 || [$box xMax] > $x2} {
         set keep 1
         break
       }
@@ -112,7 +115,7 @@ for {set y1 [$core yMin]} {$y1 < $region_top} {incr y1 $tile} {
       }
       continue
     }
-    lassign $point x y
+    lassign $point x y orient
     set name spare_[expr {($x1 - [$core xMin]) / $tile}]_[expr {($y1 - [$core yMin]) / $tile}]
     foreach value {0 1} master {sg13g2_tielo sg13g2_tiehi} pin {L_LO L_HI} {
       set tie [odb::dbInst_create $block [$db findMaster $master] ${name}_tie$value]
@@ -129,9 +132,13 @@ for {set y1 [$core yMin]} {$y1 < $region_top} {incr y1 $tile} {
       }
       lappend spare_cells $inst
     }
+    # the group is laid side by side in one row and held there, so that legalization moves the
+    # logic cells around it rather than pushing the group out of a crowded tile
     foreach inst [lrange $spare_cells end-9 end] {
+      $inst setOrient $orient
       $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
     }
     incr groups
   }
