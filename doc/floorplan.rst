@@ -126,7 +126,7 @@ The macros are found by the unit above their ``u_macro`` instance (``u_bank_0``,
      - 1,187.45 to 1,341.90
      -
 
-The south strip is 40 um high, rounded up so that row C ends on a row boundary. Row A sits back to back with row C, 11.34 um above it, so the halos of the two rows meet and no rows remain between them. The channel between the pin edges of rows A and B is at least 200 um and comes out at 203.59 um after rounding.
+The south strip is 40 um high, rounded up so that row C ends on a row boundary. Row A sits back to back with row C, 11.34 um above it, so the halos of the two rows leave no whole row between them. The channel between the pin edges of rows A and B is at least 200 um and comes out at 203.59 um after rounding.
 
 Each bank row starts 20 um from the core's west edge and has 80 um gaps. The gap follows from the descriptor SRAM, which is 17.34 um wider than a bank. Row C puts ``u_desc_0`` and ``u_desc_1`` under ``u_bank_0`` and ``u_bank_1`` with their west edges aligned, and ``u_map_ram`` under ``u_bank_3`` in the same way. The gap between the descriptors is then 80 - 17.34 = 62.66 um (62.77 um on the site grid), which keeps the minimum of 60 um. It lies under row A's first gap, so the ingress bus runs straight north through rows C and A in all three bank gaps (62.8 um, 62.8 um and 80.1 um wide in row C). The container map reaches 99 um east of the bank rows.
 
@@ -135,7 +135,7 @@ The bank rows end at x = 3,357.65. The east region beyond them is 387 um wide an
 Halos and blockages
 ===================
 
-Rows within 10 um of a macro are removed. A soft placement blockage covers every gap between neighbours in a macro row that is narrower than 150 um, which are the six bank gaps and the gap between the descriptors. Global placement leaves these gaps to the ingress wires, and detailed placement may still use them. A gap narrower than 60 um stops the floorplan. The decap region, where the cell region leaves one, carries a hard placement blockage over its rows, so that decap can be placed there later.
+Rows within 5 um above or below a macro and within 3 um of its sides are removed. Each macro has its pins on a horizontal edge, so the horizontal edges keep the wider halo for the router's access to the pins. The halos were 10 um all round until the additions after the freeze (see the specification) raised the routed cell area to 55.5% of the free rows, and the narrower halos give 82,600 um2 more rows in the same cell region. A soft placement blockage covers every gap between neighbours in a macro row that is narrower than 150 um, which are the six bank gaps and the gap between the descriptors. Global placement leaves these gaps to the ingress wires, and detailed placement may still use them. A gap narrower than 60 um stops the floorplan. The decap region, where the cell region leaves one, carries a hard placement blockage over its rows, so that decap can be placed there later.
 
 Cell region height
 ==================
@@ -197,7 +197,7 @@ The clock trees, hold repair, the spare groups and the routed repair add area af
 
 The final design keeps 12,702 um2 (0.8 points) below the target. The 43,150 um2 added after detailed placement are the clock trees (20,847 um2), the hold cells (15,431 um2 in 1,218 cells, 9,319 um2 of them at SRAM inputs) and the spare groups (7,415 um2), less 545 um2 that the other cells lost in all. Decap fills 88.4% of the row area that detailed placement leaves empty. The lead of the SRAM clock pins (see Clock trees) and the routed repair on sign-off's RC corners (see Routing) keep the hold cells and the routed repair this small, and the run record "Cell area after placement" gives the figures.
 
-The floorplan reports the utilization on every run, and stops if the region ends less than one halo above row B.
+The floorplan reports the utilization on every run, and stops if the region ends less than one vertical halo above row B.
 
 Power grid
 ==========
