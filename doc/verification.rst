@@ -2,7 +2,7 @@
 Verification
 ============
 
-gilmer-fhb is verified at its pins by one self-checking testbench, ``gilmer_fhb_tb`` in ``tb/gilmer_fhb_tb.sv``, against the reference model in ``model/fhb_model_pkg.sv``. The testbench instantiates the chip once, as ``dut``, with the kit's pad and SRAM models, and never looks inside it. Every run is named by its ``+test`` plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed in the ``bench`` section of ``design.json``, which the sign-off bench, mutant and gate-level checks read.
+gilmer-fhb is verified at its pins by one self-checking testbench, ``gilmer_fhb_tb`` in ``tb/gilmer_fhb_tb.sv``, against the reference model in ``model/fhb_model_pkg.sv``. The testbench instantiates the chip once, as ``dut``, with the kit's pad and SRAM models, and never looks inside it. Every run is named by its ``+test`` plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed in the ``bench`` section of ``design.json``, which the sign-off bench, mutant and gate-level checks read. A fault in the descriptor SRAMs cannot be made at the pins, so the fault cases of ``descriptors`` come from a separate harness that is built in only by its own make targets (Fault harness below).
 
 Testbench
 =========
@@ -33,7 +33,21 @@ The CPRI and return monitors, the check of ``scan_out`` and the watchdog are cal
 
 Logic that a pin feeds combinationally is left stale in Verilator when a class writes the pin through the virtual interface. ``test_mode`` and ``scan_en`` therefore reach the chip through copies that the testbench module takes on the falling edge of ``core_clk``. Before this, the scan bypass of the reset synchronizers never engaged in Verilator, and the ``rst_n`` pulse of the ``mbist`` run went through the synchronizers as in functional mode. The other inputs feed flip-flops, or asynchronous resets in the case of ``rst_n``, and these see every change.
 
-Each run starts the same way: ``rst_n`` low for 24 core cycles, one filler frame (the first frame after an Ethernet-domain reset is discarded), a read of ID, and the counters cleared. Runs that check IQ data then find the framer's playout match from the pins. A ``frame_sync`` edge starts BF 0 at the first basic-frame boundary at least 32 core cycles after the edge reaches the pin, so a search over the phase of the edge finds the phase at which the K28.5 moves by one basic frame, and with it the core cycle of every match.
+Each run starts the same way: ``rst_n`` low for 24 core cycles, one filler frame (the first frame after an Ethernet-domain reset is discarded), a read of ID, and the counters cleared. Runs that check IQ data then find the framer's playout match from the pins. A ``frame_sync`` edge starts BF 0 at the first basic-frame boundary at least 32 core cycles after the edge reaches the pin, so a search over the phase of the edge finds the phase at which the K28.5 moves by one basic frame, and with it the core cycle of every match. The watchdog counts from the start of each test, so ``resets`` can run the slips and the domain resets one after the other, each after its own chip reset.
+
+Fault harness
+-------------
+
+``tb/fhb_desc_faults.sv`` is bound into the testbench module and forces the read data of both descriptor SRAM wrappers (``u_core.u_reorder.u_desc_0`` and ``u_desc_1``) to their registered macro output with chosen bits held at 0 or 1. The class sets the masks in the pins interface, and the harness copies them on the falling edge of ``core_clk`` for the same reason as the mode pins. With both masks at 0 the read data pass unchanged.
+
+The harness is not among the bench files of ``design.json``. The sign-off's design check refuses a bench that reaches inside the design (a trial with the force in the bench failed with ``bench/inside: 1 places where the bench reaches inside the design``), and the gate-level check runs the same bench on flattened netlists, which have no such hierarchy. The top-level Makefile does not include ``tb/desc_faults.mk``, which holds the two targets that build it in:
+
+.. code-block:: text
+
+   make -f Makefile -f tb/desc_faults.mk desc-faults        # Verilator
+   make -f Makefile -f tb/desc_faults.mk desc-faults-sim    # the simulator, through bench-sim
+
+Verilator cannot take the kit's bidirectional pad models, so ``desc-faults`` uses the functional pads of ``tb/fhb_pad_models.sv``. The ``descriptors`` run finds the harness by a flag that the harness sets, runs the fault cases only then, and fails at once when ``+desc_faults`` asks for them and the harness is missing (seen on the bench without the harness: ``the fault cases were asked for, but the fault harness is not built in``).
 
 Reference model
 ===============
@@ -56,12 +70,16 @@ The playout model follows every flow from its FLOW_START, FLOW_LENGTH, FLOW_RING
 
 A header whose verdict depends on where in its window it fell fails the run, so every test places its frames clear of these windows. A commit that falls inside the basic frame of its own read-ahead may play or not. The model then accepts either the packet's data or zeros for it and counts it as committed or late according to what played, so the COMMITTED and LATE counters still check it. Every other IQ bit is compared exactly. A flow that is disabled, not yet started or has no valid map contributes zeros, and while MAP_VALID is clear the whole IQ field must be zero.
 
+A test can mark what the read-ahead of a packet will find in the descriptor store. A descriptor that fails the check plays as zeros and counts in COMMITTED and DESC_ERRORS. A start word that points at another extent plays that extent's packet.
+
+The arrival margin of a committed packet is given a window from the same latencies. Its read falls in cycle 20 + n of the basic frame before the packet's first one, counted from that basic frame's match, where n is the number of lower flows that read ahead in the same basic frame (specification, Descriptors). The commit follows the packet's last beat at the pins by 2 to 64 cycles, so the window is 62 cycles wide.
+
 Checks in every run
 ===================
 
 - Every word at the CPRI pins: K flags only on the K28.5 of Z.0.0 and never on byte 1, K28.5 exactly every 256 basic frames (8,192 core cycles), HFN and BFN bytes consistent from frame to frame, control words equal to the model (zero bytes until CW_VALID), IQ fields bit for bit once the run has found the match.
 - Every response: addresses swapped, tag kept, fields, response code, data, padding to 60 bytes, and ``ret_valid`` high through the frame. A request that is never answered fails the run unless the test allows it to be dropped.
-- Counters read back and compared with the model and with the frames sent.
+- Counters, DESC_ERRORS included, read back and compared with the model and with the frames sent.
 - ``scan_out`` is 0 in functional mode, the CPRI output is idle and ``ret_valid`` low in reset.
 - The assertions in the RTL (no write into a full FIFO, no read and write of one descriptor or bank address in one cycle, read-ahead at least two cycles before the match, commits only into clear bitmap bits, no control word and IQ word in one cycle, no gap inside a response).
 - A watchdog on core cycles in every run.
@@ -69,7 +87,7 @@ Checks in every run
 Runs
 ====
 
-All twelve runs together take 25.7 s of CPU time in Verilator 5.046 (see Results), against the 40 s that the sign-off allows. About half of it is ``sync``, which waits 150 hyperframes for the wrap of the hyperframe count.
+All twelve runs together take 31.2 s of CPU time in Verilator 5.046 (see Results), against the 40 s that the sign-off allows, and the sign-off takes at most twelve runs. About half of it is ``sync``, which waits 150 hyperframes for the wrap of the hyperframe count. The slips and the domain resets share one run, ``resets``, which leaves room for ``descriptors``.
 
 .. list-table::
    :header-rows: 1
@@ -89,36 +107,81 @@ All twelve runs together take 25.7 s of CPU time in Verilator 5.046 (see Results
      - Lost and short packets play zeros in their own time and the packets after them keep theirs. The good copy plays after each bad one. The copy after the read-ahead counts as late, not as a duplicate. RX_DROPPED, RX_ERRORED, LATE, DUPLICATE and COMMITTED. FLOW_STATE while playing.
    * - ``map``
      - 38 fixed map entries and 218 random ones, with eight flows (L = 32, K = 6). The fixed entries start a container at every bit offset of a 32-bit lane and cross every lane boundary, and include widths of 240 for the first and the last flow and a sum of exactly 240. Eight live entry writes during traffic. Refused writes: half an entry at either word, twelve bytes, sixteen bytes, sums of 281 and 241, widths of 7 and 1. After two hyperframes, BIST with the map still marked valid, then MAP_VALID cleared.
-     - Every container bit for bit, refused writes answered with failure and leaving the entry as it was, zero IQ while MAP_VALID is clear.
+     - Every container bit for bit, refused writes answered with failure and leaving the entry as it was, zero IQ while MAP_VALID is clear. FLOW_MARGIN of every flow after the traffic, against the least of its packets' windows.
    * - ``rma_flood``
      - Four flows of 600-byte payloads while 32-byte RMA reads are sent with no pacing.
      - No IQ bit lost or wrong, no ingress overflow, every unanswered request counted in RMA_DROPPED, and some requests answered and some dropped.
-   * - ``slip``
-     - Random control words with CW_VALID. A stall of two words, then a stall of six words, then a gain of six words. Then a CPRI reset by CONTROL with ``cpri_clk`` stopped from 32 core cycles after the request's last beat for 3,000 core cycles.
-     - The two-word stall raises nothing. Each larger move sets the slip alarm and ``status[1]``, counts in CPRI_SLIPS, and restarts the output with K28.5 at the next hyperframe with the same match-to-pin latency as before. The alarm clears on write. While the clock is stopped, CONTROL bit 1 and STATUS bit 2 read 1 and STATUS bit 1 reads 0. Once it runs, the bit clears and the output restarts at a basic-frame boundary with no slip.
    * - ``wrap``
-     - An eCPRI flow with K = 16 (the whole window) in shuffled blocks of eight and an IEEE 1914.3 flow with K = 5, which does not divide 256, with pairs swapped, each for 264 to 272 packets of L = 8 from sequence numbers 250 and 255.
-     - Every packet plays its own samples across two wraps, FLOW_STATE, counters.
+     - Flow 0, eCPRI with K = 32 (the whole window): its first 32 packets arrive in reverse order before it starts, so the first to arrive is the last of the window, then the packet one past the window, then shuffled blocks of eight. Flow 1, IEEE 1914.3 with K = 5, which does not divide 256, with pairs swapped, started 78 basic frames before flow 0. Each flow plays 264 to 272 packets of L = 8 from sequence numbers 250 and 255, 16 bits a basic frame.
+     - Every packet plays its own samples across two wraps. The packet past the window counts as late, and its later copy plays. FLOW_STATE of flow 0 before it starts (not playing, base 250) and of both flows at the end, counters.
    * - ``resets``
-     - Four flows in traffic. A CPRI reset, then an Ethernet reset requested by RMA while a frame of flow 0 is half sent, released while a frame of flow 1 is in progress, with an RMA read right behind it. Then a core reset with a 32-byte read answer in flight and a frame spanning the release, a read right after it, and the flows started again after a new ``frame_sync``.
-     - Each reset bit clears by itself. The reset requests are answered. The output restarts at a basic frame after the CPRI reset and the flows keep playing. Neither cut packet is committed and both play zeros. The first access after each reset is answered with the right data. Registers keep their values across the core reset.
+     - First the slips: random control words with CW_VALID, a stall of two words, then a stall of six words, then a gain of six words, then a CPRI reset by CONTROL with ``cpri_clk`` stopped from 32 core cycles after the request's last beat for 3,000 core cycles. Then, after a chip reset, four flows in traffic: a CPRI reset, then an Ethernet reset requested by RMA while a frame of flow 0 is half sent, released while a frame of flow 1 is in progress, with an RMA read right behind it. Then a core reset with a 32-byte read answer in flight and a frame spanning the release, a read right after it, and the flows started again after a new ``frame_sync``.
+     - The two-word stall raises nothing. Each larger move sets the slip alarm and ``status[1]``, counts in CPRI_SLIPS, and restarts the output with K28.5 at the next hyperframe with the same match-to-pin latency as before. The alarm clears on write. While ``cpri_clk`` is stopped, CONTROL bit 1 and STATUS bit 2 read 1 and STATUS bit 1 reads 0. Once it runs, the bit clears and the output restarts at a basic-frame boundary with no slip. Each reset bit clears by itself. The reset requests are answered. The output restarts at a basic frame after the CPRI reset and the flows keep playing. Neither cut packet is committed and both play zeros. The first access after each reset is answered with the right data. Registers keep their values across the core reset.
    * - ``mbist``
      - ``test_mode`` = 1, ``scan_en`` = 0, a ``bist_start`` pulse. Then a chip reset, a ``bist_start`` pulse in functional mode, and two flows set up and fed without writing the map. Last, ``rst_n`` asserted with ``test_mode`` and ``scan_en`` both 1, and both mode pins returned to 0 four cycles before ``rst_n`` is released.
      - ``status`` reads 00 before and 01 after BIST, which takes 5,000 to 5,250 cycles. Control words zero until CW_VALID. ``bist_start`` is ignored in functional mode. The eight packets commit, the flows play, and the IQ field stays zero because MAP_VALID is clear. After this reset every domain starts afresh: ID, counters at 0, flow registers at their reset values, ``status`` 00, and no request is answered a second time from words left in the ingress FIFO.
    * - ``sync``
-     - Started with every register and memory bit random (``+verilator+rand+reset+2``). Free-running framer, random control words, the first ``frame_sync`` edge, three edges off the radio-frame boundary, the alarm enable. Then MAP_VALID set over the map as power-up left it. Last, a new map in which flow 3 has 16 + 8·(BF mod 8) bits, and one eCPRI flow (L = 32, K = 6, 24 packets) that starts 300 basic frames before the natural wrap of the hyperframe count, 150 hyperframes after the last edge.
-     - Every control word byte from the SRAM is 0 until CW_VALID, even with random SRAM contents. No lock without an edge, BFN 0 and lock after the first edge, realignment with BFN + 1 and the sync alarm after the others, ``status`` bits against ALARM_ENABLE, and TIME against the output. When one of map entries 0 to 7 (read back first) sums to more than 240 bits, the map alarm and ``status[1]`` are set. At the wrap, HFN 149 has 256 basic frames and is followed by HFN 0 with BFN + 1, at the K28.5, at Z.64, Z.128 and Z.192 and in TIME, and every IQ bit of the flow plays in its own basic frame on both sides of the wrap.
+     - Started with every register and memory bit random (``+verilator+rand+reset+2``). Free-running framer, random control words, the first ``frame_sync`` edge, three edges off the radio-frame boundary, the alarm enable. Then MAP_VALID set over the map as power-up left it. Last, more edges until BFN is 3 modulo 4, a new map in which flow 3 has 16 + 8·(BF mod 8) bits and flow 5 has 8, one eCPRI flow (L = 32, K = 6, 24 packets) that starts 300 basic frames before the natural wrap of the hyperframe count, 150 hyperframes after the last edge, and flow 5 (L = 8, K = 4), whose first packet arrives twelve hyperframes before it starts, 8 basic frames after the wrap.
+     - Every control word byte from the SRAM is 0 until CW_VALID, even with random SRAM contents. No lock without an edge, BFN 0 and lock after the first edge, realignment with BFN + 1 and the sync alarm after the others, ``status`` bits against ALARM_ENABLE, and TIME against the output. When one of map entries 0 to 7 (read back first) sums to more than 240 bits, the map alarm and ``status[1]`` are set. At the wrap, HFN 149 has 256 basic frames and is followed by HFN 0 with BFN + 1, at the K28.5, at Z.64, Z.128 and Z.192 and in TIME, and every IQ bit of the flow plays in its own basic frame on both sides of the wrap. The arrival time counts hyperframes over four radio frames, so flow 5's margin passes that count's wrap from 599 to 0, and FLOW_MARGIN of both flows must lie in the model's window.
    * - ``registers``
-     - Every register through RMA: reset values, unmapped addresses, lengths of 0, 2, 6, 36 and 64 bytes, misaligned and out-of-range addresses, read-only registers, reserved bits, refused FLOW_RING and FLOW_LENGTH values, the kind bit of every flow, control-word blocks, map entries, VLAN-tagged reads and a tagged 32-byte write, malformed requests, back-to-back requests.
-     - Every response, the alarm clear and enable, malformed requests dropped without answer, back-to-back requests dropped and counted.
+     - Every register through RMA: reset values, unmapped addresses, lengths of 0, 2, 6, 36 and 64 bytes, misaligned and out-of-range addresses, read-only registers, reserved bits, FLOW_RING with K of 0, 33 and 127 (refused) and 32 (taken), refused FLOW_LENGTH values, the kind bit of every flow, control-word blocks, map entries, VLAN-tagged reads and a tagged 32-byte write, malformed requests, back-to-back requests.
+     - Every response, the alarm clear and enable, malformed requests dropped without answer, back-to-back requests dropped and counted. ALARM_ENABLE reads 0x1F, DESC_ERRORS 0 and FLOW_MARGIN of every flow 0x007FFFFF after reset. A write to FLOW_MARGIN fails and leaves it at 0x007FFFFF, and a write clears DESC_ERRORS.
    * - ``race``
-     - One flow (L = 8, K = 16). Each of 72 frames is held on its last beat until a chosen cycle, from 40 cycles before to 31 cycles after the start of the basic frame in which its descriptor is read ahead, one cycle further for each frame.
-     - Every packet either plays its data or plays zeros and is counted late, and the outcome switches exactly once along the sweep.
+     - One flow (L = 8, K = 32). Each of 72 frames is held on its last beat until a chosen cycle, from 40 cycles before to 31 cycles after the start of the basic frame in which its descriptor is read ahead, one cycle further for each frame.
+     - Every packet either plays its data or plays zeros and is counted late, and the outcome switches exactly once along the sweep. FLOW_MARGIN after the sweep holds a least margin of 0 to 2 cycles, because the last beats step by one core cycle and reach the pins on ``eth_rx_clk`` edges two core cycles apart.
+   * - ``descriptors``
+     - Flows 1 to 7 (eCPRI, L = 8, K = 8, 8 bits a basic frame, so one packet every 32 basic frames) start together, so their reads ahead share basic frames, and flow 0 stays disabled. Flow 1: twelve packets whose last beats are held until 96 to 503 cycles before their read-ahead basic frame starts, in steps of 37 cycles, so the commits fall on twelve phases of a basic frame, each margin read at once, then four packets with no read between them and a refused write to FLOW_MARGIN. Flows 2 to 7: one packet each. With the fault harness built in, 28 more packets of flow 1 and the stuck bits of the table below.
+     - Each margin has its measured bit and lies in the model's window. The commit lag that each margin implies, from the packet's last beat at the pins to its commit, is the same for all packets of all seven flows within 3 cycles, so flow f reads f − 1 cycles after flow 1. A second read gives 0x007FFFFF, and after the four packets the register holds the least of their margins, which the refused write leaves in place. FLOW_STATE of flow 1, DESC_ERRORS 0 and ALARM 0 at the end.
+
+Descriptor fault cases
+----------------------
+
+With the fault harness, ``descriptors`` holds one bit of a descriptor SRAM's read data over the read-ahead of one packet of flow 1, every second packet from packet 20 on, with the next packet already written. The packet after each case plays as usual and its margin is checked against the commit lag found from the first twelve packets. Flows 2 to 7 read in the same basic frames, but their packets there are not committed, so the check passes them by. A bit of an arrival-time field is chosen whose value cannot change over the commit window and is held at its other value, so the margin moves by that bit's weight in core cycles. The cycle field's value is not known at the pins, so its bit 4 is held at 1 over four commits 8 cycles apart, and the margins of those whose bit was 0 must drop by 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - field
+     - bit held
+     - the chip must
+   * - start word
+     - SRAM 0 bit 3 at 1, on a packet of an even extent
+     - play the next packet's samples from the next extent, with no descriptor alarm and its margin measured
+   * - length
+     - SRAM 0 bit 12 at 1 (8 becomes 9)
+     - play zeros, count 1 in DESC_ERRORS and in COMMITTED, set ALARM bit 4 alone and ``status[1]``, measure no margin (FLOW_MARGIN stays 0x007FFFFF). ``status[1]`` falls while bit 4 of ALARM_ENABLE is 0, returns with it, and falls when the alarm is cleared
+   * - sequence number
+     - SRAM 0 bit 21 at the other value of the packet's bit 0
+     - as for length
+   * - valid
+     - SRAM 0 bit 31 at 0
+     - as for length
+   * - reserved, low half
+     - SRAM 0 bit 29 at 1, and bit 30 at 1 on another packet
+     - as for length
+   * - reserved, high half
+     - SRAM 1 bit 23 at 1, and bit 31 at 1 on another packet
+     - as for length
+   * - arrival cycle
+     - SRAM 1 bit 4 at 1, over four packets
+     - keep the margin of a packet whose bit was 1 and give 16 less for one whose bit was 0, at least one of each
+   * - arrival BF
+     - the highest bit of SRAM 1 bits 12:5 that is 1 over the commit window, at 0 (else the lowest that is 0, at 1)
+     - move the margin by the bit's weight, 32 cycles for BF bit 0, modulo 4,915,200
+   * - arrival HFN
+     - a bit of SRAM 1 bits 20:13, chosen the same way
+     - move the margin by the bit's weight, 8,192 cycles for HFN bit 0
+   * - arrival BFN
+     - a bit of SRAM 1 bits 22:21, chosen the same way
+     - move the margin by the bit's weight, 1,228,800 cycles for BFN bit 0
+
+At 05c6510 with the bench of 8d0da10 the run held BF bit 7, HFN bit 3 and BFN bit 1, each at 0, and the margins moved by 4,096, 65,536 and 2,457,600 cycles (``desc-faults``, output ``build/bench_dev/faults``). With the check taken out of a copy of the RTL at f2269be, the length case fails (``basic frame 2541 (HFN 9, BF 237): 3 IQ bits differ``, its samples played instead of zeros).
 
 Figures
 =======
 
-The ``workload`` run prints the figures that the limits of the specification hold.
+The ``workload`` run prints the figures that the limits of the specification hold. The values are those of the sign-off bench check at 05c6510 (``build/bench_dev/full4``), the same as before the change to 32 slots.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +201,7 @@ The ``workload`` run prints the figures that the limits of the specification hol
    * - ``playout_latency_cycles``
      - 7
      - at most 9
-     - The core cycle of the match, found from ``frame_sync`` as above, to the first IQ word of the same basic frame at the pins, less 18 cycles from the CPRI crossing to the pin. A word written into the centred FIFO has 8 words ahead of it and then passes the output register, each one ``cpri_clk`` cycle of two core cycles. The ``slip`` run checks that the match-to-pin time is the same after every re-centring.
+     - The core cycle of the match, found from ``frame_sync`` as above, to the first IQ word of the same basic frame at the pins, less 18 cycles from the CPRI crossing to the pin. A word written into the centred FIFO has 8 words ahead of it and then passes the output register, each one ``cpri_clk`` cycle of two core cycles. The ``resets`` run checks that the match-to-pin time is the same after every re-centring.
 
 Review rows
 ===========
@@ -192,7 +255,7 @@ Review rows
      - neither packet is committed, both play zeros, and the flows go on with the next packets
    * - S4
      - ``race``: the commit sweep across the read-ahead
-     - the outcome switches once, between the last beat 6 and 7 cycles after the read-ahead basic frame starts. A probe of the descriptor port outside the testbench showed that the packet of offset 6 commits in the cycle of its own read-ahead, with the SRAM read suppressed, and it plays its data.
+     - the outcome switches once, between the last beat 6 and 7 cycles after the read-ahead basic frame starts. FLOW_MARGIN then reads a least margin of 0, so one commit met its own read-ahead in the same cycle and the packet played its data.
    * - S5
      - not a bench item (scan shift and capture simulation)
      -
@@ -205,7 +268,7 @@ Of the counterexamples of the protocol models, the bench covers messages 1 (``wr
 Results
 =======
 
-All twelve runs pass in Verilator and in the team's event-driven simulator (tools/README.rst). The Verilator times are the CPU times that the sign-off bench check measured in the mutant run below (checks lock, design, bench and mutants, four jobs at a time), 25.7 s in all, on a shared machine under load. The event-driven simulator ran from the same files with the kit's pad, standard-cell and SRAM models and four threads, one run at a time, with ``sync`` started from random two-state values in the chip. Its times are wall-clock times, build included.
+All twelve runs pass in Verilator and in the team's event-driven simulator (tools/README.rst) at RTL 05c6510 with the bench of 8d0da10. The Verilator times are the CPU times that the sign-off bench check measured (checks lock, design, bench, coverage and mutants, six jobs at a time, output ``build/bench_dev/full4``), 31.2 s in all. The simulator times are wall-clock times of ``make bench-sim``, build included, one run at a time with four threads, with ``sync`` started from random two-state values in the chip, on a machine that other work kept at a load of about 6. The fault cases of ``descriptors`` pass in both (``desc-faults``: 1.9 s of CPU after the build, ``desc-faults-sim``: 14 s).
 
 .. list-table::
    :header-rows: 1
@@ -214,45 +277,47 @@ All twelve runs pass in Verilator and in the team's event-driven simulator (tool
      - Verilator
      - event-driven simulator
    * - ``workload``
-     - pass, 1.4 s
-     - pass, 6.5 s
-   * - ``jumbo``
-     - pass, 0.8 s
-     - pass, 5.8 s
-   * - ``loss``
-     - pass, 0.7 s
-     - pass, 4.3 s
-   * - ``map``
      - pass, 1.5 s
-     - pass, 6.7 s
+     - pass, 10 s
+   * - ``jumbo``
+     - pass, 1.1 s
+     - pass, 10 s
+   * - ``loss``
+     - pass, 1.1 s
+     - pass, 8 s
+   * - ``map``
+     - pass, 1.7 s
+     - pass, 12 s
    * - ``rma_flood``
-     - pass, 1.0 s
-     - pass, 5.6 s
-   * - ``slip``
-     - pass, 0.6 s
-     - pass, 4.2 s
+     - pass, 1.4 s
+     - pass, 10 s
    * - ``wrap``
-     - pass, 3.1 s
-     - pass, 10.6 s
+     - pass, 2.9 s
+     - pass, 20 s
    * - ``resets``
-     - pass, 1.2 s
-     - pass, 6.2 s
+     - pass, 2.2 s
+     - pass, 18 s
    * - ``mbist``
-     - pass, 0.6 s
-     - pass, 5.8 s
+     - pass, 0.8 s
+     - pass, 8 s
    * - ``sync``
-     - pass, 13.2 s
-     - pass, 164 s
+     - pass, 15.9 s
+     - pass, 231 s
    * - ``registers``
-     - pass, 0.5 s
-     - pass, 2.6 s
+     - pass, 0.6 s
+     - pass, 7 s
    * - ``race``
-     - pass, 1.0 s
-     - pass, 6.5 s
+     - pass, 0.9 s
+     - pass, 12 s
+   * - ``descriptors``
+     - pass, 1.2 s
+     - pass, 12 s
 
-The sign-off coverage check (checks lock, design, bench and coverage, four jobs at a time) reaches 98.0% of the RTL's lines (1,676 of 1,710) and 96.2% of its branches (661 of 687) with the same runs, against bars of 90%.
+The same bench check measured 26.3 s before these changes (at 1cd1d9c, output ``build/bench_dev/base``), but the CPU time of one run moves by up to a factor of two with the load of the shared machine. Run back to back, six at a time, from the binaries of that check and of the bench check at 243c837 (output ``build/bench_dev/bench4``, 31.5 s there), the runs before took 28.5 s and the runs after 29.0 s, so the changes cost about half a second. ``descriptors`` adds 1.0 s, and the other differences lie within the spread of single runs.
 
-Three faults of earlier RTL were found by these runs and are fixed: a read request whose room check failed on its last word was answered anyway and could overflow the return FIFO (``rma_flood``, ``registers``), an underrun of the CPRI FIFO left a gap in the output with no alarm (``slip``), and after a CPRI reset the FIFO's core side left reset before a stopped ``cpri_clk`` had released its CPRI side, so the output restarted from a full FIFO (``slip``).
+The sign-off coverage check (checks lock, design, bench, coverage and mutants, six jobs at a time, at RTL 05c6510 with the bench of 8d0da10, output ``build/bench_dev/full4``) reaches 98.0% of the RTL's lines (1,720 of 1,755) and 96.2% of its branches (678 of 705) with the same runs, against bars of 90%. Among the branches missed, ALARM bit 4 is set only with the fault harness, which the sign-off does not build in, and a FLOW_MARGIN read in the cycle of a measurement is never met. The margin's wrapped hyperframe difference is reached in ``sync`` alone.
+
+Three faults of earlier RTL were found by these runs and are fixed: a read request whose room check failed on its last word was answered anyway and could overflow the return FIFO (``rma_flood``, ``registers``), an underrun of the CPRI FIFO left a gap in the output with no alarm (the slips of ``resets``), and after a CPRI reset the FIFO's core side left reset before a stopped ``cpri_clk`` had released its CPRI side, so the output restarted from a full FIFO (the slips of ``resets``). No run differs from the specification at 05c6510.
 
 Gate level
 ----------
@@ -282,12 +347,12 @@ The segment now returns ``test_mode`` and ``scan_en`` to 0 while ``rst_n`` is st
      - pass
      - pass
 
-Seeds 2 and 3 were not run again on the synthesized netlist, and the whole gate-level check has not been run again since the change.
+Seeds 2 and 3 were not run again on the synthesized netlist, and the whole gate-level check has not been run again since the change. It has not been run on the RTL of 32 slots and the descriptor check either, because the netlists of the sign-off flow build are still those of the earlier RTL. The runs reach the chip only at its pins, the fault harness aside, which stays out of this check, so they need no change for the netlists.
 
 Mutants
 -------
 
-The sign-off mutant check (checks lock, design, bench and mutants, four jobs at a time) catches 26 of the 30 mutants drawn over all modules, against a bar of 26, and 17 of the 20 drawn in control logic, against a bar of 14. One more control mutant (``chunk_valid`` stuck at 1 in the logic of ``walk_last_index_q``) is proved equivalent. The first draw left 25 and 15. Before ``mbist`` left scan shift ahead of the release, 27 were caught over all modules, the difference being the ``u_ingress_core_sync`` mutant in the survivors below. The later runs catch these:
+The sign-off mutant check (``build/bench_dev/full4`` above) catches 26 of the 30 mutants drawn over all modules, against a bar of 26, and 18 of the 20 drawn in control logic, against a bar of 14. One more control mutant (``chunk_valid`` stuck at 1 in the logic of ``walk_last_index_q``) is proved equivalent. The draw now takes in the descriptor check and the margin. The first check after the RTL change (at f2269be with the bench of bd7f520, ``build/bench_dev/full1``) caught 26 and 17, and the second (at 05c6510 with the bench of 90a8db0, ``build/bench_dev/full2``) 25 and 18, each leaving a margin mutant that no run reached. ``map`` now reads the margin of every flow, ``descriptors`` plays seven flows, and ``sync`` carries a margin across the wrap of the arrival time, which catches both. The check at 05c6510 with the bench of 243c837 (``build/bench_dev/full3``) gave the same 26 and 18. The runs catch these among others:
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +365,16 @@ The sign-off mutant check (checks lock, design, bench and mutants, four jobs at 
      - ``registers``, which writes and reads back the kind bit of every flow
    * - the RMA drop flag never sets (``rma_word_valid`` stuck at 0 in its logic)
      - ``registers``, where writes sent right behind reads are dropped at the room check. The chip carried such a write out and answered it, and RMA_DROPPED still counted it.
+   * - ``release_flow`` compared with 0 instead of 1 in the logic of ``base_q``
+     - ``descriptors`` and ``wrap`` (explained below)
+   * - ``u_desc_1.a_din_q[11]`` stuck at 1
+     - ``descriptors``. Bit 11 of the high half is bit 6 of the arrival BF, so the margin moves by 2,048 cycles. It survived while no logic read the high half.
+   * - ``margin_read`` and the flow match stuck at 1 for flow 5 in the logic of ``margin_seen_q``
+     - ``descriptors`` and ``map``, where FLOW_MARGIN of flow 5 reads 0x007FFFFF after its traffic
+   * - bit 3 of the wrapped hyperframe difference stuck at 0
+     - ``sync``, where flow 5's margin across the wrap reads 65,536 cycles short
+
+The ``release_flow`` mutant makes flow 1's base, extent count and bitmap clear follow the releases of flow 0 instead of its own. The extent of a packet stays right, because base and extent move together, so the mutant shows only when flow 1's window lags or leads its own playout by a whole window. Every earlier run played flow 1 beside flow 0 at the same rate and started it a little after flow 0 (2 basic frames later in ``wrap``, 4 in ``map``, 8 in ``loss``, 20 in ``workload`` and 50 in ``jumbo``). Flow 1's window then opened early, the bit cleared early was that of the packet already read ahead, and no header of flow 1 met a base that had fallen behind. In ``map`` the widths differ from one basic frame to the next, but not enough for that. Now ``wrap`` starts flow 1 78 basic frames, about five packets, before flow 0, and ``descriptors`` plays flow 1 with flow 0 disabled. Flow 1's base then stays behind, its packets past the window are dropped as late, and their bits play as zeros. In ``wrap``, on a copy of the RTL at 6eabd44 with this change, the first difference was ``basic frame 1914 (HFN 7, BF 122): 7 IQ bits differ``.
 
 The survivors:
 
@@ -312,22 +387,19 @@ The survivors:
    * - ``u_bank_2.a_men_q`` without reset
      - all
      - The enable still follows the parser's write enable, which is 0 in reset, one edge later. The extra write can only land at the first edge of a reset. At power-up it puts undefined data into a pool that is undefined anyway, and later it repeats the last write with the same address and data.
-   * - ``u_desc_1.a_din_q[11]`` stuck at 1
-     - all
-     - Descriptor SRAM 1 holds only the high half of each descriptor (arrival time), which no logic reads for playout and no register shows.
    * - ``u_ingress_core_sync`` with ``rst_n`` stuck at 1 at the pin input of its bypass mux
      - all
      - It changes the reset of the ingress FIFO's read side only while the bypass is on. The ``mbist`` run leaves scan shift while ``rst_n`` is still low, and the synchronizer's own flip-flops then hold that reset, so the read side is reset as before. The run caught it while it released ``rst_n`` inside scan shift, but the shift edges after such a release load the scan chains into the final netlist (see Gate level).
+   * - ``!engine_write_q`` stuck at 1 in the logic of ``margin_read``
+     - all
+     - A write would then clear FLOW_MARGIN as a read does. But FLOW_MARGIN is read-only, so every write that covers it is refused at the header and never reaches the access state, and the term never matters. The mutant is equivalent, but its proof did not finish in the time allowed. ``descriptors`` checks that a refused write leaves a measured margin in place.
    * - ``bank_write_valid_q`` set while the Ethernet reset abandons a packet
      - all
      - The address and data registers of the pool write hold during the abandon, so the extra write goes into the abandoned packet's own extent. That packet is never committed, and the next copy writes the word again before anything reads it.
    * - ``stage_load`` stuck at 1 in the logic of ``stage_offset_q``
      - control
      - The staged offset is read only by a flow's first chunk, and that chunk always comes in the cycle after a load (after the match for the first flow, after the last chunk of the flow before for the others). The extra loads are never read, so the mutant is equivalent, but its proof did not finish in the time allowed.
-   * - ``release_flow`` compared with f − 1 instead of f (f odd) in the logic of ``base_q``
-     - control
-     - No run shows it, ``map`` included, whose flows play at different rates. The reason was not found.
-   * - the ``ENGINE_ACCESS`` match stuck at 1 in the logic of ``mem_addr_q``
+   * - the ``ENGINE_ACCESS`` match stuck at 1 in the logic of ``mem_addr_q`` (named by the line of ``if (word_q == words_q)``)
      - control
      - ``mem_addr_q`` is then loaded from ``addr_q`` in every engine state. The framer memories use it only while a request waits for its grant, when ``addr_q`` does not change, so every access sees the address it would have seen.
 
@@ -340,13 +412,17 @@ Not covered
 - Scan shift itself, which has its own simulation. The bench only asserts ``rst_n`` in shift mode and leaves shift before the release, so the bypass of the reset synchronizers at the release is not checked. Every clock edge in shift moves the scan chains into the flip-flops of the final netlist, and the specification promises no functional state after a shift, so a release inside shift cannot be checked at the pins.
 - A ``frame_sync`` edge within one basic frame of the natural HFN wrap. Each wrap needs 150 hyperframes (1.23 million core cycles) after the last edge, and ``sync`` already spends about half the time budget of the runs on one.
 - Reads of CONTROL within the 16-cycle hold of a core or CPRI reset, which RMA cannot reach in time. The CPRI case is covered by stopping ``cpri_clk``.
-- The high half of a descriptor (arrival time), which only serves diagnosis and is not readable.
+- A FLOW_MARGIN read in the cycle of a measurement of its flow (interface document, Where requests meet). RMA cannot place a read to the cycle.
+- The descriptor check and the arrival-time fields under faults, outside the fault harness runs. The sign-off's coverage and mutant checks do not build the harness in, so a mutant that only weakens the check would survive there.
+- Faults on more than one bit at once, and a fault on a descriptor that is taken from its commit in the cycle of its read, which never passes through the SRAM.
+- FLOW_MARGIN at 64 slots, where no arrival time is kept. The bench runs the chip as it is built, at 32 slots.
 
 Known weaknesses
 ================
 
 - ``playout_latency_cycles`` is measured from the pins, so it rests on two readings of the specification: the match follows from the shortest ``frame_sync`` edge-to-boundary delay of 32 cycles, and the crossing-to-pin time is the 18 cycles of a centred FIFO and the output register.
-- The race sweep steps the last beat one core cycle at a time, but the crossing decides the cycle in which the parser sees it, so the bench cannot show at the pins that one commit lands in the cycle of its own read. It checks only that the switch is single and that counters and data agree.
+- The race sweep steps the last beat one core cycle at a time, but the crossing decides the cycle in which the parser sees it, so the single switch, the counters and the data are all that the sweep itself checks. That one commit met its own read in the same cycle shows only through FLOW_MARGIN, whose least value after the sweep is 0.
+- FLOW_MARGIN is predicted to a window of 62 cycles, because the documents give the read cycle but not the latency from the last beat at the pins to the commit. ``descriptors`` narrows this by consistency: the commit lag that the margins imply is 11 or 12 cycles for every packet of flows 1 to 7 (``build/bench_dev/full4``), so a spread of 3 cycles is allowed. Before the specification gave the read cycle, the window was 94 cycles, and that gap was reported against its section Descriptors.
 - ``ingress_word_interval_cycles`` is the rate the testbench drives, with ``eth_rx_clk`` faster than 62.5 MHz for that burst, and not the fastest rate the core would accept.
 - The model's windows of up to 64 cycles leave packets near a decision point judged by what played, not by a fixed verdict.
-- ``sync`` spends about half of the runs' CPU time waiting for the hyperframe wrap. The twelve runs measured between 25.7 and 29.9 s in the sign-off bench checks of the last four mutant runs, as the load of the shared machine changed, so the margin to the 40 s limit depends on that load.
+- ``sync`` spends about half of the runs' CPU time waiting for the hyperframe wrap. The twelve runs measured between 31.2 and 33.1 s in the sign-off bench checks of ``build/bench_dev/full1``, ``full3``, ``bench4`` and ``full4``, as the load of the shared machine changed, so the margin to the 40 s limit depends on that load.
