@@ -7,6 +7,8 @@ SIM_SEED ?= 1
 SIM_STAGE ?= detail_place
 
 SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
+# the option that names the top module, for the includes outside tools/
+SIM_TOP = --top
 SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
