@@ -31,7 +31,7 @@ ir-peak: $(IR_BUILD)/ir.log flow/ir_map.py
 # the peak span, found on the RTL, where the design's own signals show which flows play
 $(IR_BUILD)/span.txt: $(RTL_FILES) $(TB_FILES) flow/power_span.sv design.json
 	@mkdir -p $(IR_BUILD)
-	$(SIM_RUN) --top gilmer_fhb_tb $(SIM_MODELS) $(RTL_FILES) $(TB_FILES) flow/power_span.sv $(WORKLOAD_ARGS) \
+	$(SIM_RUN) $(SIM_TOP) gilmer_fhb_tb $(SIM_MODELS) $(RTL_FILES) $(TB_FILES) flow/power_span.sv $(WORKLOAD_ARGS) \
 	  > $(IR_BUILD)/span.log 2>&1 || { tail -20 $(IR_BUILD)/span.log; exit 1; }
 	@grep -q "^BENCH PASS" $(IR_BUILD)/span.log || { echo "the $(WORKLOAD_TEST) run failed on the RTL"; exit 1; }
 	@grep "^span" $(IR_BUILD)/span.log
@@ -41,7 +41,7 @@ $(IR_BUILD)/span.txt: $(RTL_FILES) $(TB_FILES) flow/power_span.sv design.json
 # the same run on the final netlist, dumped over the span; its notes must match the RTL run's cycle for cycle
 $(IR_BUILD)/peak.vcd: $(IR_BUILD)/span.txt $(FLOW_FINAL)/final.v $(TB_FILES) flow/power_dump.sv flow/dump_trim.py
 	read from to < $(IR_BUILD)/span.txt && \
-	  $(SIM_RUN) --top gilmer_fhb_tb $(SIM_MODELS) $(FLOW_FINAL)/final.v $(TB_FILES) flow/power_dump.sv $(WORKLOAD_ARGS) \
+	  $(SIM_RUN) $(SIM_TOP) gilmer_fhb_tb $(SIM_MODELS) $(FLOW_FINAL)/final.v $(TB_FILES) flow/power_dump.sv $(WORKLOAD_ARGS) \
 	  +dump_file=$@ +dump_from_ns=$$from +dump_to_ns=$$to > $(IR_BUILD)/netlist.log 2>&1 || { tail -20 $(IR_BUILD)/netlist.log; rm -f $@; exit 1; }
 	@grep -q "^BENCH PASS" $(IR_BUILD)/netlist.log || { echo "the $(WORKLOAD_TEST) run failed on the final netlist"; rm -f $@; exit 1; }
 	@diff <(grep -E '^\[[0-9]+\]|^test ' $(IR_BUILD)/span.log) <(grep -E '^\[[0-9]+\]|^test ' $(IR_BUILD)/netlist.log) > /dev/null \
