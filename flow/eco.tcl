@@ -57,7 +57,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {$missed} {
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
