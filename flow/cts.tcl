@@ -102,6 +102,16 @@ set_clock_latency -[expr {$sram_clock_lead}] [get_pins $sram_clock_pins]
 
 # trees below the trunk's end and from the south clock pads
 set clock_nets [list $tap_net [[pad_net u_pad_eth_rx_clk] getName] [[pad_net u_pad_cpri_clk] getName]]
+
+# a gated clock gets a tree only if its net is listed, so each clock gate's output is added
+set gated_nets 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    incr gated_nets
+  }
+}
+puts "gated clocks: $gated_nets"
 clock_tree_synthesis -clk_nets $clock_nets -sink_clustering_size $clock_fanout {*}$cts_options
 unset_clock_latency [get_pins $sram_clock_pins]
 

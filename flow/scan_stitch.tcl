@@ -4,7 +4,7 @@ set core [$block getCoreArea]
 set scan_cells [dict values $scan_masters]
 set band_height [ord::microns_to_dbu $scan_band_height]
 
-# the clock of a clock pin, named by its pad, through buffers
+# the clock of a clock pin, named by its pad, through buffers and clock gates
 proc clock_of {net} {
   while {1} {
     set driver ""
@@ -19,8 +19,13 @@ proc clock_of {net} {
     if {[[$driver getMaster] isPad]} {
       return [regsub {^u_pad_} [$driver getName] {}]
     }
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-      error "clock net [$net getName] is driven by [$driver getName], not by a pad or buffer"
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      error "clock net [$net getName] is driven by [$driver getName], not by a pad, buffer or clock gate"
     }
     set net [[$driver findITerm A] getNet]
   }
