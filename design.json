@@ -3,6 +3,7 @@
   "files": [
     "rtl/fhb_sync.sv",
     "rtl/fhb_reset_sync.sv",
+    "rtl/fhb_clock_gate.sv",
     "rtl/fhb_sram_1p256x16.sv",
     "rtl/fhb_sram_1p256x64.sv",
     "rtl/fhb_sram_2p256x32.sv",

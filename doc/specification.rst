@@ -6,7 +6,7 @@ gilmer-fhb bridges 1 Gb/s Ethernet fronthaul onto one CPRI option 2 link. Ethern
 
 The chip is one level, ``gilmer_fhb``: the pad ring and one core instance ``u_core`` of ``fhb_core``. The floorplan and its derivation are in the floorplan document. Ports, registers and the outcome of every conflict are in the interface document.
 
-The RTL was frozen at ``REORDER_SLOTS`` = 16 with the cell region fixed over the whole core. A later RTL change needs a reason from a report, a review or a failing test, and is recorded here with it. Two changes were made after the freeze, both from the design review at freeze (third review table in the design review document). ``REORDER_SLOTS`` is 32, the planned value, because the cell counts at 16 and 32 slots differ by less than synthesis settings alone move a count, and 16 slots left half of both descriptor SRAMs empty. The scheduler now checks every descriptor that it reads and the arrival time feeds a per-flow margin register, because most descriptor bits were written and never read.
+The RTL was frozen at ``REORDER_SLOTS`` = 16 with the cell region fixed over the whole core. A later RTL change needs a reason from a report, a review or a failing test, and is recorded here with it. Three changes were made after the freeze. The first two come from the design review at freeze (third review table in the design review document). ``REORDER_SLOTS`` is 32, the planned value, because the cell counts at 16 and 32 slots differ by less than synthesis settings alone move a count, and 16 slots left half of both descriptor SRAMs empty. The scheduler now checks every descriptor that it reads and the arrival time feeds a per-flow margin register, because most descriptor bits were written and never read. The third follows from the first two: with them the placed cells filled 53.3% of the cell region's free rows, against the 53% fixed at the freeze, so the words of the three clock-crossing FIFOs now load on a clock gated by their own write enable (one gate with a test enable per word, opened by ``scan_en``) instead of through a hold multiplexer on every bit, since the kit has no flip-flop with an enable. The FIFOs' behaviour at their ports is unchanged.
 
 Clocks and domains
 ==================

@@ -100,6 +100,8 @@ Resets
 
 The register-driven requests are masked while ``test_mode`` is 1. Each reset asserts asynchronously and is released by a ``fhb_reset_sync`` of its own domain, which ``test_mode`` and ``scan_en`` together bypass.
 
+The three ``fhb_async_fifo`` instances keep their words in flip-flops. Each word loads on its own gated write clock: a ``fhb_clock_gate`` (the kit's ``sg13g2_slgcp_1``, a latch-based gate with a test enable) passes the write clock to a word only in a cycle that writes that word, and ``scan_en`` on its test enable opens every gate, so that the words shift with the rest of their chain. The gates replace a hold multiplexer on every stored bit, since the kit has no flip-flop with an enable. The pointers, their Gray copies and the synchronizers stay on the ungated clocks, and the read side reads the words as before.
+
 Tracker and parser to reorder store
 ===================================
 

@@ -17,7 +17,10 @@ module fhb_async_fifo #(
   input  wire                 rd_en,
   output wire [WIDTH-1:0]     rd_data,
   output wire                 rd_empty,
-  output wire [PTR_WIDTH:0]   rd_level
+  output wire [PTR_WIDTH:0]   rd_level,
+
+  // test
+  input  wire                 scan_en
 );
 
   function automatic logic [PTR_WIDTH:0] gray_to_binary(input logic [PTR_WIDTH:0] gray);
@@ -29,7 +32,7 @@ module fhb_async_fifo #(
     return binary;
   endfunction
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   // read side state
   logic [PTR_WIDTH:0] rd_binary_q;
@@ -64,9 +67,22 @@ module fhb_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept) begin
-      storage[wr_binary_q[PTR_WIDTH-1:0]] <= wr_data;
+  // the kit has no flip-flop with an enable, so each word loads on a clock gated by its own write
+  // enable rather than through a hold mux on every bit. scan_en opens every gate, so the words shift.
+  // the words form one packed array because an unpacked one with a clock per word is read as a
+  // memory that cannot be mapped to flip-flops
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    wire word_clk;
+
+    fhb_clock_gate u_gate (
+      .clk(wr_clk),
+      .enable(wr_accept && wr_binary_q[PTR_WIDTH-1:0] == PTR_WIDTH'(word)),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage[word] <= wr_data;
     end
   end
 

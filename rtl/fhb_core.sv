@@ -242,7 +242,8 @@ module fhb_core #(
     .rd_en(ingress_read),
     .rd_data(ingress_data),
     .rd_empty(ingress_empty),
-    .rd_level(ingress_read_level)
+    .rd_level(ingress_read_level),
+    .scan_en(scan_en)
   );
 
   fhb_parser u_parser (
@@ -446,7 +447,8 @@ module fhb_core #(
     .rd_en(cpri_read),
     .rd_data(cpri_data),
     .rd_empty(cpri_empty),
-    .rd_level(cpri_read_level)
+    .rd_level(cpri_read_level),
+    .scan_en(scan_en)
   );
 
   fhb_cpri_tx u_cpri_tx (
@@ -550,7 +552,8 @@ module fhb_core #(
     .rd_en(ret_read),
     .rd_data(ret_fifo_data),
     .rd_empty(ret_empty),
-    .rd_level(ret_read_level)
+    .rd_level(ret_read_level),
+    .scan_en(scan_en)
   );
 
   assign ret_fifo_empty = (ret_write_level == 6'd0);
