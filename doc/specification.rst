@@ -306,3 +306,56 @@ Sustained workload figures
    * - ``playout_latency_cycles``
      - at most 9
      - core cycles from a basic frame's playout match to its first IQ word at the CPRI crossing
+
+Sizing
+======
+
+The planned size is the design's own, read from synthesis with every unit kept (``make synth-units``) and from the final layout, at ``REORDER_SLOTS`` = 32 and the FIFO depths of the interface document. Synthesis gives 36,830 standard cells on 660,175 um2, 8,114 of them registers, beside the 12 SRAM macros and 85 pads. Placement, the clock trees, timing repair, tie cells and spares bring the final layout to 45,837 standard cells on 887,915 um2, of which 45,107 cells (879,041 um2) serve the logic; the 73 spare groups hold 730 cells, and fill and decap are counted apart. Of the logic's cells, 8,120 are flip-flops, 1,617 build the clock trees and gates, and 13,338 are buffers and inverters, most of them from timing repair at the slow corner. The limits' cell count is a ceiling that this size meets.
+
+Standard-cell area of each unit after synthesis (um2, SRAM macros aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area
+   * - ``fhb_rma``
+     - 8,882
+     - 141,521
+   * - ``fhb_reorder`` (without SRAM wrappers)
+     - 8,693
+     - 125,362
+   * - ``fhb_rebuilder``
+     - 4,578
+     - 76,088
+   * - return FIFO (32 x 34)
+     - 2,494
+     - 68,420
+   * - SRAM wrappers, 12
+     - 1,572
+     - 60,245
+   * - ``fhb_seq_window``
+     - 3,206
+     - 46,401
+   * - ``fhb_parser``
+     - 2,462
+     - 40,498
+   * - ingress FIFO (16 x 34)
+     - 1,260
+     - 34,347
+   * - CPRI FIFO (16 x 18)
+     - 799
+     - 20,650
+   * - ``fhb_framer``
+     - 821
+     - 13,862
+   * - ``fhb_mbist``
+     - 678
+     - 8,576
+   * - the rest: ``fhb_eth_rx``, ``fhb_ret_tx``, ``fhb_cpri_tx``, ``fhb_reset_ctrl``, synchronizers, the 64 FIFO clock gates and the core's glue
+     - 1,385
+     - 24,205
+   * - all standard cells
+     - 36,830
+     - 660,175

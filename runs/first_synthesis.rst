@@ -61,3 +61,5 @@ Every flip-flop of the kit has a reset pin and is 49 um2, so registers were the 
 With the area cut, the cell region at 53% needs 256 of the core's 261 rows, so the decap region above it is five rows. The remaining decap goes into the empty rows of the cell region.
 
 ``REORDER_SLOTS`` was then set by the plan's rule, to the allowed value whose placed count is nearest the planned 31,000. On commit 405452a, synthesis gave 39,138 cells at 16 slots, 39,171 at 32 and 40,718 at 64. The value is 16. All three are above the estimate, which counted neither the scan enable tree nor the tie cells nor the kit's reset pins.
+
+After the freeze, ``REORDER_SLOTS`` was set to the planned 32 (design review at freeze, F3), and the descriptor check, the arrival margin and the gated FIFO words came in. ``make synth-units`` on that RTL gives 36,830 standard cells on 660,175 um2 with 8,114 registers; the unit table brought up to date and the placed size are in the specification, Sizing.
