@@ -209,6 +209,6 @@ The worst setup path is ``u_core.u_rma.reg_addr_q[1]`` to ``length_q[5][6]``, an
 
 Not met or not checked:
 
-- The routed netlist (``EQ_STAGE=final``) is not proven equal to the RTL. eqcheck finds a difference at the ``scan_out`` pads, with ``scan_out_gate_0`` and the ``scan_en`` buffers among the suspects. The committed flow's routed netlist at 968 um fails in the same way, so the fault is older than these changes, and it was not traced.
+- The routed netlist (``EQ_STAGE=final``) is not proven equal to the RTL. The equivalence checker finds a difference at the ``scan_out`` pads, with ``scan_out_gate_0`` and the ``scan_en`` buffers among the suspects. The committed flow's routed netlist at 968 um fails in the same way, so the fault is older than these changes, and it was not traced.
 - The global-route estimates still use the platform's nominal layer values at both corners, and the hand-off SPEF and the own checks' extraction stay nominal.
 - Sign-off groups other than slack, electrical and clocks were not run on this DEF.
