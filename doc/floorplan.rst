@@ -291,6 +291,8 @@ The trunk avoids the centre gap of row B, which carries most of the wires betwee
 
 ``scan_en`` keeps the buffer tree that scan stitching built (``sg13g2_buf_2``, eight loads each).
 
+The 64 clock gates of the FIFO words (16 on ``eth_rx_clk``, 48 on ``core_clk``) are sinks of their clock's tree, and each gate's output net gets a tree of its own, so that no gate drives more than eight loads. The tree builder balances the gated branches apart from the rest: on ``eth_rx_clk`` the 544 word registers of the ingress FIFO are clocked about 0.6 ns after the 180 ungated registers, and they move the mean clock arrival of the domain, from which sign-off measures its port registers, to 2.1 ns at the slow corner, with the port registers at 1.6 ns, at the 0.5 ns bound. The routed repair (``flow/eco.tcl``) therefore finds the registers on port paths whose clock arrives more than 0.3 ns before their clock's mean, and puts one ``sg13g2_buf_2`` ahead of their clock pins on each leaf net, which clocks them about 0.2 ns later. A register counts as a port register where a path through a port starts and ends on its own clock, as in sign-off, so the synchronizers of the asynchronous inputs do not. On the layout of this RTL that was the 29 port registers of ``eth_rx_clk`` (the 19 Ethernet input registers and the 10 return-stream output registers) on eight leaf nets; ``core_clk`` and ``cpri_clk`` had none.
+
 After the trees are built, the constraints of every mode are read again with ``clock_tree_built`` set, so that the clocks are propagated and the port delays count from the clock pins through the trees. From here on every stage times three modes (``func``, ``shift``, ``mbist``) at two corners each, slow (1.08 V, 125 C) and fast (1.32 V, -40 C), with the fast Liberty of the cells, pads and SRAMs. Repair at the clock tree and at global route aims at 0.2 ns of setup slack and 0.1 ns of hold slack.
 
 Spare cells
@@ -350,7 +352,7 @@ The global router keeps a share of each layer's tracks in reserve.
 
 The SRAMs block Metal1 to Metal4, so the wires between the north band and the channel cross row B either in its three 80 um gaps (Metal2, Metal4 and TopMetal1) or over the macros on TopMetal1 alone. Most of them take the centre gap, which lies nearest the logic at both ends. With the reserves of 65%, 65%, 50% and 15% that halve the routing time of larger IHP designs, that gap and its mouths overflowed by 1,525 tracks on 821 gcell edges (run "routing with the draft stages"). The detailed router here finishes the whole chip in under a minute, so the reserves are cut to what the gaps need. The decap cells go in before detailed routing, so that the router works around them.
 
-Sign-off extracts the routes with the kit's nominal rules and times the slow corner with 1.12 times and the fast corner with 0.88 times the extracted capacitance. The routed repair extracts with the same rules and reads the result into each corner with the same factor, so it repairs the paths that sign-off finds, also those of weak gates with slow edges whose delay grows far more than the capacitance. On the same routes the flow's extraction reads about 7% more capacitance a net than sign-off's (median over the nets of the run "whole core, same stages"), so the flow's slow corner is the more pessimistic one. On the run "SRAM lead 0.7, corner RC" the flow read +0.054 ns of setup slack and sign-off +0.318 ns. The global-route estimates keep the nominal values.
+Sign-off extracts the routes with the kit's nominal rules and times the slow corner with 1.12 times and the fast corner with 0.88 times the extracted capacitance. The routed repair extracts with the same rules and reads the result into each corner with the same factor, so it repairs the paths that sign-off finds, also those of weak gates with slow edges whose delay grows far more than the capacitance. On the same routes the flow's extraction reads about 7% more capacitance a net than sign-off's (median over the nets of the run "whole core, same stages"), so the flow's slow corner is the more pessimistic one. On the run "SRAM lead 0.7, corner RC" the flow read +0.054 ns of setup slack and sign-off +0.318 ns. The global-route estimates keep the nominal values. With the descriptor check and the FIFO clock gates the flow read +0.082 ns after a routed repair at 0.05 ns of setup margin and sign-off +0.212 ns (the RMA register read, ``u_rma.addr_q`` to ``u_rma.read_word_q``), so the routed repair now aims at 0.25 ns of setup slack in its own view. A hold margin of 0.11 ns in the routed repair, tried to lift the worst hold path (the two stages of the Ethernet reset synchronizer, flop to flop) above 0.108 ns, took 1,885 hold buffers and 53.3% of the cell region, so the hold margin stays at 0.05 ns.
 
 Checks
 ======

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
 load_checkpoint antenna scenes
 
+# the stage's own extraction reads setup about 0.13 ns worse than sign-off's at the slow corner (0.082 ns
+# here against 0.212 ns in sign-off on the same layout), so the repair aims 0.25 ns above the clock to
+# leave sign-off about 0.35 ns
+set eco_setup_margin 0.25
+
 set_routing_layers -signal $signal_layers
 file mkdir $build_dir/reports
 
@@ -52,11 +57,83 @@ foreach scene [scene_names] {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# registers on port paths are timed from the mean clock arrival of their clock's registers. the tree
+# builder balances the registers behind the FIFO word gates apart from the ungated ones, so the gated
+# words arrive later and pull the mean away from the port registers. each port register whose clock
+# arrives more than port_skew_target before that mean gets one buffer ahead of its clock pin, shared by
+# the port registers of its leaf net. sign-off allows 0.5 ns where macros share the clock
+set port_skew_target 0.3
+set port_skew_buffer sg13g2_buf_2
+
+# registers that a port's own clock launches or captures through that port; a port that is timed
+# from another clock (the asynchronous inputs, bounded from core_clk) makes none
+proc port_registers {clock} {
+  set registers {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {[get_property $port direction] eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+      set end endpoint
+    } else {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+      set end startpoint
+    }
+    foreach path $paths {
+      set launch [get_property $path startpoint_clock]
+      set capture [get_property $path endpoint_clock]
+      if {$launch eq "" || $capture eq "" || [get_name $launch] ne $clock || [get_name $capture] ne $clock} {
+        continue
+      }
+      set inst [get_property [get_property $path $end] instance]
+      foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"] {
+        dict set registers [get_full_name $clock_pin] 1
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc early_port_registers {} {
+  set groups {}
+  foreach clock {core_clk eth_rx_clk cpri_clk} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    set mean [expr {$sum / $count}]
+    set early 0
+    set ports [port_registers $clock]
+    foreach name $ports {
+      set pin [get_pins $name]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $mean - $::port_skew_target} {
+        dict lappend groups [get_full_name [get_property $pin net]] $name
+        incr early
+      }
+    }
+    puts [format "%s: mean clock arrival %.3f ns over %d registers, %d port registers, %d of them more than %.2f ns early" \
+      $clock $mean $count [llength $ports] $early $::port_skew_target]
+  }
+  return $groups
+}
+set early_groups [early_port_registers]
+if {[dict size $early_groups]} {
+  set missed 1
+}
+
 # repair what the routes missed, place the new cells in rows freed of decap and fill, and route again
 # what changed
 if {$missed} {
   remove_fillers
   global_route -start_incremental
+  set index 0
+  dict for {net pins} $early_groups {
+    insert_buffer -buffer_cell $port_skew_buffer -net [get_nets $net] -load_pins [get_pins $pins] \
+      -buffer_name port_skew_$index -net_name port_skew_$index
+    puts "port_skew_$index ahead of [llength $pins] port registers on $net"
+    incr index
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
