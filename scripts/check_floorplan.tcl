@@ -106,13 +106,19 @@ proc pin_side {inst} {
   set mean [expr {[tcl::mathop::+ {*}$pins_y] / double([llength $pins_y])}]
   return [expr {$mean > ([$box yMin] + [$box yMax]) / 2.0 ? "north" : "south"}]
 }
-proc rows_within {inst distance} {
+# rows inside a macro's keep-out: the floorplan keeps rows 5 um off a macro's pin edges (top and bottom)
+# and 3 um off its sides; half a micron is left for the row and site grid
+set halo_x 3.0
+set halo_y 5.0
+proc rows_within {inst distance_x distance_y} {
   set box [$inst getBBox]
-  set margin [expr {int($distance * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin_x [expr {int($distance_x * $units)}]
+  set margin_y [expr {int($distance_y * $units)}]
   foreach row [$::block getRows] {
     set row_box [$row getBBox]
-    if {[$row_box xMax] > [$box xMin] - $margin && [$row_box xMin] < [$box xMax] + $margin &&
-        [$row_box yMax] > [$box yMin] - $margin && [$row_box yMin] < [$box yMax] + $margin} {
+    if {[$row_box xMax] > [$box xMin] - $margin_x && [$row_box xMin] < [$box xMax] + $margin_x &&
+        [$row_box yMax] > [$box yMin] - $margin_y && [$row_box yMin] < [$box yMax] + $margin_y} {
       return 1
     }
   }
@@ -137,8 +143,8 @@ foreach {row units side} $rows {
     if {[pin_side $inst] ne $side} {
       fail "macro of $unit has its pins on the [pin_side $inst] side, planned $side"
     }
-    if {[rows_within $inst 9.0]} {
-      fail "macro of $unit has standard-cell rows within its 10 um halo"
+    if {[rows_within $inst [expr {$halo_x - 0.5}] [expr {$halo_y - 0.5}]]} {
+      fail "macro of $unit has standard-cell rows within its halo of $halo_y um above and below and $halo_x um beside"
     }
     lappend boxes [$inst getBBox]
   }
@@ -229,11 +235,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the region is sized for the target after the clock trees, repair and spares, which add several points
+# after placement: above the target is a fault; more than 5 points below it is one too, unless the region
+# already takes the whole core, where only a smaller region and a final utilization above the target
+# could close the gap
 set utilization [expr {100.0 * $cell_area / $row_area}]
-if {abs($utilization - 100.0 * $target_utilization) > 5.0} {
-  fail [format "cell region utilization %.1f %%, planned %.0f %% within 5 points" $utilization [expr {100.0 * $target_utilization}]]
+set whole_core [expr {$region_top >= [um [$core yMax]] - $row_height}]
+if {$utilization > 100.0 * $target_utilization} {
+  fail [format "cell region utilization %.1f %%, above the planned %.0f %%" $utilization [expr {100.0 * $target_utilization}]]
+} elseif {$utilization < 100.0 * $target_utilization - 5.0 && !$whole_core} {
+  fail [format "cell region utilization %.1f %%, more than 5 points below the planned %.0f %% with a region below the core's top" \
+    $utilization [expr {100.0 * $target_utilization}]]
 } else {
-  pass [format "cell region utilization %.1f %%" $utilization]
+  pass [format "cell region utilization %.1f %%%s" $utilization [expr {$whole_core ? ", the region takes the whole core" : ""}]]
 }
 if {$above > 0} {
   fail "$above standard cells lie above the cell region"
