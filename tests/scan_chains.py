@@ -15,6 +15,7 @@ args = parser.parse_args()
 statement = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 connection = re.compile(r"\.(\w+)\((\\\S+ |[^()]*)\)")
 FOLLOW = re.compile(r"^sg13g2_(buf_|dlygate|dlyb|inv_)")
+GATE = re.compile(r"^sg13g2_s?lgcp_")
 
 masters = {}
 pins = {}
@@ -28,7 +29,7 @@ for match in statement.finditer(text):
     masters[name] = master
     pins[name] = {pin: net.strip() for pin, net in connection.findall(match.group(3))}
     for pin, net in pins[name].items():
-        if pin in ("X", "Y", "Q", "p2c", "L_HI", "L_LO"):
+        if pin in ("X", "Y", "Q", "GCLK", "p2c", "L_HI", "L_LO"):
             drivers[net] = name
         else:
             loads[net].append((name, pin))
@@ -40,6 +41,10 @@ def clock_of(name):
         driver = drivers[net]
         if driver.startswith("u_pad_"):
             return driver[len("u_pad_"):]
+        if GATE.match(masters[driver]):
+            # a clock gate of the FIFO words passes its input clock
+            net = pins[driver]["CLK"]
+            continue
         if not FOLLOW.match(masters[driver]):
             break
         net = pins[driver]["A"]
