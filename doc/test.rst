@@ -49,13 +49,13 @@ Scan
 Chains
 ------
 
-The chains are stitched after the first global placement. The scan flops are split into four strips of equal count from west to east, one chain each. Within a strip the flops are ordered by clock domain (``core_clk``, then ``cpri_clk``, then ``eth_rx_clk``) and then in bands of 30.24 um from south to north, back and forth, so that a chain changes its clock at most twice. Each chain runs from the ``scan_in[n]`` pad to the ``scan_out[n]`` pad, where a two-input AND with ``scan_en`` holds ``scan_out[n]`` at 0 outside shift. ``scan_en`` reaches the flops through a tree of ``sg13g2_buf_2`` with eight loads each. It also drives the test enable of the 64 clock gates of the FIFO words, so that every word's flip-flops take each shift edge; in capture those gates pass the edge only to a word that its write enable selects.
+The chains are stitched after the first global placement. The scan flops are split into four strips of equal count from west to east, one chain each. Within a strip the flops are ordered by clock domain (``core_clk``, then ``cpri_clk``, then ``eth_rx_clk``; a flop behind a FIFO word's clock gate takes the clock of the gate's input) and then in bands of 30.24 um from south to north, back and forth, so that a chain changes its clock at most twice. Each chain runs from the ``scan_in[n]`` pad to the ``scan_out[n]`` pad, where a two-input AND with ``scan_en`` holds ``scan_out[n]`` at 0 outside shift. ``scan_en`` reaches the flops through a tree of ``sg13g2_buf_2`` with eight loads each. It also drives the test enable of the 64 clock gates of the FIFO words, so that every word's flip-flops take each shift edge; in capture those gates pass the edge only to a word that its write enable selects.
 
-The tables below follow each chain through the routed netlist, from the ``scan_in`` pad through hold buffers and lockup latches to the ``scan_out`` gate, and are checked against the chain list that the stitching wrote. The netlist is the one of the whole sign-off at ca4f31e (run record Whole sign-off of the routed chip). Flops are counted from ``scan_in``, so the first bit shifted in ends in the last flop of the chain.
+The tables below follow each chain through the routed netlist, from the ``scan_in`` pad through hold buffers and lockup latches to the ``scan_out`` gate, and are checked against the chain list that the stitching wrote. The netlist is the one of the release run at 77512d6 (run record of the whole sign-off, section Release run). Flops are counted from ``scan_in``, so the first bit shifted in ends in the last flop of the chain.
 
 .. include:: ../tests/scan_chains.rst
 
-A pattern therefore takes 1,932 shift cycles to load and unload, 77.28 us at 25 MHz.
+A pattern therefore takes 2,025 shift cycles to load and unload (the two longer chains), 81.0 us at 25 MHz.
 
 The reset synchronizers stay off the chains, so that a shifted pattern can never assert a domain reset in capture. The spare flops have their clock and data tied low.
 
