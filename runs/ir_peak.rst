@@ -4,20 +4,19 @@ Peak power and static IR drop
 
 The requirement holds each rail's static drop within 2% of 1.2 V (24 mV) at 1.25 times the power of the peak workload: eight flows at line rate, reordered, with the rebuilder busy every cycle. The sign-off's ir check measures the drop at the power of the whole ``workload`` run instead, set-up and idle spans included. ``make ir-peak`` finds the peak span of that same run, takes its power from a simulation of the final netlist, and solves both rails at that power and at 1.25 times it, fed at the sign-off's feed points.
 
-The run below is ``make ir-peak`` at commit 10840d9 on 4 threads, on a copy of the flow build of commit ca4f31e, the layout that the second whole sign-off measured (the same ``final.def``). It took 5 minutes 58 seconds. At 1.25 times the peak power the worst drop is 4.54 mV (0.38%) on VDD and 4.04 mV (0.34%) on VSS, a fifth of the budget.
+The run below is ``make ir-peak`` in the release run of release 1.0 (commit 77512d6, a fresh clone with an empty build folder), on 2 threads, on the flow build that the release run's ``make signoff`` judged. It took 4 minutes 32 seconds (04:13:26 to 04:17:58 UTC). At 1.25 times the peak power the worst drop is 4.041 mV (0.337%) on VDD and 3.700 mV (0.308%) on VSS, under a fifth of the 2% budget.
 
 .. code-block:: text
 
-   make ir-peak FLOW_BUILD=build/ir_dev/flow THREADS=4 \
-     RTL_FILES="<rtl/*.sv of ca4f31e>" TB_FILES="<model/fhb_model_pkg.sv and tb/gilmer_fhb_tb.sv of ca4f31e>" \
-     IR_COMPARE_POWER=build/signoff/release2/power/instances.tsv
+   span: basic frames 2404 to 2981 of the run, 578 in all
+   span: ingress valid on 88.4% of eth_rx_clk cycles, 4342 pool writes
+   annotated pins: 171385 of 171447 (99.96%)
+   VDD scaled: 43.058 mW, worst 4.041 mV (0.337% of 1.2 V) at clkbuf_5_2_0__00984_ (1971.1, 857.6), mean 2.096 mV over 127131 pins
+   VSS scaled: 43.058 mW, worst 3.700 mV (0.308% of 1.2 V) at clkbuf_7_9_0__00984_ (1835.8, 1058.8), mean 1.793 mV over 127119 pins
+   linear VDD: scaled drop = 1.25 x peak drop to within 0.0010 mV, pass
+   linear VSS: scaled drop = 1.25 x peak drop to within 0.0010 mV, pass
 
-The RTL, the testbench and the model of ca4f31e were taken out with ``git archive``, because the tree had moved on since that layout (a new ID value and the FLOW_MARGIN registers). The first attempt with the tree's own files stopped where it should: the testbench of the tree failed the ``workload`` run on the old netlist.
-
-.. code-block:: text
-
-   ERROR at cycle 507: response to request 18 (0x0040): byte 19 is 12, expected 11; got 02aabbcc0001021b2c3d...
-   the workload run failed on the final netlist
+The sections below keep the earlier run's explanations where they still hold; its figures, on the layout of ca4f31e before the review at freeze, are given at the end.
 
 Peak span
 =========
@@ -30,26 +29,26 @@ Peak span
    * - item
      - value
    * - start
-     - 616,359.913 ns, the match of basic frame 2,392 of the run
+     - 619,484.905 ns, the match of basic frame 2,404 of the run
    * - end
-     - 766,880.361 ns, the match of basic frame 2,970
+     - 770,005.353 ns, the match of basic frame 2,982
    * - length
      - 578 basic frames, 18,496 core cycles, 150.520 us
    * - first frame of data, flow 0 to flow 7
-     - 2,252, 2,272, ... 2,392 (20 frames apart)
+     - 2,264, 2,284, ... 2,404 (20 frames apart)
    * - last frame of data, flow 0 to flow 7
-     - 3,210, 3,230, ... 3,350
+     - 3,222, 3,242, ... 3,362
    * - last pool write
-     - 767,108.225 ns, in frame 2,970
+     - 770,225.079 ns, in frame 2,982
    * - ingress in the span
      - ``eth_rx_valid`` high on 88.4% of ``eth_rx_clk`` cycles, 4,342 pool writes
 
-Flow 7 starts last (the testbench reports "flow 7 enabled, first sequence 3, plays from basic frame 2265" in its own numbering of basic frames), so all eight flows play from frame 2,392. The sixth group of eight packets is the last IQ data, and its last pool write falls in frame 2,970, long before flow 0 stops at frame 3,210. After it the input carries only the RMA reads of ALARM and the counters. The fifth group arrives as a burst at one word every three core cycles and the input then idles until the sixth, so the input is busy on 88.4% of its cycles over the span. The final netlist runs the same test with the dump switched on over the span, and its testbench notes match the RTL run's cycle for cycle.
+Flow 7 starts last (the testbench reports "flow 7 enabled, first sequence 3, plays from basic frame 2265" in its own numbering of basic frames), so all eight flows play from frame 2,404. The sixth group of eight packets is the last IQ data, and its last pool write falls in frame 2,982, long before flow 0 stops at frame 3,222. After it the input carries only the RMA reads of ALARM and the counters. The fifth group arrives as a burst at one word every three core cycles and the input then idles until the sixth, so the input is busy on 88.4% of its cycles over the span. The final netlist runs the same test with the dump switched on over the span, and its testbench notes match the RTL run's cycle for cycle.
 
 Power of the peak span
 ======================
 
-The place-and-route tool's power report on the final database, with the typical Liberty (1.2 V, 25 C) of the cells, pads and SRAMs, the functional constraints and the parasitics extracted at the eco stage. The dump gives 160,873 pins their activity, the clocks 10,657 and constants 20, which leaves 62 of 171,612 pins (0.04%) without one.
+The place-and-route tool's power report on the final database, with the typical Liberty (1.2 V, 25 C) of the cells, pads and SRAMs, the functional constraints and the parasitics extracted at the eco stage. The dump, the clocks and constants give 171,385 of 171,447 pins an activity, which leaves 62 (0.04%) without one.
 
 .. list-table::
    :header-rows: 1
@@ -60,37 +59,37 @@ The place-and-route tool's power report on the final database, with the typical 
      - leakage (mW)
      - total (mW)
    * - sequential
-     - 20.474
-     - 0.405
-     - 0.005
-     - 20.884
+     - 17.471
+     - 0.434
+     - 0.006
+     - 17.911
    * - combinational
-     - 0.540
-     - 1.598
-     - 0.004
-     - 2.143
+     - 0.586
+     - 1.700
+     - 0.005
+     - 2.291
    * - clock
-     - 3.675
-     - 11.173
-     - 0.045
-     - 14.893
+     - 4.373
+     - 9.370
+     - 0.048
+     - 13.791
    * - macro (12 SRAMs)
-     - 0.428
+     - 0.449
      - 0.002
      - 0.003
-     - 0.434
+     - 0.454
    * - pad
-     - 4.189
-     - 13.392
+     - 4.188
+     - 13.409
      - 0.000
-     - 17.581
+     - 17.598
    * - total
-     - 29.306
-     - 26.570
-     - 0.058
-     - 55.935
+     - 27.068
+     - 24.914
+     - 0.062
+     - 52.044
 
-The pads draw their current from the pad ring and the IO supply, mostly to switch the 5 pF board loads of the outputs, so the core grid carries the other 38.354 mW, and 47.942 mW at 1.25 times the peak.
+The pads draw their current from the pad ring and the IO supply, mostly to switch the 5 pF board loads of the outputs, so the core grid carries the other 34.446 mW, and 43.058 mW at 1.25 times the peak. The core grid's power is 3.9 mW lower than on the layout of ca4f31e (38.354 mW), most of it in the sequential (−3.0 mW) and clock (−1.1 mW) groups. The 1,920 flip-flops of the FIFO words now take a clock edge only when their word is written, which fits the direction of the change; how much of it they account for was not measured.
 
 Static drop
 ===========
@@ -104,24 +103,20 @@ Each rail is solved on its own with the kit's sheet and via resistances. The flo
      - source
      - VDD
      - VSS
-   * - whole run, 51.904 mW (58.600 mW with pads)
-     - second whole sign-off at ca4f31e, ir check
-     - 4.195 mV, 0.35%
-     - 3.17 mV, 0.26%
-   * - the same instance powers, 51.904 mW
-     - ``make ir-peak`` at 10840d9, compare solve
-     - 4.639 mV, 0.39%
-     - 3.840 mV, 0.32%
-   * - peak span, 38.354 mW
-     - ``make ir-peak`` at 10840d9
-     - 3.635 mV, 0.30%
-     - 3.235 mV, 0.27%
-   * - 1.25 times the peak span, 47.942 mW
-     - ``make ir-peak`` at 10840d9
-     - 4.544 mV, 0.38%
-     - 4.044 mV, 0.34%
+   * - whole run, 51.593 mW with pads
+     - release run, sign-off's ir check
+     - 4.224 mV, 0.352%
+     - 2.91 mV, 0.242%
+   * - peak span, 34.446 mW
+     - release run, ``make ir-peak``
+     - 3.233 mV, 0.269%
+     - 2.960 mV, 0.247%
+   * - 1.25 times the peak span, 43.058 mW
+     - release run, ``make ir-peak``
+     - 4.041 mV, 0.337%
+     - 3.700 mV, 0.308%
 
-The worst VDD pins lie at (3,385, 979) um, in the 130 um gap between ``u_bank_7`` and the control-word SRAM, at the level of the SRAM's pin edge (``u_cw_ram.bist_men_q`` and the clock inverter ``clkbuf_leaf_907``). The worst VSS pin is the ``sg13g2_buf_16`` clock buffer ``clkbuf_6_15_0`` at (2,608, 748) um, in the 80 um gap between ``u_bank_2`` and ``u_bank_3``. The mean drop over all cell pins at 1.25 times the peak is 2.22 mV on VDD and 1.89 mV on VSS.
+The worst VDD pin is the clock buffer ``clkbuf_5_2_0__00984_`` at (1,971, 858) um and the worst VSS pin the clock buffer ``clkbuf_7_9_0__00984_`` at (1,836, 1,059) um, both in the channel between the bank rows, farthest from the feed points on the rings. The mean drop over all cell pins at 1.25 times the peak is 2.10 mV on VDD and 1.79 mV on VSS.
 
 .. image:: ../doc/images/ir_VDD.png
 
@@ -132,7 +127,7 @@ The worst VDD pins lie at (3,385, 979) um, in the 130 um gap between ``u_bank_7`
 Against the sign-off
 ====================
 
-Both tools see the same layout, so the figures differ only where the tools do.
+This section was measured on the layout of ca4f31e (``make ir-peak`` at 10840d9 on a copy of that flow build, 5 minutes 58 seconds: 55.935 mW in the peak span with pads, 38.354 mW in the core grid, 4.544 mV (0.38%) on VDD and 4.044 mV (0.34%) on VSS at 1.25 times it). Both tools see the same layout, so the figures differ only where the tools do.
 
 - The sign-off's power tool counts the internal power of a flip-flop's clock pin twice. The Liberty of ``sg13g2_sdfrbpq_1`` gives that pin one table per state and a default table. With the same activities, ``u_core.status_q[0]`` draws 5.35 uW in OpenROAD, which adds the default table to the matching state's, and 2.69 uW in the place-and-route tool, which takes the matching state's alone. Over the whole run the place-and-route tool gives 42.671 mW (sequential 19.987, combinational 0.968, clock 14.893, macro 0.132, pads 6.691), in a hand run with the same libraries, constraints and parasitics on a dump of the whole run (10 GB). Every group but the sequential one lies within 3% of the sign-off's, whose sequential power is 36.221 mW.
 - With the same counting, the core grid draws 38.354 mW in the peak span and 35.980 mW over the whole run, so the peak is 6.6% above the run. The clock trees and the clock pins, which run all the time, make up most of it. The pads draw 2.6 times their whole-run power in the span, because the IQ fields at the CPRI pins carry data.
@@ -192,4 +187,4 @@ Open
 
 - The solvers of the two tools differ by 11% to 21% on the same grid and powers, for a reason not found.
 - The requirement is checked at the typical corner alone, as the sign-off checks it. Current density was not judged.
-- The target names the simulator's top-level option in ``flow/power.mk``, and the tools manual does not list the steps of ``make ir-peak`` yet.
+- The compare solve at the sign-off's own instance powers (``IR_COMPARE_POWER``) was not run in the release run; the solver difference below was measured on the layout of ca4f31e.
