@@ -4,7 +4,7 @@ Integration
 
 gilmer-fhb is delivered as a whole chip with its pad ring, on a die of 4,100 x 1,700 um with 85 bond pads (65 signal and 20 supply). This manual gives what the package, board, test and chip-integration engineers need beyond the specification and the interface document.
 
-Figures name the run that made them. "hand-off" is ``make handoff`` at commit 31d0ae6 on 3 threads, run on a copy of the flow build whose layout ``make final gds`` made at commit 507f6b9 (the layout of the whole sign-off). "sign-off" is ``make signoff`` at commit ca4f31e on that same layout, recorded in the run record "Whole sign-off of the routed chip". The RTL has changed since that layout was built, so the release run remakes every view and every figure below from its own flow build.
+Figures name the run that made them. "hand-off" is ``make handoff`` in the release run of release 1.0 (commit 77512d6, a fresh clone with an empty build folder, 8 threads for the flow and 2 for the hand-off), on the same flow build that the release run's ``make signoff`` judged. "sign-off" is that ``make signoff``. Both are recorded in the run records of the whole sign-off (section Release run) and of the hand-off views.
 
 Pads and supplies
 =================
@@ -150,7 +150,7 @@ Modes
 
 Both mode pins are static and must stay at their values for the whole of a mode.
 
-Scan shift runs four chains from ``scan_in[n]`` to ``scan_out[n]``, each of 1,932 flip-flops, with six lockup latches where a chain passes from one clock to another (hand-off database, ``scan_chains.txt`` of the flow build). The tester holds ``rst_n`` high while it shifts. To leave scan shift after a reset, ``test_mode`` and ``scan_en`` must return to 0 while ``rst_n`` is still low. A ``core_clk`` edge in shift after ``rst_n`` rises loads the chains into the flip-flops. In functional mode ``scan_out`` is driven low.
+Scan shift runs four chains from ``scan_in[n]`` to ``scan_out[n]``, of 2,024, 2,025, 2,024 and 2,025 flip-flops, with six lockup latches where a chain passes from one clock to another (hand-off database, ``scan_chains.txt`` of the flow build). The tester holds ``rst_n`` high while it shifts. To leave scan shift after a reset, ``test_mode`` and ``scan_en`` must return to 0 while ``rst_n`` is still low. A ``core_clk`` edge in shift after ``rst_n`` rises loads the chains into the flip-flops. In functional mode ``scan_out`` is driven low.
 
 Memory BIST starts on a rising edge of ``bist_start`` while ``test_mode`` is 1 and ``scan_en`` is 0. It runs March C− over all twelve SRAMs at ``core_clk``. ``status[0]`` rises when it ends, after about 5,100 cycles (5,000 to 5,250 in the testbench's ``mbist`` run, Verification manual, section Runs), and ``status[1]`` is 1 if any read miscompared. A new edge of ``bist_start`` clears both, and a fall of ``test_mode`` ends the run. The SRAM contents are undefined afterwards, so the control words and the container map must be written again (``cw_valid`` and ``map_valid``). ``bist_start`` is ignored while ``test_mode`` is 0.
 
@@ -170,18 +170,18 @@ The budgets below are those of ``constraints/`` and are timed at the clock's pin
    * - ``eth_rx_data``, ``eth_rx_valid``, ``eth_rx_last``, ``eth_rx_error``
      - ``eth_rx_clk``
      - input delay 7.2 ns maximum and 0 ns minimum, so the input changes between the edge that launches it and 7.2 ns after it, and is taken on the next edge
-     - setup slack 5.562 ns
-     - hold slack 0.382 ns
+     - setup slack 5.154 ns
+     - hold slack 0.336 ns
    * - ``ret_data``, ``ret_valid``, ``ret_last``
      - ``eth_rx_clk``
      - output delay 7.2 ns maximum and 0 ns minimum, so the output must be valid 8.8 ns after the edge and may not change before it
-     - clock to output 4.976 to 6.237 ns
-     - clock to output 1.853 to 2.573 ns
+     - clock to output 4.942 to 5.897 ns
+     - clock to output 1.856 to 2.466 ns
    * - ``cpri_tx_data``, ``cpri_tx_k``
      - ``cpri_clk``
      - output delay 6.5 ns maximum and 0 ns minimum, so the output must be valid 9.776 ns after the edge and may not change before it
-     - clock to output 4.547 to 5.501 ns
-     - clock to output 1.679 to 2.283 ns
+     - clock to output 4.619 to 5.646 ns
+     - clock to output 1.705 to 2.325 ns
    * - ``status``
      - none
      - a level, at most 8.138 ns from its register
@@ -190,10 +190,10 @@ The budgets below are those of ``constraints/`` and are timed at the clock's pin
    * - ``scan_in``, ``scan_out`` in shift
      - ``core_clk`` at 25 MHz
      - input 10 ns maximum and 0 ns minimum, output 10 ns maximum and 0 ns minimum
-     - setup slack +1.732 ns in shift (sign-off)
-     - hold slack +0.108 ns (sign-off)
+     - setup slack +1.864 ns in shift (sign-off)
+     - hold slack +0.105 ns (sign-off)
 
-The sign-off met every budget in every mode and corner, with a worst setup slack of +0.318 ns (func and mbist, slow) and a worst hold slack of +0.108 ns (fast), and the port registers of each interface within 0.038 ns of each other (sign-off).
+The sign-off met every budget in every mode and corner, with a worst setup slack of +0.836 ns (func and mbist, slow) and a worst hold slack of +0.105 ns (fast), and the port registers of each interface within 0.41 ns of their clock's mean arrival, against 0.5 ns (sign-off). The Ethernet input and return-stream registers get one buffer ahead of their clock pins in the routed repair, because the gated FIFO words move the mean arrival of ``eth_rx_clk`` (floorplan manual, Clock trees).
 
 Asynchronous inputs
 -------------------
@@ -252,7 +252,7 @@ A fresh run of the tool then reads every view back. It fails if the netlist's pa
 What the views leave out
 ------------------------
 
-- The SPEF leaves out the nets without a wire: the 65 pad nets, on which each bond pad abuts its pad cell, the unused SRAM outputs and the spare-cell outputs (904 drivers, hand-off). A timer then takes each pad's own capacitance from the pad Liberty.
+- The SPEF leaves out the nets without a wire: the 65 pad nets, on which each bond pad abuts its pad cell, the unused SRAM outputs and the spare-cell outputs (1,000 drivers, hand-off). A timer then takes each pad's own capacitance from the pad Liberty.
 - The timing models are made in functional mode alone. The scan and BIST modes have no model.
 - The models leave out path exceptions given with ``-to`` or ``-through``: the 8.138 ns bounds between the clocks and the 8.138 ns bound on ``status``. ``status`` appears with plain clock-to-output arcs from ``core_clk``.
 - The four ``scan_out`` pins have no timing arcs, because functional mode holds ``scan_en`` at 0 and that gates them.

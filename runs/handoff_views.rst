@@ -2,6 +2,89 @@
 Hand-off views
 ==============
 
+Release run
+===========
+
+``make handoff`` ran in the release run of release 1.0 (commit 77512d6, a fresh clone with an empty build folder) on 2 threads, on the flow build that the release run's ``make signoff`` judged, from 04:12:41 to 04:13:26 UTC (45 s). It wrote every view, read each back in a fresh session and checked the pinout against the specification's Pinout without a failure.
+
+.. code-block:: text
+
+   pinout: 85 pads, 65 signal and 20 supply, 65 signal ports
+   pinout: south 43 pads
+   pinout: north 34 pads
+   pinout: east 4 pads
+   pinout: west 4 pads
+   pinout: IO pairs iovdd_east/iovss_east, iovdd_north/iovss_north, iovdd_south/iovss_south, iovdd_west/iovss_west
+   pinout: compared with the pinout of doc/specification.rst, south 43, north 34, east 4, west 4
+   pinout: build/flow/handoff/pinout.csv matches the specification
+   handoff: pinout.csv with 85 pads, 65 signal and supplies IOVDD IOVSS VDD VSS
+   handoff: netlist gilmer_fhb with 65 ports
+   handoff: gilmer_fhb.v with 85 pads as in the pinout
+   handoff: gilmer_fhb.lef, 4100 x 1700 um, 65 signal pins, 85 pin shapes on the bond pads
+   handoff: gilmer_fhb_slow.lib, 1.08 V, 125.0 C, 65 pins, 119 timing groups, longest delay 9.148 ns
+   handoff: gilmer_fhb_typ.lib, 1.20 V, 25.0 C, 65 pins, 119 timing groups, longest delay 5.635 ns
+   handoff: gilmer_fhb_fast.lib, 1.32 V, -40.0 C, 65 pins, 119 timing groups, longest delay 3.837 ns
+   handoff: gilmer_fhb_slow.spef for gilmer_fhb, capacitance unit 1.12 pF, 65 ports
+   handoff: gilmer_fhb_typ.spef for gilmer_fhb, capacitance unit 1.0 pF, 65 ports
+   handoff: gilmer_fhb_fast.spef for gilmer_fhb, capacitance unit 0.88 pF, 65 ports
+   handoff: gilmer_fhb_func.sdc, clocks core_clk cpri_clk eth_rx_clk propagated, scan_en=0, test_mode=0
+   handoff: gilmer_fhb_shift.sdc, clocks core_clk cpri_clk eth_rx_clk propagated, scan_en=1, test_mode=1
+   handoff: gilmer_fhb_mbist.sdc, clocks core_clk cpri_clk eth_rx_clk propagated, scan_en=0, test_mode=1
+   handoff: gilmer_fhb_power.v with 46357 cells and the supply ports IOVDD IOVSS VDD VSS
+   handoff: views read back
+   handoff: final.gds, 115,076,756 bytes, top gilmer_fhb, 4100 x 1700 um, 85 pin labels for 85 bond pads
+
+Each timing model was written in a session of its own, with only its corner's libraries and SPEF loaded, and that session timed the flat netlist first. The flow's own slow corner reads +0.664 ns of setup slack where the sign-off reads +0.836 ns, because the flow's extraction is the more pessimistic one (floorplan manual, Routing).
+
+.. code-block:: text
+
+   handoff: slow flat timing, setup 0.664 ns, hold 0.271 ns
+   handoff: slow inputs of core_clk, 7 ports, setup slack 1.288 ns
+   handoff: slow inputs of eth_rx_clk, 19 ports, setup slack 5.154 ns, hold slack 1.174 ns
+   handoff: slow outputs of cpri_clk, 18 ports, setup slack 3.880 ns, hold slack 4.569 ns, clock to output 4.619 to 5.646 ns
+   handoff: slow outputs of eth_rx_clk, 10 ports, setup slack 2.653 ns, hold slack 4.892 ns, clock to output 4.942 to 5.897 ns
+   handoff: typ flat timing, setup 3.404 ns, hold 0.170 ns
+   handoff: fast flat timing, setup 3.496 ns, hold 0.100 ns
+   handoff: fast inputs of eth_rx_clk, 19 ports, setup slack 7.294 ns, hold slack 0.336 ns
+   handoff: fast outputs of cpri_clk, 18 ports, setup slack 7.201 ns, hold slack 1.655 ns, clock to output 1.705 to 2.325 ns
+   handoff: fast outputs of eth_rx_clk, 10 ports, setup slack 6.084 ns, hold slack 1.806 ns, clock to output 1.856 to 2.466 ns
+
+At every corner 1,000 drivers had no parasitics, all on nets without a wire (the pad nets, unused SRAM outputs and spare-cell outputs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - size (bytes)
+     - contents
+   * - ``gilmer_fhb.lef``
+     - 19,967
+     - 4,100 x 1,700 um, 65 signal pins and the 20 supply bond pads on 4 supply pins
+   * - ``gilmer_fhb_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - 134,630, 130,199, 130,698
+     - one cell, 65 pins, 119 timing groups each
+   * - ``gilmer_fhb.v``
+     - 6,519,243
+     - the final netlist, 65 ports
+   * - ``gilmer_fhb_power.v``
+     - 7,913,503
+     - 46,357 cells with supply pins, 69 ports
+   * - ``gilmer_fhb_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - 83,636,946, 83,636,945, 83,636,946
+     - one for each sign-off RC corner
+   * - ``gilmer_fhb_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - 20,527, 19,972, 20,527
+     - 3 clocks each, propagated
+   * - ``pinout.csv``
+     - 9,495
+     - 85 pads, committed as ``doc/pinout.csv``
+   * - ``final.gds`` (listed, built by ``make gds``)
+     - 115,076,756
+     - top cell ``gilmer_fhb``, 85 pin labels
+
+Earlier run on the layout of 507f6b9
+====================================
+
 The run below was made on a copy of the flow build of the earlier layout, the one that ``make final gds`` built at commit 507f6b9 and that both whole sign-offs judged. The RTL has changed since, and the release run will remake every view from its own flow build. The copy lies in ``build/handoff_dev``, and its stages were touched in order so that make took the database as built:
 
 .. code-block:: text
@@ -11,7 +94,7 @@ The run below was made on a copy of the flow build of the earlier layout, the on
 The two ``-o`` options keep make from rebuilding the flow from RTL that was being changed in the working tree at the time. The run was made at commit 31d0ae6, whose hand-off scripts are those of 70c24a1, and took 36 s from an empty hand-off folder (74 s of CPU, at most 0.75 GB). It ended in failure, because the specification has no pinout section. Every view was written and read back without a fault.
 
 What the run printed
-====================
+--------------------
 
 .. code-block:: text
 
@@ -87,7 +170,7 @@ At every corner 904 drivers had no parasitics, all on nets without a wire, as in
      - top cell ``gilmer_fhb``, 85 pin labels
 
 Changes from the first hand-off run
-===================================
+-----------------------------------
 
 The first run wrote one SPEF at the nominal extraction and models at two corners, and its read-back compared pin names alone. Its SDC could not be read with the fast libraries alone, which stopped the timer at the first ``set_driving_cell`` line:
 
@@ -121,7 +204,7 @@ The first run wrote one SPEF at the nominal extraction and models at two corners
      - 36 s
 
 Bad inputs
-==========
+----------
 
 Each check was seen to fail once. The read-back and model checks below ran with a copy of the specification that has a pinout section in the order of the table, so that only the planted fault fails.
 
@@ -146,7 +229,7 @@ With the pinout section added to the copy and no fault planted, the same command
 Not met or not checked
 ======================
 
-- ``make handoff`` fails until the specification has a pinout section. The check stays in and fails. The section it reads is titled Pinout and holds a list-table with a row for each side, the pads in order as names in double back quotes (a bus as ``name[a:b]``) and the side's count.
+- The earlier run failed because the specification had no pinout section. The specification now has one (section Pinout), and the release run's check passed against it.
 - The SPEF scales capacitance alone, as the routed repair and the sign-off do. Resistance is nominal at every corner.
 - The models were not compared with flat timing of the netlist and SPEF at a top level, and the LEF abstract was not placed in another design.
 - The pin figures above leave out the board's driver on the clock and data pins, which the sign-off includes.
