@@ -310,7 +310,7 @@ Sustained workload figures
 Sizing
 ======
 
-The planned size is the design's own, read from synthesis with every unit kept (``make synth-units``) and from the final layout, at ``REORDER_SLOTS`` = 32 and the FIFO depths of the interface document. Synthesis gives 36,830 standard cells on 660,175 um2, 8,114 of them registers, beside the 12 SRAM macros and 85 pads. Placement, the clock trees, timing repair, tie cells and spares bring the final layout to 45,837 standard cells on 887,915 um2, of which 45,107 cells (879,041 um2) serve the logic; the 73 spare groups hold 730 cells, and fill and decap are counted apart. Of the logic's cells, 8,120 are flip-flops, 1,617 build the clock trees and gates, and 13,338 are buffers and inverters, most of them from timing repair at the slow corner. The limits' cell count is a ceiling that this size meets.
+The planned size is the design's own, read from synthesis with every unit kept (``make synth-units``) and from the final layout, at ``REORDER_SLOTS`` = 32 and the FIFO depths of the interface document. Synthesis with every unit kept gives 36,830 standard cells on 660,175 um2, 8,114 of them registers, beside the 12 SRAM macros and 85 pads; the flow's flat synthesis gives 36,122 cells by the sign-off's count (release run). Placement, the clock trees, timing repair, tie cells and spares bring the final layout to 46,260 standard cells on 892,763 um2 (release run), of which 45,530 serve the logic; the 73 spare groups hold 730 cells (8,874 um2), and fill and decap are counted apart. In the layout before the routed repair's 403 setup buffers (run "gated FIFO words" in the run records of the whole sign-off), 8,120 of the cells were flip-flops, 1,617 built the clock trees and gates, and 13,338 were buffers and inverters, most of them from timing repair at the slow corner. The limits' cell count is a ceiling that this size meets.
 
 Standard-cell area of each unit after synthesis (um2, SRAM macros aside):
 
