@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, and again by a second reading of the plan. Each row below was shown with a failing case. The fix is the one built, and the last column names the test or run that shows it. Bench runs are listed in the verification plan.
+The plan was reviewed against the requirements before design work began, again by a second reading of the plan, and the design was reviewed a third time at the RTL freeze. Each row below was shown with a failing case. The fix is the one built, and the last column names the test or run that shows it. Bench runs are listed in the verification plan.
 
 First review
 ============
@@ -124,3 +124,45 @@ Second review
      - medium
      - Fixed. CONTROL bit ``cw_valid``, cleared by reset, gates every byte that the SRAM gives. Sync byte, HFN and BFN come from the framer.
      - bench ``sync``
+
+Review at freeze
+================
+
+This review read the repository at the freeze, and each finding was then shown by a run or a test. The changes it caused are the only RTL changes after the freeze, and the specification records them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 36
+
+   * - finding
+     - what was found
+     - change
+     - shown by
+   * - F1
+     - The sign-off configuration listed nine groups of registers as retimed, although synthesis moved none of them. Synthesis named the bits of unpacked arrays by element and bit, and the register comparison with the RTL paired none of them, so the next state of the registers they feed rested on random runs.
+     - Synthesis reads the arrays bit by bit across the whole array and keeps every register under the name of a flattened elaboration of the RTL, which the flow writes ahead of synthesis. The retimed list is removed.
+     - The rtl check without the retimed list: on the earlier netlist 220 of 6,895 registers differed and 939 RTL registers had no partner (412 s); on the new netlist every register pairs and every point is proved (67 s, ``points.txt`` empty). In the release run (run record of the whole sign-off, "Release run") the rtl check proves 8,113 of 8,113 registers' next states, clocks and resets with no ``[[retimed]]`` entry.
+   * - F2
+     - Only the start word of a descriptor was read. Length, sequence number, valid bit and the whole arrival time in descriptor SRAM 1 were written and never read.
+     - The scheduler checks the valid bit, sequence number, length and reserved bits of every committed descriptor it reads, plays a failing packet as zeros, counts DESC_ERRORS and sets ALARM bit 4. The arrival time feeds FLOW_MARGIN, the least arrival margin of each flow since its last read.
+     - Bench run ``descriptors`` (a stuck bit in every field of both halves, and FLOW_MARGIN against the model); ``map`` and ``sync`` read FLOW_MARGIN of all flows, ``sync`` across the wrap of the arrival time.
+   * - F3
+     - ``REORDER_SLOTS`` = 16 left half of both descriptor SRAMs unused, and the cell counts at 16 and 32 slots differ by less than synthesis settings move a count.
+     - ``REORDER_SLOTS`` = 32, the planned value.
+     - Bench runs at 32 slots, among them a window of 32 packets. The window check with its bitmap update closes in one cycle: +1.48 ns placed at the slow corner with scan flops, derates and uncertainty (``u_reorder.release_flow_q[1]`` to ``u_seq_window.ev_duplicate_q``, placed run at 05c6510), and in the release run's routed sign-off the worst path into the check, ``u_parser.hdr_seq_q[0]`` to ``u_seq_window.check_accept_q``, is the worst setup path of the chip at +0.836 ns, while the bitmap registers ``u_seq_window.bitmap_q`` keep +1.6 ns or more. 36,830 standard cells after synthesis (specification, Sizing).
+   * - F4
+     - Two pending rows were not open items: the limits' cell count is a ceiling that the design meets, and the sdc check holds the board load on outputs.
+     - Both rows are removed. The specification states the planned size from the design's own figures: 36,830 cells after synthesis and 46,260 placed in the release run, 730 of them spare cells, fill and decap aside.
+     - Pending list; specification, Sizing; ``size`` passes in the release run (33,091 logic cells, buffers and ties aside, against a ceiling of 93,000).
+   * - F5
+     - The top-layer row called the routing check faulty, although the check documents that it counts ports.
+     - The row now says that the check cannot tell the chip's terminals on the bond pads' TopMetal2 from signal wiring. The terminals stay where packaging and LVS need them, and the own signal-layer check stands in.
+     - Pending list; own check ``check-signal_layers`` (0 of 2,734,143 wire shapes and vias above TopMetal1 in the release run); the item was tried again in the release run and is still open.
+   * - F6
+     - The sign-off's IR figure is taken at the average power of the whole workload run, set-up and idle spans included, where the requirement names 1.25 times the peak.
+     - The peak span of the workload run is found and its power taken on the final netlist; the static drop of each rail is solved at 1.25 times that power, and each rail's map is drawn.
+     - ``make ir-peak`` on the release run's database; run record "IR drop at the peak". The pictures are ``doc/images/ir_VDD.png`` and ``doc/images/ir_VSS.png``, with 100 um tile tables beside them.
+   * - F7
+     - A surviving mutant (``release_flow`` compared with f - 1 instead of f in the logic of ``base_q``) had no reason.
+     - None in the design. The mutant makes flow 1's base, extent count and bitmap clear follow the releases of flow 0. Every earlier run started flow 1 a little after flow 0 at the same rate, so flow 1's window never lagged its playout by a whole window. ``wrap`` now starts flow 1 about five packets before flow 0, and ``descriptors`` plays flow 1 with flow 0 disabled.
+     - Verification, Mutants: on a copy of the RTL with the mutant, ``wrap`` first differs at basic frame 1914 (HFN 7, BF 122). The mutants check of the release run catches 26 of 30 and 18 of 20, every survivor with its reason in the verification document.

@@ -197,6 +197,8 @@ The clock trees, hold repair, the spare groups and the routed repair add area af
 
 The final design keeps 12,702 um2 (0.8 points) below the target. The 43,150 um2 added after detailed placement are the clock trees (20,847 um2), the hold cells (15,431 um2 in 1,218 cells, 9,319 um2 of them at SRAM inputs) and the spare groups (7,415 um2), less 545 um2 that the other cells lost in all. Decap fills 88.4% of the row area that detailed placement leaves empty. The lead of the SRAM clock pins (see Clock trees) and the routed repair on sign-off's RC corners (see Routing) keep the hold cells and the routed repair this small, and the run record "Cell area after placement" gives the figures.
 
+The table and the paragraph above are for the layout of 507f6b9, before the review at freeze. In the release run, with 32 reorder slots, the descriptor check, the gated FIFO words and the narrower halos, the final layout holds 46,260 cells on 892,763 um2, 52.5% of 1,699,650 um2 of free rows, 47.6% after detailed placement, and decap fills 85.1% of the row area that detailed placement leaves empty (own checks of the release run).
+
 The floorplan reports the utilization on every run, and stops if the region ends less than one vertical halo above row B.
 
 Power grid

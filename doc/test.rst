@@ -91,7 +91,7 @@ The shift constraints clock ``core_clk``, ``eth_rx_clk`` and ``cpri_clk`` with o
      - held at 1, 0 and 0
      - not timed
 
-With parasitics from the routed wires the shift mode had +1.732 ns of setup slack at the slow corner and +0.108 ns of hold slack at the fast corner, in the whole sign-off at 507f6b9 (run record Whole sign-off of the routed chip, Timing).
+With parasitics from the routed wires the shift mode had +1.864 ns of setup slack at the slow corner and +0.105 ns of hold slack at the fast corner in the release run (run record of the whole sign-off, section Release run).
 
 Capture
 -------
@@ -151,7 +151,7 @@ The tester runs it as follows.
 
 A new rising edge of ``bist_start`` clears both flags and starts again. The SRAM contents are undefined after a run, so the chip is reset and brought up again (control words and container map written before ``cw_valid`` and ``map_valid``) before functional use.
 
-The bench run ``mbist`` reported "memory BIST done after 5124 core cycles" with status 01 on the RTL, and the sign-off's gate-level check reported the same on the synthesized and the routed netlist, from three random start states and from all ones, in the whole sign-off at ca4f31e. The BIST constraints clock ``core_clk`` at 122.88 MHz, and the BIST mode had the functional mode's worst setup slack, +0.318 ns at the slow corner, in the whole sign-off at 507f6b9. No run injects a memory fault, so the fail signature 11 rests on the RTL and the specification alone.
+The bench run ``mbist`` reported "memory BIST done after 5124 core cycles" with status 01 on the RTL, and the sign-off's gate-level check reported the same on the synthesized and the routed netlist, from three random start states and from all ones, in the release run. The BIST constraints clock ``core_clk`` at 122.88 MHz, and the BIST mode had the functional mode's worst setup slack, +0.836 ns at the slow corner, in the release run. No run injects a memory fault, so the fail signature 11 rests on the RTL and the specification alone.
 
 Checks
 ======
