@@ -230,6 +230,72 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 46,245, and decap and fill
      - 843,981, 52.2% of the whole core
 
+   * - gated FIFO words, whole sign-off
+     - 2172fb9
+     - final DEF, GDS, whole sign-off (FAIL on clocks: eth_rx_clk port skew 0.503 ns; record)
+     - +0.212 at sign-off, func and mbist slow
+     - 0
+     - +0.105 at sign-off (fast)
+     - 0
+     - 0 outside the pads' black boxes; router 0
+     - 45,837, and decap and fill
+     - 887,915, 52.2% of the whole core
+
+   * - port registers buffered
+     - tree of 2172fb9 with the port-register buffers of 411d639
+     - final DEF, GDS, sign-off clocks, slack and electrical
+     - passed
+     - 0
+     - passed
+     - 0
+     - router 0
+     - not recorded
+     - not recorded
+
+   * - ECO setup 0.25
+     - as above, routed repair at 0.25 ns of setup margin
+     - final DEF, GDS, sign-off clocks, slack, electrical and corners
+     - +0.834 at sign-off
+     - 0
+     - +0.097 at sign-off (fast)
+     - 0
+     - router 0
+     - 46,260
+     - 892,763, 52.5% of the whole core
+
+   * - ECO hold 0.11
+     - as above, and hold repair at 0.11 ns
+     - final DEF (not taken)
+     - +0.635 in the flow's view
+     - 0
+     - +0.136 in the flow's view (fast)
+     - 0
+     - router 0
+     - 47,968, 1,885 hold buffers
+     - 905,444, 53.3% of the whole core, over the 53%
+
+   * - recorded whole sign-off
+     - 411d639 (record committed as 77512d6)
+     - final DEF, GDS, whole sign-off with ``--record`` (OPEN on the top-layer item alone)
+     - +0.836 at sign-off, func and mbist slow
+     - 0
+     - +0.105 at sign-off (fast)
+     - 0
+     - 0 outside the pads' black boxes; router 0
+     - 46,260, and decap and fill
+     - 892,763, 52.5% of the whole core
+
+   * - release run (release 1.0)
+     - 77512d6, fresh clone, empty build folder
+     - final DEF, GDS, whole sign-off with ``--record`` (OPEN on the top-layer item alone), ``--release`` beside it, hand-off, IR at the peak, own checks
+     - +0.836 at sign-off, func and mbist slow
+     - 0
+     - +0.105 at sign-off (fast)
+     - 0
+     - 0 outside the pads' black boxes; router 0
+     - 46,260, and decap and fill
+     - 892,763, 52.5% of the whole core
+
 Records
 =======
 
@@ -239,7 +305,8 @@ Records
 - ``routing.rst``: SRAM read registers, clock trees, the global-route overflow in the centre gap of row B, and the first sign-off of the routed design.
 - ``spare_tiles.rst``: the two tiles west of rows A and B that could hold no whole spare group, and the rows removed there.
 - ``pad_net_extraction.rst``: the 1.5 pF that extraction put on every pad net, and the SPEF of the routed repair without it.
-- ``handoff_views.rst``: the first hand-off views and their read-back.
+- ``handoff_views.rst``: the hand-off views of the release run and their read-back.
+- ``ir_peak.rst``: the peak span of the workload, its power, and the static drop of each rail at 1.25 times it, on the release run's database.
 - ``signoff.rst``: the whole sign-off runs, their failures by class, the worst slack in every mode and corner, and the own checks.
 - ``cell_area.rst``: the cell region over the whole core, the cell area added after placement, the lead of the SRAM clock pins and the routed repair on sign-off's RC corners.
-- ``release_signoff.rst``: the whole sign-off of the layout with the cell region over the whole core, its figures and what followed each failure. ``signoff.csv`` holds the figures that this run recorded (written by the sign-off command's ``--record``).
+- ``release_signoff.rst``: the whole sign-off runs of the layout with the cell region over the whole core, the rebuild after the review at freeze and the release run, their figures and what followed each failure. ``signoff.csv`` holds the figures that the recorded run wrote and the release run wrote again (written by the sign-off command's ``--record``).
