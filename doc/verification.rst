@@ -352,7 +352,7 @@ Seeds 2 and 3 were not run again on the synthesized netlist, and the whole gate-
 Mutants
 -------
 
-The sign-off mutant check (``build/bench_dev/full4`` above) catches 26 of the 30 mutants drawn over all modules, against a bar of 26, and 18 of the 20 drawn in control logic, against a bar of 14. One more control mutant (``chunk_valid`` stuck at 1 in the logic of ``walk_last_index_q``) is proved equivalent. The draw now takes in the descriptor check and the margin. The first check after the RTL change (at f2269be with the bench of bd7f520, ``build/bench_dev/full1``) caught 26 and 17, and the second (at 05c6510 with the bench of 90a8db0, ``build/bench_dev/full2``) 25 and 18, each leaving a margin mutant that no run reached. ``map`` now reads the margin of every flow, ``descriptors`` plays seven flows, and ``sync`` carries a margin across the wrap of the arrival time, which catches both. The check at 05c6510 with the bench of 243c837 (``build/bench_dev/full3``) gave the same 26 and 18. The runs catch these among others:
+The sign-off mutant check (``build/bench_dev/full4`` above) catches 26 of the 30 mutants drawn over all modules, against a bar of 26, and 18 of the 20 drawn in control logic, against a bar of 14. The release run's mutant check at 77512d6, on the RTL with the gated FIFO words, gave the same counts with the same six survivors and the same mutant proved equivalent (run record of the whole sign-off, section Release run); coverage there was 98.006% of lines and 96.159% of branches. One more control mutant (``chunk_valid`` stuck at 1 in the logic of ``walk_last_index_q``) is proved equivalent. The draw now takes in the descriptor check and the margin. The first check after the RTL change (at f2269be with the bench of bd7f520, ``build/bench_dev/full1``) caught 26 and 17, and the second (at 05c6510 with the bench of 90a8db0, ``build/bench_dev/full2``) 25 and 18, each leaving a margin mutant that no run reached. ``map`` now reads the margin of every flow, ``descriptors`` plays seven flows, and ``sync`` carries a margin across the wrap of the arrival time, which catches both. The check at 05c6510 with the bench of 243c837 (``build/bench_dev/full3``) gave the same 26 and 18. The runs catch these among others:
 
 .. list-table::
    :header-rows: 1
