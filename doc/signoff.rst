@@ -114,7 +114,7 @@ Own checks
 
 Tiles are counted from the core's lower left corner, and a spare belongs to the tile that holds its centre. A spare is recognised by its function, not its name. The port registers of an SRAM are the registers that its read data reaches through buffers, inverters and delay cells, and those that drive its inputs in the same way. Skew between registers is judged by the sign-off command's clock check, not here. The signal-layer check stands in for the sign-off command's top-layer item, which also counts the chip's ports on the bond pads' TopMetal2 (see the pending list). The clock check extracts the routed wires with the flow platform's rules and estimates unrouted ones from placement. The planned lead, the tile size, the spare area limit, the decap share, the utilization target and the cell region height are read from ``flow/settings.tcl``.
 
-Each own check was seen to fail on a bad input of its own. ``make check-cases`` makes every bad input anew from a flow build that ``make final gds`` left, runs the check on it, and passes only if each check fails with its expected line. The cases and how their inputs are made are listed in Bad inputs, in the tests folder. The lines below were printed by ``make check-cases FLOW_BUILD=build/cases_dev/flow THREADS=3`` at commit cd3eaea, on a copy of the flow build of the whole sign-off at ca4f31e, and the run took 91 s. It ended ``check-cases: 12 passed, 0 failed``.
+Each own check was seen to fail on a bad input of its own. ``make check-cases`` makes every bad input anew from a flow build that ``make final gds`` left, runs the check on it, and passes only if each check fails with its expected line. The cases and how their inputs are made are listed in Bad inputs, in the tests folder. The lines below were printed by ``make check-cases`` in the release run at 77512d6, on the flow build that its ``make signoff`` judged, and the run took 68 s. It ended ``check-cases: 12 passed, 0 failed``. The floorplan check's keep-out item, which holds the macros to the 5 um and 3 um halos since commit fc18c6b, is not among the cases: it was seen to fail once by hand on the layout of run "recorded" with the side halo set to 8 um (``FAIL macro of u_bank_0 has standard-cell rows within its halo of 5.0 um above and below and 8.0 um beside``, and the same for every bank), and its utilization item, which takes a placed utilization more than 5 points under 53% as a fault only while the cell region leaves part of the core, was not seen to fail on a bad input.
 
 .. list-table::
    :header-rows: 1
@@ -126,11 +126,11 @@ Each own check was seen to fail on a bad input of its own. ``make check-cases`` 
    * - ``utilization``
      - ``check-utilization``
      - detailed placement without its rows from 600 um above the core's south edge, the cells left in place
-     - ``FAIL cell region utilization 77.5 % is above 53.0 %``
+     - ``FAIL cell region utilization 75.3 % is above 53.0 %``
    * - ``spares``
      - ``check-spares``
      - final database after an ECO that drives an inverter of the first spare group from the group's MUX2
-     - ``FAIL 1 of 61 tiles without a spare group, first at (355, 355)``
+     - ``FAIL 1 of 73 tiles without a spare group, first at (355, 355)``
    * - ``decap``
      - ``check-decap``
      - detailed placement, before decap
@@ -138,11 +138,11 @@ Each own check was seen to fail on a bad input of its own. ``make check-cases`` 
    * - ``clocks``
      - ``check-clocks``
      - clock tree database with four ``sg13g2_dlygate4sd3_1`` in front of the clock pins of ``u_cw_ram``
-     - ``FAIL u_core.u_framer.u_cw_ram.u_macro leads its port registers by -1.684 to -1.684 ns, planned 0.700 within 0 to 1.400``
+     - ``FAIL u_core.u_framer.u_cw_ram.u_macro leads its port registers by -1.667 to -1.667 ns, planned 0.700 within 0 to 1.400``
    * - ``signal_layers``
      - ``check-signal_layers``
      - final database with the net into the ``status[0]`` pad routed as one TopMetal2 segment
-     - ``FAIL 3 shapes above TopMetal1, first: {net3593 TopMetal2} {net3593 TopMetal2} {net3593 TopMetal2}``
+     - ``FAIL 3 shapes above TopMetal1, first: {net3715 TopMetal2} {net3715 TopMetal2} {net3715 TopMetal2}``
    * - ``gds_seal_ring``
      - ``check-gds``
      - final GDS without its seal ring
@@ -154,7 +154,7 @@ Each own check was seen to fail on a bad input of its own. ``make check-cases`` 
    * - ``scan_shift``
      - ``scan-shift``
      - final netlist with the scan input of the middle flop of chain 1 tied low
-     - ``scan shift: chain 1 cycle 1933: scan_out 0, sent 1 at cycle 1``
+     - ``scan shift: chain 1 cycle 2026: scan_out 0, sent 1 at cycle 1``
    * - ``reset_state``
      - ``reset-state``
      - RTL without the reset value of ``alarm_q`` in ``fhb_rma``
@@ -170,7 +170,7 @@ Each own check was seen to fail on a bad input of its own. ``make check-cases`` 
    * - ``floorplan_lockup``
      - ``floorplan-check``
      - the chain list without the first lockup latch of chain 2
-     - ``FAIL chain 2 changes clock from core_clk to cpri_clk at u_core.u_cpri_tx.k_q[0]$_DFF_PN0_ without a lockup latch``
+     - ``FAIL chain 2 changes clock from core_clk to cpri_clk at u_core.u_cpri_tx.data_q[6]$_DFF_PN0_ without a lockup latch``
 
 The signal-layer check counts every step of a decoded wire, so the one segment (its start and two points) shows as three shapes. The clock case starts from the clock tree database, because extraction refuses a routed database in which a wire meets the pin of another net. The reset-state simulation fails on an output that stays unknown, so both reset cases remove the reset of a register that holds its value (the sticky alarm bit behind ``status[1]``), and a register that is only reset to a wrong value would pass it.
 

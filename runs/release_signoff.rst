@@ -265,3 +265,15 @@ The worst setup path is ``u_parser.hdr_seq_q[0]`` to ``u_seq_window.check_accept
 Other figures: 46,260 cells on 892,763 um2 (36,122 after synthesis, 8,114 registers), 3,982,651 um of wire and 388,413 vias, none above TopMetal1; 51.59 mW on the workload at the typical corner (6.68 mW of it in the pads, 13.46 mW in the clock network); clock latency 3.115 ns and clock-pin slew 115.2 ps at typical; 62,604 timed endpoints, 7,732 under exceptions.
 
 The hand-off views, the IR maps and the scan table came from the same flow build (run records "Hand-off views" and "Peak power and static IR drop"). ``make scan-table`` failed in the release run: its clock trace stopped at the first gated FIFO word (``the clock of u_core.u_cpri_fifo.storage[80]$_DFF_P_ does not reach a pad``). The trace was taught the clock gate (commit 05e8549) and the table was then made from the release run's routed netlist.
+
+``signoff run signoff/gilmer_fhb.toml --release -j 4``, beside ``make signoff`` on the same database, ran from 04:12:41 to 05:34:51 and ended as the release bars require for an open item:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 2306 s
+         fail top_layer: 65 nets above TopMetal1: bist_start on TopMetal2 at 2199.000 1595.000 um, ...
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL gilmer_fhb (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+It holds open nothing but the top-layer item: the chip's 65 signal terminals stand on the bond pads' TopMetal2, where the bond wires land and where LVS reads the ports, and the check counts ports as routing. The own signal-layer check found 0 of 2,734,143 wire shapes and vias above TopMetal1. ``make check-cases`` then ran on the same flow build and ended ``check-cases: 12 passed, 0 failed`` in 68 s (05:34:51 to 05:35:59).
+

@@ -4,33 +4,53 @@ gilmer-fhb is a fronthaul bridge chip in IHP SG13G2. It takes 1 Gb/s Ethernet fr
 
 ![routed chip](doc/images/layout.png)
 
-The picture shows the routed chip (drawn by `make layout_image` and reduced to 1,200 pixels): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the whole core.
+The picture shows the routed chip of release 1.0 (drawn by `make layout_image` in the release run and reduced to 1,200 pixels with ImageMagick): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the whole core.
+
+## Release 1.0
+
+Release 1.0 is commit 77512d6 (tag `v1.0`). The release run cloned that commit into an empty folder with an empty build folder and ran `make final gds`, then `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/gilmer_fhb.toml --release` side by side on the same database, then `make handoff`, `make ir-peak`, `make scan-table`, `make layout_image` and `make check-cases` on it, all on 8 threads for the flow. `runs/release_signoff.rst` (section "Release run") records it.
+
+The verdict of `make signoff` is SIGNOFF OPEN (27 checks passed; `lock` not applicable in a clone without the locked copy beside it, and compared on the same files in the run "recorded" before it), and every own check passed on the same database. The one open item is the top-layer item of the routing check, which counts the chip's 65 signal ports on the bond pads' TopMetal2 as signal routing above TopMetal1. It stands in `signoff/pending` as a limit of the check (its reason starts with 'tool:'), and the own signal-layer check stands in for it: no signal or clock wire lies above TopMetal1. `signoff run --release`, which lets nothing stay open, ended SIGNOFF FAIL on that same item (28 checks passed, `record` among them, and `routing` failed on the top-layer item alone). The design is therefore not signed off by the sign-off command's own verdict, which only SIGNOFF PASS gives.
 
 ## Targets and results
 
-Every figure names the run that gave it. "sign-off" is `make signoff SIGNOFF_FLAGS=--record` at commit ca4f31e on 8 threads, the second whole run on the routed layout, recorded in `runs/release_signoff.rst` with the figures in `runs/signoff.csv`. "own checks" are the project's scripts that the same target ran on the same database.
+Every figure is from the release run at 77512d6: "sign-off" is its `make signoff`, "own checks" the project's scripts that the same target ran on the same database, and the other names are the make targets of the same run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock | 122.88 MHz (8.138 ns) at slow, 1.08 V, 125 C, and hold at fast | worst setup slack +0.318 ns (func and mbist, slow), worst hold slack +0.108 ns (fast), extracted parasitics, 5% derate, 0.25 ns and 0.05 ns uncertainty | sign-off |
-| scan shift | 25 MHz on four chains | setup +1.732 ns, hold +0.108 ns; four chains of 1,932 flops with six lockup latches, shifted through in simulation on the routed netlist | sign-off, own checks |
+| core clock | 122.88 MHz (8.138 ns) at slow, 1.08 V, 125 C, and hold at fast | worst setup slack +0.836 ns (func and mbist, slow), worst hold slack +0.105 ns (fast, the two stages of the Ethernet reset synchronizer), extracted parasitics, 5% derate, 0.25 ns and 0.05 ns uncertainty | sign-off |
+| scan shift | 25 MHz on four chains | setup +1.864 ns, hold +0.105 ns; four chains of 2,024, 2,025, 2,024 and 2,025 flops with six lockup latches, shifted through with three captures in simulation on the routed netlist | sign-off, own checks |
 | memory BIST | at speed through the macros' BIST ports | timed with the functional mode (same slack); the bench's mbist run, from `bist_start` to `status`, passes on the RTL, the synthesized and the routed netlist | sign-off |
-| Ethernet and CPRI ports | input 7.2 ns, outputs 6.5 ns and 7.2 ns, 5 pF | met in the slack check; port register skew at most 0.038 ns | sign-off |
+| Ethernet and CPRI ports | input 7.2 ns, outputs 6.5 ns and 7.2 ns, 5 pF | met in the slack check; port registers within 0.41 ns of their clock's mean arrival (bound 0.5) | sign-off |
 | ingress word interval | at most 3 cycles | 2.99 | sign-off (bench run `workload`) |
 | basic frame interval | exactly 32 cycles | 32 | sign-off (bench run `workload`) |
 | playout latency | at most 9 cycles | 7 | sign-off (bench run `workload`) |
-| standard cells | about 31,000 placed (estimate) | 46,245 routed (fill and decap aside), 38,379 after synthesis, 7,744 registers | sign-off |
-| cell region utilization | 53% | 52.2% (843,981 um2 of cells in the whole core's free rows) | own checks |
-| die | pad-limited, about 2.4 times wider than tall | 4,100 x 1,700 um (2.41:1), core 3,389.76 x 986.58 um, 85 pads | sign-off |
-| static IR drop | 2% per rail at 1.25 times the workload's power (1.6% at its power) | 0.35% on VDD, 0.26% on VSS at 58.6 mW | sign-off |
-| spare groups | one in every 200 um tile, under 3% of cell area | 61 of 61 tiles, 0.88% | own checks |
-| decap | at least 70% of the row area left empty after detailed placement | 88.4% | own checks |
-| routing layers | signals on Metal1 to TopMetal1 | no signal wire above TopMetal1 (own check); sign-off's top-layer item counts the ports on the bond pads (pending) | sign-off, own checks |
+| standard cells | about 31,000 placed (the plan's estimate); the specification's Sizing gives the design's own size | 46,260 routed (fill and decap aside), 730 of them spare cells; 36,122 after synthesis, 8,114 registers | sign-off, own checks |
+| cell region utilization | 53% | 52.5% (892,763 um2 of cells in the whole core's free rows) | own checks |
+| die | pad-limited, about 2.4 times wider than tall; at most 6,970,000 um2 | 4,100 x 1,700 um (6,970,000 um2, 2.41:1), core 3,389.76 x 986.58 um, 85 pads | sign-off |
+| static IR drop | 2% per rail at 1.25 times the peak workload's power; 1.6% at the workload's power in the sign-off | at 1.25 times the peak span's power (43.0 mW in the core grid): 4.04 mV (0.337%) on VDD, 3.70 mV (0.308%) on VSS; at the whole workload run's power (51.6 mW with pads): 0.352% on VDD and 0.242% on VSS | `make ir-peak`, sign-off |
+| spare groups | one in every 200 um tile, under 3% of cell area | 73 of 73 tiles, 0.99% | own checks |
+| decap | at least 70% of the row area left empty after detailed placement | 85.1% | own checks |
+| routing layers | signals on Metal1 to TopMetal1 | no signal wire above TopMetal1 (own check, 0 of 2,734,143 shapes); the sign-off's top-layer item counts the ports on the bond pads (pending, 'tool:') | sign-off, own checks |
 | LVS, antennas, routing rules | clean | clean | sign-off |
 | DRC, seal ring, fill | clean, with seal ring and fill on every layer | clean (591 rules with density); the kit's seal ring and metal fill, and the project's Activ, GatPoly and Metal5 gap fill (own GDS check) | sign-off, own checks |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.0% and 96.2%; 26 of 30 and 17 of 20 | sign-off |
+| equivalence | the netlists equal the RTL | every output, 8,113 registers' next states, clocks and resets and 3,484 macro inputs proved against the RTL, with no register listed as retimed | sign-off |
+| coverage and mutants | 90% of lines and branches; 85% of all mutants and 70% of control mutants | 98.0% and 96.2%; 26 of 30 and 18 of 20 | sign-off |
+| power | reported | 51.6 mW on the workload at the typical corner (6.7 mW of it in the pads); 52.0 mW in the peak span | sign-off, `make ir-peak` |
 
-The design is not signed off. In the second whole run every check passed but one: the top-layer item of the routing check, which counts the chip's ports on the bond pads' TopMetal2 as nets above TopMetal1. That item stands open in `signoff/pending` as a fault of the check, and the own signal-layer check stands in for it. The run still ended SIGNOFF FAIL, because it read three pending rows of the first run's failures, under which nothing failed any more; those rows are removed, and a run with the list as it now stands has not been made. `runs/release_signoff.rst` gives both runs and what followed each failure. The RTL is frozen: later RTL changes need a reason from a report, a review or a failing test.
+Worst slack per mode and corner in the release run (ns, setup / hold):
+
+| mode | slow 1.08 V 125 C | typical 1.2 V 25 C | fast 1.32 V -40 C |
+|---|---|---|---|
+| func | +0.836 / +0.321 | +3.469 / +0.184 | +3.548 / +0.105 |
+| shift | +1.864 / +0.321 | +4.259 / +0.184 | +5.534 / +0.105 |
+| mbist | +0.836 / +0.321 | +3.469 / +0.184 | +3.548 / +0.105 |
+
+What is open: the top-layer item above; hold at the fast corner is +0.105 ns, 3 ps under the +0.108 ns of the earlier layout, on the two stages of the Ethernet reset synchronizer, which a hold margin lifts only for 1,885 buffers over the whole design; the mutant score is at its bar for all mutants (26 of 30), with the survivors and their reasons in `doc/verification.rst`; the SRAM input registers are not placed at the macro pins (only the 400 read-data registers are). The design review's findings at freeze (F1 to F7) are closed in `doc/design_review.rst`.
+
+## Hand-off
+
+`make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output.
 
 ## Building and testing
 
@@ -38,14 +58,19 @@ The test command is
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
 
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make global_place`, `make detail_place` | one stage of the flow and those before it |
 | `make sram_registers`, `make cts`, `make spares`, `make global_route`, `make decap`, `make detail_route`, `make antenna`, `make eco`, `make final` | the stages after placement, to the routed database and netlist |
 | `make gds` | the merged GDS with seal ring and fill |
-| `make handoff` | the hand-off views: LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC of each mode |
+| `make handoff` | the hand-off views: GDS, LEF, Liberty at the slow, typical and fast corners, netlists with and without supply pins, SPEF per corner, SDC of each mode, and `doc/pinout.csv` |
+| `make ir-peak` | the peak span's power on the final netlist and the static drop of each rail at 1.25 times it, with the maps in `doc/` |
+| `make scan-table` | the chain figures of `tests/scan_chains.rst` from the routed netlist |
+| `make check-cases` | runs each own check on its bad input in `tests/cases/` and shows that it fails |
+| `make synth-units` | synthesis with every unit kept, for the unit table of the specification's Sizing |
+| `make desc-faults` | the descriptor fault cases: a stuck bit in every descriptor field |
 | `make image`, `make layout_image` | pictures of the placed and the routed design |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
@@ -56,7 +81,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 
 ## Tools
 
-The project needs the sign-off command `signoff`, which judges every level; only its verdict SIGNOFF PASS counts as signed off. Synthesis, place and route, simulation and equivalence checking use the tools that `tools/README.rst` lists with their versions and steps. The layout scripts use OpenROAD's commands. Pictures come from OpenROAD, and the protocol models from rumur. The kit is IHP SG13G2 as installed under `$PDK_ROOT`, and no kit file is copied into the repository.
+The project needs the sign-off command `signoff`, which judges every level; only its verdict SIGNOFF PASS counts as signed off. Synthesis, place and route, simulation and equivalence checking use the tools that `tools/README.rst` lists with their versions and steps. The layout scripts use OpenROAD's commands. Pictures come from OpenROAD (the README's layout picture reduced with ImageMagick), the GDS merge, seal ring and fill from KLayout, and the protocol models from rumur. The kit is IHP SG13G2 as installed under `$PDK_ROOT`, and no kit file is copied into the repository.
 
 ## Layout of the repository
 
@@ -68,6 +93,7 @@ The project needs the sign-off command `signoff`, which judges every level; only
 | `flow/` | the layout scripts, one per stage, and their settings |
 | `tools/` | tool commands, the synthesis script and the equivalence job |
 | `scripts/` | the project's own checks |
+| `tests/` | the bad inputs of the own checks (`tests/cases/`) and the scan chain table |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
 | `doc/` | specification, interface, units, floorplan, protocol models, design review, verification plan |
 | `runs/` | the table of runs and the records of those that decided something |
