@@ -8,7 +8,7 @@ The picture shows the routed chip of release 1.0 (drawn by `make layout_image` i
 
 ## Release 1.0
 
-Release 1.0 is commit 77512d6 (tag `v1.0`). The release run cloned that commit into an empty folder with an empty build folder and ran `make final gds`, then `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/gilmer_fhb.toml --release` side by side on the same database, then `make handoff`, `make ir-peak`, `make scan-table`, `make layout_image` and `make check-cases` on it, all on 8 threads for the flow. `runs/release_signoff.rst` (section "Release run") records it.
+Release 1.0 is commit 77512d6 (tag `v1.0`). The release run cloned that commit into an empty folder with an empty build folder and ran `make final gds`, then `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/gilmer_fhb.toml --release` side by side on the same database, then `make handoff`, `make ir-peak`, `make scan-table`, `make layout_image` and `make check-cases` on it, all on 8 threads for the flow. `runs/release_signoff.rst` (section "Release run") records it. `make scan-table` stopped in that run at the first gated FIFO word; its clock trace learned the clock gate in commit 05e8549, and `tests/scan_chains.rst` was then traced from the release run's routed netlist.
 
 The verdict of `make signoff` is SIGNOFF OPEN (27 checks passed; `lock` not applicable in a clone without the locked copy beside it, and compared on the same files in the run "recorded" before it), and every own check passed on the same database. The one open item is the top-layer item of the routing check, which counts the chip's 65 signal ports on the bond pads' TopMetal2 as signal routing above TopMetal1. It stands in `signoff/pending` as a limit of the check (its reason starts with 'tool:'), and the own signal-layer check stands in for it: no signal or clock wire lies above TopMetal1. `signoff run --release`, which lets nothing stay open, ended SIGNOFF FAIL on that same item (28 checks passed, `record` among them, and `routing` failed on the top-layer item alone). The design is therefore not signed off by the sign-off command's own verdict, which only SIGNOFF PASS gives.
 
