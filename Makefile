@@ -11,13 +11,14 @@ include flow/finish.mk
 include flow/power.mk
 include scripts/checks.mk
 include tests/cases.mk
+include tests/short_frame.mk
 include tb/desc_faults.mk
 -include model/murphi/model.mk
 
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff
 
 # the test that every landing runs
-test: tools-check function desc-faults detail_place equivalence early floorplan-check scan-shift reset-state reset-state-netlist
+test: tools-check function short-frame desc-faults detail_place equivalence early floorplan-check scan-shift reset-state reset-state-netlist
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
