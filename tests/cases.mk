@@ -4,7 +4,7 @@
 CASES_BUILD ?= $(FLOW_BUILD)/cases
 CASE_SIM_THREADS ?= $(THREADS)
 CASES = utilization spares decap clocks signal_layers gds_seal_ring gds_pin \
-  scan_shift reset_state reset_state_netlist floorplan_pads floorplan_lockup
+  scan_shift reset_state reset_state_netlist short_frame floorplan_pads floorplan_lockup floorplan_utilization
 
 .PHONY: check-cases scan-table $(addprefix case-,$(CASES))
 
@@ -126,6 +126,13 @@ reset_state_netlist_make = $(PYTHON) tests/cases/tie_pin.py $(FLOW_BUILD)/final.
 reset_state_netlist_args = $(case_sim) SCAN_NETLIST=$(case_dir)/alarm_unreset.v
 reset_state_netlist_expect = reset state: status is x
 
+short_frame_target = short-frame
+short_frame_needs = $(SHORT_DESIGN_FILES)
+short_frame_input = short_frame/rtl, the RTL with tests/short_frame/keep_short.patch, whose parser keeps a frame that ends before its FLOW_LENGTH words
+short_frame_make = cp -r rtl $(case_dir)/rtl && patch -s -p1 -d $(case_dir) < tests/short_frame/keep_short.patch
+short_frame_args = $(case_sim) SHORT_RTL_DIR=$(case_dir)/rtl SHORT_BUILD=$(case_dir)/sim
+short_frame_expect = ^BENCH FAIL: [0-9]+ errors in test short
+
 # the floorplan check reads the detailed placement and the chain list of its flow folder
 case_floorplan = -o $(case_dir)/detail_place.odb FLOW_BUILD=$(case_dir)
 
@@ -147,6 +154,16 @@ floorplan_lockup_make = ln -s $(abspath $(FLOW_BUILD))/detail_place.odb $(case_d
     $(FLOW_BUILD)/scan_chains.txt > $(case_dir)/scan_chains.txt
 floorplan_lockup_args = $(case_floorplan)
 floorplan_lockup_expect = ^FAIL chain 2 changes clock from [a-z_]+ to [a-z_]+ at .* without a lockup latch
+
+# the utilization window holds only where the cell region ends below the core's top
+floorplan_utilization_target = floorplan-check
+floorplan_utilization_needs = $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/scan_chains.txt
+floorplan_utilization_input = floorplan_utilization/detail_place.odb, the detailed placement checked with a 700 um cell region, with every cell above that region and every second combinational cell below it deleted (cells_thinned.tcl)
+floorplan_utilization_make = CASE_INPUT=$(FLOW_BUILD)/detail_place.odb CASE_OUTPUT=$(case_dir)/detail_place.odb \
+  CASE_REGION_HEIGHT=700 CASE_EVERY=2 $(PNR_RUN) -log $(case_dir)/logs/cells_thinned.log tests/cases/cells_thinned.tcl && \
+  ln -s $(abspath $(FLOW_BUILD))/scan_chains.txt $(case_dir)/scan_chains.txt
+floorplan_utilization_args = $(case_floorplan) CELL_REGION_HEIGHT=700
+floorplan_utilization_expect = ^FAIL cell region utilization [0-9.]+ %, more than 5 points below
 
 scan-table:
 	@for file in $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt; do \
