@@ -1,10 +1,13 @@
 SYNTH ?= gatesyn
 PNR ?= laypnr
 VIEWER ?= openroad
+ELABORATOR ?= yosys
 
 SYNTH_RUN = STAGES=$(FLOW_BUILD)/stages $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+# the flattened elaboration that names the RTL's registers for synthesis runs a Tcl script of its own
+ELABORATE_RUN = $(ELABORATOR) -c
 
 # the tree builder's own options: a bound on skew, and pin latencies built as skew and then removed
 CTS_OPTIONS ?= -max_skew 0.2 -latency_as_skew
@@ -13,6 +16,6 @@ export CTS_OPTIONS
 # the tools come with the machine; a missing one fails here rather than as a skipped test
 .PHONY: tools-check
 tools-check:
-	@for tool in $(SYNTH) $(PNR) $(VIEWER) eqcheck poppy verilator signoff yosys; do \
+	@for tool in $(SYNTH) $(PNR) $(VIEWER) $(ELABORATOR) eqcheck poppy verilator signoff; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
