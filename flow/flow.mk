@@ -72,7 +72,7 @@ $(FLOW_BUILD)/synth.v: $(RTL_FILES) $(SDC) tools/synth.tcl $(REGISTER_NAMES)
 # the RTL's registers by the names of a flattened elaboration, for synthesis to keep
 $(REGISTER_NAMES): $(RTL_FILES) flow/register_names.tcl flow/register_names.py
 	@mkdir -p $(FLOW_LOGS)
-	ELABORATED=$(FLOW_BUILD)/elaborated.v yosys -c flow/register_names.tcl > $(FLOW_LOGS)/register_names.log 2>&1 \
+	ELABORATED=$(FLOW_BUILD)/elaborated.v $(ELABORATE_RUN) flow/register_names.tcl > $(FLOW_LOGS)/register_names.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/register_names.log; exit 1; }
 	$(PYTHON) flow/register_names.py $(FLOW_BUILD)/elaborated.v $@
 
