@@ -275,15 +275,18 @@ After ``rst_n`` rises, software configures the chip through RMA and then enables
 Known limits
 ============
 
-- A frame that ends exactly two bytes short of its announced length is not detected as short, because the FIFO word carries no half-word flag.
+- A frame one byte short of its announced length reaches the pins with the MAC device's pad byte in place of its last byte, because the beat stream carries no byte count. It is taken as whole, with the pad byte as its last payload byte. This follows from the interface and was not run on the bench.
 - An RMA request that arrives while the previous answer is still being built is dropped and counted in RMA_DROPPED, so back-to-back requests need a gap of about one response time.
 - A frame held open for more than about 256 packet times of its flow, by ``eth_rx_valid`` low, can see its sequence number come round again. The tracker's window check then judges it against the new base.
+
+Frames short of their length
+----------------------------
+
+Earlier text of this manual listed, as a known limit, that a frame ending exactly two bytes short of its announced length was not detected, for want of a half-word flag in the ingress FIFO word. That was wrong, and release 1.0 drops such a frame as the specification (Frame formats) says. The IQ payload starts half way through a 32-bit FIFO word and the parser realigns it by 16 bits, so a payload word is complete only once the high half of the next FIFO word has arrived. A good IQ frame has an odd number of beats and ends with a half word, whose high half completes the last payload word. A frame one beat short ends with a whole word instead, its last beat never completes a payload word, and the parser sees one payload word fewer than FLOW_LENGTH. The bench run ``short`` (``make short-frame``, from a patch on a copy of the bench) sends such frames among good ones on an eCPRI flow without a VLAN tag and an IEEE 1914.3 flow with one, on the unchanged release 1.0 RTL: each is dropped and counted in ``RX_DROPPED``, its extent takes the good copy that follows, and a packet whose only copy was short plays zeros. The run passes on the RTL and on the release run's routed netlist, and fails on an RTL whose parser keeps such frames (``make check-cases``, case ``short_frame``).
 
 Open items
 ==========
 
-- The specification has no pinout section, so ``make handoff`` fails at the pinout check while every view reads back. The pads follow the order of the RTL's pad ring and of the floorplan settings, and the check passed against a copy of the specification with that order added as a section titled Pinout (one list-table row for each side, the pads in order and their count).
 - The models were not compared with flat timing of the netlist and SPEF at the top, and the LEF abstract was not placed in another design or compared with the GDS beyond the pin labels.
 - No simultaneous-switching or package model was run, and the IO pair of each pad in the table is a guide only.
 - The scan chain order is written by the flow (``scan_chains.txt``) but is no hand-off view, and no test patterns exist.
-- Every figure above is from the earlier layout. The release run remakes the views from its own flow build.
