@@ -127,6 +127,38 @@ The worst VDD pin is the clock buffer ``clkbuf_5_2_0__00984_`` at (1,971, 858) u
 Against the sign-off
 ====================
 
+On the release layout
+---------------------
+
+``make ir-peak IR_COMPARE_POWER=build/signoff/full/power/instances.tsv`` (4 threads) on the release run's flow build, the clone of 77512d6, after the release run: the span's dump and power were already made, so only the solves ran (7 s). The compare solve takes the sign-off's own power of each instance from the release run's ``make signoff``, 44.910 mW in the core grid, and the sign-off's ir check of that run gives the figures beside it.
+
+.. code-block:: text
+
+   solve VDD compare: 44.910 mW in the core grid, 0 cells without a power, 0.4 s
+   VDD compare: 44.910 mW, worst 3.925 mV (0.327% of 1.2 V) at clkbuf_5_2_0__00984_ (1971.1, 857.6), mean 2.195 mV over 127131 pins
+   VSS compare: 44.910 mW, worst 3.447 mV (0.287% of 1.2 V) at clkbuf_7_10_0__00984_ (2248.1, 778.3), mean 1.873 mV over 127119 pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - place-and-route tool's solver
+     - sign-off's ir check
+     - difference
+   * - VDD
+     - 3.925 mV at ``clkbuf_5_2_0__00984_`` (1,971, 858)
+     - 4.22 mV at ``_49213_`` (3,388, 1,032)
+     - 7.1% lower
+   * - VSS
+     - 3.447 mV at ``clkbuf_7_10_0__00984_`` (2,248, 778)
+     - 2.91 mV at ``clkbuf_7_9_0__00984_`` (1,836, 1,059)
+     - 18.5% higher
+
+On the release layout the place-and-route tool's solver reads VDD lower than the sign-off's, where on the layout of ca4f31e it read both rails higher, and the two put the worst VDD pin 1.4 mm apart. The packaging maps and the peak figures come from the place-and-route tool's solver, so on VDD they may read up to 7.1% under the sign-off's solver: 4.041 mV at 1.25 times the peak would then be about 4.35 mV (0.36%), still under a fifth of the 24 mV budget. The cause of the difference was not found.
+
+On the layout of ca4f31e
+------------------------
+
 This section was measured on the layout of ca4f31e (``make ir-peak`` at 10840d9 on a copy of that flow build, 5 minutes 58 seconds: 55.935 mW in the peak span with pads, 38.354 mW in the core grid, 4.544 mV (0.38%) on VDD and 4.044 mV (0.34%) on VSS at 1.25 times it). Both tools see the same layout, so the figures differ only where the tools do.
 
 - The sign-off's power tool counts the internal power of a flip-flop's clock pin twice. The Liberty of ``sg13g2_sdfrbpq_1`` gives that pin one table per state and a default table. With the same activities, ``u_core.status_q[0]`` draws 5.35 uW in OpenROAD, which adds the default table to the matching state's, and 2.69 uW in the place-and-route tool, which takes the matching state's alone. Over the whole run the place-and-route tool gives 42.671 mW (sequential 19.987, combinational 0.968, clock 14.893, macro 0.132, pads 6.691), in a hand run with the same libraries, constraints and parasitics on a dump of the whole run (10 GB). Every group but the sequential one lies within 3% of the sign-off's, whose sequential power is 36.221 mW.
@@ -185,6 +217,6 @@ Run time
 Open
 ====
 
-- The solvers of the two tools differ by 11% to 21% on the same grid and powers, for a reason not found.
+- The solvers of the two tools differ on the same grid and powers, for a reason not found: on the release layout the place-and-route tool's reads 7.1% lower on VDD and 18.5% higher on VSS than the sign-off's, on the layout of ca4f31e 11% and 21% higher.
 - The requirement is checked at the typical corner alone, as the sign-off checks it. Current density was not judged.
-- The compare solve at the sign-off's own instance powers (``IR_COMPARE_POWER``) was not run in the release run; the solver difference below was measured on the layout of ca4f31e.
+- The compare solve at the sign-off's own instance powers (``IR_COMPARE_POWER``) was not part of the release run; it ran on the release run's flow build after it (section Against the sign-off).
