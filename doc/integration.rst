@@ -282,7 +282,7 @@ Known limits
 Frames short of their length
 ----------------------------
 
-Earlier text of this manual listed, as a known limit, that a frame ending exactly two bytes short of its announced length was not detected, for want of a half-word flag in the ingress FIFO word. That was wrong, and release 1.0 drops such a frame as the specification (Frame formats) says. The IQ payload starts half way through a 32-bit FIFO word and the parser realigns it by 16 bits, so a payload word is complete only once the high half of the next FIFO word has arrived. A good IQ frame has an odd number of beats and ends with a half word, whose high half completes the last payload word. A frame one beat short ends with a whole word instead, its last beat never completes a payload word, and the parser sees one payload word fewer than FLOW_LENGTH. The bench run ``short`` (``make short-frame``, from a patch on a copy of the bench) sends such frames among good ones on an eCPRI flow without a VLAN tag and an IEEE 1914.3 flow with one, on the unchanged release 1.0 RTL: each is dropped and counted in ``RX_DROPPED``, its extent takes the good copy that follows, and a packet whose only copy was short plays zeros. The run passes on the RTL and on the release run's routed netlist, and fails on an RTL whose parser keeps such frames (``make check-cases``, case ``short_frame``).
+Earlier text of this manual listed, as a known limit, that a frame ending exactly two bytes short of its announced length was not detected, for want of a half-word flag in the ingress FIFO word. That was wrong, and release 1.0 drops such a frame as the specification (Frame formats) says. The IQ payload starts half way through a 32-bit FIFO word and the parser realigns it by 16 bits, so a payload word is complete only once the high half of the next FIFO word has arrived. A good IQ frame has an odd number of beats and ends with a half word, whose high half completes the last payload word. A frame one beat short ends with a whole word instead, its last beat never completes a payload word, and the parser sees one payload word fewer than FLOW_LENGTH. The bench run ``short`` (``make short-frame``, from a patch on a copy of the bench) sends such frames among good ones on an eCPRI flow without a VLAN tag and an IEEE 1914.3 flow with one, on the unchanged release 1.0 RTL: each is dropped and counted in ``RX_DROPPED``, its extent takes the good copy that follows, and a packet whose only copy was short plays zeros. The same run sends an RMA write of 32 bytes whose 62-byte frame ends one beat short, and the RMA unit drops it without an answer, counts it in ``RX_DROPPED`` and writes nothing. The run passes on the RTL and on the release run's routed netlist, and fails on an RTL whose parser keeps such frames and on one whose RMA unit carries out such a write (``make check-cases``, cases ``short_frame`` and ``short_frame_rma``).
 
 Open items
 ==========

@@ -4,7 +4,7 @@
 CASES_BUILD ?= $(FLOW_BUILD)/cases
 CASE_SIM_THREADS ?= $(THREADS)
 CASES = utilization spares decap clocks signal_layers gds_seal_ring gds_pin \
-  scan_shift reset_state reset_state_netlist short_frame floorplan_pads floorplan_lockup floorplan_utilization
+  scan_shift reset_state reset_state_netlist short_frame short_frame_rma floorplan_pads floorplan_lockup floorplan_utilization
 
 .PHONY: check-cases scan-table $(addprefix case-,$(CASES))
 
@@ -132,6 +132,13 @@ short_frame_input = short_frame/rtl, the RTL with tests/short_frame/keep_short.p
 short_frame_make = cp -r rtl $(case_dir)/rtl && patch -s -p1 -d $(case_dir) < tests/short_frame/keep_short.patch
 short_frame_args = $(case_sim) SHORT_RTL_DIR=$(case_dir)/rtl SHORT_BUILD=$(case_dir)/sim
 short_frame_expect = ^BENCH FAIL: [0-9]+ errors in test short
+
+short_frame_rma_target = short-frame
+short_frame_rma_needs = $(SHORT_DESIGN_FILES)
+short_frame_rma_input = short_frame_rma/rtl, the RTL with tests/short_frame/keep_short_rma.patch, whose RMA unit carries out a write whose frame ends before its data
+short_frame_rma_make = cp -r rtl $(case_dir)/rtl && patch -s -p1 -d $(case_dir) < tests/short_frame/keep_short_rma.patch
+short_frame_rma_args = $(case_sim) SHORT_RTL_DIR=$(case_dir)/rtl SHORT_BUILD=$(case_dir)/sim
+short_frame_rma_expect = ^ERROR at cycle [0-9]+: an RMA write one beat short changed the control words
 
 # the floorplan check reads the detailed placement and the chain list of its flow folder
 case_floorplan = -o $(case_dir)/detail_place.odb FLOW_BUILD=$(case_dir)
