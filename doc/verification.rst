@@ -133,6 +133,24 @@ All twelve runs together take 31.2 s of CPU time in Verilator 5.046 (see Results
      - Flows 1 to 7 (eCPRI, L = 8, K = 8, 8 bits a basic frame, so one packet every 32 basic frames) start together, so their reads ahead share basic frames, and flow 0 stays disabled. Flow 1: twelve packets whose last beats are held until 96 to 503 cycles before their read-ahead basic frame starts, in steps of 37 cycles, so the commits fall on twelve phases of a basic frame, each margin read at once, then four packets with no read between them and a refused write to FLOW_MARGIN. Flows 2 to 7: one packet each. With the fault harness built in, 28 more packets of flow 1 and the stuck bits of the table below.
      - Each margin has its measured bit and lies in the model's window. The commit lag that each margin implies, from the packet's last beat at the pins to its commit, is the same for all packets of all seven flows within 3 cycles, so flow f reads f − 1 cycles after flow 1. A second read gives 0x007FFFFF, and after the four packets the register holds the least of their margins, which the refused write leaves in place. FLOW_STATE of flow 1, DESC_ERRORS 0 and ALARM 0 at the end.
 
+Short frames
+------------
+
+The bench of release 1.0 is held as it was released, so the run ``short`` stands as a patch, ``tests/short_frame/bench.patch``, that ``make short-frame`` applies to a copy of ``tb/`` in the build folder and runs in the simulator on the RTL (``SHORT_RTL_DIR``, or a netlist through ``SHORT_DESIGN_FILES``). It is part of the test that every landing runs, and not one of the sign-off's bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - run
+     - stimulus
+     - checks beyond those of every run
+   * - ``short``
+     - Two flows, L = 16, K = 4: flow 0 eCPRI without a VLAN tag, flow 1 IEEE 1914.3 with one. Each copy that is short ends two bytes (one beat) before its FLOW_LENGTH words and carries other samples than the good copy. Flow 0: short copies of packets 3 and 7, each with the good copy next, and of packet 5 with none. Flow 1: the same with packets 4 and 6, and a frame of one beat ahead of packet 5. Then an RMA write of 32 bytes to the control words whose 62-byte frame ends one beat short, between two reads of those words.
+     - Each short frame and the one-beat frame are dropped and counted in RX_DROPPED (7 in all), no IQ bit of a short copy plays, the good copy that follows plays, and packets 5 of flow 0 and 6 of flow 1 play zeros (18 of 20 packets committed). The short RMA write is not answered and the control words read the same before and after it.
+
+It was written as the failing test of a change that the Integration manual's known limits asked for, since they said that release 1.0 would take a frame two bytes short as whole. On the unchanged RTL of release 1.0 it passed at once, and on the release run's routed netlist too (run record Short frames), so the limit was wrong and nothing was changed. Two bad inputs fail it: a parser that keeps a frame ending before its FLOW_LENGTH words (``BENCH FAIL: 40 errors in test short``) and an RMA unit that carries out a write whose frame ends before its data (``an RMA write one beat short changed the control words``), both in ``make check-cases``. Not run: a short frame while the ingress FIFO is full or overflows (no run of the bench fills it, and an overflowed frame is written with the error flag), a short frame cut by an Ethernet reset (the run ``resets`` cuts whole frames), and a frame one byte short, whose MAC pad byte takes the missing byte's place at the pins.
+
 Descriptor fault cases
 ----------------------
 

@@ -309,4 +309,5 @@ Records
 - ``ir_peak.rst``: the peak span of the workload, its power, and the static drop of each rail at 1.25 times it, on the release run's database.
 - ``signoff.rst``: the whole sign-off runs, their failures by class, the worst slack in every mode and corner, and the own checks.
 - ``cell_area.rst``: the cell region over the whole core, the cell area added after placement, the lead of the SRAM clock pins and the routed repair on sign-off's RC corners.
+- ``short_frame.rst``: the bench run of frames one beat short, written as the failing test of a change and passing on release 1.0's RTL and routed netlist, so that nothing was changed.
 - ``release_signoff.rst``: the whole sign-off runs of the layout with the cell region over the whole core, the rebuild after the review at freeze and the release run, their figures and what followed each failure. ``signoff.csv`` holds the figures that the recorded run wrote and the release run wrote again (written by the sign-off command's ``--record``).
