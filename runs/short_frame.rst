@@ -43,6 +43,6 @@ Seven frames are dropped and counted in RX_DROPPED: five IQ frames one beat shor
 Why release 1.0 drops them
 ==========================
 
-The IQ payload starts at byte h + 8, half way through a 32-bit FIFO word, and the parser realigns the stream by 16 bits: a realigned word joins the low half of one FIFO word with the high half of the next (specification, Frame formats). An IQ frame is h + 8 + 4 x FLOW_LENGTH bytes, with h 14 or 18, so it has an odd number of beats and ends with a half word, whose high half completes the last payload word. A frame one beat short has an even number of beats and ends with a whole FIFO word. Its last beat sits in the low half of that word, which no later word completes, so the parser writes FLOW_LENGTH − 1 words and drops the frame at its last word as short. An RMA request's data ends four bytes past a realigned word boundary in the same way, so a write one beat short gives the RMA unit one data word fewer than its length, and it drops the request. A half-word flag would tell a frame one beat long from a good one, but such a frame is taken as a good one with padding, as the specification says of bytes after the announced payload.
+The IQ payload starts at byte h + 8, half way through a 32-bit FIFO word, and the parser realigns the stream by 16 bits: a realigned word joins the low half of one FIFO word with the high half of the next (specification, Frame formats). An IQ frame is h + 8 + 4 x FLOW_LENGTH bytes, with h 14 or 18, so it has an odd number of beats and ends with a half word, whose high half completes the last payload word. A frame one beat short has an even number of beats and ends with a whole FIFO word. Its last beat sits in the low half of that word, which no later word completes, so the parser writes FLOW_LENGTH − 1 words and drops the frame at its last word as short. An RMA write's frame, h + 16 bytes of headers and 4 to 32 bytes of data, also ends on a realigned word boundary, so a write one beat short gives the RMA unit one data word fewer than its length, and it drops the request. A half-word flag would tell a frame one beat long from a good one, but such a frame is taken as a good one with padding, as the specification says of bytes after the announced payload.
 
 A frame one byte short is the case the chip cannot see: the MAC device pads a frame of an odd byte count with one byte, so the frame arrives with as many beats as a good one and the pad byte in place of its last byte. The Integration manual now lists that as the known limit, from this reasoning; it was not run.
