@@ -114,7 +114,7 @@ Own checks
 
 Tiles are counted from the core's lower left corner, and a spare belongs to the tile that holds its centre. A spare is recognised by its function, not its name. The port registers of an SRAM are the registers that its read data reaches through buffers, inverters and delay cells, and those that drive its inputs in the same way. Skew between registers is judged by the sign-off command's clock check, not here. The signal-layer check stands in for the sign-off command's top-layer item, which also counts the chip's ports on the bond pads' TopMetal2 (see the pending list). The clock check extracts the routed wires with the flow platform's rules and estimates unrouted ones from placement. The planned lead, the tile size, the spare area limit, the decap share, the utilization target and the cell region height are read from ``flow/settings.tcl``.
 
-Each own check was seen to fail on a bad input of its own. ``make check-cases`` makes every bad input anew from a flow build that ``make final gds`` left, runs the check on it, and passes only if each check fails with its expected line. The cases and how their inputs are made are listed in Bad inputs, in the tests folder. The lines below were printed by ``make check-cases`` in the release run at 77512d6, on the flow build that its ``make signoff`` judged, and the run took 68 s. It ended ``check-cases: 12 passed, 0 failed``. The floorplan check's keep-out item, which holds the macros to the 5 um and 3 um halos since commit fc18c6b, is not among the cases: it was seen to fail once by hand on the layout of run "recorded" with the side halo set to 8 um (``FAIL macro of u_bank_0 has standard-cell rows within its halo of 5.0 um above and below and 8.0 um beside``, and the same for every bank), and its utilization item, which takes a placed utilization more than 5 points under 53% as a fault only while the cell region leaves part of the core, was not seen to fail on a bad input.
+Each own check was seen to fail on a bad input of its own. ``make check-cases`` makes every bad input anew from a flow build that ``make final gds`` left, runs the check on it, and passes only if each check fails with its expected line. The cases and how their inputs are made are listed in Bad inputs, in the tests folder. The lines below were printed by ``make check-cases`` at commit 4d966b0 on the release run's flow build (the clone of 77512d6 that its ``make signoff`` judged, ``FLOW_BUILD`` pointed at it, 4 threads), and the run took 68 s. It ended ``check-cases: 15 passed, 0 failed``. The release run itself ran the first twelve cases on that build, with the same lines, also in 68 s. The floorplan check's keep-out item, which holds the macros to the 5 um and 3 um halos since commit fc18c6b, is not among the cases: it was seen to fail once by hand on the layout of run "recorded" with the side halo set to 8 um (``FAIL macro of u_bank_0 has standard-cell rows within its halo of 5.0 um above and below and 8.0 um beside``, and the same for every bank).
 
 .. list-table::
    :header-rows: 1
@@ -171,6 +171,18 @@ Each own check was seen to fail on a bad input of its own. ``make check-cases`` 
      - ``floorplan-check``
      - the chain list without the first lockup latch of chain 2
      - ``FAIL chain 2 changes clock from core_clk to cpri_clk at u_core.u_cpri_tx.data_q[6]$_DFF_PN0_ without a lockup latch``
+   * - ``floorplan_utilization``
+     - ``floorplan-check``
+     - detailed placement checked with a 700 um cell region, below the core's top, with every cell above it and every second combinational cell below it deleted
+     - ``FAIL cell region utilization 41.3 %, more than 5 points below the planned 53 % with a region below the core's top``
+   * - ``short_frame``
+     - ``short-frame``
+     - RTL whose parser keeps a frame that ends before its FLOW_LENGTH words
+     - ``BENCH FAIL: 40 errors in test short``
+   * - ``short_frame_rma``
+     - ``short-frame``
+     - RTL whose RMA unit carries out a write whose frame ends before its data
+     - ``ERROR at cycle 71319: an RMA write one beat short changed the control words``
 
 The signal-layer check counts every step of a decoded wire, so the one segment (its start and two points) shows as three shapes. The clock case starts from the clock tree database, because extraction refuses a routed database in which a wire meets the pin of another net. The reset-state simulation fails on an output that stays unknown, so both reset cases remove the reset of a register that holds its value (the sticky alarm bit behind ``status[1]``), and a register that is only reset to a wrong value would pass it.
 
