@@ -48,6 +48,14 @@ Worst slack per mode and corner in the release run (ns, setup / hold):
 
 What is open: the top-layer item above; hold at the fast corner is +0.105 ns, 3 ps under the +0.108 ns of the earlier layout, on the two stages of the Ethernet reset synchronizer, which a hold margin lifts only for 1,885 buffers over the whole design; the mutant score is at its bar for all mutants (26 of 30), with the survivors and their reasons in `doc/verification.rst`; the SRAM input registers are not placed at the macro pins (only the 400 read-data registers are). The design review's findings at freeze (F1 to F7) are closed in `doc/design_review.rst`.
 
+## After release 1.0
+
+Release 1.0 is unchanged: `rtl/` and `tb/` are held as released, and `make` still builds its database and sign-off.
+
+**Frames one beat short.** The Integration manual listed as a known limit that a frame ending two bytes short of its announced length was taken as whole, for want of a half-word flag in the ingress FIFO word, and a change after release was to drop such frames. Its failing test, the bench run `short` (`make short-frame`, a patch on a copy of the bench), passed at once on release 1.0's RTL and on the release run's routed netlist: each IQ frame one beat short, with or without a VLAN tag, eCPRI or IEEE 1914.3, is dropped and counted in RX_DROPPED, frees its extent for the good copy and plays no IQ bit, and an RMA write one beat short is dropped unanswered and writes nothing. The 16-bit realignment of the payload leaves the last beat of such a frame without the word that would complete it, so the parser sees one word fewer than FLOW_LENGTH (run record Short frames). The limit was wrong, so the design was not changed, no ECO was made and no release 1.1 was cut. What the chip cannot see is a frame one byte short, whose MAC pad byte takes the missing byte's place at the pins; the Integration manual now lists that instead. The run is in `make test`, and two bad inputs, a parser that keeps such frames and an RMA unit that carries out such a write, fail it in `make check-cases`.
+
+**Findings on release 1.0.** The Integration manual's open items no longer say that the specification lacks a Pinout or that its figures are from the earlier layout. The floorplan check's utilization window was seen to fail on a bad input (`make check-cases`, case `floorplan_utilization`: 41.3% against the 48% floor), and `make check-cases` on the release run's flow build gives 15 of 15 cases failing as they should. The register list's elaboration command moved into the tools include, and the list it writes equals the release build's. The IR solver comparison was repeated on the release layout: at the sign-off's own instance powers the place-and-route tool's solver gives 3.925 mV on VDD, 7.1% under the sign-off's 4.22 mV, and 3.447 mV on VSS, 18.5% over its 2.91 mV, so the packaging maps may read VDD up to 7.1% low, about 4.35 mV (0.36%) at 1.25 times the peak, still under a fifth of the budget (run record Peak power and static IR drop, section Against the sign-off).
+
 ## Hand-off
 
 `make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output.
@@ -58,7 +66,7 @@ The test command is
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the short-frame run, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
 
 | command | what it does |
 |---|---|
@@ -71,6 +79,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make check-cases` | runs each own check on its bad input in `tests/cases/` and shows that it fails |
 | `make synth-units` | synthesis with every unit kept, for the unit table of the specification's Sizing |
 | `make desc-faults` | the descriptor fault cases: a stuck bit in every descriptor field |
+| `make short-frame` | the bench run `short` (frames one beat short), from a patch on a copy of the bench |
 | `make image`, `make layout_image` | pictures of the placed and the routed design |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
@@ -93,7 +102,7 @@ The project needs the sign-off command `signoff`, which judges every level; only
 | `flow/` | the layout scripts, one per stage, and their settings |
 | `tools/` | tool commands, the synthesis script and the equivalence job |
 | `scripts/` | the project's own checks |
-| `tests/` | the bad inputs of the own checks (`tests/cases/`) and the scan chain table |
+| `tests/` | the bad inputs of the own checks (`tests/cases/`), the scan chain table and the short-frame run (`tests/short_frame/`) |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
 | `doc/` | specification, interface, units, floorplan, protocol models, design review, verification plan |
 | `runs/` | the table of runs and the records of those that decided something |
