@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, again by a second reading of the plan, and the design was reviewed a third time at the RTL freeze. Each row below was shown with a failing case. The fix is the one built, and the last column names the test or run that shows it. Bench runs are listed in the verification plan.
+The plan was reviewed against the requirements before design work began, again by a second reading of the plan, and the design was reviewed a third time at the RTL freeze and a fourth time after release 1.0. Each row below was shown with a failing case. The fix is the one built, and the last column names the test or run that shows it. Bench runs are listed in the verification plan.
 
 First review
 ============
@@ -166,3 +166,37 @@ This review read the repository at the freeze, and each finding was then shown b
      - A surviving mutant (``release_flow`` compared with f - 1 instead of f in the logic of ``base_q``) had no reason.
      - None in the design. The mutant makes flow 1's base, extent count and bitmap clear follow the releases of flow 0. Every earlier run started flow 1 a little after flow 0 at the same rate, so flow 1's window never lagged its playout by a whole window. ``wrap`` now starts flow 1 about five packets before flow 0, and ``descriptors`` plays flow 1 with flow 0 disabled.
      - Verification, Mutants: on a copy of the RTL with the mutant, ``wrap`` first differs at basic frame 1914 (HFN 7, BF 122). The mutants check of the release run catches 26 of 30 and 18 of 20, every survivor with its reason in the verification document.
+
+Review of release 1.0
+=====================
+
+This review read the repository after release 1.0 and made four findings, each of which had to leave release 1.0's database and figures as they are. A change after the release, the dropping of frames one beat short, came with it, and its failing test showed that no change was needed (last row).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 36
+
+   * - finding
+     - what was found
+     - change
+     - shown by
+   * - G1
+     - The Integration manual's open items still said that the specification had no Pinout section, that ``make handoff`` failed at the pinout check and that every figure was from the earlier layout, while the release run held the pinout to the specification's Pinout and remade the views.
+     - Both items are removed.
+     - Run record of the hand-off views: the release run's ``make handoff`` ends with ``build/flow/handoff/pinout.csv matches the specification``.
+   * - G2
+     - The floorplan check's utilization window, which takes a placed utilization more than 5 points under 53% as a fault while the cell region leaves part of the core, had not been seen to fail on a bad input.
+     - A case of its own in ``make check-cases``.
+     - Case ``floorplan_utilization``: ``FAIL cell region utilization 41.3 %, more than 5 points below the planned 53 % with a region below the core's top``, on the release run's flow build (sign-off manual, own checks).
+   * - G3
+     - The tools' notes say that the flow names its tools only in the tools folder, but the flow's make include ran the register list's elaboration by the tool's name.
+     - The command stands in the tools include, and the flow runs it from there.
+     - The register list written through the tools include equals the release build's, 8,114 registers.
+   * - G4
+     - The comparison of the place-and-route tool's IR solver with the sign-off's had been made on the earlier layout only, though the IR maps for packaging come from that solver.
+     - The compare solve at the sign-off's own instance powers was run on the release layout.
+     - Run record "Peak power and static IR drop", section Against the sign-off: 3.925 mV against 4.22 mV on VDD (7.1% under) and 3.447 mV against 2.91 mV on VSS (18.5% over).
+   * - —
+     - The Integration manual's known limits said that a frame ending two bytes short of its announced length was not detected, and a change was to drop such frames.
+     - None in the design: the failing test of the change passed on release 1.0. The known limit is replaced by the frame one byte short, which the pins cannot show.
+     - Bench run ``short`` (Verification, Short frames; run record Short frames): it passes on release 1.0's RTL and routed netlist, and fails on a parser that keeps such frames and on an RMA unit that carries out such a write.
