@@ -277,3 +277,16 @@ The hand-off views, the IR maps and the scan table came from the same flow build
 
 It holds open nothing but the top-layer item: the chip's 65 signal terminals stand on the bond pads' TopMetal2, where the bond wires land and where LVS reads the ports, and the check counts ports as routing. The own signal-layer check found 0 of 2,734,143 wire shapes and vias above TopMetal1. ``make check-cases`` then ran on the same flow build and ended ``check-cases: 12 passed, 0 failed`` in 68 s (05:34:51 to 05:35:59).
 
+
+Top-layer item tried again
+==========================
+
+On 2026-12-21 the sign-off command was version 1.6d, and its routing check ran again alone on the release run's database (``signoff run signoff/gilmer_fhb.toml --only routing -j 4`` with an output folder of its own, in the clone of 77512d6):
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 689 s
+         fail top_layer: 65 nets above TopMetal1: bist_start on TopMetal2 at 2199.000 1595.000 um, core_clk on TopMetal2 at 2300.000 1595.000 um, ...
+   SIGNOFF PARTIAL gilmer_fhb (not signed off): 0 passed; open: routing; ...
+
+The item is unchanged: the check still counts the 65 signal ports on the bond pads' TopMetal2, as its manual says it does, and the pending row stays. Moving the ports' shapes to a lower layer of the bond pad would change release 1.0's database and put the chip's terminals where no bond wire lands, so it was not done.

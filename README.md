@@ -54,6 +54,8 @@ Release 1.0 is unchanged: `rtl/` and `tb/` are held as released, and `make` stil
 
 **Frames one beat short.** The Integration manual listed as a known limit that a frame ending two bytes short of its announced length was taken as whole, for want of a half-word flag in the ingress FIFO word, and a change after release was to drop such frames. Its failing test, the bench run `short` (`make short-frame`, a patch on a copy of the bench), passed at once on release 1.0's RTL and on the release run's routed netlist: each IQ frame one beat short, with or without a VLAN tag, eCPRI or IEEE 1914.3, is dropped and counted in RX_DROPPED, frees its extent for the good copy and plays no IQ bit, and an RMA write one beat short is dropped unanswered and writes nothing. The 16-bit realignment of the payload leaves the last beat of such a frame without the word that would complete it, so the parser sees one word fewer than FLOW_LENGTH (run record Short frames). The limit was wrong, so the design was not changed, no ECO was made and no release 1.1 was cut. What the chip cannot see is a frame one byte short, whose MAC pad byte takes the missing byte's place at the pins; the Integration manual now lists that instead. The run is in `make test`, and two bad inputs, a parser that keeps such frames and an RMA unit that carries out such a write, fail it in `make check-cases`.
 
+**Top-layer item.** The sign-off command, now at version 1.6d, ran its routing check again on the release run's database: the top-layer item is unchanged (65 signal ports on the bond pads' TopMetal2, 689 s), and its pending row stays (run record of the whole sign-off, section Top-layer item tried again).
+
 **Findings on release 1.0.** The Integration manual's open items no longer say that the specification lacks a Pinout or that its figures are from the earlier layout. The floorplan check's utilization window was seen to fail on a bad input (`make check-cases`, case `floorplan_utilization`: 41.3% against the 48% floor), and `make check-cases` on the release run's flow build gives 15 of 15 cases failing as they should. The register list's elaboration command moved into the tools include, and the list it writes equals the release build's. The IR solver comparison was repeated on the release layout: at the sign-off's own instance powers the place-and-route tool's solver gives 3.925 mV on VDD, 7.1% under the sign-off's 4.22 mV, and 3.447 mV on VSS, 18.5% over its 2.91 mV, so the packaging maps may read VDD up to 7.1% low, about 4.35 mV (0.36%) at 1.25 times the peak, still under a fifth of the budget (run record Peak power and static IR drop, section Against the sign-off).
 
 ## Hand-off
