@@ -46,13 +46,13 @@ Worst slack per mode and corner in the release run (ns, setup / hold):
 | shift | +1.864 / +0.321 | +4.259 / +0.184 | +5.534 / +0.105 |
 | mbist | +0.836 / +0.321 | +3.469 / +0.184 | +3.548 / +0.105 |
 
-What is open: the top-layer item above; hold at the fast corner is +0.105 ns, 3 ps under the +0.108 ns of the earlier layout, on the two stages of the Ethernet reset synchronizer, which a hold margin lifts only for 1,885 buffers over the whole design; the mutant score is at its bar for all mutants (26 of 30), with the survivors and their reasons in `doc/verification.rst`; the SRAM input registers are not placed at the macro pins (only the 400 read-data registers are). The design review's findings at freeze (F1 to F7) are closed in `doc/design_review.rst`.
+What is open: the top-layer item above; hold at the fast corner is +0.105 ns, 3 ps under the +0.108 ns of the earlier layout, on the two stages of the Ethernet reset synchronizer, which a hold margin lifts only for 1,885 buffers over the whole design; the mutant score is at its bar for all mutants (26 of 30), with the survivors and their reasons in `doc/verification.rst`; the SRAM input registers are not placed at the macro pins (only the 400 read-data registers are); the place-and-route tool's IR solver reads VDD 7.1% under the sign-off's on the release layout, for a reason not found; and the short-frame run has no case of a short frame at a full or overflowing ingress FIFO or cut by an Ethernet reset. The design review's findings at freeze (F1 to F7) are closed in `doc/design_review.rst`.
 
 ## After release 1.0
 
 Release 1.0 is unchanged: `rtl/` and `tb/` are held as released, and `make` still builds its database and sign-off.
 
-**Frames one beat short.** The Integration manual listed as a known limit that a frame ending two bytes short of its announced length was taken as whole, for want of a half-word flag in the ingress FIFO word, and a change after release was to drop such frames. Its failing test, the bench run `short` (`make short-frame`, a patch on a copy of the bench), passed at once on release 1.0's RTL and on the release run's routed netlist: each IQ frame one beat short, with or without a VLAN tag, eCPRI or IEEE 1914.3, is dropped and counted in RX_DROPPED, frees its extent for the good copy and plays no IQ bit, and an RMA write one beat short is dropped unanswered and writes nothing. The 16-bit realignment of the payload leaves the last beat of such a frame without the word that would complete it, so the parser sees one word fewer than FLOW_LENGTH (run record Short frames). The limit was wrong, so the design was not changed, no ECO was made and no release 1.1 was cut. What the chip cannot see is a frame one byte short, whose MAC pad byte takes the missing byte's place at the pins; the Integration manual now lists that instead. The run is in `make test`, and two bad inputs, a parser that keeps such frames and an RMA unit that carries out such a write, fail it in `make check-cases`.
+**Frames one beat short.** The Integration manual listed as a known limit that a frame ending two bytes short of its announced length was taken as whole, for want of a half-word flag in the ingress FIFO word, and a change after release was to drop such frames. Its failing test, the bench run `short` (`make short-frame`, a patch on a copy of the bench), passed at once on release 1.0's RTL and on the release run's routed netlist (at commit 4d966b0, 2026-12-21): each IQ frame one beat short, with or without a VLAN tag, eCPRI or IEEE 1914.3, is dropped and counted in RX_DROPPED, frees its extent for the good copy and plays no IQ bit, and an RMA write one beat short is dropped unanswered and writes nothing. The 16-bit realignment of the payload leaves the last beat of such a frame without the word that would complete it, so the parser sees one word fewer than FLOW_LENGTH (run record Short frames). The limit was wrong, so the design was not changed, no ECO was made and no release 1.1 was cut. What the chip cannot see is a frame one byte short, whose MAC pad byte takes the missing byte's place at the pins; the Integration manual now lists that instead. The run is in `make test`, and two bad inputs, a parser that keeps such frames and an RMA unit that carries out such a write, fail it in `make check-cases`.
 
 **Top-layer item.** The sign-off command, now at version 1.6d, ran its routing check again on the release run's database: the top-layer item is unchanged (65 signal ports on the bond pads' TopMetal2, 689 s), and its pending row stays (run record of the whole sign-off, section Top-layer item tried again).
 
