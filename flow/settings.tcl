@@ -51,8 +51,11 @@ set east_pads {u_pad_vdd_east u_pad_vss_east u_pad_iovdd_east u_pad_iovss_east}
 set west_pads {u_pad_vdd_west u_pad_vss_west u_pad_iovdd_west u_pad_iovss_west}
 
 # cell region and macro rows, in um
-set cell_region_height [setting CELL_REGION_HEIGHT 987]
+set cell_region_height [setting CELL_REGION_HEIGHT 964]
 set target_utilization 0.53
+set utilization_tolerance 0.005
+# cell area that the flow adds after detailed placement, as a share of the region's free rows
+set post_placement_growth 0.07
 # rows are kept 5 um off a macro's pin edges and 3 um off its other edges
 set macro_halo_x 3
 set macro_halo_y 5
@@ -122,8 +125,8 @@ set cts_options [setting CTS_OPTIONS ""]
 set gate_tree_options [setting GATE_TREE_OPTIONS ""]
 set gate_tree_buffer [setting GATE_TREE_BUFFER sg13g2_buf_8]
 set scan_en_upper_buffer sg13g2_buf_4
-# latest less earliest register clock arrival at the slow corner; release 1.0's for the input clocks
-set clock_spread_limits {core_clk 0.3 eth_rx_clk 0.827 cpri_clk 0.015}
+# latest less earliest register clock arrival at the slow corner; release 1.1's for the input clocks
+set clock_spread_limits {core_clk 0.3 eth_rx_clk 0.110 cpri_clk 0.011}
 
 # timing repair
 set setup_margin 0.2

@@ -235,17 +235,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# the region is sized for the target after the clock trees, repair and spares, which add several points
-# after placement: above the target is a fault; more than 5 points below it is one too, unless the region
-# already takes the whole core, where only a smaller region and a final utilization above the target
-# could close the gap
+# the region is sized for the target on the routed cells, and the clock trees, hold repair, spares and
+# routed repair add several points after placement: above the target is a fault here, and so is a gap
+# wider than that growth, unless the region already takes the whole core
 set utilization [expr {100.0 * $cell_area / $row_area}]
 set whole_core [expr {$region_top >= [um [$core yMax]] - $row_height}]
+set floor [expr {100.0 * ($target_utilization - $post_placement_growth)}]
 if {$utilization > 100.0 * $target_utilization} {
   fail [format "cell region utilization %.1f %%, above the planned %.0f %%" $utilization [expr {100.0 * $target_utilization}]]
-} elseif {$utilization < 100.0 * $target_utilization - 5.0 && !$whole_core} {
-  fail [format "cell region utilization %.1f %%, more than 5 points below the planned %.0f %% with a region below the core's top" \
-    $utilization [expr {100.0 * $target_utilization}]]
+} elseif {$utilization < $floor && !$whole_core} {
+  fail [format "cell region utilization %.1f %%, below %.0f %% with a region below the core's top" $utilization $floor]
 } else {
   pass [format "cell region utilization %.1f %%%s" $utilization [expr {$whole_core ? ", the region takes the whole core" : ""}]]
 }

@@ -28,20 +28,33 @@ if {$row_area <= 0} {
 # standard cells without fill and decap, which are spacers
 set cell_area 0.0
 set cells 0
+set above 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     incr cells
+    if {[um [[$inst getBBox] yMin]] >= $region_top} {
+      incr above
+    }
   }
 }
 
 set utilization [expr {100.0 * $cell_area / $row_area}]
-set limit [expr {100.0 * $target_utilization}]
-puts [format "utilization %.1f %% (%d cells, %.0f um2 on %.0f um2 of free rows up to y = %.2f um), limit %.1f %%" \
-  $utilization $cells $cell_area $row_area $region_top $limit]
-if {$utilization > $limit} {
-  puts [format "FAIL cell region utilization %.1f %% is above %.1f %%" $utilization $limit]
+set low [expr {100.0 * ($target_utilization - $utilization_tolerance)}]
+set high [expr {100.0 * ($target_utilization + $utilization_tolerance)}]
+puts [format "utilization %.2f %% (%d cells, %.0f um2 on %.0f um2 of free rows up to y = %.2f um), planned %.1f to %.1f %%" \
+  $utilization $cells $cell_area $row_area $region_top $low $high]
+set status 0
+if {$utilization < $low || $utilization > $high} {
+  puts [format "FAIL cell region utilization %.2f %% is outside %.1f to %.1f %%" $utilization $low $high]
+  set status 1
+}
+if {$above > 0} {
+  puts "FAIL $above standard cells lie above the cell region"
+  set status 1
+}
+if {$status} {
   exit 1
 }
 puts "utilization check: passed"

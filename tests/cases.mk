@@ -3,7 +3,7 @@
 
 CASES_BUILD ?= $(FLOW_BUILD)/cases
 CASE_SIM_THREADS ?= $(THREADS)
-CASES = utilization spares decap clocks clock_spread signal_layers gds_seal_ring gds_pin \
+CASES = utilization utilization_placed utilization_above spares decap clocks clock_spread signal_layers gds_seal_ring gds_pin \
   scan_shift reset_state reset_state_netlist equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write mutant_sram_write mutant_overflow extra_bench floorplan_pads floorplan_lockup floorplan_utilization
 
 .PHONY: check-cases scan-table $(addprefix case-,$(CASES))
@@ -41,7 +41,25 @@ utilization_input = utilization/rows_removed.odb, detailed placement without its
 utilization_make = CASE_INPUT=$(FLOW_BUILD)/detail_place.odb CASE_OUTPUT=$(case_dir)/rows_removed.odb CASE_ROWS_BELOW=600 \
   $(PNR_RUN) -log $(case_dir)/logs/rows_removed.log tests/cases/rows_removed.tcl
 utilization_args = $(call case_layout,rows_removed)
-utilization_expect = ^FAIL cell region utilization [0-9.]+ % is above
+utilization_expect = ^FAIL cell region utilization [0-9.]+ % is outside
+
+utilization_placed_target = check-utilization
+utilization_placed_needs = $(FLOW_BUILD)/detail_place.odb
+utilization_placed_input = utilization_placed/detail_place.odb, the detailed placement, before the clock trees, hold repair and spares
+utilization_placed_make = ln -s $(abspath $(FLOW_BUILD))/detail_place.odb $(case_dir)/detail_place.odb
+utilization_placed_args = $(call case_layout,detail_place)
+utilization_placed_expect = ^FAIL cell region utilization [0-9.]+ % is outside
+
+# the flow's region height, as flow/settings.tcl sets it
+case_region_height = $(or $(CELL_REGION_HEIGHT),$(shell sed -n 's/.*setting CELL_REGION_HEIGHT \([0-9.]*\).*/\1/p' flow/settings.tcl))
+utilization_above_target = check-utilization
+utilization_above_needs = $(FLOW_BUILD)/final.odb
+utilization_above_input = utilization_above/cell_moved.odb, the final database with one NAND2 moved a row above the cell region
+utilization_above_make = CASE_INPUT=$(FLOW_BUILD)/final.odb CASE_OUTPUT=$(case_dir)/cell_moved.odb \
+  CASE_REGION_HEIGHT=$(case_region_height) \
+  $(PNR_RUN) -log $(case_dir)/logs/cell_moved.log tests/cases/cell_moved.tcl
+utilization_above_args = $(call case_layout,cell_moved)
+utilization_above_expect = ^FAIL 1 standard cells lie above the cell region
 
 spares_target = check-spares
 spares_needs = $(FLOW_BUILD)/final.odb
@@ -241,7 +259,7 @@ floorplan_utilization_make = CASE_INPUT=$(FLOW_BUILD)/detail_place.odb CASE_OUTP
   CASE_REGION_HEIGHT=700 CASE_EVERY=2 $(PNR_RUN) -log $(case_dir)/logs/cells_thinned.log tests/cases/cells_thinned.tcl && \
   ln -s $(abspath $(FLOW_BUILD))/scan_chains.txt $(case_dir)/scan_chains.txt
 floorplan_utilization_args = $(case_floorplan) CELL_REGION_HEIGHT=700
-floorplan_utilization_expect = ^FAIL cell region utilization [0-9.]+ %, more than 5 points below
+floorplan_utilization_expect = ^FAIL cell region utilization [0-9.]+ %, below [0-9]+ % with a region below
 
 scan-table:
 	@for file in $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt; do \
