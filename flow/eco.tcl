@@ -236,6 +236,141 @@ if {$missed} {
   puts "eco route: [count_markers $build_dir/reports/eco_drc.rpt] router markers"
   check_antennas -report_file $build_dir/reports/eco_antenna.rpt
 }
+# on the repaired routes some leaf nets of a domain still lie further ahead of its latest register than
+# the spread allows, and a late bank cannot be brought forward with a buffer. each register that arrives
+# more than its domain's aim before the latest gets one buffer ahead of its clock pin, placed among the
+# early registers of its leaf net. the aims keep some room under clock_spread_limits. the smallest
+# buffer that keeps those registers spread_late_margin under the latest one is kept, since a small buffer
+# on eight registers came out later than the latest
+set spread_aims {core_clk 0.24 eth_rx_clk 0.095}
+set spread_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set spread_late_margin 0.03
+
+proc early_leaves {} {
+  set leaves {}
+  dict for {clock aim} $::spread_aims {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {![$master isBlock] && [$master getName] ne $::lockup_latch} {
+        lappend pins $pin
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    dict set ::spread_latest $clock $latest
+    set early 0
+    foreach pin $pins {
+      if {[get_property $pin arrival_max_rise] < $latest - $aim} {
+        dict lappend leaves [get_full_name [get_property $pin net]] [list $clock $pin]
+        incr early
+      }
+    }
+    puts [format "%s: latest register %.3f ns, %d registers more than %.3f ns earlier" $clock $latest $early $aim]
+  }
+  return $leaves
+}
+
+proc last_arrival {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc first_arrival {pins} {
+  return [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+# the buffer that drives a leaf net, where every load of the net is among the given register pins
+proc leaf_driver {net pins} {
+  set names [lmap pin $pins {get_full_name $pin}]
+  set driver ""
+  foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[get_full_name [sta::db_to_sta_pin $iterm]] ni $names} {
+      return ""
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  return $driver
+}
+
+set spread_latest {}
+extract_routes eco_repaired
+set early_leaves [early_leaves]
+if {[dict size $early_leaves]} {
+  remove_fillers
+  global_route -start_incremental
+  set index 0
+  set sizes {}
+  dict for {net entries} $early_leaves {
+    set clock [lindex $entries 0 0]
+    set pins [lmap entry $entries {lindex $entry 1}]
+    set limit [expr {[dict get $spread_latest $clock] - $spread_late_margin}]
+    set target [expr {[dict get $spread_latest $clock] - [dict get $spread_aims $clock]}]
+
+    # a leaf net whose registers are all early first takes a smaller driver, which keeps its routes
+    set driver [leaf_driver $net $pins]
+    if {$driver ne ""} {
+      while {[regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] match size] && $size > 1} {
+        set larger [$driver getMaster]
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size / 2}]]
+        if {[last_arrival $pins] > $limit} {
+          $driver swapMaster $larger
+          break
+        }
+        if {[first_arrival $pins] >= $target} {
+          break
+        }
+      }
+      if {[first_arrival $pins] >= $target} {
+        dict incr sizes "driver [[$driver getMaster] getName]"
+        puts [format "clock spread: %s driven by %s, %.3f to %.3f ns" $net [[$driver getMaster] getName] \
+          [first_arrival $pins] [last_arrival $pins]]
+        continue
+      }
+    }
+
+    # else one buffer among the early registers, the smallest that keeps them under the limit
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set location [list [um [expr {$x / [llength $pins]}]] [um [expr {$y / [llength $pins]}]]]
+    set buffer [insert_buffer -buffer_cell [lindex $spread_buffers 0] -net [get_nets $net] -load_pins $pins \
+      -location $location -buffer_name clock_spread_$index -net_name clock_spread_$index]
+    set buffer [[ord::get_db_block] findInst [get_name $buffer]]
+    foreach master [lrange $spread_buffers 1 end] {
+      if {[last_arrival $pins] <= $limit} {
+        break
+      }
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {[last_arrival $pins] > $limit} {
+      remove_buffers [get_cells [$buffer getName]]
+      dict incr sizes "left early"
+      puts [format "clock spread: %s left early, %d registers" $net [llength $pins]]
+      continue
+    }
+    dict incr sizes "buffer [[$buffer getMaster] getName]"
+    puts [format "clock spread: %s buffered by %s, %.3f to %.3f ns" $net [[$buffer getMaster] getName] \
+      [first_arrival $pins] [last_arrival $pins]]
+    incr index
+  }
+  puts "clock spread: leaf nets with early registers: $sizes"
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  filler_placement [concat $decap_cells $filler_cells]
+  global_connect
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_spread.rpt
+  detailed_route -output_drc $build_dir/reports/spread_drc.rpt -verbose 1
+  puts "spread route: [count_markers $build_dir/reports/spread_drc.rpt] router markers"
+  check_antennas -report_file $build_dir/reports/spread_antenna.rpt
+}
 check_placement
 save_checkpoint eco
 

@@ -7,11 +7,15 @@ OWN_CHECKS = utilization spares decap clocks signal_layers gds
 
 .PHONY: checks check-utilization check-spares check-decap check-clocks check-signal_layers check-gds
 
-# every check runs, and any failure fails the target
+# every check runs, and any failure fails the target. the clock spread is read on the routed repair's
+# parasitics, so it runs on the final layout alone
 checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory check-$$check CHECK_STAGE=$(CHECK_STAGE) || status=1; done; \
 	for bench in scan-shift reset-state-netlist; do $(MAKE) --no-print-directory $$bench SIM_STAGE=$(CHECK_STAGE) || status=1; done; \
+	if [ $(CHECK_STAGE) = final ]; then \
+	  $(MAKE) --no-print-directory clock-spread CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/eco_slow.spef || status=1; \
+	fi; \
 	exit $$status
 
 # each script prints its own lines after its name or FAIL; the log holds the rest
