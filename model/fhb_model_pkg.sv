@@ -614,6 +614,8 @@ package fhb_model_pkg;
       end
       if (!entries.exists(index)) return state;
       foreach (entries[index][i]) begin
+        // a withdrawn write stays in the list at NEVER, and must not hide the writes after it
+        if (entries[index][i].t_lo == NEVER) continue;
         if (entries[index][i].t_hi < read_lo) begin
           value = entries[index][i].value;
           state = 1;

@@ -1522,6 +1522,338 @@ class fhb_bench;
       check_counters();
     endtask
 
+    // frames one beat short of FLOW_LENGTH: the header announces FLOW_LENGTH words and the frame ends two
+    // bytes early. Each must be dropped and counted in RX_DROPPED, leave its extent free for a later copy and
+    // play no IQ bit; the short copies carry other data than the good ones, so a played bit shows. Flow 0
+    // (eCPRI, no VLAN tag) sends short copies of packets 3 and 7, each with the good copy next, and of
+    // packet 5 with none, which then plays zeros. Flow 1 (IEEE 1914.3, VLAN tag) does the same with packets
+    // 4 and 6, and sends a frame of one beat ahead of packet 5, dropped for its format. Then an RMA write
+    // one beat short.
+    function fhb_ingress_item short_item(fhb_session s, int n, int short_bytes);
+      fhb_iq_frame frame;
+      fhb_ingress_item item;
+      frame = iq_frame(s, n, 7);
+      frame.sent_bytes = frame.eth.header_length() + 8 + frame.payload_bytes - short_bytes;
+      item = frame_item(frame, s, n);
+      item.truncated = 1;
+      return item;
+    endfunction
+
+    task short_flow(fhb_session s, int resent[$], int lost[$]);
+      fhb_ingress_item item;
+      for (int n = 0; n < 10; n++) begin
+        if (n inside {resent} || n inside {lost}) begin
+          wait_until(model.window_open(s, n));
+          send_at(short_item(s, n, 2), 0);
+          if (n inside {lost}) continue;
+        end
+        if (s.kind && n == 5) begin
+          item = new;
+          item.bytes = iq_item(s, n, 8).bytes[0:1];
+          item.format_drop = 1;
+          send_at(item, 0);
+        end
+        send_when_open(s, n, 1, item);
+      end
+    endtask
+
+    task test_short();
+      fhb_session s[FLOWS];
+      int widths[FLOWS];
+      longint q0;
+      fhb_rma_request request;
+      fhb_ingress_item item;
+      byte unsigned cw_before[$];
+      byte unsigned cw_after[$];
+
+      watchdog(200000);
+      bring_up();
+      sync_sweep();
+      widths = '{16, 16, 0, 0, 0, 0, 0, 0};
+      configure_framer(widths);
+      q0 = model.timebase.q_after(pins.cycle + 5000);
+      open_flow(0, 0, flow_key_of(0, 0), 0, 4, 16, 10, q0 + 40, s[0]);
+      open_flow(1, 1, flow_key_of(1, 1), 64, 4, 16, 200, q0 + 48, s[1]);
+
+      fork
+        short_flow(s[0], '{3, 7}, '{5});
+        short_flow(s[1], '{4}, '{6});
+      join
+
+      // an RMA write of 32 bytes whose frame (62 bytes, no MAC padding) ends one beat short is dropped
+      // without an answer, counted in RX_DROPPED, and writes nothing
+      rma_read(REG_CW_BASE, 32, cw_before);
+      request = new_request(1, REG_CW_BASE, 32);
+      foreach (cw_before[i]) request.data.push_back(~cw_before[i]);
+      item = new;
+      request.build(item.bytes);
+      void'(item.bytes.pop_back());
+      void'(item.bytes.pop_back());
+      item.format_drop = 1;
+      send_at(item, 0);
+      rma_read(REG_CW_BASE, 32, cw_after);
+      if (cw_after != cw_before) fail("an RMA write one beat short changed the control words");
+
+      for (int f = 0; f < 2; f++) wait_played(s[f], 9);
+      check_counters();
+    endtask
+
+    // bursts run eth_rx_clk at 0.25 ns. A written word passes two core_clk synchronizer stages before
+    // it can be read, so the first 32 beats of a burst are written before the write side sees any read,
+    // and the FIFO level at every word is known.
+    localparam real BURST_PERIOD_NS = 0.25;
+
+    task burst(fhb_ingress_item items[$], bit [31:0] alarm_expected, string what);
+      bit [31:0] alarm;
+      wait_ingress_idle();
+      wait_cycles(64);
+      foreach (items[i]) begin
+        items[i].eth_period_ns = BURST_PERIOD_NS;
+        items[i].gap_beats = 0;
+        ingress_queue.push_back(items[i]);
+      end
+      foreach (items[i]) wait_sent(items[i]);
+      pins.eth_period = ETH_PERIOD_NS;
+
+      // the FIFO is still full here, and a request sent now would overflow it in turn
+      wait_cycles(64);
+      rma_read32(REG_ALARM, alarm);
+      if (alarm != alarm_expected) fail($sformatf("ALARM is %h after %s, expected %h", alarm, what, alarm_expected));
+      if (alarm != 0) rma_write32(REG_ALARM, alarm);
+    endtask
+
+    // flow 0 (L = 11): its short frame is 42 beats, exactly the 16 words of the FIFO
+    // flow 1 (L = 16, VLAN tag): its short frame is 44 beats, and the FIFO is full at its 16th word
+    task test_short_overflow();
+      fhb_session s[FLOWS];
+      int widths[FLOWS];
+      longint q0;
+      fhb_ingress_item item;
+      fhb_ingress_item filler;
+      fhb_ingress_item lost;
+      fhb_ingress_item cut;
+
+      watchdog(200000);
+      bring_up();
+      sync_sweep();
+      widths = '{16, 16, 0, 0, 0, 0, 0, 0};
+      configure_framer(widths);
+      q0 = model.timebase.q_after(pins.cycle + 5000);
+      open_flow(0, 0, flow_key_of(0, 0), 0, 4, 11, 10, q0 + 40, s[0]);
+      open_flow(1, 1, flow_key_of(1, 1), 64, 4, 16, 200, q0 + 48, s[1]);
+
+      for (int n = 0; n < 10; n++) begin
+        // a short frame that fills the FIFO exactly, with no overflow
+        if (n == 2) begin
+          wait_until(model.window_open(s[0], n));
+          burst('{short_item(s[0], n, 2)}, 0, "a short frame that fills the ingress FIFO");
+        end
+
+        // a short frame that arrives while the FIFO is full: it is discarded to its last beat, and the
+        // word written with the error flag when there is room reaches the parser as a frame of its own
+        if (n == 4) begin
+          wait_until(model.window_open(s[0], n));
+          filler = short_item(s[0], n, 2);
+          lost = short_item(s[0], n + 1, 2);
+          lost.session = null;
+          burst('{filler, lost}, 1 << ALARM_INGRESS_OVERFLOW, "a short frame at a full ingress FIFO");
+          errored_extra++;
+        end
+        send_when_open(s[0], n, 1, item);
+
+        // a short frame cut by overflow after its header: it ends with the error flag; packet 6 has
+        // no other copy and plays zeros
+        if (n == 3 || n == 6) begin
+          wait_until(model.window_open(s[1], n));
+          cut = short_item(s[1], n, 2);
+          cut.error = 1;
+          burst('{cut}, 1 << ALARM_INGRESS_OVERFLOW, "a short frame cut by overflow");
+          if (n == 6) continue;
+        end
+        send_when_open(s[1], n, 1, item);
+      end
+
+      for (int f = 0; f < 2; f++) wait_played(s[f], 9);
+      expect_alarm_clear();
+      check_counters();
+    endtask
+
+    task expect_alarm_clear();
+      bit [31:0] alarm;
+      rma_read32(REG_ALARM, alarm);
+      if (alarm != 0) fail($sformatf("ALARM is %h at the end", alarm));
+    endtask
+
+    // Ethernet reset while a short frame is held after its header
+    task eth_reset_cut(fhb_ingress_item cut, int hold_beat, longint release_after, fhb_ingress_item next,
+                       longint next_after);
+      fhb_rma_request request;
+      bit [31:0] value;
+      longint t_answer;
+
+      wait_ingress_idle();
+      request = new_request(1, REG_CONTROL, 4);
+      value = CONTROL_MAP_VALID | CONTROL_CW_VALID | CONTROL_ETH_RESET;
+      for (int b = 3; b >= 0; b--) request.data.push_back(value[8*b +: 8]);
+      cut.cut = 1;
+      cut.parsed = 0;
+      cut.hold_beat = hold_beat;
+      cut.hold_for_release = 1;
+      ingress_release = 0;
+      ingress_queue.push_back(rma_item(request));
+      ingress_queue.push_back(cut);
+      rma_wait(request);
+      t_answer = pins.cycle;
+      wait_until(t_answer + release_after);
+      ingress_release = 1;
+      wait_sent(cut);
+      ingress_release = 0;
+      send_at(next, t_answer + next_after);
+
+      rma_read32(REG_CONTROL, value);
+      if (value != (CONTROL_MAP_VALID | CONTROL_CW_VALID))
+        fail($sformatf("CONTROL reads %h after the Ethernet reset", value));
+    endtask
+
+    // the reset asserts about 2 cycles after the answer to its write and is released about 66 cycles
+    // later. The rest of a cut frame sent 300 cycles after the answer is discarded by the Ethernet edge,
+    // and the frame behind it is parsed; sent 24 cycles after, it falls inside the reset, and the next
+    // frame is the one discarded.
+    task test_short_reset();
+      fhb_session s[FLOWS];
+      int widths[FLOWS];
+      longint q0;
+      fhb_ingress_item item;
+      fhb_ingress_item next;
+
+      watchdog(200000);
+      bring_up();
+      sync_sweep();
+      widths = '{16, 16, 0, 0, 0, 0, 0, 0};
+      configure_framer(widths);
+      q0 = model.timebase.q_after(pins.cycle + 5000);
+      open_flow(0, 0, flow_key_of(0, 0), 0, 4, 16, 10, q0 + 40, s[0]);
+      open_flow(1, 1, flow_key_of(1, 1), 64, 4, 16, 200, q0 + 48, s[1]);
+
+      for (int n = 0; n < 10; n++) begin
+        if (n == 3) begin
+          wait_until(model.window_open(s[0], n));
+          wait_until(model.window_open(s[1], n));
+          eth_reset_cut(short_item(s[0], n, 2), 20, 300, short_item(s[1], n, 2), 0);
+        end
+        if (n == 6) begin
+          wait_until(model.window_open(s[0], n));
+          wait_until(model.window_open(s[1], n));
+          next = short_item(s[0], n, 2);
+          next.session = null;
+          next.parsed = 0;
+          eth_reset_cut(short_item(s[1], n, 2), 40, 24, next, 200);
+        end
+        send_when_open(s[0], n, 1, item);
+        send_when_open(s[1], n, 1, item);
+      end
+
+      for (int f = 0; f < 2; f++) wait_played(s[f], 9);
+      expect_alarm_clear();
+      check_counters();
+    endtask
+
+    // a core reset asserts about 26 cycles after the last beat of its write and is released about 18
+    // cycles later at the Ethernet edge, so a frame sent right behind the write is cut by it. The parser
+    // goes down with the core, and after the release the Ethernet edge discards up to the cut frame's last
+    // beat, so the frame counts nowhere and the read behind it is answered
+    task core_reset_cut(fhb_ingress_item cut, int hold_beat, longint release_after, string what);
+      fhb_rma_request request;
+      fhb_rma_request read_after;
+      fhb_ingress_item write;
+      bit [31:0] value;
+      longint limit;
+
+      wait_ingress_idle();
+      request = new_request(1, REG_CONTROL, 4);
+      value = CONTROL_MAP_VALID | CONTROL_CW_VALID | CONTROL_CORE_RESET;
+      for (int b = 3; b >= 0; b--) request.data.push_back(value[8*b +: 8]);
+      write = rma_item(request);
+      write.gap_beats = 0;
+      cut.session = null;
+      cut.parsed = 0;
+      cut.cut = 1;
+      cut.hold_beat = hold_beat;
+      cut.hold_for_release = 1;
+      read_after = new_request(0, REG_ID, 4);
+      cpri_break = BREAK_FREE;
+      cpri_check_iq = 0;
+      ingress_release = hold_beat < 0;
+      ingress_queue.push_back(write);
+      ingress_queue.push_back(cut);
+      while (request.t_last_beat == 0) @(posedge pins.core_clk);
+      wait_until(request.t_last_beat + release_after);
+      ingress_release = 1;
+      wait_sent(cut);
+      ingress_release = 0;
+      ingress_queue.push_back(rma_item(read_after));
+      rma_wait(request);
+      model.timebase.anchored = 0;
+      rma_wait(read_after);
+      if (!read_after.answered) fail($sformatf("no answer to the read right behind %s", what));
+
+      limit = pins.cycle + 4000;
+      do begin
+        rma_read32(REG_CONTROL, value);
+      end while (value[0] && pins.cycle < limit);
+      if (value[0]) fail($sformatf("CONTROL core_reset did not clear after %s", what));
+    endtask
+
+    // flows 0 and 1 play packets 0 to 4, then two core resets cut short frames: packet 5 of flow 0 sent
+    // whole right behind the write, and packet 5 of flow 1 held at beat 12, inside its header, until 300
+    // cycles after the write. The counters must not move for either. The flows then restart after a new
+    // sync, as software must after a core reset.
+    task test_short_core_reset();
+      fhb_session s[FLOWS];
+      int widths[FLOWS];
+      longint q0;
+      fhb_ingress_item item;
+
+      watchdog(200000);
+      bring_up();
+      sync_sweep();
+      widths = '{16, 16, 0, 0, 0, 0, 0, 0};
+      configure_framer(widths);
+      q0 = model.timebase.q_after(pins.cycle + 5000);
+      open_flow(0, 0, flow_key_of(0, 0), 0, 4, 16, 10, q0 + 40, s[0]);
+      open_flow(1, 1, flow_key_of(1, 1), 64, 4, 16, 200, q0 + 48, s[1]);
+      for (int n = 0; n < 5; n++) begin
+        send_when_open(s[0], n, 1, item);
+        send_when_open(s[1], n, 1, item);
+      end
+      for (int f = 0; f < 2; f++) wait_played(s[f], 4);
+      check_counters();
+
+      core_reset_cut(short_item(s[0], 5, 2), -1, 0, "a short frame cut by a core reset");
+      check_counters();
+      core_reset_cut(short_item(s[1], 5, 2), 12, 300, "a short frame held through a core reset");
+      check_counters();
+
+      for (int f = 0; f < 2; f++) close_flow(s[f]);
+      model.sessions = {};
+      model.decided_until = -1;
+      clear_counters();
+      cpri_break = BREAK_LEARN;
+      wait_cycles(HF_CYCLES + 64);
+      sync_sweep();
+      cpri_check_iq = 1;
+      q0 = model.timebase.q_after(pins.cycle + 4000);
+      open_flow(0, 0, flow_key_of(0, 0), 0, 4, 16, 20, q0 + 40, s[0]);
+      open_flow(1, 1, flow_key_of(1, 1), 64, 4, 16, 210, q0 + 48, s[1]);
+      for (int n = 0; n < 4; n++) begin
+        send_when_open(s[0], n, 1, item);
+        send_when_open(s[1], n, 1, item);
+      end
+      for (int f = 0; f < 2; f++) wait_played(s[f], 3);
+      expect_alarm_clear();
+      check_counters();
+    endtask
+
     // FLOW_STATE of a playing flow: the base among the packets released around the read, the read-ahead beside it
     task check_flow_state(fhb_session s);
       fhb_rma_request request;
@@ -3099,7 +3431,10 @@ class fhb_bench;
       case (test_name)
         "workload": test_workload();
         "jumbo": test_jumbo();
-        "loss": test_loss();
+        "loss": begin
+          test_loss();
+          test_short();
+        end
         "map": test_map();
         "rma_flood": test_rma_flood();
         "wrap": test_wrap();
@@ -3107,11 +3442,24 @@ class fhb_bench;
           test_slip();
           test_resets();
         end
-        "mbist": test_mbist();
+        "mbist": begin
+          test_mbist();
+          test_short_overflow();
+        end
         "sync": test_sync();
-        "registers": test_registers();
-        "race": test_race();
+        "registers": begin
+          test_registers();
+          test_short_reset();
+        end
+        "race": begin
+          test_race();
+          test_short_core_reset();
+        end
         "descriptors": test_descriptors();
+        "short": test_short();
+        "short_overflow": test_short_overflow();
+        "short_reset": test_short_reset();
+        "short_core_reset": test_short_core_reset();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_test();
