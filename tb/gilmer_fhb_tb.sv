@@ -701,6 +701,7 @@ class fhb_bench;
       bit fresh;
       is_k = (k == 2'b01) && (data == 16'h50BC);
       idle = (data == 0) && (k == 0);
+      if (is_k && first_k28_time < 0) first_k28_time = pins.cycle;
       if (k[1]) fail($sformatf("K flag on byte 1 (data %04x)", data));
       if (k[0] && !is_k) fail($sformatf("K flag on byte 0 of word %04x, which is not K28.5 with 0x50", data));
       idle_run_before = idle_run;
@@ -845,6 +846,10 @@ class fhb_bench;
     int rma_dropped;
     int mark_rma_dropped;
 
+    // the first K28.5 at the pin after the last release of rst_n
+    longint release_cycle;
+    longint first_k28_time = -1;
+
     task chip_reset(bit mbist_mode);
       pins.test_mode = mbist_mode;
       pins.scan_en = 0;
@@ -870,6 +875,8 @@ class fhb_bench;
       pin_latency = -1;
       @(negedge pins.core_clk);
       pins.rst_n = 1;
+      release_cycle = pins.cycle;
+      first_k28_time = -1;
       wait_cycles(40);
     endtask
 
@@ -2335,6 +2342,26 @@ class fhb_bench;
       return item;
     endfunction
 
+    // the framer starts its basic frames when the core's reset synchronizer releases, two core_clk edges
+    // after rst_n rises, so the first K28.5 after power-up lies that far past the basic-frame grid of the
+    // pin latency. Run after sync_sweep, which measures the pin latency
+    localparam int RESET_SYNC_EDGES = 2;
+
+    task check_release_k28();
+      longint offset;
+      if (first_k28_time < 0) begin
+        fail("no K28.5 followed the release of rst_n");
+        return;
+      end
+      offset = (first_k28_time - release_cycle - pin_latency) % BF_CYCLES;
+      if (offset != RESET_SYNC_EDGES || first_k28_time - release_cycle > HF_CYCLES)
+        fail($sformatf("the first K28.5 after rst_n came %0d cycles after its release, %0d past the basic-frame grid of pin latency %0d, not %0d",
+                       first_k28_time - release_cycle, offset, pin_latency, RESET_SYNC_EDGES));
+      else
+        note($sformatf("first K28.5 %0d cycles after the release of rst_n: %0d basic frames, %0d synchronizer edges and the pin latency",
+                       first_k28_time - release_cycle, (first_k28_time - release_cycle - pin_latency) / BF_CYCLES, offset));
+    endtask
+
     task test_resets();
       fhb_session s[FLOWS];
       int widths[FLOWS];
@@ -2358,6 +2385,7 @@ class fhb_bench;
       watchdog(300000);
       bring_up();
       sync_sweep();
+      check_release_k28();
       widths = '{30, 30, 30, 30, 0, 0, 0, 0};
       configure_framer(widths);
       keep = CONTROL_MAP_VALID | CONTROL_CW_VALID;
