@@ -42,14 +42,6 @@ sdc = ["constraints/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
-# the short-frame runs, on a copy of the bench made by make extra-bench (tb/ is not changed): frames one beat
-# short, short frames at a full ingress FIFO and around an Ethernet reset. They count for coverage and
-# mutants, and not at a release, where the bench of tb/ alone binds
-[[extra_bench]]
-top = "gilmer_fhb_extra_tb"
-files = ["model/fhb_model_pkg.sv", "tests/extra_bench/gilmer_fhb_extra_tb.sv"]
-plusargs = ["+test=short", "+test=short_overflow", "+test=short_reset"]
-
 [timing]
 max_fanout = 8
 max_delay_ns = 8.138

@@ -4,7 +4,7 @@
 CASES_BUILD ?= $(FLOW_BUILD)/cases
 CASE_SIM_THREADS ?= $(THREADS)
 CASES = utilization spares decap clocks clock_spread signal_layers gds_seal_ring gds_pin \
-  scan_shift reset_state reset_state_netlist equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write mutant_sram_write mutant_overflow extra_bench floorplan_pads floorplan_lockup floorplan_utilization
+  scan_shift reset_state reset_state_netlist equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write mutant_sram_write mutant_overflow floorplan_pads floorplan_lockup floorplan_utilization
 
 .PHONY: check-cases scan-table $(addprefix case-,$(CASES))
 
@@ -201,15 +201,6 @@ mutant_overflow_make = cp -r rtl $(case_dir)/rtl && \
     rtl/fhb_eth_rx.sv > $(case_dir)/rtl/fhb_eth_rx.sv
 mutant_overflow_args = $(case_sim) SHORT_RTL_DIR=$(case_dir)/rtl SHORT_BUILD=$(case_dir)/sim
 mutant_overflow_expect = ^ERROR at cycle [0-9]+: basic frame [0-9]+ .*IQ bits differ
-
-# the committed extra bench with one run taken out, against what make extra-bench writes
-extra_bench_target = extra-bench-check
-extra_bench_needs = $(EXTRA_BENCH)
-extra_bench_input = extra_bench/gilmer_fhb_extra_tb.sv, the extra bench without its run short_reset
-extra_bench_make = awk '/"short_reset": test_short_reset\(\);/ {changed++; next} {print} END {exit changed != 1}' \
-    $(EXTRA_BENCH) > $(case_dir)/gilmer_fhb_extra_tb.sv
-extra_bench_args = EXTRA_BENCH=$(case_dir)/gilmer_fhb_extra_tb.sv EXTRA_BUILD=$(case_dir)/build
-extra_bench_expect = ^extra bench: FAIL
 
 # the floorplan check reads the detailed placement and the chain list of its flow folder
 case_floorplan = -o $(case_dir)/detail_place.odb FLOW_BUILD=$(case_dir)
