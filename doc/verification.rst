@@ -116,7 +116,7 @@ All twelve runs together take 31.2 s of CPU time in Verilator 5.046 (see Results
      - Every packet plays its own samples across two wraps. The packet past the window counts as late, and its later copy plays. FLOW_STATE of flow 0 before it starts (not playing, base 250) and of both flows at the end, counters.
    * - ``resets``
      - First the slips: random control words with CW_VALID, a stall of two words, then a stall of six words, then a gain of six words, then a CPRI reset by CONTROL with ``cpri_clk`` stopped from 32 core cycles after the request's last beat for 3,000 core cycles. Then, after a chip reset, four flows in traffic: a CPRI reset, then an Ethernet reset requested by RMA while a frame of flow 0 is half sent, released while a frame of flow 1 is in progress, with an RMA read right behind it. Then a core reset with a 32-byte read answer in flight and a frame spanning the release, a read right after it, and the flows started again after a new ``frame_sync``.
-     - The two-word stall raises nothing. Each larger move sets the slip alarm and ``status[1]``, counts in CPRI_SLIPS, and restarts the output with K28.5 at the next hyperframe with the same match-to-pin latency as before. The alarm clears on write. While ``cpri_clk`` is stopped, CONTROL bit 1 and STATUS bit 2 read 1 and STATUS bit 1 reads 0. Once it runs, the bit clears and the output restarts at a basic-frame boundary with no slip. Each reset bit clears by itself. The reset requests are answered. The output restarts at a basic frame after the CPRI reset and the flows keep playing. Neither cut packet is committed and both play zeros. The first access after each reset is answered with the right data. Registers keep their values across the core reset.
+     - The two-word stall raises nothing. Each larger move sets the slip alarm and ``status[1]``, counts in CPRI_SLIPS, and restarts the output with K28.5 at the next hyperframe with the same match-to-pin latency as before. The alarm clears on write. While ``cpri_clk`` is stopped, CONTROL bit 1 and STATUS bit 2 read 1 and STATUS bit 1 reads 0. Once it runs, the bit clears and the output restarts at a basic-frame boundary with no slip. Each reset bit clears by itself. The reset requests are answered. The output restarts at a basic frame after the CPRI reset and the flows keep playing. Neither cut packet is committed and both play zeros. The first access after each reset is answered with the right data. Registers keep their values across the core reset. The first K28.5 after the release of ``rst_n`` lies exactly two core cycles, the core's reset synchronizer, past the basic-frame grid of the pin latency that ``sync_sweep`` measures (Reset releases, below).
    * - ``mbist``
      - ``test_mode`` = 1, ``scan_en`` = 0, a ``bist_start`` pulse. Then a chip reset, a ``bist_start`` pulse in functional mode, and two flows set up and fed without writing the map. Last, ``rst_n`` asserted with ``test_mode`` and ``scan_en`` both 1, and both mode pins returned to 0 four cycles before ``rst_n`` is released.
      - ``status`` reads 00 before and 01 after BIST, which takes 5,000 to 5,250 cycles. Control words zero until CW_VALID. ``bist_start`` is ignored in functional mode. The eight packets commit, the flows play, and the IQ field stays zero because MAP_VALID is clear. After this reset every domain starts afresh: ID, counters at 0, flow registers at their reset values, ``status`` 00, and no request is answered a second time from words left in the ingress FIFO.
@@ -136,7 +136,7 @@ All twelve runs together take 31.2 s of CPU time in Verilator 5.046 (see Results
 Short frames
 ------------
 
-The bench of release 1.0 is held as it was released, so the runs ``short``, ``short_overflow`` and ``short_reset`` stand as a patch, ``tests/short_frame/bench.patch``, that ``make short-frame`` applies to a copy of ``tb/`` in the build folder and runs one after another in the simulator on the RTL (``SHORT_RTL_DIR``, or a netlist through ``SHORT_DESIGN_FILES``). They are part of the test that every landing runs. Since release 1.1 the same three runs also stand as the sign-off's extra bench: ``make extra-bench`` writes the patched copy, with its module renamed ``gilmer_fhb_extra_tb``, to ``tests/extra_bench/gilmer_fhb_extra_tb.sv``, ``make extra-bench-check`` (in the test command) fails where the committed copy differs from what it writes, and the sign-off configuration names it under ``[[extra_bench]]``. The sign-off's coverage and mutant checks then run it beside the bench of ``tb/``; its bench and gate-level checks, and every check at a release, take the bench of ``tb/`` alone.
+The short-frame scenarios are phases of four runs of ``design.json``, each after the run's own test and its own chip reset: ``short`` in ``loss``, ``short_overflow`` in ``mbist``, ``short_reset`` in ``registers`` and ``short_core_reset`` in ``race``. Each phase starts with ``bring_up``, which resets the chip, the register and playout models and the bench's queues, and clears the counters and their marks, so no phase inherits a frame, a flow or a count from the test before it. The same four also run alone by their own ``+test`` names, which ``make short-frame`` runs from ``tb/`` in the simulator on the RTL (``SHORT_RTL_DIR``) or on a netlist (``SHORT_DESIGN_FILES``), in the test that every landing runs. Because they belong to the bench of ``tb/``, the sign-off's checks count them at a release too, and the sign-off configuration no longer names an extra bench.
 
 .. list-table::
    :header-rows: 1
@@ -154,14 +154,17 @@ The bench of release 1.0 is held as it was released, so the runs ``short``, ``sh
    * - ``short_reset``
      - The flows of ``short``. An Ethernet reset written to CONTROL while a short copy is held after its header, twice. Packet 3 of flow 0 is held at beat 20 and finishes 300 cycles after the answer to the reset write, after the release, and a short copy of packet 3 of flow 1 follows it at once. Packet 6 of flow 1 is held at beat 40 and finishes 24 cycles after the answer, inside the reset, and a short copy of packet 6 of flow 0 follows 200 cycles after the answer. Every packet then gets its good copy.
      - The cut frames are not counted. The rest of packet 3 of flow 0 is discarded and the short copy behind it is dropped and counted in RX_DROPPED. The short copy of packet 6 of flow 0 is the first frame after the release and is discarded without a count. CONTROL reads back without ``eth_reset``, every good copy after a cut copy plays (20 of 20 packets committed), RX_DROPPED is 1 and ALARM stays 0.
+   * - ``short_core_reset``
+     - The flows of ``short``, packets 0 to 4 played. Then a core reset written to CONTROL with the short copy of packet 5 of flow 0 sent whole right behind the write, and a second one with the short copy of packet 5 of flow 1 held at beat 12, inside its header, until 300 cycles after the write's last beat. A read of ID follows each cut frame. Last, both flows restarted after a new ``frame_sync`` and four packets each.
+     - The counters are checked before and after each reset and do not move for the cut frames (the parser goes down with the core and the Ethernet edge discards the rest up to the cut frame's last beat). Each read is answered, CONTROL reads back without ``core_reset``, and the restarted flows play all 8 packets with ALARM 0.
 
 ``short`` was written as the failing test of a change that the Integration manual's known limits asked for, since they said that release 1.0 would take a frame two bytes short as whole. On the unchanged RTL of release 1.0 it passed at once, and on the release run's routed netlist too (run record Short frames), so the limit was wrong and nothing was changed. The other two runs passed at once on the same designs.
 
-The ingress FIFO cannot fill at 62.5 MHz, because the parser reads faster than the Ethernet edge writes, so ``short_overflow`` runs ``eth_rx_clk`` 64 times faster for each burst. A written word passes two ``core_clk`` synchronizer stages before it can be read, so the first 16 words of a burst all enter an empty FIFO before the write side can see a read, and the FIFO level at each word is known. The bench waits 64 core cycles after each burst before its next request, which would otherwise overflow the still full FIFO. The timing of ``short_reset`` rests on the reset asserting about 2 cycles after the answer to its write and releasing about 66 cycles later. If it moved, the counters would show it, since the short copy of packet 6 of flow 0 would then be parsed and counted.
+The ingress FIFO cannot fill at 62.5 MHz, because the parser reads faster than the Ethernet edge writes, so ``short_overflow`` runs ``eth_rx_clk`` 64 times faster for each burst. A written word passes two ``core_clk`` synchronizer stages before it can be read, so the first 16 words of a burst all enter an empty FIFO before the write side can see a read, and the FIFO level at each word is known. The bench waits 64 core cycles after each burst before its next request, which would otherwise overflow the still full FIFO. A core reset asserts about 26 core cycles after the last beat of its write and releases the Ethernet edge about 18 cycles later (seen with a scratch copy of the bench that printed the reset nets), so a frame sent right behind the write always spans it. A frame cannot end inside a core reset at the interface's rate, and a faster ``eth_rx_clk`` would also speed up the return stream, which carries the write's answer during the reset, so ``short_core_reset`` has no counterpart of the second case of ``short_reset``. The timing of ``short_reset`` rests on the reset asserting about 2 cycles after the answer to its write and releasing about 66 cycles later. If it moved, the counters would show it, since the short copy of packet 6 of flow 0 would then be parsed and counted.
 
-Four bad inputs fail these runs. A parser that keeps a frame ending before its FLOW_LENGTH words fails all three, and an RMA unit that carries out a write whose frame ends before its data fails ``short``, both in ``make check-cases``. An Ethernet edge that takes the FIFO as full while one word is free fails ``short_overflow`` (``ALARM is 00000008 after a short frame that fills the ingress FIFO``), and one that leaves its reset without discarding fails ``short_reset`` (``RX_DROPPED is 3, expected 1``). These two are patches in ``tests/short_frame/`` that were run by hand and are not in ``make check-cases``.
+Five bad inputs fail these runs, all in ``make check-cases``. A parser that keeps a frame ending before its FLOW_LENGTH words fails ``short``, ``short_overflow`` and ``short_reset``, and an RMA unit that carries out a write whose frame ends before its data fails ``short``. An Ethernet edge that takes the FIFO as full while one word is free fails ``short_overflow`` (``ALARM is 00000008 after a short frame that fills the ingress FIFO``), and one that leaves its reset without discarding fails ``short_reset`` (``RX_DROPPED is 3, expected 1``) and ``short_core_reset`` (``RX_DROPPED is 1, expected 0``). An Ethernet edge that never toggles its overflow flag, survivor 12 of the mutant check, fails ``short_overflow``.
 
-Not run: a short frame cut by a core reset, an overflow at the interface's clock rate, which the parser's read rate rules out, and a frame one byte short, whose MAC pad byte takes the missing byte's place at the pins. The overflow alarm crosses to the core as a toggle, so two overflows within one core cycle can cancel and leave it clear. Only the fast bursts can produce that, and the runs avoid it.
+Not run: a short frame that ends inside a core reset, an overflow at the interface's clock rate, which the parser's read rate rules out, and a frame one byte short, whose MAC pad byte takes the missing byte's place at the pins. The overflow alarm crosses to the core as a toggle, so two overflows within one core cycle can cancel and leave it clear. Only the fast bursts can produce that, and the runs avoid it.
 
 Descriptor fault cases
 ----------------------
@@ -458,16 +461,16 @@ All twelve runs pass on the RTL of fe263b5 in the sign-off's bench check, which 
      - The bank write registers hold the last payload word, so the write repeats it. Assertion ``bank_write_from_payload`` fails in the simulator (case ``mutant_bank_write``), but the mutant check runs its mutants without assertions.
    * - 12
      - the Ethernet edge's overflow flag never toggled
-     - No run of the bench of ``tb/`` overflows the ingress FIFO. The short-frame run ``short_overflow`` does, and fails on it (case ``mutant_overflow``); as a run of the extra bench it is now caught in the sign-off's own count (below).
+     - Caught since the short-frame phases joined the bench of ``tb/``: the ``short_overflow`` phase of ``mbist`` reads ALARM 0 where 0x08 is due (Release 1.1 bench runs, below).
    * - 18
      - a reset synchronizer's bypass input held at 1
-     - The bypass acts in scan shift alone, where the bench holds ``rst_n`` high.
+     - The bypass acts in scan shift alone (``test_mode`` and ``scan_en`` both 1), where only a low ``rst_n`` tells it from the synchronizer. The RTL has no scan chains and the specification promises no chip state after a shift, so the state that a domain reached in shift cannot be checked at the pins (Reset releases, below).
    * - 21
      - a 512x32 wrapper's write enable stuck at 1
      - The write address and data registers hold the last write, so the macro writes it again on every cycle. Assertion ``write_from_request`` fails in the simulator (case ``mutant_sram_write``).
    * - 27
      - a FLOW_MARGIN clear on writes as well as reads
-     - A write that covers FLOW_MARGIN is refused at the header and never reaches the access state (Mutants, above).
+     - A write that covers FLOW_MARGIN is refused at the header, because every word of a write is checked for writability before any access and FLOW_MARGIN never is, so no write reaches the access state at that address and no test can exist (Mutants, above).
 
 These survivors were first listed as a fault of the check, on the reading that its own analysis, which sets aside a mutant that only moves a RAM's pins while they are idle, would have set aside 0, 7 and 21 had it finished. That reading was wrong. The analysis counts any change of a RAM's write strobe as a difference, and in the run below it found survivor 21 able to change the SRAM's write pins in the first frame and gave no verdict on 0 and 7 within its time (``mutants/proofs/spread21.log``, ``spread0.log`` and ``spread7.log``). A repeated write of the same word to the same address is a real change at the pins that no bench can see, and the bars allow for such survivors. ``signoff/pending`` therefore lists the item with every survivor and its reason, and not as a fault of the check.
 
@@ -481,9 +484,36 @@ The short-frame runs are now the sign-off's extra bench (Short frames, above), a
      - why no run fails
    * - 25
      - ``u_core.u_reorder.stage_addr_q`` never reset
-     - The staged address is read only by a flow's first chunk, which always comes in the cycle after a load of the stage (as for the ``stage_load`` survivor of release 1.0, above), so no read sees the reset value. Proved equivalent in one run, undecided within the proof's time in another.
+     - The staged address is read only by a flow's first chunk, which always comes in the cycle after a load of the stage (as for the ``stage_load`` survivor of release 1.0, above), and before the first load ``stage_playing_q``, which is reset, blocks every pool read, so no read sees the reset value. No test can exist. Proved equivalent in one run (its set-aside proof ended ``Property proved``), undecided within the proof's time in another.
 
-No run can catch survivors 0, 7, 18, 21, 25 or 27 at the pins, and the bench of ``tb/`` is locked at release 1.0, so the item stays open below its bar.
+No run can catch survivors 0, 7, 18, 21, 25 or 27 at the pins. Survivor 12 is caught by the bench of ``tb/`` since the short-frame phases joined it.
+
+Release 1.1 bench runs
+----------------------
+
+With the short-frame phases and the reset-release check in tb/, every run of design.json passes in the mutant check's own build of the RTL (its Verilator command with this bench, no mutant selected), plainly and again with +verilator+rand+reset+1, and mutant 12 fails mbist in both (run record Short frames, section Phases of the bench). The runs took 170 s of wall time in that build, four at a time on the shared machine, 71 s of it sync, against the 40 s that the sign-off asks for. The sign-off's mutant check itself was not run again.
+
+Reset releases
+--------------
+
+The resets run checks the release of ``rst_n`` to the cycle where a pin shows it. The framer starts its basic frames when the core's reset synchronizer releases, two ``core_clk`` edges after ``rst_n`` rises, so the first K28.5 lies exactly two cycles past the grid of basic frames and pin latency that ``sync_sweep`` measures later in the same run. On the RTL it comes 1,337 cycles after the release (41 basic frames, 2 edges and a pin latency of 23). A copy of the RTL with three-stage reset synchronizers fails it (``the first K28.5 after rst_n came 1337 cycles after its release, 3 past the basic-frame grid of pin latency 22, not 2``).
+
+The other releases are not seen to the cycle at any pin, for these reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - why no pin shows its cycle
+   * - CPRI domain, from ``rst_n`` or ``cpri_reset``
+     - The FIFO's write side starts at a basic-frame boundary once the release has come back through a synchronizer, so the output moves only by whole basic frames.
+   * - Ethernet domain, from ``rst_n`` or ``eth_reset``
+     - The release shows only as the discard up to the next last beat, on ``eth_rx_clk`` edges whose phase against ``core_clk`` drifts, and the first answer on ``ret_*`` crosses the same clocks.
+   * - ``core_reset``
+     - It starts from the write's own crossing from ``eth_rx_clk``, so its cycle against the pins moves with that phase. The framer restart after it is checked to the basic frame.
+   * - the scan bypass (survivor 18)
+     - It acts in shift alone, where every clock gate is open. The RTL has no scan chains, and the specification promises no chip state after a shift.
+
 
 Not covered
 ===========

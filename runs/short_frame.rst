@@ -125,9 +125,99 @@ Release 1.1
 
 The three runs pass on release 1.1's frozen RTL (commit 4c36e2e, ``make short-frame SIM_THREADS=2`` at c11e26f, 14 s) and on the routed netlist of its flow run (``SHORT_DESIGN_FILES=build/flow/final.v``, 43 s) with the counter lines above unchanged: frames 323, 328 and 322, dropped 7, 2 and 1, errored 0, 3 and 0, committed 18, 19 and 20.
 
+Phases of the bench
+-------------------
+
+The four short-frame scenarios are now phases of runs of the bench itself, short_core_reset (a short frame cut by a core reset) among them, and make short-frame runs them from tb/ with no patch. Runs of 2026-12-21 at ca3ef99, in the simulator on 3 threads, and in a Verilator build made by the mutant check's command of the last release run with this bench (one thread per run, four runs at a time).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - result
+     - time
+   * - ``make short-frame SIM_THREADS=3``
+     - RTL
+     - ``BENCH PASS`` in all four runs
+     - 30 s
+   * - ``make short-frame SIM_THREADS=3 SHORT_BUILD=build/short_frame_netlist SHORT_DESIGN_FILES=.../final.v``
+     - the routed netlist of the release run of release 1.1 (``flow/final.v`` of that build)
+     - ``BENCH PASS`` in all four runs
+     - 116 s
+   * - ``make case-short_frame``, ``case-short_frame_rma``, ``case-short_overflow``, ``case-short_reset``, ``case-mutant_overflow`` (``CASE_SIM_THREADS=3``)
+     - the five bad RTL copies
+     - each fails with its expected line; ``reset_keeps_tail`` also fails ``short_core_reset`` with ``RX_DROPPED is 1, expected 0``
+     - 30 to 42 s each
+   * - the twelve runs of ``design.json``, plain and with ``+verilator+rand+reset+1``
+     - RTL, no mutant
+     - ``BENCH PASS`` in all 24
+     - 170 s for the plain twelve
+   * - the same 24 with ``+signoff_mutant=12``
+     - RTL with mutant 12 (overflow flag never toggled)
+     - ``mbist`` fails in both, ``ERROR at cycle 121041: ALARM is 00000000 after a short frame cut by overflow, expected 00000008``; the other 22 pass
+     - 
+
+The new phase ends as follows on both designs:
+
+.. code-block:: text
+
+   short_core_reset
+   [71917] counters: frames 316 dropped 0 errored 0 late 0 duplicate 0 rma_dropped 0 slips 0 committed 10
+   [93758] counters: frames 15 dropped 0 errored 0 late 0 duplicate 0 rma_dropped 0 slips 0 committed 8
+
+The first line is read after the second core reset, with the counters unchanged for both cut frames. The second is read after the restart, with the counters cleared before it.
+
+Putting ``short_reset`` behind ``registers`` first failed on the control words of Z.32 to Z.39 and Z.48 to Z.55, which ``registers`` writes last. The chip and the register model read the new words. The playout model kept a withdrawn write at its NEVER time, which ended its search, so every later write to that index was hidden. The model now skips withdrawn writes.
+
+The run times of the mutant build, in seconds of wall time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - time
+   * - ``workload``
+     - 107,464
+     - 7.7
+   * - ``jumbo``
+     - 85,687
+     - 5.6
+   * - ``loss`` (with ``short``)
+     - 156,559
+     - 10.1
+   * - ``map``
+     - 126,198
+     - 8.7
+   * - ``rma_flood``
+     - 95,040
+     - 6.1
+   * - ``wrap``
+     - 204,887
+     - 13.8
+   * - ``resets``
+     - 170,573
+     - 11.8
+   * - ``mbist`` (with ``short_overflow``)
+     - 136,392
+     - 8.2
+   * - ``sync``
+     - 1,339,271
+     - 71.2
+   * - ``registers`` (with ``short_reset``)
+     - 115,719
+     - 9.4
+   * - ``race`` (with ``short_core_reset``)
+     - 176,212
+     - 12.2
+   * - ``descriptors``
+     - 83,218
+     - 5.4
+
 Open
 ----
 
 * ``eth_rx_clk`` at 0.25 ns is 64 times the interface's rate. The bursts check the overflow logic of the Ethernet edge, not a rate that the chip meets.
 * The overflow reaches the core as a toggle, so two overflows within one core cycle cancel. The bad input ``early_overflow`` shows it: its second burst overflowed twice within one core cycle (the frame that filled the FIFO at its last word, then the frame behind it), and ALARM read 0. At the interface's rate two overflows are at least one ``eth_rx_clk`` cycle (about two core cycles) apart, and each is seen.
-* Not run: a short frame cut by a core reset, and a frame one byte short.
+* Not run: a short frame that ends inside a core reset, and a frame one byte short. The sign-off's mutant check was not run again with the new bench.
