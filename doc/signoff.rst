@@ -211,10 +211,6 @@ Each own check was seen to fail on a bad input of its own. ``make check-cases`` 
      - ``short-frame``
      - RTL whose Ethernet edge never toggles its overflow flag (mutant survivor 12)
      - ``ERROR at cycle 67631: basic frame 1998 (HFN 7, BF 206): 8 IQ bits differ``
-   * - ``extra_bench``
-     - ``extra-bench-check``
-     - the committed extra bench without the line that selects its run ``short_reset``
-     - ``extra bench: FAIL, build/flow/cases/extra_bench/gilmer_fhb_extra_tb.sv differs from what make extra-bench writes``
 
 The signal-layer check counts every step of a decoded wire, so the one segment (its start and two points) shows as three shapes. The clock case starts from the clock tree database, because extraction refuses a routed database in which a wire meets the pin of another net. The reset-state simulation fails on an output that stays unknown, so both reset cases remove the reset of a register that holds its value (the sticky alarm bit behind ``status[1]``), and a register that is only reset to a wrong value would pass it.
 

@@ -491,7 +491,7 @@ No run can catch survivors 0, 7, 18, 21, 25 or 27 at the pins. Survivor 12 is ca
 Release 1.1 bench runs
 ----------------------
 
-With the short-frame phases and the reset-release check in tb/, every run of design.json passes in the mutant check's own build of the RTL (its Verilator command with this bench, no mutant selected), plainly and again with +verilator+rand+reset+1, and mutant 12 fails mbist in both (run record Short frames, section Phases of the bench). The runs took 170 s of wall time in that build, four at a time on the shared machine, 71 s of it sync, against the 40 s that the sign-off asks for. The sign-off's mutant check itself was not run again.
+With the short-frame phases and the reset-release check in ``tb/``, every run of ``design.json`` passes in the mutant check's own build of the RTL (its Verilator command with this bench, no mutant selected), plainly and again with ``+verilator+rand+reset+1``, and mutant 12 fails ``mbist`` in both (run record Short frames, section Phases of the bench). The runs took 170 s of wall time in that build, four at a time on the shared machine, 71 s of it ``sync``, against the 40 s that the sign-off asks for. The sign-off's mutant check itself was not run again.
 
 Reset releases
 --------------

@@ -128,7 +128,7 @@ The three runs pass on release 1.1's frozen RTL (commit 4c36e2e, ``make short-fr
 Phases of the bench
 -------------------
 
-The four short-frame scenarios are now phases of runs of the bench itself, short_core_reset (a short frame cut by a core reset) among them, and make short-frame runs them from tb/ with no patch. Runs of 2026-12-21 at ca3ef99, in the simulator on 3 threads, and in a Verilator build made by the mutant check's command of the last release run with this bench (one thread per run, four runs at a time).
+The four short-frame scenarios are now phases of runs of the bench itself, ``short_core_reset`` (a short frame cut by a core reset) among them, and ``make short-frame`` runs them from ``tb/`` with no patch. Runs of 2026-12-21 in the simulator on 3 threads, with the bench of b4c36ac and the make files of ca3ef99, and at 552113c in a Verilator build made by the mutant check's command of the last release run with this bench (one thread per run, four runs at a time).
 
 .. list-table::
    :header-rows: 1

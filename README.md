@@ -117,7 +117,7 @@ The test command is
 
     make test
 
-It checks that the committed extra bench is what `make extra-bench` writes, runs the sign-off command's lock, design, bench, coverage and mutant checks, the short-frame runs, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the proof of this revision against release 1.0, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the short-frame runs, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the proof of this revision against release 1.0, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
 
 | command | what it does |
 |---|---|
@@ -131,7 +131,6 @@ It checks that the committed extra bench is what `make extra-bench` writes, runs
 | `make synth-units` | synthesis with every unit kept, for the unit table of the specification's Sizing |
 | `make desc-faults` | the descriptor fault cases: a stuck bit in every descriptor field |
 | `make short-frame` | the bench runs `short`, `short_overflow` and `short_reset` (frames one beat short, at a full ingress FIFO and around an Ethernet reset), from a patch on a copy of the bench |
-| `make extra-bench`, `make extra-bench-check` | writes the same runs as the sign-off's extra bench, `tests/extra_bench/gilmer_fhb_extra_tb.sv`, and checks the committed copy |
 | `make image`, `make layout_image` | pictures of the placed and the routed design |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make equivalence-release` | proves release 1.0's synthesized netlist, rebuilt from its commit, equal to this revision's register by register, with each clock gate read as its registers' enable |
