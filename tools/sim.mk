@@ -1,4 +1,4 @@
-# scan shift and four-state reset simulations
+# scan shift, scan capture and four-state reset simulations
 
 SIM ?= poppy
 SIM_BUILD ?= build/sim
@@ -18,7 +18,7 @@ SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/ve
 SCAN_NETLIST ?= $(SIM_BUILD)/$(SIM_STAGE).v
 SCAN_CHAINS ?= $(SIM_BUILD)/scan_chains.txt
 
-.PHONY: scan-shift reset-state reset-state-netlist
+.PHONY: scan-shift scan-capture reset-state reset-state-netlist
 
 # the flow can rewrite its folder during a run, so the database and its chain list are copied together
 $(SIM_BUILD)/$(SIM_STAGE).odb $(SIM_BUILD)/scan_chains.txt &: $(FLOW_BUILD)/$(SIM_STAGE).odb
@@ -39,6 +39,27 @@ endef
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift_tb.sv
 	$(call sim_check,scan shift,scan_shift_tb,+chains=$(SCAN_CHAINS) $(SCAN_NETLIST),scan_shift)
+
+# capture through open and closed gates: the netlist loads by shift and unloads after one capture edge, the RTL
+# takes the same registers, macro read data and inputs by assignment, and scripts/scan_capture.py compares them
+CAPTURE_SEED ?= 1
+CAPTURE_PATTERNS ?= 4
+CAPTURE_BUILD = $(SIM_BUILD)/scan_capture
+
+define capture_run
+	$(SIM_RUN) --top scan_capture_tb $(SIM_MODELS) $(2) $(CAPTURE_BUILD)/$(1)_probe.sv scripts/scan_capture_tb.sv \
+	  +out=$(CAPTURE_BUILD)/$(1).txt > $(CAPTURE_BUILD)/$(1).log 2>&1 && grep -q "^scan capture: .* written" $(CAPTURE_BUILD)/$(1).log \
+	  || { tail -5 $(CAPTURE_BUILD)/$(1).log; echo "scan capture: FAIL, the $(1) simulation stopped; see $(CAPTURE_BUILD)/$(1).log"; exit 1; }
+endef
+
+scan-capture: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_capture.py scripts/scan_capture_tb.sv
+	@mkdir -p $(CAPTURE_BUILD)
+	@rm -f $(CAPTURE_BUILD)/*.txt
+	$(PYTHON) scripts/scan_capture.py prepare $(SCAN_NETLIST) $(SCAN_CHAINS) --seed $(CAPTURE_SEED) --patterns $(CAPTURE_PATTERNS) \
+	  --netlist-probe $(CAPTURE_BUILD)/netlist_probe.sv --rtl-probe $(CAPTURE_BUILD)/rtl_probe.sv --map $(CAPTURE_BUILD)/map.json
+	$(call capture_run,rtl,$(RTL_FILES))
+	$(call capture_run,netlist,$(SCAN_NETLIST))
+	$(PYTHON) scripts/scan_capture.py compare $(CAPTURE_BUILD)/map.json $(CAPTURE_BUILD)/netlist.txt $(CAPTURE_BUILD)/rtl.txt
 
 reset-state: scripts/reset_state_tb.sv
 	$(call sim_check,reset state,reset_state_tb,$(RTL_FILES),reset_state)
