@@ -4,7 +4,7 @@
 CASES_BUILD ?= $(FLOW_BUILD)/cases
 CASE_SIM_THREADS ?= $(THREADS)
 CASES = utilization spares decap clocks clock_spread signal_layers gds_seal_ring gds_pin \
-  scan_shift reset_state reset_state_netlist equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write mutant_sram_write mutant_overflow extra_bench floorplan_pads floorplan_lockup floorplan_utilization
+  scan_shift scan_capture_closed scan_capture_open scan_capture_order reset_state reset_state_netlist equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write mutant_sram_write mutant_overflow extra_bench floorplan_pads floorplan_lockup floorplan_utilization
 
 .PHONY: check-cases scan-table $(addprefix case-,$(CASES))
 
@@ -116,6 +116,36 @@ scan_shift_make = cp $(FLOW_BUILD)/scan_chains.txt $(case_dir)/chains.txt && \
   $(PYTHON) tests/cases/tie_pin.py $(FLOW_BUILD)/final.v --out $(case_dir)/chain_cut.v --instance "$$flop" --pin SCD --value "1'b0"
 scan_shift_args = $(case_sim) SCAN_NETLIST=$(case_dir)/chain_cut.v SCAN_CHAINS=$(case_dir)/chains.txt
 scan_shift_expect = scan shift: chain 1 cycle [0-9]+: scan_out 0, sent 1
+
+# the capture checks take the netlist and the chain list from the case's folder
+case_capture = $(case_sim) SCAN_NETLIST=$(case_dir)/$(1) SCAN_CHAINS=$(case_dir)/chains.txt
+case_capture_gate = cp $(FLOW_BUILD)/scan_chains.txt $(case_dir)/chains.txt && \
+  $(PYTHON) tests/cases/tie_pin.py $(FLOW_BUILD)/final.v --out $(case_dir)/$(1) --instance $(2) --pin GATE --value "$(3)"
+
+scan_capture_closed_target = scan-capture
+scan_capture_closed_needs = $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
+scan_capture_closed_input = scan_capture_closed/gate_closed.v, the final netlist with the enable of the parser's stage B gate tied low
+scan_capture_closed_make = $(call case_capture_gate,gate_closed.v,u_core.u_parser.u_gate_stage_b.u_gate,1'b0)
+scan_capture_closed_args = $(call case_capture,gate_closed.v)
+scan_capture_closed_expect = scan capture: pattern 0 \(density 0\.5\): [0-9]+ chain flops and [0-9]+ flops off the chains compared, [1-9][0-9]* differ
+
+scan_capture_open_target = scan-capture
+scan_capture_open_needs = $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
+scan_capture_open_input = scan_capture_open/gate_open.v, the final netlist with the enable of the parser's MAC address gate tied high
+scan_capture_open_make = $(call case_capture_gate,gate_open.v,u_core.u_parser.u_gate_mac.u_gate,1'b1)
+scan_capture_open_args = $(call case_capture,gate_open.v)
+scan_capture_open_expect = scan capture: pattern 0 \(density 0\.5\): [0-9]+ chain flops and [0-9]+ flops off the chains compared, [1-9][0-9]* differ
+
+# flops 500 and 1,500 of chain 1 trade places in the list, and nowhere else
+scan_capture_order_target = scan-capture
+scan_capture_order_needs = $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
+scan_capture_order_input = scan_capture_order/chains.txt, the chain list with flops 500 and 1,500 of chain 1 swapped
+scan_capture_order_make = ln -s $(abspath $(FLOW_BUILD))/final.v $(case_dir)/final.v && \
+  awk '{line[NR] = $$0} /^chain / {chain = $$2; count = 0; next} chain == 1 && $$3 != "lockup" {count++; if (count == 500) first = NR; if (count == 1500) second = NR} \
+    END {if (!first || !second) exit 1; held = line[first]; line[first] = line[second]; line[second] = held; for (n = 1; n <= NR; n++) print line[n]}' \
+    $(FLOW_BUILD)/scan_chains.txt > $(case_dir)/chains.txt
+scan_capture_order_args = $(call case_capture,final.v)
+scan_capture_order_expect = scan capture: pattern [0-9]+: .* \(chain 1 flop (499|1499)\) is loaded [01] in the netlist, the pattern has [01]
 
 reset_state_target = reset-state
 reset_state_needs = $(RTL_FILES)
