@@ -85,7 +85,7 @@ IOVDD and IOVSS supply no core cell, so the drop check leaves them out, and they
 Own checks
 ==========
 
-``make checks`` runs these on ``CHECK_STAGE`` (default ``final``), and then the scan shift and reset-state simulations of ``tools/sim.mk`` on that stage's netlist. Each prints its figure, and any failure fails the target, the others still running. A check that cannot read its input fails.
+``make checks`` runs these on ``CHECK_STAGE`` (default ``final``), and then the scan shift, scan capture and reset-state simulations of ``tools/sim.mk`` on that stage's netlist. Each prints its figure, and any failure fails the target, the others still running. A check that cannot read its input fails.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,7 @@ OWN_CHECKS = utilization spares decap clocks signal_layers gds
 checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory check-$$check CHECK_STAGE=$(CHECK_STAGE) || status=1; done; \
-	for bench in scan-shift reset-state-netlist; do $(MAKE) --no-print-directory $$bench SIM_STAGE=$(CHECK_STAGE) || status=1; done; \
+	for bench in scan-shift scan-capture reset-state-netlist; do $(MAKE) --no-print-directory $$bench SIM_STAGE=$(CHECK_STAGE) || status=1; done; \
 	exit $$status
 
 # each script prints its own lines after its name or FAIL; the log holds the rest
