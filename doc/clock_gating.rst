@@ -159,8 +159,8 @@ registers, so a closed gate holds its bank through the capture edge as the hold 
 BIST runs with ``test_mode`` high and ``scan_en`` low, so gates follow their functional enables. The SRAM
 wrappers' BIST address and pattern registers load on ``bist_en``. A wrapper's read-data register loads on a
 macro read in the cycle before, from either port and from BIST, because the last March reads land after
-``bist_en`` has fallen. Capture through a closed gate is not checked by the own scan simulation, which compares
-only the bits shifted through.
+``bist_en`` has fallen. The own scan capture simulation compares every flip-flop
+with the RTL after captures through open and closed gates (Test, section Scan capture).
 
 Reset
 -----

@@ -253,5 +253,5 @@ The plan of release 1.1 (Clock gating) was reviewed against the requirements bef
    * - C8
      - The scan shift simulation compares only the bits shifted through a chain, never the bits unloaded after a capture, so a capture through a closed gate is not checked, and enables fed by flip-flops off the chains are not controlled in capture.
      - low
-     - None in this release: capture patterns come from the tester's ATPG, which models each gate as logic.
-     - Open (README, What is open).
+     - Checked. The own scan capture simulation loads random patterns, takes one capture edge and compares every flip-flop with the RTL's next state, through open and closed gates. The only flip-flops off the chains are the reset synchronizer stages, which a shift with ``rst_n`` high leaves at 1, so no enable depends on an uncontrolled flop.
+     - ``make scan-capture`` on the final netlist (run record "Scan capture through gated register banks").

@@ -59,6 +59,8 @@ A pattern therefore takes 2,025 shift cycles to load and unload (the two longer 
 
 The reset synchronizers stay off the chains, so that a shifted pattern can never assert a domain reset in capture. The spare flops have their clock and data tied low.
 
+Every flip-flop of the kit resets to 0, so a register that resets to 1 is held inverted: its flop resets to 0 and the logic around it takes the complement. Such a flop carries the complement of the RTL register on its chain. Its elaboration kind in the chain list ends in ``PN1`` (``u_core.u_ingress_fifo.rd_empty_q$_DFF_PN1_``, say), and 264 flops of release 1.1 are of this kind. A pattern written from RTL values must invert these bits.
+
 Lockup latches
 --------------
 
@@ -156,4 +158,23 @@ The bench run ``mbist`` reported "memory BIST done after 5124 core cycles" with 
 Checks
 ======
 
-``make scan-shift`` shifts random, all-ones and all-zeros patterns through the four chains of a netlist with the kit's cell models, from an unknown start, with three captures, and fails on any wrong bit at ``scan_out``, on a nonzero ``scan_out`` in capture and on any domain reset. ``make floorplan-check`` holds the chain list to four balanced chains with a lockup latch at every clock change and no synchronizer flop on a chain. ``make reset-state`` and ``make reset-state-netlist`` fail if an output stays unknown after reset. Each of these was seen to fail on a bad input of its own (``make check-cases``, listed in the sign-off document under Own checks).
+``make scan-shift`` shifts random, all-ones and all-zeros patterns through the four chains of a netlist with the kit's cell models, from an unknown start, with three captures, and fails on any wrong bit at ``scan_out``, on a nonzero ``scan_out`` in capture and on any domain reset. ``make scan-capture`` checks what a capture loads, described below. ``make floorplan-check`` holds the chain list to four balanced chains with a lockup latch at every clock change and no synchronizer flop on a chain. ``make reset-state`` and ``make reset-state-netlist`` fail if an output stays unknown after reset. Each of these was seen to fail on a bad input of its own (``make check-cases``, listed in the sign-off document under Own checks).
+
+Scan capture
+------------
+
+``make scan-capture`` runs two simulations of one bench (``scripts/scan_capture_tb.sv``) and compares them. In the first, the netlist (``SCAN_NETLIST``, by default the one of ``SIM_STAGE``) loads a pattern through the chains of the chain list (``SCAN_CHAINS``), takes one capture edge and shifts the result out while the next pattern goes in. In the second, the RTL of ``design.json`` is given the same pattern by assignment to its registers, just after a clock edge, and takes the same capture edge. Both see the same pin values in capture, with random Ethernet inputs and ``frame_sync``, and the same read data on every SRAM output, forced at the macro pins, so that neither depends on the SRAM contents. ``scripts/scan_capture.py`` writes the patterns from a fixed seed (``CAPTURE_SEED``, 1) and compares the results. The default is four patterns (``CAPTURE_PATTERNS``), with a share of ones of 0.5, 0.25, 0.75 and 0.5, so that enables of several terms both open and close.
+
+A chain flop's name gives its RTL register and bit (``u_core.u_rebuilder.g_lane[1].frame_q[40]$_DFF_P_`` is bit 40 of ``frame_q`` in ``g_lane[1]``), and the bits of an array count across the whole array, the first element at the top. Flops of kind ``PN1`` are inverted as described under Chains. The check fails on any of the following:
+
+* a chain flop whose value in place after the load differs from the pattern, in either simulation
+* a chain flop whose unloaded bit differs from the RTL's next state, or is unknown
+* a clock gate whose latch holds another value in the netlist than in the RTL before the capture edge
+* a reset synchronizer stage that differs before or after the capture edge, or a domain reset asserted in capture
+* an output pin that differs before the capture edge
+* fewer than 100 gates open, or 100 closed, over all captures
+
+The 16 reset synchronizer stages are off the chains and are read in place in both simulations. The RTL gives them 1, as a shift with ``rst_n`` high leaves them. Left out of the comparison are the lockup latches and the spare flops, which hold no RTL register, and the RTL register bits that no flop holds because nothing reads them (``reg_wdata_q[30:24]`` of ``u_rma``). These bits are given random values and listed by name. The RTL's assertions are turned off, because a pattern need not be a state that the chip can reach.
+
+The check fails on three bad inputs of ``make check-cases``: the enable of the parser's stage B gate tied low, the enable of its MAC address gate tied high, and a chain list with flops 500 and 1,500 of chain 1 swapped.
+

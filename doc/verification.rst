@@ -502,7 +502,7 @@ Not covered
 Known weaknesses
 ================
 
-- Release 1.1's scan capture through a closed gate is not checked: the scan shift simulation compares only the bits shifted through a chain.
+- Release 1.1's scan capture is checked with four random patterns, in which 170 of the 277 gates were closed every time and 15 open every time (run record "Scan capture through gated register banks").
 - The registers cut from the proof against release 1.0 (1,253 bits) rest on the bench for their own next state.
 
 - ``playout_latency_cycles`` is measured from the pins, so it rests on two readings of the specification: the match follows from the shortest ``frame_sync`` edge-to-boundary delay of 32 cycles, and the crossing-to-pin time is the 18 cycles of a centred FIFO and the output register.

@@ -352,6 +352,7 @@ Records
 
 - ``first_synthesis.rst``: the first synthesis of the whole RTL, the area cuts that followed and the size of the cell region.
 - ``scan_and_reset_checks.rst``: the scan shift and reset-state simulations on the placed netlist, and the bad inputs they were seen to fail on.
+- ``scan_capture.rst``: the scan capture simulation on release 1.1's routed netlist, every flop compared with the RTL after captures through open and closed gates, and its three bad inputs.
 - ``placement.rst``: the first placements, tie cells, scan, the placed timing and the equivalence proof.
 - ``routing.rst``: SRAM read registers, clock trees, the global-route overflow in the centre gap of row B, and the first sign-off of the routed design.
 - ``spare_tiles.rst``: the two tiles west of rows A and B that could hold no whole spare group, and the rows removed there.
