@@ -12,7 +12,7 @@ OWN_CHECKS = utilization spares decap clocks signal_layers gds
 checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory check-$$check CHECK_STAGE=$(CHECK_STAGE) || status=1; done; \
-	for bench in scan-shift reset-state-netlist; do $(MAKE) --no-print-directory $$bench SIM_STAGE=$(CHECK_STAGE) || status=1; done; \
+	for bench in scan-shift scan-capture reset-state-netlist; do $(MAKE) --no-print-directory $$bench SIM_STAGE=$(CHECK_STAGE) || status=1; done; \
 	if [ $(CHECK_STAGE) = final ]; then \
 	  $(MAKE) --no-print-directory clock-spread CLOCK_DB=$(FLOW_BUILD)/final.odb CLOCK_SPEF=$(FLOW_BUILD)/eco_slow.spef || status=1; \
 	fi; \
