@@ -2,7 +2,7 @@
 Floorplan
 =========
 
-The die is pad-limited. Its width is set by the 43 pads of the south row, and its height by the memory stack and the cell region that the core must hold. The cell region lies against the south pad row and spans the core width. The twelve SRAMs sit in three rows inside it, with a channel for the reorder logic between the two bank rows and a region for the framer east of them. The cell region takes the whole core, and decap fills the rows that the cells leave empty.
+The die is pad-limited. Its width is set by the 43 pads of the south row, and its height by the memory stack and the cell region that the core must hold. The cell region lies against the south pad row and spans the core width. The twelve SRAMs sit in three rows inside it, with a channel for the reorder logic between the two bank rows and a region for the framer east of them. The cell region holds the lower 255 of the core's 261 rows, the six rows above it take decap, and decap also fills the rows that the cells leave empty.
 
 The floorplan is built by ``flow/floorplan.tcl`` and the power grid by ``flow/pdn.tcl``. Their numbers are in ``flow/settings.tcl``. Every position is computed from these numbers and from the sizes of the cells as read from LEF, and every object is found by its master name or instance name. All coordinates below are in um from the die's lower left corner.
 
@@ -25,7 +25,7 @@ Die and pad ring
 
 The pad cells therefore start 140 um inside the die edge, and the core side of the ring lies 320 um inside it. The south row needs 43 x 80 = 3,440 um between the corners. The die width is 2 x (70 + 70 + 180) + 3,440 + 20 = 4,100 um. The 20 um left over in the south row go into the five gaps on both sides of the four supply pads, 4 um each, and the other pads of that row abut. The north row (34 pads) is spread evenly with 21 um gaps, and the east and west rows (4 pads each) with 148 um gaps. IO fillers close every gap, so the ring's supply rails run round the die.
 
-The die height of 1,700 um leaves 1,060 um inside the pad cells. The macro stack needs about 830 um of it (see below), and the cell region at the target utilization needs the whole core of 987 um (see Cell region height). The die is 2.41 times wider than tall.
+The die height of 1,700 um leaves 1,060 um inside the pad cells. The macro stack needs about 830 um of it (see below), and the cell region at the target utilization needs 964 um of the core's 987 um (see Cell region height). The die is 2.41 times wider than tall.
 
 The pads follow the pinout of the specification, west to east on the north and south rows and south to north on the east and west rows. The order is listed in ``flow/settings.tcl``, and the floorplan stops if the ``u_pad_*`` instances of the netlist differ from that list. The design's ports are placed on the bond pads, on TopMetal2.
 
@@ -44,7 +44,9 @@ Between the pad cells and the core there are 35 um for the core ring. From the c
    * - core size
      - 3,389.76 x 986.58 um, 261 rows
    * - cell region
-     - 261 rows, the whole core
+     - 255 rows, (355.20, 355.32) to (3,744.96, 1,319.22)
+   * - decap band above it
+     - 6 rows, 22.68 um
 
 SRAM pins and orientation
 =========================
@@ -140,68 +142,39 @@ Rows within 5 um above or below a macro and within 3 um of its sides are removed
 Cell region height
 ==================
 
-The height of the cell region is the setting ``cell_region_height`` (make variable ``CELL_REGION_HEIGHT``), rounded down to whole rows and limited to the core. It is chosen so that standard cells fill at most 53% of the free row area, which is the region's rows less the macros and their halos. The rows under the soft blockages count as free. The cell area is taken after the repair of detailed placement, scan flops, tie cells and the scan enable tree included.
+Utilization is the area of the routed standard cells, fill and decap aside, over the free rows of the cell region. The free rows are the region's rows less the macros with their halos and less the strips that the spare stage removes as too narrow for a spare group. The rows under the soft blockages count as free. The own utilization check (``make checks``) and the README count on this basis, and the check holds the figure to 53% within half a point and fails if any standard cell lies above the region.
 
-The first estimate was 851 um (225 rows, 850.50 um), for 614,000 um2 of cells (about 31,000 cells at 20 um2 each). The first synthesis of the full RTL gave 0.86 mm2, which would have filled 64% of the whole core once the scan flops were counted. The region is now derived from the flow run on the RTL with the 32-word return FIFO and the 16-word CPRI FIFO.
+The height of the region is the setting ``cell_region_height`` (make variable ``CELL_REGION_HEIGHT``), rounded down to whole rows and limited to the core. The region starts at the core's south edge. A hard placement blockage covers the rows above it until the decap stage, which removes the blockage and fills those rows with decap cells and fill. The decap check counts these rows with the rest.
 
-.. list-table::
+Each row gives 12,813.29 um2 of free rows above row B, and the whole core (261 rows) has 1,699,650 um2 after the spare stage. For a routed cell area A the region needs A / 0.53 of free rows, so it gives up (1,699,650 - A / 0.53) / 12,813.29 rows at the top of the core, rounded to the nearest row. The area that the flow adds after detailed placement (clock trees, hold repair, spare groups and the routed repair, about 12% of the placed area) is why the region is set from the routed cells and not from the placed ones.
+
+.. list-table:: Cell region of release 1.2
    :header-rows: 1
 
-   * - stage
-     - standard cells
-     - cell area (um2)
-   * - synthesis
-     - 39,126
-     - 666,342
-   * - floorplan, with scan flops
-     - 39,126
-     - 780,660
-   * - global placement, with tie cells, lockup latches and the scan enable tree
-     - 43,393
-     - 809,427
-   * - detailed placement, after repair
-     - 44,548
-     - 819,418
-
-Each um of height above row B adds 3,389.76 um2 of free rows (12,813.29 um2 a row), and the whole core (261 rows) has 1,620,422 um2. For a cell area A the region needs A / 0.53 of free rows, so it gives up floor((1,620,422 - A / 0.53) / 12,813.29) rows at the top of the core. For A = 819,418 um2 that is 5 rows, which set the first region of 256 rows (967.68 um, setting 968).
-
-The clock trees, hold repair, the spare groups and the routed repair add area after detailed placement, and with that first region the routed design filled 55.7% of its free rows (866,614 um2 of cells, run "routed, scan_en tree kept, 0.2 ns setup margin"). The die is set by the pad ring, so the region cannot grow beyond the core. The region now takes the whole core (setting 987), and no decap band is left. The spare stage removes 4,039 um2 of rows that are too narrow for a spare group (see the run record "Spare tiles"), so 1,616,384 um2 of free rows remain, which hold 856,683 um2 of cells at 53%.
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage (run "SRAM lead 0.7, corner RC")
-     - standard cells
-     - cell area (um2)
+   * - run
+     - region
+     - routed cells, fill and decap aside
+     - free rows (um2)
      - utilization
-   * - detailed placement
-     - 43,324
-     - 800,831
-     - 49.4%
-   * - clock trees, with their repair
-     - 45,008
-     - 830,640
-     - 51.3%
-   * - spare groups
-     - 45,618
-     - 838,055
-     - 51.8%
-   * - global route, with its repair and antenna diodes
-     - 46,061
-     - 842,633
-     - 52.1%
-   * - routed repair, final
-     - 46,245
-     - 843,981
-     - 52.2%
+   * - release 1.1 (release run)
+     - 261 rows, whole core
+     - 41,619 on 869,457 um2
+     - 1,699,650
+     - 51.2%
+   * - region of 257 rows (setting 972, flow run on release 1.1's RTL)
+     - 257 rows, 971.46 um
+     - 41,251 on 862,096 um2
+     - 1,648,397
+     - 52.3%
+   * - region of 255 rows (setting 964, flow run at 3bdb9a6)
+     - 255 rows, 963.90 um
+     - 41,063 on 860,107 um2
+     - 1,622,770
+     - 53.0%
 
-The final design keeps 12,702 um2 (0.8 points) below the target. The 43,150 um2 added after detailed placement are the clock trees (20,847 um2), the hold cells (15,431 um2 in 1,218 cells, 9,319 um2 of them at SRAM inputs) and the spare groups (7,415 um2), less 545 um2 that the other cells lost in all. Decap fills 88.4% of the row area that detailed placement leaves empty. The lead of the SRAM clock pins (see Clock trees) and the routed repair on sign-off's RC corners (see Routing) keep the hold cells and the routed repair this small, and the run record "Cell area after placement" gives the figures.
+The first region cut four rows, for 52.75% on release 1.1's routed cells, and its own routed cells came to 52.3%. Their 862,096 um2 give (1,699,650 - 862,096 / 0.53) / 12,813.29 = 5.7 rows, so the region gives up six rows and keeps 255 (963.90 um, up to y = 1,319.22 um, setting 964). The floorplan check at detailed placement accepts a placed utilization up to 53% and down to 7 points under it (the setting ``post_placement_growth``), which covers the growth after placement with some room. The placed design of the 255-row region fills 47.6%.
 
-The table and the paragraph above are for the layout of 507f6b9, before the review at freeze. In the release run, with 32 reorder slots, the descriptor check, the gated FIFO words and the narrower halos, the final layout holds 46,260 cells on 892,763 um2, 52.5% of 1,699,650 um2 of free rows, 47.6% after detailed placement, and decap fills 85.1% of the row area that detailed placement leaves empty (own checks of the release run).
-
-Release 1.1 moves most registers behind clock gates and removes their hold multiplexers. Detailed placement then holds 35,827 cells on 772,905 um2, 45.4% of the whole core's 1,703,016 um2 of free rows, and the final layout 41,339 cells on 865,901 um2 (fill and decap aside), 51.2% of 1,699,650 um2 (flow run of the revision freeze, 8 threads). By the rule above the region would give up floor((1,703,016 - 772,905 / 0.53) / 12,813.29) = 19 rows, but the 93,000 um2 that the clock trees, hold repair, spares and the routed repair add would then fill 59.5% of the shorter region's rows. A region of the whole core less three rows would end at 52.1%, while its placed utilization of 46.4% would be more than 5 points under the target, which the floorplan check takes as a region too large for its cells. The region therefore takes the whole core again (setting 987), and decap fills the rows that the cells leave empty.
-
-The floorplan reports the utilization on every run, and stops if the region ends less than one vertical halo above row B.
+The floorplan reports the utilization on every run, and stops if the region ends less than one vertical halo above row B. With 255 rows the region ends 131.77 um above row B.
 
 Power grid
 ==========

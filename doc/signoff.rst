@@ -85,7 +85,7 @@ IOVDD and IOVSS supply no core cell, so the drop check leaves them out, and they
 Own checks
 ==========
 
-``make checks`` runs these on ``CHECK_STAGE`` (default ``final``), and then the scan shift, scan capture and reset-state simulations of ``tools/sim.mk`` on that stage's netlist. Each prints its figure, and any failure fails the target, the others still running. A check that cannot read its input fails.
+``make checks`` runs these on ``CHECK_STAGE`` (default ``final``), and then the scan shift, scan capture and reset-state simulations of ``tools/sim.mk`` on that stage's netlist. The clock spread check runs only on the final layout, whose routed repair wrote the parasitics that it reads. Each prints its figure, and any failure fails the target, the others still running. A check that cannot read its input fails.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ Own checks
      - rule
    * - cell region utilization
      - ``scripts/check_utilization.tcl``
-     - standard cells (fill and decap aside) fill at most 53% of the cell region's free rows
+     - routed standard cells (fill and decap aside) fill 52.5% to 53.5% of the cell region's free rows, and none lies above the region
    * - spare groups
      - ``scripts/check_spares.tcl``
      - every 200 um tile of the cell region that holds rows has two NAND2, two NOR2, two inverters, a MUX2 and a flip-flop with every input tied and no load, and the spares with their own tie cells take under 3% of the cell area
@@ -111,6 +111,9 @@ Own checks
    * - GDS
      - ``scripts/check_gds.py``
      - one top cell, a seal ring spanning the die with every cell inside its opening, fill on every metal, and every pin of the top cell on drawn metal with its label
+   * - clock spread
+     - ``scripts/clock_spread.tcl``
+     - at the slow corner in functional mode, on the routed repair's parasitics, the latest less the earliest register clock arrival is at most 0.3 ns on ``core_clk``, 0.110 ns on ``eth_rx_clk`` and 0.011 ns on ``cpri_clk`` (the setting ``clock_spread_limits``), SRAM clock pins and scan lockup latches aside
 
 Tiles are counted from the core's lower left corner, and a spare belongs to the tile that holds its centre. A spare is recognised by its function, not its name. The port registers of an SRAM are the registers that its read data reaches through buffers, inverters and delay cells, and those that drive its inputs in the same way. Skew between registers is judged by the sign-off command's clock check, not here. The signal-layer check stands in for the sign-off command's top-layer item, which also counts the chip's ports on the bond pads' TopMetal2 (see the pending list). The clock check extracts the routed wires with the flow platform's rules and estimates unrouted ones from placement. The planned lead, the tile size, the spare area limit, the decap share, the utilization target and the cell region height are read from ``flow/settings.tcl``.
 

@@ -8,7 +8,9 @@ The chip is one level, ``gilmer_fhb``: the pad ring and one core instance ``u_co
 
 The RTL was frozen at ``REORDER_SLOTS`` = 16 with the cell region fixed over the whole core. A later RTL change needs a reason from a report, a review or a failing test, and is recorded here with it. Three changes were made after the freeze. The first two come from the design review at freeze (third review table in the design review document). ``REORDER_SLOTS`` is 32, the planned value, because the cell counts at 16 and 32 slots differ by less than synthesis settings alone move a count, and 16 slots left half of both descriptor SRAMs empty. The scheduler now checks every descriptor that it reads and the arrival time feeds a per-flow margin register, because most descriptor bits were written and never read. The third follows from the first two: with them the placed cells filled 53.3% of the cell region's free rows, against the 53% fixed at the freeze, so the words of the three clock-crossing FIFOs now load on a clock gated by their own write enable (one gate with a test enable per word, opened by ``scan_en``) instead of through a hold multiplexer on every bit, since the kit has no flip-flop with an enable. The FIFOs' behaviour at their ports is unchanged.
 
-Release 1.1 keeps the function, the interfaces, the pinout, the die and the macros of release 1.0 and draws less power. Every register bank that loads seldom is clocked through a gate of its own and has lost its hold multiplexers (Clock gating document). The RTL was frozen again for it at commit 4c36e2e, with 277 gates in 117 banks over 6,983 of the 8,127 flip-flops. Synthesis with every unit kept then gave 31,452 standard cells on 621,646 um2, and detailed placement 35,827 cells on 772,905 um2 (Sizing). The cell region keeps the whole core, because the clock trees, hold repair and spares add about an eighth to the placed area, and a region cut to 53% at placement would end above 53% at the final layout (floorplan document, Cell region height).
+Release 1.1 keeps the function, the interfaces, the pinout, the die and the macros of release 1.0 and draws less power. Every register bank that loads seldom is clocked through a gate of its own and has lost its hold multiplexers (Clock gating document). The RTL was frozen again for it at commit 4c36e2e, with 277 gates in 117 banks over 6,983 of the 8,127 flip-flops. Synthesis with every unit kept then gave 31,452 standard cells on 621,646 um2, and detailed placement 35,827 cells on 772,905 um2 (Sizing). Release 1.1 kept the whole core as its cell region.
+
+Release 1.2 keeps the RTL of release 1.1 and fixes the cell region for 53% utilization against the south row. Utilization counts the routed standard cells, fill and decap aside, over the region's free rows. The region is 255 rows high (963.90 um from the core's south edge, setting 964), set by the 862,096 um2 of routed cells of a flow run on a region of 257 rows, and the six rows above it take decap (floorplan document, Cell region height).
 
 One change was made after this freeze, from the sign-off's mutant check. Assertions in the parser and in the two-port SRAM wrappers now hold the bank write strobe and the macro enables to their requests. The gated address and data registers keep the last access, so a spurious strobe repeats it unseen at the pins, and two such mutants had survived every bench run. The synthesized netlist is identical to that of the freeze.
 
