@@ -84,17 +84,23 @@ output_ns = [0.0, 10.0]
 name = ["u_pad_cpri_tx_*/pad", "u_pad_ret_*/pad", "u_pad_status_*/pad", "u_pad_scan_out_*/pad"]
 reason = "the board's 5 pF exceeds the output pads' Liberty limit, though their delay tables reach 15 pF"
 
+# the macros simulate as the kit's core models inside the bench's own wrappers, which post every strobe of
+# the pins to the bench's SRAM checker and can force a read fault for the BIST fault passes
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/fhb_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/fhb_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/fhb_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/fhb_sram_models.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -114,6 +114,7 @@ class fhb_bench;
     endfunction
 
     task finish_test();
+      sram_report();
       if (model.problems != 0) fail($sformatf("the reference model reported %0d problems", model.problems));
       note($sformatf("checked %0d basic frames, %0d IQ fields against the model, %0d zero IQ fields, %0d control words and %0d responses",
                      frames_checked, iq_frames_checked, zero_iq_checked, cw_frames_checked, responses));
@@ -272,6 +273,7 @@ class fhb_bench;
         end
         ingress_busy = 1;
         before_send(item);
+        sram_expect_item(item);
         drive_item(item);
         after_send(item);
       end
@@ -2163,6 +2165,7 @@ class fhb_bench;
       pins.bist_start = 0;
       wait_cycles(200);
       if (pins.status != 2'b01) fail($sformatf("status is %b after BIST, expected done without failure", pins.status));
+      bist_fault_passes();
 
       // after a chip reset, undefined control words and map never reach the radio
       bring_up();
@@ -3069,6 +3072,227 @@ class fhb_bench;
     // run selection
     bit monitoring;
 
+
+    // SRAM pin checker: the macro models post every strobe, which must be one that the bench's traffic asks for
+    int sram_epoch;
+    int sram_bank_expected[bit [31:0]][$];
+    int sram_budget[fhb_sram_watch_pkg::UNITS];
+    int sram_writes[fhb_sram_watch_pkg::UNITS];
+    int sram_reads[fhb_sram_watch_pkg::UNITS];
+    int sram_bist_accesses;
+    int sram_shift_strobes;
+    int sram_iq_frames;
+
+    function void sram_sync_epoch(int epoch);
+      if (epoch == sram_epoch) return;
+      sram_epoch = epoch;
+      sram_bank_expected.delete();
+      foreach (sram_budget[u]) sram_budget[u] = 0;
+      sram_iq_frames = 0;
+    endfunction
+
+    function bit [31:0] sram_payload_word(ref byte unsigned b[$], input int at);
+      bit [31:0] word;
+      for (int k = 0; k < 4; k++) word[8*k +: 8] = (at + k < b.size()) ? b[at + k] : 8'h00;
+      return word;
+    endfunction
+
+    // the payload words that a frame can write, at the ring words that the model gives where it has the session
+    function void sram_expect_item(fhb_ingress_item item);
+      bit [15:0] ethertype;
+      int header;
+      int start;
+      int words;
+      int base;
+      int address;
+      fhb_session s;
+      fhb_rma_request request;
+      sram_sync_epoch(fhb_sram_watch_pkg::epoch);
+      request = item.request;
+      if (request != null) begin
+        if (!request.write) return;
+        if (request.address >= REG_CW_BASE && request.address < REG_CW_BASE + 4 * BF_PER_HF)
+          sram_budget[fhb_sram_watch_pkg::UNIT_CW] += (request.length + 3) / 4;
+        if (request.address >= REG_MAP_BASE && request.address < REG_MAP_BASE + 8 * BF_PER_HF)
+          sram_budget[fhb_sram_watch_pkg::UNIT_MAP] += (request.length + 3) / 4;
+        if (request.address == REG_CONTROL && request.data.size() == 4 && request.data[3][0])
+          fork
+            begin
+              while (request.t_response == 0) @(posedge pins.core_clk);
+              fhb_sram_watch_pkg::epoch++;
+            end
+          join_none
+        return;
+      end
+      if (item.bytes.size() < 22) return;
+      header = ({item.bytes[12], item.bytes[13]} == 16'h8100) ? 18 : 14;
+      ethertype = {item.bytes[header - 2], item.bytes[header - 1]};
+      if (ethertype != ETHERTYPE_ECPRI && ethertype != ETHERTYPE_ROE) return;
+      sram_iq_frames++;
+      for (int u = 8; u < 10; u++) sram_budget[u]++;
+      start = header + 8;
+      words = (item.bytes.size() - start + 3) / 4;
+      s = item.session;
+      if (s != null && words > s.length_words) words = s.length_words;
+      base = (s != null) ? s.ring_base + (item.packet % s.extents) * s.length_words : -1;
+      for (int w = 0; w < words; w++) begin
+        address = (base < 0) ? -1 : (base + w) % 4096;
+        sram_bank_expected[sram_payload_word(item.bytes, start + 4 * w)].push_back(address);
+      end
+    endfunction
+
+    function void sram_check(fhb_sram_watch_pkg::fhb_sram_access a);
+      string where;
+      int address;
+      int found;
+      where = $sformatf("%s %s %s of word %0d at %0.3f ns", fhb_sram_watch_pkg::unit_name(a.unit),
+                        a.bist ? "BIST" : (a.port == 0 ? "port A" : "port B"), a.write ? "write" : "read",
+                        a.address, a.at_ns);
+      if (a.unit < 0) begin
+        fail($sformatf("SRAM access in an instance of no known unit: %s", fhb_sram_watch_pkg::unknown_name));
+        return;
+      end
+      // scan shift moves the chains through the wrappers' registers, and the specification promises no state after it
+      if (a.scan_en) begin
+        sram_shift_strobes++;
+        return;
+      end
+      if (a.write) sram_writes[a.unit]++;
+      else sram_reads[a.unit]++;
+      if (a.in_reset) begin
+        fail($sformatf("%s while rst_n is low", where));
+        return;
+      end
+      if (a.bist) begin
+        sram_bist_accesses++;
+        if (!a.test_mode) fail($sformatf("%s outside test mode", where));
+        return;
+      end
+      sram_sync_epoch(a.epoch);
+      if (!a.write) return;
+      if (a.unit < 8) begin
+        address = 512 * a.unit + a.address;
+        found = -1;
+        if (sram_bank_expected.exists(a.data[31:0])) begin
+          foreach (sram_bank_expected[a.data[31:0]][i]) begin
+            if (sram_bank_expected[a.data[31:0]][i] == address) found = i;
+            else if (found < 0 && sram_bank_expected[a.data[31:0]][i] < 0) found = i;
+          end
+          if (found < 0)
+            fail($sformatf("%s: data %h belongs at pool word %0d", where, a.data[31:0], sram_bank_expected[a.data[31:0]][0]));
+        end else begin
+          fail($sformatf("%s: data %h is no payload word of a frame sent since reset that has not been written", where, a.data[31:0]));
+        end
+        if (found >= 0) begin
+          sram_bank_expected[a.data[31:0]].delete(found);
+          if (sram_bank_expected[a.data[31:0]].size() == 0) sram_bank_expected.delete(a.data[31:0]);
+        end
+        return;
+      end
+      if (sram_budget[a.unit] <= 0) fail($sformatf("%s without a request that writes it", where));
+      else sram_budget[a.unit]--;
+    endfunction
+
+    // Strobes in reset are judged an edge later, with the others of their edge. The simulator applies an
+    // asynchronous reset only on an edge, so from a random start a domain whose reset net starts low keeps
+    // its start state until the first clock edge. A read or BIST strobe at the run's first edge in reset
+    // shows that, and the strobes of that edge are then passed over.
+    fhb_sram_watch_pkg::fhb_sram_access sram_held[$];
+    int sram_edges_excused;
+
+    function void sram_judge_held(bit all);
+      fhb_sram_watch_pkg::fhb_sram_access group[$];
+      bit unreset;
+      while (sram_held.size() > 0 && (all || sram_held[0].at_ns < $realtime)) begin
+        group = {};
+        unreset = 0;
+        while (sram_held.size() > 0 && sram_held[0].at_ns == (group.size() ? group[0].at_ns : sram_held[0].at_ns)
+               && (all || sram_held[0].at_ns < $realtime)) begin
+          group.push_back(sram_held.pop_front());
+          if (group[$].read || group[$].bist) unreset = 1;
+        end
+        if (unreset && group[0].epoch == 1 && group[0].at_ns < pins.core_period && sram_edges_excused == 0) begin
+          sram_edges_excused++;
+          note($sformatf("%0d SRAM strobes at %0.3f ns, before the simulator applied the first reset", group.size(),
+                         group[0].at_ns));
+          continue;
+        end
+        foreach (group[i]) sram_check(group[i]);
+      end
+    endfunction
+
+    function void sram_drain();
+      fhb_sram_watch_pkg::fhb_sram_access a;
+      while (fhb_sram_watch_pkg::accesses.size() > 0) begin
+        a = fhb_sram_watch_pkg::accesses.pop_front();
+        if (a.in_reset) sram_held.push_back(a);
+        else sram_check(a);
+      end
+      sram_judge_held(0);
+    endfunction
+
+    function void sram_report();
+      string text;
+      int total;
+      sram_drain();
+      sram_judge_held(1);
+      total = 0;
+      text = "";
+      for (int u = 0; u < fhb_sram_watch_pkg::UNITS; u++) begin
+        total += sram_writes[u] + sram_reads[u];
+        text = {text, $sformatf(" %0d/%0d", sram_writes[u], sram_reads[u])};
+      end
+      note($sformatf("SRAM pins: writes/reads by unit%s, %0d BIST accesses, %0d strobes in scan shift not judged", text,
+                     sram_bist_accesses, sram_shift_strobes));
+      if (fhb_sram_watch_pkg::unknown_instances != 0)
+        fail($sformatf("%0d SRAM instances of no known unit, such as %s", fhb_sram_watch_pkg::unknown_instances,
+                       fhb_sram_watch_pkg::unknown_name));
+      if (total == 0) fail("the SRAM models posted no access, so the SRAM pin checker saw nothing");
+    endfunction
+
+    // BIST fault passes: one forced read fault, and the status pins must show the failure
+    task bist_fault_pass(int unit, int address, int bit_index, int kind, int from_read);
+      longint start;
+      longint done_at;
+      bit fail_at_done;
+      string what;
+      string change;
+      change = "flipped";
+      if (kind == fhb_sram_watch_pkg::FAULT_STUCK_0) change = "stuck at 0";
+      if (kind == fhb_sram_watch_pkg::FAULT_STUCK_1) change = "stuck at 1";
+      what = $sformatf("%s word %0d bit %0d %s from read %0d", fhb_sram_watch_pkg::unit_name(unit), address, bit_index,
+                       change, from_read);
+      fhb_sram_watch_pkg::set_fault(unit, address, bit_index, kind, from_read);
+      @(negedge pins.core_clk);
+      pins.bist_start = 1;
+      start = pins.cycle;
+      wait_cycles(8);
+      pins.bist_start = 0;
+      if (pins.status != 2'b00) fail($sformatf("status is %b after a new BIST start", pins.status));
+      wait_status(0, 1, 8000, $sformatf("memory BIST did not finish with %s", what));
+      done_at = pins.cycle;
+      fail_at_done = pins.status[1];
+      wait_status(1, 1, 16, $sformatf("memory BIST did not report %s", what));
+      if (fail_at_done) note($sformatf("BIST with %s: done after %0d cycles, fail with done", what, done_at - start));
+      else note($sformatf("BIST with %s: done after %0d cycles, fail %0d cycles after done", what, done_at - start,
+                          pins.cycle - done_at));
+      if (fhb_sram_watch_pkg::fault.reads < from_read)
+        fail($sformatf("BIST read the faulty word only %0d times with %s", fhb_sram_watch_pkg::fault.reads, what));
+      fhb_sram_watch_pkg::clear_fault();
+      wait_cycles(16);
+      if (pins.status != 2'b11) fail($sformatf("status is %b after BIST with %s", pins.status, what));
+    endtask
+
+    // one pass for each macro kind, and faults that only the last element's reads (r0 up) show
+    task bist_fault_passes();
+      bist_fault_pass(fhb_sram_watch_pkg::UNIT_CW, 37, 5, fhb_sram_watch_pkg::FAULT_STUCK_1, 1);
+      bist_fault_pass(fhb_sram_watch_pkg::UNIT_MAP, 200, 63, fhb_sram_watch_pkg::FAULT_STUCK_0, 1);
+      bist_fault_pass(9, 255, 17, fhb_sram_watch_pkg::FAULT_FLIP, 1);
+      bist_fault_pass(5, 300, 0, fhb_sram_watch_pkg::FAULT_STUCK_1, 1);
+      bist_fault_pass(2, 510, 31, fhb_sram_watch_pkg::FAULT_FLIP, 5);
+      bist_fault_pass(7, 511, 8, fhb_sram_watch_pkg::FAULT_FLIP, 5);
+    endtask
+
     task run();
       void'($value$plusargs("test=%s", test_name));
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -3191,6 +3415,15 @@ module gilmer_fhb_tb;
   always @(posedge pins.core_clk) if (bench != null && bench.monitoring) bench.pin_sample();
   always @(posedge pins.eth_rx_clk) if (bench != null && bench.monitoring) bench.return_sample();
   always @(posedge pins.cpri_clk) if (bench != null && bench.monitoring) bench.cpri_sample();
+
+  // the SRAM models stamp each access with the reset and mode pins, and a new reset starts a new epoch
+  always @(pins.rst_n) begin
+    if (pins.rst_n !== 1'b1 && !fhb_sram_watch_pkg::reset_low) fhb_sram_watch_pkg::epoch++;
+    fhb_sram_watch_pkg::reset_low = pins.rst_n !== 1'b1;
+  end
+  always @(test_mode) fhb_sram_watch_pkg::test_mode = test_mode;
+  always @(scan_en) fhb_sram_watch_pkg::scan_en = scan_en;
+  always @(posedge pins.core_clk) if (bench != null) bench.sram_drain();
 
   initial begin
     bench = new;
