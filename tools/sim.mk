@@ -9,11 +9,13 @@ SIM_STAGE ?= detail_place
 SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
 # the option that names the top module, for the includes outside tools/
 SIM_TOP = --top
-SIM_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+SIM_CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# the testbench imports the package of its own SRAM models, which wrap the kit's core models and come before it
+SIM_MODELS = $(SIM_CELL_MODELS) tb/fhb_sram_models.sv
+SIM_KIT_MODELS = $(SIM_CELL_MODELS) $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
 SCAN_NETLIST ?= $(SIM_BUILD)/$(SIM_STAGE).v
 SCAN_CHAINS ?= $(SIM_BUILD)/scan_chains.txt
@@ -32,7 +34,7 @@ $(SIM_BUILD)/$(SIM_STAGE).v: $(SIM_BUILD)/$(SIM_STAGE).odb flow/netlist.tcl
 # label, testbench, design and log; only the testbench's PASS line passes, so a run that stops early fails
 define sim_check
 	@mkdir -p $(SIM_BUILD)
-	$(SIM_RUN) --top $(2) $(SIM_MODELS) $(3) scripts/$(2).sv > $(SIM_BUILD)/$(4).log 2>&1; \
+	$(SIM_RUN) --top $(2) $(SIM_KIT_MODELS) $(3) scripts/$(2).sv > $(SIM_BUILD)/$(4).log 2>&1; \
 	  status=$$?; grep -E "$(1)|^chain|unknown in|K28.5" $(SIM_BUILD)/$(4).log | head -30; \
 	  grep -q "^$(1): PASS" $(SIM_BUILD)/$(4).log && exit $$status; echo "$(1): FAIL, see $(SIM_BUILD)/$(4).log"; exit 1
 endef
