@@ -2,7 +2,7 @@
 Verification
 ============
 
-gilmer-fhb is verified at its pins by one self-checking testbench, ``gilmer_fhb_tb`` in ``tb/gilmer_fhb_tb.sv``, against the reference model in ``model/fhb_model_pkg.sv``. The testbench instantiates the chip once, as ``dut``, with the kit's pad and SRAM models, and never looks inside it. Every run is named by its ``+test`` plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed in the ``bench`` section of ``design.json``, which the sign-off bench, mutant and gate-level checks read. A fault in the descriptor SRAMs cannot be made at the pins, so the fault cases of ``descriptors`` come from a separate harness that is built in only by its own make targets (Fault harness below).
+gilmer-fhb is verified at its pins by one self-checking testbench, ``gilmer_fhb_tb`` in ``tb/gilmer_fhb_tb.sv``, against the reference model in ``model/fhb_model_pkg.sv``. The testbench instantiates the chip once, as ``dut``, with the kit's pad models and its own SRAM models (SRAM pin checker below), and never looks inside it. Every run is named by its ``+test`` plusarg and ends with ``BENCH PASS`` or ``BENCH FAIL``. The runs are listed in the ``bench`` section of ``design.json``, which the sign-off bench, mutant and gate-level checks read. A fault in the descriptor SRAMs cannot be made at the pins, so the fault cases of ``descriptors`` come from a separate harness that is built in only by its own make targets (Fault harness below).
 
 Testbench
 =========
@@ -48,6 +48,88 @@ The harness is not among the bench files of ``design.json``. The sign-off's desi
    make -f Makefile -f tb/desc_faults.mk desc-faults-sim    # the simulator, through bench-sim
 
 Verilator cannot take the kit's bidirectional pad models, so ``desc-faults`` uses the functional pads of ``tb/fhb_pad_models.sv``. The ``descriptors`` run finds the harness by a flag that the harness sets, runs the fault cases only then, and fails at once when ``+desc_faults`` asks for them and the harness is missing (seen on the bench without the harness: ``the fault cases were asked for, but the fault harness is not built in``).
+
+SRAM pin checker
+----------------
+
+The four macros are simulated by ``tb/fhb_sram_models.sv``, whose modules carry the kit's macro names and ports. Each one instantiates the kit's core model (``SRAM_1P_behavioral_bm_bist`` or ``SRAM_2P_behavioral_bm_bist``) with the widths of the kit's functional wrapper, so storage and read timing stay the kit's. Beside the core, every port posts each strobe after the BIST multiplexer (time, unit, port, functional or BIST, address, data, mask) into the package ``fhb_sram_watch_pkg``. The unit is taken from the instance path, so the RTL's ``u_core.u_reorder.u_bank_3.u_macro`` and a netlist's escaped name give the same bank. The sign-off compiles the file as the model of each ``[[macro]]`` entry, ahead of the bench, and ``SIM_MODELS`` of ``tools/`` does the same for the make targets. The package is the only link between the models and the class, because the bench may not reach inside ``dut``.
+
+The testbench stamps each strobe with ``rst_n`` and ``test_mode`` through the package and checks every one on the next ``core_clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - a strobe fails when
+   * - every SRAM
+     - it comes while ``rst_n`` is low, or it is a BIST strobe outside test mode
+   * - banks 0 to 7
+     - a write is no payload word of a frame sent since the last reset that has not yet been written, or lands at another pool word than the model gives (ring base + e(s)·L + word) for a frame of a known session
+   * - descriptor SRAMs
+     - a write finds no IQ frame sent since the last reset to account for it
+   * - control-word and map SRAMs
+     - a write finds no RMA write word into the control words or the map since the last reset to account for it
+
+A chip reset and the response to a CONTROL write with ``core_reset`` start a new epoch, which clears every expectation, so a write before the first request after a reset fails too. Reads are held only to the reset and mode rules. Verilator applies an asynchronous reset only on an edge of its net, so from a random start a domain whose reset net starts low keeps its start state up to the first ``core_clk`` edge. A read or BIST strobe at that edge shows this, and the strobes of that one edge are then passed over with a note. A write there with no such strobe still fails.
+
+The checker catches three mutants of the release 1.1 mutant run that change nothing at the chip's pins, with the RTL's assertions off as in the sign-off's mutant check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 0
+     - ``u_bank_2.a_men_q`` never reset: one write at the first edge from an all-ones or random start
+     - ``workload`` and ``mbist`` from all ones (``bank 2 port A write of word 511 at 4.069 ns while rst_n is low``)
+   * - 7
+     - a bank write request in every cycle of an Ethernet-domain reset, which repeats the held write
+     - ``resets`` (``bank 0 port A write of word 3 ...: data 7b6bffee is no payload word of a frame sent since reset that has not been written``)
+   * - 21
+     - ``u_bank_1.a_men_q`` stuck at 1: the held write in every cycle
+     - ``workload`` (``bank 1 port A write of word 0 at 4.069 ns while rst_n is low``)
+
+Mutant 0 passes from the zero start of the plain runs, where the register starts at 0 anyway.
+
+BIST fault passes
+-----------------
+
+After its fault-free BIST, ``mbist`` runs BIST six more times, each with one fault that the model applies to the read data of one word (``fhb_sram_watch_pkg::set_fault``). A fault can act from the n-th read of its word on, and from the fifth read it is seen only by the last March element (up r0). Each pass expects ``status[0]`` and then ``status[1]`` within 16 cycles, checks that BIST read the word, and clears the fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - unit, word, bit
+     - fault
+     - ``status[1]``
+   * - 1P 256x16
+     - ``u_cw_ram``, 37, 5
+     - stuck at 1
+     - with done
+   * - 1P 256x64
+     - ``u_map_ram``, 200, 63
+     - stuck at 0
+     - with done
+   * - 2P 256x32
+     - ``u_desc_1``, 255, 17
+     - flipped
+     - with done
+   * - 2P 512x32
+     - ``u_bank_5``, 300, 0
+     - stuck at 1
+     - with done
+   * - 2P 512x32
+     - ``u_bank_2``, 510, 31
+     - flipped from the fifth read
+     - 4 cycles after done
+   * - 2P 512x32
+     - ``u_bank_7``, 511, 8
+     - flipped from the fifth read
+     - 5 cycles after done
+
+The last two are the fault of the Design review, section Review of the clock gating plan, that only the final reads show, for which a fault run had not been made. They pass, and they show that ``status[1]`` for the final reads rises up to 5 cycles after ``status[0]``, because ``done`` is set with the last read while its compare still passes the wrapper's read-data register and the compare registers. ``status[1]`` is therefore final 5 cycles after ``status[0]`` rises, which the specification does not state. The passes add about 31,000 core cycles to ``mbist``.
 
 Reference model
 ===============
