@@ -64,7 +64,7 @@ The testbench stamps each strobe with ``rst_n`` and ``test_mode`` through the pa
    * - every SRAM
      - it comes while ``rst_n`` is low, or it is a BIST strobe outside test mode
    * - banks 0 to 7
-     - a write is no payload word of a frame sent since the last reset that has not yet been written, or lands at another pool word than the model gives (ring base + e(s)·L + word) for a frame of a known session
+     - a write is no payload word of a frame sent since the last reset that has not yet been written (or its first half alone, for a frame cut after that beat), or lands at another pool word than the model gives (ring base + e(s)·L + word) for a frame of a known session
    * - descriptor SRAMs
      - a write finds no IQ frame sent since the last reset to account for it
    * - control-word and map SRAMs

@@ -3105,6 +3105,7 @@ class fhb_bench;
       int words;
       int base;
       int address;
+      bit [31:0] word;
       fhb_session s;
       fhb_rma_request request;
       sram_sync_epoch(fhb_sram_watch_pkg::epoch);
@@ -3135,9 +3136,12 @@ class fhb_bench;
       s = item.session;
       if (s != null && words > s.length_words) words = s.length_words;
       base = (s != null) ? s.ring_base + (item.packet % s.extents) * s.length_words : -1;
+      // a frame cut after the first beat of a word, at an error or a full ingress FIFO, writes that half alone
       for (int w = 0; w < words; w++) begin
         address = (base < 0) ? -1 : (base + w) % 4096;
-        sram_bank_expected[sram_payload_word(item.bytes, start + 4 * w)].push_back(address);
+        word = sram_payload_word(item.bytes, start + 4 * w);
+        sram_bank_expected[word].push_back(address);
+        if (word[31:16] != 0) sram_bank_expected[{16'h0, word[15:0]}].push_back(address);
       end
     endfunction
 

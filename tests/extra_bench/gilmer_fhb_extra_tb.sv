@@ -3318,6 +3318,7 @@ class fhb_bench;
     int sram_writes[fhb_sram_watch_pkg::UNITS];
     int sram_reads[fhb_sram_watch_pkg::UNITS];
     int sram_bist_accesses;
+    int sram_shift_strobes;
     int sram_iq_frames;
 
     function void sram_sync_epoch(int epoch);
@@ -3342,6 +3343,7 @@ class fhb_bench;
       int words;
       int base;
       int address;
+      bit [31:0] word;
       fhb_session s;
       fhb_rma_request request;
       sram_sync_epoch(fhb_sram_watch_pkg::epoch);
@@ -3372,9 +3374,12 @@ class fhb_bench;
       s = item.session;
       if (s != null && words > s.length_words) words = s.length_words;
       base = (s != null) ? s.ring_base + (item.packet % s.extents) * s.length_words : -1;
+      // a frame cut after the first beat of a word, at an error or a full ingress FIFO, writes that half alone
       for (int w = 0; w < words; w++) begin
         address = (base < 0) ? -1 : (base + w) % 4096;
-        sram_bank_expected[sram_payload_word(item.bytes, start + 4 * w)].push_back(address);
+        word = sram_payload_word(item.bytes, start + 4 * w);
+        sram_bank_expected[word].push_back(address);
+        if (word[31:16] != 0) sram_bank_expected[{16'h0, word[15:0]}].push_back(address);
       end
     endfunction
 
@@ -3387,6 +3392,11 @@ class fhb_bench;
                         a.address, a.at_ns);
       if (a.unit < 0) begin
         fail($sformatf("SRAM access in an instance of no known unit: %s", fhb_sram_watch_pkg::unknown_name));
+        return;
+      end
+      // scan shift moves the chains through the wrappers' registers, and the specification promises no state after it
+      if (a.scan_en) begin
+        sram_shift_strobes++;
         return;
       end
       if (a.write) sram_writes[a.unit]++;
@@ -3474,7 +3484,8 @@ class fhb_bench;
         total += sram_writes[u] + sram_reads[u];
         text = {text, $sformatf(" %0d/%0d", sram_writes[u], sram_reads[u])};
       end
-      note($sformatf("SRAM pins: writes/reads by unit%s, %0d BIST accesses", text, sram_bist_accesses));
+      note($sformatf("SRAM pins: writes/reads by unit%s, %0d BIST accesses, %0d strobes in scan shift not judged", text,
+                     sram_bist_accesses, sram_shift_strobes));
       if (fhb_sram_watch_pkg::unknown_instances != 0)
         fail($sformatf("%0d SRAM instances of no known unit, such as %s", fhb_sram_watch_pkg::unknown_instances,
                        fhb_sram_watch_pkg::unknown_name));
@@ -3656,6 +3667,7 @@ module gilmer_fhb_extra_tb;
     fhb_sram_watch_pkg::reset_low = pins.rst_n !== 1'b1;
   end
   always @(test_mode) fhb_sram_watch_pkg::test_mode = test_mode;
+  always @(scan_en) fhb_sram_watch_pkg::scan_en = scan_en;
   always @(posedge pins.core_clk) if (bench != null) bench.sram_drain();
 
   initial begin
