@@ -49,7 +49,7 @@ CAPTURE_PATTERNS ?= 4
 CAPTURE_BUILD = $(SIM_BUILD)/scan_capture
 
 define capture_run
-	$(SIM_RUN) --top scan_capture_tb $(SIM_MODELS) $(2) $(CAPTURE_BUILD)/$(1)_probe.sv scripts/scan_capture_tb.sv \
+	$(SIM_RUN) --top scan_capture_tb $(SIM_KIT_MODELS) $(2) $(CAPTURE_BUILD)/$(1)_probe.sv scripts/scan_capture_tb.sv \
 	  +out=$(CAPTURE_BUILD)/$(1).txt > $(CAPTURE_BUILD)/$(1).log 2>&1 && grep -q "^scan capture: .* written" $(CAPTURE_BUILD)/$(1).log \
 	  || { tail -5 $(CAPTURE_BUILD)/$(1).log; echo "scan capture: FAIL, the $(1) simulation stopped; see $(CAPTURE_BUILD)/$(1).log"; exit 1; }
 endef
