@@ -19,7 +19,7 @@ include tb/desc_faults.mk
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff
 
 # the test that every landing runs
-test: tools-check function short-frame desc-faults detail_place equivalence equivalence-release early floorplan-check scan-shift reset-state reset-state-netlist
+test: tools-check function short-frame desc-faults detail_place equivalence equivalence-release early floorplan-check scan-shift scan-capture reset-state reset-state-netlist
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
