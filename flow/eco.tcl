@@ -245,6 +245,9 @@ if {$missed} {
 set spread_aims {core_clk 0.24 eth_rx_clk 0.095}
 set spread_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set spread_late_margin 0.03
+# clock slew at a register, slow corner; sign-off holds clock pins to 150 ps at the typical corner, which
+# reads about 0.6 times the slow corner's slew
+set spread_max_slew 0.22
 
 proc early_leaves {} {
   set leaves {}
@@ -272,6 +275,10 @@ proc early_leaves {} {
 
 proc last_arrival {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+proc max_slew {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
 }
 
 proc first_arrival {pins} {
@@ -315,7 +322,7 @@ if {[dict size $early_leaves]} {
       while {[regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] match size] && $size > 1} {
         set larger [$driver getMaster]
         $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size / 2}]]
-        if {[last_arrival $pins] > $limit} {
+        if {[last_arrival $pins] > $limit || [max_slew $pins] > $spread_max_slew} {
           $driver swapMaster $larger
           break
         }
@@ -344,12 +351,12 @@ if {[dict size $early_leaves]} {
       -location $location -buffer_name clock_spread_$index -net_name clock_spread_$index]
     set buffer [[ord::get_db_block] findInst [get_name $buffer]]
     foreach master [lrange $spread_buffers 1 end] {
-      if {[last_arrival $pins] <= $limit} {
+      if {[last_arrival $pins] <= $limit && [max_slew $pins] <= $spread_max_slew} {
         break
       }
       $buffer swapMaster [[ord::get_db] findMaster $master]
     }
-    if {[last_arrival $pins] > $limit} {
+    if {[last_arrival $pins] > $limit || [max_slew $pins] > $spread_max_slew} {
       remove_buffers [get_cells [$buffer getName]]
       dict incr sizes "left early"
       puts [format "clock spread: %s left early, %d registers" $net [llength $pins]]
