@@ -219,7 +219,7 @@ The plan of release 1.1 (Clock gating) was reviewed against the requirements bef
      - A 512x32 bank is read on one or two of every 32 cycles, so its wrapper's read-data register counts as a seldom-loading bank. With ``bist_en`` as its enable, the last March reads (words 510 and 511) land after ``bist_en`` has fallen, the compare sees the older word, and a coupling fault that only the final read shows passes BIST.
      - high
      - A wrapper's read-data register loads on a macro read in the cycle before, from either port and from BIST (``read_done_q`` in the two-port and ``read_q`` in the one-port wrappers). ``bist_en`` gates only the BIST address and pattern registers.
-     - Bench run ``mbist`` on the RTL and the routed netlist (sign-off gatesim). A fault run with a forced bit was not made.
+     - Bench run ``mbist`` on the RTL and the routed netlist (sign-off gatesim). From release 1.2 the run also forces faults into each macro kind, among them words 510 and 511 of a bank (J2 below).
    * - C2
      - The proofs of each netlist against its own RTL cannot find an enable that misses a load condition, and the bench does not reach counter saturation or a clear in the cycle of an increment. An enable registered one cycle early with a plain +1 would wrap a counter at 0xFFFE with events on two consecutive cycles, and no bench run would see it.
      - medium
@@ -255,3 +255,37 @@ The plan of release 1.1 (Clock gating) was reviewed against the requirements bef
      - low
      - Checked. The own scan capture simulation loads random patterns, takes one capture edge and compares every flip-flop with the RTL's next state, through open and closed gates. The only flip-flops off the chains are the reset synchronizer stages, which a shift with ``rst_n`` high leaves at 1, so no enable depends on an uncontrolled flop.
      - ``make scan-capture`` on the final netlist (run record "Scan capture through gated register banks").
+
+Review of release 1.1
+---------------------
+
+Release 1.1 met its power goal and its clock spread, and its release run ended with two items open besides the top-layer item: the mutant check caught 23 of 30 mutants by the bench of ``tb/`` alone, which binds at a release, against a bar of 26, and the cell region took the whole core at 51.2% where the requirements fix it at RTL freeze for 53% against the south row. The findings below were closed in release 1.2, whose RTL is release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - finding
+     - failing case
+     - fix
+     - shown by
+   * - J1
+     - Seven mutants survived the bench of ``tb/``. Clock gating left the SRAM address and data registers holding the last access, so a spurious strobe repeats it and no pin shows it (7 and 21). A write enable never reset writes once at the first edge from a random start (0). The short-frame runs that catch 12 belonged to a patched copy of the bench that does not count at a release.
+     - The short-frame runs and a short frame cut by a core reset are phases of four bench runs. The bench's own SRAM models wrap the kit's core models and post every strobe, and the bench holds each one to the accesses that its model expects (Verification manual, SRAM pin checker). The ``resets`` run checks the first K28.5 after ``rst_n`` to the cycle. No test can exist for 18, 25 and 27, for the reasons in the Verification manual.
+     - Mutant runs of the release 1.1 mutant build with the new bench: 0, 7, 12 and 21 caught, every run passing with no mutant; the sign-off's mutant check on release 1.2 (README, Release 1.2).
+   * - J2
+     - Memory BIST had no run with a fault in a macro (C1 above).
+     - The ``mbist`` run repeats BIST six times after its fault-free pass, each with one fault that the bench's SRAM model puts on one word of one macro, one of each kind, and two on words 510 and 511 of a bank from their fifth read on, which only the last March element sees.
+     - Bench run ``mbist`` on the RTL and the netlists. BIST reports every fault, but for a fault that only the last element sees ``status[1]`` rises 4 and 5 cycles after ``status[0]``. The specification now gives the tester 16 cycles after ``status[0]`` to read ``status[1]``. Moving ``status[0]`` behind the last compare is left to an ECO of its own.
+   * - J3
+     - No short-frame run cut a frame with a core reset.
+     - Phase ``short_core_reset`` of the ``race`` run: a short frame sent whole right behind a CONTROL write with ``core_reset`` and one held inside its header across the reset. Neither is counted, the reads behind them are answered and the flows play again after a new sync. A frame that ends inside a core reset cannot be sent at the interface's rate, and that case is not run.
+     - ``make short-frame`` on the RTL and on the routed netlist (run record Short frames).
+   * - J4
+     - The scan shift simulation never compared bits unloaded after a capture (C8 above).
+     - ``make scan-capture`` loads the chains, captures once with ``scan_en`` low through open and closed gates, unloads and compares every flip-flop with the RTL's next state from the loaded state.
+     - Run record Scan capture through gated register banks; cases ``scan_capture_closed``, ``scan_capture_open`` and ``scan_capture_order``.
+   * - J5
+     - The cell region took the whole core, and the floorplan manual counted its 53% after detailed placement while the README and the own check counted routed cells.
+     - One basis, the routed standard cells over the region's free rows, in the specification and the floorplan manual. The region keeps 255 rows for 53.0%, the six rows above it take decap, and the utilization check holds 52.5% to 53.5%. On the new placement the routed repair also delays the leaf nets that lie too far ahead of their domain's latest register, to keep the clock spreads.
+     - Floorplan manual, Cell region height; own checks of the release 1.2 run.
