@@ -268,7 +268,9 @@ The trunk avoids the centre gap of row B, which carries most of the wires betwee
 
 ``scan_en`` keeps the buffer tree that scan stitching built (``sg13g2_buf_2``, eight loads each).
 
-Release 1.1 has 277 clock gates (257 on ``core_clk`` and 20 on ``eth_rx_clk``, Clock gating document). ``flow/clock_gates.tcl`` moves each gate to the centre of its bank after global placement and again before the trees are built. The tree of each gate's output is built first, on its own, and its buffers are then held to ``sg13g2_buf_8`` at most, where the tree builder had chosen ``sg13g2_buf_16`` for 35 ps edges on a few registers. The domain's tree is built next, with the gates among its sinks. It sees the delay through each gate and its held subtree, and taps the gate's clock pin that much earlier, so that a gated bank arrives with the domain's ungated registers. Built in one call with the domain's tree, the gated banks had landed 0.6 to 1.0 ns late. After routing the routed repair (``flow/eco.tcl``) puts one ``sg13g2_buf_1`` ahead of the clock pin of each gate whose bank arrives more than 0.05 ns before its domain's ungated registers. ``make clock-spread`` reports each domain's earliest and latest register clock arrival at the slow corner, gated and ungated apart, and holds the spread to 0.3 ns on ``core_clk`` and to release 1.0's on the other clocks (run record "Clock trees with gated banks").
+Release 1.1 has 277 clock gates (257 on ``core_clk`` and 20 on ``eth_rx_clk``, Clock gating document). ``flow/clock_gates.tcl`` moves each gate to the centre of its bank after global placement and again before the trees are built. The tree of each gate's output is built first, on its own, and its buffers are then held to ``sg13g2_buf_8`` at most, where the tree builder had chosen ``sg13g2_buf_16`` for 35 ps edges on a few registers. The domain's tree is built next, with the gates among its sinks. It sees the delay through each gate and its held subtree, and taps the gate's clock pin that much earlier, so that a gated bank arrives with the domain's ungated registers. Built in one call with the domain's tree, the gated banks had landed 0.6 to 1.0 ns late. After routing the routed repair (``flow/eco.tcl``) puts one ``sg13g2_buf_1`` ahead of the clock pin of each gate whose bank arrives more than 0.05 ns before its domain's ungated registers. ``make clock-spread`` reports each domain's earliest and latest register clock arrival at the slow corner, gated and ungated apart, and holds the spread to 0.3 ns on ``core_clk`` and to release 1.1's on the other clocks, 0.110 ns on ``eth_rx_clk`` and 0.011 ns on ``cpri_clk`` (run record "Clock trees with gated banks").
+
+On the 255-row region of release 1.2 the trees came out 0.338 ns wide on ``core_clk`` and 0.127 ns on ``eth_rx_clk``. A late bank cannot be brought forward after routing, so the routed repair delays the early end instead. After its first pass it extracts the repaired routes again and finds every register whose clock arrives more than the aim (0.24 ns on ``core_clk``, 0.095 ns on ``eth_rx_clk``) before its domain's latest register. A leaf net whose loads are all such registers gets a smaller driver, one size at a time. Any other gets one buffer placed among its early registers, the smallest from ``sg13g2_buf_2`` up. Either stops before the registers come within 0.03 ns of the latest one, or their clock slew passes 0.22 ns at the slow corner, which keeps them under sign-off's 150 ps at the typical corner. The new cells are legalized and routed incrementally (run record "Clock spread on the 255-row region").
 
 The port registers of release 1.0 needed a buffer ahead of their clock pins, because the gated FIFO words pulled their domain's mean arrival late. The routed repair still finds the registers on port paths whose clock arrives more than 0.3 ns before their clock's mean and buffers them, but with the gated banks balanced it finds none.
 
