@@ -19,7 +19,7 @@ Every figure is from the release run at 77512d6: "sign-off" is its `make signoff
 | target | required | measured | run |
 |---|---|---|---|
 | core clock | 122.88 MHz (8.138 ns) at slow, 1.08 V, 125 C, and hold at fast | worst setup slack +0.836 ns (func and mbist, slow), worst hold slack +0.105 ns (fast, the two stages of the Ethernet reset synchronizer), extracted parasitics, 5% derate, 0.25 ns and 0.05 ns uncertainty | sign-off |
-| scan shift | 25 MHz on four chains | setup +1.864 ns, hold +0.105 ns; four chains of 2,024, 2,025, 2,024 and 2,025 flops with six lockup latches, shifted through with three captures in simulation on the routed netlist, and every flop compared with the RTL after four captures through open and closed gates | sign-off, own checks |
+| scan shift | 25 MHz on four chains | setup +1.864 ns, hold +0.105 ns; four chains of 2,024, 2,025, 2,024 and 2,025 flops with six lockup latches, shifted through with three captures in simulation on the routed netlist | sign-off, own checks |
 | memory BIST | at speed through the macros' BIST ports | timed with the functional mode (same slack); the bench's mbist run, from `bist_start` to `status`, passes on the RTL, the synthesized and the routed netlist | sign-off |
 | Ethernet and CPRI ports | input 7.2 ns, outputs 6.5 ns and 7.2 ns, 5 pF | met in the slack check; port registers within 0.41 ns of their clock's mean arrival (bound 0.5) | sign-off |
 | ingress word interval | at most 3 cycles | 2.99 | sign-off (bench run `workload`) |
@@ -105,7 +105,7 @@ Worst slack per mode and corner of release 1.1 (ns, setup / hold):
 
 The short-frame run now also sends short frames at a full and at an overflowing ingress FIFO and one cut by an Ethernet reset (runs `short_overflow` and `short_reset` of `make short-frame`), and all three runs pass on release 1.1's RTL and routed netlist (`runs/short_frame.rst`). The clock figures are `make clock-spread` on each release run's routed database, and the cell counts `scripts/cell_kinds.py` on its final DEF. The cell region keeps the whole core: the clock trees, hold repair and spares add about an eighth to the placed area, so a region cut to 53% at placement would end near 60% (`doc/floorplan.rst`, Cell region height).
 
-What is open in release 1.1: the top-layer item of the routing check (tool: row, as in release 1.0); the mutant check below its bar, with survivors 0, 7, 18, 21, 25 and 27 explained in the verification manual, and at a release, where only the bench of `tb/` counts, 23 of 30; the own scan capture simulation's four patterns leave 185 of the 277 gates in one state; the 1,253 register bits cut from the proof against release 1.0, whose loads were narrowed to the cycles whose value is read, rest on the bench; the final netlist's `sync` run takes about 35 minutes in the sign-off's simulator, so the configuration sets `patience = 3`; `core_clk` meets its 0.3 ns spread with 9 ps to spare, because gated banks still land up to 0.18 ns late after routing; hold at the fast corner is +0.087 ns; the SRAM input registers are not placed at the macro pins; the IR solvers' difference of release 1.0 was not looked at again; and the short-frame run has no case of a short frame cut by a core reset.
+What is open in release 1.1: the top-layer item of the routing check (tool: row, as in release 1.0); the mutant check below its bar, with survivors 0, 7, 18, 21, 25 and 27 explained in the verification manual, and at a release, where only the bench of `tb/` counts, 23 of 30; scan capture through a closed gate is not checked by the own scan simulation; the 1,253 register bits cut from the proof against release 1.0, whose loads were narrowed to the cycles whose value is read, rest on the bench; the final netlist's `sync` run takes about 35 minutes in the sign-off's simulator, so the configuration sets `patience = 3`; `core_clk` meets its 0.3 ns spread with 9 ps to spare, because gated banks still land up to 0.18 ns late after routing; hold at the fast corner is +0.087 ns; the SRAM input registers are not placed at the macro pins; the IR solvers' difference of release 1.0 was not looked at again; and the short-frame run has no case of a short frame cut by a core reset.
 
 ## Hand-off
 
@@ -117,7 +117,7 @@ The test command is
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the short-frame runs, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the proof of this revision against release 1.0, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the short-frame runs, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the proof of this revision against release 1.0, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift, scan capture and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
 
 | command | what it does |
 |---|---|
@@ -130,7 +130,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make check-cases` | runs each own check on its bad input in `tests/cases/` and shows that it fails |
 | `make synth-units` | synthesis with every unit kept, for the unit table of the specification's Sizing |
 | `make desc-faults` | the descriptor fault cases: a stuck bit in every descriptor field |
-| `make short-frame` | the bench runs `short`, `short_overflow` and `short_reset` (frames one beat short, at a full ingress FIFO and around an Ethernet reset), from a patch on a copy of the bench |
+| `make short-frame` | the short-frame phases of the bench (`short`, `short_overflow`, `short_reset` and `short_core_reset`: frames one beat short, at a full ingress FIFO and around an Ethernet and a core reset) on the RTL, or on a netlist given as `SHORT_DESIGN_FILES` |
 | `make image`, `make layout_image` | pictures of the placed and the routed design |
 | `make equivalence` | proves the placed netlist equal to the RTL |
 | `make equivalence-release` | proves release 1.0's synthesized netlist, rebuilt from its commit, equal to this revision's register by register, with each clock gate read as its registers' enable |
@@ -140,7 +140,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make bench-run` | one bench run in the simulator on the RTL of a given folder, with the RTL's assertions |
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make early` | sign-off of the constraints and placement before routing |
-| `make checks` | the project's own checks on the final layout (utilization, spares, decap, clocks, signal layers, GDS, scan shift, reset state) |
+| `make checks` | the project's own checks on the final layout (utilization, spares, decap, clocks, signal layers, GDS, scan shift, scan capture, reset state, clock spread) |
+| `make scan-capture` | loads the scan chains of a netlist, captures once through open and closed clock gates and compares every flip-flop with the RTL's next state |
 | `make model` | the two protocol models (needs the Debian package `rumur`) |
 | `make signoff` | builds everything to the GDS, runs the whole sign-off and then the own checks |
 
