@@ -3,8 +3,9 @@ import re
 import sys
 
 lef, defs = sys.argv[1], sys.argv[2:]
+# each macro block of the cell LEF; the property definitions also hold a line that starts with MACRO
 size = {name: float(width) * float(height)
-        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S)}
+        for name, width, height in re.findall(r"^MACRO (\S+)\s*$.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S | re.M)}
 kinds = ["flip-flops", "lockup latches", "clock gates", "clock tree", "hold buffers", "scan enable tree",
          "other buffers and inverters", "logic", "tie cells", "spare cells", "antenna diodes", "fill and decap"]
 
@@ -24,7 +25,7 @@ def kind(instance, master):
         return "lockup latches"
     if re.match(r"sg13g2_s?dfrbp", master):
         return "flip-flops"
-    if re.match(r"(clkbuf_|clock_trunk_|gate_skew_|port_skew_|u_pad_\w+_tree)", instance):
+    if re.match(r"(clkbuf_|clock_trunk_|gate_skew_|port_skew_|clock_spread_|u_pad_\w+_tree)", instance):
         return "clock tree"
     if instance.startswith("hold"):
         return "hold buffers"
@@ -44,7 +45,10 @@ for path in defs:
     areas = dict.fromkeys(kinds, 0.0)
     for instance, master in re.findall(r"^\s*- (\S+) (\S+)", components, re.M):
         if master not in size:
-            continue
+            # pads, corners, pad fillers and SRAMs come from other LEF files
+            if re.match(r"sg13g2_(IOPad|Corner|Filler)|RM_IHPSG13_|bondpad_", master):
+                continue
+            sys.exit(f"cell_kinds: no size for {master} of {instance} in {lef}")
         name = kind(instance.replace("\\", ""), master)
         counts[name] += 1
         areas[name] += size[master]
