@@ -1607,6 +1607,55 @@ class fhb_bench;
       check_counters();
     endtask
 
+    // Flows 1 and 2 are disabled half way through packet 2, with packets 3 to 5 committed behind it, and
+    // enabled again on the same rings from the sequence number of packet 3. The new packets must be
+    // accepted and play from their first word, since the disable cleared the bitmap and the playout state.
+    task test_reopen();
+      fhb_session s[FLOWS];
+      fhb_session again[FLOWS];
+      int widths[FLOWS];
+      int order[$];
+      longint q0;
+      longint first;
+      longint last;
+
+      watchdog(200000);
+      bring_up();
+      sync_sweep();
+      widths = '{0, 16, 16, 0, 0, 0, 0, 0};
+      configure_framer(widths);
+      q0 = model.timebase.q_after(pins.cycle + 3000);
+      open_flow(1, 0, flow_key_of(1, 0), 64, 4, 16, 250, q0 + 8, s[1]);
+      open_flow(2, 1, flow_key_of(2, 1), 128, 4, 16, 128, q0 + 16, s[2]);
+      in_order(0, 6, order);
+      fork
+        feed(s[1], order);
+        feed(s[2], order);
+      join
+
+      // the disable must fall inside packet 2, away from both its ends
+      for (int f = 1; f < 3; f++) begin
+        first = model.first_bf(s[f], 2, NEVER);
+        last = model.last_bf(s[f], 2, NEVER);
+        wait_q(first + 4);
+        close_flow(s[f]);
+        if (s[f].stop_lo <= first + 2 || s[f].stop_hi >= last - 2)
+          fail($sformatf("flow %0d stopped between basic frames %0d and %0d, not inside packet 2 (%0d to %0d)",
+                         f, s[f].stop_lo, s[f].stop_hi, first, last));
+      end
+
+      q0 = model.timebase.q_after(pins.cycle + 3000);
+      open_flow(1, 0, flow_key_of(1, 0), 64, 4, 16, s[1].sequence_of(3), q0, again[1]);
+      open_flow(2, 1, flow_key_of(2, 1), 128, 4, 16, s[2].sequence_of(3), q0 + 8, again[2]);
+      in_order(0, 3, order);
+      fork
+        feed(again[1], order, 2);
+        feed(again[2], order, 2);
+      join
+      for (int f = 1; f < 3; f++) wait_played(again[f], 2);
+      check_counters();
+    endtask
+
     // bursts run eth_rx_clk at 0.25 ns. A written word passes two core_clk synchronizer stages before
     // it can be read, so the first 32 beats of a burst are written before the write side sees any read,
     // and the FIFO level at every word is known.
@@ -2105,6 +2154,75 @@ class fhb_bench;
       rma_write32(REG_ALARM, ALARMS_ALL);
       wait_cycles(HF_CYCLES + 4 * BF_CYCLES);
       if (frames_checked == 0) fail("no basic frame was checked");
+    endtask
+
+    // A packet committed while MAP_VALID is clear waits for its read-ahead over a BIST. March C- leaves every
+    // descriptor word at a solid background, which fails the check both as zeros (valid bit) and as ones
+    // (reserved bits), so one error must count. The map is written at one entry only: whatever the others
+    // hold, packet 0 is the only one committed.
+    task test_stale_descriptor();
+      fhb_session s;
+      fhb_ingress_item item;
+      bit [31:0] value;
+      bit [15:0] start_time;
+      fhb_rma_request request;
+
+      watchdog(100000);
+      bring_up();
+      s = new;
+      s.flow = 0;
+      s.kind = 0;
+      s.key = flow_key_of(0, 0);
+      s.s0 = 60;
+      s.length_words = 16;
+      s.extents = 4;
+      rma_read32(REG_TIME, value);
+      start_time = {value[15:8], value[7:0]} + 40;
+      rma_write32(flow_address(0, FLOW_RING), {9'h0, 7'd4, 4'h0, 12'd0});
+      rma_write32(flow_address(0, FLOW_LENGTH), 32'd16);
+      rma_write32(flow_address(0, FLOW_START), {8'h0, start_time, 8'd60});
+      rma_write32(flow_address(0, FLOW_KEY), {1'b1, 15'h0, 16'(s.key)});
+      item = iq_item(s, 0, 1);
+      item.session = null;
+      send_at(item, 0);
+      wait_cycles(48 * BF_CYCLES);
+      rma_read32(flow_address(0, FLOW_STATE), value);
+      if (!value[31]) fail("flow 0 is not playing after its start time");
+      rma_read32(REG_COMMITTED, value);
+      if (value != 1) fail($sformatf("COMMITTED is %0d before BIST, expected 1", value));
+
+      cpri_break = BREAK_FREE;
+      run_bist();
+      pins.test_mode = 0;
+      wait_cycles(64);
+      cpri_break = BREAK_LEARN;
+
+      write_map_entry(100, map_entry('{16, 0, 0, 0, 0, 0, 0, 0}));
+      request = new_request(1, REG_CONTROL, 4);
+      for (int b = 3; b >= 0; b--) request.data.push_back(CONTROL_MAP_VALID[8*b +: 8]);
+      rma_access(request);
+      wait_until(request.t_response + HF_CYCLES + 4 * BF_CYCLES);
+
+      // the error is counted once and alarmed, and gives no margin
+      wait_status(1, 1, 64, "the descriptor alarm does not reach status[1]");
+      rma_read32(REG_ALARM, value);
+      if (!value[ALARM_DESCRIPTOR]) fail($sformatf("ALARM is %h after a descriptor that BIST rewrote, without the descriptor alarm", value));
+      rma_read32(REG_DESC_ERRORS, value);
+      if (value != 1) fail($sformatf("DESC_ERRORS is %0d after a descriptor that BIST rewrote, expected 1", value));
+      rma_read32(flow_address(0, FLOW_MARGIN), value);
+      if (value != MARGIN_RESET) fail($sformatf("FLOW_MARGIN is %h, but a descriptor that fails the check gives no margin", value));
+      rma_read32(REG_COMMITTED, value);
+      if (value != 1) fail($sformatf("COMMITTED is %0d after the read-ahead, expected 1", value));
+
+      // writes elsewhere leave the count, and a write to DESC_ERRORS clears it
+      rma_write32(REG_ALARM, ALARMS_ALL);
+      rma_read32(REG_ALARM, value);
+      if (value[ALARM_DESCRIPTOR]) fail("the descriptor alarm stays set after it was cleared");
+      rma_read32(REG_DESC_ERRORS, value);
+      if (value != 1) fail($sformatf("DESC_ERRORS is %0d after a write to ALARM, expected 1", value));
+      rma_write32(REG_DESC_ERRORS, 32'h0);
+      rma_read32(REG_DESC_ERRORS, value);
+      if (value != 0) fail($sformatf("DESC_ERRORS is %0d after it was written, expected 0", value));
     endtask
 
     // requests that were never answered once the return stream has gone quiet
@@ -3690,8 +3808,12 @@ class fhb_bench;
         "loss": begin
           test_loss();
           test_short();
+          test_reopen();
         end
-        "map": test_map();
+        "map": begin
+          test_map();
+          test_stale_descriptor();
+        end
         "rma_flood": test_rma_flood();
         "wrap": test_wrap();
         "resets": begin
@@ -3713,6 +3835,8 @@ class fhb_bench;
         end
         "descriptors": test_descriptors();
         "short": test_short();
+        "reopen": test_reopen();
+        "stale_descriptor": test_stale_descriptor();
         "short_overflow": test_short_overflow();
         "short_reset": test_short_reset();
         "short_core_reset": test_short_core_reset();
