@@ -185,10 +185,10 @@ All twelve runs together take 31.2 s of CPU time in Verilator 5.046 (see Results
      - Two flows of 1,492-byte payloads (L = 373): eCPRI with K = 3 in the order 0, 2, 1, 3, 4, 5, and IEEE 1914.3 with K = 2 in order, 120 bits each.
      - Every packet plays, counters.
    * - ``loss``
-     - Four flows, L = 16, K = 4. Flow 0: a packet 8 bytes short and a packet 12 bytes long, neither sent again, and a late packet. Flow 1: an error flag on the last beat, an over-long packet, a truncated packet and Ethernet padding, each followed by a good copy. Flow 2: a duplicate, a packet beyond the window, a swap, and a copy of a committed packet after its read-ahead. Flow 3: commits well before, inside and after the basic frame of the read-ahead. Ten frames that the parser must drop for EtherType, message type, revision, key, length, short body and subType. A set-up write to an enabled flow, and a flow restarted after it was disabled.
+     - Four flows, L = 16, K = 4. Flow 0: a packet 8 bytes short and a packet 12 bytes long, neither sent again, and a late packet. Flow 1: an error flag on the last beat, an over-long packet, a truncated packet and Ethernet padding, each followed by a good copy. Flow 2: a duplicate, a packet beyond the window, a swap, and a copy of a committed packet after its read-ahead. Flow 3: commits well before, inside and after the basic frame of the read-ahead. Ten frames that the parser must drop for EtherType, message type, revision, key, length, short body and subType. A set-up write to an enabled flow, and a flow restarted after it was disabled. Then the phases ``short`` and ``reopen``.
      - Lost and short packets play zeros in their own time and the packets after them keep theirs. The good copy plays after each bad one. The copy after the read-ahead counts as late, not as a duplicate. RX_DROPPED, RX_ERRORED, LATE, DUPLICATE and COMMITTED. FLOW_STATE while playing.
    * - ``map``
-     - 38 fixed map entries and 218 random ones, with eight flows (L = 32, K = 6). The fixed entries start a container at every bit offset of a 32-bit lane and cross every lane boundary, and include widths of 240 for the first and the last flow and a sum of exactly 240. Eight live entry writes during traffic. Refused writes: half an entry at either word, twelve bytes, sixteen bytes, sums of 281 and 241, widths of 7 and 1. After two hyperframes, BIST with the map still marked valid, then MAP_VALID cleared.
+     - 38 fixed map entries and 218 random ones, with eight flows (L = 32, K = 6). The fixed entries start a container at every bit offset of a 32-bit lane and cross every lane boundary, and include widths of 240 for the first and the last flow and a sum of exactly 240. Eight live entry writes during traffic. Refused writes: half an entry at either word, twelve bytes, sixteen bytes, sums of 281 and 241, widths of 7 and 1. After two hyperframes, BIST with the map still marked valid, then MAP_VALID cleared. Then the phase ``stale_descriptor``.
      - Every container bit for bit, refused writes answered with failure and leaving the entry as it was, zero IQ while MAP_VALID is clear. FLOW_MARGIN of every flow after the traffic, against the least of its packets' windows.
    * - ``rma_flood``
      - Four flows of 600-byte payloads while 32-byte RMA reads are sent with no pacing.
@@ -596,6 +596,64 @@ The other releases are not seen to the cycle at any pin, for these reasons.
    * - the scan bypass (survivor 18)
      - It acts in shift alone, where every clock gate is open. The RTL has no scan chains, and the specification promises no chip state after a shift.
 
+Control survivors 95, 103, 105 and 110
+--------------------------------------
+
+The mutant check of the last function check (output ``build/signoff/function``) left four survivors in the control draw, none of them proved equivalent. Two phases now catch them, each after its run's own test and from its own chip reset: ``reopen`` in ``loss`` and ``stale_descriptor`` in ``map``. Both also run alone by these ``+test`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - phase
+     - first failing line
+   * - 95
+     - flow 1's bitmap is not cleared when the flow is disabled
+     - ``reopen``
+     - ``basic frame 1982 (HFN 7, BF 190): 8 IQ bits differ; first at IQ bit 1``
+   * - 103
+     - flow 2's word index is not reset while the flow is disabled
+     - ``reopen``
+     - ``basic frame 1990 (HFN 7, BF 198): 9 IQ bits differ; first at IQ bit 16``
+   * - 105
+     - bit 3 of DESC_ERRORS is inverted at each increment
+     - ``stale_descriptor``
+     - ``DESC_ERRORS is 9 after a descriptor that BIST rewrote, expected 1``
+   * - 110
+     - DESC_ERRORS is cleared by every register write except its own
+     - ``stale_descriptor``
+     - ``DESC_ERRORS is 0 after a write to ALARM, expected 1``
+
+The earlier runs enable a disabled flow again only after its bitmap has emptied or after a core reset, so neither survivor 95 nor 103 changed a pin. ``reopen`` plays flows 1 and 2 (L = 16, K = 4, 16 bits a basic frame) and disables each in the middle of packet 2, with packets 3 to 5 committed behind it. It then enables both again on the same rings, starting from the sequence number of packet 3, and sends three new packets to each. Clearing the enable bit clears the bitmap and sets the base (interface document, Registers), so the new packets are accepted and play from their first word. A bit left set makes them duplicates and plays the old extents instead, and a word index left over starts the first packet in its middle. The phase fails if a disable falls outside packet 2.
+
+No other run of ``design.json`` makes DESC_ERRORS count, because only a faulty descriptor store fails the check, and the fault harness stays out of these runs. BIST is the one way to change the store from the pins. ``stale_descriptor`` commits packet 0 of flow 0 while MAP_VALID is clear, so its read-ahead waits, and then runs BIST. The specification calls the SRAM contents undefined after BIST. The phase rests on March C− leaving every word at a solid background, which fails the check both as all zeros (valid bit) and as all ones (reserved bits). Once one map entry and MAP_VALID are written, DESC_ERRORS must read 1, with the descriptor alarm on ``status[1]``, FLOW_MARGIN at its reset value and COMMITTED at 1. After a write to ALARM it must still read 1, and after a write to DESC_ERRORS it must read 0. The other 255 map entries are left as BIST left them, since packet 0 is the only committed packet whatever they hold.
+
+Every new check failed once on a scratch copy of the bench (output ``build/broken``): without the BIST, with each disable at the end of packet 2 (``flow 1 stopped between basic frames 1897 and 1898, not inside packet 2 (1864 to 1895)``), without the two clears, and without packet 0 and with a start time 4,000 basic frames later.
+
+All twelve runs of ``design.json`` pass with the bench of d780d35 in the mutant check's own build (its Verilator command with this bench and model, no mutant selected), plainly and with ``+verilator+rand+reset+1`` (output ``build/mut/logs``). On the shared machine, at a load of about 11, ``sync`` went over the 64 s of CPU that the check gives each run. It passed without that limit, plainly in 93 s of CPU, against 88 s for the check's own binary of the earlier bench run beside it, and with ``+verilator+rand+reset+1`` in 86 s. The sign-off bench check passes at d780d35 (checks design and bench, four jobs, output ``build/signoff/bench``), its twelve runs taking 162 s of wall time, and ``make bench-run`` passes ``loss`` and ``map`` in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - core cycles before
+     - core cycles after
+     - wall time before
+     - wall time after
+   * - ``loss``
+     - 156,559
+     - 227,367
+     - 9.0 s
+     - 12.7 s
+   * - ``map``
+     - 126,198
+     - 145,796
+     - 7.9 s
+     - 8.3 s
+
+The wall times are those of the sign-off bench check, before in the last function check and after in the check above. Most of the time that ``reopen`` adds goes to writing the whole container map, which its playout model needs.
+
 
 Not covered
 ===========
@@ -607,7 +665,7 @@ Not covered
 - A ``frame_sync`` edge within one basic frame of the natural HFN wrap. Each wrap needs 150 hyperframes (1.23 million core cycles) after the last edge, and ``sync`` already spends about half the time budget of the runs on one.
 - Reads of CONTROL within the 16-cycle hold of a core or CPRI reset, which RMA cannot reach in time. The CPRI case is covered by stopping ``cpri_clk``.
 - A FLOW_MARGIN read in the cycle of a measurement of its flow (interface document, Where requests meet). RMA cannot place a read to the cycle.
-- The descriptor check and the arrival-time fields under faults, outside the fault harness runs. The sign-off's coverage and mutant checks do not build the harness in, so a mutant that only weakens the check would survive there.
+- The descriptor check and the arrival-time fields under faults, outside the fault harness runs. The sign-off's coverage and mutant checks do not build the harness in, and there only ``stale_descriptor`` fails the check, with the descriptor that BIST leaves, so a mutant that only weakens the check of another field would survive there.
 - Faults on more than one bit at once, and a fault on a descriptor that is taken from its commit in the cycle of its read, which never passes through the SRAM.
 - FLOW_MARGIN at 64 slots, where no arrival time is kept. The bench runs the chip as it is built, at 32 slots.
 
