@@ -166,9 +166,9 @@ Each row gives 12,813.29 um2 of free rows above row B, and the whole core (261 r
      - 41,251 on 862,096 um2
      - 1,648,397
      - 52.3%
-   * - region of 255 rows (setting 964, flow run at 3bdb9a6)
+   * - release 1.2 (release run at 22c9a40, setting 964)
      - 255 rows, 963.90 um
-     - 41,063 on 860,107 um2
+     - 41,065 on 860,144 um2
      - 1,622,770
      - 53.0%
 
