@@ -655,6 +655,13 @@ All twelve runs of ``design.json`` pass with the bench of d780d35 in the mutant 
 The wall times are those of the sign-off bench check, before in the last function check and after in the check above. Most of the time that ``reopen`` adds goes to writing the whole container map, which its playout model needs.
 
 
+Release 1.2
+===========
+
+Release 1.2 (commit 22c9a40) keeps the RTL of release 1.1, and its bench of ``tb/`` holds every addition above but the two phases of the control survivors, which came after it. Its release run's mutant check, on that bench alone, caught 27 of the 30 mutants drawn over all modules (bar 26) and 16 of the 20 in control logic (bar 14), with 17 and 94 proved equivalent (run record Release 1.2). The survivors over all modules are 18, 25 and 27, for which no test can exist at the pins (tables above). Survivor 25 is proved equivalent in some runs of the check and left undecided in others, so the count over all modules is 27 or 28. Coverage by the same bench is 98.9% of lines (1,821 of 1,841) and 96.9% of branches (683 of 705). Every run passes on the RTL and on the synthesized and routed netlists, from three random starts and from all ones, within ``patience = 3``. The bench check read 170 s of CPU for the twelve runs, four times the sign-off's guidance of 40 s, and about half of it is the ``sync`` run's wait for a hyperframe wrap.
+
+With the phases ``reopen`` and ``stale_descriptor`` (commit a872412) the function check caught 27 of 30 over all modules and all 20 in control logic, the runs taking 161 s of CPU.
+
 Not covered
 ===========
 

@@ -205,7 +205,7 @@ short_frame_rma_needs = $(SHORT_DESIGN_FILES)
 short_frame_rma_input = short_frame_rma/rtl, the RTL with tests/short_frame/keep_short_rma.patch, whose RMA unit carries out a write whose frame ends before its data
 short_frame_rma_make = cp -r rtl $(case_dir)/rtl && patch -s -p1 -d $(case_dir) < tests/short_frame/keep_short_rma.patch
 short_frame_rma_args = $(case_sim) SHORT_RTL_DIR=$(case_dir)/rtl SHORT_BUILD=$(case_dir)/sim
-short_frame_rma_expect = ^ERROR at cycle [0-9]+: an RMA write one beat short changed the control words
+short_frame_rma_expect = ^ERROR at cycle [0-9]+: (an RMA write one beat short changed the control words|control-word SRAM port A write of word [0-9]+ at [0-9.]+ ns without a request that writes it)
 
 short_overflow_target = short-frame
 short_overflow_needs = $(SHORT_DESIGN_FILES)

@@ -4,7 +4,7 @@ gilmer-fhb is a fronthaul bridge chip in IHP SG13G2. It takes 1 Gb/s Ethernet fr
 
 ![routed chip](doc/images/layout.png)
 
-The picture shows the routed chip of release 1.1 (drawn by `make layout_image` in its release run and reduced to 1,200 pixels with ImageMagick): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the whole core.
+The picture shows the routed chip of release 1.2 (drawn by `make layout_image` in its release run and reduced to 1,200 pixels with ImageMagick): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the lower 255 of the core's 261 rows, with decap in the six rows above it.
 
 ## Release 1.0
 
@@ -106,6 +106,60 @@ Worst slack per mode and corner of release 1.1 (ns, setup / hold):
 The short-frame run now also sends short frames at a full and at an overflowing ingress FIFO and one cut by an Ethernet reset (runs `short_overflow` and `short_reset` of `make short-frame`), and all three runs pass on release 1.1's RTL and routed netlist (`runs/short_frame.rst`). The clock figures are `make clock-spread` on each release run's routed database, and the cell counts `scripts/cell_kinds.py` on its final DEF. The cell region keeps the whole core: the clock trees, hold repair and spares add about an eighth to the placed area, so a region cut to 53% at placement would end near 60% (`doc/floorplan.rst`, Cell region height).
 
 What is open in release 1.1: the top-layer item of the routing check (tool: row, as in release 1.0); the mutant check below its bar, with survivors 0, 7, 18, 21, 25 and 27 explained in the verification manual, and at a release, where only the bench of `tb/` counts, 23 of 30; scan capture through a closed gate is not checked by the own scan simulation; the 1,253 register bits cut from the proof against release 1.0, whose loads were narrowed to the cycles whose value is read, rest on the bench; the final netlist's `sync` run takes about 35 minutes in the sign-off's simulator, so the configuration sets `patience = 3`; `core_clk` meets its 0.3 ns spread with 9 ps to spare, because gated banks still land up to 0.18 ns late after routing; hold at the fast corner is +0.087 ns; the SRAM input registers are not placed at the macro pins; the IR solvers' difference of release 1.0 was not looked at again; and the short-frame run has no case of a short frame cut by a core reset.
+
+## Release 1.2
+
+Release 1.2 keeps the RTL of release 1.1 (`rtl/` as at f42b66a) and closes two items that its release run left open. Its bench of `tb/`, which alone binds at a release, caught 23 of 30 mutants against a bar of 26, and its cell region took the whole core at 51.2%, where the requirements fix the region at RTL freeze for 53% against the south row. The design review of release 1.1 (`doc/design_review.rst`, findings J1 to J5) gives each finding with its fix.
+
+- **Bench.** The short-frame runs and a new short frame cut by a core reset are phases of four bench runs, since the sign-off allows twelve runs and `design.json` already has twelve; the extra bench is gone. The bench's own SRAM models (`tb/fhb_sram_models.sv`) wrap the kit's core models, post every strobe at the macro pins, and the bench holds each to the accesses that its model expects, which catches the repeated writes that clock gating made invisible at the pins. The `mbist` run repeats BIST with a forced fault in each macro kind, two of them on words 510 and 511 of a bank, where only the last March element sees them. The `resets` run checks the first K28.5 after `rst_n` to the cycle (`doc/verification.rst`).
+- **Scan capture.** `make scan-capture` loads the chains, captures once through open and closed gates and compares every flip-flop with the RTL's next state; it is in `make test` on the placed netlist and in `make checks` on the final one.
+- **Cell region.** Utilization counts the routed standard cells, fill and decap aside, over the region's free rows, in the specification, the floorplan manual, the own check and this README alike. The region keeps the lower 255 of the core's 261 rows (963.90 um), and the six rows above it take decap. The utilization check holds 52.5% to 53.5% and fails on a cell above the region.
+- **Clock spread.** On the new placement the trees came out at 0.338 ns on `core_clk` and 0.127 ns on `eth_rx_clk`. The routed repair now has a second pass that delays the leaf nets lying too far ahead of their domain's latest register, by a smaller driver or one buffer, within a slew bound (`runs/clock_spread_region.rst`). The clock spread check runs in `make checks`, with release 1.1's spreads as the limits of `eth_rx_clk` and `cpri_clk`.
+
+Release 1.2 is commit 22c9a40 (tag `v1.2`). Its release run cloned that commit into an empty folder with an empty build folder and ran `make final gds`, then `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/gilmer_fhb.toml --release` side by side on the same database, with `make handoff`, `make ir-peak`, `make scan-table` and `make layout_image` beside them and `make check-cases` after `make signoff`, all on 8 threads for the flow (`runs/release_1_2.rst`). The layout picture above is that run's routed picture, reduced to 1200 x 500. Its final DEF is byte for byte that of the flow build at 0d7dcc4 whose clock spread record is `runs/clock_spread_region.rst` (run 8).
+
+The verdict of `make signoff` is SIGNOFF OPEN: 27 checks passed, and the one open item is the top-layer item of the routing check, the 'tool:' row of release 1.0, which version 1.6d of the sign-off command still counts on this layout (the 65 signal ports on the bond pads' TopMetal2). The mutant check passed on the bench of `tb/` alone, with 27 of 30 mutants caught over all modules (bar 26; survivors 18, 25 and 27, for which no test can exist, `doc/verification.rst`) and 16 of 20 in control logic (bar 14). Coverage is 98.9% of lines and 96.9% of branches. Every run of the bench passed on the RTL and on the synthesized and routed netlists from three random starts and from all ones, with `patience = 3`. Every own check passed on the same database, the utilization check at 53.00% of the region's free rows. @@RELEASE@@ @@CASES@@ The design is therefore not signed off by the sign-off command's own verdict, which only SIGNOFF PASS gives.
+
+Every figure below is from the release runs of releases 1.1 (f42b66a) and 1.2 (22c9a40). The cell counts are `scripts/cell_kinds.py` on each run's final DEF. That script had read no size for `sg13g2_a21o_1`, whose LEF block follows a property definition that also starts with MACRO, and so left its 280 cells (3,557 um2) out of the tables of releases 1.0 and 1.1. It was corrected after the release commit, at 3828d80, and the release 1.1 column below is counted again with it; the utilization check had always counted those cells.
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| mutants caught by the bench of `tb/` alone (sign-off, bars 26 and 14) | 23 of 30, 16 of 20 in control | 27 of 30, 16 of 20 in control |
+| coverage by the bench of `tb/` alone | 98.2% lines, 96.2% branches | 98.9% lines, 96.9% branches |
+| cell region | whole core, 261 rows (986.58 um) | 255 rows (963.90 um) against the south row, 6 rows of decap above |
+| cell region utilization (routed cells, fill and decap aside, over the region's free rows) | 51.2% (869,457 of 1,699,650 um2) | 53.0% (860,144 of 1,622,770 um2) |
+| power on the workload, sign-off's count (typical corner) | 22.78 mW | 22.85 mW |
+| of it: flip-flops and latches, clock network, logic, SRAM macros, pads | 6.92, 8.25, 0.89, 0.04, 6.68 mW | 6.92, 8.30, 0.91, 0.04, 6.68 mW |
+| peak span, the router's count (`make ir-peak`) | 33.63 mW, 16.04 mW in the core grid | 33.74 mW, 16.13 mW in the core grid |
+| of it: flip-flops, clock network, logic, SRAMs, pads | 5.24, 8.83, 1.81, 0.15, 17.59 mW | 5.28, 8.84, 1.85, 0.15, 17.61 mW |
+| static IR drop at 1.25 times the peak span (`make ir-peak`) | 2.95 mV (0.245%) VDD, 2.24 mV (0.187%) VSS | 2.65 mV (0.221%) VDD, 3.06 mV (0.255%) VSS |
+| static IR drop at the workload's power (sign-off, limit 1.6%) | 0.158% VDD, 0.136% VSS | 0.158% (1.90 mV) VDD, 0.133% (1.59 mV) VSS |
+| `core_clk` register clock arrivals, slow corner (`make clock-spread`) | 2.582 to 2.873 ns, spread 0.291 ns | 2.624 to 2.890 ns, spread 0.266 ns (target 0.3) |
+| `eth_rx_clk` and `cpri_clk` spread | 0.110 and 0.011 ns | 0.106 and 0.009 ns |
+| `core_clk` tree power at slow, default activity (`make clock-spread`) | 11.16 mW | 11.32 mW |
+| flip-flops, lockup latches, clock gates | 8,127, 5, 277 | 8,127, 6, 277 |
+| clock tree cells (trunk, tree, gate, port and spread buffers) | 2,220 | 2,282 |
+| hold buffers | 2,640 | 2,334 |
+| other buffers and inverters | 8,130 | 7,806 |
+| logic cells | 17,293 | 17,293 |
+| all standard cells, fill and decap aside | 41,619 on 869,457 um2 | 41,065 on 860,144 um2 |
+| spare groups | 73 of 73 tiles, 1.02% | 73 of 73 tiles, 1.03% |
+| decap of the empty rows | 84.7% | 85.7% |
+| worst setup and hold slack | +0.398 / +0.087 ns | +0.386 / +0.090 ns |
+
+Worst slack per mode and corner of release 1.2 (ns, setup / hold):
+
+| mode | slow 1.08 V 125 C | typical 1.2 V 25 C | fast 1.32 V -40 C |
+|---|---|---|---|
+| func | +0.386 / +0.268 | +3.507 / +0.166 | +3.792 / +0.090 |
+| shift | +1.433 / +0.268 | +3.887 / +0.166 | +5.308 / +0.090 |
+| mbist | +0.386 / +0.268 | +3.507 / +0.166 | +3.792 / +0.090 |
+
+The bench's twelve runs took 170 s of CPU in the release run's bench check, against the sign-off's guidance of 40 s, of which the `sync` run, which waits for a hyperframe wrap, takes about half. The gate-level runs on the routed netlist passed within `patience = 3`.
+
+After the release commit the bench gained two phases, `reopen` in `loss` and `stale_descriptor` in `map`, which catch the four control survivors 95, 103, 105 and 110 (`doc/verification.rst`). With them the mutant check on the bench of `tb/` caught 27 of 30 over all modules and 20 of 20 in control logic (function check at a872412). They are not part of release 1.2.
+
+What is open in release 1.2: the top-layer item of the routing check (tool: row, as in release 1.0); survivors 18, 25 and 27, for which no test can exist at the pins (25 is proved equivalent in some runs of the check and undecided in others); for a fault that only the last March element sees, BIST's fail flag rises 4 to 5 cycles after its done flag, so the specification gives the tester 16 cycles to read it, and moving done behind the last compare is left to an ECO; the SRAM pin checker holds reads only to the reset and mode rules, and descriptor, control-word and map writes only to counts; a short frame that ends inside a core reset cannot be sent at the interface's rate and is not run; the scan capture simulation's four patterns see 95 of the 277 gates both open and closed; the 1,253 register bits cut from the proof against release 1.0 rest on the bench; the bench runs take four times the sign-off's 40 s guidance; `eth_rx_clk` meets its 0.110 ns spread with 4 ps to spare, and one of its leaf nets is left early because any buffer would pass the latest register; hold at the fast corner is +0.090 ns; the SRAM input registers are not placed at the macro pins; and the IR solvers' difference of release 1.0 was not looked at again.
 
 ## Hand-off
 
