@@ -248,7 +248,7 @@ mutant_overflow_make = cp -r rtl $(case_dir)/rtl && \
   awk '/^      if \(overflow\) begin/ {changed += sub(/overflow\)/, "1'"'"'b0)")} {print} END {exit changed != 1}' \
     rtl/fhb_eth_rx.sv > $(case_dir)/rtl/fhb_eth_rx.sv
 mutant_overflow_args = $(case_sim) SHORT_RTL_DIR=$(case_dir)/rtl SHORT_BUILD=$(case_dir)/sim
-mutant_overflow_expect = ^ERROR at cycle [0-9]+: basic frame [0-9]+ .*IQ bits differ
+mutant_overflow_expect = ^ERROR at cycle [0-9]+: (basic frame [0-9]+ .*IQ bits differ|bank [0-7] port A write of word [0-9]+ at [0-9.]+ ns: data [0-9a-f]+ is no payload word of a frame sent since reset)
 
 # the floorplan check reads the detailed placement and the chain list of its flow folder
 case_floorplan = -o $(case_dir)/detail_place.odb FLOW_BUILD=$(case_dir)
