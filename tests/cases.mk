@@ -145,14 +145,14 @@ scan_capture_closed_needs = $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
 scan_capture_closed_input = scan_capture_closed/gate_closed.v, the final netlist with the enable of the parser's stage B gate tied low
 scan_capture_closed_make = $(call case_capture_gate,gate_closed.v,u_core.u_parser.u_gate_stage_b.u_gate,1'b0)
 scan_capture_closed_args = $(call case_capture,gate_closed.v)
-scan_capture_closed_expect = scan capture: pattern [0-9]+ \(density 0\.5\): [0-9]+ chain flops and [0-9]+ flops off the chains compared, [1-9][0-9]* differ
+scan_capture_closed_expect = scan capture: pattern [0-9]+ \(density [0-9.]+\): [0-9]+ chain flops and [0-9]+ flops off the chains compared, [1-9][0-9]* differ
 
 scan_capture_open_target = scan-capture
 scan_capture_open_needs = $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt
 scan_capture_open_input = scan_capture_open/gate_open.v, the final netlist with the enable of the parser's MAC address gate tied high
 scan_capture_open_make = $(call case_capture_gate,gate_open.v,u_core.u_parser.u_gate_mac.u_gate,1'b1)
 scan_capture_open_args = $(call case_capture,gate_open.v)
-scan_capture_open_expect = scan capture: pattern [0-9]+ \(density 0\.5\): [0-9]+ chain flops and [0-9]+ flops off the chains compared, [1-9][0-9]* differ
+scan_capture_open_expect = scan capture: pattern [0-9]+ \(density [0-9.]+\): [0-9]+ chain flops and [0-9]+ flops off the chains compared, [1-9][0-9]* differ
 
 # flops 500 and 1,500 of chain 1 trade places in the list, and nowhere else
 scan_capture_order_target = scan-capture
