@@ -117,7 +117,7 @@ Own checks
 
 Tiles are counted from the core's lower left corner, and a spare belongs to the tile that holds its centre. A spare is recognised by its function, not its name. The port registers of an SRAM are the registers that its read data reaches through buffers, inverters and delay cells, and those that drive its inputs in the same way. Skew between registers is judged by the sign-off command's clock check, not here. The signal-layer check stands in for the sign-off command's top-layer item, which also counts the chip's ports on the bond pads' TopMetal2 (see the pending list). The clock check extracts the routed wires with the flow platform's rules and estimates unrouted ones from placement. The planned lead, the tile size, the spare area limit, the decap share, the utilization target and the cell region height are read from ``flow/settings.tcl``.
 
-Each own check was seen to fail on a bad input of its own. ``make check-cases`` makes every bad input anew from a flow build that ``make final gds`` left, runs the check on it, and passes only if each check fails with its expected line. The cases and how their inputs are made are listed in Bad inputs, in the tests folder. The lines below were printed by ``make check-cases`` at commit f42b66a on the release 1.1 run's flow build (4 threads, run from the release clone while its ``signoff run --release`` went on), and the run took 463 s. It ended ``check-cases: 23 passed, 0 failed``. The first release run at 1f4dc63 printed the same lines for its 22 cases in 209 s on a less loaded machine, but for the proof case, which then found 144 differing points, the first ``u_core.u_rma.counter_q[0]``: the solver's first counterexamples differ from run to run. Release 1.0's release run ran the first twelve cases on its own build, also with every case failing as it should. The floorplan check's keep-out item, which holds the macros to the 5 um and 3 um halos since commit fc18c6b, is not among the cases: it was seen to fail once by hand on the layout of run "recorded" with the side halo set to 8 um (``FAIL macro of u_bank_0 has standard-cell rows within its halo of 5.0 um above and below and 8.0 um beside``, and the same for every bank).
+Each own check was seen to fail on a bad input of its own. ``make check-cases`` makes every bad input anew from a flow build that ``make final gds`` left, runs the check on it, and passes only if each check fails with its expected line. The cases and how their inputs are made are listed in Bad inputs, in the tests folder. The lines below were printed by ``make check-cases`` at commit 22c9a40 on the release 1.2 run's flow build (4 threads, run from the release clone while its ``signoff run --release`` went on), and the run took 643 s. It ended ``check-cases: 24 passed, 3 failed``. In the three misses the check failed, as it should, but with another first line than the case expected. The scan capture case of a gate tied closed expected its differing flops in the first pattern, and on this layout they came in the third. The short-frame RMA case and the overflow mutant case expected the bench's read-back and IQ comparison, and the SRAM pin checker, which joined the bench after those cases were written, now fails them earlier at the macro pins, where the target shows only the first three errors. The expected lines were corrected after the release commit, and the three cases, run again on a flow build that is byte for byte the release run's, failed with the lines below. The first twelve cases also failed as they should in the release runs of releases 1.0 and 1.1, whose lines the earlier version of this table gave. The floorplan check's keep-out item, which holds the macros to the 5 um and 3 um halos since commit fc18c6b, is not among the cases: it was seen to fail once by hand on the layout of run "recorded" with the side halo set to 8 um (``FAIL macro of u_bank_0 has standard-cell rows within its halo of 5.0 um above and below and 8.0 um beside``, and the same for every bank).
 
 .. list-table::
    :header-rows: 1
@@ -128,47 +128,103 @@ Each own check was seen to fail on a bad input of its own. ``make check-cases`` 
      - what it printed
    * - ``utilization``
      - ``check-utilization``
-     - detailed placement without its rows from 600 um above the core's south edge, the cells left in place
-     - ``FAIL cell region utilization 71.8 % is above 53.0 %``
+     - detailed placement without its rows from 600 um above the core's south edge
+     - ``FAIL cell region utilization 71.80 % is outside 52.5 to 53.5 %``
+   * - ``utilization_placed``
+     - ``check-utilization``
+     - the detailed placement, before the clock trees, hold repair and spares
+     - ``FAIL cell region utilization 47.56 % is outside 52.5 to 53.5 %``
+   * - ``utilization_above``
+     - ``check-utilization``
+     - the final database with one NAND2 moved a row above the cell region
+     - ``FAIL 1 standard cells lie above the cell region``
    * - ``spares``
      - ``check-spares``
-     - final database after an ECO that drives an inverter of the first spare group from the group's MUX2
+     - the final database with the MUX2 of one spare group driving an inverter of its group
      - ``FAIL 1 of 73 tiles without a spare group, first at (355, 355)``
    * - ``decap``
      - ``check-decap``
-     - detailed placement, before decap
+     - the detailed placement
      - ``FAIL decap covers 0.0 % of the empty row area, planned at least 70 %``
    * - ``clocks``
      - ``check-clocks``
-     - clock tree database with four ``sg13g2_dlygate4sd3_1`` in front of the clock pins of ``u_cw_ram``
-     - ``FAIL u_core.u_framer.u_cw_ram.u_macro leads its port registers by -1.678 to -1.678 ns, planned 0.700 within 0 to 1.400``
+     - the clock tree database with four delay cells in front of the clock pins of u_cw_ram
+     - ``FAIL u_core.u_framer.u_cw_ram.u_macro leads its port registers by -1.668 to -1.668 ns, planned 0.700 within 0 to 1.400``
+   * - ``clock_spread``
+     - ``clock-spread``
+     - the clock tree database with the loads of the cpri_clk pad's core-side net taken off
+     - ``FAIL cpri_clk reaches no register``
    * - ``signal_layers``
      - ``check-signal_layers``
-     - final database with the net into the ``status[0]`` pad routed as one TopMetal2 segment
-     - ``FAIL 3 shapes above TopMetal1, first: {net8689 TopMetal2} {net8689 TopMetal2} {net8689 TopMetal2}``
+     - the final database with the net into the status[0] pad routed as one TopMetal2 segment
+     - ``FAIL 3 shapes above TopMetal1, first: {net3744 TopMetal2} {net3744 TopMetal2} {net3744 TopMetal2}``
    * - ``gds_seal_ring``
      - ``check-gds``
-     - final GDS without its seal ring
+     - the final GDS without its seal ring
      - ``FAIL 0 seal ring instances and no EdgeSeal``
    * - ``gds_pin``
      - ``check-gds``
-     - final GDS with the pin shape of ``status[0]`` moved 200 um outward, off its bond pad
+     - the final GDS with the pin shape of status[0] moved 200 um outward, off its bond pad
      - ``FAIL 1 TopMetal2 pin shapes lie off the drawn TopMetal2 (datatype 0)``
    * - ``scan_shift``
      - ``scan-shift``
-     - final netlist with the scan input of the middle flop of chain 1 tied low
+     - the final netlist with the scan input of the middle flop of chain 1 tied low
      - ``scan shift: chain 1 cycle 2029: scan_out 0, sent 1 at cycle 1``
+   * - ``scan_capture_closed``
+     - ``scan-capture``
+     - the final netlist with the enable of the parser's stage B gate tied low
+     - ``scan capture: pattern 2 (density 0.75): 8111 chain flops and 16 flops off the chains compared, 21 differ, 0 loaded wrong in the netlist and 0 in the RTL; gates 73 open and 204 closed, in 50 and 71 banks; 7 RTL bits without a flop`` (run again after the release run, see above)
+   * - ``scan_capture_open``
+     - ``scan-capture``
+     - the final netlist with the enable of the parser's MAC address gate tied high
+     - ``scan capture: pattern 0 (density 0.5): 8111 chain flops and 16 flops off the chains compared, 9 differ, 0 loaded wrong in the netlist and 0 in the RTL; gates 66 open and 211 closed, in 43 and 80 banks; 7 RTL bits without a flop``
+   * - ``scan_capture_order``
+     - ``scan-capture``
+     - the chain list with flops 500 and 1,500 of chain 1 swapped
+     - ``scan capture: pattern 0: u_core.u_rma.counter_q[6]$_DFF_PN0_ (chain 1 flop 499) is loaded 1 in the netlist, the pattern has 0``
    * - ``reset_state``
      - ``reset-state``
-     - RTL without the reset value of ``alarm_q`` in ``fhb_rma``
+     - the RTL with the reset of the alarm register in fhb_rma removed
      - ``reset state: status is x0 at    3419.3 ns``
    * - ``reset_state_netlist``
      - ``reset-state-netlist``
-     - final netlist with the reset pin of the ``alarm_q[0]`` flop tied high
+     - the final netlist with the reset pin of alarm_q[0] in fhb_rma tied high
      - ``reset state: status is x0 at    3419.3 ns``
+   * - ``equivalence_release``
+     - ``equivalence-release``
+     - the RTL with the clearing write taken out of the enable of the RMA counter gates
+     - ``equivalence-release: FAIL 135 points differ in 135 registers or pins, the first u_core.u_rma.counter_q[100]``
+   * - ``short_frame``
+     - ``short-frame``
+     - the RTL with tests/short_frame/keep_short.patch, whose parser keeps a frame that ends before its FLOW_LENGTH words
+     - ``BENCH FAIL: 40 errors in test short``
+   * - ``short_frame_rma``
+     - ``short-frame``
+     - the RTL with tests/short_frame/keep_short_rma.patch, whose RMA unit carries out a write whose frame ends before its data
+     - ``ERROR at cycle 71076: control-word SRAM port A write of word 0 at 578412.419 ns without a request that writes it`` (run again after the release run, see above)
+   * - ``short_overflow``
+     - ``short-frame``
+     - the RTL with tests/short_frame/early_overflow.patch, whose Ethernet edge overflows with one FIFO word still free
+     - ``ERROR at cycle 59411: ALARM is 00000008 after a short frame that fills the ingress FIFO, expected 00000000``
+   * - ``short_reset``
+     - ``short-frame``
+     - the RTL with tests/short_frame/reset_keeps_tail.patch, whose Ethernet edge leaves its reset without discarding up to the next last beat
+     - ``ERROR at cycle 75190: RX_DROPPED is 3, expected 1``
+   * - ``mutant_bank_write``
+     - ``bench-run``
+     - the RTL whose parser sets its bank write on an ingress abandon (survivor 7)
+     - ``fhb_parser: bank write without an accepted payload word``
+   * - ``mutant_sram_write``
+     - ``bench-run``
+     - the RTL whose 512x32 SRAM wrappers hold their write enable at 1 (survivor 21)
+     - ``fhb_sram_2p512x32: write without a write request``
+   * - ``mutant_overflow``
+     - ``short-frame``
+     - the RTL whose Ethernet edge never toggles its overflow flag (survivor 12)
+     - ``ERROR at cycle 59855: bank 0 port A write of word 121 at 487095.921 ns: data 1b02f78c is no payload word of a frame sent since reset that has not been written`` (run again after the release run, see above)
    * - ``floorplan_pads``
      - ``floorplan-check``
-     - detailed placement with the pads of ``scan_in[0]`` and ``scan_in[1]`` swapped
+     - the detailed placement with the pads of scan_in[0] and scan_in[1] swapped
      - ``FAIL north pads are out of the pinout's order``
    * - ``floorplan_lockup``
      - ``floorplan-check``
@@ -176,44 +232,8 @@ Each own check was seen to fail on a bad input of its own. ``make check-cases`` 
      - ``FAIL chain 2 changes clock from core_clk to cpri_clk at u_core.u_cpri_tx.data_q[14]$_DFF_PN0_ without a lockup latch``
    * - ``floorplan_utilization``
      - ``floorplan-check``
-     - detailed placement checked with a 700 um cell region, below the core's top, with every cell above it and every second combinational cell below it deleted
-     - ``FAIL cell region utilization 41.2 %, more than 5 points below the planned 53 % with a region below the core's top``
-   * - ``clock_spread``
-     - ``clock-spread``
-     - the clock tree database with the loads of the ``cpri_clk`` pad's core-side net taken off
-     - ``FAIL cpri_clk reaches no register``
-   * - ``equivalence_release``
-     - ``equivalence-release``
-     - RTL whose RMA counter gates leave out the clearing write
-     - ``equivalence-release: FAIL 135 points differ in 135 registers or pins, the first u_core.u_rma.counter_q[100]``
-   * - ``short_frame``
-     - ``short-frame``
-     - RTL whose parser keeps a frame that ends before its FLOW_LENGTH words
-     - ``BENCH FAIL: 40 errors in test short``
-   * - ``short_frame_rma``
-     - ``short-frame``
-     - RTL whose RMA unit carries out a write whose frame ends before its data
-     - ``ERROR at cycle 71319: an RMA write one beat short changed the control words``
-   * - ``short_overflow``
-     - ``short-frame``
-     - RTL whose Ethernet edge takes the ingress FIFO as full while one word is free
-     - ``ERROR at cycle 59411: ALARM is 00000008 after a short frame that fills the ingress FIFO, expected 00000000``
-   * - ``short_reset``
-     - ``short-frame``
-     - RTL whose Ethernet edge leaves its reset without discarding up to the next last beat
-     - ``ERROR at cycle 75190: RX_DROPPED is 3, expected 1``
-   * - ``mutant_bank_write``
-     - ``bench-run`` (``resets``)
-     - RTL whose parser sets its bank write on an ingress abandon (mutant survivor 7)
-     - ``fhb_parser: bank write without an accepted payload word``
-   * - ``mutant_sram_write``
-     - ``bench-run`` (``workload``)
-     - RTL whose 512x32 SRAM wrappers hold their write enable at 1 (mutant survivor 21)
-     - ``fhb_sram_2p512x32: write without a write request``
-   * - ``mutant_overflow``
-     - ``short-frame``
-     - RTL whose Ethernet edge never toggles its overflow flag (mutant survivor 12)
-     - ``ERROR at cycle 67631: basic frame 1998 (HFN 7, BF 206): 8 IQ bits differ``
+     - the detailed placement checked with a 700 um cell region, with every cell above that region and every second combinational cell below it deleted (cells_thinned.tcl)
+     - ``FAIL cell region utilization 42.0 %, below 46 % with a region below the core's top``
 
 The signal-layer check counts every step of a decoded wire, so the one segment (its start and two points) shows as three shapes. The clock case starts from the clock tree database, because extraction refuses a routed database in which a wire meets the pin of another net. The reset-state simulation fails on an output that stays unknown, so both reset cases remove the reset of a register that holds its value (the sticky alarm bit behind ``status[1]``), and a register that is only reset to a wrong value would pass it.
 
