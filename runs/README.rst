@@ -356,6 +356,16 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0 (router)
      - 41,065 fill and decap aside
      - 860,144, 53.0% of the 255-row region
+   * - release run (release 1.2)
+     - 22c9a40
+     - GDS, whole sign-off, --release, hand-off, IR maps, scan table, check-cases; the layout of run "slew bound"
+     - +0.386
+     - 0
+     - +0.090
+     - none
+     - 0 (sign-off)
+     - 41,065 fill and decap aside
+     - 860,144, 53.0% of the 255-row region
 
 Records
 =======
@@ -378,4 +388,5 @@ Records
 - ``release_proof.rst``: the proof of release 1.1's synthesized netlist against release 1.0's, with its renames, cuts and bad input.
 - ``power_banks.csv``: every gated bank of release 1.1 with its clock, gates, flip-flops, share of open cycles in the workload run and RTL enable (written by ``make bank-table``).
 - ``release_1_1.rst``: the release run of release 1.1, its sign-off, own checks and bad inputs.
+- ``release_1_2.rst``: the release run of release 1.2, its sign-off and release verdicts, own checks and bad inputs.
 - ``clock_spread_region.rst``: the clock trees on the 255-row cell region of release 1.2, and the second pass of the routed repair that delays the early leaf nets.

@@ -118,13 +118,13 @@ Release 1.2 keeps the RTL of release 1.1 (`rtl/` as at f42b66a) and closes two i
 
 Release 1.2 is commit 22c9a40 (tag `v1.2`). Its release run cloned that commit into an empty folder with an empty build folder and ran `make final gds`, then `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/gilmer_fhb.toml --release` side by side on the same database, with `make handoff`, `make ir-peak`, `make scan-table` and `make layout_image` beside them and `make check-cases` after `make signoff`, all on 8 threads for the flow (`runs/release_1_2.rst`). The layout picture above is that run's routed picture, reduced to 1200 x 500. Its final DEF is byte for byte that of the flow build at 0d7dcc4 whose clock spread record is `runs/clock_spread_region.rst` (run 8).
 
-The verdict of `make signoff` is SIGNOFF OPEN: 27 checks passed, and the one open item is the top-layer item of the routing check, the 'tool:' row of release 1.0, which version 1.6d of the sign-off command still counts on this layout (the 65 signal ports on the bond pads' TopMetal2). The mutant check passed on the bench of `tb/` alone, with 27 of 30 mutants caught over all modules (bar 26; survivors 18, 25 and 27, for which no test can exist, `doc/verification.rst`) and 16 of 20 in control logic (bar 14). Coverage is 98.9% of lines and 96.9% of branches. Every run of the bench passed on the RTL and on the synthesized and routed netlists from three random starts and from all ones, with `patience = 3`. Every own check passed on the same database, the utilization check at 53.00% of the region's free rows. @@RELEASE@@ @@CASES@@ The design is therefore not signed off by the sign-off command's own verdict, which only SIGNOFF PASS gives.
+The verdict of `make signoff` is SIGNOFF OPEN: 27 checks passed, and the one open item is the top-layer item of the routing check, the 'tool:' row of release 1.0, which version 1.6d of the sign-off command still counts on this layout (the 65 signal ports on the bond pads' TopMetal2). The mutant check passed on the bench of `tb/` alone, with 27 of 30 mutants caught over all modules (bar 26; survivors 18, 25 and 27, for which no test can exist, `doc/verification.rst`) and 16 of 20 in control logic (bar 14). Coverage is 98.9% of lines and 96.9% of branches. Every run of the bench passed on the RTL and on the synthesized and routed netlists from three random starts and from all ones, with `patience = 3`. Every own check passed on the same database, the utilization check at 53.00% of the region's free rows. `signoff run --release`, which counts no pending row and takes the bench of `tb/` alone, ended SIGNOFF FAIL with 28 checks passed and the top-layer item alone failed; its mutant check caught 28 of 30 (93.3%, survivor 25 proved equivalent in that run) and 16 of 20 in control logic, and its `record` check found the run's figures equal to those that `make signoff` recorded. `make check-cases` ran all 27 cases on the same build: 24 failed with their expected lines, and three failed with another first line, because the SRAM pin checker now fails two of them earlier at the macro pins and a tied gate showed in another scan pattern on this layout; their expected lines were corrected after the release commit, and those three cases then failed as expected on a byte-identical build (`doc/signoff.rst`). The design is therefore not signed off by the sign-off command's own verdict, which only SIGNOFF PASS gives.
 
 Every figure below is from the release runs of releases 1.1 (f42b66a) and 1.2 (22c9a40). The cell counts are `scripts/cell_kinds.py` on each run's final DEF. That script had read no size for `sg13g2_a21o_1`, whose LEF block follows a property definition that also starts with MACRO, and so left its 280 cells (3,557 um2) out of the tables of releases 1.0 and 1.1. It was corrected after the release commit, at 3828d80, and the release 1.1 column below is counted again with it; the utilization check had always counted those cells.
 
 | figure | release 1.1 | release 1.2 |
 |---|---|---|
-| mutants caught by the bench of `tb/` alone (sign-off, bars 26 and 14) | 23 of 30, 16 of 20 in control | 27 of 30, 16 of 20 in control |
+| mutants caught by the bench of `tb/` alone (bars 26 and 14) | 23 of 30, 16 of 20 in control (`--release`) | 28 of 30 in `--release`, 27 of 30 in `make signoff`; 16 of 20 in control |
 | coverage by the bench of `tb/` alone | 98.2% lines, 96.2% branches | 98.9% lines, 96.9% branches |
 | cell region | whole core, 261 rows (986.58 um) | 255 rows (963.90 um) against the south row, 6 rows of decap above |
 | cell region utilization (routed cells, fill and decap aside, over the region's free rows) | 51.2% (869,457 of 1,699,650 um2) | 53.0% (860,144 of 1,622,770 um2) |
