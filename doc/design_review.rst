@@ -276,7 +276,7 @@ Release 1.1 met its power goal and its clock spread, and its release run ended w
    * - J2
      - Memory BIST had no run with a fault in a macro (C1 above).
      - The ``mbist`` run repeats BIST six times after its fault-free pass, each with one fault that the bench's SRAM model puts on one word of one macro, one of each kind, and two on words 510 and 511 of a bank from their fifth read on, which only the last March element sees.
-     - Bench run ``mbist`` on the RTL and the netlists. BIST reports every fault, but for a fault that only the last element sees ``status[1]`` rises 4 and 5 cycles after ``status[0]``. The specification now gives the tester 16 cycles after ``status[0]`` to read ``status[1]``. Moving ``status[0]`` behind the last compare is left to an ECO of its own.
+     - Bench run ``mbist`` on the RTL and the netlists. BIST reports every fault, but for a fault that only the last element sees ``status[1]`` rises 4 and 5 cycles after ``status[0]``. The specification and the test manual now have the tester read ``status[1]`` eight or more cycles after ``status[0]``, and the bench accepts it up to 16 cycles after. Moving ``status[0]`` behind the last compare is left to an ECO of its own.
    * - J3
      - No short-frame run cut a frame with a core reset.
      - Phase ``short_core_reset`` of the ``race`` run: a short frame sent whole right behind a CONTROL write with ``core_reset`` and one held inside its header across the reset. Neither is counted, the reads behind them are answered and the flows play again after a new sync. A frame that ends inside a core reset cannot be sent at the interface's rate, and that case is not run.

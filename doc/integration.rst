@@ -152,7 +152,7 @@ Both mode pins are static and must stay at their values for the whole of a mode.
 
 Scan shift runs four chains from ``scan_in[n]`` to ``scan_out[n]``, of 2,024, 2,025, 2,024 and 2,025 flip-flops, with six lockup latches where a chain passes from one clock to another (hand-off database, ``scan_chains.txt`` of the flow build). The tester holds ``rst_n`` high while it shifts. To leave scan shift after a reset, ``test_mode`` and ``scan_en`` must return to 0 while ``rst_n`` is still low. A ``core_clk`` edge in shift after ``rst_n`` rises loads the chains into the flip-flops. In functional mode ``scan_out`` is driven low.
 
-Memory BIST starts on a rising edge of ``bist_start`` while ``test_mode`` is 1 and ``scan_en`` is 0. It runs March C− over all twelve SRAMs at ``core_clk``. ``status[0]`` rises when it ends, after about 5,100 cycles (5,000 to 5,250 in the testbench's ``mbist`` run, Verification manual, section Runs), and ``status[1]`` is 1 if any read miscompared. A new edge of ``bist_start`` clears both, and a fall of ``test_mode`` ends the run. The SRAM contents are undefined afterwards, so the control words and the container map must be written again (``cw_valid`` and ``map_valid``). ``bist_start`` is ignored while ``test_mode`` is 0.
+Memory BIST starts on a rising edge of ``bist_start`` while ``test_mode`` is 1 and ``scan_en`` is 0. It runs March C− over all twelve SRAMs at ``core_clk``. ``status[0]`` rises when it ends, after about 5,100 cycles (5,000 to 5,250 in the testbench's ``mbist`` run, Verification manual, section Runs), and ``status[1]`` is 1 if any read miscompared. A miscompare in the last March element reaches ``status[1]`` up to five cycles after ``status[0]`` rises, so the tester reads ``status[1]`` eight or more cycles after done (Test manual, Memory BIST). A new edge of ``bist_start`` clears both, and a fall of ``test_mode`` ends the run. The SRAM contents are undefined afterwards, so the control words and the container map must be written again (``cw_valid`` and ``map_valid``). ``bist_start`` is ignored while ``test_mode`` is 0.
 
 Board timing
 ============
@@ -283,6 +283,11 @@ Frames short of their length
 ----------------------------
 
 Earlier text of this manual listed, as a known limit, that a frame ending exactly two bytes short of its announced length was not detected, for want of a half-word flag in the ingress FIFO word. That was wrong, and release 1.0 drops such a frame as the specification (Frame formats) says. The IQ payload starts half way through a 32-bit FIFO word and the parser realigns it by 16 bits, so a payload word is complete only once the high half of the next FIFO word has arrived. A good IQ frame has an odd number of beats and ends with a half word, whose high half completes the last payload word. A frame one beat short ends with a whole word instead, its last beat never completes a payload word, and the parser sees one payload word fewer than FLOW_LENGTH. The bench run ``short`` (``make short-frame``, from a patch on a copy of the bench) sends such frames among good ones on an eCPRI flow without a VLAN tag and an IEEE 1914.3 flow with one, on the unchanged release 1.0 RTL: each is dropped and counted in ``RX_DROPPED``, its extent takes the good copy that follows, and a packet whose only copy was short plays zeros. The same run sends an RMA write of 32 bytes whose 62-byte frame ends one beat short, and the RMA unit drops it without an answer, counts it in ``RX_DROPPED`` and writes nothing. The run passes on the RTL and on the release run's routed netlist, and fails on an RTL whose parser keeps such frames and on one whose RMA unit carries out such a write (``make check-cases``, cases ``short_frame`` and ``short_frame_rma``).
+
+Release 1.2
+===========
+
+Release 1.2 keeps the pinout, die, pads, macros, clocks, modes and port budgets of release 1.1, and the port figures above, read on release 1.1's layout, were not read again. Its cell region holds the lower 255 of the core's 261 rows with decap in the six rows above (floorplan manual, Cell region height), and its release run (commit 22c9a40, run record "Release 1.2") met every mode and corner with a worst setup slack of +0.386 ns (func and mbist, slow) and a worst hold slack of +0.090 ns (fast). Its ``make handoff`` wrote the views and the pinout table anew from that layout, with the same pins and pads.
 
 Open items
 ==========

@@ -292,7 +292,7 @@ The register map, field by field, is in the interface document.
 Memory BIST
 ===========
 
-With ``test_mode`` at 1, a rising edge of ``bist_start`` (through a synchronizer) runs a March C− test on all twelve SRAMs through their BIST ports at ``core_clk``, over addresses 0 to 511 with the 256-word SRAMs idle in the upper half. ``status[0]`` rises when it ends (after about 5,100 cycles) and ``status[1]`` is 1 if any read miscompared. A miscompare in the last March element can reach ``status[1]`` up to 5 cycles after ``status[0]`` rises, so the tester reads ``status[1]`` 16 or more core cycles after ``status[0]``. A new start clears both, and a fall of ``test_mode`` ends the run. The SRAM contents are undefined afterwards.
+With ``test_mode`` at 1, a rising edge of ``bist_start`` (through a synchronizer) runs a March C− test on all twelve SRAMs through their BIST ports at ``core_clk``, over addresses 0 to 511 with the 256-word SRAMs idle in the upper half. ``status[0]`` rises when it ends (after about 5,100 cycles) and ``status[1]`` is 1 if any read miscompared. A miscompare in the last March element can reach ``status[1]`` up to 5 cycles after ``status[0]`` rises, so the tester reads ``status[1]`` eight or more core cycles after ``status[0]``, and the testbench accepts it up to 16 cycles after. A new start clears both, and a fall of ``test_mode`` ends the run. The SRAM contents are undefined afterwards.
 
 Sustained workload figures
 ==========================

@@ -159,7 +159,7 @@ The bench's twelve runs took 170 s of CPU in the release run's bench check, agai
 
 After the release commit the bench gained two phases, `reopen` in `loss` and `stale_descriptor` in `map`, which catch the four control survivors 95, 103, 105 and 110 (`doc/verification.rst`). With them the mutant check on the bench of `tb/` caught 27 of 30 over all modules and 20 of 20 in control logic (function check at a872412). They are not part of release 1.2.
 
-What is open in release 1.2: the top-layer item of the routing check (tool: row, as in release 1.0); survivors 18, 25 and 27, for which no test can exist at the pins (25 is proved equivalent in some runs of the check and undecided in others); for a fault that only the last March element sees, BIST's fail flag rises 4 to 5 cycles after its done flag, so the specification gives the tester 16 cycles to read it, and moving done behind the last compare is left to an ECO; the SRAM pin checker holds reads only to the reset and mode rules, and descriptor, control-word and map writes only to counts; a short frame that ends inside a core reset cannot be sent at the interface's rate and is not run; the scan capture simulation's four patterns see 95 of the 277 gates both open and closed; the 1,253 register bits cut from the proof against release 1.0 rest on the bench; the bench runs take four times the sign-off's 40 s guidance; `eth_rx_clk` meets its 0.110 ns spread with 4 ps to spare, and one of its leaf nets is left early because any buffer would pass the latest register; hold at the fast corner is +0.090 ns; the SRAM input registers are not placed at the macro pins; and the IR solvers' difference of release 1.0 was not looked at again.
+What is open in release 1.2: the top-layer item of the routing check (tool: row, as in release 1.0); survivors 18, 25 and 27, for which no test can exist at the pins (25 is proved equivalent in some runs of the check and undecided in others); for a fault that only the last March element sees, BIST's fail flag rises 4 to 5 cycles after its done flag, so the specification has the tester read it eight or more cycles after done, while the bench accepts it up to 16 cycles after, and moving done behind the last compare is left to an ECO; the SRAM pin checker holds reads only to the reset and mode rules, and descriptor, control-word and map writes only to counts; a short frame that ends inside a core reset cannot be sent at the interface's rate and is not run; the scan capture simulation's four patterns see 95 of the 277 gates both open and closed; the 1,253 register bits cut from the proof against release 1.0 rest on the bench; the bench runs take four times the sign-off's 40 s guidance; `eth_rx_clk` meets its 0.110 ns spread with 4 ps to spare, and one of its leaf nets is left early because any buffer would pass the latest register; hold at the fast corner is +0.090 ns; the SRAM input registers are not placed at the macro pins; and the IR solvers' difference of release 1.0 was not looked at again.
 
 ## Hand-off
 
