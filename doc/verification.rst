@@ -679,6 +679,10 @@ Not covered
 Known weaknesses
 ================
 
+- The BIST fault passes accept ``status[1]`` up to 16 cycles after ``status[0]``, where the test manual has the tester read it eight cycles after, so a fail flag that came between those would pass the bench.
+- The SRAM pin checker holds reads only to the reset and mode rules, and descriptor, control-word and map writes only to counts. It excuses a write at the first clock edge from a random start when that edge also shows a read or BIST strobe, because Verilator applies an asynchronous reset only on an edge of its net.
+- ``stale_descriptor`` reads March C−'s last element as leaving every SRAM word at one solid value, where the specification only calls the contents undefined after BIST.
+
 - Release 1.1's scan capture is checked with four random patterns, in which 170 of the 277 gates were closed every time and 15 open every time (run record "Scan capture through gated register banks").
 - The registers cut from the proof against release 1.0 (1,253 bits) rest on the bench for their own next state.
 
