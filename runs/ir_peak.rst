@@ -16,6 +16,21 @@ The run below is ``make ir-peak`` in the release run of release 1.0 (commit 7751
    linear VDD: scaled drop = 1.25 x peak drop to within 0.0010 mV, pass
    linear VSS: scaled drop = 1.25 x peak drop to within 0.0010 mV, pass
 
+Release 1.2
+===========
+
+``make ir-peak`` in the release run of release 1.2 (commit 22c9a40, a fresh clone with an empty build folder), on 4 threads beside the sign-off, took 3 minutes 19 seconds (19:44:01 to 19:47:20 UTC). The span is the same 578 basic frames. The layout has the 255-row cell region and the clock spread pass of the routed repair, so the worst drop moved: 2.647 mV (0.221%) on VDD and 3.063 mV (0.255%) on VSS at 1.25 times the span, against 2.945 mV and 2.240 mV at release 1.1. The VSS maximum sits at a leaf buffer of ``core_clk`` in the channel, where the denser region puts more cells under the same straps. The maps in ``doc/`` are this run's.
+
+.. code-block:: text
+
+   span: basic frames 2404 to 2981 of the run, 578 in all
+   annotated pins: 154330 of 154392 (99.96%)
+   VDD scaled: 20.162 mW, worst 2.647 mV (0.221% of 1.2 V) at clkbuf_3_5_0__01022_ (1131.6, 630.8), mean 0.948 mV over 122684 pins
+   VSS scaled: 20.162 mW, worst 3.063 mV (0.255% of 1.2 V) at clkbuf_leaf_47__01022_ (1835.8, 1065.6), mean 0.814 mV over 122672 pins
+   linear VSS: scaled drop = 1.25 x peak drop to within 0.0010 mV, pass
+
+The peak span draws 33.741 mW in the place-and-route tool's count: sequential 5.281, clock 8.843, combinational 1.852, macro 0.153 and pad 17.612 mW.
+
 Release 1.1
 ===========
 
