@@ -19,7 +19,7 @@ The run below is ``make ir-peak`` in the release run of release 1.0 (commit 7751
 Release 1.2
 ===========
 
-``make ir-peak`` in the release run of release 1.2 (commit 22c9a40, a fresh clone with an empty build folder), on 4 threads beside the sign-off, took 3 minutes 19 seconds (19:44:01 to 19:47:20 UTC). The span is the same 578 basic frames. The layout has the 255-row cell region and the clock spread pass of the routed repair, so the worst drop moved: 2.647 mV (0.221%) on VDD and 3.063 mV (0.255%) on VSS at 1.25 times the span, against 2.945 mV and 2.240 mV at release 1.1. The VSS maximum sits at a leaf buffer of ``core_clk`` in the channel, where the denser region puts more cells under the same straps. The maps in ``doc/`` are this run's.
+``make ir-peak`` in the release run of release 1.2 (commit 22c9a40, a fresh clone with an empty build folder), on 4 threads beside the sign-off, took 3 minutes 19 seconds (19:44:01 to 19:47:20 UTC). The span is the same 578 basic frames. The layout has the 255-row cell region and the clock spread pass of the routed repair, so the worst drop moved: 2.647 mV (0.221%) on VDD and 3.063 mV (0.255%) on VSS at 1.25 times the span, against 2.945 mV and 2.240 mV at release 1.1. The VSS maximum sits at a leaf buffer of ``core_clk`` at (1835.8, 1065.6) um; its cause was not analysed. The maps in ``doc/`` are this run's.
 
 .. code-block:: text
 
