@@ -12,7 +12,7 @@ Release 1.2 is commit 22c9a40: the RTL of release 1.1, the bench with the short-
    make handoff, make ir-peak, make scan-table, make layout_image    19:43:13 to 19:47:38 (4 threads, beside both)
    make check-cases THREADS=4                                         21:28:39 to 21:39:22 (beside --release)
 
-A landing check dry run (``.ci/run`` on a clean clone of 22c9a40 with an empty ``HOME``) ran beside the first hour of the release run and passed in 2,491 s.
+A landing check dry run (``.ci/run`` on a clean clone of 22c9a40 with an empty ``HOME``) ran beside the first hour of the release run and passed in 2,491 s. A second one on 2e414b4, after the bench phases ``reopen`` and ``stale_descriptor``, the corrected bad-input cases and the release records, passed in 1,197 s; the commits after it change documents only.
 
 The synthesized netlist is release 1.1's byte for byte (md5 eb0f38cf...), and the final DEF is that of the flow build of run 8 in the clock spread record, made at 0d7dcc4 before the release run. The routed picture (``build/flow/layout.png``, 2400 x 1000), reduced to 1200 x 500 in 256 colours, is the README's picture.
 
