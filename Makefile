@@ -14,12 +14,13 @@ include tests/cases.mk
 include tests/short_frame.mk
 include tests/power.mk
 include tb/desc_faults.mk
+include eco/eco.mk
 -include model/murphi/model.mk
 
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff
 
 # the test that every landing runs
-test: tools-check function short-frame desc-faults detail_place equivalence equivalence-release early floorplan-check scan-shift scan-capture reset-state reset-state-netlist
+test: tools-check function eco2-function short-frame desc-faults detail_place equivalence equivalence-release early floorplan-check scan-shift scan-capture reset-state reset-state-netlist
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
@@ -30,13 +31,17 @@ early: $(FLOW_BUILD)/detail_place.def
 floorplan-check: $(FLOW_BUILD)/detail_place.odb
 	CHECK_STAGE=detail_place $(PNR_RUN) -log $(FLOW_BUILD)/logs/floorplan_check.log scripts/check_floorplan.tcl
 
-# the whole sign-off on the final layout, then the project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the whole sign-off of both levels: release 1.2's final layout and ECO 2 on it, each followed by the project's
+# own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 
+.PHONY: signoff-frozen
+signoff: signoff-frozen eco2-signoff
+
 # the sign-off run stands on a line of its own, so that make -n does not start it; its verdict is read
 # back after the own checks, so that both run whatever the other finds
-signoff: $(FLOW_BUILD)/final.gds
+signoff-frozen: $(FLOW_BUILD)/final.gds
 	-signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final
 	@$(PYTHON) -c 'import json, sys; verdict = json.load(open("$(SIGNOFF_OUT)/report.json"))["verdict"]; \

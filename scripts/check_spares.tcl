@@ -54,6 +54,64 @@ proc spare_kind {inst} {
   return $kind
 }
 
+# an ECO's table of pins and their nets before and after: the spare cells that it names count as used,
+# and each must be wired as it says
+array set eco_net {}
+set eco_cells {}
+if {[info exists ::env(ECO_CONNECTIONS)] && $::env(ECO_CONNECTIONS) ne ""} {
+  set stream [open $::env(ECO_CONNECTIONS)]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lassign $line cell pin from net
+    if {![string match spare_* $cell]} {
+      continue
+    }
+    set eco_net($cell/$pin) $net
+    if {[lsearch -exact $eco_cells $cell] < 0} {
+      lappend eco_cells $cell
+    }
+  }
+  close $stream
+  if {![llength $eco_cells]} {
+    puts "FAIL the ECO table $::env(ECO_CONNECTIONS) names no spare cell"
+    incr failures
+  }
+}
+
+# every cell that the ECO table names is wired exactly as the table says, each of its signal pins
+# on the named net and each output net with a load
+set used {}
+foreach cell $eco_cells {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} {
+    puts "FAIL the ECO's spare cell $cell is not in the database"
+    incr failures
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    # the database escapes the brackets of bus bits, and the table does not
+    set name [expr {$net eq "NULL" ? "" : [string map {\\ ""} [$net getName]]}]
+    if {![info exists eco_net($cell/$pin)]} {
+      puts "FAIL $cell/$pin is on net '$name', and the ECO table does not name the pin"
+      incr failures
+    } elseif {$name ne $eco_net($cell/$pin)} {
+      puts "FAIL $cell/$pin is on net '$name', the ECO table says $eco_net($cell/$pin)"
+      incr failures
+    } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      puts "FAIL $cell/$pin drives net $name, which has no load"
+      incr failures
+    }
+  }
+  lappend used $inst
+}
+
 # spares by tile, counted at each cell's centre
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -79,6 +137,22 @@ foreach inst [$block getInsts] {
   set column [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $tile}]
   set row [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $tile}]
   incr count($column,$row,$kind)
+}
+
+# a cell of a spare group that is neither tied off nor wired by the ECO table
+set loose {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[spare_kind $inst] eq "" && [lsearch -exact $eco_cells $name] < 0} {
+    lappend loose $name
+  }
+}
+if {[llength $loose]} {
+  puts "FAIL [llength $loose] cells of spare groups are neither tied off nor wired by an ECO table, first [lrange $loose 0 4]"
+  incr failures
 }
 
 # tie cells that feed spares alone count as spare area
@@ -109,6 +183,7 @@ foreach inst $spares {
 set group {nand2 2 nor2 2 inv 2 mux2 1 flop 1}
 set tiles 0
 set missing {}
+set eco_tiles {}
 for {set y [$core yMin]} {$y < $region_top} {incr y $tile} {
   for {set x [$core xMin]} {$x < [$core xMax]} {incr x $tile} {
     set rows 0
@@ -127,7 +202,13 @@ for {set y [$core yMin]} {$y < $region_top} {incr y $tile} {
     set row [expr {($y - [$core yMin]) / $tile}]
     foreach {kind needed} $group {
       if {![info exists count($column,$row,$kind)] || $count($column,$row,$kind) < $needed} {
-        lappend missing [format "(%.0f, %.0f)" [um $x] [um $y]]
+        set tile_name [format "(%.0f, %.0f)" [um $x] [um $y]]
+        set by_eco [lsearch -all -inline -glob $eco_cells spare_${column}_${row}_*]
+        if {[llength $by_eco]} {
+          lappend eco_tiles "$tile_name, tile $column $row: [join $by_eco {, }]"
+        } else {
+          lappend missing $tile_name
+        }
         break
       }
     }
@@ -137,7 +218,14 @@ for {set y [$core yMin]} {$y < $region_top} {incr y $tile} {
 set share [expr {100.0 * $spare_area / $cell_area}]
 puts [format "spares: %d cells and %d tie cells, %.0f um2, %.2f %% of %.0f um2 of cells" \
   [llength $spares] [llength $tie_cells] $spare_area $share $cell_area]
-puts "spares: tiles of $spare_tile um with rows $tiles, without a whole group [llength $missing]"
+puts "spares: tiles of $spare_tile um with rows $tiles, with a whole tied-off group [expr {$tiles - [llength $missing] - [llength $eco_tiles]}], without one [llength $missing]"
+if {[llength $eco_cells]} {
+  puts "spares: cells used by the ECO [llength $used], wired as its table says unless a FAIL line above names them"
+  puts "spares: tiles whose group the ECO used [llength $eco_tiles]"
+  foreach line $eco_tiles {
+    puts "spares: ECO tile $line"
+  }
+}
 if {$tiles == 0} {
   puts "FAIL no tile of the cell region holds rows"
   incr failures
