@@ -34,7 +34,7 @@ $(ECO_FLOW)/eco2.odb: $(ECO_START) eco/eco2.tcl eco/spare_connections.txt $(MODE
 	cp $(FLOW_BUILD)/scan_chains.txt $(ECO_FLOW)/
 	FLOW_BUILD=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_CONNECTIONS=eco/spare_connections.txt \
 	  $(PNR_RUN) -log $(ECO_FLOW)/logs/eco2.log eco/eco2.tcl > /dev/null 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco2.log; exit 1; }
-	@grep -E "^(status multiplexer|nets routed|detailed route|antenna|eco2 path)" $(ECO_FLOW)/logs/eco2.log
+	@grep -E "^(nets with new pins|detailed route|antenna|eco2 path)" $(ECO_FLOW)/logs/eco2.log
 
 $(ECO_FLOW)/eco2.def: $(ECO_FLOW)/eco2.odb ;
 
@@ -80,3 +80,12 @@ eco2-signoff: $(FLOW_BUILD)/final.gds eco-source
 .PHONY: eco2-function
 eco2-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/eco2_function
+
+# the ECO's testbench on release 1.2's RTL: it must fail, and its error lines give the reason for the change
+ECO_FAILING_OUT ?= build/signoff/eco2_frozen_rtl
+
+.PHONY: eco2-failing-bench
+eco2-failing-bench: eco-source
+	@signoff run $(ECO_CONFIG) --only bench -D design_file=eco/design_frozen_rtl.json -j $(THREADS) --out $(ECO_FAILING_OUT) \
+	  > $(ECO_FAILING_OUT).log 2>&1; status=$$?; \
+	grep -h "^ERROR" $(ECO_FAILING_OUT)/bench/run.*.log; grep -E "^(PASS|FAIL) +bench" $(ECO_FAILING_OUT).log; exit $$status

@@ -34,9 +34,11 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# every net whose pins change loses its wires and is routed again
+# a net that loses a pin loses its wires and is routed again; a net that only gains a pin keeps its wires,
+# and the router adds the branch to the new pin, so that the upper layers of long nets stay as they are
 global_route -start_incremental
 set touched {}
+set losing {}
 foreach {inst pin name} $changes {
   $inst setDoNotTouch 0
   set iterm [$inst findITerm $pin]
@@ -45,6 +47,9 @@ foreach {inst pin name} $changes {
     $old setDoNotTouch 0
     if {[lsearch -exact $touched $old] < 0} {
       lappend touched $old
+    }
+    if {[lsearch -exact $losing $old] < 0} {
+      lappend losing $old
     }
   }
   set net [$block findNet $name]
@@ -60,7 +65,7 @@ foreach {inst pin name} $changes {
 }
 set emptied {}
 foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL" && [lsearch -exact $losing $net] >= 0} {
     odb::dbWire_destroy [$net getWire]
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -72,7 +77,7 @@ foreach net $emptied {
   set touched [lsearch -all -inline -not -exact $touched $net]
   odb::dbNet_destroy $net
 }
-puts "nets routed again: [llength $touched]: [lmap net $touched {$net getName}]"
+puts "nets with new pins: [llength $touched], of which routed again whole: [llength $losing]: [lmap net $losing {$net getName}]"
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco2.rpt
 detailed_route -output_drc $build_dir/reports/eco2_drc.rpt -verbose 1
 puts "detailed route: [count_markers $build_dir/reports/eco2_drc.rpt] violations"

@@ -40,3 +40,21 @@ clock-spread: $(CLOCK_DB)
 	@mkdir -p $(CHECK_BUILD)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(PNR_RUN) -log $(CHECK_BUILD)/clock_spread.log scripts/clock_spread.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E "^(FAIL|clock_spread)" $(CHECK_BUILD)/clock_spread.log; [ $$status -eq 0 ] || tail -3 $(CHECK_BUILD)/clock_spread.log; exit $$status
+
+# make compare-masks MASKS_AFTER=FILE.gds [MASKS_BEFORE=FILE.gds MASKS_ALLOW="8 10"]: the GDS layers whose shapes
+# differ between two merged layouts, each a failure unless its number is allowed
+MASKS_BEFORE ?= $(FLOW_BUILD)/final.gds
+MASKS_AFTER ?=
+# a metal-only ECO may change the metal and via stack, and no base layer
+MASKS_ALLOW ?= 8 19 10 29 30 49 50 66 67 125 126 133 134
+
+# the layouts are no prerequisites, because make would otherwise rebuild a flow build that is older than its scripts
+.PHONY: compare-masks
+compare-masks:
+	@[ -n "$(MASKS_AFTER)" ] || { echo "compare-masks: MASKS_AFTER names no layout"; exit 1; }; \
+	for file in $(MASKS_BEFORE) $(MASKS_AFTER); do \
+	  [ -e $$file ] || { echo "compare-masks: cannot run without $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CHECK_BUILD)
+	$(PYTHON) scripts/compare_masks.py $(MASKS_BEFORE) $(MASKS_AFTER) --top $(TOP) $(addprefix --allow ,$(MASKS_ALLOW)) \
+	  > $(CHECK_BUILD)/masks.log 2>&1; status=$$?; cat $(CHECK_BUILD)/masks.log; exit $$status

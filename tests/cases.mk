@@ -3,8 +3,9 @@
 
 CASES_BUILD ?= $(FLOW_BUILD)/cases
 CASE_SIM_THREADS ?= $(THREADS)
-CASES = utilization utilization_placed utilization_above spares decap clocks clock_spread signal_layers gds_seal_ring gds_pin \
-  scan_shift scan_capture_closed scan_capture_open scan_capture_order reset_state reset_state_netlist equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write mutant_sram_write mutant_overflow floorplan_pads floorplan_lockup floorplan_utilization
+CASES = utilization utilization_placed utilization_above spares decap clocks clock_spread signal_layers gds_seal_ring gds_pin masks_base_layer \
+  scan_shift scan_capture_closed scan_capture_open scan_capture_order reset_state reset_state_netlist equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write mutant_sram_write mutant_overflow floorplan_pads floorplan_lockup floorplan_utilization \
+  spares_eco eco_bench_bist eco_bench_sync
 
 .PHONY: check-cases scan-table $(addprefix case-,$(CASES))
 
@@ -122,6 +123,16 @@ gds_pin_input = gds_pin/pin_off_pad.gds, the final GDS with the pin shape of sta
 gds_pin_make = $(call case_gds_make,pin_off_pad,--move-pin "status[0]")
 gds_pin_args = $(call case_gds,pin_off_pad)
 gds_pin_expect = ^FAIL 1 TopMetal2 pin shapes lie off the drawn TopMetal2
+
+masks_base_layer_target = compare-masks
+masks_base_layer_needs = $(FLOW_BUILD)/final.gds
+masks_base_layer_input = masks_base_layer/activ_added.gds, the final GDS with a 10 um Activ square added to the top cell
+masks_base_layer_make = $(PYTHON) -c 'import klayout.db as db; layout = db.Layout(); layout.read("$(FLOW_BUILD)/final.gds"); \
+  top = layout.cell("$(TOP)"); centre = top.dbbox().center(); \
+  top.shapes(layout.layer(1, 0)).insert(db.DBox(centre.x, centre.y, centre.x + 10, centre.y + 10)); \
+  layout.write("$(case_dir)/activ_added.gds")'
+masks_base_layer_args = MASKS_BEFORE=$(FLOW_BUILD)/final.gds MASKS_AFTER=$(case_dir)/activ_added.gds CHECK_BUILD=$(case_dir)/logs
+masks_base_layer_expect = ^FAIL layer 1 differs
 
 # simulations, on copies of the final netlist and of the RTL
 case_sim = SIM_BUILD=$(case_dir) SIM_THREADS=$(CASE_SIM_THREADS)
@@ -288,3 +299,28 @@ scan-table:
 	done
 	$(PYTHON) tests/scan_chains.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt \
 	  --target "make scan-table" --commit $$(git rev-parse --short HEAD) --out tests/scan_chains.rst
+
+# ECO 2: the spare check with the ECO's table, on the ECO database with one table pin on another net
+spares_eco_target = check-spares
+spares_eco_needs = $(ECO_FLOW)/eco2.odb
+spares_eco_input = spares_eco/pin_moved.odb, the ECO database with the A1 input of the BIST done multiplexer moved from tie-low to tie-high
+spares_eco_make = CASE_INPUT=$(ECO_FLOW)/eco2.odb CASE_OUTPUT=$(case_dir)/pin_moved.odb \
+  CASE_CELL=spare_9_0_mux2 CASE_PIN=A1 CASE_NET=spare_9_0_level1 \
+  $(PNR_RUN) -log $(case_dir)/logs/pin_moved.log tests/cases/eco_pin_moved.tcl
+spares_eco_args = $(call case_layout,pin_moved) ECO_CONNECTIONS=eco/spare_connections.txt
+spares_eco_expect = ^FAIL spare_9_0_mux2/A1 is on net 'spare_9_0_level1', the ECO table says spare_9_0_level0
+
+# ECO 2: the ECO's testbench on release 1.2's RTL, which must fail on each of the two faults that the ECO mends
+eco_bench_bist_target = eco2-failing-bench
+eco_bench_bist_needs = eco/design_frozen_rtl.json
+eco_bench_bist_input = release 1.2's RTL under the ECO's patched testbench (eco/design_frozen_rtl.json)
+eco_bench_bist_make = $(MAKE) --no-print-directory eco-source
+eco_bench_bist_args = ECO_FAILING_OUT=$(case_dir)/signoff
+eco_bench_bist_expect = status\[1\] is 0 on the cycle where status\[0\] rises, with bank 2 word 510
+
+eco_bench_sync_target = eco2-failing-bench
+eco_bench_sync_needs = eco/design_frozen_rtl.json
+eco_bench_sync_input = $(eco_bench_bist_input)
+eco_bench_sync_make = $(eco_bench_bist_make)
+eco_bench_sync_args = $(eco_bench_bist_args)
+eco_bench_sync_expect = frame_sync edge at phase [0-9]+: BF 0 reached the pins
