@@ -27,11 +27,13 @@ $(ECO_FLOW)/synth.v: $(ECO_SOURCE)/patched tools/synth.tcl $(SDC)
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_FLOW) NETLIST=$@ REGISTER_NAMES=$(ECO_FLOW)/register_names.txt \
 	  RTL_FILES="$(ECO_RTL_FILES)"
 
-# the ECO on release 1.2's final database; its chain list is the frozen one, since scan is untouched
+# the ECO on release 1.2's final database; its chain list and detailed placement, which the decap check
+# reads, are the frozen ones, since the ECO moves no cell
 ECO_START = $(FLOW_BUILD)/final.odb
 $(ECO_FLOW)/eco2.odb: $(ECO_START) eco/eco2.tcl eco/spare_connections.txt $(MODE_SDCS) $(FLOW_SCRIPTS)
 	@mkdir -p $(ECO_FLOW)/logs
 	cp $(FLOW_BUILD)/scan_chains.txt $(ECO_FLOW)/
+	ln -sfn $(abspath $(FLOW_BUILD))/detail_place.def $(ECO_FLOW)/detail_place.def
 	FLOW_BUILD=$(ECO_FLOW) ECO_START=$(ECO_START) ECO_CONNECTIONS=eco/spare_connections.txt \
 	  $(PNR_RUN) -log $(ECO_FLOW)/logs/eco2.log eco/eco2.tcl > /dev/null 2>&1 || { tail -20 $(ECO_FLOW)/logs/eco2.log; exit 1; }
 	@grep -E "^(nets with new pins|detailed route|antenna|eco2 path)" $(ECO_FLOW)/logs/eco2.log
@@ -67,11 +69,12 @@ endif
 
 # the ECO level's sign-off, then its own checks; its verdict is read back after them
 ECO_SIGNOFF_OUT ?= build/signoff/eco2
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 .PHONY: eco2-signoff
 eco2-signoff: $(FLOW_BUILD)/final.gds eco-source
 	$(MAKE) --no-print-directory $(ECO_FLOW)/eco2.gds $(ECO_FLOW)/eco2.v $(ECO_FLOW)/synth.v
-	-signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	-signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco2-checks
 	@$(PYTHON) -c 'import json, sys; verdict = json.load(open("$(ECO_SIGNOFF_OUT)/report.json"))["verdict"]; \
 	  print("ECO 2 sign-off verdict:", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'
@@ -89,3 +92,24 @@ eco2-failing-bench: eco-source
 	@signoff run $(ECO_CONFIG) --only bench -D design_file=eco/design_frozen_rtl.json -j $(THREADS) --out $(ECO_FAILING_OUT) \
 	  > $(ECO_FAILING_OUT).log 2>&1; status=$$?; \
 	grep -h "^ERROR" $(ECO_FAILING_OUT)/bench/run.*.log; grep -E "^(PASS|FAIL) +bench" $(ECO_FAILING_OUT).log; exit $$status
+
+# the ECO's layout under the frozen flow's file names, for the hand-off, IR, scan table, picture and bad-input
+# targets. Placement and clock tree stages are release 1.2's, which the ECO keeps, and the -o options keep
+# make from starting a stage of the flow in that folder
+ECO_FINAL = $(ECO_BUILD)/final
+ECO_TB_FILES_PATCHED = model/fhb_model_pkg.sv $(ECO_SOURCE)/tb/gilmer_fhb_tb.sv
+ECO_VIEWS = FLOW_BUILD=$(ECO_FINAL) RTL_FILES="$(ECO_RTL_FILES)" TB_FILES="$(ECO_TB_FILES_PATCHED)" \
+  $(foreach file,final.odb final.def final.v final.gds,-o $(ECO_FINAL)/$(file))
+
+.PHONY: eco2-final eco2-handoff eco2-ir-peak eco2-scan-table eco2-layout_image eco2-check-cases
+eco2-final: eco-source
+	$(MAKE) --no-print-directory $(ECO_FLOW)/eco2.gds $(ECO_FLOW)/eco2.v
+	mkdir -p $(ECO_FINAL)/logs
+	for pair in final.odb:eco2.odb final.def:eco2.def final.v:eco2.v final.gds:eco2.gds eco.spef:eco2.spef \
+	  eco_slow.spef:eco2_slow.spef eco_fast.spef:eco2_fast.spef scan_chains.txt:scan_chains.txt; do \
+	  ln -sfn $(abspath $(ECO_FLOW))/$${pair#*:} $(ECO_FINAL)/$${pair%%:*}; \
+	done
+	for file in detail_place.odb detail_place.def cts.odb; do ln -sfn $(abspath $(FLOW_BUILD))/$$file $(ECO_FINAL)/$$file; done
+
+eco2-handoff eco2-ir-peak eco2-scan-table eco2-layout_image eco2-check-cases: eco2-%: eco2-final
+	$(MAKE) --no-print-directory $* $(ECO_VIEWS)
