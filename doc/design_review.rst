@@ -289,3 +289,61 @@ Release 1.1 met its power goal and its clock spread, and its release run ended w
      - The cell region took the whole core, and the floorplan manual counted its 53% after detailed placement while the README and the own check counted routed cells.
      - One basis, the routed standard cells over the region's free rows, in the specification and the floorplan manual. The region keeps 255 rows for 53.0%, the six rows above it take decap, and the utilization check holds 52.5% to 53.5%. On the new placement the routed repair also delays the leaf nets that lie too far ahead of their domain's latest register, to keep the clock spreads.
      - Floorplan manual, Cell region height; own checks of the release 1.2 run.
+
+Review of ECO 2
+---------------
+
+The ECO plan (ECO manual, ECO 2), the specification's Release 1.3 section and the patches were reviewed with the requirements by reviewers who had no part in them, one for the BIST change and one for the ``frame_sync`` change that the ECO's own testbench runs added. They worked a fault at word 511 seen only by the last March element, a fault at word 0, the fault-free run, a new ``bist_start`` edge at done and up to six cycles either side, ``test_mode`` falling and a reset while the last compares drain, scan shift entered with done high, and ``frame_sync`` edges at every cycle of a basic frame, singly and in pairs. Those cases showed no fault in the patched RTL or in the spare mapping, whose seven and three cells equal the patched RTL over all their input combinations. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - finding
+     - failing case
+     - fix
+     - shown by
+   * - K1
+     - With both patches, the ``mbist`` run failed on a ``frame_sync`` probe ("no K28.5 followed a frame_sync edge") after its BIST passes had all passed. Release 1.2's RTL fails the same way once its testbench is delayed by the same 40 cycles. A synchronized edge on ``cycle_q`` = 31 sets ``sync_after_q``, and the same cycle's move of ``sync_after_q`` into ``sync_this_q`` clears it, so the edge is lost. A radio frame is a multiple of 32 cycles, so an edge derived from the same reference can be lost every time.
+     - Second change of ECO 2: such an edge goes straight into ``sync_this_q`` and takes the boundary after the next, like every edge after the read cycle. The testbench patch adds a ``sync`` phase with one edge on each of the 32 cycles of a basic frame.
+     - Bench runs ``mbist`` and ``sync`` on the patched RTL and the ECO netlist; case ``eco_bench_sync`` (release 1.2's RTL fails at the edge of phase 21).
+   * - K2
+     - ``[frozen]`` ``layers`` named Metal1 to Metal4, which the check holds unchanged, and every pin that the ECO moves is on Metal1, so no layout of the plan could pass.
+     - ``layers`` names the metal and via layers that the ECO's wires do not use (Via4 to TopMetal2), and ``base_layers`` holds the rest. The script keeps the wires of every net that only gains a pin, so long nets keep their upper layers.
+     - ``frozen`` of the ECO level's sign-off; ``make compare-masks`` lists Metal1 to Metal4 and Via1 to Via3 as the only layers that differ.
+   * - K3
+     - The test manual gave release 1.2's timing, done at the 5,124th edge and fail up to five cycles later. A tester program that strobes at edges 5,124 to 5,128 rejects a good release 1.3 part. Its text also said that no run injects a memory fault.
+     - Test manual, Memory BIST from release 1.3: done at the 5,129th edge and both pins final on that edge. The stale sentence names the fault passes of release 1.2.
+     - Bench run ``mbist``, which now requires exactly 5,129 cycles (K6).
+   * - K4
+     - The spare cells and their tie nets are dont-touch, so the first reconnection stops with an ODB error.
+     - The script lifts dont-touch from each cell whose pin it moves and from the net that the pin leaves.
+     - The ECO stage's log.
+   * - K5
+     - The plan counted five inputs and eight signal nets, where the function has six inputs and the change gives 12 nets of release 1.2 new pins and makes 10 new nets. A script that routed only the listed nets would leave opens, and the bound on rerouted nets left less room than stated.
+     - The ECO manual gives the counts, the script routes every net whose pins change, and the ``nets_rerouted`` goal is 24: the plan's 22 nets and two neighbours.
+     - ``goals`` and ``routing`` of the ECO level's sign-off.
+   * - K6
+     - The testbench accepted any BIST length from 5,000 to 5,250 cycles, so a done that rose later than the specification says passed.
+     - The patched ``run_bist`` requires exactly 5,129 cycles.
+     - Bench run ``mbist``, and every run that calls ``run_bist``.
+   * - K7
+     - In every reachable state ``done_q & ~compare_q`` equals the patched ``done``, because the last element reads on every cycle and the compare stage is busy until the last read has passed it. One spare MUX2 would do, with three nets.
+     - No fix. The patched RTL keeps the whole pipeline in its condition, so that the rule does not rest on the last element reading on every cycle. One spare group serves it, and ``bus_read_q``, whose fanout the reviewer feared, drives four pins in the ECO's layout against the limit of eight.
+     - ``electrical`` (fanout) of the ECO level's sign-off.
+   * - K8
+     - The plan ran no scan shift or scan capture on the ECO netlist, and scan capture compared with the frozen RTL by default, which would report a false difference.
+     - ``make eco2-checks`` runs scan shift, scan capture and the reset state on the ECO netlist, with the patched RTL as the capture's reference.
+     - Own checks of the ECO level.
+   * - K9
+     - The ECO's make targets had no recipes, and a failing-bench target that took any failure could pass on K1 alone.
+     - Recipes for each target, and one bad-input case for each fault, each with its own line.
+     - Cases ``eco_bench_bist`` and ``eco_bench_sync``.
+   * - K10
+     - "32 to 63 cycles after the pin" cannot hold for an asynchronous pin: an edge that reaches the first synchronizer stage one cycle late moves from phase 3 to phase 4, and BF 0 from 32 to 64 cycles after the pin. In time after the pin edge the window is 31 to 64 cycles, in every release.
+     - The Release 1.3 sections count the window from the cycle in which the synchronizer's first stage takes the edge, and the integration manual gives the 31 to 64 cycles in time. The release 1.2 text stays, with this finding as its correction.
+     - Follows from the cycle count. The testbench drives the pin with no delay and cannot show it.
+   * - K11
+     - The failing-bench target passed the sign-off's exit status through, so it could not tell whether the new ``sync`` phase caught release 1.2.
+     - As K9: the two cases require their own lines.
+     - Cases ``eco_bench_bist`` and ``eco_bench_sync``.

@@ -294,6 +294,15 @@ Memory BIST
 
 With ``test_mode`` at 1, a rising edge of ``bist_start`` (through a synchronizer) runs a March C− test on all twelve SRAMs through their BIST ports at ``core_clk``, over addresses 0 to 511 with the 256-word SRAMs idle in the upper half. ``status[0]`` rises when it ends (after about 5,100 cycles) and ``status[1]`` is 1 if any read miscompared. A miscompare in the last March element can reach ``status[1]`` up to 5 cycles after ``status[0]`` rises, so the tester reads ``status[1]`` eight or more core cycles after ``status[0]``, and the testbench accepts it up to 16 cycles after. A new start clears both, and a fall of ``test_mode`` ends the run. The SRAM contents are undefined afterwards.
 
+Release 1.3 (ECO 2)
+===================
+
+Release 1.3 changes two rules, as ECO 2 on release 1.2's layout (ECO manual, ECO 2). The sections above still describe release 1.2.
+
+BIST done after the last compare. ``status[0]`` rises only once every read of the run has been compared. The BIST's done flag is held low while a read is anywhere in the compare pipeline (the bus read register, the three check stages and the compare stage), so ``status[1]`` is final on the first cycle where ``status[0]`` is 1. A tester may sample both pins on that cycle. A fault-free part shows 01 there and after, and a part with any miscompare shows 11 there and after. A run takes five core cycles more than in release 1.2, because done now waits for the compare of the last read. Every other rule of the Memory BIST section stands.
+
+A ``frame_sync`` edge on the last cycle of a basic frame. In release 1.2 a synchronized edge that reaches the framer on the last cycle of a basic frame (``cycle_q`` = 31) is lost, because that cycle moves the pending edge for the next boundary into place and clears it in the same step. One edge phase in 32 is then ignored, and the chip neither realigns nor takes lock from it. From release 1.3 such an edge takes the boundary after the next one, like every edge after the read cycle, so every edge starts BF 0 32 to 63 core cycles after it reaches the pin, as the section Framer and CPRI output states. That count starts at the first ``core_clk`` edge after the pin edge. An edge that the synchronizer's first stage takes one cycle late starts BF 0 one cycle later, so in time the window is 31 to 64 cycles after the pin edge, in every release.
+
 Sustained workload figures
 ==========================
 

@@ -153,7 +153,16 @@ The tester runs it as follows.
 
 A new rising edge of ``bist_start`` clears both flags and starts again. The SRAM contents are undefined after a run, so the chip is reset and brought up again (control words and container map written before ``cw_valid`` and ``map_valid``) before functional use.
 
-The bench run ``mbist`` reported "memory BIST done after 5124 core cycles" with status 01 on the RTL, and the sign-off's gate-level check reported the same on the synthesized and the routed netlist, from three random start states and from all ones, in the release run. The BIST constraints clock ``core_clk`` at 122.88 MHz, and the BIST mode had the functional mode's worst setup slack, +0.836 ns at the slow corner, in the release run. No run injects a memory fault, so the fail signature 11 rests on the RTL and the specification alone.
+The bench run ``mbist`` reported "memory BIST done after 5124 core cycles" with status 01 on the RTL, and the sign-off's gate-level check reported the same on the synthesized and the routed netlist, from three random start states and from all ones, in the release run. The BIST constraints clock ``core_clk`` at 122.88 MHz, and the BIST mode had the functional mode's worst setup slack, +0.836 ns at the slow corner, in the release run. That text was written for release 1.0. From release 1.2 the ``mbist`` run also repeats BIST six times, each with one fault that the testbench's SRAM model puts on one word of one macro, and checks the signature 11 (Verification manual).
+
+Memory BIST from release 1.3 (ECO 2)
+====================================
+
+Release 1.3 keeps the pins, the March C− algorithm and steps 1 and 2 above. Steps 3 and 4 become one step.
+
+3. Wait for ``status[0]``, and read ``status[1]`` on the same cycle. ``status[0]`` rises at the 5,129th rising edge of ``core_clk`` after ``bist_start`` rises, five edges later than in release 1.2, because done now waits until the last read has passed the compare stage (specification, Release 1.3). That is 41.74 us at 122.88 MHz. ``status[1]`` is final on that edge and holds with ``status[0]`` until the next start, so a tester may sample both pins when done rises, and reading later also gives the result.
+
+A tester program written for release 1.2, which reads eight or more cycles after done, also works on release 1.3. One written for release 1.3, which samples on the done edge, passes a release 1.2 part with a fault that only the last March element sees, so a release 1.2 part needs the release 1.2 procedure.
 
 Checks
 ======
