@@ -98,7 +98,7 @@ eco2-failing-bench: eco-source
 # make from starting a stage of the flow in that folder
 ECO_FINAL = $(ECO_BUILD)/final
 ECO_TB_FILES_PATCHED = model/fhb_model_pkg.sv $(ECO_SOURCE)/tb/gilmer_fhb_tb.sv
-ECO_VIEWS = FLOW_BUILD=$(ECO_FINAL) RTL_FILES="$(ECO_RTL_FILES)" TB_FILES="$(ECO_TB_FILES_PATCHED)" \
+ECO_VIEWS = FLOW_BUILD=$(ECO_FINAL) RTL_FILES="$(ECO_RTL_FILES)" TB_FILES="$(ECO_TB_FILES_PATCHED)" ECO_CONNECTIONS=eco/spare_connections.txt \
   $(foreach file,final.odb final.def final.v final.gds,-o $(ECO_FINAL)/$(file))
 
 .PHONY: eco2-final eco2-handoff eco2-ir-peak eco2-scan-table eco2-layout_image eco2-check-cases
@@ -111,5 +111,10 @@ eco2-final: eco-source
 	done
 	for file in detail_place.odb detail_place.def cts.odb; do ln -sfn $(abspath $(FLOW_BUILD))/$$file $(ECO_FINAL)/$$file; done
 
-eco2-handoff eco2-ir-peak eco2-scan-table eco2-layout_image eco2-check-cases: eco2-%: eco2-final
+eco2-handoff eco2-ir-peak eco2-scan-table eco2-layout_image: eco2-%: eco2-final
 	$(MAKE) --no-print-directory $* $(ECO_VIEWS)
+
+# the bad inputs on the ECO's layout and the patched RTL. The release proof's case stays with release 1.2,
+# because it proves release 1.1's RTL change against release 1.0, and the patched RTL differs from both
+eco2-check-cases: eco2-final
+	$(MAKE) --no-print-directory check-cases $(ECO_VIEWS) CASES="$(filter-out equivalence_release,$(CASES))"

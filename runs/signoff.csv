@@ -15,3 +15,19 @@ gilmer_fhb,setup_slack_ns,0.38557
 gilmer_fhb,synth_cells,30798
 gilmer_fhb,timed_endpoints,63362
 gilmer_fhb,wire_length_um,3.97756e+06
+gilmer_fhb_eco2,bench_basic_frame_interval_cycles,32
+gilmer_fhb_eco2,bench_ingress_word_interval_cycles,2.99
+gilmer_fhb_eco2,bench_playout_latency_cycles,7
+gilmer_fhb_eco2,cell_area_um2,860144
+gilmer_fhb_eco2,core_area_um2,3.34427e+06
+gilmer_fhb_eco2,die_area_um2,6.97e+06
+gilmer_fhb_eco2,excepted_endpoints,7518
+gilmer_fhb_eco2,exceptions,14
+gilmer_fhb_eco2,hold_slack_ns,0.089808
+gilmer_fhb_eco2,max_delays_ns,8.138
+gilmer_fhb_eco2,period_ns,8.138
+gilmer_fhb_eco2,power_mw,22.8525
+gilmer_fhb_eco2,setup_slack_ns,0.38557
+gilmer_fhb_eco2,synth_cells,30886
+gilmer_fhb_eco2,timed_endpoints,63362
+gilmer_fhb_eco2,wire_length_um,3.97844e+06
