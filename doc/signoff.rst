@@ -240,9 +240,9 @@ The signal-layer check counts every step of a decoded wire, so the one segment (
 Running it
 ==========
 
-``make signoff`` builds ``build/flow/final.gds`` and whatever it depends on, runs the whole sign-off into ``build/signoff/full`` on 8 threads, and then ``make checks``. It fails if either fails. ``SIGNOFF_FLAGS=--record`` writes the run's figures to ``runs/signoff.csv``, which the record check of later runs compares with. The whole run takes about an hour, most of it in DRC, and only one whole run fits the machine at a time. Between layouts, ``signoff run signoff/gilmer_fhb.toml --only slack,electrical`` with an ``--out`` of its own takes minutes.
+``make signoff`` signs off both levels. For release 1.2 it builds ``build/flow/final.gds`` and whatever it depends on, runs the whole sign-off into ``build/signoff/full`` and then ``make checks``. For ECO 2 it builds the ECO's database and GDS on release 1.2's, runs the ECO level's sign-off into ``build/signoff/eco2`` and then ``make eco2-checks`` (ECO manual, Sign-off and checks). ``make -j2 signoff`` runs the two levels side by side. It fails if any of them fails. ``SIGNOFF_FLAGS=--record`` writes the run's figures to ``runs/signoff.csv``, which the record check of later runs compares with. The whole run takes about an hour, most of it in DRC, and only one whole run fits the machine at a time. Between layouts, ``signoff run signoff/gilmer_fhb.toml --only slack,electrical`` with an ``--out`` of its own takes minutes.
 
 Open items
 ==========
 
-``signoff/pending`` holds a row for each target not met. Rows keyed ``gilmer_fhb:CHECK`` or ``gilmer_fhb:CHECK:ITEM`` are the sign-off command's own misses, and rows with a plain key are the project's checks. Each row gives the figure and its cause, and a row is removed once nothing under it fails. Runs and their figures are recorded in ``runs/``.
+``signoff/pending`` holds a row for each target not met. Rows keyed ``gilmer_fhb:CHECK`` or ``gilmer_fhb:CHECK:ITEM``, and ``gilmer_fhb_eco2:...`` for the ECO level, are the sign-off command's own misses, and rows with a plain key are the project's checks. Each row gives the figure and its cause, and a row is removed once nothing under it fails. Runs and their figures are recorded in ``runs/``.

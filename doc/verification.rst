@@ -662,6 +662,17 @@ Release 1.2 (commit 22c9a40) keeps the RTL of release 1.1, and its bench of ``tb
 
 With the phases ``reopen`` and ``stale_descriptor`` (commit a872412) the function check caught 27 of 30 over all modules and all 20 in control logic, the runs taking 161 s of CPU.
 
+Release 1.3 (ECO 2)
+===================
+
+Release 1.3's testbench is release 1.2's with the patch ``eco/tb.patch``, which make applies to a copy under ``build/eco2/source`` for the ECO level's sign-off. The patch changes three things and loosens nothing.
+
+- Each BIST fault pass of ``mbist`` requires ``status[1]`` at 1 on the cycle where ``status[0]`` rises. The 16-cycle acceptance is gone.
+- ``run_bist`` requires ``status[1]`` at 0 on the cycle where ``status[0]`` rises and on each of the 64 cycles after it, and done after exactly 5,129 cycles, where it accepted 5,000 to 5,250.
+- ``sync`` has a phase ``sync_every_phase`` after its phase search, with one ``frame_sync`` edge on each of the 32 cycles of a basic frame, each of which must start BF 0 32 to 63 cycles after the edge with the pin latency taken off.
+
+On release 1.2's RTL the patched testbench fails ``mbist`` on the fault passes at words 510 and 511 and on the count, and ``sync`` at the edge of phase 21 (cases ``eco_bench_bist`` and ``eco_bench_sync``, run record ECO 2). The phase search of release 1.2's testbench probes only the phases of its binary search, so it missed the lost edge for as long as the runs before it kept the same timing.
+
 Not covered
 ===========
 
@@ -679,7 +690,8 @@ Not covered
 Known weaknesses
 ================
 
-- The BIST fault passes accept ``status[1]`` up to 16 cycles after ``status[0]``, where the test manual has the tester read it eight cycles after, so a fail flag that came between those would pass the bench.
+- In release 1.2's testbench the BIST fault passes accept ``status[1]`` up to 16 cycles after ``status[0]``, where the test manual has the tester read it eight cycles after, so a fail flag that came between those would pass the bench. Release 1.3's testbench accepts none.
+- The testbench drives ``frame_sync`` with no delay, so it cannot show that an edge which the synchronizer's first stage takes one cycle late starts BF 0 one cycle later (design review, K10).
 - The SRAM pin checker holds reads only to the reset and mode rules, and descriptor, control-word and map writes only to counts. It excuses a write at the first clock edge from a random start when that edge also shows a read or BIST strobe, because Verilator applies an asynchronous reset only on an edge of its net.
 - ``stale_descriptor`` reads March C−'s last element as leaving every SRAM word at one solid value, where the specification only calls the contents undefined after BIST.
 
