@@ -7,16 +7,19 @@ These runs built ECO 2 (ECO manual) on the development build, from release 1.2's
 The failing test first
 ======================
 
-The patched testbench on release 1.2's RTL (``make eco2-failing-bench``, eco/design_frozen_rtl.json) failed in ``mbist`` on the two fault passes that only the last March element sees, and on the fault-free run's new exact count:
+The patched testbench on release 1.2's RTL (``make eco2-failing-bench``, eco/design_frozen_rtl.json, case ``eco_bench_bist``) failed three of its runs, 14 of 17 items passing. ``map``, which runs BIST twice before its own checks, and ``mbist`` failed on the exact count, ``mbist`` also on the two fault passes that only the last March element sees, and ``sync`` on the new phase:
 
 .. code-block:: text
 
+   ERROR at cycle 5408: memory BIST took 5124 core cycles, where the test manual gives 5,129
    ERROR at cycle 31361: status[1] is 0 on the cycle where status[0] rises, with bank 2 word 510 bit 31 flipped from read 5
    ERROR at cycle 36502: status[1] is 0 on the cycle where status[0] rises, with bank 7 word 511 bit 8 flipped from read 5
    ERROR at cycle 36502: BIST read the faulty word only 4 times with bank 7 word 511 bit 8 flipped from read 5
    ERROR at cycle 36518: status is 01 after BIST with bank 7 word 511 bit 8 flipped from read 5
+   ERROR at cycle 81774: no K28.5 followed a frame_sync edge
+   ERROR at cycle 81774: frame_sync edge at phase 21: BF 0 reached the pins -261 cycles after the edge, -284 with the pin latency taken off
 
-The fourth line shows the release 1.2 fault in full: with the word 511 fault the bench sees done before the fifth read of that word has reached the macro, clears the fault, and the run ends with status 01.
+The fifth line shows the release 1.2 fault in full: with the word 511 fault the testbench sees done before the fifth read of that word has reached the macro, clears the fault, and the run ends with status 01. The second and third lines are the reason for the BIST change, and the last two are that of the framer change, which came as follows.
 
 With the BIST patch alone, every BIST check of ``mbist`` passed ("memory BIST done after 5129 core cycles", and "fail with done" for all six fault passes), but the run then failed later:
 
@@ -25,12 +28,7 @@ With the BIST patch alone, every BIST check of ``mbist`` passed ("memory BIST do
    ERROR at cycle 95153: no K28.5 followed a frame_sync edge
    ERROR at cycle 95153: frame_sync at phase 24 gave a K28.5 -262 cycles later, against 82 at phase 0
 
-Release 1.2's RTL under release 1.2's testbench, with ``wait_cycles(5)`` after each BIST done and the fault-free count raised by 5 so that the rest of the run moves by the same 40 cycles, failed with the same two lines, so the fault was release 1.2's. The framer drops a synchronized edge on ``cycle_q`` = 31 (ECO manual, A frame_sync edge on the last cycle of a basic frame). With the new ``sync`` phase, which puts one edge on each of the 32 cycles, release 1.2's RTL fails at once, whatever the offset:
-
-.. code-block:: text
-
-   ERROR at cycle 81774: no K28.5 followed a frame_sync edge
-   ERROR at cycle 81774: frame_sync edge at phase 21: BF 0 reached the pins -261 cycles after the edge, -284 with the pin latency taken off
+Release 1.2's RTL under release 1.2's testbench, with ``wait_cycles(5)`` after each BIST done and the fault-free count raised by 5 so that the rest of the run moves by the same 40 cycles, failed with the same two lines, so the fault was release 1.2's. The framer drops a synchronized edge on ``cycle_q`` = 31 (ECO manual, A frame_sync edge on the last cycle of a basic frame). The new ``sync`` phase puts one edge on each of the 32 cycles, so release 1.2's RTL fails it whatever the offset, with the last two lines above.
 
 With both patches every run passed (sign-off bench check, 17 of 17, 177 s of CPU).
 
