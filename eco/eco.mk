@@ -98,7 +98,9 @@ eco2-failing-bench: eco-source
 # make from starting a stage of the flow in that folder
 ECO_FINAL = $(ECO_BUILD)/final
 ECO_TB_FILES_PATCHED = model/fhb_model_pkg.sv $(ECO_SOURCE)/tb/gilmer_fhb_tb.sv
-ECO_VIEWS = FLOW_BUILD=$(ECO_FINAL) RTL_FILES="$(ECO_RTL_FILES)" TB_FILES="$(ECO_TB_FILES_PATCHED)" ECO_CONNECTIONS=eco/spare_connections.txt \
+# IR_BUILD is exported with the frozen build's folder, so it is named here too
+ECO_VIEWS = FLOW_BUILD=$(ECO_FINAL) IR_BUILD=$(ECO_FINAL)/ir_peak RTL_FILES="$(ECO_RTL_FILES)" TB_FILES="$(ECO_TB_FILES_PATCHED)" \
+  ECO_CONNECTIONS=eco/spare_connections.txt \
   $(foreach file,final.odb final.def final.v final.gds,-o $(ECO_FINAL)/$(file))
 
 .PHONY: eco2-final eco2-handoff eco2-ir-peak eco2-scan-table eco2-layout_image eco2-check-cases
