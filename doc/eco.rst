@@ -83,7 +83,7 @@ The testbench patch adds a phase to the ``sync`` run that puts one edge on each 
 The script
 ----------
 
-``eco/eco2.tcl`` starts from release 1.2's ``final.odb`` as make builds it, whose DEF make rebuilds byte for byte. The table ``eco/spare_connections.txt`` lists each pin that the ECO moves, with its net in release 1.2 and after the ECO, and the script stops if a pin is not on the release 1.2 net that the table gives, so it cannot run on another database. It lifts dont-touch from each cell and net that it changes, moves the pins inside an incremental global route, and routes in detail. A net that loses a pin (the two groups' tie nets, ``done_q`` and ``_21570_``) loses its wires and is routed again whole. A net that only gains a pin keeps its wires, and the router adds a branch, so the upper layers of long nets such as ``_02644_`` stay as they are. Twelve nets of release 1.2 change pins and ten are new. A metal-only change can add no diode, so an antenna violation stops the stage. The stage writes ``eco2.odb`` and its DEF, extracts parasitics for the clock spread check, and reports the slack of the paths through the two moved pins of release 1.2's cells. The merged GDS, seal ring and metal fill are then made by release 1.2's own steps (``make eco2-gds``).
+``eco/eco2.tcl`` starts from release 1.2's ``final.odb`` as make builds it, whose DEF make rebuilds byte for byte. The table ``eco/spare_connections.txt`` lists each pin that the ECO moves, with its net in release 1.2 and after the ECO, and the script stops if a pin is not on the release 1.2 net that the table gives, so it cannot run on another database. It lifts dont-touch from each cell and net that it changes, moves the pins inside an incremental global route, and routes in detail. A net that loses a pin (three tie nets of the two groups, ``done_q`` and ``_21570_``) loses its wires and is routed again whole. A net that only gains a pin keeps its wires, and the router adds a branch, so the upper layers of long nets such as ``_02644_`` stay as they are. Twelve nets of release 1.2 change pins and ten are new. A metal-only change can add no diode, so an antenna violation stops the stage. The stage writes ``eco2.odb`` and its DEF, extracts parasitics for the clock spread check, and reports the slack of the paths through the two moved pins of release 1.2's cells. The merged GDS, seal ring and metal fill are then made by release 1.2's own steps (``make eco2-gds``).
 
 Sign-off and checks
 -------------------

@@ -292,7 +292,7 @@ Release 1.2 keeps the pinout, die, pads, macros, clocks, modes and port budgets 
 Release 1.3 (ECO 2)
 ===================
 
-Release 1.3 is release 1.2's layout with a metal-only change on two spare groups (ECO manual, ECO 2). Pinout, die, pads, macros, clocks, modes, port budgets and every base layer are release 1.2's. Two rules change (specification, Release 1.3).
+Release 1.3 is release 1.2's layout with a metal-only change on two spare groups (ECO manual, ECO 2). Pinout, die, pads, macros, clocks, modes, port budgets and every base layer are release 1.2's, and its release run (commit 818aa77, run record "Release 1.3") met every mode and corner with release 1.2's worst slacks, +0.386 ns setup and +0.090 ns hold, and wrote the views and the pinout table anew from the ECO's layout with the same pins and pads. Two rules change (specification, Release 1.3).
 
 - Memory BIST: ``status[0]`` rises at the 5,129th ``core_clk`` edge after ``bist_start``, once the last read has been compared, and ``status[1]`` is final on that edge. The tester may sample both pins when done rises (Test manual, Memory BIST from release 1.3). A program that reads eight or more cycles after done serves both releases.
 - ``frame_sync``: every synchronized edge starts BF 0 31 to 64 ``core_clk`` periods after it reaches the pin, since the synchronizer's first stage can take an edge one cycle late. A release 1.2 part ignores an edge that reaches the framer on the last cycle of a basic frame, one phase in 32. Where the board derives ``frame_sync`` from the reference of ``core_clk``, that phase repeats every radio frame (1,228,800 cycles, a multiple of 32), so a release 1.2 part can miss every edge. On such a board, moving the edge of a release 1.2 part by half a basic frame (16 ``core_clk`` periods) avoids it.

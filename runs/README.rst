@@ -366,6 +366,26 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0 (sign-off)
      - 41,065 fill and decap aside
      - 860,144, 53.0% of the 255-row region
+   * - ECO 2, development build
+     - ccd3454 to 818aa77
+     - ECO on release 1.2's routed database, GDS, sign-off without the long checks, own checks, bad inputs
+     - +0.386
+     - 0
+     - +0.090
+     - none
+     - 0 (router)
+     - 41,065 fill and decap aside, 10 spare cells rewired
+     - 860,144, 53.0% of the 255-row region
+   * - release run (release 1.3, ECO 2)
+     - 818aa77
+     - both levels: GDS, whole sign-off, ECO level's --release, ECO hand-off, IR maps, scan table, check-cases
+     - +0.386
+     - 0
+     - +0.090
+     - none
+     - 0 (sign-off)
+     - 41,065 fill and decap aside, 10 spare cells rewired
+     - 860,144, 53.0% of the 255-row region
 
 Records
 =======
@@ -390,3 +410,5 @@ Records
 - ``release_1_1.rst``: the release run of release 1.1, its sign-off, own checks and bad inputs.
 - ``release_1_2.rst``: the release run of release 1.2, its sign-off and release verdicts, own checks and bad inputs.
 - ``clock_spread_region.rst``: the clock trees on the 255-row cell region of release 1.2, and the second pass of the routed repair that delays the early leaf nets.
+- ``eco2.rst``: ECO 2 on release 1.2's database, the failing lines on release 1.2's RTL, the framer fault that its runs found, the spares used, the routing that keeps the upper layers, and the masks that change.
+- ``release_1_3.rst``: the release run of release 1.3, both levels' sign-off verdicts, the ECO level's own checks, masks and bad inputs.

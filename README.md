@@ -4,7 +4,7 @@ gilmer-fhb is a fronthaul bridge chip in IHP SG13G2. It takes 1 Gb/s Ethernet fr
 
 ![routed chip](doc/images/layout.png)
 
-The picture shows the routed chip of release 1.2 (drawn by `make layout_image` in its release run and reduced to 1,200 pixels with ImageMagick): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the lower 255 of the core's 261 rows, with decap in the six rows above it.
+The picture shows the routed chip of release 1.3, release 1.2's layout with ECO 2 (drawn by `make eco2-layout_image` in its release run and reduced to 1,200 pixels with ImageMagick): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the lower 255 of the core's 261 rows, with decap in the six rows above it.
 
 ## Release 1.0
 
@@ -62,7 +62,7 @@ Release 1.0 is unchanged: `rtl/` and `tb/` are held as released, and `make` stil
 
 Release 1.1 draws less power with the same function, interfaces, pinout, die and SRAM macros. Release 1.0 drew 51.59 mW on the bench's workload at the typical corner, and 31.7 mW of its core grid's 34.4 mW in the router's count of the peak span went to the clock network and the flip-flops' clock pins, because the kit has no flip-flop with an enable and every register with a load condition held through a multiplexer and took every clock edge. Release 1.1 clocks every register bank that loads seldom through a gate of its own (`sg13g2_slgcp_1`, opened by `scan_en` in scan shift) and removes its hold multiplexers: 277 gates in 117 banks over 6,983 of the 8,127 flip-flops (`doc/clock_gating.rst`, the plan, reviewed before the RTL in `doc/design_review.rst`, findings C1 to C8). Each gate sits at its bank's centre, its subtree is built first and held to `sg13g2_buf_8`, and the domain's tree then taps the gate's clock pin early by the subtree's delay, so gated and ungated registers arrive together. The target was at least a quarter less power, at most 38.7 mW, which the sign-off configuration holds as a goal.
 
-Release 1.1 is commit f42b66a (tag `v1.1`). Its release run cloned that commit into an empty folder with an empty build folder and ran `make final gds`, then `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/gilmer_fhb.toml --release` side by side on the same database, with `make handoff`, `make ir-peak`, `make scan-table` and `make layout_image` beside them and `make check-cases` after `make signoff`, all on 8 threads for the flow (`runs/release_1_1.rst`). The layout picture above is that run's routed picture, reduced to 1200 x 500 (0 pixels differ from the reduction of the first run's, `runs/release_1_1.rst`). It repeats a first release run at 1f4dc63 byte for byte in the layout, and in every figure below but the shift-mode setup slack, which this run's sign-off read 0.036 ns lower at the slow corner and 0.003 ns lower at the fast one; that run's `signoff run --release` gave no verdict, because the build machine was replaced while it ran. f42b66a adds the short-frame runs to the sign-off as an extra bench and restates the mutant item's pending row, and changes nothing that the flow reads.
+Release 1.1 is commit f42b66a (tag `v1.1`). Its release run cloned that commit into an empty folder with an empty build folder and ran `make final gds`, then `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/gilmer_fhb.toml --release` side by side on the same database, with `make handoff`, `make ir-peak`, `make scan-table` and `make layout_image` beside them and `make check-cases` after `make signoff`, all on 8 threads for the flow (`runs/release_1_1.rst`). The layout picture above was that run's routed picture until release 1.2's took its place, reduced to 1200 x 500 (0 pixels differ from the reduction of the first run's, `runs/release_1_1.rst`). It repeats a first release run at 1f4dc63 byte for byte in the layout, and in every figure below but the shift-mode setup slack, which this run's sign-off read 0.036 ns lower at the slow corner and 0.003 ns lower at the fast one; that run's `signoff run --release` gave no verdict, because the build machine was replaced while it ran. f42b66a adds the short-frame runs to the sign-off as an extra bench and restates the mutant item's pending row, and changes nothing that the flow reads.
 
 The verdict of `make signoff` is SIGNOFF OPEN: 26 checks passed, and two are open on rows of `signoff/pending`. One is release 1.0's top-layer item of the routing check, which counts the 65 signal ports on the bond pads' TopMetal2; its reason starts with 'tool:', and version 1.6d of the sign-off command, run again on this layout, still counts them. The other is the mutant check, which is not a fault of the command: the bench of `tb/`, locked at release 1.0, and the extra bench of short-frame runs catch 24 of 30 mutants against a bar of 26 (23 by the bench of `tb/` alone), and none of the six survivors changes a pin that a bench can see. Two of them only repeat the last write into an SRAM, whose address and data registers now load only with a request, and the RTL's assertions catch those in the simulator, where the sign-off's mutant runs carry no assertions (`doc/verification.rst`, Release 1.1). Every own check passed on the same database, `make check-cases` saw all 23 own checks fail on their bad inputs, and the power goal (at most 38.7 mW) and the clock spread (at most 0.3 ns on `core_clk`) are met. `signoff run --release`, which counts no pending row and takes the bench of `tb/` alone, ended SIGNOFF FAIL with 27 checks passed and the same two failed: the top-layer item, and the mutant check at 23 of 30 (76.7%) by the bench of `tb/` alone, which is locked at release 1.0; coverage by that bench alone is 98.2% of lines and 96.2% of branches, and its `record` check found the run's figures equal to those of `make signoff`. The design is therefore not signed off by the sign-off command's own verdict, which only SIGNOFF PASS gives.
 
@@ -116,7 +116,7 @@ Release 1.2 keeps the RTL of release 1.1 (`rtl/` as at f42b66a) and closes two i
 - **Cell region.** Utilization counts the routed standard cells, fill and decap aside, over the region's free rows, in the specification, the floorplan manual, the own check and this README alike. The region keeps the lower 255 of the core's 261 rows (963.90 um), and the six rows above it take decap. The utilization check holds 52.5% to 53.5% and fails on a cell above the region.
 - **Clock spread.** On the new placement the trees came out at 0.338 ns on `core_clk` and 0.127 ns on `eth_rx_clk`. The routed repair now has a second pass that delays the leaf nets lying too far ahead of their domain's latest register, by a smaller driver or one buffer, within a slew bound (`runs/clock_spread_region.rst`). The clock spread check runs in `make checks`, with release 1.1's spreads as the limits of `eth_rx_clk` and `cpri_clk`.
 
-Release 1.2 is commit 22c9a40 (tag `v1.2`). Its release run cloned that commit into an empty folder with an empty build folder and ran `make final gds`, then `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/gilmer_fhb.toml --release` side by side on the same database, with `make handoff`, `make ir-peak`, `make scan-table` and `make layout_image` beside them and `make check-cases` after `make signoff`, all on 8 threads for the flow (`runs/release_1_2.rst`). The layout picture above is that run's routed picture, reduced to 1200 x 500. Its final DEF is byte for byte that of the flow build at 0d7dcc4 whose clock spread record is `runs/clock_spread_region.rst` (run 8).
+Release 1.2 is commit 22c9a40 (tag `v1.2`). Its release run cloned that commit into an empty folder with an empty build folder and ran `make final gds`, then `make signoff SIGNOFF_FLAGS=--record` and `signoff run signoff/gilmer_fhb.toml --release` side by side on the same database, with `make handoff`, `make ir-peak`, `make scan-table` and `make layout_image` beside them and `make check-cases` after `make signoff`, all on 8 threads for the flow (`runs/release_1_2.rst`). The layout picture above was that run's routed picture, reduced to 1200 x 500, until release 1.3's took its place. Its final DEF is byte for byte that of the flow build at 0d7dcc4 whose clock spread record is `runs/clock_spread_region.rst` (run 8).
 
 The verdict of `make signoff` is SIGNOFF OPEN: 27 checks passed, and the one open item is the top-layer item of the routing check, the 'tool:' row of release 1.0, which version 1.6d of the sign-off command still counts on this layout (the 65 signal ports on the bond pads' TopMetal2). The mutant check passed on the bench of `tb/` alone, with 27 of 30 mutants caught over all modules (bar 26; survivors 18, 25 and 27, for which no test can exist, `doc/verification.rst`) and 16 of 20 in control logic (bar 14). Coverage is 98.9% of lines and 96.9% of branches. Every run of the bench passed on the RTL and on the synthesized and routed netlists from three random starts and from all ones, with `patience = 3`. Every own check passed on the same database, the utilization check at 53.00% of the region's free rows. `signoff run --release`, which counts no pending row and takes the bench of `tb/` alone, ended SIGNOFF FAIL with 28 checks passed and the top-layer item alone failed; its mutant check caught 28 of 30 (93.3%, survivor 25 proved equivalent in that run) and 16 of 20 in control logic, and its `record` check found the run's figures equal to those that `make signoff` recorded. `make check-cases` ran all 27 cases on the same build: 24 failed with their expected lines, and three failed with another first line, because the SRAM pin checker now fails two of them earlier at the macro pins and a tied gate showed in another scan pattern on this layout; their expected lines were corrected after the release commit, and those three cases then failed as expected on a byte-identical build (`doc/signoff.rst`). The design is therefore not signed off by the sign-off command's own verdict, which only SIGNOFF PASS gives.
 
@@ -161,6 +161,45 @@ After the release commit the bench gained two phases, `reopen` in `loss` and `st
 
 What is open in release 1.2: the top-layer item of the routing check (tool: row, as in release 1.0); survivors 18, 25 and 27, for which no test can exist at the pins (25 is proved equivalent in some runs of the check and undecided in others); for a fault that only the last March element sees, BIST's fail flag rises 4 to 5 cycles after its done flag, so the specification has the tester read it eight or more cycles after done, while the bench accepts it up to 16 cycles after, and moving done behind the last compare is left to an ECO; the SRAM pin checker holds reads only to the reset and mode rules, and descriptor, control-word and map writes only to counts; a short frame that ends inside a core reset cannot be sent at the interface's rate and is not run; the scan capture simulation's four patterns see 95 of the 277 gates both open and closed; the 1,253 register bits cut from the proof against release 1.0 rest on the bench; the bench runs take four times the sign-off's 40 s guidance; `eth_rx_clk` meets its 0.110 ns spread with 4 ps to spare, and one of its leaf nets is left early because any buffer would pass the latest register; hold at the fast corner is +0.090 ns; the SRAM input registers are not placed at the macro pins; and the IR solvers' difference of release 1.0 was not looked at again.
 
+## Release 1.3 (ECO 2)
+
+Release 1.3 is release 1.2's layout with a metal-only ECO on two spare groups, and release 1.2 stays as it is: `rtl/`, `tb/` and the flow are release 1.2's, make still builds its database, and its final DEF rebuilt in the release run is byte for byte release 1.2's (SHA-256 609e9ecf...). The ECO's RTL and testbench changes are patches in `eco/` that make applies to a copy, and the ECO has its own sign-off level, `signoff/gilmer_fhb_eco2.toml`, with the same limits, a `[frozen]` table and its own goals (`doc/eco.rst`).
+
+- **BIST done after its last compare.** In release 1.2 BIST's done flag rises on the edge that issues the last read, and a fault that only the last March element sees reaches `status[1]` up to five cycles later, so a tester that samples both pins when done rises passes a faulty part. Release 1.3 holds done low while a read is in the compare pipeline: `status[0]` rises at the 5,129th edge after `bist_start`, with `status[1]` final on that edge. The patched testbench requires `status[1]` at 1 on that cycle in every fault pass, at 0 on it and on the 64 cycles after in the fault-free run, and exactly 5,129 cycles; on release 1.2's RTL it fails with `status[1] is 0 on the cycle where status[0] rises, with bank 2 word 510 bit 31 flipped from read 5` (case `eco_bench_bist`).
+- **A `frame_sync` edge on the last cycle of a basic frame.** The ECO's own testbench runs found that release 1.2's framer loses a synchronized edge that arrives on the last cycle of a basic frame, one edge phase in 32, which a board deriving `frame_sync` from the core's reference can hit on every radio frame. Release 1.3 takes such an edge at the boundary after the next, like every late edge. A new `sync` phase puts an edge on each of the 32 cycles; on release 1.2's RTL it fails at phase 21 (case `eco_bench_sync`). This second change was not asked for; it is in the ECO because the first change's testbench runs failed on it and the fault breaks the specification's Framer rule.
+- **Review.** The plan and both changes were reviewed before sign-off by reviewers who had no part in them (`doc/design_review.rst`, findings K1 to K11, each closed or answered).
+
+The ECO's kind is metal-only. No cell is added, removed or moved, and the masks that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 (`make compare-masks` on the two merged GDS files: 7 of 30 layers differ, no base layer). Its script (`eco/eco2.tcl`) checks every pin of its table against release 1.2's net before it moves it, routes the 10 new nets and the 5 nets that lose a pin, and adds branches to the 7 nets that only gain one, so every wire above Metal4 stays as it was; the router also redrew one Metal1 patch of a clock leaf net far from the change. The spare cells used are seven of tile (9, 0) (both NOR2, both NAND2, both inverters and the MUX2; its flop stays tied) for the BIST and three of tile (8, 0) (both NAND2 and one inverter) for the framer; the other 71 tiles keep whole tied-off groups.
+
+Release 1.3 is commit 818aa77 (tag `v1.3`); `v1.2` still builds release 1.2. Its release run cloned that commit into an empty folder with an empty build folder and ran `make final gds`, the ECO (`make eco2 eco2-gds`), then `make -j2 signoff ECO_SIGNOFF_FLAGS=--record`, which signs off both levels, beside `signoff run --release` on each level, with `make eco2-handoff`, `make eco2-ir-peak`, `make eco2-scan-table`, `make eco2-layout_image` and `make eco2-check-cases` on the ECO's database (`runs/release_1_3.rst`). Release 1.2's final DEF came out byte for byte release 1.2's, and the ECO's DEF that of the development build (`runs/eco2.rst`).
+
+| level | `make signoff` | `signoff run --release` | own checks |
+|---|---|---|---|
+| release 1.2 (`signoff/gilmer_fhb.toml`) | SIGNOFF OPEN, 28 passed, open on the top-layer 'tool:' row alone; mutants 28 of 30, 20 of 20 in control | stopped after two hours to let the other runs finish in the session; release 1.2's own release run on the same DEF ended SIGNOFF FAIL on the top-layer item alone | all passed |
+| ECO 2 (`signoff/gilmer_fhb_eco2.toml`) | SIGNOFF OPEN, 28 passed, open on the top-layer 'tool:' row alone; `frozen` 13 of 13; goals 10 of 10; mutants 27 of 30, 20 of 20 in control | SIGNOFF FAIL, 29 passed, failed on the top-layer item alone; `record` 18 of 18; mutants 27 of 30, 20 of 20 in control | all passed; masks: Metal1 to Metal4 and Via1 to Via3 differ, no base layer; `make eco2-check-cases` 30 of 30 |
+
+Neither level is signed off by the sign-off command's own verdict, which only SIGNOFF PASS gives. The ECO level's figures beside release 1.2's, both from the release runs (release 1.2's from its run at 22c9a40, the ECO's from this one):
+
+| figure | release 1.2 | release 1.3 (ECO 2) |
+|---|---|---|
+| worst setup and hold slack (sign-off) | +0.386 / +0.090 ns | +0.386 / +0.090 ns, every mode and corner the same (`runs/release_1_3.rst`) |
+| new paths' own slack (ECO stage's extraction, slow / fast) | none | into the status multiplexer +6.175 / +0.380 ns setup / hold; into `sync_this_q` +4.810 / +0.332 ns |
+| power on the workload, sign-off's count | 22.85 mW: FF 6.92, clock 8.30, logic 0.91, SRAM 0.04, pads 6.68 | 22.85 mW: FF 6.92, clock 8.30, logic 0.91, SRAM 0.04, pads 6.68 |
+| peak span, the router's count | 33.74 mW, 16.13 mW in the core grid | 33.74 mW, 16.13 mW in the core grid |
+| static IR drop at 1.25 times the peak span | 2.65 mV (0.221%) VDD, 3.06 mV (0.255%) VSS | 2.65 mV (0.221%) VDD, 3.06 mV (0.255%) VSS |
+| static IR drop at the workload's power (sign-off) | 0.158% VDD, 0.133% VSS | 0.158% VDD, 0.133% VSS |
+| clock spread, `core_clk`, `eth_rx_clk`, `cpri_clk` | 0.266, 0.106, 0.009 ns | 0.266, 0.106, 0.009 ns |
+| spare groups whole and tied off | 73 of 73 tiles, 1.03% | 71 of 73 tiles; 10 cells of tiles (8, 0) and (9, 0) used by the ECO |
+| decap of the empty rows | 85.7% | 85.7% (the same cells) |
+| cells by kind, fill and decap aside | 8,127 flip-flops, 6 latches, 277 clock gates, 2,282 clock tree, 2,334 hold buffers, 7,806 other buffers and inverters, 17,293 logic, 1,036 tie cells, and 730 spare cells with the groups' tie cells | the same cells; 10 of the 730 now carry ECO 2's logic |
+| all standard cells, utilization | 41,065 on 860,144 um2, 53.0% | 41,065 on 860,144 um2, 53.0% |
+| nets changed from release 1.2 | none | 23 (12 of release 1.2 with new pins, 10 new, 1 clock leaf patch redrawn by the router) |
+| masks changed from release 1.2 | none | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 |
+| BIST done, from `bist_start` | 5,124 cycles, fail up to 5 cycles later | 5,129 cycles, fail final with done |
+
+What is open in release 1.3: the top-layer item of the routing check on both levels (tool: row); release 1.2's `--release` run was not repeated in this release run; survivors 18, 25 and 27, for which no test can exist at the pins; the router redrew one Metal1 patch of a clock leaf net that the ECO does not touch; the new paths' slack was read on the ECO stage's extraction only, while the sign-off's worst paths are release 1.2's; the testbench drives `frame_sync` with no delay, so the one-cycle uncertainty of the synchronizer (review K10) rests on the documents; and the open items of release 1.2 above, except the BIST fail flag's lag, which release 1.3 removes.
+
+## Hand-off
 ## Hand-off
 
 `make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output.
@@ -171,7 +210,7 @@ The test command is
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the short-frame runs, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the proof of this revision against release 1.0, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift, scan capture and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO 2 level on the patched copy, the short-frame runs, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the proof of this revision against release 1.0, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift, scan capture and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
 
 | command | what it does |
 |---|---|
@@ -197,7 +236,15 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make checks` | the project's own checks on the final layout (utilization, spares, decap, clocks, signal layers, GDS, scan shift, scan capture, reset state, clock spread) |
 | `make scan-capture` | loads the scan chains of a netlist, captures once through open and closed clock gates and compares every flip-flop with the RTL's next state |
 | `make model` | the two protocol models (needs the Debian package `rumur`) |
-| `make signoff` | builds everything to the GDS, runs the whole sign-off and then the own checks |
+| `make signoff` | builds both levels to the GDS, release 1.2 and ECO 2 on it, runs each level's whole sign-off and then its own checks (`make -j2 signoff` runs them side by side) |
+| `make eco-source` | the patched copy of `rtl/` and `tb/` under `build/eco2/source`, from the patches in `eco/` |
+| `make eco2`, `make eco2-gds` | ECO 2 on release 1.2's routed database (`eco/eco2.tcl`), its netlist, and its merged GDS with seal ring and fill |
+| `make eco2-function` | the ECO level's lock, design and bench checks on the patched copy |
+| `make eco2-failing-bench` | the patched testbench on release 1.2's RTL, which must fail; prints its error lines |
+| `make eco2-checks` | the own checks on the ECO database, with the patched RTL, and the mask comparison with release 1.2 |
+| `make eco2-signoff` | the ECO level's whole sign-off and then `make eco2-checks` |
+| `make eco2-handoff`, `make eco2-ir-peak`, `make eco2-scan-table`, `make eco2-layout_image`, `make eco2-check-cases` | the hand-off views, IR maps, scan table, picture and bad inputs on the ECO's layout |
+| `make compare-masks` | the GDS layers whose shapes differ between two merged layouts, each a failure unless allowed |
 
 ## Tools
 
@@ -209,11 +256,12 @@ The project needs the sign-off command `signoff`, which judges every level; only
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | the self-checking testbench and the reference model; `model/murphi/` the protocol models |
+| `eco/` | ECO 2: the RTL and testbench patches, the spare-cell table, the ECO script and its make include |
 | `constraints/` | SDC for the functional, scan shift and BIST modes |
 | `flow/` | the layout scripts, one per stage, and their settings |
 | `tools/` | tool commands, the synthesis script and the equivalence job |
 | `scripts/` | the project's own checks |
 | `tests/` | the bad inputs of the own checks (`tests/cases/`), the scan chain table and the short-frame run (`tests/short_frame/`) |
-| `signoff/` | the sign-off configuration, its locked limits and the pending list |
-| `doc/` | specification, interface, units, floorplan, protocol models, design review, verification plan |
+| `signoff/` | the sign-off configurations of release 1.2 and of ECO 2, their locked limits and the pending list |
+| `doc/` | specification, interface, units, floorplan, protocol models, design review, verification plan, ECO manual |
 | `runs/` | the table of runs and the records of those that decided something |
