@@ -673,6 +673,8 @@ Release 1.3's testbench is release 1.2's with the patch ``eco/tb.patch``, which 
 
 On release 1.2's RTL the patched testbench fails ``mbist`` on the fault passes at words 510 and 511 and on the count, and ``sync`` at the edge of phase 21 (cases ``eco_bench_bist`` and ``eco_bench_sync``, run record ECO 2). The phase search of release 1.2's testbench probes only the phases of its binary search, so it missed the lost edge for as long as the runs before it kept the same timing.
 
+In release 1.3's release run (commit 818aa77, run record "Release 1.3") the ECO level's mutant check, on the patched testbench alone, caught 27 of 30 mutants over all modules (one proved equivalent; survivors 18, 25 and 27, as in release 1.2) and 20 of 20 in control logic, in ``make signoff`` and in ``--release`` alike. Coverage was 98.9% of lines and 96.9% of branches, and every run passed on the patched RTL and on the synthesized and ECO netlists from three random starts and from all ones. The twelve runs took 160 s of CPU.
+
 Not covered
 ===========
 

@@ -2,7 +2,7 @@
 ECO 2 on release 1.2's database
 =================================
 
-These runs built ECO 2 (ECO manual) on the development build, from release 1.2's database as make rebuilt it at commit ccd3454. The release run that followed is recorded in "Release 1.3".
+These runs built ECO 2 (ECO manual) on the development build, from release 1.2's database as make rebuilt it at commit ccd3454. That rebuild's final DEF has SHA-256 ``609e9ecf71d98346e4b10768a5ab24b44ed85ed4a6fa31e11a416ecdad6f54d8``, the digest of release 1.2's release run, and so did the rebuild in the release run of release 1.3 (run record "Release 1.3"). The ECO's DEF has ``82f0831fefc15c0f9b2d3875ade2a70c3b47acaad4e07855ed00e8ff4aca0972`` in both builds.
 
 The failing test first
 ======================
