@@ -202,7 +202,7 @@ What is open in release 1.3: the top-layer item of the routing check on both lev
 ## Hand-off
 ## Hand-off
 
-`make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output.
+`make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output. For release 1.3, `make eco2-handoff` writes the same views of the ECO's database into `build/eco2/final/handoff`, and the pinout table, IR maps, scan table and picture in the repository are those of the ECO's database from release 1.3's release run (`runs/release_1_3.rst`).
 
 ## Building and testing
 
