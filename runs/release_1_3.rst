@@ -10,11 +10,12 @@ Release 1.3 is commit 818aa77: release 1.2's RTL, testbench and flow, which make
    make eco-source build/eco2/flow/synth.v eco2 eco2-gds THREADS=8             00:13:01 to 00:24:36
    make -j2 signoff ECO_SIGNOFF_FLAGS=--record THREADS=4                       00:24:37 to 03:00:20
    signoff run signoff/gilmer_fhb.toml --release -j 4                          00:24:37, stopped at 02:21
+   signoff run signoff/gilmer_fhb.toml --release -j 12                         03:06:03 to 04:15:16, again in the same clone, alone
    signoff run signoff/gilmer_fhb_eco2.toml --release -j 4                     00:24:37 to 03:03:59
    make eco2-handoff, eco2-ir-peak, eco2-scan-table, eco2-layout_image         00:24:37 to 00:29:38 (2 threads, beside them)
    make eco2-check-cases THREADS=4                                             02:35:41 to 02:48:39 (beside the sign-off runs)
 
-``make -j2 signoff`` signed off both levels side by side: release 1.2 with its own checks, and the ECO level with ``make eco2-checks``. With four sign-off runs at once the machine ran short of time rather than of checks: after two hours their gate-level and mutant runs were about half done, so release 1.2's ``signoff run --release`` was stopped at 02:21 to let the other three finish within the session, and ``make eco2-check-cases`` was started by hand beside them instead of after ``make signoff``. Release 1.2's ``--release`` verdict therefore stands from release 1.2's own release run on the same final DEF (run record Release 1.2), with release 1.2's testbench of that time. A landing check dry run (``.ci/run`` on a clean clone of 818aa77 with an empty ``HOME``) ran beside the first half hour of the release run and passed in 1,487 s.
+``make -j2 signoff`` signed off both levels side by side: release 1.2 with its own checks, and the ECO level with ``make eco2-checks``. With four sign-off runs at once the machine ran short of time rather than of checks: after two hours their gate-level and mutant runs were about half done, so release 1.2's ``signoff run --release`` was stopped at 02:21 to let the other three finish within the session, and ``make eco2-check-cases`` was started by hand beside them instead of after ``make signoff``. Release 1.2's ``--release`` was then run again in the same clone on the same database once the others had ended (03:06 to 04:15, 12 jobs): SIGNOFF FAIL, 28 checks passed, ``routing`` failed on the top-layer item alone, mutants 27 of 30 (one proved equivalent) and 20 of 20 in control logic, ``record`` 18 of 18. A landing check dry run (``.ci/run`` on a clean clone of 818aa77 with an empty ``HOME``) ran beside the first half hour of the release run and passed in 1,487 s.
 
 Frozen design
 =============
@@ -110,6 +111,5 @@ Views
 Not run
 =======
 
-- Release 1.2's ``signoff run --release``, stopped as above.
 - ``make check-cases`` on release 1.2's build, which release 1.2's run made; ``make eco2-check-cases`` ran the same cases on the ECO's build.
 - A timing report of the new paths on the sign-off's own parasitics. The sign-off's worst slack in every mode and corner is release 1.2's, and the new paths' own slack is from the ECO stage's extraction.

@@ -175,7 +175,7 @@ Release 1.3 is commit 818aa77 (tag `v1.3`); `v1.2` still builds release 1.2. Its
 
 | level | `make signoff` | `signoff run --release` | own checks |
 |---|---|---|---|
-| release 1.2 (`signoff/gilmer_fhb.toml`) | SIGNOFF OPEN, 28 passed, open on the top-layer 'tool:' row alone; mutants 28 of 30, 20 of 20 in control | stopped after two hours to let the other runs finish in the session; release 1.2's own release run on the same DEF ended SIGNOFF FAIL on the top-layer item alone | all passed |
+| release 1.2 (`signoff/gilmer_fhb.toml`) | SIGNOFF OPEN, 28 passed, open on the top-layer 'tool:' row alone; mutants 28 of 30, 20 of 20 in control | SIGNOFF FAIL, 28 passed, failed on the top-layer item alone; `record` 18 of 18; mutants 27 of 30, 20 of 20 in control (run again alone in the same clone after the first was stopped to free the machine) | all passed |
 | ECO 2 (`signoff/gilmer_fhb_eco2.toml`) | SIGNOFF OPEN, 28 passed, open on the top-layer 'tool:' row alone; `frozen` 13 of 13; goals 10 of 10; mutants 27 of 30, 20 of 20 in control | SIGNOFF FAIL, 29 passed, failed on the top-layer item alone; `record` 18 of 18; mutants 27 of 30, 20 of 20 in control | all passed; masks: Metal1 to Metal4 and Via1 to Via3 differ, no base layer; `make eco2-check-cases` 30 of 30 |
 
 Neither level is signed off by the sign-off command's own verdict, which only SIGNOFF PASS gives. The ECO level's figures beside release 1.2's, both from the release runs (release 1.2's from its run at 22c9a40, the ECO's from this one):
@@ -197,7 +197,7 @@ Neither level is signed off by the sign-off command's own verdict, which only SI
 | masks changed from release 1.2 | none | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 |
 | BIST done, from `bist_start` | 5,124 cycles, fail up to 5 cycles later | 5,129 cycles, fail final with done |
 
-What is open in release 1.3: the top-layer item of the routing check on both levels (tool: row); release 1.2's `--release` run was not repeated in this release run; survivors 18, 25 and 27, for which no test can exist at the pins; the router redrew one Metal1 patch of a clock leaf net that the ECO does not touch; the new paths' slack was read on the ECO stage's extraction only, while the sign-off's worst paths are release 1.2's; the testbench drives `frame_sync` with no delay, so the one-cycle uncertainty of the synchronizer (review K10) rests on the documents; and the open items of release 1.2 above, except the BIST fail flag's lag, which release 1.3 removes.
+What is open in release 1.3: the top-layer item of the routing check on both levels (tool: row); survivors 18, 25 and 27, for which no test can exist at the pins; the router redrew one Metal1 patch of a clock leaf net that the ECO does not touch; the new paths' slack was read on the ECO stage's extraction only, while the sign-off's worst paths are release 1.2's; the testbench drives `frame_sync` with no delay, so the one-cycle uncertainty of the synchronizer (review K10) rests on the documents; and the open items of release 1.2 above, except the BIST fail flag's lag, which release 1.3 removes.
 
 ## Hand-off
 ## Hand-off
