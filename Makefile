@@ -15,6 +15,7 @@ include tests/short_frame.mk
 include tests/power.mk
 include tb/desc_faults.mk
 include eco/eco.mk
+include deep/deep.mk
 -include model/murphi/model.mk
 
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff
