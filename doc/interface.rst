@@ -231,6 +231,39 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
 
 Counters saturate at 0xFFFF. FLOW_MARGIN reads 0x007FFFFF at 64 slots, where no arrival time is kept. A frame with the error flag counts only in RX_ERRORED. A frame dropped for its EtherType, message type, revision, key, length or a short body counts in RX_DROPPED, as does an RMA message that is not a request. FLOW_RING, FLOW_LENGTH and FLOW_START can be written only while the flow is disabled; a write while it is enabled fails. Clearing a flow's enable bit stops its playout at the next basic frame, clears its bitmap and sets its base to its first sequence number.
 
+Derivative gilmer_fhb_deep
+==========================
+
+``gilmer_fhb_deep`` has the pins and the register map above with the changes below (specification, Derivative gilmer_fhb_deep).
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x46480101
+     - 31:16 chip, 15:8 part (0 ``gilmer_fhb``, 1 ``gilmer_fhb_deep``), 7:0 revision
+   * - 0x001C
+     - CAPABILITY
+     - RO
+     - 0x20000040
+     - 31:16 pool size in words (8,192), 7:0 reorder slots per flow (64)
+   * - 0x0104 + 0x20·f
+     - FLOW_RING
+     - RW
+     - 0
+     - 12:0 base word, 22:16 extents K (1 to 64)
+
+A FLOW_RING write fails if K is 0 or above 64, if bits 15:13 of the written value are not all 0, or if base + K·L exceeds 8,192, where L is the flow's FLOW_LENGTH. A FLOW_LENGTH write fails if the flow's base + K·L would exceed 8,192 with the new L. FLOW_MARGIN measures the arrival margin at 64 slots, so the note above on 0x007FFFFF does not apply.
+
+On ``gilmer_fhb`` the address 0x001C is unmapped, so a read of CAPABILITY fails, and FLOW_RING has a 12-bit base and no pool check. A host that drives both parts reads ID and CAPABILITY before it writes any FLOW_RING (integration manual, Derivative gilmer_fhb_deep).
+
 Where requests meet
 ===================
 

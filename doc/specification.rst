@@ -374,3 +374,55 @@ Standard-cell area of each unit after synthesis (um2, SRAM macros aside):
    * - all standard cells
      - 36,830
      - 660,175
+
+Derivative gilmer_fhb_deep
+==========================
+
+``gilmer_fhb_deep`` is a second part for fronthaul links with more packet delay variation. It has twice the reorder store and 64 reorder slots per flow, and otherwise release 1.3's function, pinout, pad order, clocks, modes and interfaces. Every section above applies to it except where this section says otherwise. Its top level is ``gilmer_fhb_deep``, which sets ``REORDER_SLOTS`` = 64 and ``BANK_WORDS`` = 1,024 (512 in ``gilmer_fhb``) on the same core, and its sources are release 1.3's with a patch of their own (README, Derivative). Its ID register reads 0x46480101, and the read-only CAPABILITY register gives its pool size and slot count (interface document, Derivative gilmer_fhb_deep).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - instances
+     - macro
+     - words used
+   * - data banks
+     - ``u_bank_0`` to ``u_bank_7``
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 1,024 each, the 8,192-word pool
+   * - slot descriptors
+     - ``u_desc_0`` (low half), ``u_desc_1`` (high half)
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 512 each, eight flows of 64 slots
+   * - control words
+     - ``u_cw_ram``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - as ``gilmer_fhb``
+   * - container map
+     - ``u_map_ram``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - as ``gilmer_fhb``
+
+Pool and ring
+-------------
+
+The pool has 8,192 words with 13-bit word addresses. Word w lies in bank w[12:10] at row w[9:0]. A flow's ring starts at word FLOW_RING_BASE (0 to 8,191) and holds K extents of L words, with K from 1 to 64, so the reorder window of a flow is at most 64 packets. A ring must lie inside the pool: a FLOW_RING write is refused if K is 0 or above 64, if its base field holds 8,192 or more, or if base + K·L exceeds 8,192 with the flow's present FLOW_LENGTH, and a FLOW_LENGTH write is refused if it would put the flow's ring beyond the pool. A refused write answers with a failure and changes nothing, and a FLOW_LENGTH word that follows the same flow's FLOW_RING word in one write request is judged against that request's new ring. Software must still keep the rings of different flows apart. Eight flows of 1,492-byte payloads (L = 373) fit two extents each, and one flow of them fits 21.
+
+Descriptors at 64 slots
+-----------------------
+
+A descriptor has 64 bits and is stored at address {flow, s mod 64}, its low half in descriptor SRAM 0 and its high half in SRAM 1. The low half holds bits 12:0 start word, bits 21:13 length in words, bits 29:22 sequence number and bit 31 valid, with bit 30 reserved. The high half holds the arrival time in bits 22:0 as in ``gilmer_fhb``, with bits 31:23 reserved. Reserved bits are written 0 and checked at the read-ahead, so FLOW_MARGIN measures the arrival margin at 64 slots as it does at 32. The margin's modulus of four radio frames still spans a full window, 64 packets of the longest length at the narrowest width.
+
+Memory BIST
+-----------
+
+March C− runs over addresses 0 to 1,023, the descriptor SRAMs idle above 511 and the 256-word SRAMs above 255. Release 1.3's done rule holds: ``status[0]`` rises once the last read has been compared, and ``status[1]`` is final on that edge. A run takes 10,249 ``core_clk`` edges from the rise of ``bist_start`` to the rise of ``status[0]`` (83.41 us at 122.88 MHz), against 5,129 in ``gilmer_fhb``. The tester's procedure is that of the test manual (Memory BIST from release 1.3) with this length.
+
+Read timing
+-----------
+
+The bank read has one cycle, with the read register at the SRAM's ``B_DOUT``, as in ``gilmer_fhb``. The 1,024-word macro's clock-to-output is 7.42 ns at the slow corner, so the read closes only because the SRAMs are clocked ahead of the registers (floorplan document, Clock trees). The read path's slack at placement and after the clock tree is recorded in the run record of the derivative's first pass.

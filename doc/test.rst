@@ -164,6 +164,13 @@ Release 1.3 keeps the pins, the March C− algorithm and steps 1 and 2 above. St
 
 A tester program written for release 1.2, which reads eight or more cycles after done, also works on release 1.3. One written for release 1.3, which samples on the done edge, passes a release 1.2 part with a fault that only the last March element sees, so a release 1.2 part needs the release 1.2 procedure.
 
+Memory BIST of gilmer_fhb_deep
+==============================
+
+The derivative ``gilmer_fhb_deep`` keeps the pins, March C− and the procedure of release 1.3 above, over addresses 0 to 1,023. The descriptor SRAMs sit idle above address 511 and the control-word and container-map SRAMs above 255. In step 3, ``status[0]`` rises at the 10,249th rising edge of ``core_clk`` after ``bist_start`` rises: 10,240 cycles of March C−, two of the synchronizer, one of the start, one of the status register and five of the compare pipeline. That is 83.41 us at 122.88 MHz. ``status[1]`` is final on that edge, as in release 1.3.
+
+The derivative's bench run ``mbist`` checks that length, counts ten accesses per word of every macro over its own depth (10,240 for a bank, 5,120 for a descriptor SRAM, 2,560 for the others), and repeats BIST with one fault at a time. Three of the faults are seen only by the last March element, since they start at the fifth read: bank 0 word 0 stuck at 1, and bank 2 word 1,022 and bank 7 word 1,023 flipped. Each fault pass requires ``status[1]`` at 1 on the cycle where ``status[0]`` rises.
+
 Checks
 ======
 
