@@ -6,7 +6,11 @@ SIM_THREADS ?= 4
 SIM_SEED ?= 1
 SIM_STAGE ?= detail_place
 
-SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
+# macros of the testbenches, NAME=VALUE each, such as the top module's name of a derivative (DESIGN_TOP)
+SIM_DEFINES ?=
+
+SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED) \
+  $(foreach define,$(SIM_DEFINES),-D $(define))
 # the option that names the top module, for the includes outside tools/
 SIM_TOP = --top
 SIM_CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
