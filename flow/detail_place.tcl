@@ -11,6 +11,13 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+if {$place_setup_margin ne ""} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $place_setup_margin
+  detailed_placement
+}
+
 global_connect
 check_placement
 

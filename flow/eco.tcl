@@ -206,6 +206,22 @@ if {[llength $early_gates]} {
   set missed 1
 }
 
+# with the fillers gone the decap band's rows stand open, so the new cells are legalized under a blockage
+# of the band, which keeps every logic cell inside the cell region
+proc legalize_in_region {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set region_top [ord::microns_to_dbu [cell_region_top]]
+  set band ""
+  if {$region_top < [$core yMax]} {
+    set band [odb::dbBlockage_create $block [$core xMin] $region_top [$core xMax] [$core yMax]]
+  }
+  detailed_placement
+  if {$band ne ""} {
+    odb::dbBlockage_destroy $band
+  }
+}
+
 # repair what the routes missed, place the new cells in rows freed of decap and fill, and route again
 # what changed
 if {$missed} {
@@ -228,7 +244,7 @@ if {$missed} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
+  legalize_in_region
   filler_placement [concat $decap_cells $filler_cells]
   global_connect
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
@@ -370,7 +386,7 @@ if {[dict size $early_leaves]} {
   puts "clock spread: leaf nets with early registers: $sizes"
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
+  legalize_in_region
   filler_placement [concat $decap_cells $filler_cells]
   global_connect
   global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_spread.rpt

@@ -1,7 +1,8 @@
 # make -f flow/flow.mk synth | floorplan | pdn | global_place | detail_place | place | image
 #   | sram_registers | cts | spares | global_route | decap | detail_route | antenna | eco | final | layout_image
 #   | handoff
-# variables: RTL_FILES, NETLIST, SDC, MODE_SDCS, THREADS, CELL_REGION_HEIGHT, POST_GLOBAL_PLACE_HOOK
+# variables: RTL_FILES, NETLIST, SDC, MODE_SDCS, THREADS, DIE_HEIGHT, CELL_REGION_HEIGHT, PLACE_SETUP_MARGIN,
+#   SRAM_CLOCK_LEAD, POST_GLOBAL_PLACE_HOOK
 
 ifeq ($(origin PNR_RUN),undefined)
 include tools/tools.mk
@@ -15,7 +16,10 @@ REGISTER_NAMES ?= $(FLOW_BUILD)/register_names.txt
 SDC ?= constraints/func.sdc
 MODE_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 THREADS ?= 8
+DIE_HEIGHT ?=
 CELL_REGION_HEIGHT ?=
+PLACE_SETUP_MARGIN ?=
+SRAM_CLOCK_LEAD ?=
 POST_GLOBAL_PLACE_HOOK ?= flow/scan_stitch.tcl
 DONT_USE ?= sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
@@ -38,7 +42,8 @@ FAST_MACRO_LIBS ?= $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fas
 RC_TCL ?= $(KIT_PLATFORM)/setRC.tcl
 RCX_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
 
-export FLOW_BUILD TOP RTL_FILES NETLIST REGISTER_NAMES SDC MODE_SDCS THREADS CELL_REGION_HEIGHT POST_GLOBAL_PLACE_HOOK DONT_USE
+export FLOW_BUILD TOP RTL_FILES NETLIST REGISTER_NAMES SDC MODE_SDCS THREADS DIE_HEIGHT CELL_REGION_HEIGHT SRAM_CLOCK_LEAD
+export PLACE_SETUP_MARGIN POST_GLOBAL_PLACE_HOOK DONT_USE
 export TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF MACRO_LEFS CELL_LIB IO_LIB MACRO_LIBS RC_TCL RCX_RULES
 export FAST_CELL_LIB FAST_IO_LIB FAST_MACRO_LIBS
 

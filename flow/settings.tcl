@@ -16,7 +16,7 @@ set dont_use $env(DONT_USE)
 
 # floorplan
 set die_width 4100
-set die_height 1700
+set die_height [setting DIE_HEIGHT 1700]
 set seal_ring_width 70
 set bond_pad_master bondpad_70x70
 set corner_master sg13g2_Corner
@@ -114,13 +114,16 @@ set tie_fanout 8
 set tie_tile_width 120.0
 set tie_tile_height 60.48
 set post_global_place_hook [setting POST_GLOBAL_PLACE_HOOK ""]
+# setup repair at detailed placement, with this margin where one is given; otherwise the clock tree
+# stage repairs setup first
+set place_setup_margin [setting PLACE_SETUP_MARGIN ""]
 
 # clock tree
 set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_step 250.0
 set clock_leaf_buffer sg13g2_buf_8
 set clock_fanout 8
-set sram_clock_lead 0.7
+set sram_clock_lead [setting SRAM_CLOCK_LEAD 0.7]
 set cts_options [setting CTS_OPTIONS ""]
 set gate_tree_options [setting GATE_TREE_OPTIONS ""]
 set gate_tree_buffer [setting GATE_TREE_BUFFER sg13g2_buf_8]

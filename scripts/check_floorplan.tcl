@@ -18,12 +18,14 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# die, from the pinout
+# die, from the pinout; a derivative gives its own height
+set planned_width 4100
+set planned_height [expr {[info exists ::env(DIE_HEIGHT)] && $::env(DIE_HEIGHT) ne "" ? $::env(DIE_HEIGHT) : 1700}]
 set die [$block getDieArea]
-if {abs([um [$die dx]] - 4100) > 1 || abs([um [$die dy]] - 1700) > 1} {
-  fail "die is [um [$die dx]] x [um [$die dy]] um, planned 4100 x 1700"
+if {abs([um [$die dx]] - $planned_width) > 1 || abs([um [$die dy]] - $planned_height) > 1} {
+  fail "die is [um [$die dx]] x [um [$die dy]] um, planned $planned_width x $planned_height"
 } else {
-  pass "die 4100 x 1700 um"
+  pass "die $planned_width x $planned_height um"
 }
 
 # pad sides and order, west to east and south to north

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DESIGN_TOP
+`define DESIGN_TOP gilmer_fhb
+`endif
+
 module reset_state_tb;
 
   localparam real CORE_PERIOD = 8.138;
@@ -21,7 +25,7 @@ module reset_state_tb;
   wire [3:0] scan_out;
   wire [1:0] status;
 
-  gilmer_fhb dut (
+  `DESIGN_TOP dut (
     .eth_rx_data(16'h0000),
     .eth_rx_valid(1'b0),
     .eth_rx_last(1'b0),

@@ -1,5 +1,9 @@
 `timescale 1ns/10ps
 
+`ifndef DESIGN_TOP
+`define DESIGN_TOP gilmer_fhb
+`endif
+
 module scan_capture_tb;
 
   localparam int CHAINS = 4;
@@ -26,7 +30,7 @@ module scan_capture_tb;
   wire [1:0] status;
 
   // the tester drives all three clock pins from one source, and bist_start stays low
-  gilmer_fhb dut (
+  `DESIGN_TOP dut (
     .eth_rx_data(eth_rx_data),
     .eth_rx_valid(eth_rx_valid),
     .eth_rx_last(eth_rx_last),

@@ -1,5 +1,9 @@
 `timescale 1ns/10ps
 
+`ifndef DESIGN_TOP
+`define DESIGN_TOP gilmer_fhb
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 4;
@@ -25,7 +29,7 @@ module scan_shift_tb;
   wire [1:0] status;
 
   // the tester drives all three clock pins from one source
-  gilmer_fhb dut (
+  `DESIGN_TOP dut (
     .eth_rx_data(16'h0000),
     .eth_rx_valid(1'b0),
     .eth_rx_last(1'b0),
