@@ -21,3 +21,13 @@ $(DEEP_SOURCE)/patched: $(RTL_FILES) $(ECO_TB_FILES) model/fhb_model_pkg.sv eco/
 # the derivative's lock, design and testbench checks on its copy, as every landing runs them
 deep-function: deep-source
 	signoff run $(DEEP_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/deep_function
+DEEP_BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('deep/design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+# the descriptor fault cases of the derivative's bench, with its own SRAM models and harness
+.PHONY: deep-desc-faults
+deep-desc-faults: deep-source
+	$(MAKE) --no-print-directory desc-faults DESC_FAULTS_BUILD=$(DEEP_BUILD)/desc_faults \
+	  DESC_FAULT_FILES="$(DEEP_BENCH_FILES) $(DEEP_SOURCE)/tb/fhb_desc_faults.sv" \
+	  DESC_FAULT_MODELS="$(filter-out %/sg13g2_io.v,$(SIM_CELL_MODELS)) $(addprefix $(DEEP_SOURCE)/tb/,fhb_sram_models.sv fhb_pad_models.sv)"
+
+include deep/flow.mk

@@ -188,7 +188,7 @@ VSS = [
 [decks]
 extra_rules = false
 
-# release 1.1: a quarter under release 1.0's 51.59 mW on the same workload at the typical corner
+# the base's goal of release 1.1, a quarter under release 1.0's 51.59 mW, held on the same workload at the typical corner
 [[goal]]
 figure = "power_mw"
 max = 38.7

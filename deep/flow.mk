@@ -1,0 +1,74 @@
+# make deep-synth | deep-floorplan | deep-place | deep-final | deep-gds | deep-checks | deep-early | deep-layout_image
+#   | deep-handoff | deep-read-path [READ_PATH_STAGE=cts]: the derivative's layout, by the flow's own targets in
+#   its folder build/deep/flow
+
+DEEP_FLOW = $(DEEP_BUILD)/flow
+DEEP_TOP = gilmer_fhb_deep
+DEEP_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('deep/design.json'))['files']))")
+DEEP_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+DEEP_THREADS ?= 8
+
+# a core-limited die whose cell region is sized for 53% of its free rows by the routed cells, with five rows
+# of decap above it
+DEEP_DIE_HEIGHT ?= 2040
+DEEP_CELL_REGION_HEIGHT ?= 1309
+
+# the taller core stretches the paths between the south strip, the channel and the north band, and the placed
+# design missed the clock by 4.3 ns before any setup repair, so placement repairs setup as the clock tree does
+DEEP_PLACE_SETUP_MARGIN ?= 0.2
+
+DEEP_SETTINGS = FLOW_BUILD=$(DEEP_FLOW) TOP=$(DEEP_TOP) RTL_FILES="$(DEEP_RTL_FILES)" MACROS="$(DEEP_MACROS)" \
+  THREADS=$(DEEP_THREADS) DIE_HEIGHT=$(DEEP_DIE_HEIGHT) CELL_REGION_HEIGHT=$(DEEP_CELL_REGION_HEIGHT) \
+  PLACE_SETUP_MARGIN=$(DEEP_PLACE_SETUP_MARGIN) \
+  CHECK_BUILD=$(DEEP_BUILD)/checks SIM_BUILD=$(DEEP_BUILD)/sim SIM_DEFINES=DESIGN_TOP=$(DEEP_TOP) \
+  PINOUT_TABLE=doc/pinout_deep.csv
+
+# the base's netlist, macro views and IR folder are exported by the including make, so they are left out of
+# the recursive make's environment, which then derives them from the derivative's folder and macros
+DEEP_UNEXPORT = NETLIST REGISTER_NAMES MACRO_LEFS MACRO_LIBS FAST_MACRO_LIBS TYP_MACRO_LIBS IR_BUILD
+DEEP_MAKE = env $(addprefix -u ,$(DEEP_UNEXPORT)) $(MAKE) --no-print-directory $(DEEP_SETTINGS)
+
+# each stage of the flow and those before it, from the derivative's copy of the sources
+DEEP_STAGES = synth synth-units floorplan pdn global_place detail_place place image sram_registers cts spares \
+  global_route decap detail_route antenna eco final layout_image gds handoff checks floorplan-check clock-spread
+DEEP_TARGETS = $(addprefix deep-,$(DEEP_STAGES))
+
+.PHONY: $(DEEP_TARGETS) deep-read-path deep-early
+
+$(DEEP_TARGETS): deep-%: $(DEEP_SOURCE)/patched
+	$(DEEP_MAKE) $*
+
+# the banks' read path at the slow corner, from the macros' read data into the read registers, on a placed
+# stage (ideal clocks, without and with the sram clock lead) or on one behind the clock tree
+READ_PATH_STAGE ?= detail_place
+
+deep-read-path: deep-$(READ_PATH_STAGE)
+	$(DEEP_MAKE) READ_PATH_STAGE=$(READ_PATH_STAGE) deep-read-path-run
+
+.PHONY: deep-read-path-run
+deep-read-path-run:
+	READ_PATH_STAGE=$(READ_PATH_STAGE) $(PNR_RUN) -log $(FLOW_LOGS)/read_path_$(READ_PATH_STAGE).log deep/read_path.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/read_path_$(READ_PATH_STAGE).log; exit 1; }
+	@grep -E "^read path|\((MET|VIOLATED)\)" $(FLOW_LOGS)/read_path_$(READ_PATH_STAGE).log
+
+# the derivative's constraints and placement before routing
+DEEP_EARLY_OUT ?= build/signoff/deep_early
+
+deep-early: deep-detail_place
+	signoff run $(DEEP_CONFIG) --early $(DEEP_FLOW)/detail_place.def -j 4 --out $(DEEP_EARLY_OUT)
+
+# in the derivative's own make, the outline, the placement margin and the sram clock lead are kept in files of the
+# folder, rewritten only when a value changes, so that a new value reruns its stage and those after it
+ifeq ($(FLOW_BUILD),$(DEEP_FLOW))
+DEEP_VALUES_outline = die height $(DIE_HEIGHT), cell region height $(CELL_REGION_HEIGHT)
+DEEP_VALUES_placement = setup margin $(PLACE_SETUP_MARGIN)
+DEEP_VALUES_lead = sram clock lead $(SRAM_CLOCK_LEAD)
+$(shell mkdir -p $(DEEP_FLOW))
+$(foreach name,outline placement lead,$(shell echo '$(DEEP_VALUES_$(name))' | cmp -s - $(DEEP_FLOW)/$(name).txt \
+  || echo '$(DEEP_VALUES_$(name))' > $(DEEP_FLOW)/$(name).txt))
+
+$(DEEP_FLOW)/floorplan.odb: $(DEEP_FLOW)/outline.txt
+$(DEEP_FLOW)/detail_place.odb: $(DEEP_FLOW)/placement.txt
+$(DEEP_FLOW)/cts.odb: $(DEEP_FLOW)/lead.txt
+endif
