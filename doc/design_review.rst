@@ -347,3 +347,38 @@ The ECO plan (ECO manual, ECO 2), the specification's Release 1.3 section and th
      - The failing-bench target passed the sign-off's exit status through, so it could not tell whether the new ``sync`` phase caught release 1.2.
      - As K9: the two cases require their own lines.
      - Cases ``eco_bench_bist`` and ``eco_bench_sync``.
+
+Review of the derivative gilmer_fhb_deep
+----------------------------------------
+
+The architecture's section for ``gilmer_fhb_deep`` was reviewed by reading, against the requirements and release 1.3's design, before the derivative's sources were written. The review found the four faults below. Its own sums of the macro area, the stack height, the read budget, the SRAM hold, the BIST length, the spare share and the IR margin agreed with the plan. The derivative's figures are those of its first full pass (run record "Derivative gilmer_fhb_deep, first full pass").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The derivative's sizes put into ``rtl/`` and ``tb/`` change the generated net names that ECO 2's connection table names, so the ECO script stops. A BIST length taken from a parameter makes ECO 2's testbench patch fail to apply, and the patched testbench's 5,129-cycle check fails on a 1,024-word run (10,249 cycles). The last-element fault words 510 and 511 fall inside an element at 1,024 words.
+     - high
+     - ``rtl/``, ``tb/`` and ``eco/`` stay as released. The derivative is a patch set in ``deep/`` that make applies to a copy after ECO 2's patches (README, Derivative gilmer_fhb_deep). The testbench patch moves the BIST length to 10,249 cycles and the last-element fault words to 1,022 and 1,023.
+     - The first pass rebuilt release 1.2's final DEF (SHA-256 ``609e9ecf...``) and ECO 2's (``82f0831f...``) in the same clone as the derivative, equal to release 1.3's release run. The derivative's bench run ``mbist`` requires 10,249 cycles and fail with done for faults at bank 0 word 0, bank 2 word 1,022 and bank 7 word 1,023; the same run on a copy whose BIST stops at word 511 fails (verification manual, Derivative gilmer_fhb_deep).
+   * - D2
+     - A release 1.3 part whose host runs the derivative's configuration accepts FLOW_RING base 4,096 with a good response, drops bit 12 and lays flow 4's ring over flow 0's. Both flows play each other's samples and no alarm rises.
+     - medium
+     - The derivative's ID reads 0x46480101, and CAPABILITY (0x001C) gives its pool size and slot count. A FLOW_RING or FLOW_LENGTH write that puts a ring beyond the pool fails (interface document, Derivative gilmer_fhb_deep). The integration manual's bring-up reads ID and CAPABILITY before any FLOW_RING write.
+     - The derivative's bench run ``registers,capability`` reads ID and CAPABILITY, finds CAPABILITY read-only, and has FLOW_RING writes with a base of 8,192 or more, or with a ring one word past the pool, refused, while a ring that ends on the pool's last word is taken. Release 1.3's own bench run ``registers`` reads ID 0x46480001 and finds 0x001C unmapped (the read fails). Release 1.3 refuses K above 32 but has no field for a base above 4,095 and no pool check, so the D2 case stays possible on a release 1.3 part; only the bring-up rule guards it, and release 1.3 is not changed.
+   * - D3
+     - A two-cycle bank read, the plan's fallback, cannot serve a flow whose ring lies in one bank: the rebuilder's chunk walk issues a read every cycle with no stall, inside a one-cycle pointer loop, and the data return three cycles later into fixed stages.
+     - medium
+     - No two-cycle read. The read register stays at the macro's ``B_DOUT`` and the read closes on the SRAM clock lead of 0.7 ns, as in ``gilmer_fhb``.
+     - ``make deep-read-path``: at placement (ideal clocks, slow corner, OCV and uncertainty in) +0.463 ns with the lead and −0.237 ns without it, and +0.182 ns after the clock tree (propagated clocks), so the read closed at the first placement and the read pipeline was not redesigned. The routed sign-off's worst read path is in the run record.
+   * - D4
+     - Requirement 5's pad-limited die of about 2.4:1 cannot hold the derivative: at 1.70 mm the core holds 3.34 mm2 and the derivative needs about 4.37 mm2. A taller die also moves the north, east and west pad centres that packaging uses.
+     - medium
+     - A core-limited die of 4,100 x 2,040 um, derived in the floorplan manual (Derivative gilmer_fhb_deep) and stated as the derivative's departure in the README and the integration manual. Every pad keeps its side and order, the south row its positions and the north row its x positions. The derivative has its own pinout table, ``doc/pinout_deep.csv``. Cavity and bond lengths are not checked, since the project has no package data.
+     - The derivative's floorplan check (85 pads on their sides in order, die from the settings) and its hand-off, which writes ``doc/pinout_deep.csv`` and checks it against the specification's Pinout, both passed: the hand-off in the first full pass, the floorplan check in a development run of the same outline before it (the first full pass did not run it).

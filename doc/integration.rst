@@ -297,6 +297,13 @@ Release 1.3 is release 1.2's layout with a metal-only change on two spare groups
 - Memory BIST: ``status[0]`` rises at the 5,129th ``core_clk`` edge after ``bist_start``, once the last read has been compared, and ``status[1]`` is final on that edge. The tester may sample both pins when done rises (Test manual, Memory BIST from release 1.3). A program that reads eight or more cycles after done serves both releases.
 - ``frame_sync``: every synchronized edge starts BF 0 31 to 64 ``core_clk`` periods after it reaches the pin, since the synchronizer's first stage can take an edge one cycle late. A release 1.2 part ignores an edge that reaches the framer on the last cycle of a basic frame, one phase in 32. Where the board derives ``frame_sync`` from the reference of ``core_clk``, that phase repeats every radio frame (1,228,800 cycles, a multiple of 32), so a release 1.2 part can miss every edge. On such a board, moving the edge of a release 1.2 part by half a basic frame (16 ``core_clk`` periods) avoids it.
 
+Derivative gilmer_fhb_deep
+==========================
+
+``gilmer_fhb_deep`` has the pads, pad order, clocks, modes and interfaces of release 1.3 (specification, Derivative gilmer_fhb_deep). Its die departs from the base's outline: the base is pad-limited at 4,100 x 1,700 um, about 2.4:1, while the derivative's eight 1,024-word banks need a taller core, so its die is core-limited at 4,100 x 2,040 um (8.36 mm2, about 2.0:1). Every pad keeps its side and order; the south row keeps its positions, the north row keeps its x positions and lies 340 um further north, and the east and west rows spread their four pads each over the taller sides. The derivative's pad centres are in its own pinout table, ``doc/pinout_deep.csv``, written by ``make deep-handoff``. No package data are in the project, so package cavity and bond-wire lengths are not checked for either outline.
+
+Bring-up of a board that may carry either part: read ID (0x0000) and CAPABILITY (0x001C) before any FLOW_RING write. ``gilmer_fhb_deep`` reads ID 0x46480101 and CAPABILITY 0x20000040 (8,192 pool words, 64 slots); on ``gilmer_fhb`` the CAPABILITY read fails. A release 1.3 part accepts a FLOW_RING base it cannot hold and drops bit 12, so a host must not give it the derivative's ring layout (design review, D2). Memory BIST on the derivative takes 10,249 ``core_clk`` edges to done (test manual, Memory BIST of gilmer_fhb_deep).
+
 Open items
 ==========
 

@@ -426,3 +426,11 @@ Read timing
 -----------
 
 The bank read has one cycle, with the read register at the SRAM's ``B_DOUT``, as in ``gilmer_fhb``. The 1,024-word macro's clock-to-output is 7.42 ns at the slow corner, so the read closes only because the SRAMs are clocked ahead of the registers (floorplan document, Clock trees). The read path's slack at placement and after the clock tree is recorded in the run record of the derivative's first pass.
+
+Planned size and RTL freeze
+---------------------------
+
+The derivative's first synthesis has 33,582 cells, 30,853 of them logic, against the ceiling of 64,000 and 30,798 for ``gilmer_fhb`` (sign-off ``size``, run record "Derivative gilmer_fhb_deep, first full pass"). By unit, with every unit kept, from ``gilmer_fhb`` to the derivative: tracker 3,219 to 4,808, RMA 5,911 to 6,632, reorder 9,357 to 9,818, parser 1,838 to 1,891, and the whole top 31,452 to 34,309 (development run of ``make deep-synth-units`` on the same RTL patch). The planned size of the derivative is that count, about 33,600 cells at synthesis and 46,900 placed and routed.
+
+The derivative's RTL is frozen at the RTL patch of commit 9cf450d (``deep/rtl.patch``). Its first full pass asked for no RTL change: the bank read closes on the SRAM clock lead, and the one fault it found lay in the testbench. The outline that the 53% cell region gives is a die of 4,100 um by 2,040 um, 8,364,000 um2, with a cell region of 346 rows at 53.44% of its free rows in that pass. Later RTL changes of the derivative need a reason from a report, a review or a failing test.
+

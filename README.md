@@ -199,7 +199,16 @@ Neither level is signed off by the sign-off command's own verdict, which only SI
 
 What is open in release 1.3: the top-layer item of the routing check on both levels (tool: row); survivors 18, 25 and 27, for which no test can exist at the pins; the router redrew one Metal1 patch of a clock leaf net that the ECO does not touch; the new paths' slack was read on the ECO stage's extraction only, while the sign-off's worst paths are release 1.2's; the testbench drives `frame_sync` with no delay, so the one-cycle uncertainty of the synchronizer (review K10) rests on the documents; and the open items of release 1.2 above, except the BIST fail flag's lag, which release 1.3 removes.
 
-## Hand-off
+## Derivative gilmer_fhb_deep
+
+`gilmer_fhb_deep` is a second part with twice the reorder store (eight 1,024-word banks, an 8,192-word pool) and 64 reorder slots per flow, with release 1.3's pinout order, clocks, modes, interfaces and function (specification, interface document, test manual and integration manual, sections "Derivative gilmer_fhb_deep"). `rtl/`, `tb/` and `eco/` stay as released: the derivative is the patch set in `deep/`, which `make deep-source` applies to a copy after ECO 2's patches, and its level is `signoff/gilmer_fhb_deep.toml` on the locked `signoff/gilmer_fhb_deep.limits.toml`.
+
+Its die departs from the base's outline. The base is pad-limited at 4,100 x 1,700 um (about 2.4:1); the derivative's macros do not fit that core, so its die is core-limited and taller, 4,100 x 2,040 um (8,364,000 um2, about 2.0:1), with every pad on its side and in its order, the south row at its positions and the north row at its x positions, 340 um further north. Its pinout table is `doc/pinout_deep.csv`. No package data are in the project, so cavity and bond lengths are not checked.
+
+Figures of the first full pass, commit 9cf450d (`runs/deep_first_pass.rst`): 33,582 cells at synthesis (ceiling 64,000; release 1.2 30,798); 46,852 routed cells at 53.44% of the cell region's free rows; bank read path +0.463 ns at placement with the SRAM clock lead, +0.182 ns after the clock tree and +0.076 ns at sign-off, the design's worst setup path; hold +0.084 ns; 23.28 mW; the rebuilt digests of release 1.2 and ECO 2 unchanged. Its sign-off ended SIGNOFF FAIL: 26 checks passed; `gatesim` failed on the routed netlist's `mbist` run, a bench fault at the return pins in scan shift that commit 2462e5d mends (the run passed on the same netlist in the simulator); `record` failed for want of a recorded row; `routing` open on the top-layer item (tool: row). The RTL is frozen at commit 9cf450d's `deep/rtl.patch` (specification, Derivative gilmer_fhb_deep, RTL freeze).
+
+What is open for the derivative: a whole sign-off at 2462e5d with `--record`, which judges `gatesim` again and adds its row to `runs/signoff.csv`; the `cpri_clk` clock spread (0.042 ns against 0.011 ns of the own check), whose registers sit 1.3 mm from the CPRI pads; the top-layer tool: row; mutant survivors 18 and 25 (release 1.2's) and control survivor 100 (equivalent by reasoning, not proved); the growth of hold buffers over release 1.2's, not analysed; no equivalence proof of the placed derivative in `make test` and no IR map or peak-power run of it; the floorplan manual's derivation of the outline is given in the run record and the specification, not yet in the floorplan manual; a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2), which only the bring-up rule guards. `make test` runs the derivative's lock, design and bench, its descriptor fault cases and its flow through global placement; the landing check's dry run at 9cf450d took 727 s on a build machine whose tools' result store held the stages (an empty store takes longer, not measured).
+
 ## Hand-off
 
 `make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output. For release 1.3, `make eco2-handoff` writes the same views of the ECO's database into `build/eco2/final/handoff`, and the pinout table, IR maps, scan table and picture in the repository are those of the ECO's database from release 1.3's release run (`runs/release_1_3.rst`).
@@ -245,6 +254,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make eco2-signoff` | the ECO level's whole sign-off and then `make eco2-checks` |
 | `make eco2-handoff`, `make eco2-ir-peak`, `make eco2-scan-table`, `make eco2-layout_image`, `make eco2-check-cases` | the hand-off views, IR maps, scan table, picture and bad inputs on the ECO's layout |
 | `make compare-masks` | the GDS layers whose shapes differ between two merged layouts, each a failure unless allowed |
+| `make deep-source`, `make deep-function`, `make deep-desc-faults` | the derivative's patched copy under `build/deep/source`, its lock, design and bench checks, and its descriptor fault cases |
+| `make deep-synth` ... `make deep-final`, `make deep-gds`, `make deep-handoff`, `make deep-checks`, `make deep-layout_image` | each stage of the flow, the GDS, hand-off views with `doc/pinout_deep.csv`, own checks and picture of the derivative, in `build/deep/flow` |
+| `make deep-read-path [READ_PATH_STAGE=cts]`, `make deep-early` | the banks' read path at the slow corner on a placed or clock-tree stage, and the early sign-off of the derivative's placement |
 
 ## Tools
 
