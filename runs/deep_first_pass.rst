@@ -74,7 +74,7 @@ Sign-off verdict
 
 Failing items by class:
 
-- Test bench (``gatesim``): the routed netlist's ``mbist`` run failed from all four starts with ``ret_last without ret_valid``, ``response of 1 bytes, under 60`` and ``response with RMA ID 0 matches no request`` at cycles 134,012 to 134,016. That is the phase that asserts ``rst_n`` during scan shift: for eight cycles before ``rst_n`` falls, the output registers of the return stream shift the scan chains, and the bench judged the return pins as a stream. The synthesized netlist and the RTL passed, since neither shifts there; release 1.3's bench has the same phase and passed on its own chain order. The fault is the bench's. Commit 2462e5d makes the return monitor leave the return pins unjudged while ``test_mode`` and ``scan_en`` are both high, and the simulator's run of ``mbist`` on this pass's routed netlist (random start 1) then passed. A second whole sign-off at 2462e5d, with ``--record``, was started and had not ended when this record was written, so ``gatesim`` has not been judged again by the sign-off.
+- Test bench (``gatesim``): the routed netlist's ``mbist`` run failed from all four starts with ``ret_last without ret_valid``, ``response of 1 bytes, under 60`` and ``response with RMA ID 0 matches no request`` at cycles 134,012 to 134,016. That is the phase that asserts ``rst_n`` during scan shift: for eight cycles before ``rst_n`` falls, the output registers of the return stream shift the scan chains, and the bench judged the return pins as a stream. The synthesized netlist and the RTL passed, since neither shifts there; release 1.3's bench has the same phase and passed on its own chain order. The fault is the bench's. Commit 2462e5d makes the return monitor leave the return pins unjudged while ``test_mode`` and ``scan_en`` are both high, and the simulator's run of ``mbist`` on this pass's routed netlist (random start 1) then passed. A second whole sign-off at 2462e5d, with ``--record``, was started in the same clone at 16:58 after ``make deep-final deep-gds`` had rebuilt the same routed DEF (``6a85ec2c...``). By 17:10 it had passed design, size, placement, structure, antenna, grid, crossings, bench (17 of 17, so the mended bench passes on the RTL), equiv, parasitics, electrical, corners, slack, clocks, constrained, exceptions, sdc and coverage; it was stopped with the session before ``gatesim``, ``mutants``, ``drc``, ``lvs`` and ``record`` had ended, so ``gatesim`` has not been judged again by the sign-off and the derivative has no row in ``runs/signoff.csv``.
 - Record (``record``): the derivative has no row in ``runs/signoff.csv`` until a run with ``--record`` is committed.
 - Routing, open (``top_layer``): the 65 signal terminals on the bond pads' TopMetal2, the same item as release 1.3's, on the pending row ``gilmer_fhb_deep:routing:top_layer`` (a 'tool:' row). The own signal-layer check found none of 2,881,771 wire shapes and vias of the 46,588 routed nets above TopMetal1.
 
