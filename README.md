@@ -207,7 +207,7 @@ Its die departs from the base's outline. The base is pad-limited at 4,100 x 1,70
 
 Figures of the first full pass, commit 9cf450d (`runs/deep_first_pass.rst`): 33,582 cells at synthesis (ceiling 64,000; release 1.2 30,798); 46,852 routed cells at 53.44% of the cell region's free rows; bank read path +0.463 ns at placement with the SRAM clock lead, +0.182 ns after the clock tree and +0.076 ns at sign-off, the design's worst setup path; hold +0.084 ns; 23.28 mW; the rebuilt digests of release 1.2 and ECO 2 unchanged. Its sign-off ended SIGNOFF FAIL: 26 checks passed; `gatesim` failed on the routed netlist's `mbist` run, a bench fault at the return pins in scan shift that commit 2462e5d mends (the run passed on the same netlist in the simulator); `record` failed for want of a recorded row; `routing` open on the top-layer item (tool: row). The RTL is frozen at commit 9cf450d's `deep/rtl.patch` (specification, Derivative gilmer_fhb_deep, RTL freeze).
 
-What is open for the derivative: a whole sign-off at 2462e5d with `--record`, which judges `gatesim` again and adds its row to `runs/signoff.csv`; the `cpri_clk` clock spread (0.042 ns against 0.011 ns of the own check), whose registers sit 1.3 mm from the CPRI pads; the top-layer tool: row; mutant survivors 18 and 25 (release 1.2's) and control survivor 100 (equivalent by reasoning, not proved); the growth of hold buffers over release 1.2's, not analysed; no equivalence proof of the placed derivative in `make test` and no IR map or peak-power run of it; the floorplan manual's derivation of the outline is given in the run record and the specification, not yet in the floorplan manual; a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2), which only the bring-up rule guards. `make test` runs the derivative's lock, design and bench, its descriptor fault cases and its flow through global placement; the landing check's dry run at 9cf450d took 727 s on a build machine whose tools' result store held the stages (an empty store takes longer, not measured).
+`signoff/pending` carries these misses as rows of the derivative's level: `gatesim` (final/test=mbist) and `record`, beside the top-layer tool: row. What is open for the derivative: a whole sign-off at 2462e5d with `--record`, which judges `gatesim` again and adds its row to `runs/signoff.csv`; the `cpri_clk` clock spread (0.042 ns against 0.011 ns of the own check), whose registers sit 1.3 mm from the CPRI pads; the top-layer tool: row; mutant survivors 18 and 25 (release 1.2's) and control survivor 100 (equivalent by reasoning, not proved); the growth of hold buffers over release 1.2's, not analysed; no equivalence proof of the placed derivative in `make test` and no IR map or peak-power run of it; the floorplan manual's derivation of the outline is given in the run record and the specification, not yet in the floorplan manual; a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2), which only the bring-up rule guards. `make test` runs the derivative's lock, design and bench, its descriptor fault cases and its flow through global placement; the landing check's dry run at 9cf450d took 727 s on a build machine whose tools' result store held the stages (an empty store takes longer, not measured).
 
 ## Hand-off
 
