@@ -30,4 +30,14 @@ deep-desc-faults: deep-source
 	  DESC_FAULT_FILES="$(DEEP_BENCH_FILES) $(DEEP_SOURCE)/tb/fhb_desc_faults.sv" \
 	  DESC_FAULT_MODELS="$(filter-out %/sg13g2_io.v,$(SIM_CELL_MODELS)) $(addprefix $(DEEP_SOURCE)/tb/,fhb_sram_models.sv fhb_pad_models.sv)"
 
+# The derivative's bench on a design file that names another copy of its sources, for the bad inputs of
+# make check-cases: prints the failed runs' errors and the bench verdict, and fails where the bench fails
+DEEP_FAILING_DESIGN ?= $(DEEP_BUILD)/failing/design.json
+DEEP_FAILING_OUT ?= $(DEEP_BUILD)/failing/signoff
+.PHONY: deep-failing-bench
+deep-failing-bench: deep-source
+	@signoff run $(DEEP_CONFIG) --only bench -D design_file=$(DEEP_FAILING_DESIGN) -j $(THREADS) --out $(DEEP_FAILING_OUT) \
+	  > $(DEEP_FAILING_OUT).log 2>&1; status=$$?; \
+	grep -h "^ERROR" $(DEEP_FAILING_OUT)/bench/run.*.log; grep -E "^(PASS|FAIL) +bench" $(DEEP_FAILING_OUT).log; exit $$status
+
 include deep/flow.mk

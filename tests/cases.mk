@@ -5,7 +5,7 @@ CASES_BUILD ?= $(FLOW_BUILD)/cases
 CASE_SIM_THREADS ?= $(THREADS)
 CASES = utilization utilization_placed utilization_above spares decap clocks clock_spread signal_layers gds_seal_ring gds_pin masks_base_layer \
   scan_shift scan_capture_closed scan_capture_open scan_capture_order reset_state reset_state_netlist equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write mutant_sram_write mutant_overflow floorplan_pads floorplan_lockup floorplan_utilization \
-  spares_eco eco_bench_bist eco_bench_sync
+  spares_eco eco_bench_bist eco_bench_sync deep_bench_bist
 
 .PHONY: check-cases scan-table $(addprefix case-,$(CASES))
 
@@ -324,3 +324,15 @@ eco_bench_sync_input = $(eco_bench_bist_input)
 eco_bench_sync_make = $(eco_bench_bist_make)
 eco_bench_sync_args = $(eco_bench_bist_args)
 eco_bench_sync_expect = frame_sync edge at phase [0-9]+: BF 0 reached the pins
+
+# the derivative: its bench on a copy of its sources whose BIST stops at word 511 of every element, as
+# release 1.3's does, where the derivative's banks have 1,024 words
+deep_bench_bist_target = deep-failing-bench
+deep_bench_bist_needs = deep/design.json
+deep_bench_bist_input = the derivative's sources with the BIST's last address at 511 (deep_bench_bist/source)
+deep_bench_bist_make = $(MAKE) --no-print-directory deep-source && cp -r build/deep/source $(case_dir)/source && \
+  sed -i "s/LAST_ADDR = ROW_BITS'(BANK_WORDS - 1)/LAST_ADDR = ROW_BITS'(511)/" $(case_dir)/source/rtl/fhb_mbist.sv && \
+  grep -q "LAST_ADDR = ROW_BITS'(511)" $(case_dir)/source/rtl/fhb_mbist.sv && \
+  sed "s|build/deep/source/|$(case_dir)/source/|g" deep/design.json > $(case_dir)/design.json
+deep_bench_bist_args = DEEP_FAILING_DESIGN=$(case_dir)/design.json DEEP_FAILING_OUT=$(case_dir)/signoff
+deep_bench_bist_expect = memory BIST took 5129 core cycles, expected 10249 for 1024-word banks
