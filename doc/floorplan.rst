@@ -362,3 +362,82 @@ Building it
 ===========
 
 ``make -f flow/flow.mk place`` runs synthesis, floorplan, power grid, global placement and detailed placement, and draws a picture of the placed design. ``make final`` goes on through the stages of the two sections above and writes ``build/flow/final.def`` and ``build/flow/final.v``, and ``make layout_image`` draws the routed design. Each stage writes a database (``.odb``) and a DEF under ``build/flow/``. The make variables are listed at the top of ``flow/flow.mk``, and the tools behind each step are named in ``tools/README.rst``. Detailed placement writes the worst setup slack of each path group at the slow corner to ``build/flow/reports/detail_place_setup.rpt`` and the ten worst ``core_clk`` paths to ``detail_place_paths.rpt`` beside it.
+
+Derivative gilmer_fhb_deep
+==========================
+
+``gilmer_fhb_deep`` (specification, Derivative gilmer_fhb_deep) keeps this arrangement and grows it for its taller banks: eight ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` banks of 685.49 x 385.37 um, the same width as the base's 512-word banks, and two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` descriptor SRAMs. The flow is the same; ``deep/flow.mk`` gives it the derivative's top, sources, macros, die height (``DEEP_DIE_HEIGHT``, 2,040 um) and cell region (``DEEP_CELL_REGION_HEIGHT``, 1,309 um). The figures below come from the derivative's first full pass (run record "Derivative gilmer_fhb_deep, first full pass").
+
+Die and pad ring
+----------------
+
+The die keeps the width of 4,100 um, which the south row sets. Its height is set by the core, not by the pads: the stack below needs 1,243 um of the core, against the base's 832, and the cell region at 53% needs 1,308 um. The die is 4,100 x 2,040 um (8,364,000 um2, 2.01:1). Every pad keeps its side and its order. The south row keeps its positions. The north row keeps its x positions and lies 340 um further north. The east and west rows have 2,040 - 2 x 320 = 1,400 um between the corners for four pads each, so their gaps grow from 148 to 216 um. The derivative's pad centres are in its own pinout table (``doc/pinout_deep.csv``).
+
+The core is (355.20, 355.32) to (3,744.96, 1,682.10), 3,389.76 x 1,326.78 um, 351 rows. The cell region holds the lower 346 rows (1,307.88 um, up to y = 1,663.20) and the five rows above it take decap.
+
+Macro rows
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - contents
+     - orientation
+     - y (um)
+     - pins face
+   * - south strip
+     - Ethernet edge, parser, flow table, tracker, CPRI edge
+     -
+     - 355.32 to 396.37
+     -
+   * - row C
+     - ``u_desc_0``, ``u_desc_1`` (512 x 32), ``u_map_ram``
+     - R0
+     - 396.37 to 616.14 (tops)
+     - south, to the strip
+   * - row A
+     - ``u_bank_0`` to ``u_bank_3``
+     - MX
+     - 627.48 to 1,012.85
+     - north, to the channel
+   * - channel
+     - bank port registers, scheduler, shift-merge
+     -
+     - 1,012.85 to 1,213.38
+     -
+   * - row B
+     - ``u_bank_4`` to ``u_bank_7``
+     - R0
+     - 1,213.38 to 1,598.75
+     - south, to the channel
+   * - north band
+     - RMA and return stream
+     -
+     - 1,598.75 to 1,663.20
+     -
+
+The descriptor SRAMs are now as tall as the base's banks (219.77 um), so row C is 82.8 um taller, and ``u_map_ram`` (118.78 um) sits with its top level with theirs, at (2,672.16, 497.36). Row A again lies 11.34 um above row C. The channel comes out at 200.53 um. The x positions, the 80 um bank gaps, the 62.77 um gap between the descriptors and the soft blockages in them are the base's, since the banks keep their width. ``u_cw_ram`` sits at (3,488.16, 1,213.38), its pin edge level with the channel's top as in the base. The stack from the core's south edge to the top of row B is 1,243.43 um.
+
+Cell region height
+------------------
+
+The region is derived as in the section Cell region height, from the routed cells on the free rows. Above row B each row gives 12,813.29 um2 of free rows, as in the base.
+
+The first estimate takes the derivative's standard cells at the floorplan, 779,120 um2 (33,517 cells), and the growth that release 1.2 showed from its floorplan to its routed cells, 860,144 / 734,057 = 1.172 (both from the base's rebuild in the same run). That gives 912,947 um2 of routed cells and 1,722,542 um2 of free rows, 344 rows. The derivative grows more than the base after the floorplan: its taller core stretches the paths between the south strip, the channel and the north band, so placement repairs setup (``DEEP_PLACE_SETUP_MARGIN``, 0.2 ns), and the longer wires take more repair and hold buffers. The region was therefore set two rows above the estimate, at 346 rows (setting 1,309).
+
+.. list-table:: Cell region of gilmer_fhb_deep
+   :header-rows: 1
+
+   * - run
+     - region
+     - routed cells, fill and decap aside
+     - free rows (um2)
+     - utilization
+   * - first full pass (commit 9cf450d, setting 1,309)
+     - 346 rows, 1,307.88 um
+     - 46,852 on 935,806 um2
+     - 1,751,194
+     - 53.44%
+
+The routed cells grew to 1.201 times the floorplan's area, against the base's 1.172. The own utilization check passes, inside its band of half a point about 53%. By the rule of the section Cell region height these routed cells would ask for 1.1 rows more (347 rows, 53.05% if the cells stayed the same), which one of the five decap rows would give without changing the die. The outline is frozen at 346 rows with the derivative's RTL (specification, Planned size and RTL freeze) since the check passes at 346 and the die stays the same either way; a later pass whose utilization leaves the band moves the region by whole rows inside the same die. The region ends 64.45 um above row B, more than the halo the floorplan asks for.
