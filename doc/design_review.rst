@@ -366,7 +366,7 @@ The architecture's section for ``gilmer_fhb_deep`` was reviewed by reading, agai
      - The derivative's sizes put into ``rtl/`` and ``tb/`` change the generated net names that ECO 2's connection table names, so the ECO script stops. A BIST length taken from a parameter makes ECO 2's testbench patch fail to apply, and the patched testbench's 5,129-cycle check fails on a 1,024-word run (10,249 cycles). The last-element fault words 510 and 511 fall inside an element at 1,024 words.
      - high
      - ``rtl/``, ``tb/`` and ``eco/`` stay as released. The derivative is a patch set in ``deep/`` that make applies to a copy after ECO 2's patches (README, Derivative gilmer_fhb_deep). The testbench patch moves the BIST length to 10,249 cycles and the last-element fault words to 1,022 and 1,023.
-     - The first pass rebuilt release 1.2's final DEF (SHA-256 ``609e9ecf...``) and ECO 2's (``82f0831f...``) in the same clone as the derivative, equal to release 1.3's release run. The derivative's bench run ``mbist`` requires 10,249 cycles and fail with done for faults at bank 0 word 0, bank 2 word 1,022 and bank 7 word 1,023; the same run on a copy whose BIST stops at word 511 fails (verification manual, Derivative gilmer_fhb_deep).
+     - The first pass rebuilt release 1.2's final DEF (SHA-256 ``609e9ecf...``) and ECO 2's (``82f0831f...``) in the same clone as the derivative, equal to release 1.3's release run. The derivative's bench run ``mbist`` requires 10,249 cycles and fail with done for faults at bank 0 word 0, bank 2 word 1,022 and bank 7 word 1,023; the same run on a copy whose BIST stops at word 511 fails with 5,129 cycles and 5,120 accesses a bank (``make check-cases``, case ``deep_bench_bist``; verification manual, Derivative gilmer_fhb_deep).
    * - D2
      - A release 1.3 part whose host runs the derivative's configuration accepts FLOW_RING base 4,096 with a good response, drops bit 12 and lays flow 4's ring over flow 0's. Both flows play each other's samples and no alarm rises.
      - medium
@@ -381,4 +381,4 @@ The architecture's section for ``gilmer_fhb_deep`` was reviewed by reading, agai
      - Requirement 5's pad-limited die of about 2.4:1 cannot hold the derivative: at 1.70 mm the core holds 3.34 mm2 and the derivative needs about 4.37 mm2. A taller die also moves the north, east and west pad centres that packaging uses.
      - medium
      - A core-limited die of 4,100 x 2,040 um, derived in the floorplan manual (Derivative gilmer_fhb_deep) and stated as the derivative's departure in the README and the integration manual. Every pad keeps its side and order, the south row its positions and the north row its x positions. The derivative has its own pinout table, ``doc/pinout_deep.csv``. Cavity and bond lengths are not checked, since the project has no package data.
-     - The derivative's floorplan check (85 pads on their sides in order, die from the settings) and its hand-off, which writes ``doc/pinout_deep.csv`` and checks it against the specification's Pinout, both passed: the hand-off in the first full pass, the floorplan check in a development run of the same outline before it (the first full pass did not run it).
+     - The derivative's floorplan check (85 pads on their sides in order, die from the settings) and its hand-off, which writes ``doc/pinout_deep.csv`` and checks it against the specification's Pinout, both passed: the hand-off in the first full pass at 9cf450d, the floorplan check (die 4,100 x 2,040 um, 43, 34, 4 and 4 pads in the pinout's order, rows A, B and C with their pins as planned, channel 200.53 um) in the record run at 9a4d2d8, on the detailed placement of the flow build whose routed DEF is the first full pass's. The outline's derivation is in the floorplan manual, Derivative gilmer_fhb_deep.

@@ -430,7 +430,7 @@ The bank read has one cycle, with the read register at the SRAM's ``B_DOUT``, as
 Planned size and RTL freeze
 ---------------------------
 
-The derivative's first synthesis has 33,582 cells, 30,853 of them logic, against the ceiling of 64,000 and 30,798 for ``gilmer_fhb`` (sign-off ``size``, run record "Derivative gilmer_fhb_deep, first full pass"). By unit, with every unit kept, from ``gilmer_fhb`` to the derivative: tracker 3,219 to 4,808, RMA 5,911 to 6,632, reorder 9,357 to 9,818, parser 1,838 to 1,891, and the whole top 31,452 to 34,309 (development run of ``make deep-synth-units`` on the same RTL patch). The planned size of the derivative is that count, about 33,600 cells at synthesis and 46,900 placed and routed.
+The derivative's first synthesis has 33,582 cells, 30,853 of them logic, against the ceiling of 64,000 and 30,798 for ``gilmer_fhb`` (sign-off ``size``, run record "Derivative gilmer_fhb_deep, first full pass"). By unit, with every unit kept (``make synth-units`` and ``make deep-synth-units``, standard cells under each unit, SRAM macros and pads aside), from ``gilmer_fhb`` to the derivative: tracker (``fhb_seq_window``) 3,219 to 4,808, RMA 5,911 to 6,632, reorder 9,357 to 9,818, parser 1,838 to 1,891, rebuilder 3,983 to 3,979, framer 923 to 924, MBIST 654 to 660, the core (``fhb_core``) 31,450 to 34,307, and the whole top 31,549 to 34,406 as synthesis counts it (record run at commit 9a4d2d8, run record "Derivative gilmer_fhb_deep, first full pass"; a development run on the same RTL patch gave the same counts for these units). The planned size of the derivative is that count, about 33,600 cells at synthesis and 46,900 placed and routed.
 
 The derivative's RTL is frozen at the RTL patch of commit 9cf450d (``deep/rtl.patch``). Its first full pass asked for no RTL change: the bank read closes on the SRAM clock lead, and the one fault it found lay in the testbench. The outline that the 53% cell region gives is a die of 4,100 um by 2,040 um, 8,364,000 um2, with a cell region of 346 rows at 53.44% of its free rows in that pass. Later RTL changes of the derivative need a reason from a report, a review or a failing test.
 

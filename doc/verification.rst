@@ -675,6 +675,67 @@ On release 1.2's RTL the patched testbench fails ``mbist`` on the fault passes a
 
 In release 1.3's release run (commit 818aa77, run record "Release 1.3") the ECO level's mutant check, on the patched testbench alone, caught 27 of 30 mutants over all modules (one proved equivalent; survivors 18, 25 and 27, as in release 1.2) and 20 of 20 in control logic, in ``make signoff`` and in ``--release`` alike. Coverage was 98.9% of lines and 96.9% of branches, and every run passed on the patched RTL and on the synthesized and ECO netlists from three random starts and from all ones. The twelve runs took 160 s of CPU.
 
+Derivative gilmer_fhb_deep
+==========================
+
+The derivative's testbench is release 1.3's with the patch ``deep/tb.patch`` (and the model's ``deep/model.patch``), which make applies after ECO 2's patches to a copy under ``build/deep/source``. Its level is ``signoff/gilmer_fhb_deep.toml``. The bench overrides no parameter: ``BANK_WORDS``, ``REORDER_SLOTS`` and the pool size come from the derivative's top through its design file, and every figure below follows them.
+
+Changes to release 1.3's runs
+-----------------------------
+
+- The SRAM models gain the 1,024 x 32 macro, and the pin checker counts pool words as ``BANK_WORDS`` x bank + row, modulo the 8,192-word pool.
+- FLOW_RING carries a 13-bit base. Every ring the runs write uses the new field, and ``wrap`` places flow 1's ring above flow 0's 8 x 64 words and starts flow 0 four basic frames later for each slot above 32.
+- ``registers`` no longer expects 0x001C to be unmapped, since CAPABILITY lives there, refuses K = 65 where it refused 33, and its write with every ring bit set sets the 13 bits of the base field.
+- ``workload`` fails if the burst's ingress word interval is over 3 core cycles, if basic frames do not follow every 32 core cycles, or if the playout latency is over 9 core cycles, where release 1.3's bench only printed the three figures.
+- ``mbist`` requires ``status[0]`` at the 10,249th edge after ``bist_start`` and counts ten BIST accesses per word of every macro over its own depth (10,240 for a bank, 5,120 for a descriptor SRAM, 2,560 for the control-word and map SRAMs), so a macro tested above its depth or not to it fails. Its fault passes take bank 0 word 0 (stuck at 1), bank 2 word 1,022 and bank 7 word 1,023 (flipped), which only the last March element sees, beside one pass for each macro kind (test manual, Memory BIST of gilmer_fhb_deep).
+- The descriptor fault harness follows the 64-bit descriptor: the length and sequence number fields move up one bit, bit 29 is no longer reserved, and the arrival-time cases take the HFN case first where the commit window crosses BF 127 to 128 and holds no BF bit (``make deep-desc-faults``).
+- The return-stream monitor leaves the return pins unjudged while ``test_mode`` and ``scan_en`` are both high, where the routed netlist's output registers shift the scan chains (commit 2462e5d).
+- A run may name several phases separated by commas, which run one after the other from one chip start, so the twelve runs of the sign-off carry the four new phases.
+
+New phases
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - phase (run)
+     - stimulus
+     - checks beyond those of every run
+   * - ``window`` (``wrap,window``)
+     - Flow 2 with K = 64, the whole window, and its ring in the top 512 words of the pool. Its first 64 packets arrive fully shuffled before it starts; the next three windows of one 8-bit sequence wrap come in blocks of 32, reversed and shuffled in turn, each block's first packet sent as soon as its extent is free, 63 packets ahead of the base.
+     - The first window is in before the flow starts, and FLOW_STATE then reads the base and not playing. All 256 packets play across the sequence wrap, FLOW_STATE, the least margin and the counters.
+   * - ``pool`` (``rma_flood,pool``)
+     - Two rings that fill the 8,192-word pool: flow 0 with 64 extents of 64 words from word 0, flow 1 with 16 extents of 256 words ending at word 8,191, 96 bits each in every basic frame, sent four of flow 0 to one of flow 1.
+     - Every word of every bank written and read through the functional ports (taken from the SRAM models), so each bank is used above word 511, every packet plays, margins and counters.
+   * - ``jumbo_ring`` (``jumbo,jumbo_ring``)
+     - One flow of 1,492-byte payloads (L = 373) in the largest ring the pool holds, 21 extents ending at the pool's last word, with pairs swapped; 26 packets, so the ring wraps.
+     - Every packet plays in its own time with the whole IQ field as its container, margins and counters.
+   * - ``capability`` (``registers,capability``)
+     - ID and CAPABILITY reads, single, two-word and 32-byte; writes to CAPABILITY; FLOW_RING and FLOW_LENGTH writes at and one word past the pool's end, bases of 8,192 and above, K of 0, 65 and 127, extents that the pool does not take, sums that a 13- or 14-bit adder would wrap into the pool, a length that pushes the ring past the last word, and one request that writes ring and length together.
+     - ID 0x46480101 and CAPABILITY 0x20000040, read-only. Each write refused or taken as the pool rule says (interface document, Derivative gilmer_fhb_deep), the response code checked, the registers read back unchanged after refusals, and the other flows at their reset values.
+
+Bad inputs and mutants
+----------------------
+
+``make check-cases`` runs the derivative's bench on a copy of its sources whose BIST stops at word 511 of every element, as release 1.3's does (case ``deep_bench_bist``). Every run that takes BIST fails: ``memory BIST took 5129 core cycles, expected 10249 for 1024-word banks``, and 5,120 accesses to each bank against 10,240 (development run of the case at commit 844398b, 62 s).
+
+The derivative's sign-off at commit 9a4d2d8 (record run of the run record "Derivative gilmer_fhb_deep, first full pass", ``signoff run signoff/gilmer_fhb_deep.toml --record``) read these figures of its bench:
+
+- Mutants: 28 of 30 caught over all modules (93.3%, bar 85%), one more proved equivalent; 19 of 20 in control logic (95%), one more proved equivalent. The survivors over all modules are release 1.2's 18 (the ingress reset synchronizer's bypass) and 25 (``stage_addr_q`` never reset), for which no test can exist at the pins (Release 1.1, above). The control survivor is 100: ``margin_seen_q[0]`` stuck at 1 in the term ``!margin_seen_q[f]`` of ``margin_least_q`` in the RMA unit. It is equivalent by reasoning, not by a proof: ``margin_seen_q`` is 0 only after a reset or after a read with no measurement in its cycle, and both leave ``margin_least_q`` at 0x7FFFFF (``MARGIN_NONE``). A measured margin is below 4,915,200 cycles, the modulus of the arrival time (specification, Descriptors), and so below 0x7FFFFF, so the compare alone takes the first margin exactly as the forced term does. The mutant check lists it as a survivor, since its proof did not end with a verdict.
+- Coverage: 98.92% of lines and 97.19% of branches.
+- Bench: the twelve runs took 117 s of CPU on the RTL, against the sign-off's guidance of 40 s; the three figures are 2.99 core cycles per ingress word, a basic frame every 32 core cycles and a playout latency of 7 core cycles.
+- Gate level: all 25 runs of ``gatesim`` passed on the synthesized and routed netlists from three random starts and from all ones, the ``mbist`` run at the mended return monitor among them.
+
+Weaknesses of the derivative's bench
+------------------------------------
+
+- The fully shuffled window of 64 packets arrives only before its flow starts. While the flow plays, ``window`` sends half windows, reversed or shuffled, so a fault that needs 64 out-of-order packets in flight during playout is reached only through the first window.
+- ``workload``'s limits judge what the bench drives: the ingress word interval is the rate of its burst, not the fastest rate the core would take, and the basic-frame interval is the mean over a hyperframe, so one short frame balanced by one long one in the same hyperframe would pass that figure (the K28.5 and BFN checks of every run still see each frame).
+- A run ends at its 40th error, so in the runs of two phases a fault that gives many errors in ``wrap``, ``jumbo``, ``rma_flood`` or ``registers`` keeps the phase behind it from being judged; each phase also runs alone by its own ``+test`` name.
+- ``capability`` judges each set-up write by the response code and by reading the registers back, not by playing traffic through a refused ring, so a part that answered a refusal but still moved the ring would be seen only by the read-back.
+- Release 1.3's phases keep their rings inside the 4,096 words that release 1.3's pool has (``wrap`` moves flow 1's ring to word 512); only ``window``, ``pool`` and ``jumbo_ring`` place rings above word 4,095.
+
 Not covered
 ===========
 
