@@ -21,7 +21,7 @@ include deep/deep.mk
 .PHONY: test function early equivalence floorplan-check signoff clean-signoff
 
 # the test that every landing runs
-test: tools-check function eco2-function deep-function short-frame desc-faults deep-desc-faults detail_place equivalence equivalence-release early floorplan-check scan-shift scan-capture reset-state reset-state-netlist deep-global_place
+test: tools-check function eco2-function deep-function short-frame desc-faults deep-desc-faults detail_place equivalence equivalence-release early floorplan-check scan-shift scan-capture reset-state reset-state-netlist deep-global_place deep-equivalence
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function

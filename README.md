@@ -219,7 +219,7 @@ The test command is
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO 2 level on the patched copy, the short-frame runs, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the proof of this revision against release 1.0, the early sign-off of the constraints on the placed design, the floorplan check, and the scan shift, scan capture and reset-state simulations. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO 2 level on the patched copy, the short-frame runs, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the proof of this revision against release 1.0, the early sign-off of the constraints on the placed design, the floorplan check, the scan shift, scan capture and reset-state simulations, and for the derivative `gilmer_fhb_deep` its lock, design and bench checks, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist against its RTL. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
 
 | command | what it does |
 |---|---|
@@ -257,6 +257,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make deep-source`, `make deep-function`, `make deep-desc-faults` | the derivative's patched copy under `build/deep/source`, its lock, design and bench checks, and its descriptor fault cases |
 | `make deep-synth` ... `make deep-final`, `make deep-gds`, `make deep-handoff`, `make deep-checks`, `make deep-layout_image` | each stage of the flow, the GDS, hand-off views with `doc/pinout_deep.csv`, own checks and picture of the derivative, in `build/deep/flow` |
 | `make deep-read-path [READ_PATH_STAGE=cts]`, `make deep-early` | the banks' read path at the slow corner on a placed or clock-tree stage, and the early sign-off of the derivative's placement |
+| `make deep-equivalence [EQ_STAGE=final]`, `make deep-floorplan-check` | the equivalence proof of the derivative's placed (or final) netlist against its RTL, and its floorplan check |
 
 ## Tools
 
