@@ -718,7 +718,7 @@ New phases
 Bad inputs and mutants
 ----------------------
 
-``make check-cases`` runs the derivative's bench on a copy of its sources whose BIST stops at word 511 of every element, as release 1.3's does (case ``deep_bench_bist``). Every run that takes BIST fails: ``memory BIST took 5129 core cycles, expected 10249 for 1024-word banks``, and 5,120 accesses to each bank against 10,240 (development run of the case at commit 844398b, 62 s).
+``make check-cases`` runs the derivative's bench on a copy of its sources whose BIST stops at word 511 of every element, as release 1.3's does (case ``deep_bench_bist``). Every run that takes BIST fails: ``memory BIST took 5129 core cycles, expected 10249 for 1024-word banks``, and 5,120 accesses to each bank against 10,240 (``make case-deep_bench_bist`` in the clone of the sign-off at commit 2067096, 54 s).
 
 The derivative's sign-off at commit 9a4d2d8 (record run of the run record "Derivative gilmer_fhb_deep, first full pass", ``signoff run signoff/gilmer_fhb_deep.toml --record``) read these figures of its bench:
 

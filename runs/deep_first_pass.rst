@@ -99,7 +99,7 @@ Own checks
    clock_spread: core_clk 7717 registers, spread 0.280 ns; eth_rx_clk 724 registers, spread 0.079 ns
    FAIL cpri_clk spreads 0.042 ns, at most 0.011
 
-The clock spread fails on ``cpri_clk``: its 53 registers, the CPRI crossing's read side, lie in the north band, about 1.3 mm from the CPRI pads on the south row. This is open for the derivative's closure. A placement group that kept them together met the cpri_clk bound (0.004 ns) in a development run but spread ``core_clk`` to 0.331 ns and ``eth_rx_clk`` to 0.128 ns, so it was not kept.
+The clock spread fails on ``cpri_clk``: its 53 registers lie in three groups, the CPRI crossing's read side in the north band, the output registers by the CPRI pads on the south row about 1.2 mm away, and the CPRI reset synchronizer in the channel (section Record run at 9a4d2d8, below). This is open for the derivative's closure. A placement group that kept them together met the cpri_clk bound (0.004 ns) in a development run but spread ``core_clk`` to 0.331 ns and ``eth_rx_clk`` to 0.128 ns, so it was not kept.
 
 Congestion and layout
 =====================
@@ -107,3 +107,84 @@ Congestion and layout
 Global routing ended with 8 gcell edges over the adjusted capacity (``reports/congestion_repair.rpt`` of the flow build), all cleared by the detailed router, which left 0 violations and 0 antenna faults. The layout picture is ``doc/images/layout_deep.png`` (from ``make deep-layout_image``, reduced to 1,200 pixels).
 
 .. image:: ../doc/images/layout_deep.png
+
+Record run at 9a4d2d8
+=====================
+
+The whole pass ran again at commit 9a4d2d8 (the mended testbench of 2462e5d and the pending rows of 9a4d2d8) in a fresh clone with an empty build folder and an empty ``HOME`` on a replaced build machine, on 22 December 2026:
+
+.. code-block:: text
+
+   make final gds THREADS=6                                          17:53:54 to 17:59:58   (release 1.2)
+   make eco-source build/eco2/flow/synth.v eco2 eco2-gds THREADS=6   17:59:58 to 18:04:16   (ECO 2)
+   make deep-final deep-gds DEEP_THREADS=8                           17:53:54 to 18:02:47   (derivative, beside them)
+   signoff run signoff/gilmer_fhb_deep.toml -j 12 --out build/signoff/deep --record    18:07:19 to 19:01:57
+   make deep-checks DEEP_THREADS=2; make deep-floorplan-check DEEP_THREADS=2           beside the sign-off
+   make deep-read-path READ_PATH_STAGE=detail_place, =cts; make deep-synth-units; make synth-units
+
+The tools' result store again held the stages. The three final DEFs are byte for byte those of the first pass:
+
+.. code-block:: text
+
+   609e9ecf71d98346e4b10768a5ab24b44ed85ed4a6fa31e11a416ecdad6f54d8  build/flow/final.def
+   82f0831fefc15c0f9b2d3875ade2a70c3b47acaad4e07855ed00e8ff4aca0972  build/eco2/flow/eco2.def
+   6a85ec2ce5894267e1fbddfd72778307ca06e1f0d3802cbcaa806a52f7b33bea  build/deep/flow/final.def
+
+Sign-off (1.6d), every mode at the three corners:
+
+.. code-block:: text
+
+   PASS  design, size, placement, structure, antenna, crossings, equiv, grid, parasitics, bench (17 of 17),
+         electrical, corners, slack (60 of 60), coverage, exceptions, constrained, clocks, sdc, rtl, power,
+         macros, lvs, ir, drc, mutants, goals                                        26 checks
+   OPEN  routing      5 of 6: top_layer: 65 nets above TopMetal1 (bist_start on TopMetal2 at 2199.000 1935.000 um, ...)
+   FAIL  gatesim      24 of 25: pending/final/test=mbist: nothing fails under the pending row
+                      gilmer_fhb_deep:gatesim:final/test=mbist: remove the row
+   FAIL  record       0 of 1: pending/run: nothing fails under the pending row gilmer_fhb_deep:record:run: remove the row
+                      note: 16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL gilmer_fhb_deep (not signed off): 26 passed; failed: gatesim, record; open: routing;
+         not applicable: lock, frozen, rebuilt, levels, faults
+
+Both failures are the two pending rows of 9a4d2d8 with nothing left under them: every ``gatesim`` run passed, ``mbist`` on the routed netlist from all four starts among them, and ``record`` wrote the derivative's row. Commit 2067096 commits that row and removes the two pending rows. The figures equal the first pass's: setup +0.075839 ns, hold +0.084027 ns, 23.279 mW, 33,582 cells at synthesis (30,853 logic, 8,494 registers), 46,852 placed, 0 router and 0 DRC violations, IR drop 0.176% (2.112 mV), wire length 4,281,505 um. Mutants caught 28 of 30 over all modules and 19 of 20 in control logic (survivors 18, 25 and 100, as in the first pass); coverage 98.92% of lines and 97.19% of branches; the bench's runs took 117 s.
+
+The routing check's ``top_layer`` item was run again on sign-off 1.6d, the version installed on the replaced machine, and still counts the 65 ports on the bond pads' TopMetal2, so its 'tool:' row stays.
+
+Own checks on the same database gave the first pass's lines, the ``cpri_clk`` spread failing at 0.042 ns again. ``make deep-floorplan-check`` (on the detailed placement of this flow build) passed:
+
+.. code-block:: text
+
+   ok   die 4100 x 2040 um
+   ok   south pads: 43 in the pinout's order
+   ok   north pads: 34 in the pinout's order
+   ok   east pads: 4 in the pinout's order
+   ok   west pads: 4 in the pinout's order
+   ok   row a: 4 macros, pins facing north
+   ok   row b: 4 macros, pins facing south
+   ok   row c: 3 macros, pins facing south
+   ok   channel 200.53 um
+   ok   signal layers Metal1-TopMetal1
+   ok   cell region utilization 46.2 %
+   ok   scan chains of 2119 2120 2119 2120 flops
+   floorplan check: passed
+
+``make deep-read-path`` gave the first pass's lines (-0.24 ns without and +0.46 ns with the SRAM clock lead at placement, +0.18 ns after the tree). ``make synth-units`` and ``make deep-synth-units`` counted, with every unit kept, 31,549 and 34,406 cells (synthesis's own count); the unit counts are in the specification, Planned size and RTL freeze.
+
+The ``cpri_clk`` spread, read register by register on the final database with the routed repair's slow-corner parasitics (a script of the own clock-spread check with a line a register added, not committed): the 53 registers fall in three places. The CPRI crossing's read side with its write-pointer synchronizer and two control registers of ``u_cpri_tx`` (33 registers) sit in the north band at x = 2,771 to 2,898 um, on five ``sg13g2_buf_16`` leaves, at 1.210 to 1.213 ns. ``u_cpri_tx``'s 18 output registers (``data_q``, ``k_q``) sit near the CPRI pads, 17 of them within 120 um of the core's south edge and one at y = 748 um, on five leaves, at 1.213 to 1.233 ns, the latest on a ``sg13g2_buf_8`` leaf at (3,079.7, 434.7). The CPRI reset synchronizer's two stages sit in the channel at (3,176.6, 1,047.1) and (3,193.4, 1,047.1), each on a ``sg13g2_buf_1`` leaf of its own, at 1.192 and 1.203 ns. Without those two the spread would be 0.023 ns, still over 0.011 ns. The routed repair's spread pass (floorplan manual, Clock trees) takes no ``cpri_clk`` aim, and a buffer would move an early register by more than the spread itself, so the repair cannot mend this; the tree of the three groups, 1.3 mm apart, is what sets it.
+
+Equivalence of the derivative's netlists with its RTL (``make deep-equivalence``, the base's proof on the derivative's folder, scan enable and test mode held at 0, three threads), in the same clone after the sign-off: the placed netlist (``EQ_STAGE=global_place``, as ``make test`` runs it) and the final routed netlist (``EQ_STAGE=final``) each ended ``Verdict: EQUIVALENT (exit 0)``, in 80 s and 101 s. The sign-off's own ``equiv`` and ``rtl`` checks passed in the same run.
+
+Sign-off at 2067096
+===================
+
+Commit 2067096 (the derivative's row in ``runs/signoff.csv``, the two pending rows removed) ran in another fresh clone with an empty build folder and an empty ``HOME``: ``make deep-final deep-gds DEEP_THREADS=8`` (19:02:15 to 19:12:03, the same routed DEF ``6a85ec2c...``), then ``signoff run signoff/gilmer_fhb_deep.toml -j 12 --out build/signoff/deep`` (19:12:03 to 20:09:50):
+
+.. code-block:: text
+
+   PASS  design, size, placement, structure, antenna, grid, bench (17 of 17), crossings, equiv, parasitics,
+         electrical, corners, slack (60 of 60), coverage, exceptions, constrained, clocks, sdc, rtl, macros,
+         power, lvs, drc, ir, mutants, gatesim (24 of 24), goals, record (18 of 18)    28 checks
+   OPEN  routing      5 of 6 items passed (top_layer, the pending tool: row)
+   SIGNOFF OPEN gilmer_fhb_deep (not signed off): 28 passed; open: routing; not applicable: lock, frozen,
+         rebuilt, levels, faults
+
+The figures are the record run's (setup +0.075839 ns, hold +0.084027 ns, 23.279 mW, coverage 98.92% and 97.19%, mutants 28 of 30 and 19 of 20 with survivors 18, 25 and 100); the bench's runs took 104 s. ``make case-deep_bench_bist`` in the same clone failed as it must, with ``memory BIST took 5129 core cycles, expected 10249 for 1024-word banks`` (54 s).

@@ -205,9 +205,11 @@ What is open in release 1.3: the top-layer item of the routing check on both lev
 
 Its die departs from the base's outline. The base is pad-limited at 4,100 x 1,700 um (about 2.4:1); the derivative's macros do not fit that core, so its die is core-limited and taller, 4,100 x 2,040 um (8,364,000 um2, about 2.0:1), with every pad on its side and in its order, the south row at its positions and the north row at its x positions, 340 um further north. Its pinout table is `doc/pinout_deep.csv`. No package data are in the project, so cavity and bond lengths are not checked.
 
-Figures of the first full pass, commit 9cf450d (`runs/deep_first_pass.rst`): 33,582 cells at synthesis (ceiling 64,000; release 1.2 30,798); 46,852 routed cells at 53.44% of the cell region's free rows; bank read path +0.463 ns at placement with the SRAM clock lead, +0.182 ns after the clock tree and +0.076 ns at sign-off, the design's worst setup path; hold +0.084 ns; 23.28 mW; the rebuilt digests of release 1.2 and ECO 2 unchanged. Its sign-off ended SIGNOFF FAIL: 26 checks passed; `gatesim` failed on the routed netlist's `mbist` run, a bench fault at the return pins in scan shift that commit 2462e5d mends (the run passed on the same netlist in the simulator); `record` failed for want of a recorded row; `routing` open on the top-layer item (tool: row). The RTL is frozen at commit 9cf450d's `deep/rtl.patch` (specification, Derivative gilmer_fhb_deep, RTL freeze).
+Figures of the first full pass, commit 9cf450d (`runs/deep_first_pass.rst`): 33,582 cells at synthesis (ceiling 64,000; release 1.2 30,798); 46,852 routed cells at 53.44% of the cell region's free rows; bank read path +0.463 ns at placement with the SRAM clock lead, +0.182 ns after the clock tree and +0.076 ns at sign-off, the design's worst setup path; hold +0.084 ns; 23.28 mW; the rebuilt digests of release 1.2 and ECO 2 unchanged. Its sign-off ended SIGNOFF FAIL: 26 checks passed; `gatesim` failed on the routed netlist's `mbist` run, a bench fault at the return pins in scan shift that commit 2462e5d mends; `record` failed for want of a recorded row; `routing` open on the top-layer item (tool: row). The RTL is frozen at commit 9cf450d's `deep/rtl.patch` (specification, Derivative gilmer_fhb_deep, RTL freeze). The outline's derivation is in the floorplan manual, section Derivative gilmer_fhb_deep.
 
-`signoff/pending` carries these misses as rows of the derivative's level: `gatesim` (final/test=mbist) and `record`, beside the top-layer tool: row. What is open for the derivative: a whole sign-off at 2462e5d with `--record`, which judges `gatesim` again and adds its row to `runs/signoff.csv`; the `cpri_clk` clock spread (0.042 ns against 0.011 ns of the own check), whose registers sit 1.3 mm from the CPRI pads; the top-layer tool: row; mutant survivors 18 and 25 (release 1.2's) and control survivor 100 (equivalent by reasoning, not proved); the growth of hold buffers over release 1.2's, not analysed; no equivalence proof of the placed derivative in `make test` and no IR map or peak-power run of it; the floorplan manual's derivation of the outline is given in the run record and the specification, not yet in the floorplan manual; a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2), which only the bring-up rule guards. `make test` runs the derivative's lock, design and bench, its descriptor fault cases and its flow through global placement; the landing check's dry run at 9cf450d took 727 s on a build machine whose tools' result store held the stages (an empty store takes longer, not measured).
+The record run at commit 9a4d2d8 (same file, section "Record run at 9a4d2d8") rebuilt all three DEFs byte for byte and ran the whole sign-off with `--record`: every `gatesim` run passed, the mended `mbist` run on the routed netlist among them, and the derivative's row is in `runs/signoff.csv`. Mutants caught 28 of 30 over all modules and 19 of 20 in control logic, coverage 98.92% of lines and 97.19% of branches. Its two failures were the pending rows for those two items with nothing left under them, which commit 2067096 removes. The whole sign-off at commit 2067096, in another fresh clone that rebuilt the same routed DEF, ended SIGNOFF OPEN: 28 checks passed, `gatesim` 24 of 24 and `record` 18 of 18 among them, and the one open item is the top-layer item of `routing` on its tool: row; only SIGNOFF PASS signs a design off, so the derivative is not signed off. Both netlists of the derivative are proved equal to its RTL (`make deep-equivalence`, placed and final), and the floorplan check of its outline passed in the record run.
+
+What is open for the derivative: the `cpri_clk` clock spread of the own check, 0.042 ns against 0.011 ns: its 53 registers lie in three groups 1.2 mm apart (the crossing's read side in the north band, the output registers by the CPRI pads, the CPRI reset synchronizer in the channel), and the routed repair's spread pass cannot close that by buffers; the top-layer tool: row, which sign-off 1.6d still counts on this machine; mutant survivors 18 and 25 (release 1.2's) and control survivor 100 (equivalent by reasoning, its bounded proof undecided); more hold buffers than release 1.2 (1,490 at the clock tree and 473 in the routed repair, against 1,183 and 321 in the same run's rebuild of release 1.2), not analysed path by path; no IR map or peak-power run of the derivative beside sign-off's own `ir` check (0.176% static drop); a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2), which only the bring-up rule guards. `make test` runs the derivative's lock, design and bench, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist; `make check-cases` runs its bench on a copy whose BIST stops at word 511 (case `deep_bench_bist`).
 
 ## Hand-off
 
