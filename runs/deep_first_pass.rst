@@ -167,6 +167,8 @@ Own checks on the same database gave the first pass's lines, the ``cpri_clk`` sp
    ok   scan chains of 2119 2120 2119 2120 flops
    floorplan check: passed
 
+Placed timing of the same build (``reports/detail_place_setup.rpt``, slow corner, ideal clocks, scan flops and clock gates in, with the flow's OCV and uncertainty): ``core_clk`` -0.24 ns, 2.9% of the 8.138 ns period and so within the 5% that the full pass needed, the bank read without the SRAM lead that the clock tree gives it; ``eth_rx_clk`` +4.29 ns, ``cpri_clk`` +4.54 ns, asynchronous +0.94 ns, path delay +3.71 ns.
+
 ``make deep-read-path`` gave the first pass's lines (-0.24 ns without and +0.46 ns with the SRAM clock lead at placement, +0.18 ns after the tree). ``make synth-units`` and ``make deep-synth-units`` counted, with every unit kept, 31,549 and 34,406 cells (synthesis's own count); the unit counts are in the specification, Planned size and RTL freeze.
 
 The ``cpri_clk`` spread, read register by register on the final database with the routed repair's slow-corner parasitics (a script of the own clock-spread check with a line a register added, not committed): the 53 registers fall in three places. The CPRI crossing's read side with its write-pointer synchronizer and two control registers of ``u_cpri_tx`` (33 registers) sit in the north band at x = 2,771 to 2,898 um, on five ``sg13g2_buf_16`` leaves, at 1.210 to 1.213 ns. ``u_cpri_tx``'s 18 output registers (``data_q``, ``k_q``) sit near the CPRI pads, 17 of them within 120 um of the core's south edge and one at y = 748 um, on five leaves, at 1.213 to 1.233 ns, the latest on a ``sg13g2_buf_8`` leaf at (3,079.7, 434.7). The CPRI reset synchronizer's two stages sit in the channel at (3,176.6, 1,047.1) and (3,193.4, 1,047.1), each on a ``sg13g2_buf_1`` leaf of its own, at 1.192 and 1.203 ns. Without those two the spread would be 0.023 ns, still over 0.011 ns. The routed repair's spread pass (floorplan manual, Clock trees) takes no ``cpri_clk`` aim, and a buffer would move an early register by more than the spread itself, so the repair cannot mend this; the tree of the three groups, 1.3 mm apart, is what sets it.
