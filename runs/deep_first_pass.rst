@@ -190,3 +190,5 @@ Commit 2067096 (the derivative's row in ``runs/signoff.csv``, the two pending ro
          rebuilt, levels, faults
 
 The figures are the record run's (setup +0.075839 ns, hold +0.084027 ns, 23.279 mW, coverage 98.92% and 97.19%, mutants 28 of 30 and 19 of 20 with survivors 18, 25 and 100); the bench's runs took 104 s. ``make case-deep_bench_bist`` in the same clone failed as it must, with ``memory BIST took 5129 core cycles, expected 10249 for 1024-word banks`` (54 s).
+
+Two development runs on the record build's flow, from the clock tree on, tried a tree of its own for ``cpri_clk``, built before the domains' trees with a tighter skew bound of the tree builder (a change to the clock tree script that was not kept). With the domains' tree options ahead of the bound the routed spread came to 0.028 ns (1.194 to 1.222 ns); with the bound alone, 0.110 ns (1.146 to 1.256 ns), and ``eth_rx_clk`` rose to 0.110 ns. The tree builder's own estimate of the routing's share, 47 ps on this 56-sink tree, is already four times the limit, so a bound on the tree does not reach it. Neither run was kept: the spread needs the three groups brought together (placement) or a tree balanced on extracted routes, and stays open for the derivative's closure.
