@@ -173,7 +173,7 @@ Placed timing of the same build (``reports/detail_place_setup.rpt``, slow corner
 
 The ``cpri_clk`` spread, read register by register on the final database with the routed repair's slow-corner parasitics (a script of the own clock-spread check with a line a register added, not committed): the 53 registers fall in three places. The CPRI crossing's read side with its write-pointer synchronizer and two control registers of ``u_cpri_tx`` (33 registers) sit in the north band at x = 2,771 to 2,898 um, on five ``sg13g2_buf_16`` leaves, at 1.210 to 1.213 ns. ``u_cpri_tx``'s 18 output registers (``data_q``, ``k_q``) sit near the CPRI pads, 17 of them within 120 um of the core's south edge and one at y = 748 um, on five leaves, at 1.213 to 1.233 ns, the latest on a ``sg13g2_buf_8`` leaf at (3,079.7, 434.7). The CPRI reset synchronizer's two stages sit in the channel at (3,176.6, 1,047.1) and (3,193.4, 1,047.1), each on a ``sg13g2_buf_1`` leaf of its own, at 1.192 and 1.203 ns. Without those two the spread would be 0.023 ns, still over 0.011 ns. The routed repair's spread pass (floorplan manual, Clock trees) takes no ``cpri_clk`` aim, and a buffer would move an early register by more than the spread itself, so the repair cannot mend this; the tree of the three groups, 1.3 mm apart, is what sets it.
 
-Equivalence of the derivative's netlists with its RTL (``make deep-equivalence``, the base's proof on the derivative's folder, scan enable and test mode held at 0, three threads), in the same clone after the sign-off: the placed netlist (``EQ_STAGE=global_place``, as ``make test`` runs it) and the final routed netlist (``EQ_STAGE=final``) each ended ``Verdict: EQUIVALENT (exit 0)``, in 80 s and 101 s. The sign-off's own ``equiv`` and ``rtl`` checks passed in the same run.
+Equivalence of the derivative's netlists with its RTL (``make deep-equivalence``, the base's proof on the derivative's folder, scan enable and test mode held at 0, three threads), in the same clone after the sign-off: the placed netlist (``EQ_STAGE=global_place``, as ``make test`` runs it) and the final routed netlist (``EQ_STAGE=final``) each was proved equivalent (the proof exited 0), in 80 s and 101 s. The sign-off's own ``equiv`` and ``rtl`` checks passed in the same run.
 
 Sign-off at 2067096
 ===================
