@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Derivative gilmer_fhb_deep, first full pass
-=========================================
+===========================================
 
 The first full pass of ``gilmer_fhb_deep`` ran at commit 9cf450d in a fresh clone with an empty build folder and an empty ``HOME`` (build machine, ``/var/cache``), on 22 December 2026:
 
