@@ -86,3 +86,8 @@ max = 32
 [[goal]]
 figure = "bench_playout_latency_cycles"
 max = 9
+
+# outline fixed at the derivative's RTL freeze: the core-limited die of 4,100 x 2,040 um, whose cell region against the south row holds 53% of its free rows
+[[goal]]
+figure = "die_area_um2"
+max = 8364000
