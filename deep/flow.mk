@@ -19,9 +19,20 @@ DEEP_CELL_REGION_HEIGHT ?= 1309
 # design missed the clock by 4.3 ns before any setup repair, so placement repairs setup as the clock tree does
 DEEP_PLACE_SETUP_MARGIN ?= 0.2
 
+# cpri_clk's registers are kept in one box under the CPRI output pads (floorplan manual, Derivative
+# gilmer_fhb_deep), since the taller core spread them over three places 1.2 mm apart
+DEEP_CLOCK_CLUSTER ?= cpri_clk 160 121
+
+# the 1,024-word banks' clock-to-output is about 1 ns longer than the 512-word banks', so on the routes each
+# sram's clock is brought to lead its read registers by 0.85 ns, where the tree is built for the base's 0.7 ns
+# (floorplan manual, Derivative gilmer_fhb_deep). built for 0.85 ns, the tree spread core_clk over 0.32 ns
+DEEP_SRAM_LEAD_AIM ?= 0.85
+DEEP_SRAM_LEAD_TOLERANCE ?= 0.03
+
 DEEP_SETTINGS = FLOW_BUILD=$(DEEP_FLOW) TOP=$(DEEP_TOP) RTL_FILES="$(DEEP_RTL_FILES)" MACROS="$(DEEP_MACROS)" \
   THREADS=$(DEEP_THREADS) DIE_HEIGHT=$(DEEP_DIE_HEIGHT) CELL_REGION_HEIGHT=$(DEEP_CELL_REGION_HEIGHT) \
-  PLACE_SETUP_MARGIN=$(DEEP_PLACE_SETUP_MARGIN) \
+  PLACE_SETUP_MARGIN=$(DEEP_PLACE_SETUP_MARGIN) CLOCK_CLUSTER="$(DEEP_CLOCK_CLUSTER)" \
+  SRAM_LEAD_AIM=$(DEEP_SRAM_LEAD_AIM) SRAM_LEAD_TOLERANCE=$(DEEP_SRAM_LEAD_TOLERANCE) \
   CHECK_BUILD=$(DEEP_BUILD)/checks SIM_BUILD=$(DEEP_BUILD)/sim SIM_DEFINES=DESIGN_TOP=$(DEEP_TOP) \
   PINOUT_TABLE=doc/pinout_deep.csv
 
@@ -65,12 +76,14 @@ deep-early: deep-detail_place
 ifeq ($(FLOW_BUILD),$(DEEP_FLOW))
 DEEP_VALUES_outline = die height $(DIE_HEIGHT), cell region height $(CELL_REGION_HEIGHT)
 DEEP_VALUES_placement = setup margin $(PLACE_SETUP_MARGIN)
-DEEP_VALUES_lead = sram clock lead $(SRAM_CLOCK_LEAD)
+DEEP_VALUES_cluster = clock cluster $(CLOCK_CLUSTER)
+DEEP_VALUES_lead = sram clock lead $(SRAM_CLOCK_LEAD), aim $(SRAM_LEAD_AIM), tolerance $(SRAM_LEAD_TOLERANCE)
 $(shell mkdir -p $(DEEP_FLOW))
-$(foreach name,outline placement lead,$(shell echo '$(DEEP_VALUES_$(name))' | cmp -s - $(DEEP_FLOW)/$(name).txt \
+$(foreach name,outline placement cluster lead,$(shell echo '$(DEEP_VALUES_$(name))' | cmp -s - $(DEEP_FLOW)/$(name).txt \
   || echo '$(DEEP_VALUES_$(name))' > $(DEEP_FLOW)/$(name).txt))
 
 $(DEEP_FLOW)/floorplan.odb: $(DEEP_FLOW)/outline.txt
+$(DEEP_FLOW)/global_place.odb: $(DEEP_FLOW)/cluster.txt
 $(DEEP_FLOW)/detail_place.odb: $(DEEP_FLOW)/placement.txt
 $(DEEP_FLOW)/cts.odb: $(DEEP_FLOW)/lead.txt
 endif

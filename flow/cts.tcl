@@ -188,6 +188,12 @@ puts "scan_en tree: [llength $scan_en_buffers] buffers kept"
 # propagated clocks, every mode
 read_scenes
 estimate_parasitics -placement
+# the routed repair brings each sram to its lead, since the tree's estimates moved the leads by up to 0.25 ns
+# on the routes, and pins moved here changed the routes enough to spread core_clk past its limit
+if {$sram_lead_tolerance ne ""} {
+  source [file join [file dirname [info script]] sram_lead.tcl]
+  sram_lead_report tree
+}
 report_checks -path_delay max -format slack_only
 report_checks -path_delay min -format slack_only
 

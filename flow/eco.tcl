@@ -321,7 +321,13 @@ proc leaf_driver {net pins} {
 set spread_latest {}
 extract_routes eco_repaired
 set early_leaves [early_leaves]
-if {[dict size $early_leaves]} {
+set leads_missed 0
+if {$sram_lead_tolerance ne ""} {
+  source [file join [file dirname [info script]] sram_lead.tcl]
+  sram_lead_report routed
+  set leads_missed [sram_leads_missed]
+}
+if {[dict size $early_leaves] || $leads_missed} {
   remove_fillers
   global_route -start_incremental
   set index 0
@@ -384,6 +390,16 @@ if {[dict size $early_leaves]} {
     incr index
   }
   puts "clock spread: leaf nets with early registers: $sizes"
+
+  # the new nets carry no extracted wire, so the buffers are sized on their pins' load alone
+  if {$leads_missed} {
+    set kept 0
+    foreach entry [insert_lead_buffers] {
+      incr kept [size_lead_buffer {*}$entry]
+    }
+    puts "sram lead: $kept pins buffered on the routes"
+    sram_lead_report buffered
+  }
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   legalize_in_region

@@ -2,7 +2,7 @@
 #   | sram_registers | cts | spares | global_route | decap | detail_route | antenna | eco | final | layout_image
 #   | handoff
 # variables: RTL_FILES, NETLIST, SDC, MODE_SDCS, THREADS, DIE_HEIGHT, CELL_REGION_HEIGHT, PLACE_SETUP_MARGIN,
-#   SRAM_CLOCK_LEAD, POST_GLOBAL_PLACE_HOOK
+#   SRAM_CLOCK_LEAD, POST_GLOBAL_PLACE_HOOK, CLOCK_CLUSTER, SRAM_LEAD_AIM, SRAM_LEAD_TOLERANCE
 
 ifeq ($(origin PNR_RUN),undefined)
 include tools/tools.mk
@@ -21,6 +21,9 @@ CELL_REGION_HEIGHT ?=
 PLACE_SETUP_MARGIN ?=
 SRAM_CLOCK_LEAD ?=
 POST_GLOBAL_PLACE_HOOK ?= flow/scan_stitch.tcl
+CLOCK_CLUSTER ?=
+SRAM_LEAD_TOLERANCE ?=
+SRAM_LEAD_AIM ?=
 DONT_USE ?= sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # kit files
@@ -43,7 +46,7 @@ RC_TCL ?= $(KIT_PLATFORM)/setRC.tcl
 RCX_RULES ?= $(KIT_PLATFORM)/rcx_patterns.rules
 
 export FLOW_BUILD TOP RTL_FILES NETLIST REGISTER_NAMES SDC MODE_SDCS THREADS DIE_HEIGHT CELL_REGION_HEIGHT SRAM_CLOCK_LEAD
-export PLACE_SETUP_MARGIN POST_GLOBAL_PLACE_HOOK DONT_USE
+export PLACE_SETUP_MARGIN POST_GLOBAL_PLACE_HOOK CLOCK_CLUSTER SRAM_LEAD_AIM SRAM_LEAD_TOLERANCE DONT_USE
 export TECH_LEF CELL_LEF IO_LEF BONDPAD_LEF MACRO_LEFS CELL_LIB IO_LIB MACRO_LIBS RC_TCL RCX_RULES
 export FAST_CELL_LIB FAST_IO_LIB FAST_MACRO_LIBS
 
@@ -91,16 +94,17 @@ synth-units: $(REGISTER_NAMES)
 
 $(FLOW_BUILD)/floorplan.odb: $(NETLIST) $(SDC) flow/floorplan.tcl flow/scan_replace.tcl $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
-$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/ties.tcl flow/clock_gates.tcl $(FLOW_SCRIPTS) $(POST_GLOBAL_PLACE_HOOK)
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/pdn.odb flow/global_place.tcl flow/ties.tcl flow/clock_gates.tcl flow/clock_cluster.tcl \
+  $(FLOW_SCRIPTS) $(POST_GLOBAL_PLACE_HOOK)
 $(FLOW_BUILD)/detail_place.odb: $(FLOW_BUILD)/global_place.odb flow/detail_place.tcl $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/sram_registers.odb: $(FLOW_BUILD)/detail_place.odb flow/sram_registers.tcl $(FLOW_SCRIPTS)
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/sram_registers.odb flow/cts.tcl flow/clock_gates.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/sram_registers.odb flow/cts.tcl flow/clock_gates.tcl flow/sram_lead.tcl flow/clock_taps.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/cts.odb flow/spares.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/spares.odb flow/global_route.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/decap.odb: $(FLOW_BUILD)/global_route.odb flow/decap.tcl $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/decap.odb flow/detail_route.tcl $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/antenna.odb: $(FLOW_BUILD)/detail_route.odb flow/antenna.tcl $(FLOW_SCRIPTS)
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/antenna.odb flow/eco.tcl flow/sram_lead.tcl flow/clock_taps.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/eco.odb flow/final.tcl $(MODE_SDCS) $(FLOW_SCRIPTS)
 
 $(FLOW_BUILD)/%.odb:

@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] load.tcl]
 load_checkpoint pdn
 
 set_routing_layers -signal $signal_layers
+if {$clock_cluster ne ""} {
+  source [file join [file dirname [info script]] clock_cluster.tcl]
+}
 global_placement -timing_driven -routability_driven -density $place_density
 
 # tie cells by location

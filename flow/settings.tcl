@@ -114,6 +114,9 @@ set tie_fanout 8
 set tie_tile_width 120.0
 set tie_tile_height 60.48
 set post_global_place_hook [setting POST_GLOBAL_PLACE_HOOK ""]
+# a clock whose registers are placed together under their output pads, with the box's width and height in
+# um; none leaves every register to the placer
+set clock_cluster [setting CLOCK_CLUSTER ""]
 # setup repair at detailed placement, with this margin where one is given; otherwise the clock tree
 # stage repairs setup first
 set place_setup_margin [setting PLACE_SETUP_MARGIN ""]
@@ -124,6 +127,10 @@ set clock_trunk_step 250.0
 set clock_leaf_buffer sg13g2_buf_8
 set clock_fanout 8
 set sram_clock_lead [setting SRAM_CLOCK_LEAD 0.7]
+# the lead that each sram keeps after the tree and on the routes, and how late it may come; no tolerance
+# leaves the lead as the tree builder made it
+set sram_lead_aim [setting SRAM_LEAD_AIM $sram_clock_lead]
+set sram_lead_tolerance [setting SRAM_LEAD_TOLERANCE ""]
 set cts_options [setting CTS_OPTIONS ""]
 set gate_tree_options [setting GATE_TREE_OPTIONS ""]
 set gate_tree_buffer [setting GATE_TREE_BUFFER sg13g2_buf_8]
