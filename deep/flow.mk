@@ -1,6 +1,6 @@
 # make deep-synth | deep-floorplan | deep-place | deep-final | deep-gds | deep-checks | deep-early | deep-layout_image
 #   | deep-equivalence [EQ_STAGE=final] | deep-floorplan-check
-#   | deep-handoff | deep-read-path [READ_PATH_STAGE=cts]: the derivative's layout, by the flow's own targets in
+#   | deep-handoff | deep-read-path [READ_PATH_STAGE=cts] | deep-ir-peak: the derivative's layout, by the flow's own targets in
 #   its folder build/deep/flow
 
 DEEP_FLOW = $(DEEP_BUILD)/flow
@@ -87,3 +87,24 @@ $(DEEP_FLOW)/global_place.odb: $(DEEP_FLOW)/cluster.txt
 $(DEEP_FLOW)/detail_place.odb: $(DEEP_FLOW)/placement.txt
 $(DEEP_FLOW)/cts.odb: $(DEEP_FLOW)/lead.txt
 endif
+
+# The base's peak power and static drop on the derivative's final database, with its own feed points and
+# maps. The workload writes its rings' bases as constants, at 512 words a flow, which leaves four banks
+# idle and the other four half used, so the span runs on a copy of the bench whose bases come from
+# plusargs, and each ring of 450 words then ends at the top of its own bank.
+DEEP_IR_BENCH = $(DEEP_FLOW)/ir_peak/bench/gilmer_fhb_tb.sv
+DEEP_IR_TB_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('deep/design.json'))['bench']['files']))")
+DEEP_RING_ARGS ?= +ring_base=574 +ring_stride=1024
+
+.PHONY: deep-ir-peak
+
+$(DEEP_IR_BENCH): $(DEEP_SOURCE)/patched deep/workload_rings.patch
+	@mkdir -p $(@D)
+	cp $(DEEP_SOURCE)/tb/gilmer_fhb_tb.sv $@
+	patch --quiet --no-backup-if-mismatch --force $@ < deep/workload_rings.patch || { rm -f $@; exit 1; }
+
+deep-ir-peak: $(DEEP_IR_BENCH)
+	$(DEEP_MAKE) IR_CONFIG=$(DEEP_CONFIG) IR_DESIGN=deep/design.json IR_MAP_NAME=deep IR_TARGET=deep-ir-peak \
+	  TB_FILES="$(patsubst $(DEEP_SOURCE)/tb/gilmer_fhb_tb.sv,$(DEEP_IR_BENCH),$(DEEP_IR_TB_FILES))" \
+	  SIM_MODELS="$(SIM_CELL_MODELS) $(DEEP_SOURCE)/tb/fhb_sram_models.sv" \
+	  IR_DUMP_PROBES="flow/power_dump.sv deep/power_pool.sv" IR_RUN_ARGS="$(DEEP_RING_ARGS)" ir-peak
