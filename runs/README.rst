@@ -412,4 +412,5 @@ Records
 - ``clock_spread_region.rst``: the clock trees on the 255-row cell region of release 1.2, and the second pass of the routed repair that delays the early leaf nets.
 - ``eco2.rst``: ECO 2 on release 1.2's database, the failing lines on release 1.2's RTL, the framer fault that its runs found, the spares used, the routing that keeps the upper layers, and the masks that change.
 - ``deep_first_pass.rst``: the derivative gilmer_fhb_deep's first full pass: rebuilt digests of release 1.2 and ECO 2, outline, cells, read path, sign-off verdict with failing items by class, own checks, congestion and picture.
+- ``deep_ir_peak.rst``: the derivative's peak span with its rings in the banks' upper words, its power, and the static drop of each rail at 1.25 times it, with the bad inputs of the bank count and the limit.
 - ``release_1_3.rst``: the release run of release 1.3, both levels' sign-off verdicts, the ECO level's own checks, masks and bad inputs.

@@ -209,7 +209,9 @@ Figures of the first full pass, commit 9cf450d (`runs/deep_first_pass.rst`): 33,
 
 The record run at commit 9a4d2d8 (same file, section "Record run at 9a4d2d8") rebuilt all three DEFs byte for byte and ran the whole sign-off with `--record`: every `gatesim` run passed, the mended `mbist` run on the routed netlist among them, and the derivative's row is in `runs/signoff.csv`. Mutants caught 28 of 30 over all modules and 19 of 20 in control logic, coverage 98.92% of lines and 97.19% of branches. Its two failures were the pending rows for those two items with nothing left under them, which commit 2067096 removes. The whole sign-off at commit 2067096, in another fresh clone that rebuilt the same routed DEF, ended SIGNOFF OPEN: 28 checks passed, `gatesim` 24 of 24 and `record` 18 of 18 among them, and the one open item is the top-layer item of `routing` on its tool: row; only SIGNOFF PASS signs a design off, so the derivative is not signed off. Both netlists of the derivative are proved equal to its RTL (`make deep-equivalence`, placed and final), and the floorplan check of its outline passed in the record run.
 
-What is open for the derivative: the `cpri_clk` clock spread of the own check, 0.042 ns against 0.011 ns: its 53 registers lie in three groups 1.2 mm apart (the crossing's read side in the north band, the output registers by the CPRI pads, the CPRI reset synchronizer in the channel), and neither the routed repair's spread pass nor a separate tree with a tighter bound (two development runs, 0.028 and 0.110 ns, not kept) closes it; the top-layer tool: row, which sign-off 1.6d still counts on this machine; mutant survivors 18 and 25 (release 1.2's) and control survivor 100 (equivalent by reasoning, its bounded proof undecided); more hold buffers than release 1.2 (1,490 at the clock tree and 473 in the routed repair, against 1,183 and 321 in the same run's rebuild of release 1.2), not analysed path by path; no IR map or peak-power run of the derivative beside sign-off's own `ir` check (0.176% static drop); a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2), which only the bring-up rule guards. `make test` runs the derivative's lock, design and bench, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist; `make check-cases` runs its bench on a copy whose BIST stops at word 511 (case `deep_bench_bist`).
+`make deep-ir-peak` at commit df94722 on the same routed DEF found the base's peak span, 578 basic frames (150.520 us, 18,496 core cycles), with each flow's ring at the top of its own bank, so that all 4,342 writes and 4,336 reads of the pool in the span fall above word 511 in every bank. The span draws 34.26 mW, 16.67 mW of it in the core grid, and at 1.25 times that the worst static drop is 2.90 mV (0.241%) on VDD and 2.79 mV (0.232%) on VSS, against the 2% requirement (`runs/deep_ir_peak.rst`; maps `doc/ir_map_deep_*.csv` and `doc/images/ir_deep_*.png`).
+
+What is open for the derivative: the `cpri_clk` clock spread of the own check, 0.042 ns against 0.011 ns: its 53 registers lie in three groups 1.2 mm apart (the crossing's read side in the north band, the output registers by the CPRI pads, the CPRI reset synchronizer in the channel), and neither the routed repair's spread pass nor a separate tree with a tighter bound (two development runs, 0.028 and 0.110 ns, not kept) closes it; the top-layer tool: row, which sign-off 1.6d still counts on this machine; mutant survivors 18 and 25 (release 1.2's) and control survivor 100 (equivalent by reasoning, its bounded proof undecided); more hold buffers than release 1.2 (1,490 at the clock tree and 473 in the routed repair, against 1,183 and 321 in the same run's rebuild of release 1.2), not analysed path by path; the router's IR solver not compared with the sign-off's on the derivative; a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2), which only the bring-up rule guards. `make test` runs the derivative's lock, design and bench, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist; `make check-cases` runs its bench on a copy whose BIST stops at word 511 (case `deep_bench_bist`).
 
 ## Hand-off
 
@@ -260,6 +262,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make deep-synth` ... `make deep-final`, `make deep-gds`, `make deep-handoff`, `make deep-checks`, `make deep-layout_image` | each stage of the flow, the GDS, hand-off views with `doc/pinout_deep.csv`, own checks and picture of the derivative, in `build/deep/flow` |
 | `make deep-read-path [READ_PATH_STAGE=cts]`, `make deep-early` | the banks' read path at the slow corner on a placed or clock-tree stage, and the early sign-off of the derivative's placement |
 | `make deep-equivalence [EQ_STAGE=final]`, `make deep-floorplan-check` | the equivalence proof of the derivative's placed (or final) netlist against its RTL, and its floorplan check |
+| `make deep-ir-peak` | the peak span's power on the derivative's final netlist, with each ring at the top of its own bank, and the static drop of each rail at 1.25 times it, with its own maps in `doc/` |
 
 ## Tools
 
