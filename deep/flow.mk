@@ -1,7 +1,7 @@
 # make deep-synth | deep-floorplan | deep-place | deep-final | deep-gds | deep-checks | deep-early | deep-layout_image
 #   | deep-equivalence [EQ_STAGE=final] | deep-floorplan-check
-#   | deep-handoff | deep-read-path [READ_PATH_STAGE=cts] | deep-ir-peak: the derivative's layout, by the flow's own targets in
-#   its folder build/deep/flow
+#   | deep-handoff | deep-read-path [READ_PATH_STAGE=cts] | deep-ir-peak | deep-scan-table: the derivative's
+#   layout, by the flow's own targets in its folder build/deep/flow
 
 DEEP_FLOW = $(DEEP_BUILD)/flow
 DEEP_TOP = gilmer_fhb_deep
@@ -47,10 +47,14 @@ DEEP_STAGES = synth synth-units floorplan pdn global_place detail_place place im
   equivalence
 DEEP_TARGETS = $(addprefix deep-,$(DEEP_STAGES))
 
-.PHONY: $(DEEP_TARGETS) deep-read-path deep-early
+.PHONY: $(DEEP_TARGETS) deep-read-path deep-early deep-scan-table
 
 $(DEEP_TARGETS): deep-%: $(DEEP_SOURCE)/patched
 	$(DEEP_MAKE) $*
+
+# the chain table of the routed netlist, beside the base's
+deep-scan-table: $(DEEP_SOURCE)/patched
+	$(DEEP_MAKE) scan-table SCAN_TABLE=tests/scan_chains_deep.rst SCAN_TABLE_TARGET="make deep-scan-table"
 
 # the banks' read path at the slow corner, from the macros' read data into the read registers, on a placed
 # stage (ideal clocks, without and with the sram clock lead) or on one behind the clock tree

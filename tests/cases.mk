@@ -293,12 +293,16 @@ floorplan_utilization_make = CASE_INPUT=$(FLOW_BUILD)/detail_place.odb CASE_OUTP
 floorplan_utilization_args = $(case_floorplan) CELL_REGION_HEIGHT=700
 floorplan_utilization_expect = ^FAIL cell region utilization [0-9.]+ %, below [0-9]+ % with a region below
 
+# the table and the target that it names, so that a derivative writes a table of its own
+SCAN_TABLE ?= tests/scan_chains.rst
+SCAN_TABLE_TARGET ?= make scan-table
+
 scan-table:
 	@for file in $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt; do \
 	  [ -e $$file ] || { echo "scan-table: cannot run without $$file (make final first)"; exit 1; }; \
 	done
 	$(PYTHON) tests/scan_chains.py $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt \
-	  --target "make scan-table" --commit $$(git rev-parse --short HEAD) --out tests/scan_chains.rst
+	  --target "$(SCAN_TABLE_TARGET)" --commit $$(git rev-parse --short HEAD) --out $(SCAN_TABLE)
 
 # ECO 2: the spare check with the ECO's table, on the ECO database with one table pin on another net
 spares_eco_target = check-spares

@@ -39,7 +39,8 @@ def clock_of(name):
     net = pins[name]["CLK"] if "CLK" in pins[name] else pins[name]["GATE_N"]
     while net in drivers:
         driver = drivers[net]
-        if driver.startswith("u_pad_"):
+        # the tree builder names its buffers after the pad that drives the tree, so the pad is told by its cell
+        if masters[driver].startswith("sg13g2_IOPad"):
             return driver[len("u_pad_"):]
         if GATE.match(masters[driver]):
             # a clock gate of the FIFO words passes its input clock
