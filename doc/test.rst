@@ -171,6 +171,15 @@ The derivative ``gilmer_fhb_deep`` keeps the pins, March C− and the procedure 
 
 The derivative's bench run ``mbist`` checks that length, counts ten accesses per word of every macro over its own depth (10,240 for a bank, 5,120 for a descriptor SRAM, 2,560 for the others), and repeats BIST with one fault at a time. Three of the faults are seen only by the last March element, since they start at the fifth read: bank 0 word 0 stuck at 1, and bank 2 word 1,022 and bank 7 word 1,023 flipped. Each fault pass requires ``status[1]`` at 1 on the cycle where ``status[0]`` rises.
 
+Scan chains of gilmer_fhb_deep
+==============================
+
+The derivative is stitched by the same flow, so its chains follow the rules of Chains and Lockup latches above. The tables below were traced in its routed netlist by ``make deep-scan-table`` at commit 7096ec0, on the layout whose routed DEF has SHA-256 ``6a85ec2c...`` (run record "Derivative gilmer_fhb_deep, first full pass"). That layout is not final, and the tables are written again from the final database of the derivative's release.
+
+.. include:: ../tests/scan_chains_deep.rst
+
+The chains hold 2,119 or 2,120 flops, so a pattern takes 2,120 shift cycles to load and unload, 84.8 us at 25 MHz. Chain 3 passes from ``core_clk`` to ``cpri_clk`` and then to ``eth_rx_clk``, so the derivative has seven lockup latches where release 1.3 has six.
+
 Checks
 ======
 
