@@ -1,7 +1,7 @@
 # make deep-synth | deep-floorplan | deep-place | deep-final | deep-gds | deep-checks | deep-early | deep-layout_image
 #   | deep-equivalence [EQ_STAGE=final] | deep-floorplan-check
-#   | deep-handoff | deep-read-path [READ_PATH_STAGE=cts] | deep-ir-peak | deep-scan-table: the derivative's
-#   layout, by the flow's own targets in its folder build/deep/flow
+#   | deep-handoff | deep-read-path [READ_PATH_STAGE=cts] | deep-ir-peak | deep-scan-table | deep-check-cases:
+#   the derivative's layout, by the flow's own targets in its folder build/deep/flow
 
 DEEP_FLOW = $(DEEP_BUILD)/flow
 DEEP_TOP = gilmer_fhb_deep
@@ -47,7 +47,7 @@ DEEP_STAGES = synth synth-units floorplan pdn global_place detail_place place im
   equivalence
 DEEP_TARGETS = $(addprefix deep-,$(DEEP_STAGES))
 
-.PHONY: $(DEEP_TARGETS) deep-read-path deep-early deep-scan-table
+.PHONY: $(DEEP_TARGETS) deep-read-path deep-early deep-scan-table deep-check-cases
 
 $(DEEP_TARGETS): deep-%: $(DEEP_SOURCE)/patched
 	$(DEEP_MAKE) $*
@@ -55,6 +55,16 @@ $(DEEP_TARGETS): deep-%: $(DEEP_SOURCE)/patched
 # the chain table of the routed netlist, beside the base's
 deep-scan-table: $(DEEP_SOURCE)/patched
 	$(DEEP_MAKE) scan-table SCAN_TABLE=tests/scan_chains_deep.rst SCAN_TABLE_TARGET="make deep-scan-table"
+
+# the bad inputs of the own checks, made from the derivative's build and its sources. Left out are the release
+# proof, which proves release 1.1's RTL change against release 1.0 and so holds for rtl/ alone; the short-frame
+# and mutant cases, which patch rtl/ and run release 1.3's bench, while the derivative's bench runs only in its
+# sign-off (its bad input is deep_bench_bist); and ECO 2's three cases, which judge ECO 2's database and bench
+DEEP_CASES = $(filter-out equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write \
+  mutant_sram_write mutant_overflow spares_eco eco_bench_bist eco_bench_sync,$(CASES))
+
+deep-check-cases: $(DEEP_SOURCE)/patched
+	$(DEEP_MAKE) check-cases CASES="$(DEEP_CASES)"
 
 # the banks' read path at the slow corner, from the macros' read data into the read registers, on a placed
 # stage (ideal clocks, without and with the sram clock lead) or on one behind the clock tree

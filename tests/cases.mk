@@ -179,9 +179,11 @@ scan_capture_order_expect = scan capture: pattern [0-9]+: .* \(chain 1 flop (499
 reset_state_target = reset-state
 reset_state_needs = $(RTL_FILES)
 reset_state_input = reset_state/rtl, the RTL with the reset of the alarm register in fhb_rma removed
-# the dot stands for the quote of '0, which the awk program between quotes cannot hold
+# the dot stands for the quote of '0, which the awk program between quotes cannot hold. The RMA unit is taken
+# from RTL_FILES, since a derivative's copy differs from rtl/
 reset_state_make = mkdir -p $(case_dir)/rtl && cp $(RTL_FILES) $(case_dir)/rtl/ && \
-  awk '/^ *alarm_q <= .0;/ {dropped++; next} {print} END {exit dropped != 1}' rtl/fhb_rma.sv > $(case_dir)/rtl/fhb_rma.sv
+  awk '/^ *alarm_q <= .0;/ {dropped++; next} {print} END {exit dropped != 1}' $(filter %/fhb_rma.sv,$(RTL_FILES)) \
+    > $(case_dir)/rtl/fhb_rma.sv
 reset_state_args = $(case_sim) RTL_FILES="$(addprefix $(case_dir)/rtl/,$(notdir $(RTL_FILES)))"
 reset_state_expect = reset state: status is x
 
