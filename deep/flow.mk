@@ -58,8 +58,8 @@ deep-scan-table: $(DEEP_SOURCE)/patched
 
 # the bad inputs of the own checks, made from the derivative's build and its sources. Left out are the release
 # proof, which proves release 1.1's RTL change against release 1.0 and so holds for rtl/ alone; the short-frame
-# and mutant cases, which patch rtl/ and run release 1.3's bench, while the derivative's bench runs only in its
-# sign-off (its bad input is deep_bench_bist); and ECO 2's three cases, which judge ECO 2's database and bench
+# and mutant cases, which patch rtl/ and run the base's bench of tb/, while the derivative's bench runs only in
+# its sign-off (its bad input is deep_bench_bist); and ECO 2's three cases, which judge ECO 2's database and bench
 DEEP_CASES = $(filter-out equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write \
   mutant_sram_write mutant_overflow spares_eco eco_bench_bist eco_bench_sync,$(CASES))
 

@@ -215,7 +215,7 @@ What is open for the derivative: the `cpri_clk` clock spread of the own check, 0
 
 ## Hand-off
 
-`make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output. For release 1.3, `make eco2-handoff` writes the same views of the ECO's database into `build/eco2/final/handoff`, and the pinout table, IR maps, scan table and picture in the repository are those of the ECO's database from release 1.3's release run (`runs/release_1_3.rst`).
+`make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output. For release 1.3, `make eco2-handoff` writes the same views of the ECO's database into `build/eco2/final/handoff`, and the pinout table, IR maps, scan table and picture in the repository are those of the ECO's database from release 1.3's release run (`runs/release_1_3.rst`). For the derivative, `make deep-handoff` writes the same views of its database into `build/deep/flow/handoff` with `doc/pinout_deep.csv`, `make deep-scan-table` writes `tests/scan_chains_deep.rst`, and `make deep-check-cases` runs the own checks' bad inputs on its build; the last run of each, on the first-pass layout, is in `runs/deep_first_pass.rst` (section Hand-off views).
 
 ## Building and testing
 
@@ -263,6 +263,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make deep-read-path [READ_PATH_STAGE=cts]`, `make deep-early` | the banks' read path at the slow corner on a placed or clock-tree stage, and the early sign-off of the derivative's placement |
 | `make deep-equivalence [EQ_STAGE=final]`, `make deep-floorplan-check` | the equivalence proof of the derivative's placed (or final) netlist against its RTL, and its floorplan check |
 | `make deep-ir-peak` | the peak span's power on the derivative's final netlist, with each ring at the top of its own bank, and the static drop of each rail at 1.25 times it, with its own maps in `doc/` |
+| `make deep-scan-table`, `make deep-check-cases` | the derivative's chain table `tests/scan_chains_deep.rst` from its routed netlist, and each own check on a bad input made from its build, where it must fail |
 
 ## Tools
 
