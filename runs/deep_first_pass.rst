@@ -192,3 +192,142 @@ Commit 2067096 (the derivative's row in ``runs/signoff.csv``, the two pending ro
 The figures are the record run's (setup +0.075839 ns, hold +0.084027 ns, 23.279 mW, coverage 98.92% and 97.19%, mutants 28 of 30 and 19 of 20 with survivors 18, 25 and 100); the bench's runs took 104 s. ``make case-deep_bench_bist`` in the same clone failed as it must, with ``memory BIST took 5129 core cycles, expected 10249 for 1024-word banks`` (54 s).
 
 Two development runs on the record build's flow, from the clock tree on, tried a tree of its own for ``cpri_clk``, built before the domains' trees with a tighter skew bound of the tree builder (a change to the clock tree script that was not kept). With the domains' tree options ahead of the bound the routed spread came to 0.028 ns (1.194 to 1.222 ns); with the bound alone, 0.110 ns (1.146 to 1.256 ns), and ``eth_rx_clk`` rose to 0.110 ns. The tree builder's own estimate of the routing's share, 47 ps on this 56-sink tree, is already four times the limit, so a bound on the tree does not reach it. Neither run was kept: the spread needs the three groups brought together (placement) or a tree balanced on extracted routes, and stays open for the derivative's closure.
+
+Hand-off views
+==============
+
+The derivative's hand-off views, scan table and bad inputs were made in a fresh clone of commit aa36a0d with an empty build folder and an empty ``HOME``, on 22 December 2026, with 4 threads, each target at the commit given:
+
+.. code-block:: text
+
+   make deep-final deep-gds DEEP_THREADS=4     aa36a0d   21:10:16 to 21:19:24
+   make deep-handoff DEEP_THREADS=4            aa36a0d   21:21:16 to 21:21:31   (15 s, 38 s of CPU, at most 0.78 GB)
+   make final THREADS=4                        aa36a0d   21:27:30 to 21:29:44   (release 1.2, same clone)
+   make deep-scan-table DEEP_THREADS=4         7096ec0   1 s
+   make deep-check-cases DEEP_THREADS=4        a89616d   21:42:46 to 21:46:31   (225 s, 339 s of CPU)
+
+The tools' result store again held the flow's stages. The derivative's routed DEF came out as the first pass's, ``6a85ec2c...``, so these figures belong to the first-pass layout, and release 1.2's is ``609e9ecf...`` as before. The derivative's placement and clock trees are still being closed, and every target below is to be run again on the final database of its release.
+
+Views
+-----
+
+``make deep-handoff`` ran end to end and wrote every view, read each back in a fresh session and held the pinout to the specification's Pinout without a failure. No hand-off script needed a change for the derivative, so release 1.2's ``make handoff`` is unchanged.
+
+.. code-block:: text
+
+   pinout: 85 pads, 65 signal and 20 supply, 65 signal ports
+   pinout: compared with the pinout of doc/specification.rst, south 43, north 34, east 4, west 4
+   pinout: build/deep/flow/handoff/pinout.csv matches the specification
+   handoff: gilmer_fhb_deep.v with 85 pads as in the pinout
+   handoff: gilmer_fhb_deep.lef, 4100 x 2040 um, 65 signal pins, 85 pin shapes on the bond pads
+   handoff: gilmer_fhb_deep_slow.lib, 1.08 V, 125.0 C, 65 pins, 119 timing groups, longest delay 9.024 ns
+   handoff: gilmer_fhb_deep_typ.lib, 1.20 V, 25.0 C, 65 pins, 119 timing groups, longest delay 5.585 ns
+   handoff: gilmer_fhb_deep_fast.lib, 1.32 V, -40.0 C, 65 pins, 119 timing groups, longest delay 3.818 ns
+   handoff: gilmer_fhb_deep_slow.spef for gilmer_fhb_deep, capacitance unit 1.12 pF, 65 ports
+   handoff: gilmer_fhb_deep_func.sdc, clocks core_clk cpri_clk eth_rx_clk propagated, scan_en=0, test_mode=0
+   handoff: gilmer_fhb_deep_power.v with 46949 cells and the supply ports IOVDD IOVSS VDD VSS
+   handoff: views read back
+   handoff: final.gds, 120,407,004 bytes, top gilmer_fhb_deep, 4100 x 2040 um, 85 pin labels for 85 bond pads
+
+The pinout table it wrote has the 85 rows of the first pass's ``doc/pinout_deep.csv`` unchanged, and only its first line, which names the commit, differs.
+
+Each timing model was made in a tool session of its own that loaded only its corner's cell, pad and SRAM libraries, as the sign-off manual's tool notes advise. The fast model's clock-to-output tables for ``cpri_tx_data[0]`` hold 1.65 to 2.93 ns against 4.10 to 6.86 ns in the slow model, so the fast view does not carry the slow corner's clock-to-output. The sessions timed the flat netlist on their corner's SPEF first:
+
+.. code-block:: text
+
+   handoff: slow flat timing, setup 0.213 ns, hold 0.307 ns
+   handoff: slow inputs of eth_rx_clk, 19 ports, setup slack 4.103 ns, hold slack 1.488 ns
+   handoff: slow outputs of cpri_clk, 18 ports, setup slack 3.865 ns, hold slack 4.663 ns, clock to output 4.713 to 5.661 ns
+   handoff: slow outputs of eth_rx_clk, 10 ports, setup slack 2.343 ns, hold slack 5.350 ns, clock to output 5.400 to 6.207 ns
+   handoff: typ flat timing, setup 3.267 ns, hold 0.180 ns
+   handoff: fast flat timing, setup 3.437 ns, hold 0.095 ns
+   handoff: fast inputs of eth_rx_clk, 19 ports, setup slack 6.965 ns, hold slack 0.546 ns
+   handoff: fast outputs of cpri_clk, 18 ports, setup slack 7.166 ns, hold slack 1.690 ns, clock to output 1.740 to 2.360 ns
+   handoff: fast outputs of eth_rx_clk, 10 ports, setup slack 5.953 ns, hold slack 1.969 ns, clock to output 2.019 to 2.597 ns
+
+The flow's slow setup slack of +0.213 ns is above the sign-off's +0.076 ns on the same layout, the other way round from the base's release run in the run record "Hand-off views" (+0.664 ns against +0.836 ns). The two extractions differ, and the sign-off's figure is the one that counts. At every corner 1,104 drivers had no parasitics, all on nets without a wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - size (bytes)
+     - contents
+   * - ``gilmer_fhb_deep.lef``
+     - 19,986
+     - 4,100 x 2,040 um, 65 signal pins and the 20 supply bond pads
+   * - ``gilmer_fhb_deep_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - 133,562, 130,096, 129,921
+     - one cell, 65 pins, 119 timing groups each
+   * - ``gilmer_fhb_deep.v``
+     - 6,732,583
+     - the final netlist, 65 ports
+   * - ``gilmer_fhb_deep_power.v``
+     - 8,144,603
+     - 46,949 cells with supply pins, 69 ports
+   * - ``gilmer_fhb_deep_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - 87,657,046, 87,657,045, 87,657,046
+     - 46,588 nets each
+   * - ``gilmer_fhb_deep_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - 20,534, 19,979, 20,534
+     - 3 clocks each, propagated
+   * - ``pinout.csv``
+     - 9,512
+     - 85 pads, committed as ``doc/pinout_deep.csv``
+   * - ``final.gds`` (listed, built by ``make deep-gds``)
+     - 120,407,004
+     - top cell ``gilmer_fhb_deep``, 85 pin labels
+
+Scan table
+----------
+
+The base's chain tracer first stopped on the derivative's netlist:
+
+.. code-block:: text
+
+   chain 0: the netlist and the chain list differ from element 2110 on
+
+The tracer took any driver whose name begins with ``u_pad_`` for a pad, and the derivative's tree builder named an ``eth_rx_clk`` buffer ``u_pad_eth_rx_clk_tree13227``, so the trace named that buffer as the clock of the return-stream registers. Commit 7096ec0 tells a pad by its cell. On release 1.2's netlist of this clone the mended tracer wrote byte for byte what the old one wrote, and ``make deep-scan-table`` wrote ``tests/scan_chains_deep.rst`` (test manual, Scan chains of gilmer_fhb_deep):
+
+.. code-block:: text
+
+   tests/scan_chains_deep.rst: 4 chains of 2119, 2120, 2119, 2120 flops, 7 lockup latches
+
+Bad inputs
+----------
+
+``make deep-check-cases`` ran 21 cases on the derivative's build and sources, and every check failed as it should, with its expected line:
+
+.. code-block:: text
+
+   utilization             FAIL cell region utilization 118.94 % is outside 52.5 to 53.5 %
+   utilization_placed      FAIL cell region utilization 46.23 % is outside 52.5 to 53.5 %
+   utilization_above       FAIL 1 standard cells lie above the cell region
+   spares                  FAIL 1 of 86 tiles without a spare group, first at (355, 355)
+   decap                   FAIL decap covers 0.0 % of the empty row area, planned at least 70 %
+   clocks                  FAIL u_core.u_framer.u_cw_ram.u_macro leads its port registers by -1.655 to -1.655 ns, planned 0.700 within 0 to 1.400
+   clock_spread            FAIL cpri_clk reaches no register
+   signal_layers           FAIL 3 shapes above TopMetal1, first: {u_core.status_q\[0\] TopMetal2} ...
+   gds_seal_ring           FAIL 0 seal ring instances and no EdgeSeal
+   gds_pin                 FAIL 1 TopMetal2 pin shapes lie off the drawn TopMetal2 (datatype 0)
+   masks_base_layer        FAIL layer 1 differs
+   scan_shift              scan shift: chain 1 cycle 2121: scan_out 0, sent 1 at cycle 1
+   scan_capture_closed     scan capture: pattern 2 (density 0.75): 8478 chain flops and 16 flops off the chains compared, 20 differ, ...
+   scan_capture_open       scan capture: pattern 0 (density 0.5): 8478 chain flops and 16 flops off the chains compared, 18 differ, ...
+   scan_capture_order      scan capture: pattern 1: u_core.u_reorder.reach_q[23]$_DFF_PN0_ (chain 1 flop 499) is loaded 1 in the netlist, the pattern has 0
+   reset_state             reset state: status is x0 at    3419.3 ns
+   reset_state_netlist     reset state: status is x0 at    3419.3 ns
+   floorplan_pads          FAIL north pads are out of the pinout's order
+   floorplan_lockup        FAIL chain 2 changes clock from core_clk to cpri_clk at u_core.u_cpri_tx.data_q[10]$_DFF_PN0_ without a lockup latch
+   floorplan_utilization   FAIL cell region utilization 40.0 %, below 46 % with a region below the core's top
+   deep_bench_bist         memory BIST took 5129 core cycles, expected 10249 for 1024-word banks
+   check-cases: 21 passed, 0 failed in 225 s
+
+Eleven cases of ``make check-cases`` were left out, each for the reason given beside the list in ``deep/flow.mk``: the release proof, the four short-frame cases, the three mutant cases and ECO 2's ``spares_eco``, ``eco_bench_bist`` and ``eco_bench_sync``. Before this run the reset-state case took ``rtl/fhb_rma.sv`` whatever the RTL, which for the derivative would have mixed release 1.3's RMA unit into its sources. It now takes the copy that ``RTL_FILES`` names, and release 1.2's case still fails on ``rtl/fhb_rma.sv`` with the same line.
+
+Not checked
+-----------
+
+- The own checks (``make deep-checks``) and the sign-off were not run again here. The ``cpri_clk`` spread stays open as above.
+- The models were not compared with flat timing at a top level, the LEF was not placed in another design, and no package data exist for either outline.
+- Release 1.2's and ECO 2's ``make check-cases`` and ``make eco2-check-cases`` were not run again. Of their inputs only the reset-state case changed, and its bad input for release 1.2 is the same file as before.
