@@ -300,9 +300,138 @@ Release 1.3 is release 1.2's layout with a metal-only change on two spare groups
 Derivative gilmer_fhb_deep
 ==========================
 
-``gilmer_fhb_deep`` has the pads, pad order, clocks, modes and interfaces of release 1.3 (specification, Derivative gilmer_fhb_deep). Its die departs from the base's outline: the base is pad-limited at 4,100 x 1,700 um, about 2.4:1, while the derivative's eight 1,024-word banks need a taller core, so its die is core-limited at 4,100 x 2,040 um (8.36 mm2, about 2.0:1). Every pad keeps its side and order; the south row keeps its positions, the north row keeps its x positions and lies 340 um further north, and the east and west rows spread their four pads each over the taller sides. The derivative's pad centres are in its own pinout table, ``doc/pinout_deep.csv``, written by ``make deep-handoff``. No package data are in the project, so package cavity and bond-wire lengths are not checked for either outline.
+``gilmer_fhb_deep`` has the pads, pad order, pad cells, clocks, modes, resets and interfaces of release 1.3 (specification, Derivative gilmer_fhb_deep), and the sections above apply to it except where this section says otherwise. Its figures come from the layout of its first full pass, whose routed DEF has SHA-256 ``6a85ec2c...`` (run record "Derivative gilmer_fhb_deep, first full pass"). "deep hand-off" is ``make deep-handoff`` at commit aa36a0d on that layout, in a fresh clone with 4 threads (same run record, section Hand-off views), and "deep sign-off" is the derivative's whole sign-off at commit 2067096 on the same layout. That layout is not yet the derivative's final one, so the views, the pinout table and the figures below are made again from the database of its release.
 
-Bring-up of a board that may carry either part: read ID (0x0000) and CAPABILITY (0x001C) before any FLOW_RING write. ``gilmer_fhb_deep`` reads ID 0x46480101 and CAPABILITY 0x20000040 (8,192 pool words, 64 slots); on ``gilmer_fhb`` the CAPABILITY read fails. A release 1.3 part accepts a FLOW_RING base it cannot hold and drops bit 12, so a host must not give it the derivative's ring layout (design review, D2). Memory BIST on the derivative takes 10,249 ``core_clk`` edges to done (test manual, Memory BIST of gilmer_fhb_deep).
+Outline and pads
+----------------
+
+The derivative's die departs from the base's outline. The base is pad-limited at 4,100 x 1,700 um, about 2.4:1. The derivative's eight 1,024-word banks need a taller core, so its die is core-limited at 4,100 x 2,040 um (8.36 mm2, about 2.0:1), as derived in the floorplan manual (Derivative gilmer_fhb_deep). Every pad keeps its side and its place in the order. The south row keeps its positions, the north row keeps its x positions and lies 340 um further north, and the east and west rows spread their four pads each over the taller sides. The bond pads are the base's, 70 um squares on TopMetal2 whose centres lie 105 um from the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+     - bond-pad centres (um)
+     - bond-pad pitch (um)
+   * - south
+     - 43
+     - y = 105, x = 360 to 3,740, as in the base
+     - 80, and 84 on both sides of each supply pad
+   * - north
+     - 34
+     - y = 1,935 (base 1,595), x = 381 to 3,714
+     - 101
+   * - east
+     - 4
+     - x = 3,995, y = 576 to 1,464 (base 508 to 1,192)
+     - 296 (base 228)
+   * - west
+     - 4
+     - x = 105, y = 576 to 1,464 (base 508 to 1,192)
+     - 296 (base 228)
+
+The pad centres are in the derivative's own pinout table, ``doc/pinout_deep.csv``, which ``make deep-handoff`` writes from the final database in the format of ``doc/pinout.csv`` and holds to the specification's Pinout. The taller sides change which IO pair lies nearest each pad. The rails still join every pair all round the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IO pair
+     - pads
+     - outputs
+     - inputs
+   * - ``iovdd_south``/``iovss_south``
+     - 42
+     - 18
+     - 20
+   * - ``iovdd_north``/``iovss_north``
+     - 28
+     - 11
+     - 10
+   * - ``iovdd_west``/``iovss_west``
+     - 10
+     - 5
+     - 1
+   * - ``iovdd_east``/``iovss_east``
+     - 5
+     - 0
+     - 0
+
+All 18 CPRI outputs lie nearest the south IO pair (deep hand-off). No package data are in the project, so the package cavity, the bond-wire lengths and the fit of either die in a package were not checked. A package chosen for the base's die must be checked again for the derivative's.
+
+Bring-up
+--------
+
+A board that may carry either part reads the part's identity before it lays out any ring. After ``rst_n`` rises, software configures the derivative through RMA:
+
+1. Send one frame of any kind, which the Ethernet edge discards.
+2. Read ID (0x0000) and CAPABILITY (0x001C). The derivative reads ID 0x46480101 and CAPABILITY 0x20000040, an 8,192-word pool and 64 reorder slots per flow. On ``gilmer_fhb`` the CAPABILITY read fails, and the host then uses the base's ring layout.
+3. Write the control words and set ``cw_valid``, then write the container map and set ``map_valid``, as for the base.
+4. For each flow, write FLOW_RING, FLOW_LENGTH and FLOW_START while it is disabled, then FLOW_KEY with the enable bit. Each ring must keep the limits below and stay apart from the other flows' rings.
+5. Pulse ``frame_sync`` at a radio-frame boundary. ``status[0]`` rises with frame lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring limit
+     - ``gilmer_fhb``
+     - ``gilmer_fhb_deep``
+   * - pool
+     - 4,096 words in eight banks of 512
+     - 8,192 words in eight banks of 1,024, word w in bank w[12:10] at row w[9:0]
+   * - FLOW_RING base
+     - 12 bits, 0 to 4,095
+     - 13 bits, 0 to 8,191; a write with any of bits 15:13 set is refused
+   * - extents K
+     - 1 to 32
+     - 1 to 64
+   * - end of the ring, base + K·L
+     - not checked, software keeps it within 4,096
+     - at most 8,192; a FLOW_RING or FLOW_LENGTH write that exceeds it is refused
+
+A refused write answers with a failure and changes nothing. A FLOW_LENGTH word that follows the same flow's FLOW_RING word in one write request is judged against that request's new ring. Eight flows of 1,492-byte payloads (L = 373) fit two extents each, and one such flow alone fits 21. A release 1.3 part has no field for a base above 4,095 and no pool check, so it accepts the derivative's ring layout with a good response, drops bit 12 and lays the upper rings over the lower ones (design review, D2). The ID and CAPABILITY reads of step 2 are the only guard.
+
+Memory BIST on the derivative takes 10,249 ``core_clk`` edges from ``bist_start`` to ``status[0]`` (83.41 us at 122.88 MHz), and ``status[1]`` is final on that edge (test manual, Memory BIST of gilmer_fhb_deep). Its four scan chains hold 2,119 and 2,120 flip-flops with seven lockup latches (test manual, Scan chains of gilmer_fhb_deep), so a pattern takes 2,120 shift cycles.
+
+Board timing
+------------
+
+The derivative's constraints are the base's, so the budgets of Board timing above hold unchanged. The chip's figures at the pins below are from the deep hand-off's timing runs, which time the flat netlist with the corner's SPEF and without the board's driver, as for the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock, rising edge
+     - chip at the pins, slow corner
+     - chip at the pins, fast corner
+   * - ``eth_rx_data``, ``eth_rx_valid``, ``eth_rx_last``, ``eth_rx_error``
+     - ``eth_rx_clk``
+     - setup slack 4.103 ns
+     - hold slack 0.546 ns
+   * - ``ret_data``, ``ret_valid``, ``ret_last``
+     - ``eth_rx_clk``
+     - clock to output 5.400 to 6.207 ns, against 8.8 ns
+     - clock to output 2.019 to 2.597 ns
+   * - ``cpri_tx_data``, ``cpri_tx_k``
+     - ``cpri_clk``
+     - clock to output 4.713 to 5.661 ns, against 9.776 ns
+     - clock to output 1.740 to 2.360 ns
+   * - ``status``, ``scan_in``, ``scan_out``
+     - as for the base
+     - met (deep sign-off)
+     - met (deep sign-off)
+
+The deep sign-off met every budget in every mode and corner (slack 60 of 60), with a worst setup slack of +0.076 ns, on a bank read in func at the slow corner, and a worst hold slack of +0.084 ns. The return outputs leave 0.3 to 0.5 ns later than the base's at the slow corner and keep 2.3 ns of setup slack.
+
+Hand-off views
+--------------
+
+``make deep-handoff`` writes the views of Hand-off views above from the derivative's final database into ``build/deep/flow/handoff/``, under the top's name (``gilmer_fhb_deep.lef``, ``gilmer_fhb_deep_slow.lib`` and so on), with the manifest. ``make deep-final deep-gds`` builds the database and the GDS first. The read-back is the base's and passed at the deep hand-off: 85 pads and 65 ports in the netlist as in the pinout table, a LEF of 4,100 x 2,040 um with its 85 pin shapes on the bond pads, three models of 65 pins and 119 timing groups each whose longest delays fall from 9.024 ns (slow) through 5.585 ns to 3.818 ns (fast), SPEF with the capacitance units 1.12, 1.0 and 0.88, and 85 pin labels in the GDS.
+
+The models leave out what the base's leave out (What the views leave out, above). They are made in functional mode alone, without the path exceptions, the ``scan_out`` arcs and the board's driver, and their ``IOVDD`` is set from the pad library of the corner. Every corner's SPEF leaves out 1,104 drivers, all on nets without a wire (the 65 pad nets, the unused SRAM outputs and the spare-cell outputs). The pins and their names are the base's, while the LEF's outline and its north, east and west pin places differ.
+
+Not checked for the derivative: its models against flat timing at a top level, its LEF in another design or against the GDS beyond the pin labels, and any package or simultaneous-switching model.
 
 Open items
 ==========
