@@ -29,10 +29,16 @@ DEEP_CLOCK_CLUSTER ?= cpri_clk 160 121
 DEEP_SRAM_LEAD_AIM ?= 0.85
 DEEP_SRAM_LEAD_TOLERANCE ?= 0.03
 
+# on the global routes the taller core's clock reads up to 0.37 ns late in the middle of the core, and hold
+# repair there took 2,101 buffers, most of which the extracted routes did not need (run record, Hold repair by
+# class), so the derivative repairs hold after the tree and on the routes alone
+DEEP_GLOBAL_ROUTE_HOLD_REPAIR ?= 0
+
 DEEP_SETTINGS = FLOW_BUILD=$(DEEP_FLOW) TOP=$(DEEP_TOP) RTL_FILES="$(DEEP_RTL_FILES)" MACROS="$(DEEP_MACROS)" \
   THREADS=$(DEEP_THREADS) DIE_HEIGHT=$(DEEP_DIE_HEIGHT) CELL_REGION_HEIGHT=$(DEEP_CELL_REGION_HEIGHT) \
   PLACE_SETUP_MARGIN=$(DEEP_PLACE_SETUP_MARGIN) CLOCK_CLUSTER="$(DEEP_CLOCK_CLUSTER)" \
   SRAM_LEAD_AIM=$(DEEP_SRAM_LEAD_AIM) SRAM_LEAD_TOLERANCE=$(DEEP_SRAM_LEAD_TOLERANCE) \
+  GLOBAL_ROUTE_HOLD_REPAIR=$(DEEP_GLOBAL_ROUTE_HOLD_REPAIR) \
   CHECK_BUILD=$(DEEP_BUILD)/checks SIM_BUILD=$(DEEP_BUILD)/sim SIM_DEFINES=DESIGN_TOP=$(DEEP_TOP) \
   PINOUT_TABLE=doc/pinout_deep.csv
 
@@ -90,16 +96,18 @@ deep-early: deep-detail_place
 ifeq ($(FLOW_BUILD),$(DEEP_FLOW))
 DEEP_VALUES_outline = die height $(DIE_HEIGHT), cell region height $(CELL_REGION_HEIGHT)
 DEEP_VALUES_placement = setup margin $(PLACE_SETUP_MARGIN)
+DEEP_VALUES_routing = global route hold repair $(GLOBAL_ROUTE_HOLD_REPAIR)
 DEEP_VALUES_cluster = clock cluster $(CLOCK_CLUSTER)
 DEEP_VALUES_lead = sram clock lead $(SRAM_CLOCK_LEAD), aim $(SRAM_LEAD_AIM), tolerance $(SRAM_LEAD_TOLERANCE)
 $(shell mkdir -p $(DEEP_FLOW))
-$(foreach name,outline placement cluster lead,$(shell echo '$(DEEP_VALUES_$(name))' | cmp -s - $(DEEP_FLOW)/$(name).txt \
+$(foreach name,outline placement cluster lead routing,$(shell echo '$(DEEP_VALUES_$(name))' | cmp -s - $(DEEP_FLOW)/$(name).txt \
   || echo '$(DEEP_VALUES_$(name))' > $(DEEP_FLOW)/$(name).txt))
 
 $(DEEP_FLOW)/floorplan.odb: $(DEEP_FLOW)/outline.txt
 $(DEEP_FLOW)/global_place.odb: $(DEEP_FLOW)/cluster.txt
 $(DEEP_FLOW)/detail_place.odb: $(DEEP_FLOW)/placement.txt
 $(DEEP_FLOW)/cts.odb: $(DEEP_FLOW)/lead.txt
+$(DEEP_FLOW)/global_route.odb: $(DEEP_FLOW)/routing.txt
 endif
 
 # The base's peak power and static drop on the derivative's final database, with its own feed points and

@@ -141,6 +141,8 @@ set clock_spread_limits {core_clk 0.3 eth_rx_clk 0.110 cpri_clk 0.011}
 # timing repair
 set setup_margin 0.2
 set hold_margin 0.1
+# hold repair on the global routes, which the routed repair otherwise does alone on extracted wires
+set global_route_hold_repair [setting GLOBAL_ROUTE_HOLD_REPAIR 1]
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 # capacitance of the extracted routes at each corner, as sign-off takes its maximum and minimum RC
