@@ -1,5 +1,5 @@
 # make deep-synth | deep-floorplan | deep-place | deep-final | deep-gds | deep-checks | deep-early | deep-layout_image
-#   | deep-equivalence [EQ_STAGE=final] | deep-floorplan-check
+#   | deep-equivalence [EQ_STAGE=final] | deep-floorplan-check | deep-hold-classes [HOLD_STAGE=cts] | deep-hold-power
 #   | deep-handoff | deep-read-path [READ_PATH_STAGE=cts] | deep-ir-peak | deep-scan-table | deep-check-cases:
 #   the derivative's layout, by the flow's own targets in its folder build/deep/flow
 
@@ -50,7 +50,7 @@ DEEP_MAKE = env $(addprefix -u ,$(DEEP_UNEXPORT)) $(MAKE) --no-print-directory $
 # each stage of the flow and those before it, from the derivative's copy of the sources
 DEEP_STAGES = synth synth-units floorplan pdn global_place detail_place place image sram_registers cts spares \
   global_route decap detail_route antenna eco final layout_image gds handoff checks floorplan-check clock-spread \
-  equivalence
+  equivalence hold-classes hold-power
 DEEP_TARGETS = $(addprefix deep-,$(DEEP_STAGES))
 
 .PHONY: $(DEEP_TARGETS) deep-read-path deep-early deep-scan-table deep-check-cases

@@ -41,6 +41,29 @@ clock-spread: $(CLOCK_DB)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(PNR_RUN) -log $(CHECK_BUILD)/clock_spread.log scripts/clock_spread.tcl > /dev/null 2>&1; \
 	  status=$$?; grep -E "^(FAIL|clock_spread)" $(CHECK_BUILD)/clock_spread.log; [ $$status -eq 0 ] || tail -3 $(CHECK_BUILD)/clock_spread.log; exit $$status
 
+# make hold-classes [HOLD_STAGE=cts | HOLD_STAGE=spares HOLD_PARASITICS=global_route]: the timing ends by class (SRAM
+# inputs and read data, pads, scan shift, clock crossings, register to register within a unit or across), with the
+# ends behind hold buffers, their buffers by repair, area and clock skew at the fast corner
+HOLD_STAGE ?= final
+HOLD_PARASITICS ?=
+
+.PHONY: hold-classes
+hold-classes: $(FLOW_BUILD)/$(HOLD_STAGE).odb
+	@mkdir -p $(FLOW_LOGS)
+	HOLD_STAGE=$(HOLD_STAGE) HOLD_PARASITICS=$(HOLD_PARASITICS) $(PNR_RUN) -log $(FLOW_LOGS)/hold_classes_$(HOLD_STAGE).log \
+	  scripts/hold_classes.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E "^(FAIL|hold classes)" $(FLOW_LOGS)/hold_classes_$(HOLD_STAGE).log; \
+	  [ $$status -eq 0 ] || tail -3 $(FLOW_LOGS)/hold_classes_$(HOLD_STAGE).log; exit $$status
+
+# make hold-power HOLD_POWER_INSTANCES=FILE: power of the hold buffers by class, from the instance table of a
+# power check on the same final layout (signoff run ... --only power); make hold-classes writes the buffers' table
+HOLD_POWER_INSTANCES ?=
+
+.PHONY: hold-power
+hold-power:
+	@[ -n "$(HOLD_POWER_INSTANCES)" ] || { echo "hold-power: HOLD_POWER_INSTANCES names no instance table"; exit 1; }
+	$(PYTHON) scripts/hold_power.py $(FLOW_BUILD)/reports/hold_buffers_final.tsv $(HOLD_POWER_INSTANCES)
+
 # make compare-masks MASKS_AFTER=FILE.gds [MASKS_BEFORE=FILE.gds MASKS_ALLOW="8 10"]: the GDS layers whose shapes
 # differ between two merged layouts, each a failure unless its number is allowed
 MASKS_BEFORE ?= $(FLOW_BUILD)/final.gds
