@@ -331,3 +331,167 @@ Not checked
 - The own checks (``make deep-checks``) and the sign-off were not run again here. The ``cpri_clk`` spread stays open as above.
 - The models were not compared with flat timing at a top level, the LEF was not placed in another design, and no package data exist for either outline.
 - Release 1.2's and ECO 2's ``make check-cases`` and ``make eco2-check-cases`` were not run again. Of their inputs only the reset-state case changed, and its bad input for release 1.2 is the same file as before.
+
+Hold repair by class
+====================
+
+The derivative's final database holds 4,091 hold buffers against release 1.2's 2,334, and 48,730 um2 of them against 24,570 um2. The figures below come from ``make final THREADS=4`` and ``make deep-final DEEP_THREADS=4`` in a fresh clone at aa36a0d (the same final DEFs ``609e9ecf...`` and ``6a85ec2c...``), read by ``make hold-classes THREADS=4`` and ``make deep-hold-classes DEEP_THREADS=4`` at a2c52d4. The script follows every cell named ``hold`` to the register, latch or macro input or output port that it feeds, takes the worst hold path of that end over the three modes at the fast corner on the routed repair's extraction, and files the end in the first class that fits. The classes are an SRAM input, SRAM read data into a register, a pad path, a scan shift hop (the ``SCD`` pin), a clock crossing, and register to register across units or farther than 500 um, else within a unit. A buffer that feeds several ends counts for the one with the least slack. Each buffer is dated by the first stage DEF that holds it. The skew is the capture less the launch clock arrival that the check sees, with the constraints' 5% derates and less the pessimism that the common tree removes. A port path launches at 0 ns, so its skew is the capture register's whole latency.
+
+The flow repairs hold at three stages, not two: the clock tree stage, the global route stage and the routed repair. The clock tree stage's 1,512 buffers are the 1,490 of its hold repair and 22 that its design repair names before the setup repair; five more come from the derivative's setup repair at placement.
+
+.. list-table:: Hold buffers by class, final databases (placement + clock tree + global route + routed repair)
+   :header-rows: 1
+
+   * - class
+     - release 1.2 ends
+     - release 1.2 buffers
+     - release 1.2 um2
+     - derivative ends
+     - derivative buffers
+     - derivative um2
+   * - SRAM inputs
+     - 764
+     - 699 (0 + 580 + 63 + 56)
+     - 8,170
+     - 893
+     - 1,110 (5 + 638 + 467 + 0)
+     - 14,769
+   * - SRAM read data
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - pad paths
+     - 23
+     - 104 (0 + 55 + 44 + 5)
+     - 1,631
+     - 23
+     - 111 (0 + 79 + 32 + 0)
+     - 1,762
+   * - scan shift
+     - 942
+     - 1,033 (0 + 316 + 458 + 259)
+     - 9,224
+     - 1,537
+     - 1,943 (0 + 584 + 907 + 452)
+     - 20,610
+   * - clock crossings
+     - 53
+     - 191 (0 + 148 + 43 + 0)
+     - 2,876
+     - 54
+     - 196 (0 + 177 + 19 + 0)
+     - 3,065
+   * - register to register, across
+     - 171
+     - 95 (0 + 74 + 21 + 0)
+     - 711
+     - 651
+     - 307 (0 + 10 + 281 + 16)
+     - 3,513
+   * - register to register, within a unit
+     - 441
+     - 212 (0 + 10 + 201 + 1)
+     - 1,958
+     - 951
+     - 424 (0 + 24 + 395 + 5)
+     - 5,011
+   * - all
+     - 2,394
+     - 2,334 (0 + 1,183 + 830 + 321)
+     - 24,570
+     - 4,109
+     - 4,091 (5 + 1,512 + 2,101 + 473)
+     - 48,730
+
+.. list-table:: Clock skew that the hold check sees, fast corner, mean over the class (ns)
+   :header-rows: 1
+
+   * - class
+     - release 1.2, every end
+     - release 1.2, ends behind buffers
+     - derivative, every end
+     - derivative, ends behind buffers
+   * - SRAM inputs
+     - -0.260
+     - -0.251
+     - -0.258
+     - -0.238
+   * - SRAM read data
+     - 0.336
+     - none
+     - 0.343
+     - none
+   * - pad paths
+     - 0.082
+     - 1.009
+     - 0.041
+     - 1.071
+   * - scan shift
+     - 0.030
+     - 0.079
+     - 0.037
+     - 0.093
+   * - clock crossings
+     - 0.160
+     - 0.516
+     - 0.192
+     - 0.653
+   * - register to register, across
+     - 0.070
+     - 0.052
+     - 0.080
+     - 0.117
+   * - register to register, within a unit
+     - 0.016
+     - 0.039
+     - 0.020
+     - 0.037
+
+The global route stage's repair added most, 2,101 buffers against 830. Its own report before any repair (``logs/global_route.log`` of each build) reads the fast corner's hold far worse on the derivative:
+
+.. code-block:: text
+
+   release 1.2   func_fast    setup   3.788 tns    0.000  hold  -0.283 tns   -2.049
+   derivative    func_fast    setup   3.615 tns    0.000  hold  -0.490 tns  -94.718
+
+``make deep-hold-classes HOLD_STAGE=spares HOLD_PARASITICS=global_route`` times the same global routes before the stage's repairs and counts 1,349 ends below the 0.10 ns margin against release 1.2's 626 (SRAM inputs 271 against 92, scan shift 660 against 377, register to register across 274 against 15, within 132 against 120). Those ends had met the margin on the clock tree stage's placement estimate. The global routes make the clock in the middle of the derivative's core as much as 0.37 ns later than that estimate, and the extraction after detailed routing does not confirm it. The clock of ``u_bank_5.u_macro/A_CLK`` arrives at 1.467 ns on the placement estimate, 1.839 ns on the global routes and 1.255 ns on the extraction. Most of that lies on ``clknet_leaf_14__01022_``, which the global router laid over 2,002 um with 1,030 um on Metal2 and Metal3 (0.32 pF of wire), where the detailed route takes 1,643 um almost all on Metal4 and Metal5 (0.18 pF); these were read with ``report_wire_length`` and ``report_checks`` in a script that was not committed. On the final database the ends that the global route stage repaired keep a median hold slack of 0.347 ns against release 1.2's 0.236 ns, and 768 of them, with 1,328 of that stage's buffers, keep more than 0.3 ns, at least 0.25 ns above the routed repair's margin.
+
+The same branch feeds the middle banks late on the routed layout too. The tree hangs ``u_bank_1`` and ``u_bank_5`` from a buffer in the channel at (1,484, 1,040) that drives 1,478 um down to ``clkbuf_leaf_14__01022_`` in the south strip at (1,480, 374), whose net climbs 1,643 um back to the channel's ``clkbuf_leaf_44__01022_``. ``u_bank_2`` and ``u_bank_6`` hang from a similar loop through (2,051, 601). The nets on the clock's way from the trunk's end hold 7.5 mm of routed wire for banks 1 and 5 and 7.1 mm for banks 2 and 6, against 4.9 mm for bank 0, and release 1.2's nets hold 4.9 to 5.4 mm for each of its banks (read on the final databases with the script above). These four banks' clock pins arrive at 1.226 to 1.255 ns against 1.061 to 1.106 ns for banks 0, 3, 4 and 7. Banks 1, 5 and 6 see a skew of -0.170, -0.168 and -0.208 ns on their inputs against -0.280 to -0.328 ns for banks 0, 3, 4 and 7, so their lead at the fast corner is about 0.1 ns shorter. Against the SRAM's own hold time on its inputs (0.32 to 0.37 ns in the paths read here, from the same tables for the 512-word and the 1,024-word macros) that takes 190, 220 and 191 buffers, against 0 to 94 for each other SRAM. Bank 5 also has the smallest lead measured at the slow corner (0.638 ns) and the derivative's worst setup path, its read.
+
+SRAM read data needs no hold buffer in either design. Its 400 ends see a positive skew (the SRAM clock leads) and still keep at least 1.362 ns of hold slack on the derivative (1.395 ns on release 1.2), because the macro's clock-to-output delay at the fast corner is far longer than the lead.
+
+Scan shift grew from 1,033 to 1,943 buffers without longer hops. The median hop is 16 um in both designs, and the hops longer than 200 um (94 and 86) carry 9 and 12 buffers. Every repaired hop but five joins flops on different clock leaves, and the hops that see more than 0.10 ns of skew rose from 154 to 672 (87% to 97% of them repaired). The mean clock arrivals of the ``core_clk`` leaves spread with a standard deviation of 0.097 ns on the derivative against 0.070 ns (1,563 and 1,457 leaves, capture arrivals of the final table). The leaves are less well balanced on the taller die, and the scan chain order plays no part. Pad paths and clock crossings changed little (+7 and +5 buffers).
+
+The hold buffers draw 0.109 mW of the derivative's 23.279 mW on the sign-off workload (0.47%), against 0.067 mW of 22.852 mW (0.29%). These come from ``make hold-power`` and ``make deep-hold-power`` at a2c52d4 over the instance tables of ``signoff run signoff/gilmer_fhb.toml --only power -j 4 --out build/signoff/hold_power_base`` and ``signoff run signoff/gilmer_fhb_deep.toml --only power -j 4 --out build/signoff/hold_power_deep``, run at aa36a0d on the same builds (the power check passed both times with the recorded figures). Their area and routing matter more than their power.
+
+A development run at a2c52d4 on a copy of the derivative's build, with the global route stage's hold repair taken out of the flow's script (not kept), rebuilt the stages from global routing in 1 min 50 s. The routed repair then found ``func_fast`` hold at -0.120 ns (TNS -2.58 ns) and added 1,553 buffers, and the final database holds 3,113 hold buffers (31,493 um2) against 4,091 (48,730 um2). The routed repair's own report closed setup at the slow corner at +0.171 ns against the record build's +0.213 ns, with 0 router markers and 0 antenna faults after the routed repair, on 45,757 cells at 52.5% utilization; it was not signed off.
+
+.. list-table:: Derivative's hold buffers without the hold repair at global route (development run)
+   :header-rows: 1
+
+   * - class
+     - as built
+     - without it
+   * - SRAM inputs
+     - 1,110
+     - 830
+   * - pad paths
+     - 111
+     - 112
+   * - scan shift
+     - 1,943
+     - 1,748
+   * - clock crossings
+     - 196
+     - 183
+   * - register to register, across
+     - 307
+     - 119
+   * - register to register, within a unit
+     - 424
+     - 121
+
+Not checked here: the development run's sign-off, the effect of a tree that keeps the middle banks' clock in the channel, and a tighter leaf balance, which no run tried.
