@@ -40,4 +40,34 @@ deep-failing-bench: deep-source
 	  > $(DEEP_FAILING_OUT).log 2>&1; status=$$?; \
 	grep -h "^ERROR" $(DEEP_FAILING_OUT)/bench/run.*.log; grep -E "^(PASS|FAIL) +bench" $(DEEP_FAILING_OUT).log; exit $$status
 
+# Mutant 100 of the sign-off's mutant check, proved to change nothing: the derivative's RMA unit against a copy
+# with DEEP_MUTANT_PATCH, as a miter of the two whose every register and output must agree, by induction
+# (deep/mutant_proof.sby). Only a proof passes; a counterexample, an undecided induction or a time-out fails.
+DEEP_MUTANT_BUILD ?= $(DEEP_BUILD)/mutant
+DEEP_MUTANT_PATCH ?= deep/mutant_100.patch
+
+.PHONY: deep-mutant-proof
+deep-mutant-proof: deep-source
+	rm -rf $(DEEP_MUTANT_BUILD) && mkdir -p $(DEEP_MUTANT_BUILD)/rtl
+	cp $(DEEP_SOURCE)/rtl/fhb_rma.sv $(DEEP_MUTANT_BUILD)/rtl/
+	patch -d $(DEEP_MUTANT_BUILD) -p1 --no-backup-if-mismatch --quiet --force < $(DEEP_MUTANT_PATCH)
+	@! cmp -s $(DEEP_SOURCE)/rtl/fhb_rma.sv $(DEEP_MUTANT_BUILD)/rtl/fhb_rma.sv || \
+	  { echo "deep-mutant-proof: FAIL, $(DEEP_MUTANT_PATCH) changes nothing"; exit 1; }
+	sed 's/^module fhb_rma #(/module fhb_rma_reference #(/' $(DEEP_SOURCE)/rtl/fhb_rma.sv > $(DEEP_MUTANT_BUILD)/fhb_rma_reference.sv
+	sed 's/^module fhb_rma #(/module fhb_rma_mutant #(/' $(DEEP_MUTANT_BUILD)/rtl/fhb_rma.sv > $(DEEP_MUTANT_BUILD)/fhb_rma_mutant.sv
+	grep -q '^module fhb_rma_reference #(' $(DEEP_MUTANT_BUILD)/fhb_rma_reference.sv
+	grep -q '^module fhb_rma_mutant #(' $(DEEP_MUTANT_BUILD)/fhb_rma_mutant.sv
+	cp deep/mutant_proof.sby deep/mutant_proof.sv $(DEEP_SOURCE)/rtl/fhb_clock_gate.sv $(DEEP_MUTANT_BUILD)/
+	@cd $(DEEP_MUTANT_BUILD) && $(PROVE_RUN) mutant_proof.sby > proof.log 2>&1; status=$$?; \
+	verdict=$$(cut -d ' ' -f 1 mutant_proof/status 2>/dev/null); \
+	seconds=$$(sed -n 's/.*Elapsed clock time .*(\([0-9]*\)).*/\1/p' proof.log); \
+	if [ $$status -eq 0 ] && [ "$$verdict" = PASS ]; then \
+	  echo "deep-mutant-proof: PASS, $(DEEP_MUTANT_PATCH) proved equal to the unit by induction ($$seconds s)"; exit 0; fi; \
+	grep -E "summary: +(counterexample|failed assertion)" proof.log | sed 's/.*summary: *//'; \
+	step=$$(grep -o -m1 "failed assertion .* step [0-9]*" proof.log | grep -o "[0-9]*$$"); \
+	if [ "$$verdict" = FAIL ] && [ -n "$$step" ]; then \
+	  echo "deep-mutant-proof: FAIL, counterexample $$step steps from reset ($(DEEP_MUTANT_BUILD)/mutant_proof/engine_0/trace.vcd)"; \
+	else echo "deep-mutant-proof: FAIL, no proof ($${verdict:-no status}, exit $$status); see $(DEEP_MUTANT_BUILD)/proof.log"; fi; \
+	exit 1
+
 include deep/flow.mk
