@@ -5,7 +5,7 @@ CASES_BUILD ?= $(FLOW_BUILD)/cases
 CASE_SIM_THREADS ?= $(THREADS)
 CASES = utilization utilization_placed utilization_above spares decap clocks clock_spread signal_layers gds_seal_ring gds_pin masks_base_layer \
   scan_shift scan_capture_closed scan_capture_open scan_capture_order reset_state reset_state_netlist equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write mutant_sram_write mutant_overflow floorplan_pads floorplan_lockup floorplan_utilization \
-  spares_eco eco_bench_bist eco_bench_sync deep_bench_bist
+  spares_eco eco_bench_bist eco_bench_sync deep_bench_bist deep_mutant_proof
 
 .PHONY: check-cases scan-table $(addprefix case-,$(CASES))
 
@@ -342,3 +342,11 @@ deep_bench_bist_make = $(MAKE) --no-print-directory deep-source && cp -r build/d
   sed "s|build/deep/source/|$(case_dir)/source/|g" deep/design.json > $(case_dir)/design.json
 deep_bench_bist_args = DEEP_FAILING_DESIGN=$(case_dir)/design.json DEEP_FAILING_OUT=$(case_dir)/signoff
 deep_bench_bist_expect = memory BIST took 5129 core cycles, expected 10249 for 1024-word banks
+
+# the derivative's mutant proof on a copy of its RMA unit that differs at the pins, flow 0's margin compare reversed
+deep_mutant_proof_target = deep-mutant-proof
+deep_mutant_proof_needs = deep/design.json
+deep_mutant_proof_input = the derivative's RMA unit with tests/cases/margin_compare_reversed.patch, whose flow 0 keeps the larger of two margins (deep_mutant_proof/mutant)
+deep_mutant_proof_make = $(MAKE) --no-print-directory deep-source
+deep_mutant_proof_args = DEEP_MUTANT_PATCH=tests/cases/margin_compare_reversed.patch DEEP_MUTANT_BUILD=$(case_dir)/mutant
+deep_mutant_proof_expect = ^deep-mutant-proof: FAIL, counterexample [0-9]+ steps from reset
