@@ -722,10 +722,40 @@ Bad inputs and mutants
 
 The derivative's sign-off at commit 9a4d2d8 (record run of the run record "Derivative gilmer_fhb_deep, first full pass", ``signoff run signoff/gilmer_fhb_deep.toml --record``) read these figures of its bench:
 
-- Mutants: 28 of 30 caught over all modules (93.3%, bar 85%), one more proved equivalent; 19 of 20 in control logic (95%), one more proved equivalent. The survivors over all modules are release 1.2's 18 (the ingress reset synchronizer's bypass) and 25 (``stage_addr_q`` never reset), for which no test can exist at the pins (Release 1.1, above). The control survivor is 100: ``margin_seen_q[0]`` stuck at 1 in the term ``!margin_seen_q[f]`` of ``margin_least_q`` in the RMA unit. It is equivalent by reasoning, not by a proof: ``margin_seen_q`` is 0 only after a reset or after a read with no measurement in its cycle, and both leave ``margin_least_q`` at 0x7FFFFF (``MARGIN_NONE``). A measured margin is below 4,915,200 cycles, the modulus of the arrival time (specification, Descriptors), and so below 0x7FFFFF, so the compare alone takes the first margin exactly as the forced term does. The mutant check lists it as a survivor, since its proof did not end with a verdict.
+- Mutants: 28 of 30 caught over all modules (93.3%, bar 85%), one more proved equivalent; 19 of 20 in control logic (95%), one more proved equivalent. The survivors over all modules are release 1.2's 18 (the ingress reset synchronizer's bypass) and 25 (``stage_addr_q`` never reset), for which no test can exist at the pins (Release 1.1, above). The control survivor is 100: ``margin_seen_q[0]`` stuck at 1 in the term ``!margin_seen_q[f]`` of ``margin_least_q`` in the RMA unit. It changes nothing at the pins after a reset, which ``make deep-mutant-proof`` proves by induction (Proof of survivor 100, below). The mutant check still lists it as a survivor, because its own proof, which starts from all zeros, reached its frame limit without a verdict.
 - Coverage: 98.92% of lines and 97.19% of branches.
 - Bench: the twelve runs took 117 s of CPU on the RTL, against the sign-off's guidance of 40 s; the three figures are 2.99 core cycles per ingress word, a basic frame every 32 core cycles and a playout latency of 7 core cycles.
 - Gate level: all 25 runs of ``gatesim`` passed on the synthesized and routed netlists from three random starts and from all ones, the ``mbist`` run at the mended return monitor among them.
+
+Proof of survivor 100
+---------------------
+
+``make deep-mutant-proof`` compares the derivative's RMA unit (``fhb_rma`` with ``BANK_WORDS`` = 1,024 and ``REORDER_SLOTS`` = 64) with a copy to which ``deep/mutant_100.patch`` applies mutant 100, for flow 0 alone as the mutant check draws it. Both copies are made from the derivative's ``fhb_rma.sv`` under ``build/deep/source`` on every run, so ``rtl/`` and the derivative's patches stay as they are. A miter drives both copies from the same inputs and asserts in every step that every output is equal and that every register and clock-gate latch holds the same value in both, 1,629 register bits and 76 latches in each copy. The clock, the reset, ``scan_en`` and all other inputs are free, and the clock may change in any step, so asynchronous resets and the loads of gated registers are taken at whatever step they come. The kit's gating cell is read as its own model describes it, a latch that is open while the clock is low. Both copies start from all zeros with the reset held until the first clock edge, and the x constants of the RTL are read as 0 in both.
+
+Equality of the two copies alone is not inductive. A state in which ``margin_seen_q[0]`` is 0 and ``margin_least_q[0]`` holds a margin is the same in both copies, but the next margin of flow 0 parts them, because the unit takes it and the mutant takes it only if it is smaller. No run from reset reaches such a state, so the proof also asserts this invariant in the unmutated copy:
+
+    ``margin_seen_q[0]`` is 1, or ``margin_least_q[0]`` is ``MARGIN_NONE`` (0x7FFFFF).
+
+The reset and a read with no measurement of flow 0 in its cycle clear ``margin_seen_q[0]`` and load ``MARGIN_NONE``. Every other load of the pair sets ``margin_seen_q[0]``. Under the invariant the mutant's forced term is redundant. While ``margin_seen_q[0]`` is 0 the least margin is 0x7FFFFF, the largest 23-bit value, so the compare alone takes every value below it, and a value of 0x7FFFFF leaves the register as it was, whether it is written or not. The equivalence therefore needs no bound on the margin, and it also holds for loads in scan shift, where ``scan_en`` opens the gate with no measurement and any value on ``margin_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - run
+     - commit
+     - result
+   * - ``make deep-mutant-proof``, mutant 100
+     - 428e1c1
+     - Base case of 6 steps and induction step of 6 steps both pass: successful proof by k-induction in 182 s, the base case and the induction step in one process each
+   * - the same job with the invariant's assertion taken out (development run)
+     - 428e1c1
+     - The induction step fails from a state with ``margin_seen_q[0]`` = 0 and ``margin_least_q[0]`` = 0x040001, where a margin of 0x240001 on flow 0 is taken by the unit and not by the mutant (22 s). No verdict.
+   * - ``make case-deep_mutant_proof``, the compare of flow 0 reversed (``tests/cases/margin_compare_reversed.patch``)
+     - 244a8e8
+     - ``deep-mutant-proof: FAIL, counterexample 5 steps from reset``. After a first margin of 0x6FFFFF on flow 0, a load of 0x2FFFFF leaves 0x2FFFFF in the unit and 0x6FFFFF in the copy (11 s).
+
+The base case starts from all zeros, but the induction step holds for every pair of equal states that meets the invariant, and a reset puts both copies into such a pair from any start they share. The mutant and the unit therefore agree at every output on every run that begins with ``rst_n`` low, which resets the RMA unit through the core domain's synchronizer. The integration manual counts power-up among the resets (Integration, Resets), and every run of the bench begins with one. From a start without it the two can differ: a state like the one of the development run above shows at the pins on the next FLOW_MARGIN read of flow 0, so the mutant is equivalent only for starts through a reset, and a proof from all zeros, such as the mutant check's, cannot show it equivalent. The equivalence tool's sequential comparison of the same two copies from reset paired every other register but found no relation that excludes that state and ended with no answer (exit 2) (Tools, Mutant proof).
 
 Weaknesses of the derivative's bench
 ------------------------------------
