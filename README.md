@@ -207,7 +207,7 @@ Its die departs from the base's outline. The base is pad-limited at 4,100 x 1,70
 
 Figures of the first full pass, commit 9cf450d (`runs/deep_first_pass.rst`): 33,582 cells at synthesis (ceiling 64,000; release 1.2 30,798); 46,852 routed cells at 53.44% of the cell region's free rows; bank read path +0.463 ns at placement with the SRAM clock lead, +0.182 ns after the clock tree and +0.076 ns at sign-off, the design's worst setup path; hold +0.084 ns; 23.28 mW; the rebuilt digests of release 1.2 and ECO 2 unchanged. Its sign-off ended SIGNOFF FAIL: 26 checks passed; `gatesim` failed on the routed netlist's `mbist` run, a bench fault at the return pins in scan shift that commit 2462e5d mends; `record` failed for want of a recorded row; `routing` open on the top-layer item (tool: row). The RTL is frozen at commit 9cf450d's `deep/rtl.patch` (specification, Derivative gilmer_fhb_deep, RTL freeze). The outline's derivation is in the floorplan manual, section Derivative gilmer_fhb_deep.
 
-The record run at commit 9a4d2d8 (same file, section "Record run at 9a4d2d8") rebuilt all three DEFs byte for byte and ran the whole sign-off with `--record`: every `gatesim` run passed, the mended `mbist` run on the routed netlist among them, and the derivative's row is in `runs/signoff.csv`. Mutants caught 28 of 30 over all modules and 19 of 20 in control logic, coverage 98.92% of lines and 97.19% of branches. Its two failures were the pending rows for those two items with nothing left under them, which commit 2067096 removes. The whole sign-off at commit 2067096, in another fresh clone that rebuilt the same routed DEF, ended SIGNOFF OPEN: 28 checks passed, `gatesim` 24 of 24 and `record` 18 of 18 among them, and the one open item is the top-layer item of `routing` on its tool: row; only SIGNOFF PASS signs a design off, so the derivative is not signed off. Both netlists of the derivative are proved equal to its RTL (`make deep-equivalence`, placed and final), and the floorplan check of its outline passed in the record run.
+The record run at commit 9a4d2d8 (same file, section "Record run at 9a4d2d8") rebuilt all three DEFs byte for byte and ran the whole sign-off with `--record`: every `gatesim` run passed, the mended `mbist` run on the routed netlist among them, and the derivative's row is in `runs/signoff.csv`. Mutants caught 28 of 30 over all modules and 19 of 20 in control logic, coverage 98.92% of lines and 97.19% of branches. The control survivor, mutant 100 in the RMA unit, is proved by induction to change nothing after a reset (`make deep-mutant-proof`, 182 s at commit 428e1c1; Verification manual, Proof of survivor 100). Its two failures were the pending rows for those two items with nothing left under them, which commit 2067096 removes. The whole sign-off at commit 2067096, in another fresh clone that rebuilt the same routed DEF, ended SIGNOFF OPEN: 28 checks passed, `gatesim` 24 of 24 and `record` 18 of 18 among them, and the one open item is the top-layer item of `routing` on its tool: row; only SIGNOFF PASS signs a design off, so the derivative is not signed off. Both netlists of the derivative are proved equal to its RTL (`make deep-equivalence`, placed and final), and the floorplan check of its outline passed in the record run.
 
 `make deep-ir-peak` at commit df94722 on the same routed DEF found the base's peak span, 578 basic frames (150.520 us, 18,496 core cycles), with each flow's ring at the top of its own bank, so that all 4,342 writes and 4,336 reads of the pool in the span fall above word 511 in every bank. The span draws 34.26 mW, 16.67 mW of it in the core grid, and at 1.25 times that the worst static drop is 2.90 mV (0.241%) on VDD and 2.79 mV (0.232%) on VSS, against the 2% requirement (`runs/deep_ir_peak.rst`; maps `doc/ir_map_deep_*.csv` and `doc/images/ir_deep_*.png`).
 
