@@ -32,13 +32,13 @@ early: $(FLOW_BUILD)/detail_place.def
 floorplan-check: $(FLOW_BUILD)/detail_place.odb
 	CHECK_STAGE=detail_place $(PNR_RUN) -log $(FLOW_BUILD)/logs/floorplan_check.log scripts/check_floorplan.tcl
 
-# the whole sign-off of both levels: release 1.2's final layout and ECO 2 on it, each followed by the project's
-# own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the whole sign-off of the three levels: release 1.2's final layout, ECO 2 on it and the derivative
+# gilmer_fhb_deep, each followed by the project's own checks; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-frozen
-signoff: signoff-frozen eco2-signoff
+signoff: signoff-frozen eco2-signoff deep-signoff
 
 # the sign-off run stands on a line of its own, so that make -n does not start it; its verdict is read
 # back after the own checks, so that both run whatever the other finds

@@ -73,17 +73,32 @@ deep-check-cases: $(DEEP_SOURCE)/patched
 	$(DEEP_MAKE) check-cases CASES="$(DEEP_CASES)"
 
 # the banks' read path at the slow corner, from the macros' read data into the read registers, on a placed
-# stage (ideal clocks, without and with the sram clock lead) or on one behind the clock tree
+# stage (ideal clocks, without and with the sram clock lead) or on one behind the clock tree, where each sram's
+# lead and worst read follow; READ_PATH_SPEF reads the final stage with another extraction, such as the sign-off's
 READ_PATH_STAGE ?= detail_place
+READ_PATH_SPEF ?=
 
 deep-read-path: deep-$(READ_PATH_STAGE)
-	$(DEEP_MAKE) READ_PATH_STAGE=$(READ_PATH_STAGE) deep-read-path-run
+	$(DEEP_MAKE) READ_PATH_STAGE=$(READ_PATH_STAGE) READ_PATH_SPEF=$(READ_PATH_SPEF) deep-read-path-run
 
 .PHONY: deep-read-path-run
 deep-read-path-run:
-	READ_PATH_STAGE=$(READ_PATH_STAGE) $(PNR_RUN) -log $(FLOW_LOGS)/read_path_$(READ_PATH_STAGE).log deep/read_path.tcl \
+	READ_PATH_STAGE=$(READ_PATH_STAGE) READ_PATH_SPEF=$(READ_PATH_SPEF) $(PNR_RUN) -log $(FLOW_LOGS)/read_path_$(READ_PATH_STAGE).log deep/read_path.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(FLOW_LOGS)/read_path_$(READ_PATH_STAGE).log; exit 1; }
-	@grep -E "^read path|\((MET|VIOLATED)\)" $(FLOW_LOGS)/read_path_$(READ_PATH_STAGE).log
+	@grep -E "^read (path|lead)|\((MET|VIOLATED)\)" $(FLOW_LOGS)/read_path_$(READ_PATH_STAGE).log
+
+# the derivative's sign-off and own checks on its final layout, the third level of make signoff;
+# DEEP_SIGNOFF_FLAGS=--record renews its row of runs/signoff.csv
+DEEP_SIGNOFF_OUT ?= build/signoff/deep
+DEEP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+.PHONY: deep-signoff
+deep-signoff: deep-source
+	$(DEEP_MAKE) final gds
+	-signoff run $(DEEP_CONFIG) -j $(THREADS) --out $(DEEP_SIGNOFF_OUT) $(DEEP_SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory deep-checks
+	@$(PYTHON) -c 'import json, sys; verdict = json.load(open("$(DEEP_SIGNOFF_OUT)/report.json"))["verdict"]; \
+	  print("gilmer_fhb_deep sign-off verdict:", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'
 
 # the derivative's constraints and placement before routing
 DEEP_EARLY_OUT ?= build/signoff/deep_early

@@ -5,11 +5,13 @@ set stage [setting READ_PATH_STAGE detail_place]
 set placed [expr {$stage in {detail_place sram_registers}}]
 load_checkpoint $stage [expr {$placed ? "ideal" : "scenes"}]
 
-# the final stage is read with the routed repair's extraction at the slow corner
+# the final stage is read with the routed repair's extraction at the slow corner, or with another, such as
+# the sign-off's, given in READ_PATH_SPEF
 if {$stage eq "final"} {
+  set spef [setting READ_PATH_SPEF $build_dir/eco_slow.spef]
   foreach scene [scene_names] {
     if {[string match *_slow $scene]} {
-      read_spef -corner $scene $build_dir/eco_slow.spef
+      read_spef -corner $scene $spef
     }
   }
 } else {
@@ -59,4 +61,15 @@ if {$placed} {
   read_path "$stage, ideal clocks with the sram clock lead of $sram_clock_lead ns" $report
 } else {
   read_path "$stage, propagated clocks, func mode" $report
+
+  # each sram's lead over its read registers and its worst read
+  source [file join [file dirname [info script]] .. flow sram_lead.tcl]
+  foreach port [sram_read_ports] {
+    lassign $port inst clock pins registers
+    set arrival [get_property [sta::db_to_sta_pin $clock] arrival_max_rise]
+    set side [string index [[$clock getMTerm] getName] 0]
+    set path [lindex [find_timing_paths -from [get_pins [$inst getName]/${side}_DOUT*] -path_delay max -scenes func_slow] 0]
+    puts [format "read lead %-36s %s lead %.3f ns, read slack %.3f ns" [$inst getName] [[$clock getMTerm] getName] \
+      [expr {[mean_arrival_of $registers] - $arrival}] [get_property $path slack]]
+  }
 }
