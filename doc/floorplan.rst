@@ -441,3 +441,46 @@ The first estimate takes the derivative's standard cells at the floorplan, 779,1
      - 53.44%
 
 The routed cells grew to 1.201 times the floorplan's area, against the base's 1.172. The own utilization check passes, inside its band of half a point about 53%. By the rule of the section Cell region height these routed cells would ask for 1.1 rows more (347 rows, 53.05% if the cells stayed the same), which one of the five decap rows would give without changing the die. The outline is frozen at 346 rows with the derivative's RTL (specification, Planned size and RTL freeze) since the check passes at 346 and the die stays the same either way; a later pass whose utilization leaves the band moves the region by whole rows inside the same die. The region ends 64.45 um above row B, more than the halo the floorplan asks for.
+
+CPRI domain
+-----------
+
+``cpri_clk`` clocks 53 registers: the CPRI crossing's read side with its write-pointer synchronizer, the running, underrun and output registers of ``u_cpri_tx`` and the two stages of the CPRI reset synchronizer. On the taller core the placer had put the crossing's storage and read side in the north band, next to the framer's write data from ``u_cw_ram`` and the rebuilder, while the output registers stayed by the CPRI pads 1.2 mm further south and the reset synchronizer sat in the channel. Those three groups spread the clock over 0.042 ns at sign-off, where the limit is 0.011 ns, and a tighter bound on the tree could not reach it, since the tree builder's own estimate of the routing's share alone was 47 ps.
+
+The flow therefore places the domain by design (``flow/clock_cluster.tcl``, ``DEEP_CLOCK_CLUSTER``). Before global placement every register of the clock goes into a placement region of 160 x 121 um (32 rows) against the core's south edge, centred on the span of the 18 output pads that they drive, from (2,979.84, 355.32) to (3,139.68, 476.28). The output pads lie from x = 2,380 to 3,740 um, so the middle of the box is at most 680 um from any of them, and the cpri_clk pad at x = 2,300 um feeds the box over one buffered wire. Other cells may share the region. The crossing's storage (288 flip-flops of ``core_clk`` behind 16 clock gates) is left to the placer, which puts it where its write bus from the framer and its read multiplexer into the box are shortest: in the east column between ``u_map_ram``, ``u_bank_3`` and the core's east edge, at x = 3,395 to 3,526 um and y = 524 to 886 um, with the write side's pointers between it and the box. Neither the framer nor ``u_cw_ram`` had to move.
+
+.. list-table:: Register clock spread of gilmer_fhb_deep, slow corner (``make deep-clock-spread``)
+   :header-rows: 1
+
+   * - layout
+     - ``core_clk`` (0.3 ns)
+     - ``eth_rx_clk`` (0.110 ns)
+     - ``cpri_clk`` (0.011 ns)
+   * - first pass, clock tree
+     - 0.175
+     - 0.075
+     - 0.028
+   * - first pass, routed
+     - 0.280
+     - 0.079
+     - 0.042
+   * - CPRI domain in its box, clock tree
+     - 0.205
+     - 0.072
+     - 0.003
+   * - CPRI domain in its box, routed
+     - 0.278
+     - 0.091
+     - 0.005
+
+SRAM clock lead
+---------------
+
+The banks' read path is the macro's clock-to-output and the read register's setup. The 1,024-word bank's clock-to-output is 7.83 ns at the slow corner, about 1 ns more than the 512-word bank's, so the derivative's banks need more lead than the base's 0.7 ns. The tree is still built for 0.7 ns, the lead that hold into the SRAMs asks for (section Clock trees): built for 0.85 ns, the tree builder clocked the registers later and unevenly, and ``core_clk`` spread 0.32 ns on the routes. The routed repair then brings every SRAM to a lead of 0.85 ns over the mean clock arrival of the registers that take its read data (``flow/sram_lead.tcl``, ``DEEP_SRAM_LEAD_AIM``). A pin more than 0.03 ns late leaves its leaf for the nearest net higher up the tree that arrives at least a buffer's delay ahead of its aim, through a buffer of its own. A pin early by more than a buffer's delay gets a buffer of its own on its leaf. The buffer's size, from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, is the one that brings the pin latest while it still keeps the lead, within a clock slew of 0.22 ns at the slow corner. A lead above the aim costs only the setup of the SRAM's inputs, which have 5.2 ns to spare, so an early pin keeps its lead where no buffer leaves at least 0.85 ns.
+
+The tree builder's estimates do not hold the lead through routing. On the first pass the leads were 0.57 to 0.76 ns after the tree and 0.61 to 1.00 ns on the routes, since a bank whose clock pin shared a leaf with registers kept the leaf's late arrival and one on a leaf of its own gained the trunk's faster routes. Moving pins at the clock tree stage changed the routes enough to spread ``core_clk`` past its limit (0.315 ns), so only the routed repair moves them, on the extracted routes. The leads and reads of each run are in the run record "Derivative gilmer_fhb_deep, closure".
+
+Hold repair
+-----------
+
+On the global routes the derivative's clock read up to 0.37 ns late in the middle of the core, against the extraction, and hold repair there took 2,101 buffers where release 1.2 took 830 (run record "Derivative gilmer_fhb_deep, first full pass", section Hold repair by class). The derivative therefore repairs hold after the clock tree and in the routed repair only (``DEEP_GLOBAL_ROUTE_HOLD_REPAIR``).
