@@ -1,6 +1,6 @@
 # gilmer-fhb
 
-gilmer-fhb is a fronthaul bridge chip in IHP SG13G2. It takes 1 Gb/s Ethernet fronthaul (eCPRI IQ data and IEEE 1914.3 structure-aware packets for up to eight antenna-carrier flows) on a 16-bit stream at 62.5 MHz, reorders each flow's packets by sequence number, holds them to their presentation time and rebuilds them into CPRI option 2 basic frames on a 16-bit link at 61.44 MHz. eCPRI remote memory access messages on the same input configure the chip and are answered on an 8-bit return stream. The core runs at 122.88 MHz from the board's radio reference. The chip is one flat level with 85 pads and 12 SRAM macros, on a pad-limited die of 4.10 x 1.70 mm.
+gilmer-fhb is a fronthaul bridge chip in IHP SG13G2. It takes 1 Gb/s Ethernet fronthaul (eCPRI IQ data and IEEE 1914.3 structure-aware packets for up to eight antenna-carrier flows) on a 16-bit stream at 62.5 MHz, reorders each flow's packets by sequence number, holds them to their presentation time and rebuilds them into CPRI option 2 basic frames on a 16-bit link at 61.44 MHz. eCPRI remote memory access messages on the same input configure the chip and are answered on an 8-bit return stream. The core runs at 122.88 MHz from the board's radio reference. The chip is one flat level with 85 pads and 12 SRAM macros, on a pad-limited die of 4.10 x 1.70 mm. The project holds two parts: the base part, whose current release is release 1.3 (release 1.2's layout with ECO 2), and the derivative `gilmer_fhb_deep`, with twice the reorder store in eight 1,024-word banks on a core-limited die of 4.10 x 2.04 mm (section Derivative gilmer_fhb_deep).
 
 ![routed chip](doc/images/layout.png)
 
@@ -249,7 +249,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make checks` | the project's own checks on the final layout (utilization, spares, decap, clocks, signal layers, GDS, scan shift, scan capture, reset state, clock spread) |
 | `make scan-capture` | loads the scan chains of a netlist, captures once through open and closed clock gates and compares every flip-flop with the RTL's next state |
 | `make model` | the two protocol models (needs the Debian package `rumur`) |
-| `make signoff` | builds both levels to the GDS, release 1.2 and ECO 2 on it, runs each level's whole sign-off and then its own checks (`make -j2 signoff` runs them side by side) |
+| `make signoff` | builds the three levels to the GDS, release 1.2, ECO 2 on it and the derivative, runs each level's whole sign-off and then its own checks (`make -j3 signoff` runs them side by side) |
 | `make eco-source` | the patched copy of `rtl/` and `tb/` under `build/eco2/source`, from the patches in `eco/` |
 | `make eco2`, `make eco2-gds` | ECO 2 on release 1.2's routed database (`eco/eco2.tcl`), its netlist, and its merged GDS with seal ring and fill |
 | `make eco2-function` | the ECO level's lock, design and bench checks on the patched copy |
@@ -263,6 +263,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make deep-read-path [READ_PATH_STAGE=cts]`, `make deep-early` | the banks' read path at the slow corner on a placed or clock-tree stage, and the early sign-off of the derivative's placement |
 | `make deep-equivalence [EQ_STAGE=final]`, `make deep-floorplan-check` | the equivalence proof of the derivative's placed (or final) netlist against its RTL, and its floorplan check |
 | `make deep-ir-peak` | the peak span's power on the derivative's final netlist, with each ring at the top of its own bank, and the static drop of each rail at 1.25 times it, with its own maps in `doc/` |
+| `make deep-signoff` | the derivative's whole sign-off on its final layout and then `make deep-checks`; `DEEP_SIGNOFF_FLAGS=--record` renews its row of `runs/signoff.csv` |
+| `make hold-classes`, `make deep-hold-classes [HOLD_STAGE=cts]`, `make deep-hold-power` | each level's hold buffers sorted by the class of path they repair, with their area, the skew each class sees and their power from a sign-off power table |
+| `make deep-mutant-proof` | the induction proof that control survivor 100 of the derivative's mutant check leaves the RMA unit unchanged after a reset |
 | `make deep-scan-table`, `make deep-check-cases` | the derivative's chain table `tests/scan_chains_deep.rst` from its routed netlist, and each own check on a bad input made from its build, where it must fail |
 
 ## Tools
