@@ -414,3 +414,4 @@ Records
 - ``deep_first_pass.rst``: the derivative gilmer_fhb_deep's first full pass: rebuilt digests of release 1.2 and ECO 2, outline, cells, read path, sign-off verdict with failing items by class, own checks, congestion and picture.
 - ``deep_ir_peak.rst``: the derivative's peak span with its rings in the banks' upper words, its power, and the static drop of each rail at 1.25 times it, with the bad inputs of the bank count and the limit.
 - ``release_1_3.rst``: the release run of release 1.3, both levels' sign-off verdicts, the ECO level's own checks, masks and bad inputs.
+- ``deep_closure.rst``: the derivative's closure: the CPRI domain in one box under its pads, the SRAM lead held on the routes, hold repair left to the clock tree and the routes, the development runs, each SRAM's lead and read, hold buffers by class and the own checks.
