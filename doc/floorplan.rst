@@ -439,8 +439,13 @@ The first estimate takes the derivative's standard cells at the floorplan, 779,1
      - 46,852 on 935,806 um2
      - 1,751,194
      - 53.44%
+   * - closure (commit a0e839d, setting 1,309)
+     - 346 rows, 1,307.88 um
+     - 45,849 on 920,373 um2
+     - 1,751,194
+     - 52.56%
 
-The routed cells grew to 1.201 times the floorplan's area, against the base's 1.172. The own utilization check passes, inside its band of half a point about 53%. By the rule of the section Cell region height these routed cells would ask for 1.1 rows more (347 rows, 53.05% if the cells stayed the same), which one of the five decap rows would give without changing the die. The outline is frozen at 346 rows with the derivative's RTL (specification, Planned size and RTL freeze) since the check passes at 346 and the die stays the same either way; a later pass whose utilization leaves the band moves the region by whole rows inside the same die. The region ends 64.45 um above row B, more than the halo the floorplan asks for.
+The routed cells grew to 1.201 times the floorplan's area, against the base's 1.172. The own utilization check passes, inside its band of half a point about 53%. By the rule of the section Cell region height these routed cells would ask for 1.1 rows more (347 rows, 53.05% if the cells stayed the same), which one of the five decap rows would give without changing the die. The outline is frozen at 346 rows with the derivative's RTL (specification, Planned size and RTL freeze) since the check passes at 346 and the die stays the same either way; a later pass whose utilization leaves the band moves the region by whole rows inside the same die. The region ends 64.45 um above row B, more than the halo the floorplan asks for. At the closure, which repairs hold on fewer buffers (section Hold repair), the routed cells came to 1.181 times the floorplan's area and 52.56% of the same region, 0.06 points above the check's floor.
 
 CPRI domain
 -----------
