@@ -34,11 +34,15 @@ DEEP_SRAM_LEAD_TOLERANCE ?= 0.03
 # class), so the derivative repairs hold after the tree and on the routes alone
 DEEP_GLOBAL_ROUTE_HOLD_REPAIR ?= 0
 
+# with the CPRI crossing in the east column, the 800 um window over u_map_ram and u_bank_3 held 24.3% of Metal5
+# under the kit's 25% with the base's gap fill on one grid, so the derivative aligns the squares to each gap
+DEEP_GAP_FILL_OPTIONS ?= --align each
+
 DEEP_SETTINGS = FLOW_BUILD=$(DEEP_FLOW) TOP=$(DEEP_TOP) RTL_FILES="$(DEEP_RTL_FILES)" MACROS="$(DEEP_MACROS)" \
   THREADS=$(DEEP_THREADS) DIE_HEIGHT=$(DEEP_DIE_HEIGHT) CELL_REGION_HEIGHT=$(DEEP_CELL_REGION_HEIGHT) \
   PLACE_SETUP_MARGIN=$(DEEP_PLACE_SETUP_MARGIN) CLOCK_CLUSTER="$(DEEP_CLOCK_CLUSTER)" \
   SRAM_LEAD_AIM=$(DEEP_SRAM_LEAD_AIM) SRAM_LEAD_TOLERANCE=$(DEEP_SRAM_LEAD_TOLERANCE) \
-  GLOBAL_ROUTE_HOLD_REPAIR=$(DEEP_GLOBAL_ROUTE_HOLD_REPAIR) \
+  GLOBAL_ROUTE_HOLD_REPAIR=$(DEEP_GLOBAL_ROUTE_HOLD_REPAIR) GAP_FILL_OPTIONS="$(DEEP_GAP_FILL_OPTIONS)" \
   CHECK_BUILD=$(DEEP_BUILD)/checks SIM_BUILD=$(DEEP_BUILD)/sim SIM_DEFINES=DESIGN_TOP=$(DEEP_TOP) \
   PINOUT_TABLE=doc/pinout_deep.csv
 
@@ -112,10 +116,11 @@ ifeq ($(FLOW_BUILD),$(DEEP_FLOW))
 DEEP_VALUES_outline = die height $(DIE_HEIGHT), cell region height $(CELL_REGION_HEIGHT)
 DEEP_VALUES_placement = setup margin $(PLACE_SETUP_MARGIN)
 DEEP_VALUES_routing = global route hold repair $(GLOBAL_ROUTE_HOLD_REPAIR)
+DEEP_VALUES_fill = gap fill $(GAP_FILL_OPTIONS)
 DEEP_VALUES_cluster = clock cluster $(CLOCK_CLUSTER)
 DEEP_VALUES_lead = sram clock lead $(SRAM_CLOCK_LEAD), aim $(SRAM_LEAD_AIM), tolerance $(SRAM_LEAD_TOLERANCE)
 $(shell mkdir -p $(DEEP_FLOW))
-$(foreach name,outline placement cluster lead routing,$(shell echo '$(DEEP_VALUES_$(name))' | cmp -s - $(DEEP_FLOW)/$(name).txt \
+$(foreach name,outline placement cluster lead routing fill,$(shell echo '$(DEEP_VALUES_$(name))' | cmp -s - $(DEEP_FLOW)/$(name).txt \
   || echo '$(DEEP_VALUES_$(name))' > $(DEEP_FLOW)/$(name).txt))
 
 $(DEEP_FLOW)/floorplan.odb: $(DEEP_FLOW)/outline.txt
@@ -123,6 +128,7 @@ $(DEEP_FLOW)/global_place.odb: $(DEEP_FLOW)/cluster.txt
 $(DEEP_FLOW)/detail_place.odb: $(DEEP_FLOW)/placement.txt
 $(DEEP_FLOW)/cts.odb: $(DEEP_FLOW)/lead.txt
 $(DEEP_FLOW)/global_route.odb: $(DEEP_FLOW)/routing.txt
+$(DEEP_FLOW)/final.gds: $(DEEP_FLOW)/fill.txt
 endif
 
 # The base's peak power and static drop on the derivative's final database, with its own feed points and

@@ -13,6 +13,7 @@ FILL_OPTIONS ?= -rd no_activ
 # over the SRAM rows the kit's Metal5 fill left 800 um windows at 23.6%, under the kit's 25% minimum,
 # so the gaps of these layers (GDS numbers) get squares of their own
 GAP_FILL_LAYERS ?= 67
+GAP_FILL_OPTIONS ?=
 
 # layouts of every master; the bond pad's comes with its LEF in the flow platform
 CELL_GDS ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -56,7 +57,7 @@ $(FLOW_BUILD)/%.gds: $(GDS_BUILD)/%_metal.gds flow/gds_fill_front.py flow/gds_fi
 	$(PYTHON) flow/gds_fill_front.py $< --top $(TOP) --out $(GDS_BUILD)/$*_front.gds > $(GDS_BUILD)/$*_front.log 2>&1 \
 	  || { tail -20 $(GDS_BUILD)/$*_front.log; exit 1; }
 	$(PYTHON) flow/gds_fill_metal.py $(GDS_BUILD)/$*_front.gds --top $(TOP) --out $(GDS_BUILD)/$*_gaps.gds \
-	  $(foreach layer,$(GAP_FILL_LAYERS),--layer $(layer)) >> $(GDS_BUILD)/$*_front.log 2>&1 \
+	  $(foreach layer,$(GAP_FILL_LAYERS),--layer $(layer)) $(GAP_FILL_OPTIONS) >> $(GDS_BUILD)/$*_front.log 2>&1 \
 	  || { tail -20 $(GDS_BUILD)/$*_front.log; exit 1; }
 	@cat $(GDS_BUILD)/$*_front.log
 	rm $(GDS_BUILD)/$*_front.gds

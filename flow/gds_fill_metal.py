@@ -8,6 +8,8 @@ parser.add_argument("gds")
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--layer", type=int, action="append", required=True, help="GDS layer number of a metal")
+parser.add_argument("--align", choices=["grid", "each"], default="grid",
+                    help="squares on one grid over the die, or aligned to each free area")
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -42,7 +44,13 @@ for number in args.layer:
     square.shapes(filled).insert(db.Box(0, 0, um(side), um(side)))
     before = db.Region(top.begin_shapes_rec(filled)).area()
     pitch = um(side + space)
-    top.fill_region(free, square.cell_index(), db.Box(0, 0, pitch, pitch), db.Point(0, 0), None, db.Vector(), None)
+    if args.align == "grid":
+        top.fill_region(free, square.cell_index(), db.Box(0, 0, pitch, pitch), db.Point(0, 0), None, db.Vector(), None)
+    else:
+        # each square sits in the lower left of its pitch box, so the free area is grown by the space to the
+        # upper right only, and each of its parts gets a grid of its own
+        grown = free.minkowski_sum(db.Box(0, 0, um(space), um(space)))
+        top.fill_region(grown, square.cell_index(), db.Box(0, 0, pitch, pitch), None, None, db.Vector(), None)
     added = (db.Region(top.begin_shapes_rec(filled)).area() - before) * layout.dbu ** 2
     print(f"layer {number}: {added / 1e6:.3f} mm2 of fill added, {100 * added / die:.2f} % of the die")
 layout.write(args.out)
