@@ -489,3 +489,8 @@ Hold repair
 -----------
 
 On the global routes the derivative's clock read up to 0.37 ns late in the middle of the core, against the extraction, and hold repair there took 2,101 buffers where release 1.2 took 830 (run record "Derivative gilmer_fhb_deep, first full pass", section Hold repair by class). The derivative therefore repairs hold after the clock tree and in the routed repair only (``DEEP_GLOBAL_ROUTE_HOLD_REPAIR``).
+
+Metal5 fill
+-----------
+
+The GDS is filled as the base's (section Building it), and the derivative's Metal5 gap squares are aligned to each free area instead of one grid over the die (``DEEP_GAP_FILL_OPTIONS``). With the CPRI crossing's storage in the east column and the box under ``u_map_ram``, the 800 um window from (2,800, 400) to (3,600, 1,200) held 24.27% of Metal5 and its fill on one grid, under the kit's minimum of 25% (rule M5Fil.h), because a square went only where its whole 2.8 um pitch fitted the grid. Aligned to each gap, the same window holds 29.48%.

@@ -197,3 +197,17 @@ Own checks
 ==========
 
 ``make deep-checks DEEP_THREADS=6`` on F's final database passed every check: utilization 52.56% (45,849 cells on 920,373 um2 of the region's 1,751,194 um2 of free rows, band 52.5 to 53.5%), spares 1.14% with a whole tied-off group in each of 86 tiles, decap 83.7% of the empty rows, signal layers (0 of 2,784,680 shapes above TopMetal1), GDS, scan shift (chains of 2,119, 2,120, 2,119 and 2,120 flops), scan capture, reset state, and the clock spread (``core_clk`` 0.278 ns, ``eth_rx_clk`` 0.091 ns, ``cpri_clk`` 0.005 ns). Utilization is 0.06 points above the band's floor, because hold buffers fell by about 16,000 um2.
+
+Metal5 density
+==============
+
+The first release run of the closure, at b574423, rebuilt F's DEF (``29d38d03...``) and its sign-off's DRC failed one density rule, which the flow's own GDS check does not hold:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/M5Fil.h: 1 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any
+         800.0 x 800.0 um2 chip area [%]: 25.00' at (3200.00, 800.00) in gilmer_fhb_deep
+   window_bbox_um (2800.000,400.000) - (3600.000,1200.000), ratio_percent 24.267, gap_percent 0.733
+
+The window holds ``u_map_ram``, most of ``u_bank_3``, the CPRI box and the crossing's storage. The base's gap fill puts its 2.1 um squares on one 2.8 um grid over the die, and a square goes only where its whole pitch box fits that grid, so much of the free Metal5 area stayed empty (224,550 um2 of the window, 109,123 um2 of it wide enough for a square). Commit 74180dc aligns the derivative's squares to each free area, with the free area grown by the space to the upper right so that each square keeps its space on every side. The window then holds 29.48% (klayout on the same layout), and the gap fill adds 0.325 mm2 of Metal5 over the die against 0.097 mm2. The release run at b574423 was stopped, and the release run was made again at 74180dc.
