@@ -48,9 +48,18 @@ for number in args.layer:
         top.fill_region(free, square.cell_index(), db.Box(0, 0, pitch, pitch), db.Point(0, 0), None, db.Vector(), None)
     else:
         # each square sits in the lower left of its pitch box, so the free area is grown by the space to the
-        # upper right only, and each of its parts gets a grid of its own
-        grown = free.minkowski_sum(db.Box(0, 0, um(space), um(space)))
+        # upper right only, and each of its parts gets a grid of its own. that grid starts where the fill puts
+        # it, so the squares are then moved down and left onto the kit's 5 nm drawing grid, and the free area
+        # is first cut back by that grid to keep their clearance
+        grid = um(0.005)
+        grown = free.sized(-grid).minkowski_sum(db.Box(0, 0, um(space), um(space)))
         top.fill_region(grown, square.cell_index(), db.Box(0, 0, pitch, pitch), None, None, db.Vector(), None)
+        for instance in list(top.each_inst()):
+            if instance.cell_index == square.cell_index():
+                array = instance.cell_inst
+                shift = array.trans.disp
+                array.trans = db.Trans(db.Vector(shift.x // grid * grid, shift.y // grid * grid))
+                instance.cell_inst = array
     added = (db.Region(top.begin_shapes_rec(filled)).area() - before) * layout.dbu ** 2
     print(f"layer {number}: {added / 1e6:.3f} mm2 of fill added, {100 * added / die:.2f} % of the die")
 layout.write(args.out)
