@@ -493,4 +493,4 @@ On the global routes the derivative's clock read up to 0.37 ns late in the middl
 Metal5 fill
 -----------
 
-The GDS is filled as the base's (section Building it), and the derivative's Metal5 gap squares are aligned to each free area instead of one grid over the die (``DEEP_GAP_FILL_OPTIONS``). With the CPRI crossing's storage in the east column and the box under ``u_map_ram``, the 800 um window from (2,800, 400) to (3,600, 1,200) held 24.27% of Metal5 and its fill on one grid, under the kit's minimum of 25% (rule M5Fil.h), because a square went only where its whole 2.8 um pitch fitted the grid. Aligned to each gap, the same window holds 29.48%.
+The GDS is filled as the base's (section Building it), and the derivative's Metal5 gap squares are aligned to each free area instead of one grid over the die (``DEEP_GAP_FILL_OPTIONS``). With the CPRI crossing's storage in the east column and the box under ``u_map_ram``, the 800 um window from (2,800, 400) to (3,600, 1,200) held 24.27% of Metal5 and its fill on one grid, under the kit's minimum of 25% (rule M5Fil.h), because a square went only where its whole 2.8 um pitch fitted the grid. Aligned to each gap, and then moved onto the kit's 5 nm drawing grid from a free area cut back by that grid, the squares bring the same window to 29.30%.

@@ -210,4 +210,12 @@ The first release run of the closure, at b574423, rebuilt F's DEF (``29d38d03...
          800.0 x 800.0 um2 chip area [%]: 25.00' at (3200.00, 800.00) in gilmer_fhb_deep
    window_bbox_um (2800.000,400.000) - (3600.000,1200.000), ratio_percent 24.267, gap_percent 0.733
 
-The window holds ``u_map_ram``, most of ``u_bank_3``, the CPRI box and the crossing's storage. The base's gap fill puts its 2.1 um squares on one 2.8 um grid over the die, and a square goes only where its whole pitch box fits that grid, so much of the free Metal5 area stayed empty (224,550 um2 of the window, 109,123 um2 of it wide enough for a square). Commit 74180dc aligns the derivative's squares to each free area, with the free area grown by the space to the upper right so that each square keeps its space on every side. The window then holds 29.48% (klayout on the same layout), and the gap fill adds 0.325 mm2 of Metal5 over the die against 0.097 mm2. The release run at b574423 was stopped, and the release run was made again at 74180dc.
+The window holds ``u_map_ram``, most of ``u_bank_3``, the CPRI box and the crossing's storage. The base's gap fill puts its 2.1 um squares on one 2.8 um grid over the die, and a square goes only where its whole pitch box fits that grid, so much of the free Metal5 area stayed empty (224,550 um2 of the window, 109,123 um2 of it wide enough for a square). Commit 74180dc aligns the derivative's squares to each free area, with the free area grown by the space to the upper right so that each square keeps its space on every side. The window then holds 29.48% (klayout on the same layout), and the gap fill adds 0.325 mm2 of Metal5 over the die against 0.097 mm2. The release run at b574423 was stopped, and the release run was made again at 74180dc. There the density rules passed, and the sign-off's DRC failed another rule on the new squares:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/metal5_filler_Offgrid: 2352 of '3.1 metal5_filler_Offgrid: metal5_filler layer is Offgrid
+         (All features are on a drawing grid of 5 nm)' at (3862.60, 1835.89) in gilmer_fhb_deep, ...
+
+Each free area's grid had started where the fill put it, on the 1 nm database grid, and 588 squares lay off the kit's 5 nm drawing grid (four markers each). Commit 3f30417 moves every square down and left onto the 5 nm grid, from a free area first cut back by 5 nm so that no square comes nearer than its clearance to metal or to the kit's fill. On the same layout all 219,717 Metal5 fill shapes lie on the grid (a klayout count that finds the 588 in the GDS of the run at 74180dc), and the window holds 29.30%. The kit's density deck (``run_drc.py --density_only``) passed on the fill of 74180dc, before the move onto the grid. The derivative's level was signed off again at 3f30417 (README, Release 1.4).
