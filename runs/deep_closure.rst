@@ -219,3 +219,28 @@ The window holds ``u_map_ram``, most of ``u_bank_3``, the CPRI box and the cross
          (All features are on a drawing grid of 5 nm)' at (3862.60, 1835.89) in gilmer_fhb_deep, ...
 
 Each free area's grid had started where the fill put it, on the 1 nm database grid, and 588 squares lay off the kit's 5 nm drawing grid (four markers each). Commit 3f30417 moves every square down and left onto the 5 nm grid, from a free area first cut back by 5 nm so that no square comes nearer than its clearance to metal or to the kit's fill. On the same layout all 219,717 Metal5 fill shapes lie on the grid (a klayout count that finds the 588 in the GDS of the run at 74180dc), and the window holds 29.30%. The kit's density deck (``run_drc.py --density_only``) passed on the fill of 74180dc, before the move onto the grid. The derivative's level was signed off again at 3f30417 (README, Release 1.4).
+
+Sign-off of the closed layout
+=============================
+
+In clean clones beside the locked copy, with empty build folders and ``HOME``, ``make -j3 signoff THREADS=4`` at 74180dc signed release 1.2 and ECO 2 (its derivative level was stopped on the fill grid above), and ``make deep-signoff THREADS=8 DEEP_SIGNOFF_FLAGS=--record`` at 3f30417 the derivative (00:40:47 to 02:03:56 on 23 December 2026). Every run rebuilt the DEFs ``609e9ecf...`` (release 1.2), ``82f0831f...`` (ECO 2) and ``29d38d03...`` (derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - release 1.2, at 74180dc
+     - SIGNOFF OPEN, 29 passed (``lock`` among them), open on the top-layer tool: row alone; own checks passed
+     - setup +0.386 ns, hold +0.090 ns, 22.85 mW; mutants 28 of 30 and 20 of 20; ``record`` passed
+   * - ECO 2, at 74180dc
+     - SIGNOFF OPEN, 30 passed, open on the top-layer tool: row alone; own checks and mask comparison passed
+     - as release 1.2; ``frozen`` passed; ``record`` passed
+   * - derivative, at 3f30417
+     - SIGNOFF OPEN, 28 passed, open on the top-layer tool: row alone (``record`` not applicable with ``--record``, which wrote the row of ``runs/signoff.csv``); own checks passed
+     - setup +0.333 ns (``u_bank_7`` ``B_DOUT[10]``), hold +0.084 ns, 23.36 mW; IR 0.362% on VDD and 0.154% on VSS at the workload's power (limit 1.6%); mutants 28 of 30 (survivors 18 and 25, one proved equivalent) and 19 of 20 (survivor 100); coverage 98.92% of lines and 97.19% of branches; gatesim 24 of 24; DRC, LVS and slack 60 of 60 passed
+
+The derivative's own checks in the same run: utilization 52.56%, spares 1.14% with a group in each of 86 tiles, decap 83.7%, signal layers, GDS, scan shift and capture, reset state, and the clock spread (``core_clk`` 0.278 ns, ``eth_rx_clk`` 0.091 ns, ``cpri_clk`` 0.005 ns). ``make deep-check-cases`` at 74180dc saw all 22 cases fail as they should (318 s), and ``make deep-ir-peak`` gave the figures of the maps in ``doc/``.
+
+Not run to its end: ``signoff run signoff/gilmer_fhb_deep.toml --release`` at 3f30417 was started beside the recorded run at 01:17 and stopped at 01:42, with the machine at 27 jobs on 15 cores, so that the three levels of ``make signoff`` could end within the session. A release of the derivative (release 1.4) still needs one release run at a single commit: ``make signoff``, the derivative's ``--release``, views, IR and scan table. The bank-by-bank read slack on the sign-off's own extraction and the hold buffers' power from the sign-off's power table were not read in this run.

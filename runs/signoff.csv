@@ -18,19 +18,19 @@ gilmer_fhb,wire_length_um,3.97756e+06
 gilmer_fhb_deep,bench_basic_frame_interval_cycles,32
 gilmer_fhb_deep,bench_ingress_word_interval_cycles,2.99
 gilmer_fhb_deep,bench_playout_latency_cycles,7
-gilmer_fhb_deep,cell_area_um2,935806
+gilmer_fhb_deep,cell_area_um2,920373
 gilmer_fhb_deep,core_area_um2,4.49747e+06
 gilmer_fhb_deep,die_area_um2,8.364e+06
-gilmer_fhb_deep,excepted_endpoints,8114
+gilmer_fhb_deep,excepted_endpoints,8108
 gilmer_fhb_deep,exceptions,14
-gilmer_fhb_deep,hold_slack_ns,0.084027
+gilmer_fhb_deep,hold_slack_ns,0.084281
 gilmer_fhb_deep,max_delays_ns,8.138
 gilmer_fhb_deep,period_ns,8.138
-gilmer_fhb_deep,power_mw,23.2788
-gilmer_fhb_deep,setup_slack_ns,0.075839
+gilmer_fhb_deep,power_mw,23.3557
+gilmer_fhb_deep,setup_slack_ns,0.33288
 gilmer_fhb_deep,synth_cells,33582
-gilmer_fhb_deep,timed_endpoints,66591
-gilmer_fhb_deep,wire_length_um,4.28151e+06
+gilmer_fhb_deep,timed_endpoints,66586
+gilmer_fhb_deep,wire_length_um,4.33898e+06
 gilmer_fhb_eco2,bench_basic_frame_interval_cycles,32
 gilmer_fhb_eco2,bench_ingress_word_interval_cycles,2.99
 gilmer_fhb_eco2,bench_playout_latency_cycles,7
