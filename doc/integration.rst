@@ -300,7 +300,7 @@ Release 1.3 is release 1.2's layout with a metal-only change on two spare groups
 Derivative gilmer_fhb_deep
 ==========================
 
-``gilmer_fhb_deep`` has the pads, pad order, pad cells, clocks, modes, resets and interfaces of release 1.3 (specification, Derivative gilmer_fhb_deep), and the sections above apply to it except where this section says otherwise. Its figures come from the layout of its first full pass, whose routed DEF has SHA-256 ``6a85ec2c...`` (run record "Derivative gilmer_fhb_deep, first full pass"). "deep hand-off" is ``make deep-handoff`` at commit aa36a0d on that layout, in a fresh clone with 4 threads (same run record, section Hand-off views), and "deep sign-off" is the derivative's whole sign-off at commit 2067096 on the same layout. That layout is not yet the derivative's final one, so the views, the pinout table and the figures below are made again from the database of its release.
+``gilmer_fhb_deep`` has the pads, pad order, pad cells, clocks, modes, resets and interfaces of release 1.3 (specification, Derivative gilmer_fhb_deep), and the sections above apply to it except where this section says otherwise. Its figures come from its closed layout, whose routed DEF has SHA-256 ``29d38d03...`` (run record "Derivative gilmer_fhb_deep, closure", section Sign-off of the closed layout). "deep hand-off" is ``make deep-handoff`` in the clean clone at commit 74180dc, and "deep sign-off" is ``make deep-signoff`` at commit 3f30417 on the same layout.
 
 Outline and pads
 ----------------
@@ -407,27 +407,27 @@ The derivative's constraints are the base's, so the budgets of Board timing abov
      - chip at the pins, fast corner
    * - ``eth_rx_data``, ``eth_rx_valid``, ``eth_rx_last``, ``eth_rx_error``
      - ``eth_rx_clk``
-     - setup slack 4.103 ns
-     - hold slack 0.546 ns
+     - setup slack 5.520 ns
+     - hold slack 0.440 ns
    * - ``ret_data``, ``ret_valid``, ``ret_last``
      - ``eth_rx_clk``
-     - clock to output 5.400 to 6.207 ns, against 8.8 ns
-     - clock to output 2.019 to 2.597 ns
+     - clock to output 5.275 to 6.298 ns, against 8.8 ns
+     - clock to output 2.007 to 2.651 ns
    * - ``cpri_tx_data``, ``cpri_tx_k``
      - ``cpri_clk``
-     - clock to output 4.713 to 5.661 ns, against 9.776 ns
-     - clock to output 1.740 to 2.360 ns
+     - clock to output 4.278 to 5.295 ns, against 9.776 ns
+     - clock to output 1.571 to 2.189 ns
    * - ``status``, ``scan_in``, ``scan_out``
      - as for the base
      - met (deep sign-off)
      - met (deep sign-off)
 
-The deep sign-off met every budget in every mode and corner (slack 60 of 60), with a worst setup slack of +0.076 ns, on a bank read in func at the slow corner, and a worst hold slack of +0.084 ns. The return outputs leave 0.3 to 0.5 ns later than the base's at the slow corner and keep 2.3 ns of setup slack.
+The deep sign-off met every budget in every mode and corner (slack 60 of 60), with a worst setup slack of +0.333 ns, on a bank read in func at the slow corner, and a worst hold slack of +0.084 ns. The return outputs keep 2.25 ns of setup slack at the slow corner.
 
 Hand-off views
 --------------
 
-``make deep-handoff`` writes the views of Hand-off views above from the derivative's final database into ``build/deep/flow/handoff/``, under the top's name (``gilmer_fhb_deep.lef``, ``gilmer_fhb_deep_slow.lib`` and so on), with the manifest. ``make deep-final deep-gds`` builds the database and the GDS first. The read-back is the base's and passed at the deep hand-off: 85 pads and 65 ports in the netlist as in the pinout table, a LEF of 4,100 x 2,040 um with its 85 pin shapes on the bond pads, three models of 65 pins and 119 timing groups each whose longest delays fall from 9.024 ns (slow) through 5.585 ns to 3.818 ns (fast), SPEF with the capacitance units 1.12, 1.0 and 0.88, and 85 pin labels in the GDS.
+``make deep-handoff`` writes the views of Hand-off views above from the derivative's final database into ``build/deep/flow/handoff/``, under the top's name (``gilmer_fhb_deep.lef``, ``gilmer_fhb_deep_slow.lib`` and so on), with the manifest. ``make deep-final deep-gds`` builds the database and the GDS first. The read-back is the base's and passed at the deep hand-off: 85 pads and 65 ports in the netlist as in the pinout table, a LEF of 4,100 x 2,040 um with its 85 pin shapes on the bond pads, three models of 65 pins and 119 timing groups each whose longest delays fall from 9.182 ns (slow) through 5.690 ns to 3.883 ns (fast), SPEF with the capacitance units 1.12, 1.0 and 0.88, and 85 pin labels in the GDS.
 
 The models leave out what the base's leave out (What the views leave out, above). They are made in functional mode alone, without the path exceptions, the ``scan_out`` arcs and the board's driver, and their ``IOVDD`` is set from the pad library of the corner. Every corner's SPEF leaves out 1,104 drivers, all on nets without a wire (the 65 pad nets, the unused SRAM outputs and the spare-cell outputs). The pins and their names are the base's, while the LEF's outline and its north, east and west pin places differ.
 
