@@ -241,6 +241,21 @@ In clean clones beside the locked copy, with empty build folders and ``HOME``, `
      - SIGNOFF OPEN, 28 passed, open on the top-layer tool: row alone (``record`` not applicable with ``--record``, which wrote the row of ``runs/signoff.csv``); own checks passed
      - setup +0.333 ns (``u_bank_7`` ``B_DOUT[10]``), hold +0.084 ns, 23.36 mW; IR 0.362% on VDD and 0.154% on VSS at the workload's power (limit 1.6%); mutants 28 of 30 (survivors 18 and 25, one proved equivalent) and 19 of 20 (survivor 100); coverage 98.92% of lines and 97.19% of branches; gatesim 24 of 24; DRC, LVS and slack 60 of 60 passed
 
+Excerpt of the derivative's run (``build/signoff/deep``, sign-off 1.6d):
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 1246 s
+   PASS  lvs          27 of 27 items passed, 1324 s
+   PASS  ir           2 of 2 items passed, 1332 s
+   PASS  drc          3 of 3 items passed, 1857 s
+   PASS  mutants      2 of 2 items passed, 4108 s
+   PASS  gatesim      24 of 24 items passed, 4917 s
+   OPEN  routing      5 of 6 items passed, 1060 s
+         fail top_layer: 65 nets above TopMetal1: bist_start on TopMetal2 at 2199.000 1935.000 um, ...
+   SIGNOFF OPEN gilmer_fhb_deep (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt,
+         levels, faults, record
+
 The derivative's own checks in the same run: utilization 52.56%, spares 1.14% with a group in each of 86 tiles, decap 83.7%, signal layers, GDS, scan shift and capture, reset state, and the clock spread (``core_clk`` 0.278 ns, ``eth_rx_clk`` 0.091 ns, ``cpri_clk`` 0.005 ns). ``make deep-check-cases`` at 74180dc saw all 22 cases fail as they should (318 s), and ``make deep-ir-peak`` gave the figures of the maps in ``doc/``.
 
 Not run to its end: ``signoff run signoff/gilmer_fhb_deep.toml --release`` at 3f30417 was started beside the recorded run at 01:17 and stopped at 01:42, with the machine at 27 jobs on 15 cores, so that the three levels of ``make signoff`` could end within the session. A release of the derivative (release 1.4) still needs one release run at a single commit: ``make signoff``, the derivative's ``--release``, views, IR and scan table. The bank-by-bank read slack on the sign-off's own extraction and the hold buffers' power from the sign-off's power table were not read in this run.

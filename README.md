@@ -211,7 +211,7 @@ The record run at commit 9a4d2d8 (same file, section "Record run at 9a4d2d8") re
 
 `make deep-ir-peak` at commit df94722 on the same routed DEF found the base's peak span, 578 basic frames (150.520 us, 18,496 core cycles), with each flow's ring at the top of its own bank, so that all 4,342 writes and 4,336 reads of the pool in the span fall above word 511 in every bank. The span draws 34.26 mW, 16.67 mW of it in the core grid, and at 1.25 times that the worst static drop is 2.90 mV (0.241%) on VDD and 2.79 mV (0.232%) on VSS, against the 2% requirement (`runs/deep_ir_peak.rst`; maps `doc/ir_map_deep_*.csv` and `doc/images/ir_deep_*.png`).
 
-The closure (`runs/deep_closure.rst`, floorplan manual, Derivative gilmer_fhb_deep) places the CPRI domain's 53 registers in one box under the CPRI output pads, brings each SRAM's clock lead to 0.85 ns on the extracted routes, repairs hold after the tree and on the routes only, and fills Metal5 gaps aligned to each gap on the kit's 5 nm grid. Its layout (routed DEF `29d38d03...`) was signed by `make deep-signoff DEEP_SIGNOFF_FLAGS=--record` at commit 3f30417 in a clean clone: SIGNOFF OPEN, 28 checks passed, open only on the top-layer tool: row; setup +0.333 ns on the bank read `u_bank_7` `B_DOUT[10]` (+0.076 ns before), hold +0.084 ns, 23.36 mW, mutants 28 of 30 and 19 of 20, coverage 98.92% and 97.19%. Its own checks passed: utilization 52.56%, clock spreads 0.278, 0.091 and 0.005 ns (`core_clk`, `eth_rx_clk`, `cpri_clk`, where `cpri_clk` was 0.042 ns), spares 1.14%, decap 83.7%. Hold buffers fell from 4,091 (48,730 um2) to 3,357 (32,460 um2). `make deep-ir-peak` gives 3.438 mV (0.287%) on VDD and 2.772 mV (0.231%) on VSS at 1.25 times the peak span's 16.64 mW in the core grid. Release 1.2 and ECO 2 signed at 74180dc in the same way ended SIGNOFF OPEN with `lock` judged.
+The closure (`runs/deep_closure.rst`, floorplan manual, Derivative gilmer_fhb_deep) places the CPRI domain's 53 registers in one box under the CPRI output pads, brings each SRAM's clock lead to 0.85 ns on the extracted routes, repairs hold after the tree and on the routes only, and fills Metal5 gaps aligned to each gap on the kit's 5 nm grid. Its layout (routed DEF `29d38d03...`) was signed by `make deep-signoff DEEP_SIGNOFF_FLAGS=--record` at commit 3f30417 in a clean clone: SIGNOFF OPEN, 28 checks passed, open only on the top-layer tool: row; setup +0.333 ns on the bank read `u_bank_7` `B_DOUT[10]` (+0.076 ns before), hold +0.084 ns, 23.36 mW, mutants 28 of 30 and 19 of 20, coverage 98.92% and 97.19%. Its own checks passed: utilization 52.56%, clock spreads 0.278, 0.091 and 0.005 ns (`core_clk`, `eth_rx_clk`, `cpri_clk`, where `cpri_clk` was 0.042 ns), spares 1.14%, decap 83.7%. Hold buffers fell from 4,091 (48,730 um2) to 3,357 (32,460 um2). `make deep-ir-peak` in the clean clone at 74180dc, on the same routed DEF, gives 3.438 mV (0.287%) on VDD and 2.772 mV (0.231%) on VSS at 1.25 times the peak span's 16.64 mW in the core grid (`runs/deep_ir_peak.rst` holds the first pass's run). The layout picture `doc/images/layout_deep.png` is that layout, from `make deep-layout_image` in the same run. Release 1.2 and ECO 2 signed at 74180dc in the same way ended SIGNOFF OPEN with `lock` judged.
 
 What is open for the derivative: it is not released, since its `signoff run --release` was stopped unfinished and no single-commit release run of the three levels (release 1.4) has been made; the top-layer tool: row, which sign-off 1.6d still counts; mutant survivors 18 and 25 (release 1.2's), and control survivor 100, proved equal by induction after a reset (`make deep-mutant-proof`) but kept by the sign-off's own proof, which starts without one; scan-shift hold buffers grew to 2,108 on leaf skew, and a tighter leaf balance was not tried; the utilization is 0.06 points above its band's floor; the router's IR solver not compared with the sign-off's; the bank-by-bank read slack on the sign-off's extraction and the hold buffers' power were not read on the closed layout; a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2). `make test` runs the derivative's lock, design and bench, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist; `make check-cases` runs its bench on a copy whose BIST stops at word 511 (case `deep_bench_bist`).
 
