@@ -142,7 +142,7 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - TIME
      - RO
      - 0
-     - 7:0 BF, 15:8 HFN, 27:16 BFN
+     - 7:0 BF, 15:8 HFN, 27:16 BFN of the basic frame whose playout match is the most recent when the read takes its value
    * - 0x0020
      - RX_FRAMES
      - RO, write clears
@@ -192,7 +192,7 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - FLOW_KEY
      - RW
      - 0
-     - 31 enable, 16 kind (0 eCPRI, 1 IEEE 1914.3), 15:0 key
+     - 31 enable, 16 kind (0 eCPRI, 1 IEEE 1914.3), 15:0 key, for IEEE 1914.3 the flowID in bits 7:0 with 15:8 at 0
    * - 0x0104 + 0x20·f
      - FLOW_RING
      - RW
@@ -225,11 +225,11 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - 15:0 control word Z.X, X = 0 to 255
    * - 0x2000 + 8·X
      - MAP[X]
-     - RW, whole entry only
+     - RW, a write covers exactly one whole entry, a read any words
      - undefined
      - width of flow f in bits 8f+7:8f of the 64-bit entry; the word at +0 holds flows 0 to 3
 
-Counters saturate at 0xFFFF. FLOW_MARGIN reads 0x007FFFFF at 64 slots, where no arrival time is kept. A frame with the error flag counts only in RX_ERRORED. A frame dropped for its EtherType, message type, revision, key, length or a short body counts in RX_DROPPED, as does an RMA message that is not a request. FLOW_RING, FLOW_LENGTH and FLOW_START can be written only while the flow is disabled; a write while it is enabled fails. Clearing a flow's enable bit stops its playout at the next basic frame, clears its bitmap and sets its base to its first sequence number.
+Counters saturate at 0xFFFF. FLOW_MARGIN reads 0x007FFFFF at 64 slots, where no arrival time is kept. Every frame that reaches the parser counts in RX_FRAMES. Beyond that, a frame with the error flag counts in RX_ERRORED alone. A frame dropped at its header for its EtherType, message type, revision, key or payload length counts in RX_DROPPED and is not judged for its sequence number. A frame with a short body counts in RX_DROPPED too, unless its header was late or a duplicate, in which case it counts in LATE or DUPLICATE alone. An RMA message that is not a read or write request (read/write field above 1, or request/response field not 0) counts in RX_DROPPED. FLOW_RING, FLOW_LENGTH and FLOW_START can be written only while the flow is disabled; a write while it is enabled fails. Clearing a flow's enable bit stops its playout at the next basic frame, clears its bitmap and sets its base to its first sequence number.
 
 Derivative gilmer_fhb_deep
 ==========================
@@ -288,6 +288,8 @@ Where requests meet
      - The read returns the value without the new measurement, and the register then holds only the new one.
    * - a counter read and an increment in one cycle
      - The read returns the count without the increment. A write that clears the counter in the cycle of an increment leaves it at 0.
+   * - a FLOW_STATE read while the scheduler plans that flow
+     - The order is free for each field. The read-ahead sequence and the base may each read as before or after that planning.
    * - a release and a header check of one flow in one cycle
      - The header check sees the released slot and the new base.
    * - a domain reset and traffic on the other two domains

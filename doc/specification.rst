@@ -60,7 +60,7 @@ Three self-clearing bits of the CONTROL register reset one domain each. Writing 
    * - ``core_reset``
      - parser, tracker, reorder scheduler, rebuilder, framer timing, both sides of the ingress FIFO, the write side of the CPRI FIFO
      - 16 ``core_clk`` cycles
-     - The Ethernet edge discards input until the next last beat. The CPRI output is idle until the FIFO is centred again. RMA, registers and the return stream keep working.
+     - The Ethernet edge discards input until the next last beat. The CPRI output is idle until the FIFO is centred again. RMA and the return stream keep working, and the registers, the counters and FLOW_MARGIN keep their values. Frame lock is cleared.
    * - ``cpri_reset``
      - CPRI edge and both sides of the CPRI FIFO
      - 16 ``core_clk`` cycles
@@ -271,16 +271,16 @@ Each basic frame's control word Z.X (X = BF) comes from the control-word SRAM, e
 
 Until CW_VALID is set, every byte that the SRAM would give is 0, so undefined SRAM content never reaches the radio. All K flags are 0 except on Z.0.0.
 
-The CPRI crossing FIFO holds 16 words. After reset its read side starts once 8 words are written, and each ``cpri_clk`` cycle sends one word. The core side checks the level once per basic frame. If it moves more than 4 words from 8, the slip alarm is set, and at the end of the hyperframe the FIFO is emptied and centred again, so the output restarts with K28.5. If the read side finds the FIFO empty while it runs, it stops and stays stopped until the FIFO is centred again, and the core counts the stop as a slip in the same way. The output is idle (zero data, K flags 0) while the FIFO is not running.
+The CPRI crossing FIFO holds 16 words. After reset its read side starts once 8 words are written, and each ``cpri_clk`` cycle sends one word. The core side checks the level once per basic frame. If it moves more than 4 words from 8, the slip alarm is set, and at the end of the hyperframe the FIFO is emptied and centred again, so the output restarts with K28.5. If the read side finds the FIFO empty while it runs, it stops and stays stopped until the FIFO is centred again, and the core counts the stop as a slip in the same way. Each re-centring counts one slip. The output is idle (zero data, K flags 0) while the FIFO is not running.
 
 RMA and the return stream
 =========================
 
 An RMA request (eCPRI type 4) has these fields after the common header at h: h+4 RMA ID, h+5 read/write in bits 7:4 (0 read, 1 write) and request/response in bits 3:0 (0 request), h+6 and h+7 element ID, h+8 to h+13 address (the low 16 bits are used, the rest must be 0), h+14 and h+15 data length in bytes, h+16 on the write data. Lengths are 4 to 32 bytes in steps of 4, and the address is a multiple of 4.
 
-Each request is answered with one Ethernet frame on the return stream: destination and source addresses swapped, the same VLAN tag if any, EtherType 0xAEFE, eCPRI revision 1, type 4, and the request's RMA ID, element ID, address and data length. The response code (bits 3:0 of byte h+5) is 1 for a good response and 2 for a failure. A read response carries the data. A write response carries none. Failures are an unmapped or read-only address, a bad length, a map write that is not exactly one whole entry, a map entry with a width from 1 to 7, a map entry whose widths add up to more than 240, a FLOW_LENGTH below 8, and a FLOW_RING with K of 0 or above ``REORDER_SLOTS``.
+Each request is answered with one Ethernet frame on the return stream: destination and source addresses swapped, the same VLAN tag if any, EtherType 0xAEFE, eCPRI revision 1, type 4, and the request's RMA ID, element ID, address and data length. The response code (bits 3:0 of byte h+5) is 1 for a good response and 2 for a failure. A good read response carries the data. A write response and a failure carry none. Failures are an unmapped or read-only address, a bad length, a map write that is not exactly one whole entry, a map entry with a width from 1 to 7, a map entry whose widths add up to more than 240, a FLOW_LENGTH below 8, and a FLOW_RING with K of 0 or above ``REORDER_SLOTS``. A request with any failing word is answered with a failure and changes nothing.
 
-At the request header, before any data, the RMA unit checks that the whole response fits in the free space of the return FIFO (32 words) and that the previous request has finished. A request that fails either check is dropped without answer and counted, so the parser never waits. A request is carried out at its last word, and only if its frame has no error flag. Requests that arrive while the Ethernet reset is pending are dropped and counted the same way.
+At the request header, before any data, the RMA unit checks that the whole response fits in the free space of the return FIFO (32 words) and that the previous request has finished. A request that fails either check is dropped without answer and counted, so the parser never waits. Requests that arrive while the Ethernet reset is pending are dropped and counted the same way. A request whose frame has the error flag is dropped without an answer. Any other request is carried out after its last word has arrived. A read takes the value of each word when that word of the answer is written, after the answer's header words.
 
 The return stream sends one byte a cycle of ``eth_rx_clk``, ``ret_data`` first byte first, with ``ret_valid`` high through the frame and ``ret_last`` on its last byte. A frame of fewer than 60 bytes is padded with zeros to 60.
 
@@ -410,7 +410,7 @@ Memories
 Pool and ring
 -------------
 
-The pool has 8,192 words with 13-bit word addresses. Word w lies in bank w[12:10] at row w[9:0]. A flow's ring starts at word FLOW_RING_BASE (0 to 8,191) and holds K extents of L words, with K from 1 to 64, so the reorder window of a flow is at most 64 packets. A ring must lie inside the pool: a FLOW_RING write is refused if K is 0 or above 64, if its base field holds 8,192 or more, or if base + K·L exceeds 8,192 with the flow's present FLOW_LENGTH, and a FLOW_LENGTH write is refused if it would put the flow's ring beyond the pool. A refused write answers with a failure and changes nothing, and a FLOW_LENGTH word that follows the same flow's FLOW_RING word in one write request is judged against that request's new ring. Software must still keep the rings of different flows apart. Eight flows of 1,492-byte payloads (L = 373) fit two extents each, and one flow of them fits 21.
+The pool has 8,192 words with 13-bit word addresses. Word w lies in bank w[12:10] at row w[9:0]. A flow's ring starts at word FLOW_RING_BASE (0 to 8,191) and holds K extents of L words, with K from 1 to 64, so the reorder window of a flow is at most 64 packets. A ring must lie inside the pool: a FLOW_RING write is refused if K is 0 or above 64, if its base field holds 8,192 or more, or if base + K·L exceeds 8,192 with the flow's present FLOW_LENGTH, and a FLOW_LENGTH write is refused if it would put the flow's ring beyond the pool. A FLOW_LENGTH word that follows the same flow's FLOW_RING word in one write request is judged against that request's new ring. Software must still keep the rings of different flows apart. Eight flows of 1,492-byte payloads (L = 373) fit two extents each, and one flow of them fits 21.
 
 Descriptors at 64 slots
 -----------------------
