@@ -1,5 +1,5 @@
-# make deep-source | deep-function: the derivative gilmer_fhb_deep, built from release 1.3's sources
-# the derivative's copy is rtl/, tb/ and the model with ECO 2's patches and then the derivative's own
+# make deep-source | deep-function: the derivative gilmer_fhb_deep, built from release 1.4's sources
+# the derivative's copy is rtl/, tb/ and the model with ECO 2's patches, release 1.4's and then the derivative's own
 
 DEEP_BUILD ?= build/deep
 DEEP_SOURCE = $(DEEP_BUILD)/source
@@ -9,11 +9,12 @@ DEEP_PATCHES = deep/rtl.patch deep/tb.patch deep/model.patch
 .PHONY: deep-source deep-function
 
 deep-source: $(DEEP_SOURCE)/patched
-$(DEEP_SOURCE)/patched: $(RTL_FILES) $(ECO_TB_FILES) model/fhb_model_pkg.sv eco/rtl.patch eco/tb.patch $(DEEP_PATCHES)
+$(DEEP_SOURCE)/patched: $(RTL_FILES) $(ECO_TB_FILES) model/fhb_model_pkg.sv eco/rtl.patch eco/tb.patch $(RELEASE14_PATCHES) \
+  $(DEEP_PATCHES)
 	rm -rf $(DEEP_SOURCE) && mkdir -p $(DEEP_SOURCE)/model
 	cp -r rtl tb $(DEEP_SOURCE)/
 	cp model/fhb_model_pkg.sv $(DEEP_SOURCE)/model/
-	for file in eco/rtl.patch eco/tb.patch $(DEEP_PATCHES); do \
+	for file in eco/rtl.patch eco/tb.patch $(RELEASE14_PATCHES) $(DEEP_PATCHES); do \
 	  patch -d $(DEEP_SOURCE) -p1 --no-backup-if-mismatch --quiet --force < $$file || exit 1; \
 	done
 	touch $@

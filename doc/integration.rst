@@ -267,7 +267,7 @@ After ``rst_n`` rises, software configures the chip through RMA and then enables
 1. Send one frame of any kind, which the Ethernet edge discards.
 2. Write the control words (``CW``), then set ``cw_valid``. Until then every control-word byte but the sync byte, HFN and BFN is zero.
 3. Write the container map (``MAP``), one whole entry per request, then set ``map_valid``. Until then the IQ field is zero and no flow's stream moves.
-4. For each flow, write ``FLOW_RING``, ``FLOW_LENGTH`` and ``FLOW_START`` while it is disabled, then write ``FLOW_KEY`` with the enable bit. Rings must not overlap and must fit in the 4,096-word pool.
+4. For each flow, write ``FLOW_RING``, ``FLOW_LENGTH`` and ``FLOW_START`` while it is disabled, then write ``FLOW_KEY`` with the enable bit. Each ring holds 2 to 32 extents, and rings must not overlap and must fit in the 4,096-word pool.
 5. Pulse ``frame_sync`` at a radio-frame boundary. ``status[0]`` rises with frame lock.
 
 ``status[1]`` shows any alarm that ALARM_ENABLE selects. The ALARM register tells which, and a write of 1 clears a bit.
@@ -383,8 +383,8 @@ A board that may carry either part reads the part's identity before it lays out 
      - 12 bits, 0 to 4,095
      - 13 bits, 0 to 8,191; a write with any of bits 15:13 set is refused
    * - extents K
-     - 1 to 32
-     - 1 to 64
+     - 2 to 32
+     - 2 to 64
    * - end of the ring, base + K·L
      - not checked, software keeps it within 4,096
      - at most 8,192; a FLOW_RING or FLOW_LENGTH write that exceeds it is refused

@@ -162,17 +162,17 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - LATE
      - RO, write clears
      - 0
-     - 15:0 packets late at the header or at the commit
+     - 15:0 packets late at the header or at the commit, counted at the frame's end
    * - 0x0030
      - DUPLICATE
      - RO, write clears
      - 0
-     - 15:0 duplicate packets
+     - 15:0 duplicate packets, counted at the frame's end
    * - 0x0034
      - RMA_DROPPED
      - RO, write clears
      - 0
-     - 15:0 requests dropped for lack of return FIFO space, while the previous answer is built, or while the Ethernet reset is pending
+     - 15:0 requests dropped for lack of return FIFO space, while the previous answer is built, or while the Ethernet reset is pending, counted at the frame's end
    * - 0x0038
      - CPRI_SLIPS
      - RO, write clears
@@ -197,7 +197,7 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - FLOW_RING
      - RW
      - 0
-     - 11:0 base word, 22:16 extents K
+     - 11:0 base word, 22:16 extents K (2 to 32, a write with another K fails)
    * - 0x0108 + 0x20·f
      - FLOW_LENGTH
      - RW
@@ -229,7 +229,7 @@ Registers are reached by RMA at byte addresses. Each is 32 bits. Reserved bits r
      - undefined
      - width of flow f in bits 8f+7:8f of the 64-bit entry; the word at +0 holds flows 0 to 3
 
-Counters saturate at 0xFFFF. FLOW_MARGIN reads 0x007FFFFF at 64 slots, where no arrival time is kept. Every frame that reaches the parser counts in RX_FRAMES. Beyond that, a frame with the error flag counts in RX_ERRORED alone. A frame dropped at its header for its EtherType, message type, revision, key or payload length counts in RX_DROPPED and is not judged for its sequence number. A frame with a short body counts in RX_DROPPED too, unless its header was late or a duplicate, in which case it counts in LATE or DUPLICATE alone. An RMA message that is not a read or write request (read/write field above 1, or request/response field not 0) counts in RX_DROPPED. FLOW_RING, FLOW_LENGTH and FLOW_START can be written only while the flow is disabled; a write while it is enabled fails. Clearing a flow's enable bit stops its playout at the next basic frame, clears its bitmap and sets its base to its first sequence number.
+Counters saturate at 0xFFFF. FLOW_MARGIN reads 0x007FFFFF at 64 slots, where no arrival time is kept. Every frame that reaches the parser counts in RX_FRAMES. Beyond that, a frame with the error flag counts in RX_ERRORED alone. A frame dropped at its header for its EtherType, message type, revision, key or payload length counts in RX_DROPPED and is not judged for its sequence number. A frame with a short body counts in RX_DROPPED too, unless its header was late or a duplicate, in which case it counts in LATE or DUPLICATE alone. An RMA message that is not a read or write request (read/write field above 1, or request/response field not 0) counts in RX_DROPPED. A frame cut by an Ethernet or core reset counts in no counter. FLOW_RING, FLOW_LENGTH and FLOW_START can be written only while the flow is disabled; a write while it is enabled fails. Clearing a flow's enable bit stops its playout at the next basic frame, clears its bitmap and sets its base to its first sequence number.
 
 Derivative gilmer_fhb_deep
 ==========================
@@ -258,9 +258,9 @@ Derivative gilmer_fhb_deep
      - FLOW_RING
      - RW
      - 0
-     - 12:0 base word, 22:16 extents K (1 to 64)
+     - 12:0 base word, 22:16 extents K (2 to 64)
 
-A FLOW_RING write fails if K is 0 or above 64, if bits 15:13 of the written value are not all 0, or if base + K·L exceeds 8,192, where L is the flow's FLOW_LENGTH. A FLOW_LENGTH write fails if the flow's base + K·L would exceed 8,192 with the new L. FLOW_MARGIN measures the arrival margin at 64 slots, so the note above on 0x007FFFFF does not apply.
+A FLOW_RING write fails if K is outside the range in the table, if bits 15:13 of the written value are not all 0, or if base + K·L exceeds 8,192, where L is the flow's FLOW_LENGTH. A FLOW_LENGTH write fails if the flow's base + K·L would exceed 8,192 with the new L. FLOW_MARGIN measures the arrival margin at 64 slots, so the note above on 0x007FFFFF does not apply.
 
 On ``gilmer_fhb`` the address 0x001C is unmapped, so a read of CAPABILITY fails, and FLOW_RING has a 12-bit base and no pool check. A host that drives both parts reads ID and CAPABILITY before it writes any FLOW_RING (integration manual, Derivative gilmer_fhb_deep).
 

@@ -132,7 +132,7 @@ Ethernet input
 
 A beat is a cycle of ``eth_rx_clk`` with ``eth_rx_valid`` at 1. The first byte of a beat on the wire is ``eth_rx_data[15:8]``. ``eth_rx_last`` marks the last beat of a frame, and the next valid beat starts a new frame. ``eth_rx_valid`` may fall inside a frame. ``eth_rx_error`` on any beat marks the frame as errored. The MAC device has removed preamble and FCS, and a frame of an odd byte count ends with one pad byte.
 
-The Ethernet edge registers the pins under their pads, pairs beats into 32-bit words (first beat in bits 31:16) and writes them with a last flag and the frame's error flag into the ingress FIFO (16 words). A frame of an odd beat count ends with a half word whose low 16 bits are zero. If the FIFO is full, the rest of the frame is discarded and its last word is written with the error flag as soon as there is room. The overflow is counted.
+The Ethernet edge registers the pins under their pads, pairs beats into 32-bit words (first beat in bits 31:16) and writes them with a last flag and the frame's error flag into the ingress FIFO (16 words). A frame of an odd beat count ends with a half word whose low 16 bits are zero. If the FIFO is full, the rest of the frame is discarded and its last word is written with the error flag as soon as there is room. The overflow sets the ingress overflow alarm. A CONTROL reset of the Ethernet or core domain, which also discards input, is no overflow and does not set the alarm.
 
 Frame formats
 -------------
@@ -198,9 +198,9 @@ The flow starts playing when it is enabled and the framer's time {HFN, BF} equal
 Reorder window and ring
 -----------------------
 
-``REORDER_SLOTS`` is 32 (allowed 16, 32 or 64, a power of two), the planned value, so the reorder window is at most 32 packets per flow and the eight flows' descriptors fill the 256 words of each descriptor SRAM. A flow's ring starts at word FLOW_RING_BASE of the 4,096-word pool and holds K extents of L words (FLOW_RING_EXTENTS, 1 to ``REORDER_SLOTS``). Packet s is stored in extent e(s) = (s − s0) mod K, at words FLOW_RING_BASE + e(s)·L onwards. The tracker keeps the extent of the base packet and counts on from it modulo K, so e(s) stays right across the 8-bit wrap when K does not divide 256. A packet's space is known before it arrives and is free again as soon as the packet K sequence numbers earlier has played, whatever order packets arrive in. The reorder window of a flow is K packets, at most ``REORDER_SLOTS``.
+``REORDER_SLOTS`` is 32 (allowed 16, 32 or 64, a power of two), the planned value, so the reorder window is at most 32 packets per flow and the eight flows' descriptors fill the 256 words of each descriptor SRAM. A flow's ring starts at word FLOW_RING_BASE of the 4,096-word pool and holds K extents of L words (FLOW_RING_EXTENTS, 2 to ``REORDER_SLOTS``). Packet s is stored in extent e(s) = (s − s0) mod K, at words FLOW_RING_BASE + e(s)·L onwards. The tracker keeps the extent of the base packet and counts on from it modulo K, so e(s) stays right across the 8-bit wrap when K does not divide 256. A packet's space is known before it arrives and is free again as soon as the packet K sequence numbers earlier has played, whatever order packets arrive in. The reorder window of a flow is K packets, at most ``REORDER_SLOTS``.
 
-Software must give flows rings that do not overlap and fit in 4,096 words. Eight flows of 600-byte payloads (L = 150) fit three extents each (450 words of 512). A 1,492-byte payload (L = 373) is accepted, and a flow needs K ≥ 2 to reorder at all.
+Software must give flows rings that do not overlap and fit in 4,096 words. Eight flows of 600-byte payloads (L = 150) fit three extents each (450 words of 512). A 1,492-byte payload (L = 373) is accepted. K = 1 is refused because its window would be the base alone. Packet s + 1 would then be accepted only once s is released, at the planning of the basic frame that plays the last bit of s, and the read-ahead of s + 1 falls in that same planning or one basic frame later, so no copy of it could be committed in time.
 
 Sequence-window tracker
 -----------------------
@@ -209,9 +209,11 @@ For each flow the tracker holds the base, which is the sequence number of the pa
 
 At the header of packet s the tracker decides in one cycle:
 
-- late: d ≥ K, or s is at or behind the flow's read-ahead point. Dropped and counted.
-- duplicate: the bitmap bit of s is set. Dropped and counted.
+- late: d ≥ K, or s is at or behind the flow's read-ahead point. Dropped, and counted when the frame ends.
+- duplicate: the bitmap bit of s is set. Dropped, and counted when the frame ends.
 - accepted otherwise. The payload words are written into extent e(s) as they arrive.
+
+A packet whose frame has the error flag is counted in RX_ERRORED instead, whatever the verdict at its header.
 
 At the last word of an accepted packet the tracker commits it, which sets its bitmap bit and writes its descriptor, if and only if the frame has no error flag, its length was exactly L words, and s is still ahead of the read-ahead point. A commit in the same cycle as the read-ahead of its own slot is in time. Otherwise the packet is dropped and counted, its bit stays clear and its extent may be written again by a retransmission of s.
 
@@ -278,9 +280,9 @@ RMA and the return stream
 
 An RMA request (eCPRI type 4) has these fields after the common header at h: h+4 RMA ID, h+5 read/write in bits 7:4 (0 read, 1 write) and request/response in bits 3:0 (0 request), h+6 and h+7 element ID, h+8 to h+13 address (the low 16 bits are used, the rest must be 0), h+14 and h+15 data length in bytes, h+16 on the write data. Lengths are 4 to 32 bytes in steps of 4, and the address is a multiple of 4.
 
-Each request is answered with one Ethernet frame on the return stream: destination and source addresses swapped, the same VLAN tag if any, EtherType 0xAEFE, eCPRI revision 1, type 4, and the request's RMA ID, element ID, address and data length. The response code (bits 3:0 of byte h+5) is 1 for a good response and 2 for a failure. A good read response carries the data. A write response and a failure carry none. Failures are an unmapped or read-only address, a bad length, a map write that is not exactly one whole entry, a map entry with a width from 1 to 7, a map entry whose widths add up to more than 240, a FLOW_LENGTH below 8, and a FLOW_RING with K of 0 or above ``REORDER_SLOTS``. A request with any failing word is answered with a failure and changes nothing.
+Each request is answered with one Ethernet frame on the return stream: destination and source addresses swapped, the same VLAN tag if any, EtherType 0xAEFE, eCPRI revision 1, type 4, and the request's RMA ID, element ID, address and data length. The response code (bits 3:0 of byte h+5) is 1 for a good response and 2 for a failure. A good read response carries the data. A write response and a failure carry none. Failures are an unmapped or read-only address, a bad length, a map write that is not exactly one whole entry, a map entry with a width from 1 to 7, a map entry whose widths add up to more than 240, a FLOW_LENGTH below 8, and a FLOW_RING with K below 2 or above ``REORDER_SLOTS``. A request with any failing word is answered with a failure and changes nothing.
 
-At the request header, before any data, the RMA unit checks that the whole response fits in the free space of the return FIFO (32 words) and that the previous request has finished. A request that fails either check is dropped without answer and counted, so the parser never waits. Requests that arrive while the Ethernet reset is pending are dropped and counted the same way. A request whose frame has the error flag is dropped without an answer. Any other request is carried out after its last word has arrived. A read takes the value of each word when that word of the answer is written, after the answer's header words.
+At the request header, before any data, the RMA unit checks that the whole response fits in the free space of the return FIFO (32 words) and that the previous request has finished. A request that fails either check is dropped without answer, so the parser never waits. Requests that arrive while the Ethernet reset is pending are dropped the same way. Such a drop counts in RMA_DROPPED when the frame ends. A request whose frame has the error flag is dropped without an answer and counted in RX_ERRORED, not in RMA_DROPPED. Any other request is carried out after its last word has arrived. A read takes the value of each word when that word of the answer is written, after the answer's header words.
 
 The return stream sends one byte a cycle of ``eth_rx_clk``, ``ret_data`` first byte first, with ``ret_valid`` high through the frame and ``ret_last`` on its last byte. A frame of fewer than 60 bytes is padded with zeros to 60.
 
@@ -297,11 +299,20 @@ With ``test_mode`` at 1, a rising edge of ``bist_start`` (through a synchronizer
 Release 1.3 (ECO 2)
 ===================
 
-Release 1.3 changes two rules, as ECO 2 on release 1.2's layout (ECO manual, ECO 2). The sections above still describe release 1.2.
+Release 1.3 changes two rules, as ECO 2 on release 1.2's layout (ECO manual, ECO 2), and later releases keep them. The sections above state release 1.2's form of these two rules.
 
 BIST done after the last compare. ``status[0]`` rises only once every read of the run has been compared. The BIST's done flag is held low while a read is anywhere in the compare pipeline (the bus read register, the three check stages and the compare stage), so ``status[1]`` is final on the first cycle where ``status[0]`` is 1. A tester may sample both pins on that cycle. A fault-free part shows 01 there and after, and a part with any miscompare shows 11 there and after. A run takes five core cycles more than in release 1.2, because done now waits for the compare of the last read. Every other rule of the Memory BIST section stands.
 
 A ``frame_sync`` edge on the last cycle of a basic frame. In release 1.2 a synchronized edge that reaches the framer on the last cycle of a basic frame (``cycle_q`` = 31) is lost, because that cycle moves the pending edge for the next boundary into place and clears it in the same step. One edge phase in 32 is then ignored, and the chip neither realigns nor takes lock from it. From release 1.3 such an edge takes the boundary after the next one, like every edge after the read cycle, so every edge starts BF 0 32 to 63 core cycles after it reaches the pin, as the section Framer and CPRI output states. That count starts at the first ``core_clk`` edge after the pin edge. An edge that the synchronizer's first stage takes one cycle late starts BF 0 one cycle later, so in time the window is 31 to 64 cycles after the pin edge, in every release.
+
+Release 1.4
+===========
+
+Release 1.4 keeps release 1.3's function and mends three rules, in a new layout of the base part (floorplan document, Release 1.4) and in the derivative. The sections above state the mended rules. Releases 1.2 and 1.3 differ as follows.
+
+- A late or duplicate header is counted at the header, so a frame with the error flag whose header was late or a duplicate counts in LATE or DUPLICATE as well as in RX_ERRORED. An RMA request dropped for room or a busy engine counts in RMA_DROPPED even when its frame has the error flag.
+- FLOW_RING accepts K = 1, with which only a flow's first packet can play.
+- A CONTROL reset of the Ethernet or core domain after an ingress overflow sets the ingress overflow alarm again, because the core side of the overflow crossing is reset only with ``rst_n``, while the Ethernet side's toggle returns to 0 with the domain's reset. In release 1.4 the core side is reset with the Ethernet domain's reset as the core sees it (the reset of the ingress FIFO's read side), so clearing the toggle is no event. The other crossings carry levels, whose value after a reset is true, or Gray-coded FIFO pointers, whose two sides are reset from one source.
 
 Sustained workload figures
 ==========================
@@ -378,7 +389,7 @@ Standard-cell area of each unit after synthesis (um2, SRAM macros aside):
 Derivative gilmer_fhb_deep
 ==========================
 
-``gilmer_fhb_deep`` is a second part for fronthaul links with more packet delay variation. It has twice the reorder store and 64 reorder slots per flow, and otherwise release 1.3's function, pinout, pad order, clocks, modes and interfaces. Every section above applies to it except where this section says otherwise. Its top level is ``gilmer_fhb_deep``, which sets ``REORDER_SLOTS`` = 64 and ``BANK_WORDS`` = 1,024 (512 in ``gilmer_fhb``) on the same core, and its sources are release 1.3's with a patch of their own (README, Derivative). Its ID register reads 0x46480101, and the read-only CAPABILITY register gives its pool size and slot count (interface document, Derivative gilmer_fhb_deep).
+``gilmer_fhb_deep`` is a second part for fronthaul links with more packet delay variation. It has twice the reorder store and 64 reorder slots per flow, and otherwise release 1.4's function, pinout, pad order, clocks, modes and interfaces. Every section above applies to it except where this section says otherwise. Its top level is ``gilmer_fhb_deep``, which sets ``REORDER_SLOTS`` = 64 and ``BANK_WORDS`` = 1,024 (512 in ``gilmer_fhb``) on the same core, and its sources are release 1.4's with a patch of their own (README, Derivative). Its ID register reads 0x46480101, and the read-only CAPABILITY register gives its pool size and slot count (interface document, Derivative gilmer_fhb_deep).
 
 Memories
 --------
@@ -410,7 +421,7 @@ Memories
 Pool and ring
 -------------
 
-The pool has 8,192 words with 13-bit word addresses. Word w lies in bank w[12:10] at row w[9:0]. A flow's ring starts at word FLOW_RING_BASE (0 to 8,191) and holds K extents of L words, with K from 1 to 64, so the reorder window of a flow is at most 64 packets. A ring must lie inside the pool: a FLOW_RING write is refused if K is 0 or above 64, if its base field holds 8,192 or more, or if base + K·L exceeds 8,192 with the flow's present FLOW_LENGTH, and a FLOW_LENGTH write is refused if it would put the flow's ring beyond the pool. A FLOW_LENGTH word that follows the same flow's FLOW_RING word in one write request is judged against that request's new ring. Software must still keep the rings of different flows apart. Eight flows of 1,492-byte payloads (L = 373) fit two extents each, and one flow of them fits 21.
+The pool has 8,192 words with 13-bit word addresses. Word w lies in bank w[12:10] at row w[9:0]. A flow's ring starts at word FLOW_RING_BASE (0 to 8,191) and holds K extents of L words, with K from 2 to 64, so the reorder window of a flow is at most 64 packets. A ring must lie inside the pool: a FLOW_RING write is refused if K is outside that range, if its base field holds 8,192 or more, or if base + K·L exceeds 8,192 with the flow's present FLOW_LENGTH, and a FLOW_LENGTH write is refused if it would put the flow's ring beyond the pool. A FLOW_LENGTH word that follows the same flow's FLOW_RING word in one write request is judged against that request's new ring. Software must still keep the rings of different flows apart. Eight flows of 1,492-byte payloads (L = 373) fit two extents each, and one flow of them fits 21.
 
 Descriptors at 64 slots
 -----------------------

@@ -134,7 +134,7 @@ The last two are the fault of the Design review, section Review of the clock gat
 Reference model
 ===============
 
-The register model holds every register and both framer memories as software sees them. It decides the outcome of each request (range, length, alignment, read-only, a flow-table write while the flow is enabled, a FLOW_LENGTH below 8, a FLOW_RING with K of 0 or above ``REORDER_SLOTS``, a map write that is not exactly one entry, a width from 1 to 7, a width sum above 240) and builds the expected response. Contents that are undefined after power-up or BIST are masked.
+The register model holds every register and both framer memories as software sees them. It decides the outcome of each request (range, length, alignment, read-only, a flow-table write while the flow is enabled, a FLOW_LENGTH below 8, a FLOW_RING with K below 2 or above ``REORDER_SLOTS``, a map write that is not exactly one entry, a width from 1 to 7, a width sum above 240) and builds the expected response. Contents that are undefined after power-up or BIST are masked.
 
 The playout model follows every flow from its FLOW_START, FLOW_LENGTH, FLOW_RING and the container map, so it knows the basic frame that holds every stream bit. For each copy of a packet it decides the tracker's verdict at the header (late, duplicate or accepted) and at the commit (in time or late), from the releases and read-aheads that have certainly or possibly happened. Pin-to-core latencies are not known exactly, so each event is given a window:
 
@@ -206,7 +206,7 @@ All twelve runs together take 31.2 s of CPU time in Verilator 5.046 (see Results
      - Started with every register and memory bit random (``+verilator+rand+reset+2``). Free-running framer, random control words, the first ``frame_sync`` edge, three edges off the radio-frame boundary, the alarm enable. Then MAP_VALID set over the map as power-up left it. Last, more edges until BFN is 3 modulo 4, a new map in which flow 3 has 16 + 8·(BF mod 8) bits and flow 5 has 8, one eCPRI flow (L = 32, K = 6, 24 packets) that starts 300 basic frames before the natural wrap of the hyperframe count, 150 hyperframes after the last edge, and flow 5 (L = 8, K = 4), whose first packet arrives twelve hyperframes before it starts, 8 basic frames after the wrap.
      - Every control word byte from the SRAM is 0 until CW_VALID, even with random SRAM contents. No lock without an edge, BFN 0 and lock after the first edge, realignment with BFN + 1 and the sync alarm after the others, ``status`` bits against ALARM_ENABLE, and TIME against the output. When one of map entries 0 to 7 (read back first) sums to more than 240 bits, the map alarm and ``status[1]`` are set. At the wrap, HFN 149 has 256 basic frames and is followed by HFN 0 with BFN + 1, at the K28.5, at Z.64, Z.128 and Z.192 and in TIME, and every IQ bit of the flow plays in its own basic frame on both sides of the wrap. The arrival time counts hyperframes over four radio frames, so flow 5's margin passes that count's wrap from 599 to 0, and FLOW_MARGIN of both flows must lie in the model's window.
    * - ``registers``
-     - Every register through RMA: reset values, unmapped addresses, lengths of 0, 2, 6, 36 and 64 bytes, misaligned and out-of-range addresses, read-only registers, reserved bits, FLOW_RING with K of 0, 33 and 127 (refused) and 32 (taken), refused FLOW_LENGTH values, the kind bit of every flow, control-word blocks, map entries, VLAN-tagged reads and a tagged 32-byte write, malformed requests, back-to-back requests.
+     - Every register through RMA: reset values, unmapped addresses, lengths of 0, 2, 6, 36 and 64 bytes, misaligned and out-of-range addresses, read-only registers, reserved bits, FLOW_RING with K of 0, 1, 33 and 127 (refused) and 2 and 32 (taken), refused FLOW_LENGTH values, the kind bit of every flow, control-word blocks, map entries, VLAN-tagged reads and a tagged 32-byte write, malformed requests, back-to-back requests.
      - Every response, the alarm clear and enable, malformed requests dropped without answer, back-to-back requests dropped and counted. ALARM_ENABLE reads 0x1F, DESC_ERRORS 0 and FLOW_MARGIN of every flow 0x007FFFFF after reset. A write to FLOW_MARGIN fails and leaves it at 0x007FFFFF, and a write clears DESC_ERRORS.
    * - ``race``
      - One flow (L = 8, K = 32). Each of 72 frames is held on its last beat until a chosen cycle, from 40 cycles before to 31 cycles after the start of the basic frame in which its descriptor is read ahead, one cycle further for each frame.
@@ -674,6 +674,53 @@ Release 1.3's testbench is release 1.2's with the patch ``eco/tb.patch``, which 
 On release 1.2's RTL the patched testbench fails ``mbist`` on the fault passes at words 510 and 511 and on the count, and ``sync`` at the edge of phase 21 (cases ``eco_bench_bist`` and ``eco_bench_sync``, run record ECO 2). The phase search of release 1.2's testbench probes only the phases of its binary search, so it missed the lost edge for as long as the runs before it kept the same timing.
 
 In release 1.3's release run (commit 818aa77, run record "Release 1.3") the ECO level's mutant check, on the patched testbench alone, caught 27 of 30 mutants over all modules (one proved equivalent; survivors 18, 25 and 27, as in release 1.2) and 20 of 20 in control logic, in ``make signoff`` and in ``--release`` alike. Coverage was 98.9% of lines and 96.9% of branches, and every run passed on the patched RTL and on the synthesized and ECO netlists from three random starts and from all ones. The twelve runs took 160 s of CPU.
+
+Release 1.4
+===========
+
+Release 1.4's testbench and model are release 1.3's with the patches ``release14/tb.patch`` and ``release14/model.patch``, which make applies after ECO 2's to a copy under ``build/release14/source`` for the level ``signoff/gilmer_fhb_release14.toml``. The model refuses a FLOW_RING with K below 2 and counts a copy with the error flag in RX_ERRORED alone, whatever its header's verdict. The bench adds five checks to existing runs, so the run count stays at twelve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - phase
+     - checks
+   * - ``loss``
+     - ``errored_copies``, last: one flow (K = 3, L = 8, 8 bits a basic frame) gets three copies with the error flag on the last beat, of a packet committed and past its read-ahead, of one committed and not yet read ahead, and of one K ahead of the base
+     - the counters are read before and after each copy, and each copy moves RX_ERRORED by 1 and no other counter. The good packets after them play.
+   * - ``registers``
+     - ``rma_behind``: a 32-byte read at 0x0020 with a 4-byte read at 0x0000 right behind it, no idle beat, once without and once with the error flag on one beat of the second
+     - without the flag the second is unanswered and moves RMA_DROPPED alone, with it RX_ERRORED alone
+   * - ``registers``
+     - ``rma_write_behind``: a 4-byte write to ALARM_ENABLE, of the value it holds, right behind a 32-byte read, no idle beat
+     - the write is unanswered, moves RMA_DROPPED alone, and ALARM_ENABLE keeps its value. This check was added for control mutant 107 of the mutant check on release 1.4's first sources, which keeps a request's drop flag at 0, so that a write dropped at its header was carried out at its end. Reads end on the checked word and showed no difference, and a copy of the RTL with that change fails the check (``a write right behind a 32-byte read was answered``)
+   * - ``registers``
+     - FLOW_RING writes of K = 1, 0, ``REORDER_SLOTS``, 2 and 1 to one flow
+     - each answer code, and a read-back that shows a refused write changed nothing
+   * - ``mbist``
+     - ``overflow_reset``, last: one ingress overflow, ALARM read and cleared, then an Ethernet reset and a core reset by CONTROL
+     - ALARM bit 3 clear after each reset, and ``status[1]`` low on every cycle from the Ethernet reset request to the end of the phase, with ALARM_ENABLE selecting the overflow
+
+On release 1.3's RTL the patched testbench fails each of these checks (``make release14-failing-bench``, cases ``release14_bench_late``, ``release14_bench_rma``, ``release14_bench_ring`` and ``release14_bench_alarm``). The line of each, from the simulator on release 1.3's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - failing line
+   * - late or duplicate header with the error flag
+     - ``an errored copy of flow 0 packet 3, committed and past its read-ahead: LATE rose by 1, expected 0`` (the other two copies: DUPLICATE and LATE rose by 1)
+   * - RMA drop with the error flag
+     - ``a read with the error flag right behind a 32-byte read: RMA_DROPPED rose by 1, expected 0``
+   * - K = 1
+     - ``a FLOW_RING write of 1 extents to flow 6 was accepted, expected a failure``
+   * - overflow alarm after a reset
+     - ``status[1] rose 187 core cycles after the Ethernet reset was requested, with ALARM cleared before it and no alarm due``
+
+The derivative's bench takes the same patches before its own, and fails the same four checks on the derivative's sources without release 1.4's RTL patch. Its ``capability`` phase wrote K = 1 at the pool's edges and now writes K = 2, with bases moved so that each edge case tests the same edge.
+
+Weaknesses of these checks: the overflow phase runs the Ethernet reset first, which already returns the overflow toggle to 0, so a core reset straight after an overflow is not run alone; and the model would count a frame cut by a reset after a late header as LATE, where the chip counts it nowhere, but no run sends such a frame.
 
 Derivative gilmer_fhb_deep
 ==========================

@@ -5,7 +5,8 @@ CASES_BUILD ?= $(FLOW_BUILD)/cases
 CASE_SIM_THREADS ?= $(THREADS)
 CASES = utilization utilization_placed utilization_above spares decap clocks clock_spread signal_layers gds_seal_ring gds_pin masks_base_layer \
   scan_shift scan_capture_closed scan_capture_open scan_capture_order reset_state reset_state_netlist equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write mutant_sram_write mutant_overflow floorplan_pads floorplan_lockup floorplan_utilization \
-  spares_eco eco_bench_bist eco_bench_sync deep_bench_bist deep_mutant_proof
+  spares_eco eco_bench_bist eco_bench_sync release14_bench_late release14_bench_rma release14_bench_ring \
+  release14_bench_alarm deep_bench_bist deep_mutant_proof
 
 .PHONY: check-cases scan-table $(addprefix case-,$(CASES))
 
@@ -330,6 +331,35 @@ eco_bench_sync_input = $(eco_bench_bist_input)
 eco_bench_sync_make = $(eco_bench_bist_make)
 eco_bench_sync_args = $(eco_bench_bist_args)
 eco_bench_sync_expect = frame_sync edge at phase [0-9]+: BF 0 reached the pins
+
+# release 1.4: its testbench on release 1.3's RTL, which must fail on each of the three faults that it mends
+release14_bench_late_target = release14-failing-bench
+release14_bench_late_needs = release14/design_release13_rtl.json
+release14_bench_late_input = release 1.3's RTL under release 1.4's testbench and model (release14/design_release13_rtl.json)
+release14_bench_late_make = $(MAKE) --no-print-directory release14-source eco-source
+release14_bench_late_args = RELEASE14_FAILING_OUT=$(case_dir)/signoff
+release14_bench_late_expect = an errored copy of flow [0-9]+ packet [0-9]+, [a-z ,-]+: (LATE|DUPLICATE) rose by 1, expected 0
+
+release14_bench_rma_target = release14-failing-bench
+release14_bench_rma_needs = $(release14_bench_late_needs)
+release14_bench_rma_input = $(release14_bench_late_input)
+release14_bench_rma_make = $(release14_bench_late_make)
+release14_bench_rma_args = $(release14_bench_late_args)
+release14_bench_rma_expect = a read with the error flag right behind a 32-byte read: RMA_DROPPED rose by 1, expected 0
+
+release14_bench_ring_target = release14-failing-bench
+release14_bench_ring_needs = $(release14_bench_late_needs)
+release14_bench_ring_input = $(release14_bench_late_input)
+release14_bench_ring_make = $(release14_bench_late_make)
+release14_bench_ring_args = $(release14_bench_late_args)
+release14_bench_ring_expect = a FLOW_RING write of 1 extents to flow [0-9]+ was accepted, expected a failure
+
+release14_bench_alarm_target = release14-failing-bench
+release14_bench_alarm_needs = $(release14_bench_late_needs)
+release14_bench_alarm_input = $(release14_bench_late_input)
+release14_bench_alarm_make = $(release14_bench_late_make)
+release14_bench_alarm_args = $(release14_bench_late_args)
+release14_bench_alarm_expect = status\[1\] rose [0-9]+ core cycles after the Ethernet reset was requested, with ALARM cleared
 
 # the derivative: its bench on a copy of its sources whose BIST stops at word 511 of every element, as
 # release 1.3's does, where the derivative's banks have 1,024 words
