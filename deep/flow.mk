@@ -38,11 +38,19 @@ DEEP_GLOBAL_ROUTE_HOLD_REPAIR ?= 0
 # under the kit's 25% with the base's gap fill on one grid, so the derivative aligns the squares to each gap
 DEEP_GAP_FILL_OPTIONS ?= --align each
 
+# a second round of the routed repair's spread passes, on the routes of the first, which also repairs slew
+# on the last routes. the late banks of release 1.4's base are not brought forward here: moved up the tree
+# with their sram's lead buffers around them, u_bank_3's clock came out late and its address pins missed
+# hold at sign-off
+DEEP_LATE_BANK_MARGIN ?=
+DEEP_SPREAD_ROUNDS ?= 2
+
 DEEP_SETTINGS = FLOW_BUILD=$(DEEP_FLOW) TOP=$(DEEP_TOP) RTL_FILES="$(DEEP_RTL_FILES)" MACROS="$(DEEP_MACROS)" \
   THREADS=$(DEEP_THREADS) DIE_HEIGHT=$(DEEP_DIE_HEIGHT) CELL_REGION_HEIGHT=$(DEEP_CELL_REGION_HEIGHT) \
   PLACE_SETUP_MARGIN=$(DEEP_PLACE_SETUP_MARGIN) CLOCK_CLUSTER="$(DEEP_CLOCK_CLUSTER)" \
   SRAM_LEAD_AIM=$(DEEP_SRAM_LEAD_AIM) SRAM_LEAD_TOLERANCE=$(DEEP_SRAM_LEAD_TOLERANCE) \
   GLOBAL_ROUTE_HOLD_REPAIR=$(DEEP_GLOBAL_ROUTE_HOLD_REPAIR) GAP_FILL_OPTIONS="$(DEEP_GAP_FILL_OPTIONS)" \
+  LATE_BANK_MARGIN=$(DEEP_LATE_BANK_MARGIN) SPREAD_ROUNDS=$(DEEP_SPREAD_ROUNDS) \
   CHECK_BUILD=$(DEEP_BUILD)/checks SIM_BUILD=$(DEEP_BUILD)/sim SIM_DEFINES=DESIGN_TOP=$(DEEP_TOP) \
   PINOUT_TABLE=doc/pinout_deep.csv
 
@@ -69,9 +77,10 @@ deep-scan-table: $(DEEP_SOURCE)/patched
 # the bad inputs of the own checks, made from the derivative's build and its sources. Left out are the release
 # proof, which proves release 1.1's RTL change against release 1.0 and so holds for rtl/ alone; the short-frame
 # and mutant cases, which patch rtl/ and run the base's bench of tb/, while the derivative's bench runs only in
-# its sign-off (its bad input is deep_bench_bist); and ECO 2's three cases, which judge ECO 2's database and bench
+# its sign-off (its bad input is deep_bench_bist); ECO 2's three cases, which judge ECO 2's database and bench;
+# and release 1.4's bench cases, which judge the base's bench on release 1.3's RTL
 DEEP_CASES = $(filter-out equivalence_release short_frame short_frame_rma short_overflow short_reset mutant_bank_write \
-  mutant_sram_write mutant_overflow spares_eco eco_bench_bist eco_bench_sync,$(CASES))
+  mutant_sram_write mutant_overflow spares_eco eco_bench_bist eco_bench_sync release14_bench_%,$(CASES))
 
 deep-check-cases: $(DEEP_SOURCE)/patched
 	$(DEEP_MAKE) check-cases CASES="$(DEEP_CASES)"
@@ -116,11 +125,12 @@ ifeq ($(FLOW_BUILD),$(DEEP_FLOW))
 DEEP_VALUES_outline = die height $(DIE_HEIGHT), cell region height $(CELL_REGION_HEIGHT)
 DEEP_VALUES_placement = setup margin $(PLACE_SETUP_MARGIN)
 DEEP_VALUES_routing = global route hold repair $(GLOBAL_ROUTE_HOLD_REPAIR)
+DEEP_VALUES_banks = late bank margin $(LATE_BANK_MARGIN), spread rounds $(SPREAD_ROUNDS)
 DEEP_VALUES_fill = gap fill $(GAP_FILL_OPTIONS)
 DEEP_VALUES_cluster = clock cluster $(CLOCK_CLUSTER)
 DEEP_VALUES_lead = sram clock lead $(SRAM_CLOCK_LEAD), aim $(SRAM_LEAD_AIM), tolerance $(SRAM_LEAD_TOLERANCE)
 $(shell mkdir -p $(DEEP_FLOW))
-$(foreach name,outline placement cluster lead routing fill,$(shell echo '$(DEEP_VALUES_$(name))' | cmp -s - $(DEEP_FLOW)/$(name).txt \
+$(foreach name,outline placement cluster lead routing banks fill,$(shell echo '$(DEEP_VALUES_$(name))' | cmp -s - $(DEEP_FLOW)/$(name).txt \
   || echo '$(DEEP_VALUES_$(name))' > $(DEEP_FLOW)/$(name).txt))
 
 $(DEEP_FLOW)/floorplan.odb: $(DEEP_FLOW)/outline.txt
@@ -128,6 +138,7 @@ $(DEEP_FLOW)/global_place.odb: $(DEEP_FLOW)/cluster.txt
 $(DEEP_FLOW)/detail_place.odb: $(DEEP_FLOW)/placement.txt
 $(DEEP_FLOW)/cts.odb: $(DEEP_FLOW)/lead.txt
 $(DEEP_FLOW)/global_route.odb: $(DEEP_FLOW)/routing.txt
+$(DEEP_FLOW)/eco.odb: $(DEEP_FLOW)/banks.txt
 $(DEEP_FLOW)/final.gds: $(DEEP_FLOW)/fill.txt
 endif
 

@@ -272,6 +272,8 @@ Release 1.1 has 277 clock gates (257 on ``core_clk`` and 20 on ``eth_rx_clk``, C
 
 On the 255-row region of release 1.2 the trees came out 0.338 ns wide on ``core_clk`` and 0.127 ns on ``eth_rx_clk``. A late bank cannot be brought forward after routing, so the routed repair delays the early end instead. After its first pass it extracts the repaired routes again and finds every register whose clock arrives more than the aim (0.24 ns on ``core_clk``, 0.095 ns on ``eth_rx_clk``) before its domain's latest register. A leaf net whose loads are all such registers gets a smaller driver, one size at a time. Any other gets one buffer placed among its early registers, the smallest from ``sg13g2_buf_2`` up. Either stops before the registers come within 0.03 ns of the latest one, or their clock slew passes 0.22 ns at the slow corner, which keeps them under sign-off's 150 ps at the typical corner. The new cells are legalized and routed incrementally (run record "Clock spread on the 255-row region").
 
+Release 1.4's base layout sets ``LATE_BANK_MARGIN`` (0.05 ns), which makes the routed repair bring late banks forward before it delays the early end. On its new placement a few gated banks came out up to 0.5 ns behind ``core_clk``'s latest ungated register on the routes. Their registers lie on both sides of a bank row (the nine ``length_q`` bits of one flow in ``u_rma``, for example, 300 um apart), and the tree builder had sized the subtree for shorter wires. Each bank later than that register by more than the margin has its subtree buffers sized up one step at a time, up to ``sg13g2_buf_8``, while the step brings it earlier. A bank still late then takes its gate's clock from one level further up the domain's tree. ``SPREAD_ROUNDS`` = 2, set for release 1.4's base and for the derivative, runs the spread passes a second time on the routes of the first, since the new cells and a moved clock pin's wire are not extracted when the first round judges them, and repairs slew and load on those last routes. The flow's timing sees no slew on ``scan_en``, which is constant in every mode, so in that round the buffers and inverters that setup repair put into its tree take ``sg13g2_buf_4`` or ``sg13g2_inv_4``, where a ``sg13g2_buf_1`` on nine gates had been 0.16 ns over the gates' slew limit at sign-off. The SRAM leads are brought in the first round only. Release 1.2's flow leaves both settings at their defaults and runs one round, as before.
+
 The port registers of release 1.0 needed a buffer ahead of their clock pins, because the gated FIFO words pulled their domain's mean arrival late. The routed repair still finds the registers on port paths whose clock arrives more than 0.3 ns before their clock's mean and buffers them, but with the gated banks balanced it finds none.
 
 After the trees are built, the constraints of every mode are read again with ``clock_tree_built`` set, so that the clocks are propagated and the port delays count from the clock pins through the trees. From here on every stage times three modes (``func``, ``shift``, ``mbist``) at two corners each, slow (1.08 V, 125 C) and fast (1.32 V, -40 C), with the fast Liberty of the cells, pads and SRAMs. Repair at the clock tree and at global route aims at 0.2 ns of setup slack and 0.1 ns of hold slack.
@@ -362,6 +364,13 @@ Building it
 ===========
 
 ``make -f flow/flow.mk place`` runs synthesis, floorplan, power grid, global placement and detailed placement, and draws a picture of the placed design. ``make final`` goes on through the stages of the two sections above and writes ``build/flow/final.def`` and ``build/flow/final.v``, and ``make layout_image`` draws the routed design. Each stage writes a database (``.odb``) and a DEF under ``build/flow/``. The make variables are listed at the top of ``flow/flow.mk``, and the tools behind each step are named in ``tools/README.rst``. Detailed placement writes the worst setup slack of each path group at the slow corner to ``build/flow/reports/detail_place_setup.rpt`` and the ten worst ``core_clk`` paths to ``detail_place_paths.rpt`` beside it.
+
+Release 1.4
+===========
+
+Release 1.4 lays out the base part anew from release 1.3's RTL with release 1.4's three mends (specification, Release 1.4), with the floorplan, pads, macros, cell region and settings of release 1.2 above and two settings of its own in ``release14/release14.mk``.
+
+``cpri_clk``'s 53 registers are placed in a box of 160 x 121 um against the core's south edge, centred at x = 2,585 um at the west end of the CPRI output pads (``RELEASE14_CLOCK_CLUSTER``, ``flow/clock_cluster.tcl``, as on the derivative, section CPRI domain below). ``u_map_ram`` stands under the pads' centre, so the box takes the free corner between it and ``u_bank_2``, where release 1.2's placement had put the domain by itself. Without the box the new placement put the crossing's read side in the north band, the output registers by the pads and the reset synchronizer between them, 700 um apart, and the domain spread 0.048 ns on the routes against 0.011 ns. ``LATE_BANK_MARGIN`` is 0.05 ns (section Clock trees).
 
 Derivative gilmer_fhb_deep
 ==========================

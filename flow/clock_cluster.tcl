@@ -1,6 +1,7 @@
 # the registers of one clock kept in a box of rows against the core's south edge, centred under the output
 # pads that they drive, so that the clock's tree stays short and its registers arrive together
-lassign $clock_cluster cluster_clock cluster_width cluster_height
+# an optional fourth value moves the box's centre to that x in um, where a macro stands under the pads' centre
+lassign $clock_cluster cluster_clock cluster_width cluster_height cluster_centre
 set block [ord::get_db_block]
 set cluster_registers [get_cells [all_registers -clock [get_clocks $cluster_clock] -cells]]
 
@@ -45,6 +46,9 @@ set row [lindex [$block getRows] 0]
 set row_height [[$row getSite] getHeight]
 set site_width [[$row getSite] getWidth]
 set centre_x [expr {([tcl::mathfunc::min {*}$pad_x] + [tcl::mathfunc::max {*}$pad_x]) / 2}]
+if {$cluster_centre ne ""} {
+  set centre_x [ord::microns_to_dbu $cluster_centre]
+}
 set half_width [expr {[ord::microns_to_dbu $cluster_width] / 2}]
 set x1 [expr {[$core xMin] + ($centre_x - $half_width - [$core xMin]) / $site_width * $site_width}]
 set x2 [expr {$x1 + 2 * $half_width / $site_width * $site_width}]

@@ -318,97 +318,261 @@ proc leaf_driver {net pins} {
   return $driver
 }
 
-set spread_latest {}
-extract_routes eco_repaired
-set early_leaves [early_leaves]
-set leads_missed 0
-if {$sram_lead_tolerance ne ""} {
-  source [file join [file dirname [info script]] sram_lead.tcl]
-  sram_lead_report routed
-  set leads_missed [sram_leads_missed]
+# a gated bank whose subtree buffers the tree builder sized for short wires can land late on the routes,
+# and the spread pass below only delays the early end: one bank of release 1.4's base came out 0.5 ns
+# behind its domain, behind sg13g2_buf_2 and sg13g2_buf_4 on 0.16 pF. each bank whose latest register
+# arrives more than late_bank_margin after its domain's latest ungated register has its subtree buffers
+# sized up, one size at a time up to gate_tree_buffer, until it comes within the margin
+
+proc subtree_buffers {gate} {
+  set buffers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $buffers
 }
-if {[dict size $early_leaves] || $leads_missed} {
-  remove_fillers
-  global_route -start_incremental
-  set index 0
-  set sizes {}
-  dict for {net entries} $early_leaves {
-    set clock [lindex $entries 0 0]
-    set pins [lmap entry $entries {lindex $entry 1}]
-    set limit [expr {[dict get $spread_latest $clock] - $spread_late_margin}]
-    set target [expr {[dict get $spread_latest $clock] - [dict get $spread_aims $clock]}]
 
-    # a leaf net whose registers are all early first takes a smaller driver, which keeps its routes
-    set driver [leaf_driver $net $pins]
-    if {$driver ne ""} {
-      while {[regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] match size] && $size > 1} {
-        set larger [$driver getMaster]
-        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size / 2}]]
-        if {[last_arrival $pins] > $limit || [max_slew $pins] > $spread_max_slew} {
-          $driver swapMaster $larger
-          break
-        }
-        if {[first_arrival $pins] >= $target} {
-          break
+proc late_banks {} {
+  set late {}
+  set gated {}
+  set banks {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
+      set pins [bank_pins [[$gate findITerm GCLK] getNet]]
+      if {[llength $pins]} {
+        dict set banks $gate $pins
+        foreach pin $pins {
+          dict set gated [get_full_name $pin] 1
         }
       }
-      if {[first_arrival $pins] >= $target} {
-        dict incr sizes "driver [[$driver getMaster] getName]"
-        puts [format "clock spread: %s driven by %s, %.3f to %.3f ns" $net [[$driver getMaster] getName] \
-          [first_arrival $pins] [last_arrival $pins]]
-        continue
+    }
+  }
+  foreach clock {core_clk eth_rx_clk} {
+    set ungated {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      if {![dict exists $gated [get_full_name $pin]] && ![$master isBlock] && [$master getName] ne $::lockup_latch} {
+        lappend ungated $pin
       }
     }
-
-    # else one buffer among the early registers, the smallest that keeps them under the limit
-    set x 0
-    set y 0
-    foreach pin $pins {
-      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set latest [last_arrival $ungated]
+    set limit [expr {$latest + $::late_bank_margin}]
+    set count 0
+    dict for {gate pins} $banks {
+      set clock_pin [sta::db_to_sta_pin [$gate findITerm CLK]]
+      if {[get_name [get_property $clock_pin clocks]] eq $clock && [last_arrival $pins] > $limit} {
+        lappend late [list $gate $pins $limit]
+        incr count
+      }
     }
-    set location [list [um [expr {$x / [llength $pins]}]] [um [expr {$y / [llength $pins]}]]]
-    set buffer [insert_buffer -buffer_cell [lindex $spread_buffers 0] -net [get_nets $net] -load_pins $pins \
-      -location $location -buffer_name clock_spread_$index -net_name clock_spread_$index]
-    set buffer [[ord::get_db_block] findInst [get_name $buffer]]
-    foreach master [lrange $spread_buffers 1 end] {
-      if {[last_arrival $pins] <= $limit && [max_slew $pins] <= $spread_max_slew} {
+    puts [format "%s: latest ungated register %.3f ns, %d gated banks later than %.3f ns" $clock $latest $count $limit]
+  }
+  return $late
+}
+
+proc leaf_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc size_late_banks {late} {
+  set largest [regsub {.*_} $::gate_tree_buffer {}]
+  foreach entry $late {
+    lassign $entry gate pins limit
+    set before [last_arrival $pins]
+    set buffers [subtree_buffers $gate]
+    set sized 0
+    # a step that brings the bank no earlier, as where a larger first buffer loads the gate, is taken back
+    while {[last_arrival $pins] > $limit} {
+      set arrival [last_arrival $pins]
+      set swapped {}
+      foreach buffer $buffers {
+        set master [$buffer getMaster]
+        regexp {^sg13g2_buf_(\d+)$} [$master getName] match size
+        if {$size < $largest} {
+          $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
+          lappend swapped $buffer $master
+        }
+      }
+      if {[llength $swapped] == 0} {
         break
       }
-      $buffer swapMaster [[ord::get_db] findMaster $master]
+      if {[last_arrival $pins] >= $arrival} {
+        foreach {buffer master} $swapped {
+          $buffer swapMaster $master
+        }
+        break
+      }
+      incr sized [expr {[llength $swapped] / 2}]
     }
-    if {[last_arrival $pins] > $limit || [max_slew $pins] > $spread_max_slew} {
-      remove_buffers [get_cells [$buffer getName]]
-      dict incr sizes "left early"
-      puts [format "clock spread: %s left early, %d registers" $net [llength $pins]]
-      continue
+    # a bank that sizing leaves late takes its gate's clock one buffer up the domain's tree, which the
+    # new wire, not yet extracted, makes somewhat later than this estimate
+    set moved 0
+    set clock_iterm [$gate findITerm CLK]
+    set driver [leaf_net_driver [$clock_iterm getNet]]
+    if {[last_arrival $pins] > $limit && $driver ne ""} {
+      set arrival [last_arrival $pins]
+      set net [$clock_iterm getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect [[$driver findITerm A] getNet]
+      if {[last_arrival $pins] < $arrival} {
+        set moved 1
+      } else {
+        $clock_iterm disconnect
+        $clock_iterm connect $net
+      }
     }
-    dict incr sizes "buffer [[$buffer getMaster] getName]"
-    puts [format "clock spread: %s buffered by %s, %.3f to %.3f ns" $net [[$buffer getMaster] getName] \
-      [first_arrival $pins] [last_arrival $pins]]
-    incr index
+    puts [format "late bank: %s, %d registers, %.3f to %.3f ns with %d size steps on %d subtree buffers%s" \
+      [$gate getName] [llength $pins] $before [last_arrival $pins] $sized [llength $buffers] \
+      [expr {$moved ? ", clock moved up the tree" : ""}]]
   }
-  puts "clock spread: leaf nets with early registers: $sizes"
+}
 
-  # the new nets carry no extracted wire, so the buffers are sized on their pins' load alone
-  if {$leads_missed} {
-    set kept 0
-    foreach entry [insert_lead_buffers] {
-      incr kept [size_lead_buffer {*}$entry]
-    }
-    puts "sram lead: $kept pins buffered on the routes"
-    sram_lead_report buffered
+# the late banks and early leaves are judged on extracted routes. the new cells and a moved clock pin's
+# new wire are not yet extracted then, so a second round, where spread_rounds asks for it, judges them again
+# on the rerouted design
+set index 0
+for {set round 1} {$round <= $spread_rounds} {incr round} {
+  set spread_latest {}
+  extract_routes [expr {$round == 1 ? "eco_repaired" : "eco_spread"}]
+  set late_banks {}
+  if {$late_bank_margin ne ""} {
+    set late_banks [late_banks]
   }
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-  legalize_in_region
-  filler_placement [concat $decap_cells $filler_cells]
-  global_connect
-  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_spread.rpt
-  detailed_route -output_drc $build_dir/reports/spread_drc.rpt -verbose 1
-  puts "spread route: [count_markers $build_dir/reports/spread_drc.rpt] router markers"
-  check_antennas -report_file $build_dir/reports/spread_antenna.rpt
+  set early_leaves [early_leaves]
+  # the leads are brought in the first round only: a second buffer ahead of a pin that the first round
+  # buffered put the derivative's u_bank_3 later still, 0.04 ns short of hold on its address pins at sign-off
+  set leads_missed 0
+  if {$sram_lead_tolerance ne "" && $round == 1} {
+    source [file join [file dirname [info script]] sram_lead.tcl]
+    sram_lead_report routed
+    set leads_missed [sram_leads_missed]
+  }
+  if {$round > 1 || [llength $late_banks] || [dict size $early_leaves] || $leads_missed} {
+    remove_fillers
+    global_route -start_incremental
+    if {[llength $late_banks]} {
+      size_late_banks $late_banks
+      set early_leaves [early_leaves]
+    }
+    set sizes {}
+    dict for {net entries} $early_leaves {
+      set clock [lindex $entries 0 0]
+      set pins [lmap entry $entries {lindex $entry 1}]
+      set limit [expr {[dict get $spread_latest $clock] - $spread_late_margin}]
+      set target [expr {[dict get $spread_latest $clock] - [dict get $spread_aims $clock]}]
+
+      # a leaf net whose registers are all early first takes a smaller driver, which keeps its routes
+      set driver [leaf_driver $net $pins]
+      if {$driver ne ""} {
+        while {[regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] match size] && $size > 1} {
+          set larger [$driver getMaster]
+          $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size / 2}]]
+          if {[last_arrival $pins] > $limit || [max_slew $pins] > $spread_max_slew} {
+            $driver swapMaster $larger
+            break
+          }
+          if {[first_arrival $pins] >= $target} {
+            break
+          }
+        }
+        if {[first_arrival $pins] >= $target} {
+          dict incr sizes "driver [[$driver getMaster] getName]"
+          puts [format "clock spread: %s driven by %s, %.3f to %.3f ns" $net [[$driver getMaster] getName] \
+            [first_arrival $pins] [last_arrival $pins]]
+          continue
+        }
+      }
+
+      # else one buffer among the early registers, the smallest that keeps them under the limit
+      set x 0
+      set y 0
+      foreach pin $pins {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set location [list [um [expr {$x / [llength $pins]}]] [um [expr {$y / [llength $pins]}]]]
+      set buffer [insert_buffer -buffer_cell [lindex $spread_buffers 0] -net [get_nets $net] -load_pins $pins \
+        -location $location -buffer_name clock_spread_$index -net_name clock_spread_$index]
+      set buffer [[ord::get_db_block] findInst [get_name $buffer]]
+      foreach master [lrange $spread_buffers 1 end] {
+        if {[last_arrival $pins] <= $limit && [max_slew $pins] <= $spread_max_slew} {
+          break
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+      }
+      if {[last_arrival $pins] > $limit || [max_slew $pins] > $spread_max_slew} {
+        remove_buffers [get_cells [$buffer getName]]
+        dict incr sizes "left early"
+        puts [format "clock spread: %s left early, %d registers" $net [llength $pins]]
+        continue
+      }
+      dict incr sizes "buffer [[$buffer getMaster] getName]"
+      puts [format "clock spread: %s buffered by %s, %.3f to %.3f ns" $net [[$buffer getMaster] getName] \
+        [first_arrival $pins] [last_arrival $pins]]
+      incr index
+    }
+    puts "clock spread: leaf nets with early registers: $sizes"
+
+    # the new nets carry no extracted wire, so the buffers are sized on their pins' load alone
+    if {$leads_missed} {
+      set kept 0
+      foreach entry [insert_lead_buffers] {
+        incr kept [size_lead_buffer {*}$entry]
+      }
+      puts "sram lead: $kept pins buffered on the routes"
+      sram_lead_report buffered
+    }
+    # the second round's routes are the last, so slew and load are repaired on them too: a repair buffer of
+    # the clock tree stage on scan_en ended 0.16 ns over the gates' slew limit in release 1.4's first try
+    if {$round > 1} {
+      repair_design -slew_margin 10 -cap_margin 10
+
+      # scan_en is constant in every mode, so the flow's timing gives its nets no slew, while sign-off
+      # judges it: the buffers and inverters that setup repair put into its tree get the tree's upper size
+      set upper_size [regsub {.*_} $scan_en_upper_buffer {}]
+      set nets [list [[[[ord::get_db_block] findInst u_pad_scan_en] findITerm p2c] getNet]]
+      set resized 0
+      while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] match kind size]} {
+            lappend nets [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+            if {![string match scan_en_buffer_* [$inst getName]] && $size < $upper_size} {
+              $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$upper_size]
+              incr resized
+            }
+          }
+        }
+      }
+      puts "scan_en tree: $resized repair buffers and inverters sized to $upper_size"
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    legalize_in_region
+    filler_placement [concat $decap_cells $filler_cells]
+    global_connect
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_spread.rpt
+    detailed_route -output_drc $build_dir/reports/spread_drc.rpt -verbose 1
+    puts "spread route: [count_markers $build_dir/reports/spread_drc.rpt] router markers"
+    check_antennas -report_file $build_dir/reports/spread_antenna.rpt
+  }
 }
 check_placement
 save_checkpoint eco

@@ -134,6 +134,11 @@ set sram_lead_tolerance [setting SRAM_LEAD_TOLERANCE ""]
 set cts_options [setting CTS_OPTIONS ""]
 set gate_tree_options [setting GATE_TREE_OPTIONS ""]
 set gate_tree_buffer [setting GATE_TREE_BUFFER sg13g2_buf_8]
+# on the routes, how much later than its domain's latest ungated register a gated bank may arrive before its
+# subtree buffers are sized up; none leaves the subtrees as the tree builder sized them
+set late_bank_margin [setting LATE_BANK_MARGIN ""]
+# rounds of the routed repair's spread passes, each judged on the routes of the one before
+set spread_rounds [setting SPREAD_ROUNDS 1]
 set scan_en_upper_buffer sg13g2_buf_4
 # latest less earliest register clock arrival at the slow corner; release 1.1's for the input clocks
 set clock_spread_limits {core_clk 0.3 eth_rx_clk 0.110 cpri_clk 0.011}

@@ -156,7 +156,10 @@ proc sram_leads_missed {} {
 proc insert_lead_buffers {} {
   set block [ord::get_db_block]
   set inserted {}
-  set index 0
+  # the buffers' names count on across the routed repair's rounds
+  if {![info exists ::sram_lead_index]} {
+    set ::sram_lead_index 0
+  }
   foreach port [sram_read_ports] {
     lassign $port inst clock pins registers
     set arrival [get_property [sta::db_to_sta_pin $clock] arrival_max_rise]
@@ -179,9 +182,9 @@ proc insert_lead_buffers {} {
     set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set buffer [insert_buffer -buffer_cell [lindex $::sram_lead_buffers 2] -net [get_nets [$tap getName]] \
       -load_pins [lmap iterm $pins {sta::db_to_sta_pin $iterm}] -location $location \
-      -buffer_name sram_lead_$index -net_name sram_lead_$index]
+      -buffer_name sram_lead_$::sram_lead_index -net_name sram_lead_$::sram_lead_index]
     lappend inserted [list [$block findInst [get_name $buffer]] $clock $aim $unbuffered]
-    incr index
+    incr ::sram_lead_index
   }
   return $inserted
 }

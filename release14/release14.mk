@@ -46,11 +46,12 @@ RELEASE14_CLOCK_CLUSTER ?= cpri_clk 160 121 2585
 # subtree that the tree builder had sized for shorter wires, so the routed repair sizes up the subtrees of
 # banks later than that register by more than this margin (floorplan manual, Release 1.4)
 RELEASE14_LATE_BANK_MARGIN ?= 0.05
+RELEASE14_SPREAD_ROUNDS ?= 2
 
 # the flow's targets in release 1.4's folder, with the base's settings; the netlist and IR folder exported by
 # the including make are left out of the recursive make's environment, which derives them from the folder
 RELEASE14_SETTINGS = FLOW_BUILD=$(RELEASE14_FLOW) RTL_FILES="$(RELEASE14_RTL_FILES)" CLOCK_CLUSTER="$(RELEASE14_CLOCK_CLUSTER)" \
-  LATE_BANK_MARGIN=$(RELEASE14_LATE_BANK_MARGIN) \
+  LATE_BANK_MARGIN=$(RELEASE14_LATE_BANK_MARGIN) SPREAD_ROUNDS=$(RELEASE14_SPREAD_ROUNDS) \
   CHECK_BUILD=$(RELEASE14_BUILD)/checks SIM_BUILD=$(RELEASE14_BUILD)/sim \
   SIM_MODELS="$(SIM_CELL_MODELS) $(RELEASE14_SOURCE)/tb/fhb_sram_models.sv" TB_FILES="$(RELEASE14_TB_FILES)" \
   IR_CONFIG=$(RELEASE14_CONFIG) IR_DESIGN=release14/design.json IR_TARGET=release14-ir-peak \

@@ -1,6 +1,6 @@
 # gilmer-fhb
 
-gilmer-fhb is a fronthaul bridge chip in IHP SG13G2. It takes 1 Gb/s Ethernet fronthaul (eCPRI IQ data and IEEE 1914.3 structure-aware packets for up to eight antenna-carrier flows) on a 16-bit stream at 62.5 MHz, reorders each flow's packets by sequence number, holds them to their presentation time and rebuilds them into CPRI option 2 basic frames on a 16-bit link at 61.44 MHz. eCPRI remote memory access messages on the same input configure the chip and are answered on an 8-bit return stream. The core runs at 122.88 MHz from the board's radio reference. The chip is one flat level with 85 pads and 12 SRAM macros, on a pad-limited die of 4.10 x 1.70 mm. The project holds two parts: the base part, whose current release is release 1.3 (release 1.2's layout with ECO 2), and the derivative `gilmer_fhb_deep`, with twice the reorder store in eight 1,024-word banks on a core-limited die of 4.10 x 2.04 mm (section Derivative gilmer_fhb_deep).
+gilmer-fhb is a fronthaul bridge chip in IHP SG13G2. It takes 1 Gb/s Ethernet fronthaul (eCPRI IQ data and IEEE 1914.3 structure-aware packets for up to eight antenna-carrier flows) on a 16-bit stream at 62.5 MHz, reorders each flow's packets by sequence number, holds them to their presentation time and rebuilds them into CPRI option 2 basic frames on a 16-bit link at 61.44 MHz. eCPRI remote memory access messages on the same input configure the chip and are answered on an 8-bit return stream. The core runs at 122.88 MHz from the board's radio reference. The chip is one flat level with 85 pads and 12 SRAM macros, on a pad-limited die of 4.10 x 1.70 mm. The project holds two parts, both at release 1.4: the base part, laid out anew from release 1.3's RTL with three mends (section Release 1.4), and the derivative `gilmer_fhb_deep`, with twice the reorder store in eight 1,024-word banks on a core-limited die of 4.10 x 2.04 mm (section Derivative gilmer_fhb_deep).
 
 ![routed chip](doc/images/layout.png)
 
@@ -225,7 +225,7 @@ The test command is
 
     make test
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same lock, design and bench checks of the ECO 2 level on the patched copy, the short-frame runs, the descriptor fault cases in Verilator, the flow from RTL through detailed placement, the equivalence proof of the placed netlist against the RTL, the proof of this revision against release 1.0, the early sign-off of the constraints on the placed design, the floorplan check, the scan shift, scan capture and reset-state simulations, and for the derivative `gilmer_fhb_deep` its lock, design and bench checks, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist against its RTL. Each stage of the flow saves a database under `build/flow/`, and make redoes only the stages whose inputs changed.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks of release 1.4's base level on its patched copy, the short-frame runs, the descriptor fault cases in Verilator, the proof of release 1.2's RTL against release 1.0, release 1.4's flow from RTL through detailed placement with the equivalence proof of its placed netlist against its RTL, the early sign-off of its constraints on the placed design, its floorplan check and its scan shift, scan capture and reset-state simulations, and for the derivative `gilmer_fhb_deep` its lock, design and bench checks, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist against its RTL. Each stage of the flow saves a database under its build folder, and make redoes only the stages whose inputs changed.
 
 | command | what it does |
 |---|---|
@@ -251,7 +251,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make checks` | the project's own checks on the final layout (utilization, spares, decap, clocks, signal layers, GDS, scan shift, scan capture, reset state, clock spread) |
 | `make scan-capture` | loads the scan chains of a netlist, captures once through open and closed clock gates and compares every flip-flop with the RTL's next state |
 | `make model` | the two protocol models (needs the Debian package `rumur`) |
-| `make signoff` | builds the three levels to the GDS, release 1.2, ECO 2 on it and the derivative, runs each level's whole sign-off and then its own checks (`make -j3 signoff` runs them side by side) |
+| `make signoff` | builds release 1.4's two levels to the GDS, the base part's layout and the derivative, runs each level's whole sign-off and then its own checks (`make -j2 signoff` runs them side by side); `make signoff-frozen` and `make eco2-signoff` still sign release 1.2 and ECO 2 |
 | `make eco-source` | the patched copy of `rtl/` and `tb/` under `build/eco2/source`, from the patches in `eco/` |
 | `make eco2`, `make eco2-gds` | ECO 2 on release 1.2's routed database (`eco/eco2.tcl`), its netlist, and its merged GDS with seal ring and fill |
 | `make eco2-function` | the ECO level's lock, design and bench checks on the patched copy |
@@ -260,6 +260,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 | `make eco2-signoff` | the ECO level's whole sign-off and then `make eco2-checks` |
 | `make eco2-handoff`, `make eco2-ir-peak`, `make eco2-scan-table`, `make eco2-layout_image`, `make eco2-check-cases` | the hand-off views, IR maps, scan table, picture and bad inputs on the ECO's layout |
 | `make compare-masks` | the GDS layers whose shapes differ between two merged layouts, each a failure unless allowed |
+| `make release14-source`, `make release14-function`, `make release14-failing-bench` | release 1.4's patched copy under `build/release14/source`, its lock, design, bench, coverage and mutant checks, and its testbench on release 1.3's RTL, which must fail |
+| `make release14-synth` ... `make release14-final`, `make release14-gds`, `make release14-handoff`, `make release14-checks`, `make release14-layout_image`, `make release14-ir-peak`, `make release14-scan-table`, `make release14-check-cases`, `make release14-early`, `make release14-equivalence` | each stage of the flow and each view and check of the base part's release 1.4 layout, in `build/release14/flow` |
+| `make release14-signoff` | release 1.4's whole sign-off on its final layout and then its own checks; `RELEASE14_SIGNOFF_FLAGS=--record` renews its row of `runs/signoff.csv` |
 | `make deep-source`, `make deep-function`, `make deep-desc-faults` | the derivative's patched copy under `build/deep/source`, its lock, design and bench checks, and its descriptor fault cases |
 | `make deep-synth` ... `make deep-final`, `make deep-gds`, `make deep-handoff`, `make deep-checks`, `make deep-layout_image` | each stage of the flow, the GDS, hand-off views with `doc/pinout_deep.csv`, own checks and picture of the derivative, in `build/deep/flow` |
 | `make deep-read-path [READ_PATH_STAGE=cts]`, `make deep-early` | the banks' read path at the slow corner on a placed or clock-tree stage, and the early sign-off of the derivative's placement |
@@ -281,11 +284,13 @@ The project needs the sign-off command `signoff`, which judges every level; only
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | the self-checking testbench and the reference model; `model/murphi/` the protocol models |
 | `eco/` | ECO 2: the RTL and testbench patches, the spare-cell table, the ECO script and its make include |
+| `release14/` | release 1.4: the RTL, testbench and model patches on release 1.3's sources, its design files and its make include |
+| `deep/` | the derivative `gilmer_fhb_deep`: its patches, design file, flow settings and make includes |
 | `constraints/` | SDC for the functional, scan shift and BIST modes |
 | `flow/` | the layout scripts, one per stage, and their settings |
 | `tools/` | tool commands, the synthesis script and the equivalence job |
 | `scripts/` | the project's own checks |
 | `tests/` | the bad inputs of the own checks (`tests/cases/`), the scan chain table and the short-frame run (`tests/short_frame/`) |
-| `signoff/` | the sign-off configurations of release 1.2 and of ECO 2, their locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.2, ECO 2, release 1.4 and the derivative, their locked limits and the pending list |
 | `doc/` | specification, interface, units, floorplan, protocol models, design review, verification plan, ECO manual |
 | `runs/` | the table of runs and the records of those that decided something |
