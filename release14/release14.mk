@@ -48,10 +48,15 @@ RELEASE14_CLOCK_CLUSTER ?= cpri_clk 160 121 2585
 RELEASE14_LATE_BANK_MARGIN ?= 0.05
 RELEASE14_SPREAD_ROUNDS ?= 2
 
+# the release run's DRC found the 800 um window at (3200, 800) under 25% of Metal5 and its fill (M5Fil.h) with
+# release 1.2's gap fill on one grid, so the squares are aligned to each gap, as on the derivative
+RELEASE14_GAP_FILL_OPTIONS ?= --align each
+
 # the flow's targets in release 1.4's folder, with the base's settings; the netlist and IR folder exported by
 # the including make are left out of the recursive make's environment, which derives them from the folder
 RELEASE14_SETTINGS = FLOW_BUILD=$(RELEASE14_FLOW) RTL_FILES="$(RELEASE14_RTL_FILES)" CLOCK_CLUSTER="$(RELEASE14_CLOCK_CLUSTER)" \
   LATE_BANK_MARGIN=$(RELEASE14_LATE_BANK_MARGIN) SPREAD_ROUNDS=$(RELEASE14_SPREAD_ROUNDS) \
+  GAP_FILL_OPTIONS="$(RELEASE14_GAP_FILL_OPTIONS)" \
   CHECK_BUILD=$(RELEASE14_BUILD)/checks SIM_BUILD=$(RELEASE14_BUILD)/sim \
   SIM_MODELS="$(SIM_CELL_MODELS) $(RELEASE14_SOURCE)/tb/fhb_sram_models.sv" TB_FILES="$(RELEASE14_TB_FILES)" \
   IR_CONFIG=$(RELEASE14_CONFIG) IR_DESIGN=release14/design.json IR_TARGET=release14-ir-peak \
