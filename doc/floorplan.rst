@@ -370,7 +370,7 @@ Release 1.4
 
 Release 1.4 lays out the base part anew from release 1.3's RTL with release 1.4's three mends (specification, Release 1.4), with the floorplan, pads, macros, cell region and settings of release 1.2 above and two settings of its own in ``release14/release14.mk``.
 
-``cpri_clk``'s 53 registers are placed in a box of 160 x 121 um against the core's south edge, centred at x = 2,585 um at the west end of the CPRI output pads (``RELEASE14_CLOCK_CLUSTER``, ``flow/clock_cluster.tcl``, as on the derivative, section CPRI domain below). ``u_map_ram`` stands under the pads' centre, so the box takes the free corner between it and ``u_bank_2``, where release 1.2's placement had put the domain by itself. Without the box the new placement put the crossing's read side in the north band, the output registers by the pads and the reset synchronizer between them, 700 um apart, and the domain spread 0.048 ns on the routes against 0.011 ns. ``LATE_BANK_MARGIN`` is 0.05 ns (section Clock trees).
+``cpri_clk``'s 53 registers are placed in a box of 160 x 121 um against the core's south edge, centred at x = 2,585 um at the west end of the CPRI output pads (``RELEASE14_CLOCK_CLUSTER``, ``flow/clock_cluster.tcl``, as on the derivative, section CPRI domain below). ``u_map_ram`` stands under the pads' centre, so the box takes the free corner between it and ``u_bank_2``, where release 1.2's placement had put the domain by itself. Without the box the new placement put the crossing's read side in the north band, the output registers by the pads and the reset synchronizer between them, 700 um apart, and the domain spread 0.048 ns on the routes against 0.011 ns. ``LATE_BANK_MARGIN`` is 0.05 ns and ``SPREAD_ROUNDS`` 2 (section Clock trees). The Metal5 gap fill is aligned to each gap (``RELEASE14_GAP_FILL_OPTIONS``, as on the derivative, section Metal5 fill), since with release 1.2's single grid the 800 um window at (3200, 800) held less than the kit's 25% of Metal5 and its fill on the new layout.
 
 Derivative gilmer_fhb_deep
 ==========================

@@ -297,10 +297,19 @@ Release 1.3 is release 1.2's layout with a metal-only change on two spare groups
 - Memory BIST: ``status[0]`` rises at the 5,129th ``core_clk`` edge after ``bist_start``, once the last read has been compared, and ``status[1]`` is final on that edge. The tester may sample both pins when done rises (Test manual, Memory BIST from release 1.3). A program that reads eight or more cycles after done serves both releases.
 - ``frame_sync``: every synchronized edge starts BF 0 31 to 64 ``core_clk`` periods after it reaches the pin, since the synchronizer's first stage can take an edge one cycle late. A release 1.2 part ignores an edge that reaches the framer on the last cycle of a basic frame, one phase in 32. Where the board derives ``frame_sync`` from the reference of ``core_clk``, that phase repeats every radio frame (1,228,800 cycles, a multiple of 32), so a release 1.2 part can miss every edge. On such a board, moving the edge of a release 1.2 part by half a basic frame (16 ``core_clk`` periods) avoids it.
 
+Release 1.4
+===========
+
+Release 1.4 is a new layout of the base part from release 1.3's RTL with three mends (specification, Release 1.4), on release 1.2's die, pads, pad order, pad cells, macros and floorplan, so the pinout, the port budgets and the board's connections are release 1.3's. Its views and pinout table come from its own database (``make release14-handoff``, run record "Release 1.4"). A host sees three rules change.
+
+- A frame with the error flag counts in RX_ERRORED and in no other counter. Software that added LATE, DUPLICATE and RX_ERRORED to count bad frames counted such a frame twice on release 1.3.
+- FLOW_RING refuses K of 0 or 1 with a failure and keeps its value. Each ring holds 2 to 32 extents.
+- A CONTROL reset of the Ethernet or core domain does not set ALARM bit 3, so software may clear ALARM before such a reset and rely on it afterwards.
+
 Derivative gilmer_fhb_deep
 ==========================
 
-``gilmer_fhb_deep`` has the pads, pad order, pad cells, clocks, modes, resets and interfaces of release 1.3 (specification, Derivative gilmer_fhb_deep), and the sections above apply to it except where this section says otherwise. Its figures come from its closed layout, whose routed DEF has SHA-256 ``29d38d03...`` (run record "Derivative gilmer_fhb_deep, closure", section Sign-off of the closed layout). "deep hand-off" is ``make deep-handoff`` in the clean clone at commit 74180dc, and "deep sign-off" is ``make deep-signoff`` at commit 3f30417 on the same layout.
+``gilmer_fhb_deep`` has the pads, pad order, pad cells, clocks, modes, resets and interfaces of release 1.4 (specification, Derivative gilmer_fhb_deep), and the sections above apply to it except where this section says otherwise. Its pinout, views and IR maps come from release 1.4's release run (commit fa6148e, routed DEF ``9e9707c4...``, run record "Release 1.4"). The timing figures at the pins below were read on the layout before it (routed DEF ``29d38d03...``, run record "Derivative gilmer_fhb_deep, closure"), "deep hand-off" being ``make deep-handoff`` in the clean clone at commit 74180dc and "deep sign-off" ``make deep-signoff`` at commit 3f30417, and were not read again on release 1.4's layout, whose pads, pad cells and port budgets are the same and whose sign-off slack check, port budgets included, passed.
 
 Outline and pads
 ----------------

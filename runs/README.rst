@@ -386,6 +386,46 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0 (sign-off)
      - 41,065 fill and decap aside, 10 spare cells rewired
      - 860,144, 53.0% of the 255-row region
+   * - release 1.4 base, development runs 1 to 10
+     - 51f0c16 to fa6148e
+     - GDS, sign-off slack and electrical, own clock spread; late banks, CPRI box, second spread round
+     - +0.456 to +0.333
+     - 0
+     - +0.064 to +0.068
+     - none
+     - 0 (router)
+     - 41,988 fill and decap aside (run 10)
+     - 865,233, 53.32% of the 255-row region (run 10)
+   * - release 1.4 derivative, development runs
+     - 51f0c16 to fa6148e
+     - GDS, sign-off slack and electrical, own clock spread
+     - +0.092 to +0.370
+     - 0
+     - -0.048 to +0.100
+     - none
+     - 0 (router)
+     - 48,186 fill and decap aside (last run)
+     - 934,186, 53.35% (last run)
+   * - release run (release 1.4, base)
+     - fa6148e, DRC again at 92f7299
+     - GDS, whole sign-off, own checks, hand-off, IR maps, scan table, check-cases
+     - +0.333
+     - 0
+     - +0.068
+     - none
+     - 1 density window (sign-off), 0 after 92f7299's fill
+     - 41,988 fill and decap aside
+     - 865,233, 53.32% of the 255-row region
+   * - release run (release 1.4, derivative)
+     - fa6148e
+     - GDS, whole sign-off, own checks, hand-off, IR maps, scan table, check-cases
+     - +0.370
+     - 0
+     - +0.100
+     - none
+     - 0 (sign-off)
+     - 48,186 fill and decap aside
+     - 934,186, 53.35% of the cell region
 
 Records
 =======
@@ -415,3 +455,4 @@ Records
 - ``deep_ir_peak.rst``: the derivative's peak span with its rings in the banks' upper words, its power, and the static drop of each rail at 1.25 times it, with the bad inputs of the bank count and the limit.
 - ``release_1_3.rst``: the release run of release 1.3, both levels' sign-off verdicts, the ECO level's own checks, masks and bad inputs.
 - ``deep_closure.rst``: the derivative's closure: the CPRI domain in one box under its pads, the SRAM lead held on the routes, hold repair left to the clock tree and the routes, the development runs, each SRAM's lead and read, hold buffers by class and the own checks.
+- ``release_1_4.rst``: release 1.4, its three mends with the failing lines on release 1.3's RTL, the new layouts of both parts with their development runs (late gated banks, the CPRI box beside the map SRAM, the second spread round), the release run, both levels' sign-off verdicts, own checks, IR at the peak and bad inputs.

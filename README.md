@@ -4,7 +4,7 @@ gilmer-fhb is a fronthaul bridge chip in IHP SG13G2. It takes 1 Gb/s Ethernet fr
 
 ![routed chip](doc/images/layout.png)
 
-The picture shows the routed chip of release 1.3, release 1.2's layout with ECO 2 (drawn by `make eco2-layout_image` in its release run and reduced to 1,200 pixels with ImageMagick): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the lower 255 of the core's 261 rows, with decap in the six rows above it.
+The picture shows the routed chip of release 1.4's base part (drawn by `make release14-layout_image` in its release run at fa6148e and reduced to 1,200 pixels with ImageMagick): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the lower 255 of the core's 261 rows, with decap in the six rows above it.
 
 ## Release 1.0
 
@@ -199,6 +199,43 @@ Neither level is signed off by the sign-off command's own verdict, which only SI
 
 What is open in release 1.3: the top-layer item of the routing check on both levels (tool: row); survivors 18, 25 and 27, for which no test can exist at the pins; the router redrew one Metal1 patch of a clock leaf net that the ECO does not touch; the new paths' slack was read on the ECO stage's extraction only, while the sign-off's worst paths are release 1.2's; the testbench drives `frame_sync` with no delay, so the one-cycle uncertainty of the synchronizer (review K10) rests on the documents; and the open items of release 1.2 above, except the BIST fail flag's lag, which release 1.3 removes.
 
+## Release 1.4
+
+Release 1.4 mends three faults that release 1.3 and the derivative showed at the pins, and lays both parts out anew (specification, Release 1.4; run record `runs/release_1_4.rst`).
+
+- **Counting at the frame's end.** A frame with the error flag also counted in LATE or DUPLICATE when its header was late or a duplicate, and an RMA request dropped for room or a busy engine counted in RMA_DROPPED even with the error flag, because both verdicts were counted at the header. Both are now counted when the frame ends, and only for a frame without the error flag, which counts in RX_ERRORED alone.
+- **K of at least 2.** FLOW_RING took K = 1, with which no packet after a flow's first can be committed before its read-ahead. K below 2 is now refused like K = 0.
+- **No overflow alarm from a reset.** A CONTROL reset of the Ethernet or core domain after an ingress overflow set ALARM bit 3 again, since the core side of the overflow crossing was reset only with `rst_n`. It is now reset with the Ethernet domain's reset as the core sees it.
+
+The mends are patches in `release14/` on release 1.3's sources (`rtl/` and `tb/` with ECO 2's patches), which the derivative takes before its own. They add registers and wires across the core, more than a spare group holds, so the base part is laid out again by release 1.2's flow and floorplan, with two settings of its own: `cpri_clk`'s registers in a box beside `u_map_ram` at the west end of the CPRI pads, and a routed repair that brings late gated banks forward and runs its spread passes a second time on the rerouted design (floorplan manual, Release 1.4 and Clock trees). ECO 2's script and spare table stay in the tree for release 1.3 and run at its tag `v1.3`; release 1.2's database still rebuilds byte for byte (final DEF `609e9ecf...`). Each fault has a check in the testbench that fails on release 1.3's RTL (`make release14-failing-bench`, cases `release14_bench_*`), for example `an errored copy of flow 0 packet 3, committed and past its read-ahead: LATE rose by 1, expected 0`.
+
+Release 1.4 is the commit tagged `v1.4`, the first after its release run that holds the run's tables, views and records. Its release run cloned commit fa6148e, whose flow, sources and checks the release commit keeps (it adds the run's tables, views and documents), into an empty folder beside the locked limits with an empty build folder and `HOME`, and ran `make release14-final release14-gds` and `make deep-final deep-gds` side by side, then `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=6`, which signs both levels and runs their own checks, with the views, IR maps, scan tables and pictures of both parts beside it and `make release14-check-cases` and `make deep-check-cases` after it (`runs/release_1_4.rst`). The final DEFs have SHA-256 `c2f3a8e5...` (base) and `9e9707c4...` (derivative), the same as those of the development builds. The base part's DRC found one 800 um window under the kit's 25% of Metal5 and its fill (M5Fil.h), which the derivative had met only with its gap fill aligned to each gap; commit 92f7299 gives the base the same fill, a clean clone of it rebuilt the same routed DEF, and `signoff run signoff/gilmer_fhb_release14.toml --only drc` on its GDS (`fcaefa6d...`) passed. The layout picture above is the base part's.
+
+| level | `make signoff` in the release run | own checks |
+|---|---|---|
+| release 1.4, base part (`signoff/gilmer_fhb_release14.toml`) | SIGNOFF FAIL: 27 checks passed, `drc` failed on M5Fil.h alone (mended at 92f7299, `drc` then passed on the new GDS), `routing` open on the top-layer 'tool:' row; `record` wrote the level's row of `runs/signoff.csv` | all passed: utilization 53.32%, spares in 73 of 73 tiles (1.03%), decap 84.9%, clock spreads 0.223, 0.097 and 0.003 ns, no signal above TopMetal1, GDS, scan shift, scan capture, reset state |
+| release 1.4, derivative (`signoff/gilmer_fhb_deep.toml`) | SIGNOFF OPEN: 28 checks passed, `routing` open on the top-layer 'tool:' row alone; `gatesim` 24 of 24; `record` renewed the level's row of `runs/signoff.csv`; mutants 29 of 30 and 19 of 20 in control (control survivor 101, the margin mutant that `make deep-mutant-proof` proves equal after a reset) | clock spread failed on `core_clk` (0.321 ns, bar 0.3); every other own check passed: utilization 53.35%, spares in 86 of 86 tiles (1.12%), decap 82.1%, `eth_rx_clk` 0.099 and `cpri_clk` 0.004 ns, no signal above TopMetal1, GDS, scan shift, scan capture, reset state |
+
+Neither level is signed off by the sign-off command's own verdict, which only SIGNOFF PASS gives. With the DRC rerun, every check of the base level but the top-layer item has passed on release 1.4's layout, in two runs, and the derivative's only open sign-off item is the top-layer one.
+
+Every figure below is from the release runs: release 1.3's at 818aa77 and release 1.4's at fa6148e.
+
+| figure | release 1.3 (ECO 2) | release 1.4, base part | release 1.4, derivative |
+|---|---|---|---|
+| sign-off verdict (`make signoff`) | SIGNOFF OPEN, top-layer item alone | SIGNOFF FAIL, 27 passed, failed on one Metal5 density window (`drc`, mended by 92f7299, whose `drc` on the new GDS passed), top-layer item open | SIGNOFF OPEN, 28 passed, top-layer item alone |
+| worst setup and hold slack (sign-off) | +0.386 / +0.090 ns | +0.333 / +0.068 ns | +0.370 / +0.100 ns |
+| power on the workload, sign-off's count (typical corner) | 22.85 mW | 22.87 mW | 24.08 mW |
+| peak span, the router's count (`make ...-ir-peak`) | 33.74 mW, 16.13 mW in the core grid | 33.70 mW, 16.10 mW in the core grid | 34.91 mW, 17.31 mW in the core grid |
+| static IR drop at 1.25 times the peak span | 2.65 mV (0.221%) VDD, 3.06 mV (0.255%) VSS | 2.858 mV (0.238%) VDD, 2.582 mV (0.215%) VSS | 3.253 mV (0.271%) VDD, 2.855 mV (0.238%) VSS |
+| clock spread, `core_clk`, `eth_rx_clk`, `cpri_clk` (bars 0.3, 0.110, 0.011 ns) | 0.266, 0.106, 0.009 ns | 0.223, 0.097, 0.003 ns | 0.321 (miss), 0.099, 0.004 ns |
+| standard cells, fill and decap aside | 41,065 on 860,144 um2 | 41,988 on 865,233 um2 | 48,186 on 934,186 um2 |
+| of them flip-flops, clock gates, clock tree, hold buffers | 8,127, 277, 2,282, 2,334 | 8,129, 277, 2,374, 2,823 (30,867 um2) | 8,496, 278, 3,830, 4,302 (40,835 um2) |
+| cell region utilization (band 52.5 to 53.5%) | 53.0% | 53.32% | 53.35% |
+| spare groups, decap of the empty rows | 71 of 73 tiles whole, 85.7% | 73 of 73 tiles whole (1.03%), 84.9% | 86 of 86 tiles whole (1.12%), 82.1% |
+| mutants caught (bars 26 of 30, 14 of 20 in control), coverage | 27 of 30, 20 of 20; 98.9% lines, 96.9% branches | 27 of 30, 20 of 20; 98.92% lines, 96.90% branches | 29 of 30, 19 of 20; 98.93% lines, 97.21% branches |
+
+What is open in release 1.4: the top-layer item of the routing check on both levels (tool: row, sign-off 1.6d); `signoff run --release`, which was not run on either level in this release run; the derivative's `core_clk` spread of 0.321 ns against 0.3; mutant survivors of the base level's draw for which no test at the pins was found (20, the first stage of the Ethernet reset synchronizer never reset, 25, the reorder stage address never reset, and 27, the FLOW_MARGIN read enable stuck at 1; verification manual); a core reset straight after an ingress overflow is not run alone, since the bench's phase runs the Ethernet reset first; the timing figures at the pins in the integration manual were read on the earlier layouts; the hold buffers grew on the new layouts (base 2,823 against release 1.3's 2,334, derivative 4,302 against 3,357) and were not sorted by class again; and release 1.3's other open items (the SRAM input registers not at the macro pins, the IR solvers' difference, the bench runs' time over the sign-off's 40 s guidance).
+
 ## Derivative gilmer_fhb_deep
 
 `gilmer_fhb_deep` is a second part with twice the reorder store (eight 1,024-word banks, an 8,192-word pool) and 64 reorder slots per flow, with release 1.3's pinout order, clocks, modes, interfaces and function (specification, interface document, test manual and integration manual, sections "Derivative gilmer_fhb_deep"). `rtl/`, `tb/` and `eco/` stay as released: the derivative is the patch set in `deep/`, which `make deep-source` applies to a copy after ECO 2's patches, and its level is `signoff/gilmer_fhb_deep.toml` on the locked `signoff/gilmer_fhb_deep.limits.toml`.
@@ -213,11 +250,13 @@ The record run at commit 9a4d2d8 (same file, section "Record run at 9a4d2d8") re
 
 The closure (`runs/deep_closure.rst`, floorplan manual, Derivative gilmer_fhb_deep) places the CPRI domain's 53 registers in one box under the CPRI output pads, brings each SRAM's clock lead to 0.85 ns on the extracted routes, repairs hold after the tree and on the routes only, and fills Metal5 gaps aligned to each gap on the kit's 5 nm grid. Its layout (routed DEF `29d38d03...`) was signed by `make deep-signoff DEEP_SIGNOFF_FLAGS=--record` at commit 3f30417 in a clean clone: SIGNOFF OPEN, 28 checks passed, open only on the top-layer tool: row; setup +0.333 ns on the bank read `u_bank_7` `B_DOUT[10]` (+0.076 ns before), hold +0.084 ns, 23.36 mW, mutants 28 of 30 and 19 of 20, coverage 98.92% and 97.19%. Its own checks passed: utilization 52.56%, clock spreads 0.278, 0.091 and 0.005 ns (`core_clk`, `eth_rx_clk`, `cpri_clk`, where `cpri_clk` was 0.042 ns), spares 1.14%, decap 83.7%. Hold buffers fell from 4,091 (48,730 um2) to 3,357 (32,460 um2). `make deep-ir-peak` in the clean clone at 74180dc, on the same routed DEF, gives 3.438 mV (0.287%) on VDD and 2.772 mV (0.231%) on VSS at 1.25 times the peak span's 16.64 mW in the core grid (`runs/deep_ir_peak.rst` holds the first pass's run). The layout picture `doc/images/layout_deep.png` is that layout, from `make deep-layout_image` in the same run. Release 1.2 and ECO 2 signed at 74180dc in the same way ended SIGNOFF OPEN with `lock` judged.
 
-What is open for the derivative: it is not released, since its `signoff run --release` was stopped unfinished and no single-commit release run of the three levels (release 1.4) has been made; the top-layer tool: row, which sign-off 1.6d still counts; mutant survivors 18 and 25 (release 1.2's), and control survivor 100, proved equal by induction after a reset (`make deep-mutant-proof`) but kept by the sign-off's own proof, which starts without one; scan-shift hold buffers grew to 2,108 on leaf skew, and a tighter leaf balance was not tried; the utilization is 0.06 points above its band's floor; the router's IR solver not compared with the sign-off's; the bank-by-bank read slack on the sign-off's extraction and the hold buffers' power were not read on the closed layout; a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2). `make test` runs the derivative's lock, design and bench, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist; `make check-cases` runs its bench on a copy whose BIST stops at word 511 (case `deep_bench_bist`).
+Release 1.4 lays the derivative out again from release 1.4's sources (section Release 1.4), with the second spread round of the routed repair and without release 1.4's late-bank step, since the late banks brought forward around `u_bank_3`'s lead buffer left its address pins 0.043 ns short of hold at sign-off in a development run (`runs/release_1_4.rst`). Its release run at fa6148e (routed DEF `9e9707c4...`) gives the figures of the Release 1.4 table; `core_clk` spreads 0.321 ns against the 0.3 ns of the own check, a listed miss after three attempts, whose causes the run record gives.
+
+What is open for the derivative: the `core_clk` spread of 0.321 ns (0.3 ns bar); its `signoff run --release`, which has not been run on release 1.4's layout; the top-layer tool: row, which sign-off 1.6d still counts; mutant survivors of the sign-off's draw without a test at the pins (verification manual) and control survivor 100 of the earlier draw, proved equal by induction after a reset (`make deep-mutant-proof`); the timing figures at the pins in the integration manual, read on the layout before release 1.4's; the router's IR solver not compared with the sign-off's; a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2). `make test` runs the derivative's lock, design and bench, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist; `make check-cases` runs its bench on a copy whose BIST stops at word 511 (case `deep_bench_bist`).
 
 ## Hand-off
 
-`make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output. For release 1.3, `make eco2-handoff` writes the same views of the ECO's database into `build/eco2/final/handoff`, and the pinout table, IR maps, scan table and picture in the repository are those of the ECO's database from release 1.3's release run (`runs/release_1_3.rst`). For the derivative, `make deep-handoff` writes the same views of its database into `build/deep/flow/handoff` with `doc/pinout_deep.csv`, `make deep-scan-table` writes `tests/scan_chains_deep.rst`, and `make deep-check-cases` runs the own checks' bad inputs on its build; the last run of each, on the first-pass layout, is in `runs/deep_first_pass.rst` (section Hand-off views).
+`make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output. For release 1.3, `make eco2-handoff` writes the same views of the ECO's database into `build/eco2/final/handoff`, and the pinout table, IR maps, scan table and picture in the repository are those of the ECO's database from release 1.3's release run (`runs/release_1_3.rst`). For release 1.4, `make release14-handoff` writes the same views of the base part's new layout into `build/release14/flow/handoff`, and `doc/pinout.csv`, the IR maps `doc/ir_map_*.csv`, `tests/scan_chains.rst` and the picture above come from release 1.4's release run. For the derivative, `make deep-handoff` writes the same views of its database into `build/deep/flow/handoff` with `doc/pinout_deep.csv`, `make deep-scan-table` writes `tests/scan_chains_deep.rst`, and `make deep-check-cases` runs the own checks' bad inputs on its build; the tables, maps and picture in the repository are those of release 1.4's release run.
 
 ## Building and testing
 
