@@ -27,9 +27,11 @@ pdngen
 
 # pdngen joins only the east and west pad rows to the ring, because a TopMetal1 strap from a
 # north or south pad would cross the pad's other rail. so each supply pad of those rows gets a
-# feed of its own. VDD, the outer ring wire, is fed by a TopMetal2 plate from the pad's
-# TopMetal2 port, and VSS by TopMetal1 plates from the pad's rail, clear of the VDD straps,
-# with vias up to its ring wire.
+# feed of its own. VDD, the outer ring wire, is fed by TopMetal2 from the pad's TopMetal2 port,
+# and VSS by TopMetal1 from the pad's rail, clear of the VDD straps, with vias up to its ring
+# wire. with FEED_FINGER_WIDTH set, a feed is drawn as fingers no wider than that, feed_slit_width
+# apart, since the kit allows no TopMetal1 or TopMetal2 wider than 30 um both ways without a slit
+# (Slt.c.TM1, Slt.c.TM2)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
@@ -68,6 +70,31 @@ proc free_spans {x1 x2 y1 y2 boxes space} {
       }
     }
     set spans $next
+  }
+  return $spans
+}
+
+# splits x1..x2 into the fewest fingers of at most feed_finger_width, feed_slit_width apart, on the
+# manufacturing grid; the last finger ends at x2. with no finger width set, x1..x2 stays whole
+proc finger_spans {x1 x2} {
+  if {$::feed_finger_width eq ""} {
+    return [list [list $x1 $x2]]
+  }
+  set grid [$::tech getManufacturingGrid]
+  set finger [ord::microns_to_dbu $::feed_finger_width]
+  set slit [ord::microns_to_dbu $::feed_slit_width]
+  set width [expr {$x2 - $x1}]
+  set count [expr {($width + $slit + $finger + $slit - 1) / ($finger + $slit)}]
+  if {$count <= 1} {
+    return [list [list $x1 $x2]]
+  }
+  set each [expr {($width - ($count - 1) * $slit) / $count / $grid * $grid}]
+  set spans {}
+  set x $x1
+  for {set i 0} {$i < $count} {incr i} {
+    set end [expr {$i == $count - 1 ? $x2 : $x + $each}]
+    lappend spans [list $x $end]
+    set x [expr {$end + $slit}]
   }
   return $spans
 }
@@ -149,12 +176,14 @@ foreach pad_name [concat $south_pads $north_pads] {
   set layer [$tech findLayer $layer_name]
   set straps [layer_boxes $net_name TopMetal1]
   foreach span [free_spans [$pin xMin] [$pin xMax] $y1 $y2 [layer_boxes $other_net $layer_name] $space] {
-    lassign $span x1 x2
-    odb::dbSBox_create [odb::dbSWire_create [$block findNet $net_name] ROUTED] $layer $x1 $y1 $x2 $y2 STRIPE
-    if {$layer_name ne "TopMetal2"} {
-      foreach via_span [free_spans $x1 $x2 $ry1 $ry2 $straps $space] {
-        lassign $via_span vx1 vx2
-        add_via_array $net_name $vx1 $ry1 $vx2 $ry2
+    foreach finger [finger_spans {*}$span] {
+      lassign $finger x1 x2
+      odb::dbSBox_create [odb::dbSWire_create [$block findNet $net_name] ROUTED] $layer $x1 $y1 $x2 $y2 STRIPE
+      if {$layer_name ne "TopMetal2"} {
+        foreach via_span [free_spans $x1 $x2 $ry1 $ry2 $straps $space] {
+          lassign $via_span vx1 vx2
+          add_via_array $net_name $vx1 $ry1 $vx2 $ry2
+        }
       }
     }
   }

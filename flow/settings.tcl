@@ -81,6 +81,9 @@ set core_ring_spacing 5.0
 set core_ring_offset 4.0
 set supply_pad_feeds {sg13g2_IOPadVdd {vdd VDD TopMetal2} sg13g2_IOPadVss {vss VSS TopMetal1}}
 set feed_space 5.0
+# a feed drawn as fingers of at most this width (um), or as whole plates where empty, as release 1.2 has them
+set feed_finger_width [setting FEED_FINGER_WIDTH ""]
+set feed_slit_width 3.0
 set feed_via_cut 0.9
 set feed_via_pitch 1.96
 set feed_via_enclosure 0.5

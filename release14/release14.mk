@@ -52,11 +52,15 @@ RELEASE14_SPREAD_ROUNDS ?= 2
 # release 1.2's gap fill on one grid, so the squares are aligned to each gap, as on the derivative
 RELEASE14_GAP_FILL_OPTIONS ?= --align each
 
+# the north and south supply pads' feeds to the core ring are drawn as fingers of 20 um at most, 3 um apart,
+# since the kit allows no TopMetal1 or TopMetal2 wider than 30 um both ways without a slit (Slt.c.TM1, Slt.c.TM2)
+RELEASE14_FEED_FINGER_WIDTH ?= 20
+
 # the flow's targets in release 1.4's folder, with the base's settings; the netlist and IR folder exported by
 # the including make are left out of the recursive make's environment, which derives them from the folder
 RELEASE14_SETTINGS = FLOW_BUILD=$(RELEASE14_FLOW) RTL_FILES="$(RELEASE14_RTL_FILES)" CLOCK_CLUSTER="$(RELEASE14_CLOCK_CLUSTER)" \
   LATE_BANK_MARGIN=$(RELEASE14_LATE_BANK_MARGIN) SPREAD_ROUNDS=$(RELEASE14_SPREAD_ROUNDS) \
-  GAP_FILL_OPTIONS="$(RELEASE14_GAP_FILL_OPTIONS)" \
+  GAP_FILL_OPTIONS="$(RELEASE14_GAP_FILL_OPTIONS)" FEED_FINGER_WIDTH=$(RELEASE14_FEED_FINGER_WIDTH) \
   CHECK_BUILD=$(RELEASE14_BUILD)/checks SIM_BUILD=$(RELEASE14_BUILD)/sim \
   SIM_MODELS="$(SIM_CELL_MODELS) $(RELEASE14_SOURCE)/tb/fhb_sram_models.sv" TB_FILES="$(RELEASE14_TB_FILES)" \
   IR_CONFIG=$(RELEASE14_CONFIG) IR_DESIGN=release14/design.json IR_TARGET=release14-ir-peak \
