@@ -186,8 +186,9 @@ VSS = [
   ["TopMetal2", 3714.0, 1350.9], ["TopMetal1", 3753.96, 736.0], ["TopMetal1", 346.2, 736.0],
 ]
 
+# drc runs the kit's extra rules (sg13g2_maximal) beside its main deck, among them the slit rules of wide metal
 [decks]
-extra_rules = false
+extra_rules = true
 
 # release 1.1: a quarter under release 1.0's 51.59 mW on the same workload at the typical corner
 [[goal]]
