@@ -204,12 +204,12 @@ Power grid
      - across every SRAM, VDD and VSS 10 um apart, pitch 20 um, offset 5 um
    * - pad feeds
      - TopMetal2 (VDD), TopMetal1 (VSS)
-     - up to 80
+     - fingers of up to 20, 3 apart (release 1.2: plates up to 65)
      - from each core supply pad to its ring wire
 
 The Metal5 straps join the SRAM's Metal4 pins ``VDD!``, ``VDDARRAY!`` (both on VDD) and ``VSS!`` below them and the TopMetal1 straps above them. A 20 um pitch puts at least one VDD strap on the periphery part of ``VDD!``, which is 38.8 um or more high, and several on ``VDDARRAY!``.
 
-The ring is fed from the six core pad pairs. On the east and west rows the ring wires run along the pad cells, and TopMetal2 straps join them to the supply rails of the pad ring. On the north and south rows a TopMetal1 strap from a pad to the ring would cross the pad's other supply rail, so each core supply pad gets a feed of its own. The VDD pad's TopMetal2 port (65 um wide) is extended as a plate onto the outer ring wire. The VSS pad's TopMetal1 rail is extended as plates onto the inner ring wire, kept 5 um clear of the VDD straps, with TopVia2 arrays of 0.9 um cuts at 1.96 um pitch where they cross the ring. ``check_power_grid`` must find every VDD and VSS shape connected.
+The ring is fed from the six core pad pairs. On the east and west rows the ring wires run along the pad cells, and TopMetal2 straps join them to the supply rails of the pad ring. On the north and south rows a TopMetal1 strap from a pad to the ring would cross the pad's other supply rail, so each core supply pad gets a feed of its own. The VDD pad's TopMetal2 port (65 um wide) is extended onto the outer ring wire. The VSS pad's TopMetal1 rail is extended onto the inner ring wire, kept 5 um clear of the VDD straps, with TopVia2 arrays of 0.9 um cuts at 1.96 um pitch where they cross the ring. The kit allows no TopMetal1 or TopMetal2 wider than 30 um both ways without a slit (Slt.c.TM1, Slt.c.TM2), so on release 1.4's base and on the derivative each feed is drawn as fingers of at most 20 um with 3 um between them (``FEED_FINGER_WIDTH``): three of 19.67 um for a VDD port, and three of 15.6 to 18.3 um for the wide part of a VSS rail, whose part beyond a VDD strap (12.1 to 14.9 um) stays whole. Release 1.2's flow draws them as whole plates, 53 to 65 um wide and 51 to 58 um long, which break those two rules. ``check_power_grid`` must find every VDD and VSS shape connected.
 
 Signals route on Metal1 to TopMetal1. TopMetal2 carries supply only.
 

@@ -426,6 +426,26 @@ Each run that decided something has a record beside this table. Slack is the wor
      - 0 (sign-off)
      - 48,186 fill and decap aside
      - 934,186, 53.35% of the cell region
+   * - slit feeds (release 1.4, base)
+     - aa3c5c3, development folder
+     - GDS, whole sign-off with the kit's extra deck, own checks, hand-off, IR maps, scan table, check-cases
+     - +0.333
+     - 0
+     - +0.068
+     - none
+     - 0 (sign-off, main and extra deck)
+     - 41,988 fill and decap aside
+     - 865,238, 53.32% of the 255-row region
+   * - slit feeds (release 1.4, derivative)
+     - aa3c5c3, development folder
+     - GDS, whole sign-off with the kit's extra deck, own checks, hand-off, IR maps, scan table, check-cases
+     - +0.370
+     - 0
+     - +0.100
+     - none
+     - 0 (sign-off, main and extra deck)
+     - 48,195 fill and decap aside
+     - 934,249, 53.35% of the cell region
 
 Records
 =======
@@ -456,3 +476,4 @@ Records
 - ``release_1_3.rst``: the release run of release 1.3, both levels' sign-off verdicts, the ECO level's own checks, masks and bad inputs.
 - ``deep_closure.rst``: the derivative's closure: the CPRI domain in one box under its pads, the SRAM lead held on the routes, hold repair left to the clock tree and the routes, the development runs, each SRAM's lead and read, hold buffers by class and the own checks.
 - ``release_1_4.rst``: release 1.4, its three mends with the failing lines on release 1.3's RTL, the new layouts of both parts with their development runs (late gated banks, the CPRI box beside the map SRAM, the second spread round), the release run, both levels' sign-off verdicts, own checks, IR at the peak and bad inputs.
+- ``slit_feeds.rst``: the kit's slit rules (Slt.c.TM1, Slt.c.TM2) that release 1.4's supply feeds broke, the cut that shows them, the feeds drawn as fingers, and both parts laid out and signed again with the kit's extra deck in drc.

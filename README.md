@@ -4,7 +4,7 @@ gilmer-fhb is a fronthaul bridge chip in IHP SG13G2. It takes 1 Gb/s Ethernet fr
 
 ![routed chip](doc/images/layout.png)
 
-The picture shows the routed chip of release 1.4's base part (drawn by `make release14-layout_image` in its release run at fa6148e and reduced to 1,200 pixels with ImageMagick): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the lower 255 of the core's 261 rows, with decap in the six rows above it.
+The picture shows the routed chip of release 1.4's base part with slits in its supply feeds (drawn by `make release14-layout_image` in the run at aa3c5c3, section Slits in the supply feeds, and reduced to 1,200 pixels with ImageMagick): the eight reorder banks in two rows with the channel between them, the descriptor and container-map SRAMs along the south pad row, the control-word SRAM at the east edge, and the cell region over the lower 255 of the core's 261 rows, with decap in the six rows above it.
 
 ## Release 1.0
 
@@ -234,7 +234,22 @@ Every figure below is from the release runs: release 1.3's at 818aa77 and releas
 | spare groups, decap of the empty rows | 71 of 73 tiles whole, 85.7% | 73 of 73 tiles whole (1.03%), 84.9% | 86 of 86 tiles whole (1.12%), 82.1% |
 | mutants caught (bars 26 of 30, 14 of 20 in control), coverage | 27 of 30, 20 of 20; 98.9% lines, 96.9% branches | 27 of 30, 20 of 20; 98.92% lines, 96.90% branches | 29 of 30, 19 of 20; 98.93% lines, 97.21% branches |
 
-What is open in release 1.4: the top-layer item of the routing check on both levels (tool: row, sign-off 1.6d); `signoff run --release`, which was not run on either level in this release run; the derivative's `core_clk` spread of 0.321 ns against 0.3; mutant survivors of the base level's draw for which no test at the pins was found (20, the first stage of the Ethernet reset synchronizer never reset, 25, the reorder stage address never reset, and 27, the FLOW_MARGIN read enable stuck at 1; verification manual); a core reset straight after an ingress overflow is not run alone, since the bench's phase runs the Ethernet reset first; the timing figures at the pins in the integration manual were read on the earlier layouts; the hold buffers grew on the new layouts (base 2,823 against release 1.3's 2,334, derivative 4,302 against 3,357) and were not sorted by class again; and release 1.3's other open items (the SRAM input registers not at the macro pins, the IR solvers' difference, the bench runs' time over the sign-off's 40 s guidance).
+What is open in release 1.4: its tagged layouts break the kit's slit rules at eight supply feeds each, which the layouts of section Slits in the supply feeds mend; the top-layer item of the routing check on both levels (tool: row, sign-off 1.6d); `signoff run --release`, which was not run on either level in this release run; the derivative's `core_clk` spread of 0.321 ns against 0.3 (0.274 ns on the layout with slit feeds); mutant survivors of the base level's draw for which no test at the pins was found (20, the first stage of the Ethernet reset synchronizer never reset, 25, the reorder stage address never reset, and 27, the FLOW_MARGIN read enable stuck at 1; verification manual); a core reset straight after an ingress overflow is not run alone, since the bench's phase runs the Ethernet reset first; the timing figures at the pins in the integration manual were read on the earlier layouts; the hold buffers grew on the new layouts (base 2,823 against release 1.3's 2,334, derivative 4,302 against 3,357) and were not sorted by class again; and release 1.3's other open items (the SRAM input registers not at the macro pins, the IR solvers' difference, the bench runs' time over the sign-off's 40 s guidance).
+
+## Slits in the supply feeds
+
+Release 1.4's layouts of both parts, as tagged `v1.4`, break two of the kit's extra rules, Slt.c.TM1 and Slt.c.TM2: no TopMetal1 or TopMetal2 may be wider than 30 um both ways without a slit. The feeds from the north and south supply pads to the core ring were whole plates as wide as the pad's pin, 53 to 65 um, eight on each part, and both sign-off levels had left the kit's extra deck out of `drc` (`extra_rules = false`), so the sign-off did not show them. The kit's extra deck on a cut of the base part's GDS at 704a744 found both rules on the plates of the north row's first VDD and VSS pads (run record `runs/slit_feeds.rst`).
+
+Commit 536d861 draws each feed as fingers of at most 20 um, 3 um apart (`FEED_FINGER_WIDTH`; floorplan manual, Power grid), on the base part and on the derivative. Release 1.2's frozen flow keeps its plates, and its final DEF is still `609e9ecf...`. Commit aa3c5c3 makes both levels of release 1.4 run the kit's extra deck in `drc`. Both parts were laid out again and signed at aa3c5c3 in the development folder, with an empty build folder on a new machine (`make release14-signoff`, `make deep-signoff`):
+
+| level | verdict | own checks |
+|---|---|---|
+| release 1.4, base part | SIGNOFF OPEN: 29 checks passed, `drc` with the kit's extra deck among them (7,345 s), `routing` open on the top-layer 'tool:' row alone; `gatesim` 24 of 24 | all passed: utilization 53.32%, spares in 73 of 73 tiles (1.03%), decap 84.9%, clock spreads 0.224, 0.097 and 0.003 ns, no signal above TopMetal1, GDS, scan shift, scan capture, reset state |
+| release 1.4, derivative | SIGNOFF OPEN: 29 checks passed, `drc` with the kit's extra deck among them (6,746 s), `routing` open on the top-layer 'tool:' row alone; `gatesim` 24 of 24 | all passed: utilization 53.35%, spares in 86 of 86 tiles (1.12%), decap 82.1%, clock spreads 0.274, 0.099 and 0.004 ns, no signal above TopMetal1, GDS, scan shift, scan capture, reset state |
+
+The routed DEFs are `bef038c3...` (base) and `408df144...` (derivative); their placements differ from release 1.4's in a few cells. Setup and hold slack are +0.333 / +0.068 ns (base) and +0.370 / +0.100 ns (derivative), power on the workload 22.87 and 24.08 mW, the static drop at 1.25 times the peak span 0.240% VDD and 0.216% VSS (base, 33.70 mW span) and 0.272% and 0.238% (derivative, 34.92 mW), and mutants and coverage are those of the Release 1.4 table. The derivative's `core_clk` spread, 0.321 ns on the tagged layout, is 0.274 ns on this one. The flow's clock steps did not change: the new grid's shapes outside the core gave a slightly different placement and tree, so this pass comes from the new layout, not from a mend of the clock tree.
+
+What is open: the new layouts have had no release run from a clean clone and no `signoff run --release`, and tag `v1.4` still holds the layouts with whole plates; release 1.2 and ECO 2 (tags `v1.2`, `v1.3`) keep the plates and their levels still leave the extra deck out; the other open items of release 1.4 but the derivative's clock spread.
 
 ## Derivative gilmer_fhb_deep
 
@@ -250,13 +265,13 @@ The record run at commit 9a4d2d8 (same file, section "Record run at 9a4d2d8") re
 
 The closure (`runs/deep_closure.rst`, floorplan manual, Derivative gilmer_fhb_deep) places the CPRI domain's 53 registers in one box under the CPRI output pads, brings each SRAM's clock lead to 0.85 ns on the extracted routes, repairs hold after the tree and on the routes only, and fills Metal5 gaps aligned to each gap on the kit's 5 nm grid. Its layout (routed DEF `29d38d03...`) was signed by `make deep-signoff DEEP_SIGNOFF_FLAGS=--record` at commit 3f30417 in a clean clone: SIGNOFF OPEN, 28 checks passed, open only on the top-layer tool: row; setup +0.333 ns on the bank read `u_bank_7` `B_DOUT[10]` (+0.076 ns before), hold +0.084 ns, 23.36 mW, mutants 28 of 30 and 19 of 20, coverage 98.92% and 97.19%. Its own checks passed: utilization 52.56%, clock spreads 0.278, 0.091 and 0.005 ns (`core_clk`, `eth_rx_clk`, `cpri_clk`, where `cpri_clk` was 0.042 ns), spares 1.14%, decap 83.7%. Hold buffers fell from 4,091 (48,730 um2) to 3,357 (32,460 um2). `make deep-ir-peak` in the clean clone at 74180dc, on the same routed DEF, gives 3.438 mV (0.287%) on VDD and 2.772 mV (0.231%) on VSS at 1.25 times the peak span's 16.64 mW in the core grid (`runs/deep_ir_peak.rst` holds the first pass's run). The layout picture `doc/images/layout_deep.png` is that layout, from `make deep-layout_image` in the same run. Release 1.2 and ECO 2 signed at 74180dc in the same way ended SIGNOFF OPEN with `lock` judged.
 
-Release 1.4 lays the derivative out again from release 1.4's sources (section Release 1.4), with the second spread round of the routed repair and without release 1.4's late-bank step, since the late banks brought forward around `u_bank_3`'s lead buffer left its address pins 0.043 ns short of hold at sign-off in a development run (`runs/release_1_4.rst`). Its release run at fa6148e (routed DEF `9e9707c4...`) gives the figures of the Release 1.4 table; `core_clk` spreads 0.321 ns against the 0.3 ns of the own check, a listed miss after three attempts, whose causes the run record gives.
+Release 1.4 lays the derivative out again from release 1.4's sources (section Release 1.4), with the second spread round of the routed repair and without release 1.4's late-bank step, since the late banks brought forward around `u_bank_3`'s lead buffer left its address pins 0.043 ns short of hold at sign-off in a development run (`runs/release_1_4.rst`). Its release run at fa6148e (routed DEF `9e9707c4...`) gives the figures of the Release 1.4 table; `core_clk` spreads 0.321 ns against the 0.3 ns of the own check, a miss after three attempts, whose causes the run record gives; the layout with slit feeds spreads it 0.274 ns (section Slits in the supply feeds).
 
-What is open for the derivative: the `core_clk` spread of 0.321 ns (0.3 ns bar); its `signoff run --release`, which has not been run on release 1.4's layout; the top-layer tool: row, which sign-off 1.6d still counts; mutant survivors of the sign-off's draw without a test at the pins (verification manual) and control survivor 100 of the earlier draw, proved equal by induction after a reset (`make deep-mutant-proof`); the timing figures at the pins in the integration manual, read on the layout before release 1.4's; the router's IR solver not compared with the sign-off's; a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2). `make test` runs the derivative's lock, design and bench, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist; `make check-cases` runs its bench on a copy whose BIST stops at word 511 (case `deep_bench_bist`).
+What is open for the derivative: the slit rules that its tagged release 1.4 layout breaks, and the release run of the layout that mends them (section Slits in the supply feeds); its `signoff run --release`, which has not been run on either layout; the top-layer tool: row, which sign-off 1.6d still counts; mutant survivors of the sign-off's draw without a test at the pins (verification manual) and control survivor 100 of the earlier draw, proved equal by induction after a reset (`make deep-mutant-proof`); the timing figures at the pins in the integration manual, read on the layout before release 1.4's; the router's IR solver not compared with the sign-off's; a release 1.3 part cannot refuse a ring past its 4,096 words (design review D2). `make test` runs the derivative's lock, design and bench, its descriptor fault cases, its flow through global placement and the equivalence proof of its placed netlist; `make check-cases` runs its bench on a copy whose BIST stops at word 511 (case `deep_bench_bist`).
 
 ## Hand-off
 
-`make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output. For release 1.3, `make eco2-handoff` writes the same views of the ECO's database into `build/eco2/final/handoff`, and the pinout table, IR maps, scan table and picture in the repository are those of the ECO's database from release 1.3's release run (`runs/release_1_3.rst`). For release 1.4, `make release14-handoff` writes the same views of the base part's new layout into `build/release14/flow/handoff`, and `doc/pinout.csv`, the IR maps `doc/ir_map_*.csv`, `tests/scan_chains.rst` and the picture above come from release 1.4's release run. For the derivative, `make deep-handoff` writes the same views of its database into `build/deep/flow/handoff` with `doc/pinout_deep.csv`, `make deep-scan-table` writes `tests/scan_chains_deep.rst`, and `make deep-check-cases` runs the own checks' bad inputs on its build; the tables, maps and picture in the repository are those of release 1.4's release run.
+`make handoff` writes the views of the final database into `build/flow/handoff`: the merged GDS with fill and seal ring, an abstract LEF, Liberty at the slow, typical and fast corners (each in a session of its own), the final netlist with and without supply pins, SPEF for each of the sign-off's RC corners, and the SDC of each mode after the clock tree. A fresh session reads each back and checks its pins against the 85 pads and the netlist's ports. `doc/pinout.csv` is the pinout table from the same database, checked against the specification's Pinout; `doc/images/ir_VDD.png`, `doc/images/ir_VSS.png` and `doc/ir_map_*.csv` are the IR maps; `tests/scan_chains.rst` and `doc/test.rst` describe scan and memory BIST; `doc/integration.rst` gives clocks, modes, resets, board timing, the views and what their models leave out. `runs/handoff_views.rst`, `runs/ir_peak.rst` record the release run's output. For release 1.3, `make eco2-handoff` writes the same views of the ECO's database into `build/eco2/final/handoff`, and the pinout table, IR maps, scan table and picture in the repository are those of the ECO's database from release 1.3's release run (`runs/release_1_3.rst`). For release 1.4, `make release14-handoff` writes the same views of the base part's new layout into `build/release14/flow/handoff`, and `doc/pinout.csv`, the IR maps `doc/ir_map_*.csv`, `tests/scan_chains.rst` and the picture above come from the run with slit feeds at aa3c5c3 (section Slits in the supply feeds). For the derivative, `make deep-handoff` writes the same views of its database into `build/deep/flow/handoff` with `doc/pinout_deep.csv`, `make deep-scan-table` writes `tests/scan_chains_deep.rst`, and `make deep-check-cases` runs the own checks' bad inputs on its build; the tables, maps and picture in the repository are those of the run with slit feeds.
 
 ## Building and testing
 
