@@ -24,7 +24,7 @@ The kit's extra deck, flat and on one thread, on a cut of 400 x 410 um of the ba
 Mend
 ====
 
-Commit 536d861 draws each feed as fingers of at most ``FEED_FINGER_WIDTH`` (20 um), 3 um apart, on release 1.4's base (``RELEASE14_FEED_FINGER_WIDTH``) and on the derivative (``DEEP_FEED_FINGER_WIDTH``). A VDD feed is three fingers of 19.67 um; the wide part of a VSS feed is three fingers of 15.6 to 18.3 um, each with its own TopVia2 arrays where it crosses the ring, and its part beyond a VDD strap (12.1 to 14.9 um) stays whole. The 3 um between fingers is above the spacing of both metals (1.64 um on TopMetal1, 2.0 um on TopMetal2). Release 1.2's frozen flow sets no finger width and keeps its plates: its final DEF, rebuilt by ``make final THREADS=8`` after the change, still has ``609e9ecf...``.
+Commit 536d861 draws each feed as fingers of at most ``FEED_FINGER_WIDTH`` (20 um), 3 um apart, on release 1.4's base (``RELEASE14_FEED_FINGER_WIDTH``) and on the derivative (``DEEP_FEED_FINGER_WIDTH``). A VDD feed is three fingers of 19.67 um; the wide part of a VSS feed is three fingers of 15.6 to 18.3 um, each with its own TopVia2 arrays where it crosses the ring, and its part beyond a VDD strap (12.1 to 14.9 um) stays whole. The 3 um between fingers is above the spacing of both metals (1.64 um on TopMetal1, 2.0 um on TopMetal2). The kit recommends 5 um between TopMetal2 lines wider than 5 um that run side by side for more than 50 um (TM2.bR); the slits between VDD fingers run 47.6 um (north) and 44.8 um (south), from the ring wire to the pad's edge, where the fingers join again. Release 1.2's frozen flow sets no finger width and keeps its plates: its final DEF, rebuilt by ``make final THREADS=8`` after the change, still has ``609e9ecf...``.
 
 Commit aa3c5c3 sets ``extra_rules = true`` on both levels of release 1.4 (``signoff/gilmer_fhb_release14.toml``, ``signoff/gilmer_fhb_deep.toml``), so that their drc runs the kit's extra deck beside its main deck. The same cut of the new GDS gave no marker of either rule. Both cuts, old and new, gave the same other markers: along the cut's edges, where cells are clipped, and the recommended pad rules Pad.d1R (11) and Pad.kR (456) at the bond pad, which the sign-off takes as a black box.
 
