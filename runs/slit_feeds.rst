@@ -14,7 +14,7 @@ Fault and cause
 
 The core ring takes its supply from the north and south supply pads through a feed of each pad's own (floorplan manual, Power grid). ``flow/pdn.tcl`` drew each feed as one plate as wide as the pad's pin and as long as the way to the ring wire: a TopMetal2 plate of 65 x 54.8 to 57.6 um from each VDD pad, and a TopMetal1 plate of 52.9 to 60.9 x 51.3 to 54.1 um from each VSS pad, beside narrower parts past the VDD straps. The kit's extra deck (``sg13g2_maximal.drc``) refuses TopMetal1 or TopMetal2 that is wider than 30 um both ways and holds no slit, which is eight places on each part: one VDD and one VSS pad on the south row, three of each on the north row. Both levels set ``extra_rules = false`` in ``[decks]``, so the sign-off's drc ran the kit's main deck alone, and passed.
 
-The kit's extra deck, flat and on one thread, on a cut of 400 x 410 um of the base part's GDS from commit 704a744 (x 1,300 to 1,700 um, y 1,290 to 1,700 um, the north row's first VDD and VSS pads) gave one marker of each rule, on the two plates (274 s):
+The kit's extra deck, flat and on one thread, on a cut of 400 x 410 um of the base part's GDS from commit 704a744 (x 1,300 to 1,700 um, y 1,290 to 1,700 um, the north row's westernmost VDD and VSS pads) gave one marker of each rule, on the two plates (274 s):
 
 .. code-block:: text
 

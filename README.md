@@ -238,7 +238,7 @@ What is open in release 1.4: its tagged layouts break the kit's slit rules at ei
 
 ## Slits in the supply feeds
 
-Release 1.4's layouts of both parts, as tagged `v1.4`, break two of the kit's extra rules, Slt.c.TM1 and Slt.c.TM2: no TopMetal1 or TopMetal2 may be wider than 30 um both ways without a slit. The feeds from the north and south supply pads to the core ring were whole plates as wide as the pad's pin, 53 to 65 um, eight on each part, and both sign-off levels had left the kit's extra deck out of `drc` (`extra_rules = false`), so the sign-off did not show them. The kit's extra deck on a cut of the base part's GDS at 704a744 found both rules on the plates of the north row's first VDD and VSS pads (run record `runs/slit_feeds.rst`).
+Release 1.4's layouts of both parts, as tagged `v1.4`, break two of the kit's extra rules, Slt.c.TM1 and Slt.c.TM2: no TopMetal1 or TopMetal2 may be wider than 30 um both ways without a slit. The feeds from the north and south supply pads to the core ring were whole plates as wide as the pad's pin, 53 to 65 um, eight on each part, and both sign-off levels had left the kit's extra deck out of `drc` (`extra_rules = false`), so the sign-off did not show them. The kit's extra deck on a cut of the base part's GDS at 704a744 found both rules on the plates of the north row's westernmost VDD and VSS pads (run record `runs/slit_feeds.rst`).
 
 Commit 536d861 draws each feed as fingers of at most 20 um, 3 um apart (`FEED_FINGER_WIDTH`; floorplan manual, Power grid), on the base part and on the derivative. Release 1.2's frozen flow keeps its plates, and its final DEF is still `609e9ecf...`. Commit aa3c5c3 makes both levels of release 1.4 run the kit's extra deck in `drc`. Both parts were laid out again and signed at aa3c5c3 in the development folder, with an empty build folder on a new machine (`make release14-signoff`, `make deep-signoff`):
 
