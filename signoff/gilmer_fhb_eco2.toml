@@ -186,6 +186,8 @@ VSS = [
   ["TopMetal2", 3714.0, 1350.9], ["TopMetal1", 3753.96, 736.0], ["TopMetal1", 346.2, 736.0],
 ]
 
+# the kit's extra rules are left out, as when this level was released. Release 1.2's layout, which ECO 2 keeps,
+# breaks two of them, Slt.c.TM1 and Slt.c.TM2, at its eight north and south supply feeds (README, Slits in the supply feeds)
 [decks]
 extra_rules = false
 
