@@ -249,7 +249,7 @@ Commit 536d861 draws each feed as fingers of at most 20 um, 3 um apart (`FEED_FI
 
 The routed DEFs are `bef038c3...` (base) and `408df144...` (derivative); their placements differ from release 1.4's in a few cells. Setup and hold slack are +0.333 / +0.068 ns (base) and +0.370 / +0.100 ns (derivative), power on the workload 22.87 and 24.08 mW, the static drop at 1.25 times the peak span 0.240% VDD and 0.216% VSS (base, 33.70 mW span) and 0.272% and 0.238% (derivative, 34.92 mW), and mutants and coverage are those of the Release 1.4 table. The derivative's `core_clk` spread, 0.321 ns on the tagged layout, is 0.274 ns on this one. The flow's clock steps did not change: the new grid's shapes outside the core gave a slightly different placement and tree, so this pass comes from the new layout, not from a mend of the clock tree.
 
-What is open: the new layouts have had no release run from a clean clone and no `signoff run --release`, and tag `v1.4` still holds the layouts with whole plates; release 1.2 and ECO 2 (tags `v1.2`, `v1.3`) keep the plates and their levels still leave the extra deck out; the other open items of release 1.4 but the derivative's clock spread.
+What is open: the new layouts have had no release run from a clean clone and no `signoff run --release`, and tag `v1.4` still holds the layouts with whole plates; release 1.2 and ECO 2 (tags `v1.2`, `v1.3`) keep the plates and their levels still leave the extra deck out (pending rows `gilmer_fhb_slit_rules`, `gilmer_fhb_eco2_slit_rules`); the other open items of release 1.4 but the derivative's clock spread.
 
 ## Derivative gilmer_fhb_deep
 
